@@ -200,6 +200,7 @@ CMD0    9:7      bank          bank index 2p+b (partition p, bank b)
 CMD0    11:10    out           output port p, for a source that is an output port
 CMD0    13:12    elem          element size: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
 CMD0    15:14    repeat        element repeat: 0 = 1, 1 = 2, 2 = 4, 3 = 8 times
+CMD0    23:16    line          MEM_READ and RECUR to a bank: first line written
 CMD1    31:0     start         L2 byte address, or scratchpad line (bits 7:0)
 CMD2    15:0     length        units per row, 1 to 65535
 CMD2    31:16    rows          rows, 1 to 65535
@@ -207,7 +208,9 @@ CMD3    31:0     stride        signed step between row starts (bytes or lines)
 ======  =======  ============  ===================================================
 
 A row is `length` consecutive units from its start.  Row r starts at
-start + r x stride.  Scratchpad line addresses wrap modulo 256.
+start + r x stride.  Scratchpad line addresses wrap modulo 256.  A MEM_READ or
+RECUR to a bank writes consecutive lines from the line field, two lines per
+256-bit beat, so a RECUR of n beats fills 2n lines.
 
 4.2 Kinds
 ---------
@@ -277,8 +280,9 @@ address or resource.
 Case                                            Outcome
 ==============================================  ======================================================
 Two SPAD_READ streams on one bank               Both run; the bank alternates reads between them.
-A SPAD_READ and a fill of the same bank         The later one waits until the earlier completes
-                                                (swap interlock), in queue order.
+A SPAD_READ and a fill of the same bank         The later one waits until the earlier has issued
+                                                its last bank access (swap interlock), in queue
+                                                order.
 Two fills of one bank                           In queue order.
 A MEM_READ and a RECUR to one input port        In queue order, one after the other.
 A descriptor for a busy port, bank or           It waits in the queue; younger descriptors for
@@ -337,7 +341,7 @@ feed_tag                 in     4       [1:0] destination: 0, 1 port; 2, 3 bank;
                                         [2] half: only bits 127:0 carry data;
                                         [3] last beat of the stream
 feed_data                in     256     feed beat
-feed_credit              out    4       one pulse per landing entry freed, per destination
+feed_credit              out    4       one pulse per beat taken from that destination
 drain_valid              out    1       drain beat valid
 drain_last               out    1       last beat of the output port's stream
 drain_data               out    256     drain beat
@@ -356,7 +360,7 @@ bist_fail                out    2       bank 0 and bank 1 failed
 
 Each feed destination starts with its landing buffer's depth in credits (6
 for each port, 4 for each bank).  The top sends a beat only with a credit.
-The drain starts with 2 credits.
+The drain starts with 4 credits.
 
 7.1 Partition descriptor
 ------------------------
@@ -380,6 +384,7 @@ Bits   Field     Kinds     Meaning
 =====  ========  ========  =========================================================
 
 PORT_FEED makes the port's next stream take feed beats until one tagged last.
-BANK_FEED makes the bank's next fill take feed beats for that bank.  A beat
-tagged half writes one line.  OUT_DRAIN sends the next `count` vectors of the
+BANK_FEED makes the bank's next fill take feed beats for that bank and write
+them to consecutive lines from `start` (stride, length and rows are not used),
+until the beat tagged last.  A beat tagged half writes one line.  OUT_DRAIN sends the next `count` vectors of the
 output port to the drain, the last one tagged with drain_last.

@@ -8,7 +8,7 @@ package vpi_pkg;
   localparam int PORT_FIFO_DEPTH   = 4;
   localparam int PORT_LANDING_DEPTH = 6;
   localparam int BANK_LANDING_DEPTH = 4;
-  localparam int DRAIN_CREDITS     = 2;
+  localparam int DRAIN_CREDITS     = 4;
   localparam int VECTOR_BITS       = 256;
   localparam int LINE_BITS         = 128;
   localparam int BANK_LINES        = 256;

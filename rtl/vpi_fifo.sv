@@ -1,0 +1,93 @@
+// ============================================================================
+// vpi_fifo.sv: register FIFO with optional write-to-read bypass
+// ============================================================================
+
+module vpi_fifo #(
+  parameter int WIDTH  = 8,
+  parameter int DEPTH  = 4,
+  parameter bit BYPASS = 1'b0,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic                  head_valid,
+  output logic [WIDTH-1:0]      head_data,
+  output logic [COUNT_BITS-1:0] count
+);
+
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  logic [WIDTH-1:0]        entries [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic                    empty;
+  logic                    pass_through;
+  logic                    store;
+  logic                    release_entry;
+
+  logic [WIDTH-1:0]        stored_head;
+
+  assign empty = (count == '0);
+
+  // Pointer codes past DEPTH - 1 never occur. They select entry 0 so that
+  // the read mux is fully defined for a DEPTH that is no power of 2.
+  always_comb begin
+    stored_head = entries[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (read_pointer == POINTER_BITS'(index)) begin
+        stored_head = entries[index];
+      end
+    end
+  end
+
+  // With BYPASS an entry pushed into an empty FIFO can leave in the same
+  // cycle without being stored.
+  if (BYPASS) begin : g_bypass
+    assign head_valid   = !empty || push;
+    assign head_data    = empty ? push_data : stored_head;
+    assign pass_through = empty && push && pop;
+  end else begin : g_plain
+    assign head_valid   = !empty;
+    assign head_data    = stored_head;
+    assign pass_through = 1'b0;
+  end
+
+  assign store         = push && !pass_through;
+  assign release_entry = pop && !pass_through;
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      entries[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (store) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (release_entry) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(store) - COUNT_BITS'(release_entry);
+    end
+  end
+
+  // Overflow and underflow checks
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(store && !release_entry && count == COUNT_BITS'(DEPTH)))
+        else $error("vpi_fifo overflow");
+      assert (!(pop && !head_valid))
+        else $error("vpi_fifo pop while empty");
+    end
+  end
+
+endmodule

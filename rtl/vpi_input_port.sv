@@ -1,0 +1,261 @@
+// ============================================================================
+// vpi_input_port.sv: element packer, repeat counter and port FIFO
+// ============================================================================
+
+module vpi_input_port
+  import vpi_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         stream_push,
+  input  logic         stream_from_feed,
+  input  logic [1:0]   stream_element,
+  input  logic [1:0]   stream_repeat,
+  output logic         stream_full,
+  output logic         stream_done,
+  input  logic         line_valid,
+  input  logic [127:0] line_data,
+  input  logic         line_last,
+  output logic         line_credit,
+  input  logic         feed_valid,
+  input  logic [255:0] feed_data,
+  input  logic         feed_half,
+  input  logic         feed_last,
+  output logic         feed_pop,
+  output logic         fabric_valid,
+  input  logic         fabric_ready,
+  output logic [255:0] fabric_data
+);
+
+  localparam int LINE_QUEUE_DEPTH = 4;
+  localparam int VECTOR_COUNT_BITS = $clog2(PORT_FIFO_DEPTH + 1);
+
+  // --------------------------------------------------------------------------
+  // Stream order
+  // --------------------------------------------------------------------------
+
+  logic       order_valid;
+  logic [4:0] order_head;
+  logic       order_from_feed;
+  logic [1:0] order_element;
+  logic [1:0] order_repeat;
+  logic [1:0] order_count;
+  logic       order_pop;
+
+  vpi_fifo #(
+    .WIDTH (5),
+    .DEPTH (2)
+  ) u_order (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (stream_push),
+    .push_data  ({stream_from_feed, stream_element, stream_repeat}),
+    .pop        (order_pop),
+    .head_valid (order_valid),
+    .head_data  (order_head),
+    .count      (order_count)
+  );
+
+  assign {order_from_feed, order_element, order_repeat} = order_head;
+  assign stream_full = (order_count == 2'd2);
+
+  // --------------------------------------------------------------------------
+  // Line queue
+  // --------------------------------------------------------------------------
+
+  // The scratchpad engine holds one credit per entry, so pushes never
+  // overflow. A credit goes back as soon as a line leaves.
+  logic         queue_valid;
+  logic [128:0] queue_head;
+  logic         queue_pop;
+
+  vpi_fifo #(
+    .WIDTH  (129),
+    .DEPTH  (LINE_QUEUE_DEPTH),
+    .BYPASS (1'b1)
+  ) u_line_queue (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (line_valid),
+    .push_data  ({line_last, line_data}),
+    .pop        (queue_pop),
+    .head_valid (queue_valid),
+    .head_data  (queue_head),
+    .count      ()
+  );
+
+  assign line_credit = queue_pop;
+
+  // --------------------------------------------------------------------------
+  // Chunk register
+  // --------------------------------------------------------------------------
+
+  // A chunk is one line, a pair of lines (repeat 1) or one feed beat. Each
+  // output vector takes a segment of 256 >> repeat bits from it. The one
+  // exception is a 64-bit element repeated 8 times, which spans two vectors,
+  // so its segment is the whole element and is issued twice.
+  logic [255:0] chunk_data;
+  logic [1:0]   chunk_halves;
+  logic         chunk_last;
+  logic [1:0]   chunk_element;
+  logic [1:0]   chunk_repeat;
+  logic [2:0]   chunk_segment;
+  logic         chunk_complete;
+  logic [2:0]   final_segment;
+  logic         vector_space;
+  logic         emit;
+  logic         chunk_consumed;
+  logic         chunk_open;
+  logic         chunk_pairing;
+  logic         load_line;
+  logic         load_beat;
+
+  logic [VECTOR_COUNT_BITS-1:0] vector_count;
+
+  assign chunk_complete = (chunk_halves == 2'd2)
+                       || (chunk_halves == 2'd1 && (chunk_last || chunk_repeat != 2'd0));
+
+  always_comb begin
+    case (chunk_repeat)
+      2'd0:    final_segment = 3'd0;
+      2'd1:    final_segment = (chunk_halves == 2'd2) ? 3'd1 : 3'd0;
+      2'd2:    final_segment = (chunk_halves == 2'd2) ? 3'd3 : 3'd1;
+      default: final_segment = (chunk_halves == 2'd2) ? 3'd7 : 3'd3;
+    endcase
+  end
+
+  assign vector_space   = (vector_count != VECTOR_COUNT_BITS'(PORT_FIFO_DEPTH));
+  assign emit           = chunk_complete && vector_space;
+  assign chunk_consumed = emit && (chunk_segment == final_segment);
+  assign chunk_open     = (chunk_halves == 2'd0) || chunk_consumed;
+  assign chunk_pairing  = (chunk_halves == 2'd1) && !chunk_complete;
+
+  assign load_line = order_valid && !order_from_feed && queue_valid && (chunk_open || chunk_pairing);
+  assign load_beat = order_valid && order_from_feed && feed_valid && chunk_open;
+  assign queue_pop = load_line;
+  assign feed_pop  = load_beat;
+  assign order_pop = (load_line && queue_head[128]) || (load_beat && feed_last);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chunk_halves  <= 2'd0;
+      chunk_segment <= 3'd0;
+    end else if (load_line && chunk_pairing) begin
+      chunk_halves <= 2'd2;
+    end else if (load_line) begin
+      chunk_halves  <= 2'd1;
+      chunk_segment <= 3'd0;
+    end else if (load_beat) begin
+      chunk_halves  <= feed_half ? 2'd1 : 2'd2;
+      chunk_segment <= 3'd0;
+    end else if (chunk_consumed) begin
+      chunk_halves <= 2'd0;
+    end else if (emit) begin
+      chunk_segment <= chunk_segment + 3'd1;
+    end
+  end
+
+  // Unused high halves are zero, which gives the zero fill of a short
+  // final vector.
+  always_ff @(posedge clk) begin
+    if (load_line && chunk_pairing) begin
+      chunk_data[255:128] <= queue_head[127:0];
+      chunk_last          <= queue_head[128];
+    end else if (load_line) begin
+      chunk_data    <= {128'd0, queue_head[127:0]};
+      chunk_last    <= queue_head[128];
+      chunk_element <= order_element;
+      chunk_repeat  <= order_repeat;
+    end else if (load_beat) begin
+      chunk_data    <= {feed_half ? 128'd0 : feed_data[255:128], feed_data[127:0]};
+      chunk_last    <= feed_last;
+      chunk_element <= order_element;
+      chunk_repeat  <= order_repeat;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Segment select and expansion
+  // --------------------------------------------------------------------------
+
+  logic [255:0] segment_data;
+  logic [255:0] vector;
+
+  always_comb begin
+    case (chunk_repeat)
+      2'd0:    segment_data = chunk_data;
+      2'd1:    segment_data = {128'd0, chunk_data[128 * chunk_segment[0]   +: 128]};
+      2'd2:    segment_data = {192'd0, chunk_data[64  * chunk_segment[1:0] +: 64]};
+      default: segment_data = (chunk_element == 2'd3)
+                            ? {192'd0, chunk_data[64 * chunk_segment[2:1] +: 64]}
+                            : {224'd0, chunk_data[32 * chunk_segment      +: 32]};
+    endcase
+  end
+
+  // Output element j is segment element j >> repeat
+  always_comb begin
+    vector = segment_data;
+    for (int element = 0; element < 4; element++) begin
+      for (int repeat_code = 1; repeat_code < 4; repeat_code++) begin
+        if (chunk_element == 2'(element) && chunk_repeat == 2'(repeat_code)) begin
+          for (int bit_index = 0; bit_index < 256; bit_index++) begin
+            vector[bit_index] = segment_data[((bit_index >> (3 + element + repeat_code)) << (3 + element))
+                                             + (bit_index % (8 << element))];
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port FIFO and output register
+  // --------------------------------------------------------------------------
+
+  logic         fifo_valid;
+  logic [256:0] fifo_head;
+  logic         output_load;
+  logic         output_from_fifo;
+  logic         output_from_packer;
+  logic         output_last;
+
+  assign output_load        = !fabric_valid || fabric_ready;
+  assign output_from_fifo   = output_load && fifo_valid;
+  assign output_from_packer = output_load && !fifo_valid && emit;
+
+  vpi_fifo #(
+    .WIDTH (257),
+    .DEPTH (PORT_FIFO_DEPTH)
+  ) u_vector_fifo (
+    .clk        (clk),
+    .reset      (reset),
+    .push       (emit && !output_from_packer),
+    .push_data  ({chunk_last && chunk_consumed, vector}),
+    .pop        (output_from_fifo),
+    .head_valid (fifo_valid),
+    .head_data  (fifo_head),
+    .count      (vector_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fabric_valid <= 1'b0;
+      stream_done  <= 1'b0;
+    end else begin
+      if (output_load) begin
+        fabric_valid <= fifo_valid || emit;
+      end
+      stream_done <= fabric_valid && fabric_ready && output_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_from_fifo) begin
+      fabric_data <= fifo_head[255:0];
+      output_last <= fifo_head[256];
+    end else if (output_from_packer) begin
+      fabric_data <= vector;
+      output_last <= chunk_last && chunk_consumed;
+    end
+  end
+
+endmodule
