@@ -1,0 +1,376 @@
+..
+   ==========================================================================
+   design_review.rst: review findings, fixes and covering runs
+   ==========================================================================
+
+=========================
+Auger-VPI design review
+=========================
+
+1. Findings
+===========
+
+The plan of Auger-VPI was reviewed twice for faults before design work,
+against its requirements.  Each finding below gives a failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it.  A high finding is a deadlock, lost or repeated data, or a layout that
+cannot be built.  A medium finding misses a stated rate, budget or balance.
+Section numbers refer to *Auger-VPI specification* unless another document is
+named.  No covering test or run has been executed yet.
+
+1.1 First review
+----------------
+
+The findings of the first review are listed in the table below.  Finding L4
+is the fault of R2, found a second time, and is covered by the R2 row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 22 8
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - high
+     - Bank 0 is read in cycles 0 to 255 while bank 1 must take 256 new
+       lines, but the feed named only ports and the drain went only to the
+       top.  AXI4 brings a quarter of what four partitions read.
+     - Banks fill from the partition's output port and from the feed with a
+       bank destination, under a swap interlock.  Sustained streams reuse a
+       fill through rows with stride 0 (section 2.3).
+     - Workload run with at least two bank swaps per partition in its window
+       at 512 bits per cycle.  A late fill stalls only its partition.
+     - not run yet
+   * - R2
+     - high
+     - Write stream W0 sends 6 of 16 W beats and its fabric output stalls.
+       W bursts cannot interleave, so W1 waits, and a fabric node that needs
+       both outputs deadlocks.
+     - A burst's AW is issued only when all its data is in a block of the
+       memory buffer, so W never waits on the fabric (row C1, section 2.6).
+     - Memory run with two write streams from different partitions, one
+       stalled mid-burst for 200 cycles, under an AXI4 checker.  AXI4 Murphi
+       model with an in-order W channel and a stalling source.
+     - not run yet
+   * - R3
+     - medium
+     - The last queued read k is in the macro's pipeline when beat k+1 finds
+       the count at 0 and bypasses.  Both reach the crossbar register in one
+       cycle and can swap.
+     - Bypass only with an empty queue and no read of the stream in flight.
+       The count falls when data leaves the read-data register, which wins at
+       the crossbar (section 2.5).
+     - Recurrence run lining up the last queued read with a new beat at
+       offsets -1, 0 and +1, checking order and one beat per port per cycle.
+     - not run yet
+   * - R4
+     - medium
+     - Stream R2 has a backlog and a ready consumer while the consumer of R0
+       stalls.  Both need the one write port, so R2 gets half rate and its
+       output port stalls with its consumer ready.
+     - A contested write port goes first to streams whose input port has
+       credit.  The loser waits in its arm receive register.
+     - Recurrence run asserting that fabric_out2_ready stays high while
+       fabric_in4_ready is high.
+     - not run yet
+   * - R5
+     - medium
+     - With 16 buffer entries per stream and 20 cycles of L2 latency a lone
+       stream gets 16 x 128 / 38 = 54 bits per cycle, against a claim of one
+       256-bit beat per cycle for each top-fed stream.
+     - The buffer is shared in blocks reserved at AR (row S1).  Memory
+       streams share AXI4's 128 bits per cycle, and the one-beat claim is
+       kept for recurrence streams.
+     - Memory run, one stream at 20 and at 60 cycles of latency reaching at
+       least 0.9 R beats per cycle, and two streams with one stalled.
+     - not run yet
+   * - L1
+     - high
+     - The shift phase ring is not scanned and no reset reaches clk_test, so
+       it starts at X in simulation and at 0000 or 1111 in silicon.  The first
+       phase after capture is unknown and each phase crossing breaks.
+     - A 2-bit counter with a decoder is loaded with phase 0 next while
+       scan_enable is low.  scan_enable changes only with clk_test stopped.
+       Latch types follow from the order 0, 1, 2, 3 (section 5.3).
+     - Netlist simulation from an X generator state: one capture pulse,
+       then load, capture and unload through all chains, each captured bit
+       unloaded once and in order.
+     - not run yet
+   * - L2
+     - high
+     - A read has returned 4 of 16 beats and a write has sent 6 of 16 when
+       rst_core_n asserts.  After release, stale R beats fill a new block and
+       an old B response completes a new stream.
+     - rst_core_n is the AXI4 interface reset and the L2 slice's port is
+       reset with it.  RREADY and BREADY are low in reset.  *Auger-VPI
+       integration notes* state the rule.
+     - reset_core run asserting rst_core_n in every beat of a read and a
+       write burst, with the L2 model reset with it.  No pre-reset data
+       reaches the fabric.
+     - not run yet
+   * - L3
+     - high
+     - With both crossing pointers at 5, rst_reg_n alone sends the write
+       pointer to 0 through a three-bit Gray change, and the core re-runs
+       three old descriptors.  During a core-only reset reg_ack still
+       acknowledges command writes.
+     - Each reset is synchronized into both domains and clears both
+       pointers, and either discards undispatched commands.  Core registers
+       wait for the core-ready flag.  Minimum reset lengths are derived
+       (section 3.3).
+     - reset_reg run at every pointer value from 0 to 7 with commands in
+       flight, and a register write in the first clk_reg cycle after
+       release.  Every acknowledged command runs at most once.
+     - not run yet
+   * - L5
+     - medium
+     - The partitions take the pipelined reset two edges after the top, so an
+       output port accepts a beat whose destination is already in reset, and
+       a descriptor sent at release reaches a partition still in reset.
+     - The top's core logic takes its reset from a tap at the partitions'
+       depth of 3.  desc_ready is low in reset.  The pipeline counts in the
+       minimum length.
+     - reset_core run releasing rst_core_n in each cycle of drain, feed and
+       descriptor traffic, asserting that no port handshakes in reset.  A
+       command queued during reset completes on u_partition3.
+     - not run yet
+   * - B1
+     - high
+     - A 22 um corridor gives 801 M4 and M6 tracks, about 600 after routing
+       adjustment, against 630 wires plus the near partition's nets.
+     - The corridor is sized from its wire list at no more than 68% of the
+       tracks (section 6.5, and row D2).  The west arm runs its far buses on
+       M7 over the near partition.
+     - Top global route with zero overflow in the corridor, and the
+       floorplan check holding the corridor width.
+     - not run yet
+   * - B2
+     - high
+     - Inner-band logic needs about 49 um of depth over 95 um, but about
+       36 um is left beside the 88 um bank band.  The 95 um-tall east
+       variant cannot hold 84 um banks with 10 um halos.
+     - Each variant is floorplanned separately from the first synthesis,
+       with halos of at most 5.5 um (section 6.2).
+     - Floorplan check after global placement of both variants, with region
+       density at most 60%, legal placement and no overflow.
+     - not run yet
+   * - B3
+     - medium
+     - The 774 port buffers of one partition edge need 209 um of row, and a
+       95 um row holds 351 of them.
+     - A band of five rows (1.35 um) along each fabric edge, in pin order.
+       The 3,096 buffers count in the top's 16,000 cells.
+     - Top placement check, the sign-off electrical checks, and the
+       floorplan check of the band.
+     - not run yet
+   * - B4
+     - medium
+     - The top's port buffer (26 to 35 ps at SS) sits in series with the
+       partition's fabric port, so a partition closed at 355 ps fails at the
+       top.
+     - The partition's fabric ports carry 400 ps (section 7.2).
+     - Flat timing at SS and FF with 355 ps at the top's fabric ports.
+     - not run yet
+   * - B5
+     - medium
+     - Partition chains are at least 816 flops long, and eight top chains of
+       400 to 480 flops cannot balance a phase group.
+     - The number of top chains per phase is set from the synthesized flop
+       counts, each chain within one flop of the partition's length (and
+       row D3).
+     - Chain-length report per phase group from the stitched netlist, and
+       the shift simulation through every chain.
+     - not run yet
+
+1.2 Second review
+-----------------
+
+The cases of the second review are listed in the table below, with the fixes
+as settled in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 22 8
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - high
+     - Stream A (L2 to port 0, 1,000 beats) runs alone and reserves all 128
+       entries.  The fabric stops taking port 0 until port 1 has data.
+       Stream B (L2 to port 1), dispatched later, cannot issue an AR, so
+       A and B wait for each other.
+     - The buffer is 8 blocks of 16 entries, one per burst.  A slot reserves
+       a block only if one free block remains after it for every other slot
+       that holds none, so a lone stream holds at most 5 (section 2.6).
+     - Memory run in which A fills and stalls port 0 and B is dispatched
+       later: B completes, then A.  Buffer Murphi model, with and without
+       the rule.
+     - not run yet
+   * - S2
+     - high
+     - Feed beats for a bank had no credits and no landing buffer.  A
+       recurrence fill at one beat per cycle meets a bank that writes one
+       line per cycle, and an L2 fill meets a bank held by the interlock.
+       The feed receiver must drop the beat or block both ports and the
+       arm's feed.
+     - Each bank has credits and a landing buffer of 4 entries, and a credit
+       returns only when both lines of its beat are written.  Each partition
+       has a feed bus of its own (section 2.4).
+     - Directed case with a bank fill from the feed at one beat per cycle and
+       a fill held by the interlock, while the partition's ports keep
+       streaming.  No bench run carries it yet.
+     - not run yet
+   * - S3
+     - high
+     - rst_reg_n alone, while the core streams, reaches the crossing's read
+       pointer and the queue at any point in a clk_core cycle.  Some flops
+       take the reset and others do not, and an engine can re-run its last
+       descriptor to old L2 addresses.  rst_core_n does the same to clk_reg
+       logic.
+     - Each reset synchronizer has two plain flops after the two
+       clear-able ones, so assertion is synchronous too.  The cycles count in
+       the minimum length (section 3.3).
+     - reset_reg and reset_both runs, with resets asserted in each cycle of a
+       crossing transfer, and the sign-off crossing check of the
+       synchronizers.
+     - not run yet
+   * - S4
+     - high
+     - The fabric adds ports 0 and 1.  D1 and D2 (L2 to port 0) are queued
+       before D3 (L2 to port 1).  D1 stalls for lack of port 1 data, D2 waits
+       for port 0 at the head of an in-order queue, and D3 never starts.
+     - Order is kept per resource only, and the dispatcher passes over a
+       descriptor whose resources are busy (*Auger-VPI interface*, section
+       4.4).
+     - Memory run with D1, D2 and D3 as above: D3 starts, then D1 and D2
+       complete.
+     - not run yet
+   * - S5
+     - high
+     - The far south partition's bus turns north from the corridor into a
+       12 um channel, because its pins were on its west edge.  At 68% the
+       channel holds 524 tracks on M3, M5 and M7 before straps, clocks and
+       repeaters, against 630 wires.
+     - All top-facing pins of the north variant lie on its south edge, in the
+       western half, so its buses enter straight from the corridor and no bus
+       turns into a channel (section 6.5).
+     - Top global route with zero overflow in the corridor and the channels,
+       and the floorplan check of pin sides.
+     - not run yet
+   * - S6
+     - medium
+     - A write burst was issued only when its data filled the output port
+       FIFO.  At depth 2 the burst-ready and credit loop gives 4 AXI beats in
+       7 cycles (57%), and depth 6 gives 80%, so the write rate depended on
+       PORT_FIFO_DEPTH.
+     - Write data is staged in the memory buffer in 16-beat bursts, whatever
+       the FIFO depth (row C1).
+     - Memory run with a lone write stream at 0.9 W beats per cycle or more.
+       The bench checks the built depth only, and the other depths rest on
+       the derivation in section 2.6.
+     - not run yet
+
+1.3 Changes to the plan
+-----------------------
+
+The changes the project made to the plan are listed in the table below.  Each
+was asked the review's question of which failing case it avoids, and whether
+it opens a new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 22 8
+
+   * - Row
+     - Severity
+     - Failing case avoided
+     - Change, and the new cases it was checked for
+     - Covered by
+     - Result
+   * - C1
+     - medium
+     - Case S6, and the burst length of 2 x PORT_FIFO_DEPTH beats that
+       followed from the drain's burst-ready signal.
+     - The drain's burst-ready is removed, and write data is staged in the
+       memory buffer.  A stalled write stream holds at most a partly staged
+       block, which the starvation rule allows for, and its AW waits until
+       the block is complete, so W still does not wait on the fabric.
+     - Memory run (R2 and S6 cases), and the buffer Murphi model with write
+       staging and W order.
+     - not run yet
+   * - C2
+     - medium
+     - Two recurrence streams into the two partitions of one arm each need
+       one beat per cycle, and a feed bus shared by the arm gives each half.
+     - Each partition has a feed bus of its own.  The extra 265 wires per
+       partition are counted in the corridor (section 6.5).
+     - Directed case with recurrence streams into u_partition0 and
+       u_partition1 at once, each at one beat per cycle.
+     - not run yet
+   * - C3
+     - medium
+     - With one read slot per input port, a port that ends a stream on bank
+       0 and starts the next on bank 1 loses the descriptor load cycles at
+       every swap, and the workload falls below 512 bits per cycle.
+     - Each input port has two read slots, the running stream and the next
+       (section 2.3).
+     - Workload run.
+     - not run yet
+
+1.4 Found in the specification
+------------------------------
+
+The faults listed in the table below were found while deriving the figures
+of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 22 8
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - D1
+     - medium
+     - A recurrence stream runs with the fabric always ready.  The drain
+       credit loop is 4 cycles (section 2.4), and 2 credits allow 2 beats in
+       4 cycles, so the stream runs at half the stated one beat per cycle.
+     - None yet.  Four drain credits, with four entries in each drain
+       receiver, meet the rate.  This changes *Auger-VPI interface*, section
+       7 and the package constant DRAIN_CREDITS.
+     - Recurrence run with a long stream, checking one beat per cycle.
+     - open, not run yet
+   * - D2
+     - high
+     - With all top-facing pins of the north variant on its south edge,
+       u_partition0's 652 wires join u_partition1's 652 in the corridor
+       between u_partition0's pin segment and the bend.  At 68% the 1,304
+       wires need 52.6 um, against the 25 to 30 um planned.
+     - The corridor is 53 um wide along the whole arm, and the top's outline
+       is derived from it (sections 6.1 and 6.5).
+     - Top global route with zero overflow in the corridor, and the
+       floorplan check holding the corridor width.
+     - not run yet
+   * - D3
+     - medium
+     - The estimated 9,442 top flops in the 8 top chains of *Auger-VPI
+       interface*, section 2.1 give 1,180 flops per chain against partition
+       chains of 1,384, a spread of 204 flops.  Balance within one flop is
+       possible only when the top's total lies within N flops of N x 1,384.
+     - None yet.  The chain count is set from the synthesized flop counts,
+       and a spread that remains is listed as an open item with its figure
+       (section 5.4).
+     - Chain-length report per phase group from the stitched netlist.
+     - open, not run yet
