@@ -1,0 +1,195 @@
+// ============================================================================
+// vpi_reg_port.sv: register port and status synchronizers on clk_reg
+// ============================================================================
+
+module vpi_reg_port
+  import vpi_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         core_reset,
+
+  input  logic         reg_req,
+  input  logic         reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]  reg_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+
+  output logic         push_valid,
+  output logic [127:0] push_data,
+  input  logic         push_full,
+
+  output logic         bist_request,
+  output logic [31:0]  bist_seed,
+
+  input  logic         core_ready,
+  input  logic         descriptor_error,
+  input  logic         axi_error,
+  input  logic         bist_running,
+  input  logic         bist_done,
+  input  logic [13:0]  bist_fail,
+  input  logic [15:0]  done_gray
+);
+
+  logic        either_reset;
+
+  logic [31:0] command [4];
+  logic [31:0] seed_register;
+  logic [15:0] pushed_count;
+  logic        bist_outstanding;
+
+  logic [4:0]  status_synced;
+  logic        core_ready_synced;
+  logic        error_synced;
+  logic        axi_error_synced;
+  logic        running_synced;
+  logic        done_synced;
+  logic        done_reported;
+  logic [13:0] fail_held;
+  logic [15:0] done_gray_synced;
+  logic [15:0] done_count;
+
+  logic [13:0] word;
+  logic        is_core;
+  logic        accept;
+  logic        complete;
+  logic [31:0] read_value;
+
+  assign either_reset = reset || core_reset;
+
+  // ==========================================================================
+  // Status from the core domain
+  // ==========================================================================
+
+  vpi_sync #(.WIDTH(5)) u_status_sync (
+    .clk      (clk),
+    .reset    (either_reset),
+    .async_in ({bist_done, bist_running, axi_error, descriptor_error, core_ready}),
+    .sync_out (status_synced)
+  );
+
+  assign core_ready_synced = status_synced[0];
+  assign error_synced      = status_synced[1];
+  assign axi_error_synced  = status_synced[2];
+  assign running_synced    = status_synced[3];
+  assign done_synced       = status_synced[4];
+
+  vpi_sync #(.WIDTH(16)) u_done_sync (
+    .clk      (clk),
+    .reset    (either_reset),
+    .async_in (done_gray),
+    .sync_out (done_gray_synced)
+  );
+
+  // The fail flags are static once done is set in the core, so they are
+  // captured without a synchronizer on the rising edge of the synchronized
+  // done, and done is reported one cycle later.
+  always_ff @(posedge clk) begin
+    if (either_reset) begin
+      done_reported <= 1'b0;
+      fail_held     <= '0;
+      done_count    <= '0;
+    end else begin
+      done_reported <= done_synced;
+      if (done_synced && !done_reported)
+        fail_held <= bist_fail;
+      for (int i = 0; i < 16; i++)
+        done_count[i] <= ^(done_gray_synced >> i);
+    end
+  end
+
+  // ==========================================================================
+  // Request and acknowledge
+  // ==========================================================================
+
+  assign word    = reg_addr[15:2];
+  assign is_core = (word == ADDR_CMD_PUSH[15:2]) || (word == ADDR_BIST_CTRL[15:2]);
+
+  assign accept = reg_req && !reg_ack
+               && (!is_core || (core_ready_synced
+                                && !(reg_write && (word == ADDR_CMD_PUSH[15:2]) && push_full)));
+
+  assign complete = reg_req && reg_ack;
+
+  always_comb begin
+    case (word)
+      ADDR_ID[15:2]:          read_value = BLOCK_ID;
+      ADDR_STATUS[15:2]:      read_value = {27'd0, axi_error_synced, done_reported, running_synced,
+                                            error_synced, core_ready_synced};
+      ADDR_CMD0[15:2]:        read_value = command[0];
+      ADDR_CMD1[15:2]:        read_value = command[1];
+      ADDR_CMD2[15:2]:        read_value = command[2];
+      ADDR_CMD3[15:2]:        read_value = command[3];
+      ADDR_CMD_PUSHED[15:2]:  read_value = {16'd0, pushed_count};
+      ADDR_CMD_DONE[15:2]:    read_value = {16'd0, done_count};
+      ADDR_BIST_SEED[15:2]:   read_value = seed_register;
+      ADDR_BIST_STATUS[15:2]: read_value = {14'd0, running_synced, done_reported, 2'd0,
+                                            done_reported ? fail_held : 14'd0};
+      default:                read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reg_ack   <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      reg_ack <= accept;
+      if (accept)
+        reg_rdata <= reg_write ? 32'd0 : read_value;
+    end
+  end
+
+  // ==========================================================================
+  // Register writes
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 4; i++)
+        command[i] <= 32'd0;
+      seed_register <= 32'd0;
+    end else if (complete && reg_write) begin
+      for (int i = 0; i < 4; i++)
+        if (word == ADDR_CMD0[15:2] + 14'(i))
+          command[i] <= reg_wdata;
+      if (word == ADDR_BIST_SEED[15:2])
+        seed_register <= reg_wdata;
+    end
+  end
+
+  // Command push
+  assign push_valid = complete && reg_write && (word == ADDR_CMD_PUSH[15:2]);
+  assign push_data  = {command[3], command[2], command[1], command[0]};
+
+  always_ff @(posedge clk) begin
+    if (either_reset)
+      pushed_count <= 16'd0;
+    else if (push_valid)
+      pushed_count <= pushed_count + 16'd1;
+  end
+
+  // BIST start
+  // A start is taken only when no earlier one is on its way to the core,
+  // so the held seed is stable whenever the core samples it.
+  always_ff @(posedge clk) begin
+    if (either_reset) begin
+      bist_request     <= 1'b0;
+      bist_outstanding <= 1'b0;
+      bist_seed        <= 32'd0;
+    end else begin
+      if (complete && reg_write && (word == ADDR_BIST_CTRL[15:2]) && reg_wdata[0]
+          && !bist_outstanding && !running_synced) begin
+        bist_request     <= !bist_request;
+        bist_outstanding <= 1'b1;
+        bist_seed        <= seed_register;
+      end else if (running_synced) begin
+        bist_outstanding <= 1'b0;
+      end
+    end
+  end
+
+endmodule
