@@ -7,6 +7,7 @@ module vpi_desc_intake
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
   input  logic        desc_valid,
   output logic        desc_ready,
   input  logic [63:0] desc_data,
@@ -33,6 +34,7 @@ module vpi_desc_intake
   logic        held_valid;
   logic [56:0] held;
   logic        held_next;
+  logic        held_clock;
   logic        accept;
   logic        resource_free;
   logic [2:0]  kind;
@@ -98,10 +100,15 @@ module vpi_desc_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_valid && desc_ready) begin
-      held <= desc_data[56:0];
-    end
+  vpi_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (desc_valid && desc_ready),
+    .test_enable (test_enable),
+    .clk_gated   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held <= desc_data[56:0];
   end
 
 endmodule

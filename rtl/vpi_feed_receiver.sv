@@ -7,6 +7,7 @@ module vpi_feed_receiver
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         feed_valid,
   input  logic [3:0]   feed_tag,
   input  logic [255:0] feed_data,
@@ -30,6 +31,7 @@ module vpi_feed_receiver
   logic         beat_valid;
   logic [3:0]   beat_tag;
   logic [255:0] beat_data;
+  logic         beat_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -39,11 +41,16 @@ module vpi_feed_receiver
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (feed_valid) begin
-      beat_tag  <= feed_tag;
-      beat_data <= feed_data;
-    end
+  vpi_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (feed_valid),
+    .test_enable (test_enable),
+    .clk_gated   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_tag  <= feed_tag;
+    beat_data <= feed_data;
   end
 
   // --------------------------------------------------------------------------
@@ -55,19 +62,20 @@ module vpi_feed_receiver
   for (genvar port = 0; port < 2; port++) begin : g_port_landing
     logic [257:0] head;
 
-    vpi_fifo #(
+    vpi_gated_fifo #(
       .WIDTH  (258),
       .DEPTH  (PORT_LANDING_DEPTH),
       .BYPASS (1'b1)
     ) u_landing (
-      .clk        (clk),
-      .reset      (reset),
-      .push       (beat_valid && beat_tag[1:0] == 2'(port)),
-      .push_data  ({beat_tag[3:2], beat_data}),
-      .pop        (port_pop[port]),
-      .head_valid (port_valid[port]),
-      .head_data  (head),
-      .count      ()
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .push        (beat_valid && beat_tag[1:0] == 2'(port)),
+      .push_data   ({beat_tag[3:2], beat_data}),
+      .pop         (port_pop[port]),
+      .head_valid  (port_valid[port]),
+      .head_data   (head),
+      .count       ()
     );
 
     assign port_data[port] = head[255:0];
@@ -78,19 +86,20 @@ module vpi_feed_receiver
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank_landing
     logic [257:0] head;
 
-    vpi_fifo #(
+    vpi_gated_fifo #(
       .WIDTH  (258),
       .DEPTH  (BANK_LANDING_DEPTH),
       .BYPASS (1'b1)
     ) u_landing (
-      .clk        (clk),
-      .reset      (reset),
-      .push       (beat_valid && beat_tag[1:0] == 2'(bank + 2)),
-      .push_data  ({beat_tag[3:2], beat_data}),
-      .pop        (bank_pop[bank]),
-      .head_valid (bank_valid[bank]),
-      .head_data  (head),
-      .count      ()
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .push        (beat_valid && beat_tag[1:0] == 2'(bank + 2)),
+      .push_data   ({beat_tag[3:2], beat_data}),
+      .pop         (bank_pop[bank]),
+      .head_valid  (bank_valid[bank]),
+      .head_data   (head),
+      .count       ()
     );
 
     assign bank_data[bank] = head[255:0];

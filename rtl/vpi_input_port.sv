@@ -7,6 +7,8 @@ module vpi_input_port
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
+  input  logic         test_enable,
   input  logic         stream_push,
   input  logic         stream_from_feed,
   input  logic [1:0]   stream_element,
@@ -69,19 +71,20 @@ module vpi_input_port
   logic [128:0] queue_head;
   logic         queue_pop;
 
-  vpi_fifo #(
+  vpi_gated_fifo #(
     .WIDTH  (129),
     .DEPTH  (LINE_QUEUE_DEPTH),
     .BYPASS (1'b1)
   ) u_line_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (line_valid),
-    .push_data  ({line_last, line_data}),
-    .pop        (queue_pop),
-    .head_valid (queue_valid),
-    .head_data  (queue_head),
-    .count      ()
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .push        (line_valid),
+    .push_data   ({line_last, line_data}),
+    .pop         (queue_pop),
+    .head_valid  (queue_valid),
+    .head_data   (queue_head),
+    .count       ()
   );
 
   assign line_credit = queue_pop;
@@ -155,24 +158,55 @@ module vpi_input_port
     end
   end
 
-  // Unused high halves are zero, which gives the zero fill of a short
-  // final vector.
   always_ff @(posedge clk) begin
-    if (load_line && chunk_pairing) begin
-      chunk_data[255:128] <= queue_head[127:0];
-      chunk_last          <= queue_head[128];
-    end else if (load_line) begin
-      chunk_data    <= {128'd0, queue_head[127:0]};
-      chunk_last    <= queue_head[128];
-      chunk_element <= order_element;
-      chunk_repeat  <= order_repeat;
+    if (load_line) begin
+      chunk_last <= queue_head[128];
     end else if (load_beat) begin
-      chunk_data    <= {feed_half ? 128'd0 : feed_data[255:128], feed_data[127:0]};
-      chunk_last    <= feed_last;
+      chunk_last <= feed_last;
+    end
+    if ((load_line && !chunk_pairing) || load_beat) begin
       chunk_element <= order_element;
       chunk_repeat  <= order_repeat;
     end
   end
+
+  // Chunk data halves
+  logic         chunk_low_clock;
+  logic         chunk_high_clock;
+  logic [127:0] chunk_low;
+  logic [127:0] chunk_high;
+
+  vpi_clock_gate u_chunk_low_gate (
+    .clk         (clk),
+    .enable      ((load_line && !chunk_pairing) || load_beat),
+    .test_enable (test_enable),
+    .clk_gated   (chunk_low_clock)
+  );
+
+  vpi_clock_gate u_chunk_high_gate (
+    .clk         (clk),
+    .enable      (load_line || load_beat),
+    .test_enable (test_enable),
+    .clk_gated   (chunk_high_clock)
+  );
+
+  always_ff @(posedge chunk_low_clock) begin
+    chunk_low <= load_beat ? feed_data[127:0] : queue_head[127:0];
+  end
+
+  // A first line clears the high half and a second line fills it. Unused
+  // high halves are zero, which gives the zero fill of a short final vector.
+  always_ff @(posedge chunk_high_clock) begin
+    if (load_beat) begin
+      chunk_high <= feed_half ? 128'd0 : feed_data[255:128];
+    end else if (chunk_pairing) begin
+      chunk_high <= queue_head[127:0];
+    end else begin
+      chunk_high <= 128'd0;
+    end
+  end
+
+  assign chunk_data = {chunk_high, chunk_low};
 
   // --------------------------------------------------------------------------
   // Segment select and expansion
@@ -217,45 +251,60 @@ module vpi_input_port
   logic         output_from_fifo;
   logic         output_from_packer;
   logic         output_last;
+  logic         output_clock;
 
   assign output_load        = !fabric_valid || fabric_ready;
   assign output_from_fifo   = output_load && fifo_valid;
   assign output_from_packer = output_load && !fifo_valid && emit;
 
-  vpi_fifo #(
+  vpi_gated_fifo #(
     .WIDTH (257),
     .DEPTH (PORT_FIFO_DEPTH)
   ) u_vector_fifo (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (emit && !output_from_packer),
-    .push_data  ({chunk_last && chunk_consumed, vector}),
-    .pop        (output_from_fifo),
-    .head_valid (fifo_valid),
-    .head_data  (fifo_head),
-    .count      (vector_count)
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .push        (emit && !output_from_packer),
+    .push_data   ({chunk_last && chunk_consumed, vector}),
+    .pop         (output_from_fifo),
+    .head_valid  (fifo_valid),
+    .head_data   (fifo_head),
+    .count       (vector_count)
   );
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_reset) begin
       fabric_valid <= 1'b0;
-      stream_done  <= 1'b0;
+    end else if (output_load) begin
+      fabric_valid <= fifo_valid || emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_done <= 1'b0;
     end else begin
-      if (output_load) begin
-        fabric_valid <= fifo_valid || emit;
-      end
       stream_done <= fabric_valid && fabric_ready && output_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_from_fifo) begin
-      fabric_data <= fifo_head[255:0];
       output_last <= fifo_head[256];
     end else if (output_from_packer) begin
-      fabric_data <= vector;
       output_last <= chunk_last && chunk_consumed;
     end
+  end
+
+  vpi_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_from_fifo || output_from_packer),
+    .test_enable (test_enable),
+    .clk_gated   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    fabric_data <= fifo_valid ? fifo_head[255:0] : vector;
   end
 
 endmodule

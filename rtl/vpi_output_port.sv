@@ -7,6 +7,8 @@ module vpi_output_port
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
+  input  logic         test_enable,
   input  logic         fabric_valid,
   output logic         fabric_ready,
   input  logic [255:0] fabric_data,
@@ -33,18 +35,19 @@ module vpi_output_port
   // even when the high line is left unused.
   assign pop = vector_pop || (line_take && (line_high || line_final));
 
-  vpi_fifo #(
+  vpi_gated_fifo #(
     .WIDTH (256),
     .DEPTH (PORT_FIFO_DEPTH)
   ) u_fifo (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (accept),
-    .push_data  (fabric_data),
-    .pop        (pop),
-    .head_valid (vector_valid),
-    .head_data  (vector_data),
-    .count      (count)
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .push        (accept),
+    .push_data   (fabric_data),
+    .pop         (pop),
+    .head_valid  (vector_valid),
+    .head_data   (vector_data),
+    .count       (count)
   );
 
   assign line_valid = vector_valid;
@@ -52,11 +55,17 @@ module vpi_output_port
   assign count_next = count + COUNT_BITS'(accept) - COUNT_BITS'(pop);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_reset) begin
       fabric_ready <= 1'b0;
-      line_high    <= 1'b0;
     end else begin
       fabric_ready <= (count_next != COUNT_BITS'(PORT_FIFO_DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_high <= 1'b0;
+    end else begin
       if (pop) begin
         line_high <= 1'b0;
       end else if (line_take) begin

@@ -57,7 +57,15 @@ module vpi_partition (
     reset <= !rst_core_n;
   end
 
-  // Chains are stitched into the netlist after synthesis
+  // The fabric handshake flops clear on the reset input itself, one edge
+  // ahead of the registered reset, so that no vector crosses the fabric
+  // ports in a cycle in which the partition is in reset.
+  logic port_reset;
+
+  assign port_reset = !rst_core_n;
+
+  // Chains are stitched into the netlist after synthesis. scan_enable opens
+  // every storage clock gate so that the chains shift through all flops.
   assign scan_out = 8'h00;
 
   // --------------------------------------------------------------------------
@@ -87,6 +95,7 @@ module vpi_partition (
   vpi_desc_intake u_desc_intake (
     .clk              (clk),
     .reset            (reset),
+    .test_enable      (scan_enable),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_data        (desc_data),
@@ -128,6 +137,7 @@ module vpi_partition (
   vpi_feed_receiver u_feed_receiver (
     .clk         (clk),
     .reset       (reset),
+    .test_enable (scan_enable),
     .feed_valid  (feed_valid),
     .feed_tag    (feed_tag),
     .feed_data   (feed_data),
@@ -162,6 +172,7 @@ module vpi_partition (
   vpi_spad_engine u_spad_engine (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_enable),
     .read_push         (read_push),
     .read_bank         (desc_bank),
     .read_start        (desc_start),
@@ -219,6 +230,8 @@ module vpi_partition (
     vpi_input_port u_input_port (
       .clk              (clk),
       .reset            (reset),
+      .port_reset       (port_reset),
+      .test_enable      (scan_enable),
       .stream_push      (port_push[port]),
       .stream_from_feed (port_from_feed),
       .stream_element   (port_element),
@@ -257,6 +270,8 @@ module vpi_partition (
   vpi_output_port u_output_port (
     .clk          (clk),
     .reset        (reset),
+    .port_reset   (port_reset),
+    .test_enable  (scan_enable),
     .fabric_valid (fabric_out_valid),
     .fabric_ready (fabric_out_ready),
     .fabric_data  (fabric_out_data),
@@ -272,6 +287,7 @@ module vpi_partition (
   vpi_drain_sender u_drain_sender (
     .clk          (clk),
     .reset        (reset),
+    .test_enable  (scan_enable),
     .start        (drain_push),
     .start_count  (desc_count),
     .busy         (drain_busy),

@@ -5,6 +5,7 @@
 module vpi_spad_engine (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic [1:0]   read_push,
   input  logic         read_bank,
   input  logic [7:0]   read_start,
@@ -232,6 +233,7 @@ module vpi_spad_engine (
       end
     end
 
+    // A feed fill writes consecutive lines and ignores stride, length and rows
     always_ff @(posedge clk) begin
       if (fill_push[bank]) begin
         fill_source_feed[bank]  <= fill_from_feed;
@@ -242,14 +244,14 @@ module vpi_spad_engine (
         fill_columns_left[bank] <= fill_length;
         fill_rows_left[bank]    <= fill_rows;
       end else if (fill_write[bank]) begin
-        if (fill_columns_left[bank] == 16'd1) begin
+        if (fill_source_feed[bank] || fill_columns_left[bank] != 16'd1) begin
+          fill_line[bank]         <= fill_line[bank] + 8'd1;
+          fill_columns_left[bank] <= fill_columns_left[bank] - 16'd1;
+        end else begin
           fill_line[bank]         <= fill_row_start[bank] + fill_stride_q[bank];
           fill_row_start[bank]    <= fill_row_start[bank] + fill_stride_q[bank];
           fill_columns_left[bank] <= fill_length_q[bank];
           fill_rows_left[bank]    <= fill_rows_left[bank] - 16'd1;
-        end else begin
-          fill_line[bank]         <= fill_line[bank] + 8'd1;
-          fill_columns_left[bank] <= fill_columns_left[bank] - 16'd1;
         end
       end
     end
@@ -291,6 +293,7 @@ module vpi_spad_engine (
   // sees at most one of them in a cycle.
   for (genvar bank = 0; bank < 2; bank++) begin : g_request
     logic read_here;
+    logic data_clock;
 
     assign read_here = issue_valid && (slot_bank[issue_id] == 1'(bank));
 
@@ -307,10 +310,20 @@ module vpi_spad_engine (
     always_ff @(posedge clk) begin
       if (fill_write[bank]) begin
         request_address[bank] <= fill_line[bank];
-        request_data[bank]    <= fill_write_data[bank];
       end else if (read_here) begin
         request_address[bank] <= slot_line[issue_id];
       end
+    end
+
+    vpi_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (fill_write[bank]),
+      .test_enable (test_enable),
+      .clk_gated   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      request_data[bank] <= fill_write_data[bank];
     end
 
     always_ff @(posedge clk) begin
@@ -367,7 +380,8 @@ module vpi_spad_engine (
 
   assign bist_done = &bank_bist_done;
 
-  // Macro output takes only the bank mux before this register
+  logic line_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       line_valid <= 2'b00;
@@ -378,9 +392,20 @@ module vpi_spad_engine (
 
   always_ff @(posedge clk) begin
     if (tag_valid[1]) begin
-      line_data <= bank_read_data[tag_bank[1]];
       line_last <= tag_last[1];
     end
+  end
+
+  vpi_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (tag_valid[1]),
+    .test_enable (test_enable),
+    .clk_gated   (line_clock)
+  );
+
+  // Macro output takes only the bank mux before this register
+  always_ff @(posedge line_clock) begin
+    line_data <= bank_read_data[tag_bank[1]];
   end
 
 endmodule
