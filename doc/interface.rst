@@ -18,8 +18,11 @@ register port.  Each descriptor names one source and one destination, and
 the block moves the data without further help.
 
 All transfers on valid/ready ports complete on a rising clock edge at which
-both valid and ready are high.  Every output listed in this document is
-driven by a flip-flop unless the table says otherwise.
+both valid and ready are high.  Every output is driven by a flip-flop,
+except axi_arvalid, axi_awvalid, axi_wvalid, axi_rready and axi_bready, which
+are also gated by the rst_core_n pin, and reg_ack, which is also gated by the
+rst_reg_n pin, so that each falls as soon as its reset is asserted.  A data
+output is defined only while its valid is high.
 
 2. Top-level ports
 ==================
@@ -248,7 +251,8 @@ fields of SPAD_FILL and MEM_WRITE are ignored.
 A descriptor is illegal if its kind is 5 to 7, if a SPAD_READ names a bank
 outside the port's partition, if a SPAD_FILL names a bank outside the output
 port's partition, if length or rows is 0, or if a MEM_READ or MEM_WRITE start
-or stride is not a multiple of 256 bytes.  An illegal descriptor moves no
+or stride is not a multiple of 256 bytes, or if a RECUR to a bank carries
+more than 32,767 beats.  An illegal descriptor moves no
 data, counts as completed in CMD_DONE and sets STATUS bit 1.
 
 4.4 Dispatch and order
@@ -360,7 +364,9 @@ bist_fail                out    2       bank 0 and bank 1 failed
 
 Each feed destination starts with its landing buffer's depth in credits (6
 for each port, 4 for each bank).  The top sends a beat only with a credit.
-The drain starts with 4 credits.
+The drain starts with 4 credits.  The top returns each credit one cycle after
+the beat leaves its drain receiver, and the partition sends in the cycle after
+it counts a credit, which sustains one drain beat per cycle.
 
 7.1 Partition descriptor
 ------------------------
@@ -387,4 +393,7 @@ PORT_FEED makes the port's next stream take feed beats until one tagged last.
 BANK_FEED makes the bank's next fill take feed beats for that bank and write
 them to consecutive lines from `start` (stride, length and rows are not used),
 until the beat tagged last.  A beat tagged half writes one line.  OUT_DRAIN sends the next `count` vectors of the
-output port to the drain, the last one tagged with drain_last.
+output port to the drain, the last one tagged with drain_last.  An OUT_DRAIN
+with a count of 0 completes at once with a status_out_done pulse.  The
+partition leaves reset on the clk_core edge after rst_core_n returns high, so
+the top must send nothing in the cycle in which rst_core_n rises.

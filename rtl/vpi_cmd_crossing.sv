@@ -3,22 +3,24 @@
 // ============================================================================
 
 module vpi_cmd_crossing (
+  input  logic         scan_enable,
+
   input  logic         write_clk,
   input  logic         write_reset,
   input  logic         write_valid,
-  input  logic [127:0] write_data,
+  input  logic [119:0] write_data,
   output logic         write_full,
 
   input  logic         read_clk,
   input  logic         read_reset,
   output logic         read_valid,
   input  logic         read_ready,
-  output logic [127:0] read_data
+  output logic [119:0] read_data
 );
 
   localparam int DEPTH = 8;
 
-  logic [127:0] entry [DEPTH];
+  logic [119:0] entry [DEPTH];
 
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
@@ -46,9 +48,21 @@ module vpi_cmd_crossing (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid)
-      entry[write_binary[2:0]] <= write_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic         entry_clock;
+    logic [119:0] stored;
+
+    vpi_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_valid && (write_binary[2:0] == 3'(i))),
+      .test_enable (scan_enable),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock)
+      stored <= write_data;
+
+    assign entry[i] = stored;
   end
 
   vpi_sync #(.WIDTH(4)) u_read_pointer_sync (

@@ -7,6 +7,7 @@ module vpi_crossbar
 (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_enable,
 
   input  logic          memory_valid,
   output logic          memory_ready,
@@ -58,6 +59,10 @@ module vpi_crossbar
     logic [4:0] request;
     logic [4:0] grant;
     logic [4:0] taken;
+    logic         load;
+    logic         feed_clock;
+    logic [3:0]   held_tag;
+    logic [255:0] held_data;
 
     assign read_hit   = read_valid && (read_target[3:2] == 2'(q));
     assign request[0] = memory_valid && (memory_target[3:2] == 2'(q));
@@ -80,14 +85,23 @@ module vpi_crossbar
       assign bypass_granted[s][q] = taken[s + 1];
     end
 
+    assign load = read_hit || (request != 5'd0);
+
     always_ff @(posedge clk) begin
       if (reset)
         feed_valid[q] <= 1'b0;
       else
-        feed_valid[q] <= read_hit || (request != 5'd0);
+        feed_valid[q] <= load;
     end
 
-    always_ff @(posedge clk) begin
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_enable),
+      .clk_gated   (feed_clock)
+    );
+
+    always_ff @(posedge feed_clock) begin
       logic [3:0]   tag;
       logic [255:0] data;
       tag  = {4{read_hit}} & {read_last, 1'b0, read_target[1:0]};
@@ -98,9 +112,12 @@ module vpi_crossbar
         tag  = tag | ({4{taken[s + 1]}} & {bypass_last[s], 1'b0, bypass_target[4 * s +: 2]});
         data = data | ({256{taken[s + 1]}} & bypass_data[256 * s +: 256]);
       end
-      feed_tag[4 * q +: 4]    <= tag;
-      feed_data[256 * q +: 256] <= data;
+      held_tag  <= tag;
+      held_data <= data;
     end
+
+    assign feed_tag[4 * q +: 4]      = held_tag;
+    assign feed_data[256 * q +: 256] = held_data;
   end
 
   // A bypass register that is the only request at its partition is taken

@@ -1,5 +1,5 @@
 // ============================================================================
-// vpi_desc_decode.sv: descriptor checks and length times rows
+// vpi_desc_decode.sv: descriptor checks, length times rows, queue entry
 // ============================================================================
 
 module vpi_desc_decode
@@ -7,53 +7,63 @@ module vpi_desc_decode
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_enable,
 
   input  logic         command_valid,
   output logic         command_ready,
-  // Bits 31:16 of CMD0 are reserved and dropped here
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] command_data,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [119:0] command_data,
 
   output logic         entry_valid,
   input  logic         entry_ready,
-  output logic [111:0] entry_descriptor,
-  output logic [31:0]  entry_product,
+  output logic [126:0] entry_data,
 
   output logic         illegal
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     EMPTY,
     CHECK,
     MULTIPLY,
+    LIMIT,
     OFFER
   } step_t;
 
-  step_t       step;
-  logic [3:0]  bit_index;
-  logic [15:0] multiplier;
-  logic [31:0] multiplicand;
-  logic        is_illegal;
+  step_t        step;
+  logic [119:0] command;
+  logic         command_clock;
+  logic         multiply_clock;
+  logic [3:0]   bit_index;
+  logic [15:0]  multiplier;
+  logic [31:0]  multiplicand;
+  logic [31:0]  product;
+  logic [31:0]  product_next;
+  logic         is_illegal;
+  logic         over_bank_limit;
 
-  logic [2:0]  kind;
-  logic [1:0]  port_partition;
-  logic [1:0]  bank_partition;
-  logic [1:0]  out_port;
-  logic [7:0]  start_low;
-  logic [15:0] length;
-  logic [15:0] rows;
-  logic [7:0]  stride_low;
+  logic [15:0]  control;
+  logic [7:0]   line;
+  logic [2:0]   kind;
+  logic [1:0]   port_partition;
+  logic         to_bank;
+  logic [1:0]   bank_partition;
+  logic [1:0]   out_port;
+  logic [31:0]  start;
+  logic [15:0]  length;
+  logic [15:0]  rows;
+  logic [31:0]  stride;
 
-  // Entry: control 15:0, start 47:16, length 63:48, rows 79:64, stride 111:80
-  assign kind           = entry_descriptor[2:0];
-  assign port_partition = entry_descriptor[5:4];
-  assign bank_partition = entry_descriptor[9:8];
-  assign out_port       = entry_descriptor[11:10];
-  assign start_low      = entry_descriptor[23:16];
-  assign length         = entry_descriptor[63:48];
-  assign rows           = entry_descriptor[79:64];
-  assign stride_low     = entry_descriptor[87:80];
+  // Command: CMD0 23:0, CMD1 55:24, CMD2 87:56, CMD3 119:88
+  assign control        = command[15:0];
+  assign line           = command[23:16];
+  assign kind           = command[2:0];
+  assign port_partition = command[5:4];
+  assign to_bank        = command[6];
+  assign bank_partition = command[9:8];
+  assign out_port       = command[11:10];
+  assign start          = command[55:24];
+  assign length         = command[71:56];
+  assign rows           = command[87:72];
+  assign stride         = command[119:88];
 
   // Legality
   always_comb begin
@@ -63,9 +73,13 @@ module vpi_desc_decode
     if ((kind == KIND_SPAD_FILL) && (bank_partition != out_port))
       is_illegal = 1'b1;
     if (((kind == KIND_MEM_READ) || (kind == KIND_MEM_WRITE))
-        && ((start_low != 8'd0) || (stride_low != 8'd0)))
+        && ((start[7:0] != 8'd0) || (stride[7:0] != 8'd0)))
       is_illegal = 1'b1;
   end
+
+  // A recurrence stream into a bank may carry at most 32,767 beats
+  assign product_next    = multiplier[0] ? (product + multiplicand) : product;
+  assign over_bank_limit = (kind == KIND_RECUR) && to_bank && (product[31:15] != 17'd0);
 
   assign command_ready = (step == EMPTY);
 
@@ -94,7 +108,15 @@ module vpi_desc_decode
         end
 
         MULTIPLY: begin
-          if (bit_index == 4'd15) begin
+          if (bit_index == 4'd15)
+            step <= LIMIT;
+        end
+
+        LIMIT: begin
+          if (over_bank_limit) begin
+            illegal <= 1'b1;
+            step    <= EMPTY;
+          end else begin
             entry_valid <= 1'b1;
             step        <= OFFER;
           end
@@ -112,22 +134,68 @@ module vpi_desc_decode
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((step == EMPTY) && command_valid)
-      entry_descriptor <= {command_data[127:32], command_data[15:0]};
+  // Command capture
+  vpi_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      ((step == EMPTY) && command_valid),
+    .test_enable (scan_enable),
+    .clk_gated   (command_clock)
+  );
+
+  always_ff @(posedge command_clock)
+    command <= command_data;
+
+  // Multiplier
+  // A MEM_WRITE product starts at 1, so that product[31:1] is the drain
+  // count, half the AXI beats rounded up.
+  vpi_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      ((step == CHECK) || (step == MULTIPLY)),
+    .test_enable (scan_enable),
+    .clk_gated   (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
     if (step == CHECK) begin
-      bit_index     <= 4'd0;
-      multiplier    <= length;
-      multiplicand  <= 32'(rows);
-      entry_product <= 32'd0;
-    end
-    if (step == MULTIPLY) begin
+      bit_index    <= 4'd0;
+      multiplier   <= length;
+      multiplicand <= 32'(rows);
+      product      <= (kind == KIND_MEM_WRITE) ? 32'd1 : 32'd0;
+    end else begin
       bit_index    <= bit_index + 4'd1;
       multiplier   <= multiplier >> 1;
       multiplicand <= multiplicand << 1;
-      if (multiplier[0])
-        entry_product <= entry_product + multiplicand;
+      product      <= product_next;
     end
+  end
+
+  // ==========================================================================
+  // Queue entry
+  // ==========================================================================
+
+  // Each kind keeps only the fields it uses:
+  //   15:0     control (CMD0 15:0)
+  //   23:16    first line (SPAD start, bank line of MEM_READ and RECUR)
+  //   31:24    SPAD stride in lines
+  //   47:32    length            RECUR: count 15:0
+  //   63:48    rows              RECUR: count 31:16
+  //   87:64    MEM address 31:8
+  //   111:88   MEM stride 31:8
+  //   MEM_WRITE: drain count 15:0 in 31:16 and 30:16 in 126:112
+  always_comb begin
+    entry_data = {15'd0, 24'd0, 24'd0, rows, length, 8'd0, line, control};
+    case (kind)
+      KIND_SPAD_READ, KIND_SPAD_FILL:
+        entry_data = {15'd0, 24'd0, 24'd0, rows, length, stride[7:0], start[7:0], control};
+      KIND_MEM_READ:
+        entry_data = {15'd0, stride[31:8], start[31:8], rows, length, 8'd0, line, control};
+      KIND_MEM_WRITE:
+        entry_data = {product[31:17], stride[31:8], start[31:8], rows, length, product[16:1],
+                      control};
+      KIND_RECUR:
+        entry_data = {15'd0, 24'd0, 24'd0, product, 8'd0, line, control};
+      default: ;
+    endcase
   end
 
 endmodule

@@ -8,11 +8,11 @@ module vpi_dispatcher
   input  logic         clk,
   input  logic         reset,
   input  logic         queue_reset,
+  input  logic         scan_enable,
 
   input  logic         entry_valid,
   output logic         entry_ready,
-  input  logic [111:0] entry_descriptor,
-  input  logic [31:0]  entry_product,
+  input  logic [126:0] entry_data,
 
   output logic [3:0]   desc_valid,
   input  logic [3:0]   desc_ready,
@@ -46,9 +46,8 @@ module vpi_dispatcher
 
   localparam int QUEUE_DEPTH = 8;
 
-  // Queue entry: control 15:0, start 47:16, length 63:48, rows 79:64,
-  // stride 111:80, length times rows 143:112
-  localparam int ENTRY_BITS = 144;
+  // Queue entries are packed by kind in the descriptor decoder
+  localparam int ENTRY_BITS = 127;
 
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [ENTRY_BITS-1:0]  queue_entry [QUEUE_DEPTH];
@@ -73,9 +72,7 @@ module vpi_dispatcher
   logic [3:0] recur_done_seen;
 
   logic [3:0]  stream_pending_valid;
-  logic [56:0] stream_pending [4];
   logic [3:0]  drain_pending_valid;
-  logic [31:0] drain_pending [4];
 
   logic [QUEUE_DEPTH-1:0] eligible;
   logic                   select_found;
@@ -86,7 +83,6 @@ module vpi_dispatcher
 
   logic                   entry_accept;
   logic [3:0]             load_position;
-  logic [ENTRY_BITS-1:0]  incoming_entry;
   logic [19:0]            incoming_resources;
 
   // ==========================================================================
@@ -258,8 +254,7 @@ module vpi_dispatcher
   assign entry_ready        = (queue_count != 4'(QUEUE_DEPTH));
   assign entry_accept       = entry_valid && entry_ready;
   assign load_position      = queue_count - 4'(issue);
-  assign incoming_entry     = {entry_product, entry_descriptor};
-  assign incoming_resources = resources_of(entry_descriptor[11:0]);
+  assign incoming_resources = resources_of(entry_data[11:0]);
 
   always_ff @(posedge clk) begin
     if (reset || queue_reset) begin
@@ -278,16 +273,42 @@ module vpi_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (entry_accept && (load_position == 4'(i))) begin
-        queue_entry[i]     <= incoming_entry;
-        queue_resources[i] <= incoming_resources;
-      end else if (issue && (3'(i) >= selected_index) && (i < QUEUE_DEPTH - 1)) begin
-        queue_entry[i]     <= queue_entry[(i + 1) % QUEUE_DEPTH];
-        queue_resources[i] <= queue_resources[(i + 1) % QUEUE_DEPTH];
-      end
+  // Entries shift toward the head on issue, each behind its own clock gate
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_entry
+    logic                  entry_clock;
+    logic                  load;
+    logic                  shift;
+    logic [ENTRY_BITS-1:0] stored_entry;
+    logic [19:0]           stored_resources;
+    logic [ENTRY_BITS-1:0] entry_above;
+    logic [19:0]           resources_above;
+
+    if (i < QUEUE_DEPTH - 1) begin : gen_above
+      assign entry_above     = queue_entry[i + 1];
+      assign resources_above = queue_resources[i + 1];
+      assign shift           = issue && (selected_index <= 3'(i));
+    end else begin : gen_top
+      assign entry_above     = entry_data;
+      assign resources_above = incoming_resources;
+      assign shift           = 1'b0;
     end
+
+    assign load = entry_accept && (load_position == 4'(i));
+
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || shift),
+      .test_enable (scan_enable),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored_entry     <= load ? entry_data : entry_above;
+      stored_resources <= load ? incoming_resources : resources_above;
+    end
+
+    assign queue_entry[i]     = stored_entry;
+    assign queue_resources[i] = stored_resources;
   end
 
   // ==========================================================================
@@ -302,28 +323,37 @@ module vpi_dispatcher
   logic [1:0]  issued_out;
   logic [1:0]  issued_element;
   logic [1:0]  issued_repeat;
-  logic [31:0] issued_start;
+  logic [7:0]  issued_line;
+  logic [7:0]  issued_line_stride;
   logic [15:0] issued_length;
   logic [15:0] issued_rows;
+  logic [31:0] issued_address;
   logic [31:0] issued_stride;
-  logic [31:0] issued_product;
+  logic [31:0] issued_count;
   logic [3:0]  issued_target;
   logic [1:0]  issued_destination_partition;
-  logic [56:0] issued_feed_descriptor;
+  logic [1:0]  issued_stream_partition;
+  logic        issued_memory;
+  logic        issued_drain;
+  logic        issued_stream;
+  logic [56:0] issued_stream_descriptor;
 
-  assign issued         = queue_entry[selected_index];
-  assign issued_kind    = issued[2:0];
-  assign issued_port    = issued[5:3];
-  assign issued_to_bank = issued[6];
-  assign issued_bank    = issued[9:7];
-  assign issued_out     = issued[11:10];
-  assign issued_element = issued[13:12];
-  assign issued_repeat  = issued[15:14];
-  assign issued_start   = issued[47:16];
-  assign issued_length  = issued[63:48];
-  assign issued_rows    = issued[79:64];
-  assign issued_stride  = issued[111:80];
-  assign issued_product = issued[143:112];
+  assign issued             = queue_entry[selected_index];
+  assign issued_kind        = issued[2:0];
+  assign issued_port        = issued[5:3];
+  assign issued_to_bank     = issued[6];
+  assign issued_bank        = issued[9:7];
+  assign issued_out         = issued[11:10];
+  assign issued_element     = issued[13:12];
+  assign issued_repeat      = issued[15:14];
+  assign issued_line        = issued[23:16];
+  assign issued_line_stride = issued[31:24];
+  assign issued_length      = issued[47:32];
+  assign issued_rows        = issued[63:48];
+  assign issued_address     = {issued[87:64], 8'd0};
+  assign issued_stride      = {issued[111:88], 8'd0};
+  assign issued_count       = (issued_kind == KIND_MEM_WRITE) ? {1'b0, issued[126:112], issued[31:16]}
+                                                              : issued[63:32];
 
   // Feed target {partition, destination}: destinations 0 and 1 are the
   // input ports, 2 and 3 the banks.
@@ -331,24 +361,54 @@ module vpi_dispatcher
                                         : {issued_port[2:1], 1'b0, issued_port[0]};
   assign issued_destination_partition = issued_to_bank ? issued_bank[2:1] : issued_port[2:1];
 
-  // A feed into a bank writes consecutive lines: from line 0 for L2 data,
-  // and from the start line for recurrence data, two lines per beat.
+  assign issued_memory = (issued_kind == KIND_MEM_READ) || (issued_kind == KIND_MEM_WRITE);
+  assign issued_drain  = (issued_kind == KIND_MEM_WRITE) || (issued_kind == KIND_RECUR);
+  assign issued_stream = (issued_kind == KIND_SPAD_READ) || (issued_kind == KIND_SPAD_FILL)
+                      || (issued_kind == KIND_MEM_READ) || (issued_kind == KIND_RECUR);
+
+  // Partition that takes the stream descriptor
   always_comb begin
-    if (!issued_to_bank)
-      issued_feed_descriptor = stream_descriptor(PART_PORT_FEED, issued_port[0], 1'b0,
-                                                 issued_element, issued_repeat,
-                                                 8'd0, 8'd0, 16'd0, 16'd0);
-    else if (issued_kind == KIND_MEM_READ)
-      issued_feed_descriptor = stream_descriptor(PART_BANK_FEED, 1'b0, issued_bank[0], 2'd0, 2'd0,
-                                                 8'd0, issued_length[7:0],
-                                                 issued_length, issued_rows);
-    else
-      issued_feed_descriptor = stream_descriptor(PART_BANK_FEED, 1'b0, issued_bank[0], 2'd0, 2'd0,
-                                                 issued_start[7:0], {issued_length[6:0], 1'b0},
-                                                 {issued_length[14:0], 1'b0}, issued_rows);
+    case (issued_kind)
+      KIND_SPAD_READ: issued_stream_partition = issued_port[2:1];
+      KIND_SPAD_FILL: issued_stream_partition = issued_out;
+      default:        issued_stream_partition = issued_destination_partition;
+    endcase
+  end
+
+  // A feed into a bank writes consecutive lines from the first line field
+  always_comb begin
+    case (issued_kind)
+      KIND_SPAD_READ:
+        issued_stream_descriptor = stream_descriptor(PART_SPAD_READ, issued_port[0], issued_bank[0],
+                                                     issued_element, issued_repeat, issued_line,
+                                                     issued_line_stride, issued_length, issued_rows);
+      KIND_SPAD_FILL:
+        issued_stream_descriptor = stream_descriptor(PART_SPAD_FILL, 1'b0, issued_bank[0], 2'd0, 2'd0,
+                                                     issued_line, issued_line_stride, issued_length,
+                                                     issued_rows);
+      default:
+        if (issued_to_bank)
+          issued_stream_descriptor = stream_descriptor(PART_BANK_FEED, 1'b0, issued_bank[0], 2'd0,
+                                                       2'd0, issued_line, 8'd0, 16'd0, 16'd0);
+        else
+          issued_stream_descriptor = stream_descriptor(PART_PORT_FEED, issued_port[0], 1'b0,
+                                                       issued_element, issued_repeat, 8'd0, 8'd0,
+                                                       16'd0, 16'd0);
+    endcase
   end
 
   // Partition descriptor registers
+  logic [3:0] drain_moves;
+  logic [3:0] stream_moves;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      drain_moves[p]  = drain_pending_valid[p] && (!desc_valid[p] || desc_ready[p]);
+      stream_moves[p] = stream_pending_valid[p] && !drain_pending_valid[p]
+                     && (!desc_valid[p] || desc_ready[p]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_pending_valid <= '0;
@@ -356,100 +416,97 @@ module vpi_dispatcher
       desc_valid           <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        logic stream_moves;
-        logic drain_moves;
-        drain_moves  = drain_pending_valid[p] && (!desc_valid[p] || desc_ready[p]);
-        stream_moves = stream_pending_valid[p] && !drain_pending_valid[p]
-                    && (!desc_valid[p] || desc_ready[p]);
-
-        if (drain_moves || stream_moves)
+        if (drain_moves[p] || stream_moves[p])
           desc_valid[p] <= 1'b1;
         else if (desc_ready[p])
           desc_valid[p] <= 1'b0;
 
-        if (drain_moves)
+        if (drain_moves[p])
           drain_pending_valid[p] <= 1'b0;
-        if (stream_moves)
+        if (stream_moves[p])
           stream_pending_valid[p] <= 1'b0;
       end
 
-      if (issue) begin
-        case (issued_kind)
-          KIND_SPAD_READ: stream_pending_valid[issued_port[2:1]] <= 1'b1;
-          KIND_SPAD_FILL: stream_pending_valid[issued_out] <= 1'b1;
-          KIND_MEM_READ:  stream_pending_valid[issued_destination_partition] <= 1'b1;
-          KIND_MEM_WRITE: drain_pending_valid[issued_out] <= 1'b1;
-          KIND_RECUR: begin
-            drain_pending_valid[issued_out] <= 1'b1;
-            stream_pending_valid[issued_destination_partition] <= 1'b1;
-          end
-          default: ;
-        endcase
-      end
+      if (issue && issued_stream)
+        stream_pending_valid[issued_stream_partition] <= 1'b1;
+      if (issue && issued_drain)
+        drain_pending_valid[issued_out] <= 1'b1;
     end
   end
 
   // Bits 63:57 of the partition descriptor are always zero
   logic [56:0] desc_word [4];
 
-  for (genvar p = 0; p < 4; p++) begin : gen_desc_data
+  for (genvar p = 0; p < 4; p++) begin : gen_desc
+    logic        stream_clock;
+    logic        drain_clock;
+    logic        word_clock;
+    logic [56:0] stream_word;
+    logic [31:0] drain_count;
+    logic [56:0] partition_word;
+
     assign desc_data[64 * p +: 64] = {7'd0, desc_word[p]};
-  end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (drain_pending_valid[p] && (!desc_valid[p] || desc_ready[p]))
-        desc_word[p] <= drain_descriptor(drain_pending[p]);
-      else if (stream_pending_valid[p] && (!desc_valid[p] || desc_ready[p]))
-        desc_word[p] <= stream_pending[p];
-    end
+    vpi_clock_gate u_stream_gate (
+      .clk         (clk),
+      .enable      (issue && issued_stream && (issued_stream_partition == 2'(p))),
+      .test_enable (scan_enable),
+      .clk_gated   (stream_clock)
+    );
 
-    if (issue) begin
-      case (issued_kind)
-        KIND_SPAD_READ:
-          stream_pending[issued_port[2:1]] <= stream_descriptor(PART_SPAD_READ, issued_port[0],
-                                                                issued_bank[0], issued_element,
-                                                                issued_repeat, issued_start[7:0],
-                                                                issued_stride[7:0], issued_length,
-                                                                issued_rows);
-        KIND_SPAD_FILL:
-          stream_pending[issued_out] <= stream_descriptor(PART_SPAD_FILL, 1'b0, issued_bank[0],
-                                                          2'd0, 2'd0, issued_start[7:0],
-                                                          issued_stride[7:0], issued_length,
-                                                          issued_rows);
-        KIND_MEM_READ:
-          stream_pending[issued_destination_partition] <= issued_feed_descriptor;
-        KIND_MEM_WRITE:
-          drain_pending[issued_out] <= (issued_product + 32'd1) >> 1;
-        KIND_RECUR: begin
-          drain_pending[issued_out] <= issued_product;
-          stream_pending[issued_destination_partition] <= issued_feed_descriptor;
-        end
-        default: ;
-      endcase
-    end
+    always_ff @(posedge stream_clock)
+      stream_word <= issued_stream_descriptor;
+
+    vpi_clock_gate u_drain_gate (
+      .clk         (clk),
+      .enable      (issue && issued_drain && (issued_out == 2'(p))),
+      .test_enable (scan_enable),
+      .clk_gated   (drain_clock)
+    );
+
+    always_ff @(posedge drain_clock)
+      drain_count <= issued_count;
+
+    vpi_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (drain_moves[p] || stream_moves[p]),
+      .test_enable (scan_enable),
+      .clk_gated   (word_clock)
+    );
+
+    always_ff @(posedge word_clock)
+      partition_word <= drain_moves[p] ? drain_descriptor(drain_count) : stream_word;
+
+    assign desc_word[p] = partition_word;
   end
 
   // Memory stream start
+  logic start_clock;
+
   always_ff @(posedge clk) begin
     if (reset)
       start_valid <= 1'b0;
-    else if (issue && ((issued_kind == KIND_MEM_READ) || (issued_kind == KIND_MEM_WRITE)))
+    else if (issue && issued_memory)
       start_valid <= 1'b1;
     else if (start_ready)
       start_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (issue && ((issued_kind == KIND_MEM_READ) || (issued_kind == KIND_MEM_WRITE))) begin
-      start_write   <= (issued_kind == KIND_MEM_WRITE);
-      start_address <= issued_start;
-      start_stride  <= issued_stride;
-      start_length  <= issued_length;
-      start_rows    <= issued_rows;
-      start_target  <= issued_target;
-      start_source  <= issued_out;
-    end
+  vpi_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (issue && issued_memory),
+    .test_enable (scan_enable),
+    .clk_gated   (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    start_write   <= (issued_kind == KIND_MEM_WRITE);
+    start_address <= issued_address;
+    start_stride  <= issued_stride;
+    start_length  <= issued_length;
+    start_rows    <= issued_rows;
+    start_target  <= issued_target;
+    start_source  <= issued_out;
   end
 
   // Recurrence slot start
@@ -461,9 +518,9 @@ module vpi_dispatcher
     end else begin
       recur_start <= '0;
       if (issue && (issued_kind == KIND_RECUR)) begin
-        recur_start[issued_out]             <= 1'b1;
-        recur_target[4 * issued_out +: 4]   <= issued_target;
-        drain_to_memory[issued_out]         <= 1'b0;
+        recur_start[issued_out]           <= 1'b1;
+        recur_target[4 * issued_out +: 4] <= issued_target;
+        drain_to_memory[issued_out]       <= 1'b0;
       end
       if (issue && (issued_kind == KIND_MEM_WRITE))
         drain_to_memory[issued_out] <= 1'b1;

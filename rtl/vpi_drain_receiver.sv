@@ -7,6 +7,7 @@ module vpi_drain_receiver
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_enable,
 
   input  logic         drain_valid,
   input  logic         drain_last,
@@ -26,42 +27,57 @@ module vpi_drain_receiver
   localparam int DEPTH = DRAIN_CREDITS;
 
   logic [DEPTH-1:0] entry_valid;
-  logic [DEPTH-1:0] entry_last;
-  logic [255:0]     entry_data [DEPTH];
+  logic [256:0]     entry [DEPTH];
 
   logic [DEPTH:0]   valid_above;
   logic [DEPTH-1:0] kept_valid;
   logic [DEPTH-1:0] load;
+  logic [DEPTH-1:0] shift;
   logic             pop;
 
   // Head entry
   assign recur_valid  = entry_valid[0] && !to_memory;
   assign memory_valid = entry_valid[0] && to_memory;
-  assign head_last    = entry_last[0];
-  assign head_data    = entry_data[0];
+  assign head_last    = entry[0][256];
+  assign head_data    = entry[0][255:0];
   assign pop          = entry_valid[0] && (to_memory ? memory_take : recur_take);
 
-  // Entries move toward the head
+  // Entries move toward the head, so entry 0 is the arm receive register
   assign valid_above = {1'b0, entry_valid};
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++)
+    for (int i = 0; i < DEPTH; i++) begin
       kept_valid[i] = pop ? valid_above[i + 1] : entry_valid[i];
+      shift[i]      = pop && valid_above[i + 1];
+    end
     load[0] = drain_valid && !kept_valid[0];
     for (int i = 1; i < DEPTH; i++)
       load[i] = drain_valid && !kept_valid[i] && kept_valid[i - 1];
   end
 
+  // Gated entry storage
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
-    always_ff @(posedge clk) begin
-      if (load[i]) begin
-        entry_data[i] <= drain_data;
-        entry_last[i] <= drain_last;
-      end else if (pop && (i < DEPTH - 1)) begin
-        entry_data[i] <= entry_data[(i + 1) % DEPTH];
-        entry_last[i] <= entry_last[(i + 1) % DEPTH];
-      end
+    logic         entry_clock;
+    logic [256:0] next_entry;
+    logic [256:0] stored;
+
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[i] || shift[i]),
+      .test_enable (scan_enable),
+      .clk_gated   (entry_clock)
+    );
+
+    if (i < DEPTH - 1) begin : gen_shift
+      assign next_entry = load[i] ? {drain_last, drain_data} : entry[i + 1];
+    end else begin : gen_last
+      assign next_entry = {drain_last, drain_data};
     end
+
+    always_ff @(posedge entry_clock)
+      stored <= next_entry;
+
+    assign entry[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -72,7 +88,7 @@ module vpi_drain_receiver
     end else begin
       entry_valid  <= kept_valid | load;
       drain_credit <= pop;
-      stream_end   <= pop && entry_last[0];
+      stream_end   <= pop && head_last;
     end
   end
 

@@ -5,6 +5,7 @@
 module vpi_recur_engine (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_enable,
 
   input  logic [3:0]    slot_start,
   input  logic [15:0]   slot_target,
@@ -195,14 +196,28 @@ module vpi_recur_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (go_bypass[s]) begin
-        bypass_data[256 * s +: 256] <= arm_data[256 * s +: 256];
-        bypass_last[s]              <= arm_last[s];
-        bypass_target[4 * s +: 4]   <= target[s];
-      end
+  for (genvar s = 0; s < 4; s++) begin : gen_bypass
+    logic         bypass_clock;
+    logic [255:0] held_data;
+    logic         held_last;
+    logic [3:0]   held_target;
+
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (go_bypass[s]),
+      .test_enable (scan_enable),
+      .clk_gated   (bypass_clock)
+    );
+
+    always_ff @(posedge bypass_clock) begin
+      held_data   <= arm_data[256 * s +: 256];
+      held_last   <= arm_last[s];
+      held_target <= target[s];
     end
+
+    assign bypass_data[256 * s +: 256] = held_data;
+    assign bypass_last[s]              = held_last;
+    assign bypass_target[4 * s +: 4]   = held_target;
   end
 
   // ==========================================================================
@@ -261,9 +276,17 @@ module vpi_recur_engine (
     end
   end
 
-  // Loaded every cycle, because read_valid qualifies it and an enable on
-  // 256 bits would sit on the path from the macro.
-  always_ff @(posedge clk)
+  // Read-data register
+  logic read_data_clock;
+
+  vpi_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (stage_valid),
+    .test_enable (scan_enable),
+    .clk_gated   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock)
     read_data <= macro_data;
 
 endmodule

@@ -8,6 +8,7 @@ module vpi_reg_port
   input  logic         clk,
   input  logic         reset,
   input  logic         core_reset,
+  input  logic         scan_enable,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -19,7 +20,7 @@ module vpi_reg_port
   output logic [31:0]  reg_rdata,
 
   output logic         push_valid,
-  output logic [127:0] push_data,
+  output logic [119:0] push_data,
   input  logic         push_full,
 
   output logic         bist_request,
@@ -57,6 +58,10 @@ module vpi_reg_port
   logic        accept;
   logic        complete;
   logic [31:0] read_value;
+  logic        start_bist;
+  logic        rdata_clock;
+  logic        seed_clock;
+  logic        bist_seed_clock;
 
   assign either_reset = reset || core_reset;
 
@@ -133,37 +138,61 @@ module vpi_reg_port
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 32'd0;
-    end else begin
+    if (reset)
+      reg_ack <= 1'b0;
+    else
       reg_ack <= accept;
-      if (accept)
-        reg_rdata <= reg_write ? 32'd0 : read_value;
-    end
+  end
+
+  vpi_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (reset || accept),
+    .test_enable (scan_enable),
+    .clk_gated   (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    if (reset || reg_write)
+      reg_rdata <= 32'd0;
+    else
+      reg_rdata <= read_value;
   end
 
   // ==========================================================================
   // Register writes
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int i = 0; i < 4; i++)
-        command[i] <= 32'd0;
-      seed_register <= 32'd0;
-    end else if (complete && reg_write) begin
-      for (int i = 0; i < 4; i++)
-        if (word == ADDR_CMD0[15:2] + 14'(i))
-          command[i] <= reg_wdata;
-      if (word == ADDR_BIST_SEED[15:2])
-        seed_register <= reg_wdata;
-    end
+  // Registers that are written here are cleared by rst_reg_n alone
+  for (genvar i = 0; i < 4; i++) begin : gen_command
+    logic        command_clock;
+    logic [31:0] stored;
+
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || (complete && reg_write && (word == ADDR_CMD0[15:2] + 14'(i)))),
+      .test_enable (scan_enable),
+      .clk_gated   (command_clock)
+    );
+
+    always_ff @(posedge command_clock)
+      stored <= reset ? 32'd0 : reg_wdata;
+
+    assign command[i] = stored;
   end
+
+  vpi_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (reset || (complete && reg_write && (word == ADDR_BIST_SEED[15:2]))),
+    .test_enable (scan_enable),
+    .clk_gated   (seed_clock)
+  );
+
+  always_ff @(posedge seed_clock)
+    seed_register <= reset ? 32'd0 : reg_wdata;
 
   // Command push
   assign push_valid = complete && reg_write && (word == ADDR_CMD_PUSH[15:2]);
-  assign push_data  = {command[3], command[2], command[1], command[0]};
+  assign push_data  = {command[3], command[2], command[1], command[0][23:0]};
 
   always_ff @(posedge clk) begin
     if (either_reset)
@@ -175,21 +204,31 @@ module vpi_reg_port
   // BIST start
   // A start is taken only when no earlier one is on its way to the core,
   // so the held seed is stable whenever the core samples it.
+  assign start_bist = complete && reg_write && (word == ADDR_BIST_CTRL[15:2]) && reg_wdata[0]
+                   && !bist_outstanding && !running_synced;
+
   always_ff @(posedge clk) begin
     if (either_reset) begin
       bist_request     <= 1'b0;
       bist_outstanding <= 1'b0;
-      bist_seed        <= 32'd0;
     end else begin
-      if (complete && reg_write && (word == ADDR_BIST_CTRL[15:2]) && reg_wdata[0]
-          && !bist_outstanding && !running_synced) begin
+      if (start_bist) begin
         bist_request     <= !bist_request;
         bist_outstanding <= 1'b1;
-        bist_seed        <= seed_register;
       end else if (running_synced) begin
         bist_outstanding <= 1'b0;
       end
     end
   end
+
+  vpi_clock_gate u_bist_seed_gate (
+    .clk         (clk),
+    .enable      (either_reset || start_bist),
+    .test_enable (scan_enable),
+    .clk_gated   (bist_seed_clock)
+  );
+
+  always_ff @(posedge bist_seed_clock)
+    bist_seed <= either_reset ? 32'd0 : seed_register;
 
 endmodule

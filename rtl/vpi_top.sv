@@ -135,18 +135,19 @@ module vpi_top
   logic [7:0]    partition_bist_fail;
 
   logic          push_valid;
-  logic [127:0]  push_data;
+  logic [119:0]  push_data;
   logic          push_full;
   logic          command_valid;
   logic          command_ready;
-  logic [127:0]  command_data;
+  logic [119:0]  command_data;
   logic          entry_valid;
   logic          entry_ready;
-  logic [111:0]  entry_descriptor;
-  logic [31:0]   entry_product;
+  logic [126:0]  entry_data;
   logic          illegal;
   logic [16:0]   completion;
   logic [15:0]   done_gray;
+
+  logic          register_ack;
 
   logic          core_ready;
   logic          descriptor_error;
@@ -172,6 +173,11 @@ module vpi_top
   logic [3:0]    memory_drain_take;
   logic          write_done;
   logic          error_response;
+  logic          memory_arvalid;
+  logic          memory_awvalid;
+  logic          memory_wvalid;
+  logic          memory_rready;
+  logic          memory_bready;
   logic          memory_bist_done;
   logic [1:0]    memory_bist_fail;
 
@@ -326,11 +332,12 @@ module vpi_top
     .clk              (clk_register),
     .reset            (reg_reset),
     .core_reset       (core_reset_in_reg),
+    .scan_enable      (scan_enable),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
-    .reg_ack          (reg_ack),
+    .reg_ack          (register_ack),
     .reg_rdata        (reg_rdata),
     .push_valid       (push_valid),
     .push_data        (push_data),
@@ -346,7 +353,13 @@ module vpi_top
     .done_gray        (done_gray)
   );
 
+  // No request may complete once rst_reg_n is asserted, and the synchronized
+  // reset reaches the register port several clk_reg edges later. The reset
+  // pin therefore gates reg_ack directly.
+  assign reg_ack = register_ack && rst_reg_n;
+
   vpi_cmd_crossing u_cmd_crossing (
+    .scan_enable (scan_enable),
     .write_clk   (clk_register),
     .write_reset (write_side_reset),
     .write_valid (push_valid),
@@ -364,26 +377,26 @@ module vpi_top
   // ==========================================================================
 
   vpi_desc_decode u_desc_decode (
-    .clk              (clk_group[3]),
-    .reset            (queue_side_reset),
-    .command_valid    (command_valid),
-    .command_ready    (command_ready),
-    .command_data     (command_data),
-    .entry_valid      (entry_valid),
-    .entry_ready      (entry_ready),
-    .entry_descriptor (entry_descriptor),
-    .entry_product    (entry_product),
-    .illegal          (illegal)
+    .clk           (clk_group[3]),
+    .reset         (queue_side_reset),
+    .scan_enable   (scan_enable),
+    .command_valid (command_valid),
+    .command_ready (command_ready),
+    .command_data  (command_data),
+    .entry_valid   (entry_valid),
+    .entry_ready   (entry_ready),
+    .entry_data    (entry_data),
+    .illegal       (illegal)
   );
 
   vpi_dispatcher u_dispatcher (
     .clk              (clk_group[3]),
     .reset            (core_reset[3]),
     .queue_reset      (reg_reset_in_core),
+    .scan_enable      (scan_enable),
     .entry_valid      (entry_valid),
     .entry_ready      (entry_ready),
-    .entry_descriptor (entry_descriptor),
-    .entry_product    (entry_product),
+    .entry_data       (entry_data),
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_data        (desc_data),
@@ -456,6 +469,7 @@ module vpi_top
   vpi_mem_engine u_mem_engine (
     .clk            (clk_group[0]),
     .reset          (core_reset[0]),
+    .scan_enable    (scan_enable),
     .start_valid    (start_valid),
     .start_ready    (start_ready),
     .start_write    (start_write),
@@ -483,7 +497,7 @@ module vpi_top
     .bist_seed      (bist_seed),
     .bist_done      (memory_bist_done),
     .bist_fail      (memory_bist_fail),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (memory_arvalid),
     .axi_arready      (axi_arready),
     .axi_arid         (axi_arid),
     .axi_araddr       (axi_araddr),
@@ -491,28 +505,38 @@ module vpi_top
     .axi_arsize       (axi_arsize),
     .axi_arburst      (axi_arburst),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (memory_rready),
     .axi_rid          (axi_rid),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
     .axi_rlast        (axi_rlast),
-    .axi_awvalid      (axi_awvalid),
+    .axi_awvalid      (memory_awvalid),
     .axi_awready      (axi_awready),
     .axi_awid         (axi_awid),
     .axi_awaddr       (axi_awaddr),
     .axi_awlen        (axi_awlen),
     .axi_awsize       (axi_awsize),
     .axi_awburst      (axi_awburst),
-    .axi_wvalid       (axi_wvalid),
+    .axi_wvalid       (memory_wvalid),
     .axi_wready       (axi_wready),
     .axi_wdata        (axi_wdata),
     .axi_wstrb        (axi_wstrb),
     .axi_wlast        (axi_wlast),
     .axi_bvalid       (axi_bvalid),
-    .axi_bready       (axi_bready),
+    .axi_bready       (memory_bready),
     .axi_bid          (axi_bid),
     .axi_bresp        (axi_bresp)
   );
+
+  // AXI4 requires a master to drive its valids low from the moment its
+  // reset is asserted, several clk_core edges before the synchronized reset
+  // reaches the engine. The reset pin therefore gates the valids and the
+  // readies directly, which also holds them low while clk_core is stopped.
+  assign axi_arvalid = memory_arvalid && rst_core_n;
+  assign axi_awvalid = memory_awvalid && rst_core_n;
+  assign axi_wvalid  = memory_wvalid && rst_core_n;
+  assign axi_rready  = memory_rready && rst_core_n;
+  assign axi_bready  = memory_bready && rst_core_n;
 
   // ==========================================================================
   // Drain receivers, recurrence engine and crossbar
@@ -522,6 +546,7 @@ module vpi_top
     vpi_drain_receiver u_receiver (
       .clk          (clk_group[2]),
       .reset        (core_reset[2]),
+      .scan_enable  (scan_enable),
       .drain_valid  (drain_valid[p]),
       .drain_last   (drain_last[p]),
       .drain_data   (drain_data[256 * p +: 256]),
@@ -540,6 +565,7 @@ module vpi_top
   vpi_recur_engine u_recur_engine (
     .clk           (clk_group[1]),
     .reset         (core_reset[1]),
+    .scan_enable   (scan_enable),
     .slot_start    (recur_start),
     .slot_target   (recur_target),
     .slot_done     (recur_done),
@@ -568,6 +594,7 @@ module vpi_top
   vpi_crossbar u_crossbar (
     .clk                (clk_group[2]),
     .reset              (core_reset[2]),
+    .scan_enable        (scan_enable),
     .memory_valid       (memory_feed_valid),
     .memory_ready       (memory_feed_ready),
     .memory_target      (memory_feed_target),
