@@ -300,6 +300,9 @@ Register access during a core-only reset        Non-core registers answer; core 
                                                 acknowledged until STATUS bit 0 is set again.
 Core register access during a reg-only reset    Not acknowledged while rst_reg_n is in effect.
 CMD_PUSH with the queue full                    Acknowledged when an entry frees.
+A MEM_WRITE and a MEM_READ, or two MEM_WRITEs,  Order free.  Software that needs an order waits
+on the same L2 bytes                            for CMD_DONE to reach the first before it pushes
+                                                the second.
 ==============================================  ======================================================
 
 6. Resets
