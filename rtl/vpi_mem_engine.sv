@@ -5,6 +5,7 @@
 module vpi_mem_engine (
   input  logic          clk,
   input  logic          reset,
+  input  logic          scan_enable,
 
   input  logic          start_valid,
   output logic          start_ready,
@@ -72,12 +73,12 @@ module vpi_mem_engine (
   localparam int SLOTS      = vpi_pkg::MEMORY_SLOTS;
   localparam int BLOCKS     = 8;
   localparam int LIST_DEPTH = 8;
-  // A read decision reaches the queue head four cycles later, and its place
-  // is counted free one cycle after the pop. Three feed entries keep one beat
-  // every two cycles. W also reuses the place of a beat taken in the same
-  // cycle, so four W entries keep one beat per cycle. That term uses
-  // axi_wready but never reaches the feed side or credit_take.
-  localparam int FEED_DEPTH = 3;
+
+  // Macro read data is pushed into the output queues in the cycle it leaves
+  // the macro, three cycles after the read decision, and a popped place is
+  // counted free one cycle later. Two feed entries then keep one beat every
+  // two cycles (one entry per cycle), and four W entries one beat per cycle.
+  localparam int FEED_DEPTH = 2;
   localparam int W_DEPTH    = 4;
 
   // --------------------------------------------------------------------------
@@ -85,144 +86,180 @@ module vpi_mem_engine (
   // --------------------------------------------------------------------------
 
   // Slots
-  logic [SLOTS-1:0]  slot_busy;
-  logic [SLOTS-1:0]  slot_write;
-  logic [3:0]        slot_target [SLOTS];
-  logic [1:0]        slot_source [SLOTS];
-  logic [SLOTS-1:0]  slot_finished;
-  logic [1:0]        start_slot;
-  logic              slot_free;
-  logic              start_accept;
-  logic [1:0]        bist_busy;
-  logic [1:0]        bist_done_each;
+  logic [SLOTS-1:0]       slot_busy;
+  logic [SLOTS-1:0]       slot_write;
+  logic [3:0]             slot_target [SLOTS];
+  logic [1:0]             slot_source [SLOTS];
+  logic [SLOTS-1:0]       slot_finished;
+  logic [1:0]             start_slot;
+  logic                   slot_free;
+  logic                   start_accept;
+  logic [SLOTS-1:0]       start_load;
+  logic [1:0]             bist_busy;
+  logic [1:0]             bist_done_each;
 
-  // Address generators
-  logic [SLOTS-1:0]  generator_done;
-  logic [23:0]       generator_address [SLOTS];
-  logic [3:0]        generator_length [SLOTS];
-  logic [SLOTS-1:0]  generator_final;
+  // Burst generation
+  logic [SLOTS-1:0]       generator_done;
+  logic [SLOTS-1:0]       generator_stepping;
+  logic [SLOTS-1:0][23:0] generator_address;
+  logic [SLOTS-1:0][3:0]  generator_length;
+  logic [SLOTS-1:0]       generator_final;
 
-  // Blocks and per-slot block lists
-  logic [BLOCKS-1:0] block_free;
-  logic [3:0]        block_length [BLOCKS];
-  logic [BLOCKS-1:0] block_final;
-  logic [23:0]       block_address [BLOCKS];
-  logic [2:0]        block_list [SLOTS][LIST_DEPTH];
-  logic [2:0]        head_pointer [SLOTS];
-  logic [2:0]        fill_pointer [SLOTS];
-  logic [2:0]        tail_pointer [SLOTS];
-  logic [2:0]        held_count [SLOTS];
-  logic [3:0]        fill_offset [SLOTS];
-  logic [3:0]        read_offset [SLOTS];
-  logic [6:0]        ready_entries [SLOTS];
-  logic [SLOTS-1:0]  pair_high;
-  logic [2:0]        staged_count [SLOTS];
-  logic [3:0]        response_count [SLOTS];
+  // Block table and per-slot block lists
+  logic [BLOCKS-1:0]      block_free;
+  logic [3:0]             block_length [BLOCKS];
+  logic [BLOCKS-1:0]      block_final;
+  logic [23:0]            block_address [BLOCKS];
+  logic [2:0]             block_list [SLOTS][LIST_DEPTH];
+  logic [2:0]             head_pointer [SLOTS];
+  logic [2:0]             fill_pointer [SLOTS];
+  logic [2:0]             tail_pointer [SLOTS];
+  logic [2:0]             held_count [SLOTS];
+  logic [3:0]             fill_offset [SLOTS];
+  logic [3:0]             read_offset [SLOTS];
+  logic [6:0]             ready_entries [SLOTS];
+  logic [SLOTS-1:0]       pair_high;
+  logic [2:0]             staged_count [SLOTS];
+  logic [3:0]             response_count [SLOTS];
+
+  // Head and fill blocks of each slot, kept as registers
+  logic [2:0]             head_block [SLOTS];
+  logic [3:0]             head_length [SLOTS];
+  logic [SLOTS-1:0]       head_last_burst;
+  logic [2:0]             fill_block [SLOTS];
+  logic [3:0]             fill_length [SLOTS];
+  logic [SLOTS-1:0]       fill_last_burst;
+  logic [SLOTS-1:0]       head_end;
+  logic [SLOTS-1:0]       head_final;
+  logic [SLOTS-1:0]       fill_end;
+  logic [SLOTS-1:0]       fill_final;
+  logic [SLOTS-1:0]       fill_open;
+  logic [SLOTS-1:0]       head_advance;
+  logic [SLOTS-1:0]       fill_advance;
+  logic [SLOTS-1:0]       fill_step;
+  logic [SLOTS-1:0]       head_takes_new;
+  logic [SLOTS-1:0]       fill_takes_new;
+  logic [2:0]             head_next_block [SLOTS];
+  logic [2:0]             fill_next_block [SLOTS];
+  logic [3:0]             next_head_length [SLOTS];
+  logic [3:0]             next_fill_length [SLOTS];
+  logic [3:0]             next_read_offset [SLOTS];
+  logic [3:0]             next_fill_offset [SLOTS];
+  logic [2:0]             next_head_pointer [SLOTS];
+  logic [2:0]             next_fill_pointer [SLOTS];
+  logic [2:0]             next_tail_pointer [SLOTS];
+  logic [SLOTS-1:0]       next_fill_last;
+  logic [SLOTS-1:0]       next_fill_end;
+  logic [SLOTS-1:0]       next_head_end;
+  logic [SLOTS-1:0]       next_fill_open;
+  logic [SLOTS-1:0]       next_busy;
+  logic [SLOTS-1:0]       next_write;
+  logic [1:0]             next_source [SLOTS];
+  logic [SLOTS-1:0]       next_pair_high;
 
   // Reservation
-  logic [3:0]        free_count;
-  logic [2:0]        busy_count;
-  logic [2:0]        block_share;
-  logic [2:0]        free_index;
-  logic [SLOTS-1:0]  reserve_request;
-  logic [SLOTS-1:0]  reserve_grant;
-  logic [1:0]        reserve_slot;
-  logic              reserve_any;
-  logic              reserve_read;
+  logic [3:0]             free_count;
+  logic [2:0]             empty_count;
+  logic                   spare_block;
+  logic [2:0]             busy_count;
+  logic [2:0]             block_share;
+  logic [2:0]             free_index;
+  logic [SLOTS-1:0]       reserve_request;
+  logic [SLOTS-1:0]       reserve_choice;
+  logic [1:0]             reserve_choice_slot;
+  logic [SLOTS-1:0]       reserve_grant;
+  logic [1:0]             reserve_slot;
+  logic [2:0]             reserve_block;
+  logic                   reserve_any;
+  logic                   reserve_read;
 
   // R data and drain staging (buffer write port)
-  logic              r_valid_q;
-  logic [3:0]        r_id_q;
-  logic [127:0]      r_data_q;
-  logic [1:0]        r_resp_q;
-  logic              r_last_q;
-  logic [1:0]        r_slot;
-  logic [2:0]        r_block;
-  logic              r_block_end;
-  logic [SLOTS-1:0]  stage_wanted;
-  logic [SLOTS-1:0]  stage_request;
-  logic [SLOTS-1:0]  stage_grant;
-  logic [1:0]        stage_slot;
-  logic              stage_any;
-  logic              stage_room;
-  logic [2:0]        stage_block;
-  logic              stage_block_end;
-  logic              stage_final;
-  logic              stage_take;
-  logic [127:0]      stage_data;
-  logic              buffer_write_enable;
-  logic [6:0]        buffer_write_address;
-  logic [127:0]      buffer_write_data;
+  logic                   r_valid_q;
+  logic [3:0]             r_id_q;
+  logic [127:0]           r_data_q;
+  logic [1:0]             r_resp_q;
+  logic                   r_last_q;
+  logic                   r_take;
+  logic [1:0]             r_slot;
+  logic [SLOTS-1:0]       r_fill;
+  logic [SLOTS-1:0]       stage_wanted;
+  logic [SLOTS-1:0]       stage_take;
+  logic [3:0]             source_open;
+  logic [3:0]             source_take;
+  logic [3:0]             source_high;
+  logic [3:0]             source_request;
+  logic [3:0]             source_grant;
+  logic [1:0]             stage_source;
+  logic [SLOTS-1:0]       stage_grant;
+  logic [1:0]             stage_slot;
+  logic                   stage_any;
+  logic [127:0]           stage_data;
+  logic                   buffer_write_enable;
+  logic [6:0]             buffer_write_address;
+  logic [127:0]           buffer_write_data;
 
   // Feed read-out and W (buffer read port)
-  logic [2:0]        head_block [SLOTS];
-  logic [SLOTS-1:0]  head_end;
-  logic [SLOTS-1:0]  head_final;
-  logic [SLOTS-1:0]  beat_complete;
-  logic [SLOTS-1:0]  feed_request;
-  logic [SLOTS-1:0]  feed_grant;
-  logic [1:0]        feed_slot;
-  logic              feed_any;
-  logic [1:0]        feed_outstanding;
-  logic [2:0]        w_list_block [BLOCKS];
-  logic [1:0]        w_list_slot [BLOCKS];
-  logic [3:0]        w_head;
-  logic [3:0]        w_tail;
-  logic [3:0]        w_offset;
-  logic [2:0]        w_block;
-  logic [1:0]        w_slot;
-  logic              w_end;
-  logic              w_request;
-  logic              w_request_on_pop;
-  logic              w_pop;
-  logic [2:0]        w_outstanding;
-  logic              w_turn;
-  logic              read_feed;
-  logic              read_w;
-  logic              release_any;
-  logic [2:0]        release_block;
-  logic [SLOTS-1:0]  release_slot;
+  logic [SLOTS-1:0]       beat_complete;
+  logic [SLOTS-1:0]       feed_request;
+  logic [SLOTS-1:0]       feed_grant;
+  logic [1:0]             feed_slot;
+  logic                   feed_any;
+  logic [1:0]             feed_outstanding;
+  logic [2:0]             w_list_block [BLOCKS];
+  logic [1:0]             w_list_slot [BLOCKS];
+  logic [3:0]             w_list_length [BLOCKS];
+  logic [3:0]             w_head;
+  logic [3:0]             w_tail;
+  logic [3:0]             w_offset;
+  logic [2:0]             w_block;
+  logic [1:0]             w_slot;
+  logic [3:0]             w_length;
+  logic                   w_end;
+  logic                   w_advance;
+  logic                   w_request;
+  logic                   w_pop;
+  logic [2:0]             w_outstanding;
+  logic                   w_turn;
+  logic                   read_feed;
+  logic                   read_w;
+  logic [SLOTS-1:0]       read_here;
+  logic                   release_any;
+  logic [2:0]             release_block;
+  logic [SLOTS-1:0]       release_slot;
 
-  // Read pipeline: access (macro inputs), return (macro outputs), data
-  logic              access_valid;
-  logic [6:0]        access_address;
-  logic              access_feed;
-  logic [1:0]        access_slot;
-  logic              access_beat;
-  logic              access_half;
-  logic              access_last;
-  logic [3:0]        access_target;
-  logic              return_valid;
-  logic              return_feed;
-  logic [1:0]        return_slot;
-  logic              return_beat;
-  logic              return_half;
-  logic              return_last;
-  logic [3:0]        return_target;
-  logic              data_valid;
-  logic              data_feed;
-  logic [1:0]        data_slot;
-  logic              data_beat;
-  logic              data_half;
-  logic              data_last;
-  logic [3:0]        data_target;
-  logic [127:0]      buffer_read_data;
-  logic [127:0]      read_data_q;
-  logic [127:0]      low_register [SLOTS];
-  logic              feed_push;
-  logic [261:0]      feed_push_data;
-  logic              w_push;
-  logic [128:0]      w_push_data;
+  // Read pipeline: access (macro inputs), then return (macro outputs)
+  logic                   access_valid;
+  logic [6:0]             access_address;
+  logic                   access_feed;
+  logic [1:0]             access_slot;
+  logic                   access_beat;
+  logic                   access_half;
+  logic                   access_last;
+  logic [3:0]             access_target;
+  logic                   return_valid;
+  logic                   return_feed;
+  logic [1:0]             return_slot;
+  logic                   return_beat;
+  logic                   return_half;
+  logic                   return_last;
+  logic [3:0]             return_target;
+  logic [127:0]           buffer_read_data;
+  logic [127:0]           low_register [SLOTS];
+  logic                   feed_push;
+  logic [1:0]             feed_count;
+  logic [261:0]           feed_push_data;
+  logic                   w_push;
+  logic [128:0]           w_push_data;
 
   // AW and B
-  logic [SLOTS-1:0]  aw_request;
-  logic [SLOTS-1:0]  aw_grant;
-  logic [1:0]        aw_slot;
-  logic              aw_any;
-  logic [2:0]        aw_block;
-  logic              b_valid_q;
-  logic [3:0]        b_id_q;
-  logic [1:0]        b_resp_q;
+  logic [SLOTS-1:0]       aw_request;
+  logic [SLOTS-1:0]       aw_grant;
+  logic [1:0]             aw_slot;
+  logic                   aw_any;
+  logic [2:0]             aw_block;
+  logic                   b_valid_q;
+  logic [3:0]             b_id_q;
+  logic [1:0]             b_resp_q;
 
   // --------------------------------------------------------------------------
   // Start
@@ -239,25 +276,33 @@ module vpi_mem_engine (
     end
   end
 
-  assign start_ready = slot_free && !reset && bist_busy == 2'b00;
+  // A start waits while a slot's next burst is computed, because it is
+  // loaded through the same datapath.
+  assign start_ready = slot_free && !reset && bist_busy == 2'b00 && generator_stepping == '0;
   assign start_accept = start_valid && start_ready;
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_generator
-    vpi_mem_address u_address (
-      .clk           (clk),
-      .reset         (reset),
-      .load          (start_accept && start_slot == 2'(s)),
-      .load_address  (start_address[31:8]),
-      .load_stride   (start_stride[31:8]),
-      .load_length   (start_length),
-      .load_rows     (start_rows),
-      .advance       (reserve_grant[s]),
-      .done          (generator_done[s]),
-      .burst_address (generator_address[s]),
-      .burst_length  (generator_length[s]),
-      .burst_final   (generator_final[s])
-    );
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      start_load[s] = start_accept && start_slot == 2'(s);
+    end
   end
+
+  vpi_mem_address #(.SLOTS(SLOTS)) u_address (
+    .clk           (clk),
+    .reset         (reset),
+    .test_enable   (scan_enable),
+    .load          (start_load),
+    .load_address  (start_address[31:8]),
+    .load_stride   (start_stride[31:8]),
+    .load_length   (start_length),
+    .load_rows     (start_rows),
+    .advance       (reserve_grant),
+    .done          (generator_done),
+    .stepping      (generator_stepping),
+    .burst_address (generator_address),
+    .burst_length  (generator_length),
+    .burst_final   (generator_final)
+  );
 
   // --------------------------------------------------------------------------
   // Block reservation
@@ -292,18 +337,26 @@ module vpi_mem_engine (
   end
 
   always_comb begin
+    empty_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      logic [3:0] empty_others;
-      logic       room;
-      empty_others = '0;
-      for (int other = 0; other < SLOTS; other++) begin
-        if (other != s && held_count[other] == 3'd0) begin
-          empty_others = empty_others + 4'd1;
-        end
-      end
+      empty_count = empty_count + 3'(held_count[s] == 3'd0);
+    end
+  end
+
+  // Free blocks never number fewer than the slots that hold none, so the
+  // rule reduces to: the slot holds none, or a block is spare.
+  assign spare_block = free_count > 4'(empty_count);
+
+  // The choice is registered and carried out in the next cycle, in which no
+  // slot may choose. A slot whose next burst is being computed waits one
+  // more cycle.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic room;
       room = slot_write[s] ? tail_pointer[s] - fill_pointer[s] < 3'd2 : !axi_arvalid;
-      reserve_request[s] = slot_busy[s] && !generator_done[s] && room
-                           && free_count > empty_others && held_count[s] < block_share;
+      reserve_request[s] = slot_busy[s] && !generator_done[s] && !generator_stepping[s] && room
+                           && !reserve_any && (held_count[s] == 3'd0 || spare_block)
+                           && held_count[s] < block_share;
     end
   end
 
@@ -312,9 +365,22 @@ module vpi_mem_engine (
     .reset       (reset),
     .request     (reserve_request),
     .accept      (1'b1),
-    .grant       (reserve_grant),
-    .grant_index (reserve_slot)
+    .grant       (reserve_choice),
+    .grant_index (reserve_choice_slot)
   );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_grant <= '0;
+    end else begin
+      reserve_grant <= reserve_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reserve_slot <= reserve_choice_slot;
+    reserve_block <= free_index;
+  end
 
   assign reserve_any = |reserve_grant;
   assign reserve_read = reserve_any && !slot_write[reserve_slot];
@@ -329,16 +395,32 @@ module vpi_mem_engine (
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_arvalid <= 1'b0;
+    end else if (reserve_read) begin
+      axi_arvalid <= 1'b1;
+    end else if (axi_arready) begin
+      axi_arvalid <= 1'b0;
+    end
+  end
+
+  // The payload is cleared in reset so that no unknown reaches the port.
+  logic ar_clock;
+
+  vpi_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (reserve_read || reset),
+    .test_enable (scan_enable),
+    .clk_gated   (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    if (reset) begin
       axi_arid <= '0;
       axi_araddr <= '0;
       axi_arlen <= '0;
-    end else if (reserve_read) begin
-      axi_arvalid <= 1'b1;
+    end else begin
       axi_arid <= {2'b00, reserve_slot};
       axi_araddr <= {generator_address[reserve_slot], 8'h00};
       axi_arlen <= {4'h0, generator_length[reserve_slot]};
-    end else if (axi_arready) begin
-      axi_arvalid <= 1'b0;
     end
   end
 
@@ -346,26 +428,39 @@ module vpi_mem_engine (
   // R data into the buffer
   // --------------------------------------------------------------------------
 
+  assign r_take = axi_rvalid && axi_rready;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       r_valid_q <= 1'b0;
     end else begin
-      r_valid_q <= axi_rvalid && axi_rready;
+      r_valid_q <= r_take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (axi_rvalid && axi_rready) begin
-      r_id_q <= axi_rid;
-      r_data_q <= axi_rdata;
-      r_resp_q <= axi_rresp;
-      r_last_q <= axi_rlast;
-    end
+  logic r_clock;
+
+  vpi_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_take),
+    .test_enable (scan_enable),
+    .clk_gated   (r_clock)
+  );
+
+  always_ff @(posedge r_clock) begin
+    r_id_q <= axi_rid;
+    r_data_q <= axi_rdata;
+    r_resp_q <= axi_rresp;
+    r_last_q <= axi_rlast;
   end
 
   assign r_slot = r_id_q[1:0];
-  assign r_block = block_list[r_slot][fill_pointer[r_slot]];
-  assign r_block_end = fill_offset[r_slot] == block_length[r_block];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      r_fill[s] = r_valid_q && r_slot == 2'(s);
+    end
+  end
 
   // R takes every cycle on its own. While drain data waits for the write
   // port, rready drops every other cycle so that staging gets those cycles.
@@ -381,39 +476,64 @@ module vpi_mem_engine (
   // Write staging from the drain
   // --------------------------------------------------------------------------
 
-  assign stage_room = !r_valid_q;
-
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      stage_wanted[s] = slot_busy[s] && slot_write[s] && fill_pointer[s] != tail_pointer[s]
-                        && drain_valid[slot_source[s]];
+      stage_wanted[s] = slot_busy[s] && slot_write[s] && fill_open[s] && drain_valid[slot_source[s]];
+      stage_take[s] = pair_high[s] || fill_final[s];
     end
   end
 
-  assign stage_request = stage_room ? stage_wanted : '0;
+  // Staging is arbitrated between output ports rather than slots, and each
+  // port's state is registered from the next state of its slot, so that
+  // drain_take is a short path from drain_valid. At most one slot with an
+  // open block writes from each output port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      source_open <= '0;
+      source_take <= '0;
+      source_high <= '0;
+    end else begin
+      source_open <= '0;
+      source_take <= '0;
+      source_high <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (next_busy[s] && next_write[s] && next_fill_open[s]) begin
+          source_open[next_source[s]] <= 1'b1;
+          source_take[next_source[s]] <= next_pair_high[s] || (next_fill_end[s] && next_fill_last[s]);
+          source_high[next_source[s]] <= next_pair_high[s];
+        end
+      end
+    end
+  end
 
-  vpi_mem_round_robin #(.WIDTH(SLOTS)) u_stage_arbiter (
+  assign source_request = r_valid_q ? '0 : source_open & drain_valid;
+
+  vpi_mem_round_robin #(.WIDTH(4)) u_stage_arbiter (
     .clk         (clk),
     .reset       (reset),
-    .request     (stage_request),
+    .request     (source_request),
     .accept      (1'b1),
-    .grant       (stage_grant),
-    .grant_index (stage_slot)
+    .grant       (source_grant),
+    .grant_index (stage_source)
   );
 
-  assign stage_any = |stage_grant;
-  assign stage_block = block_list[stage_slot][fill_pointer[stage_slot]];
-  assign stage_block_end = fill_offset[stage_slot] == block_length[stage_block];
-  assign stage_final = stage_block_end && block_final[stage_block];
-  assign stage_take = pair_high[stage_slot] || stage_final;
-  assign stage_data = drain_data[{slot_source[stage_slot], pair_high[stage_slot]} * 128 +: 128];
+  assign stage_any = |source_grant;
 
   always_comb begin
-    drain_take = '0;
-    if (stage_any && stage_take && !reset) begin
-      drain_take[slot_source[stage_slot]] = 1'b1;
+    stage_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      stage_grant[s] = stage_any && slot_busy[s] && slot_write[s] && fill_open[s] && slot_source[s] == stage_source;
+      if (stage_grant[s]) begin
+        stage_slot = 2'(s);
+      end
     end
   end
+
+  assign stage_data = drain_data[{stage_source, source_high[stage_source]} * 128 +: 128];
+
+  // A vector is taken with its high half, or with its low half when that
+  // is the stream's final entry (the high half is then dropped).
+  assign drain_take = reset ? '0 : source_grant & source_take;
 
   // --------------------------------------------------------------------------
   // Buffer write port
@@ -422,7 +542,8 @@ module vpi_mem_engine (
   // Drain halves are written in the cycle they are chosen, which is a cycle
   // with no registered R beat.
   assign buffer_write_enable = r_valid_q || stage_any;
-  assign buffer_write_address = r_valid_q ? {r_block, fill_offset[r_slot]} : {stage_block, fill_offset[stage_slot]};
+  assign buffer_write_address = r_valid_q ? {fill_block[r_slot], fill_offset[r_slot]}
+                                          : {fill_block[stage_slot], fill_offset[stage_slot]};
   assign buffer_write_data = r_valid_q ? r_data_q : stage_data;
 
   // --------------------------------------------------------------------------
@@ -435,9 +556,6 @@ module vpi_mem_engine (
   // continues in a block not yet reserved.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      head_block[s] = block_list[s][head_pointer[s]];
-      head_end[s] = read_offset[s] == block_length[head_block[s]];
-      head_final[s] = head_end[s] && block_final[head_block[s]];
       beat_complete[s] = pair_high[s] || head_final[s];
       feed_request[s] = slot_busy[s] && !slot_write[s] && ready_entries[s] != 7'd0
                         && (pair_high[s] || target_credit[slot_target[s]])
@@ -460,19 +578,23 @@ module vpi_mem_engine (
   // W read-out requests
   // --------------------------------------------------------------------------
 
-  assign w_block = w_list_block[w_head[2:0]];
-  assign w_slot = w_list_slot[w_head[2:0]];
-  assign w_end = w_offset == block_length[w_block];
+  assign w_end = w_offset == w_length;
+  assign w_advance = read_w && w_end;
   assign w_pop = axi_wvalid && axi_wready;
   assign w_request = w_head != w_tail && w_outstanding < 3'(W_DEPTH);
-  assign w_request_on_pop = w_head != w_tail && w_pop;
 
   // --------------------------------------------------------------------------
   // Buffer read port
   // --------------------------------------------------------------------------
 
   assign read_feed = feed_any && (!w_request || !w_turn);
-  assign read_w = (w_request && (!feed_any || w_turn)) || (w_request_on_pop && !feed_any);
+  assign read_w = w_request && (!feed_any || w_turn);
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      read_here[s] = read_feed && feed_grant[s];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -492,16 +614,12 @@ module vpi_mem_engine (
     end
   end
 
-  assign release_any = (read_feed && head_end[feed_slot]) || (read_w && w_end);
+  assign release_any = |(read_here & head_end) || (read_w && w_end);
   assign release_block = read_feed ? head_block[feed_slot] : w_block;
 
   always_comb begin
-    release_slot = '0;
-    if (read_feed && head_end[feed_slot]) begin
-      release_slot[feed_slot] = 1'b1;
-    end
-    if (read_w && w_end) begin
-      release_slot[w_slot] = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      release_slot[s] = (read_here[s] && head_end[s]) || (read_w && w_end && w_slot == 2'(s));
     end
   end
 
@@ -570,17 +688,14 @@ module vpi_mem_engine (
   assign bist_done = &bist_done_each;
 
   // --------------------------------------------------------------------------
-  // Read data pipeline
+  // Read data
   // --------------------------------------------------------------------------
 
-  // Macro read data goes straight into read_data_q with no mux in front.
   always_ff @(posedge clk) begin
     if (reset) begin
       return_valid <= 1'b0;
-      data_valid <= 1'b0;
     end else begin
       return_valid <= access_valid;
-      data_valid <= return_valid;
     end
   end
 
@@ -591,57 +706,70 @@ module vpi_mem_engine (
     return_half <= access_half;
     return_last <= access_last;
     return_target <= access_target;
-    data_feed <= return_feed;
-    data_slot <= return_slot;
-    data_beat <= return_beat;
-    data_half <= return_half;
-    data_last <= return_last;
-    data_target <= return_target;
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      read_data_q <= buffer_read_data;
-    end
-  end
+  // Macro read data reaches the low registers and the queue entries through
+  // at most one 2:1 mux.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_low
+    logic         low_clock;
+    logic [127:0] stored;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (data_valid && data_feed && !data_beat && data_slot == 2'(s)) begin
-        low_register[s] <= read_data_q;
-      end
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (return_valid && return_feed && !return_beat && return_slot == 2'(s)),
+      .test_enable (scan_enable),
+      .clk_gated   (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      stored <= buffer_read_data;
     end
+
+    assign low_register[s] = stored;
   end
 
   // A half beat carries its one entry in both halves.
-  assign feed_push = data_valid && data_feed && data_beat;
-  assign feed_push_data = {data_target, data_half, data_last, read_data_q,
-                           data_half ? read_data_q : low_register[data_slot]};
-  assign w_push = data_valid && !data_feed;
-  assign w_push_data = {data_last, read_data_q};
+  assign feed_push = return_valid && return_feed && return_beat;
+  assign feed_push_data = {return_target, return_half, return_last, buffer_read_data,
+                           return_half ? buffer_read_data : low_register[return_slot]};
+  assign w_push = return_valid && !return_feed;
+  assign w_push_data = {return_last, buffer_read_data};
 
   // --------------------------------------------------------------------------
   // Output queues
   // --------------------------------------------------------------------------
 
-  vpi_mem_queue #(.WIDTH(262), .DEPTH(FEED_DEPTH)) u_feed_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (feed_push),
-    .push_data (feed_push_data),
-    .ready     (feed_ready),
-    .valid     (feed_valid),
-    .data      ({feed_target, feed_half, feed_last, feed_data})
+  // The feed queue has no head register, because its push data already
+  // passes the half-beat mux. Its outputs stay inside the top.
+  vpi_gated_fifo #(
+    .WIDTH (262),
+    .DEPTH (FEED_DEPTH)
+  ) u_feed_queue (
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (scan_enable),
+    .push        (feed_push),
+    .push_data   (feed_push_data),
+    .pop         (feed_valid && feed_ready),
+    .head_valid  (feed_valid),
+    .head_data   ({feed_target, feed_half, feed_last, feed_data}),
+    .count       (feed_count)
   );
 
-  vpi_mem_queue #(.WIDTH(129), .DEPTH(W_DEPTH)) u_w_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (w_push),
-    .push_data (w_push_data),
-    .ready     (axi_wready),
-    .valid     (axi_wvalid),
-    .data      ({axi_wlast, axi_wdata})
+  // W leaves from a head register, because the AXI4 outputs have little
+  // of the period left.
+  vpi_mem_queue #(
+    .WIDTH (129),
+    .DEPTH (W_DEPTH)
+  ) u_w_queue (
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (scan_enable),
+    .push        (w_push),
+    .push_data   (w_push_data),
+    .ready       (axi_wready),
+    .valid       (axi_wvalid),
+    .data        ({axi_wlast, axi_wdata})
   );
 
   assign axi_wstrb = '1;
@@ -651,8 +779,17 @@ module vpi_mem_engine (
       feed_outstanding <= '0;
       w_outstanding <= '0;
     end else begin
-      feed_outstanding <= feed_outstanding + 2'(read_feed && beat_complete[feed_slot]) - 2'(feed_valid && feed_ready);
-      w_outstanding <= w_outstanding + 3'(read_w) - 3'(w_pop);
+      case ({|(read_here & beat_complete), feed_valid && feed_ready})
+        2'b10:   feed_outstanding <= feed_outstanding + 2'd1;
+        2'b01:   feed_outstanding <= feed_outstanding - 2'd1;
+        default: feed_outstanding <= feed_outstanding;
+      endcase
+
+      case ({read_w, w_pop})
+        2'b10:   w_outstanding <= w_outstanding + 3'd1;
+        2'b01:   w_outstanding <= w_outstanding - 3'd1;
+        default: w_outstanding <= w_outstanding;
+      endcase
     end
   end
 
@@ -680,21 +817,36 @@ module vpi_mem_engine (
   );
 
   assign aw_any = |aw_grant;
-  assign aw_block = block_list[aw_slot][head_pointer[aw_slot]];
+  assign aw_block = head_block[aw_slot];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_awvalid <= 1'b0;
+    end else if (aw_any) begin
+      axi_awvalid <= 1'b1;
+    end else if (axi_awready) begin
+      axi_awvalid <= 1'b0;
+    end
+  end
+
+  logic aw_clock;
+
+  vpi_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_any || reset),
+    .test_enable (scan_enable),
+    .clk_gated   (aw_clock)
+  );
+
+  always_ff @(posedge aw_clock) begin
+    if (reset) begin
       axi_awid <= '0;
       axi_awaddr <= '0;
       axi_awlen <= '0;
-    end else if (aw_any) begin
-      axi_awvalid <= 1'b1;
+    end else begin
       axi_awid <= {2'b00, aw_slot};
       axi_awaddr <= {block_address[aw_block], 8'h00};
-      axi_awlen <= {4'h0, block_length[aw_block]};
-    end else if (axi_awready) begin
-      axi_awvalid <= 1'b0;
+      axi_awlen <= {4'h0, head_length[aw_slot]};
     end
   end
 
@@ -720,6 +872,25 @@ module vpi_mem_engine (
     if (aw_any) begin
       w_list_block[w_tail[2:0]] <= aw_block;
       w_list_slot[w_tail[2:0]] <= aw_slot;
+      w_list_length[w_tail[2:0]] <= head_length[aw_slot];
+    end
+  end
+
+  // The burst at the head of the W list is kept in registers, in the same
+  // way as the head and fill blocks of the slots.
+  always_ff @(posedge clk) begin
+    logic [2:0] w_next;
+    logic       w_takes_new;
+    w_next = w_head[2:0] + 3'd1;
+    w_takes_new = aw_any && (w_advance ? w_head + 4'd1 == w_tail : w_head == w_tail);
+    if (w_takes_new) begin
+      w_block <= aw_block;
+      w_slot <= aw_slot;
+      w_length <= head_length[aw_slot];
+    end else if (w_advance) begin
+      w_block <= w_list_block[w_next];
+      w_slot <= w_list_slot[w_next];
+      w_length <= w_list_length[w_next];
     end
   end
 
@@ -753,7 +924,7 @@ module vpi_mem_engine (
       block_free <= '1;
     end else begin
       if (reserve_any) begin
-        block_free[free_index] <= 1'b0;
+        block_free[reserve_block] <= 1'b0;
       end
       if (release_any) begin
         block_free[release_block] <= 1'b1;
@@ -761,11 +932,128 @@ module vpi_mem_engine (
     end
   end
 
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+    logic        block_clock;
+    logic [3:0]  stored_length;
+    logic        stored_final;
+    logic [23:0] stored_address;
+
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reserve_any && reserve_block == 3'(b)),
+      .test_enable (scan_enable),
+      .clk_gated   (block_clock)
+    );
+
+    always_ff @(posedge block_clock) begin
+      stored_length <= generator_length[reserve_slot];
+      stored_final <= generator_final[reserve_slot];
+      stored_address <= generator_address[reserve_slot];
+    end
+
+    assign block_length[b] = stored_length;
+    assign block_final[b] = stored_final;
+    assign block_address[b] = stored_address;
+  end
+
+  // --------------------------------------------------------------------------
+  // Head and fill blocks
+  // --------------------------------------------------------------------------
+
+  // Each slot keeps the block at its head and at its fill position, with
+  // that block's length and final flag, in registers of their own. They
+  // follow the list entry at the pointer, or the block being reserved when
+  // the pointer reaches the tail in that cycle. The end-of-block and
+  // open-block flags are registered as well and are computed from the next
+  // offsets, pointers and lengths.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      head_final[s] = head_end[s] && head_last_burst[s];
+      fill_final[s] = fill_end[s] && fill_last_burst[s];
+      fill_step[s] = r_fill[s] || stage_grant[s];
+      head_advance[s] = (read_here[s] && head_end[s]) || aw_grant[s];
+      fill_advance[s] = fill_step[s] && fill_end[s];
+    end
+  end
+
+  // The values after a move to the next block and after no move are formed
+  // from registers alone, and the late read-out and staging decisions only
+  // choose between them.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic       head_new_on_move;
+      logic       head_new_on_stay;
+      logic       fill_new_on_move;
+      logic       fill_new_on_stay;
+      logic [3:0] head_move_length;
+      logic [3:0] head_stay_length;
+      logic [3:0] fill_move_length;
+      logic [3:0] fill_stay_length;
+      logic       fill_move_last;
+      logic       fill_stay_last;
+
+      head_next_block[s] = block_list[s][head_pointer[s] + 3'd1];
+      fill_next_block[s] = block_list[s][fill_pointer[s] + 3'd1];
+      next_tail_pointer[s] = tail_pointer[s] + 3'(reserve_grant[s]);
+
+      // Candidates
+      head_new_on_move = reserve_grant[s] && head_pointer[s] + 3'd1 == tail_pointer[s];
+      head_new_on_stay = reserve_grant[s] && head_pointer[s] == tail_pointer[s];
+      fill_new_on_move = reserve_grant[s] && fill_pointer[s] + 3'd1 == tail_pointer[s];
+      fill_new_on_stay = reserve_grant[s] && fill_pointer[s] == tail_pointer[s];
+      head_move_length = head_new_on_move ? generator_length[s] : block_length[head_next_block[s]];
+      head_stay_length = head_new_on_stay ? generator_length[s] : head_length[s];
+      fill_move_length = fill_new_on_move ? generator_length[s] : block_length[fill_next_block[s]];
+      fill_stay_length = fill_new_on_stay ? generator_length[s] : fill_length[s];
+      fill_move_last = fill_new_on_move ? generator_final[s] : block_final[fill_next_block[s]];
+      fill_stay_last = fill_new_on_stay ? generator_final[s] : fill_last_burst[s];
+
+      // Head
+      head_takes_new[s] = head_advance[s] ? head_new_on_move : head_new_on_stay;
+      next_head_length[s] = head_advance[s] ? head_move_length : head_stay_length;
+      next_head_pointer[s] = head_pointer[s] + 3'(head_advance[s]);
+      if (read_here[s]) begin
+        next_read_offset[s] = head_end[s] ? 4'd0 : read_offset[s] + 4'd1;
+        next_head_end[s] = head_end[s] ? head_move_length == 4'd0 : read_offset[s] + 4'd1 == head_stay_length;
+      end else begin
+        next_read_offset[s] = read_offset[s];
+        next_head_end[s] = read_offset[s] == (aw_grant[s] ? head_move_length : head_stay_length);
+      end
+
+      // Fill
+      fill_takes_new[s] = fill_advance[s] ? fill_new_on_move : fill_new_on_stay;
+      next_fill_length[s] = fill_advance[s] ? fill_move_length : fill_stay_length;
+      next_fill_last[s] = fill_advance[s] ? fill_move_last : fill_stay_last;
+      next_fill_pointer[s] = fill_pointer[s] + 3'(fill_advance[s]);
+      next_fill_open[s] = fill_advance[s] ? fill_pointer[s] + 3'd1 != next_tail_pointer[s]
+                                          : fill_pointer[s] != next_tail_pointer[s];
+      if (fill_step[s]) begin
+        next_fill_offset[s] = fill_end[s] ? 4'd0 : fill_offset[s] + 4'd1;
+        next_fill_end[s] = fill_end[s] ? fill_move_length == 4'd0 : fill_offset[s] + 4'd1 == fill_stay_length;
+      end else begin
+        next_fill_offset[s] = fill_offset[s];
+        next_fill_end[s] = fill_offset[s] == fill_stay_length;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reserve_any) begin
-      block_length[free_index] <= generator_length[reserve_slot];
-      block_final[free_index] <= generator_final[reserve_slot];
-      block_address[free_index] <= generator_address[reserve_slot];
+    for (int s = 0; s < SLOTS; s++) begin
+      head_length[s] <= next_head_length[s];
+      fill_length[s] <= next_fill_length[s];
+      if (head_takes_new[s]) begin
+        head_block[s] <= reserve_block;
+        head_last_burst[s] <= generator_final[s];
+      end else if (head_advance[s]) begin
+        head_block[s] <= head_next_block[s];
+        head_last_burst[s] <= block_final[head_next_block[s]];
+      end
+      fill_last_burst[s] <= next_fill_last[s];
+      if (fill_takes_new[s]) begin
+        fill_block[s] <= reserve_block;
+      end else if (fill_advance[s]) begin
+        fill_block[s] <= fill_next_block[s];
+      end
     end
   end
 
@@ -777,6 +1065,16 @@ module vpi_mem_engine (
     for (int s = 0; s < SLOTS; s++) begin
       slot_finished[s] = slot_busy[s] && generator_done[s] && held_count[s] == 3'd0
                          && (!slot_write[s] || response_count[s] == 4'd0);
+      next_busy[s] = start_load[s] || (slot_busy[s] && !slot_finished[s]);
+      next_write[s] = start_load[s] ? start_write : slot_write[s];
+      next_source[s] = start_load[s] ? start_source : slot_source[s];
+      if (stage_grant[s]) begin
+        next_pair_high[s] = !stage_take[s];
+      end else if (read_here[s]) begin
+        next_pair_high[s] = !beat_complete[s];
+      end else begin
+        next_pair_high[s] = pair_high[s];
+      end
     end
   end
 
@@ -794,70 +1092,65 @@ module vpi_mem_engine (
         held_count[s] <= '0;
         fill_offset[s] <= '0;
         read_offset[s] <= '0;
+        head_end[s] <= 1'b0;
+        fill_end[s] <= 1'b0;
+        fill_open[s] <= 1'b0;
         ready_entries[s] <= '0;
         staged_count[s] <= '0;
         response_count[s] <= '0;
       end
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        logic r_fill;
-        logic read_here;
         logic staged_here;
         logic response_here;
-        r_fill = r_valid_q && r_slot == 2'(s);
-        read_here = read_feed && feed_slot == 2'(s);
-        staged_here = stage_grant[s] && stage_block_end;
+        staged_here = stage_grant[s] && fill_end[s];
         response_here = b_valid_q && b_id_q[1:0] == 2'(s);
 
         // Start and finish
-        if (start_accept && start_slot == 2'(s)) begin
-          slot_busy[s] <= 1'b1;
-          slot_write[s] <= start_write;
+        slot_busy[s] <= next_busy[s];
+        slot_write[s] <= next_write[s];
+        slot_source[s] <= next_source[s];
+        if (start_load[s]) begin
           slot_target[s] <= start_target;
-          slot_source[s] <= start_source;
-        end else if (slot_finished[s]) begin
-          slot_busy[s] <= 1'b0;
         end
 
-        // Reservation and release
-        if (reserve_grant[s]) begin
-          tail_pointer[s] <= tail_pointer[s] + 3'd1;
-        end
-        held_count[s] <= held_count[s] + 3'(reserve_grant[s]) - 3'(release_slot[s]);
+        // Pointers, offsets and their flags
+        head_pointer[s] <= next_head_pointer[s];
+        fill_pointer[s] <= next_fill_pointer[s];
+        tail_pointer[s] <= next_tail_pointer[s];
+        read_offset[s] <= next_read_offset[s];
+        fill_offset[s] <= next_fill_offset[s];
+        head_end[s] <= next_head_end[s];
+        fill_end[s] <= next_fill_end[s];
+        fill_open[s] <= next_fill_open[s];
 
-        // Filling block: R data for reads, drain staging for writes
-        if (r_fill || stage_grant[s]) begin
-          if (r_fill ? r_block_end : stage_block_end) begin
-            fill_offset[s] <= '0;
-            fill_pointer[s] <= fill_pointer[s] + 3'd1;
-          end else begin
-            fill_offset[s] <= fill_offset[s] + 4'd1;
-          end
-        end
-        ready_entries[s] <= ready_entries[s] + 7'(r_fill) - 7'(read_here);
+        // Counts, with the late controls on the last mux
+        case ({reserve_grant[s], release_slot[s]})
+          2'b10:   held_count[s] <= held_count[s] + 3'd1;
+          2'b01:   held_count[s] <= held_count[s] - 3'd1;
+          default: held_count[s] <= held_count[s];
+        endcase
 
-        // Read-out
-        if (read_here) begin
-          pair_high[s] <= !beat_complete[s];
-          if (head_end[s]) begin
-            read_offset[s] <= '0;
-            head_pointer[s] <= head_pointer[s] + 3'd1;
-          end else begin
-            read_offset[s] <= read_offset[s] + 4'd1;
-          end
-        end
+        case ({r_fill[s], read_here[s]})
+          2'b10:   ready_entries[s] <= ready_entries[s] + 7'd1;
+          2'b01:   ready_entries[s] <= ready_entries[s] - 7'd1;
+          default: ready_entries[s] <= ready_entries[s];
+        endcase
 
-        // Drain halves
-        if (stage_grant[s]) begin
-          pair_high[s] <= !stage_take;
-        end
+        pair_high[s] <= next_pair_high[s];
 
         // AW and B
-        if (aw_grant[s]) begin
-          head_pointer[s] <= head_pointer[s] + 3'd1;
-        end
-        staged_count[s] <= staged_count[s] + 3'(staged_here) - 3'(aw_grant[s]);
-        response_count[s] <= response_count[s] + 4'(aw_grant[s]) - 4'(response_here);
+        case ({staged_here, aw_grant[s]})
+          2'b10:   staged_count[s] <= staged_count[s] + 3'd1;
+          2'b01:   staged_count[s] <= staged_count[s] - 3'd1;
+          default: staged_count[s] <= staged_count[s];
+        endcase
+
+        case ({aw_grant[s], response_here})
+          2'b10:   response_count[s] <= response_count[s] + 4'd1;
+          2'b01:   response_count[s] <= response_count[s] - 4'd1;
+          default: response_count[s] <= response_count[s];
+        endcase
       end
     end
   end
@@ -865,7 +1158,7 @@ module vpi_mem_engine (
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (reserve_grant[s]) begin
-        block_list[s][tail_pointer[s]] <= free_index;
+        block_list[s][tail_pointer[s]] <= reserve_block;
       end
     end
   end
@@ -895,22 +1188,71 @@ module vpi_mem_engine (
           else $error("vpi_mem_engine: stream start not 256-byte aligned");
       end
       if (r_valid_q) begin
-        assert (r_id_q[3:2] == 2'b00 && slot_busy[r_slot] && !slot_write[r_slot]
-                && fill_pointer[r_slot] != tail_pointer[r_slot])
+        assert (r_id_q[3:2] == 2'b00 && slot_busy[r_slot] && !slot_write[r_slot] && fill_open[r_slot])
           else $error("vpi_mem_engine: R beat for ID %0d with no burst outstanding", r_id_q);
-        assert (r_last_q == r_block_end)
+        assert (r_last_q == fill_end[r_slot])
           else $error("vpi_mem_engine: RLAST does not match the burst length");
       end
       if (b_valid_q) begin
         assert (b_id_q[3:2] == 2'b00 && response_count[b_id_q[1:0]] != 4'd0)
           else $error("vpi_mem_engine: B response for ID %0d with no write outstanding", b_id_q);
       end
-      if (stage_any && stage_take) begin
-        assert (drain_last[slot_source[stage_slot]] == stage_final)
+      if (stage_any && stage_take[stage_slot]) begin
+        assert (drain_last[stage_source] == fill_final[stage_slot])
           else $error("vpi_mem_engine: drain_last does not match the stream length");
       end
+      assert (feed_count <= feed_outstanding)
+        else $error("vpi_mem_engine: feed queue holds more beats than were read");
+      assert (free_count >= 4'(empty_count))
+        else $error("vpi_mem_engine: fewer free blocks than slots holding none");
+      for (int p = 0; p < 4; p++) begin
+        logic open;
+        logic take;
+        logic high;
+        open = 1'b0;
+        take = 1'b0;
+        high = 1'b0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_busy[s] && slot_write[s] && fill_open[s] && slot_source[s] == 2'(p)) begin
+            open = 1'b1;
+            take = stage_take[s];
+            high = pair_high[s];
+          end
+        end
+        assert (source_open[p] == open && (!open || (source_take[p] == take && source_high[p] == high)))
+          else $error("vpi_mem_engine: staging state of output port %0d out of step with its slot", p);
+      end
+      assert ($countones(stage_grant) <= 1)
+        else $error("vpi_mem_engine: two write slots stage from one output port");
       assert ($countones(slot_finished & slot_write) <= 1)
         else $error("vpi_mem_engine: two write streams finished in one cycle");
+      for (int s = 0; s < SLOTS; s++) begin
+        if (head_pointer[s] != tail_pointer[s]) begin
+          assert (head_block[s] == block_list[s][head_pointer[s]]
+                  && head_length[s] == block_length[head_block[s]]
+                  && head_last_burst[s] == block_final[head_block[s]])
+            else $error("vpi_mem_engine: head block of slot %0d out of step with its list", s);
+        end
+        if (fill_open[s]) begin
+          assert (fill_block[s] == block_list[s][fill_pointer[s]]
+                  && fill_length[s] == block_length[fill_block[s]]
+                  && fill_last_burst[s] == block_final[fill_block[s]])
+            else $error("vpi_mem_engine: fill block of slot %0d out of step with its list", s);
+          assert (fill_end[s] == (fill_offset[s] == fill_length[s]))
+            else $error("vpi_mem_engine: fill end flag of slot %0d wrong", s);
+        end
+        if (head_pointer[s] != tail_pointer[s] && !slot_write[s]) begin
+          assert (head_end[s] == (read_offset[s] == head_length[s]))
+            else $error("vpi_mem_engine: head end flag of slot %0d wrong", s);
+        end
+        assert (fill_open[s] == (fill_pointer[s] != tail_pointer[s]))
+          else $error("vpi_mem_engine: open flag of slot %0d wrong", s);
+      end
+      if (w_head != w_tail) begin
+        assert (w_block == w_list_block[w_head[2:0]] && w_slot == w_list_slot[w_head[2:0]]
+                && w_length == w_list_length[w_head[2:0]])
+          else $error("vpi_mem_engine: W burst out of step with the W list");
+      end
     end
   end
 

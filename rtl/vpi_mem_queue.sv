@@ -8,6 +8,7 @@ module vpi_mem_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             ready,
@@ -15,8 +16,9 @@ module vpi_mem_queue #(
   output logic [WIDTH-1:0] data
 );
 
-  // Entry 0 drives the outputs. The writer counts its own outstanding
-  // entries, so a push never finds the queue full.
+  // Entry 0 drives the outputs and the entries move down on a pop. The
+  // writer counts its own outstanding entries, so a push never finds the
+  // queue full.
   logic [DEPTH-1:0] filled;
   logic [WIDTH-1:0] entry [DEPTH];
   logic             pop;
@@ -25,32 +27,60 @@ module vpi_mem_queue #(
   assign data = entry[0];
   assign pop = filled[0] && ready;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      filled <= '0;
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (pop) begin
-          filled[i] <= (i + 1 < DEPTH && filled[(i + 1) % DEPTH]) || (push && filled[i]);
-        end else begin
-          filled[i] <= filled[i] || (push && (i == 0 || filled[(i + DEPTH - 1) % DEPTH]));
-        end
-      end
-    end
-  end
+  // --------------------------------------------------------------------------
+  // Occupancy and entries
+  // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop) begin
-        if (i + 1 < DEPTH && filled[(i + 1) % DEPTH]) begin
-          entry[i] <= entry[(i + 1) % DEPTH];
-        end else if (push && filled[i]) begin
-          entry[i] <= push_data;
-        end
-      end else if (push && !filled[i] && (i == 0 || filled[(i + DEPTH - 1) % DEPTH])) begin
-        entry[i] <= push_data;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             above;
+    logic             below;
+    logic             shift;
+    logic             load;
+    logic             entry_clock;
+    logic [WIDTH-1:0] next_entry;
+    logic [WIDTH-1:0] stored;
+    logic             full;
+
+    if (i + 1 < DEPTH) begin : g_above
+      assign above = filled[i + 1];
+      assign next_entry = entry[i + 1];
+    end else begin : g_top
+      assign above = 1'b0;
+      assign next_entry = push_data;
+    end
+
+    if (i > 0) begin : g_below
+      assign below = filled[i - 1];
+    end else begin : g_bottom
+      assign below = 1'b1;
+    end
+
+    assign shift = pop && above;
+    assign load = push && (pop ? filled[i] && !above : !filled[i] && below);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        full <= 1'b0;
+      end else if (pop) begin
+        full <= above || (push && full);
+      end else begin
+        full <= full || (push && below);
       end
     end
+
+    vpi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift || load),
+      .test_enable (test_enable),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= shift ? next_entry : push_data;
+    end
+
+    assign entry[i] = stored;
+    assign filled[i] = full;
   end
 
   // Overflow check
