@@ -29,6 +29,7 @@ class Case:
         self.random = random.Random(seed)
         self.model = vm.VpiModel()
         self.words = []
+        self.registers = []
 
     def write(self, address, data):
         self.words += [vm.STIM_REGISTER_WRITE, address, data & vm.ADDRESS_MASK]
@@ -56,11 +57,14 @@ class Case:
         self.words.append(vm.STIM_WAIT_DONE)
         self.model.wait_done()
 
+    def expect_registers(self, *addresses):
+        self.registers += addresses
+
     def files(self):
         self.wait()
         self.model.finish()
         stimulus = self.words + [vm.RECORD_END]
-        expected = vm.expected_words(self.model)
+        expected = vm.expected_words(self.model, self.registers)
         return {
             f"{self.name}.stim.hex": render(stimulus, self.title),
             f"{self.name}.exp.hex": render(expected, self.title),
@@ -106,14 +110,14 @@ def mem_read_port():
 
 
 def mem_read_bank():
-    case = Case("mem_read_bank", "L2 to scratchpad banks, then read out", 3)
+    case = Case("mem_read_bank", "L2 to scratchpad banks from a first line, wrapping at 256", 3)
     case.preload(0x00002000, 7)
     case.preload(0x00003000, 2)
     case.preload(0x00002F00, 2)
-    case.push(kind=vm.KIND_MEM_READ, to_bank=1, bank=5, start=0x00002000, length=7)
-    case.push(kind=vm.KIND_SPAD_READ, port=5, bank=5, elem=2, repeat=0, start=0, length=7)
-    case.push(kind=vm.KIND_MEM_READ, to_bank=1, bank=0, start=0x00003000, length=2, rows=2, stride=-0x100)
-    case.push(kind=vm.KIND_SPAD_READ, port=1, bank=0, elem=1, repeat=1, start=0, length=4)
+    case.push(kind=vm.KIND_MEM_READ, to_bank=1, bank=5, line=252, start=0x00002000, length=7)
+    case.push(kind=vm.KIND_SPAD_READ, port=5, bank=5, elem=2, repeat=0, start=252, length=7)
+    case.push(kind=vm.KIND_MEM_READ, to_bank=1, bank=0, line=40, start=0x00003000, length=2, rows=2, stride=-0x100)
+    case.push(kind=vm.KIND_SPAD_READ, port=1, bank=0, elem=1, repeat=1, start=40, length=4)
     return case
 
 
@@ -133,10 +137,10 @@ def recurrence():
     case.vectors(2, 6)
     case.push(kind=vm.KIND_RECUR, out=2, port=5, elem=1, repeat=0, length=3, rows=2)
     case.vectors(3, 4)
-    case.push(kind=vm.KIND_RECUR, out=3, to_bank=1, bank=6, start=10, length=2, rows=2, stride=20)
-    case.push(kind=vm.KIND_SPAD_READ, port=6, bank=6, elem=0, repeat=0, start=10, length=4, rows=2, stride=20)
+    case.push(kind=vm.KIND_RECUR, out=3, to_bank=1, bank=6, line=10, length=2, rows=2)
+    case.push(kind=vm.KIND_SPAD_READ, port=6, bank=6, elem=0, repeat=0, start=10, length=4, rows=2, stride=4)
     case.vectors(0, 1)
-    case.push(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=7, start=255, length=1)
+    case.push(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=7, line=255, length=1)
     case.push(kind=vm.KIND_SPAD_READ, port=7, bank=7, elem=3, repeat=2, start=255, length=2)
     return case
 
@@ -166,8 +170,9 @@ def pass_busy_port():
     case.vectors(0, 2)
     case.push(kind=vm.KIND_RECUR, out=0, port=1, elem=2, repeat=0, length=2)
     case.push(kind=vm.KIND_MEM_READ, port=4, elem=1, repeat=0, start=0x00023000, length=4)
-    case.push(kind=vm.KIND_MEM_READ, to_bank=1, bank=3, start=0x00024000, length=2)
-    case.push(kind=vm.KIND_SPAD_READ, port=3, bank=3, elem=0, repeat=0, start=0, length=2)
+    case.push(kind=vm.KIND_MEM_READ, to_bank=1, bank=3, line=128, start=0x00024000, length=2)
+    case.push(kind=vm.KIND_SPAD_READ, port=3, bank=3, elem=0, repeat=0, start=128, length=2)
+    case.expect_registers(vm.ADDR_STATUS, vm.ADDR_CMD_PUSHED, vm.ADDR_CMD_DONE)
     return case
 
 
@@ -182,7 +187,9 @@ def illegal_descriptors():
     case.push(kind=vm.KIND_RECUR, out=0, port=0, length=1, rows=0)
     case.push(kind=vm.KIND_MEM_READ, port=0, start=0x00030080, length=1)
     case.push(kind=vm.KIND_MEM_WRITE, out=0, start=0x00030000, stride=0x10, length=1)
+    case.push(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=0, length=128, rows=256)
     case.push(kind=vm.KIND_MEM_READ, port=0, elem=3, repeat=0, start=0x00030000, length=2)
+    case.expect_registers(vm.ADDR_STATUS, vm.ADDR_CMD_PUSHED, vm.ADDR_CMD_DONE)
     return case
 
 

@@ -18,6 +18,7 @@ BANK_LINES = 256
 PARTITIONS = 4
 INPUT_PORTS = 8
 BANKS = 8
+RECUR_BANK_BEATS = 32767
 COUNTER_MASK = 0xFFFF
 ADDRESS_MASK = 0xFFFFFFFF
 LINE_MASK = (1 << LINE_BITS) - 1
@@ -68,6 +69,7 @@ STIM_WAIT_DONE = 0x00000003
 STIM_L2_PRELOAD = 0x00000004
 EXP_L2_CONTENTS = 0x00000005
 EXP_INPUT_VECTORS = 0x00000006
+EXP_REGISTER = 0x00000007
 RECORD_END = 0xFFFFFFFF
 
 
@@ -93,6 +95,7 @@ class Descriptor:
     out: int = 0
     elem: int = 0
     repeat: int = 0
+    line: int = 0
     start: int = 0
     length: int = 1
     rows: int = 1
@@ -109,6 +112,7 @@ class Descriptor:
             out=(cmd0 >> 10) & 0x3,
             elem=(cmd0 >> 12) & 0x3,
             repeat=(cmd0 >> 14) & 0x3,
+            line=(cmd0 >> 16) & 0xFF,
             start=cmd1,
             length=cmd2 & 0xFFFF,
             rows=(cmd2 >> 16) & 0xFFFF,
@@ -124,6 +128,7 @@ class Descriptor:
             | (self.out & 0x3) << 10
             | (self.elem & 0x3) << 12
             | (self.repeat & 0x3) << 14
+            | (self.line & 0xFF) << 16
         )
         cmd2 = (self.length & 0xFFFF) | (self.rows & 0xFFFF) << 16
         return [cmd0, self.start & ADDRESS_MASK, cmd2, self.stride & ADDRESS_MASK]
@@ -152,6 +157,8 @@ class Descriptor:
         if self.kind in (KIND_MEM_READ, KIND_MEM_WRITE):
             if self.start % 256 or self.stride % 256:
                 return "start or stride is not a multiple of 256 bytes"
+        if self.kind == KIND_RECUR and self.to_bank and self.units > RECUR_BANK_BEATS:
+            return f"RECUR of {self.units} beats to a bank"
         return None
 
     def resources(self):
@@ -190,14 +197,8 @@ def l2_beats(start, stride, length, rows):
 
 def feed_fill_lines(descriptor):
     """Bank lines written by a fill that arrives over the feed."""
-    if descriptor.kind == KIND_MEM_READ:
-        return [index % BANK_LINES for index in range(descriptor.units)]
-    lines = []
-    for row in range(descriptor.rows):
-        row_start = descriptor.start + row * descriptor.stride
-        for index in range(2 * descriptor.length):
-            lines.append((row_start + index) % BANK_LINES)
-    return lines
+    count = descriptor.units if descriptor.kind == KIND_MEM_READ else 2 * descriptor.units
+    return [(descriptor.line + index) % BANK_LINES for index in range(count)]
 
 
 # ----------------------------------------------------------------------------
@@ -513,7 +514,7 @@ def run_stimulus(words, model=None):
     return model
 
 
-def expected_words(model):
+def expected_words(model, register_addresses=()):
     words = []
     for port, vectors in enumerate(model.input_vectors):
         if vectors:
@@ -524,8 +525,34 @@ def expected_words(model):
         words += [EXP_L2_CONTENTS, address, len(beats)]
         for beat in beats:
             words += int_to_words(beat, 4)
+    for address in register_addresses:
+        words += [EXP_REGISTER, address, model.read_register(address)]
     words.append(RECORD_END)
     return words
+
+
+def expected_register_addresses(words):
+    """Addresses of the register records in an expected file, in file order."""
+    addresses = []
+    position = 0
+    while position < len(words):
+        record = words[position]
+        if record == RECORD_END:
+            if position + 1 != len(words):
+                raise ModelError("words after the end record")
+            return addresses
+        if position + 3 > len(words):
+            raise ModelError(f"expected file ends inside the record at word {position}")
+        if record == EXP_INPUT_VECTORS:
+            position += 3 + 8 * words[position + 2]
+        elif record == EXP_L2_CONTENTS:
+            position += 3 + 4 * words[position + 2]
+        elif record == EXP_REGISTER:
+            addresses.append(words[position + 1])
+            position += 3
+        else:
+            raise ModelError(f"unknown expected record {record:#010x} at word {position}")
+    raise ModelError("expected file has no end record")
 
 
 def words_to_int(words):
@@ -546,10 +573,10 @@ def main():
     arguments = parser.parse_args()
 
     model = run_stimulus(read_hex_words(arguments.stimulus))
-    words = expected_words(model)
 
     if arguments.check:
         reference = read_hex_words(arguments.check)
+        words = expected_words(model, expected_register_addresses(reference))
         if reference != words:
             mismatch = next((index for index, pair in enumerate(zip(reference, words)) if pair[0] != pair[1]),
                             min(len(reference), len(words)))
@@ -558,7 +585,7 @@ def main():
         print(f"MATCH {arguments.check} ({len(words)} words)")
         return 0
 
-    for word in words:
+    for word in expected_words(model):
         print(f"{word:08x}")
     return 0
 

@@ -1181,8 +1181,17 @@ module vpi_mem_engine (
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       if (start_accept) begin
         assert (start_address[7:0] == 8'h00 && start_stride[7:0] == 8'h00)
           else $error("vpi_mem_engine: stream start not 256-byte aligned");

@@ -39,6 +39,12 @@ def test_spad_read_control_word():
 def test_recur_and_mem_read_control_words():
     assert Descriptor(kind=vm.KIND_RECUR, out=3, port=7, elem=3, repeat=3).words()[0] == 0x0000FC3C
     assert Descriptor(kind=vm.KIND_MEM_READ, to_bank=1, bank=5).words()[0] == 0x000002C2
+    assert Descriptor(kind=vm.KIND_MEM_READ, to_bank=1, bank=5, line=0xA7).words()[0] == 0x00A702C2
+
+
+def test_line_field_decodes_from_bits_23_to_16():
+    descriptor = Descriptor.from_words([0xFFA702C2, 0x00001000, 0x00010001, 0x00000000])
+    assert (descriptor.kind, descriptor.to_bank, descriptor.bank, descriptor.line) == (2, 1, 5, 0xA7)
 
 
 def test_words_decode_signed_stride():
@@ -142,7 +148,16 @@ def test_mem_write_with_odd_beat_count():
     assert 0x130 not in model.l2
 
 
-def test_mem_read_to_bank_fills_consecutive_lines_from_zero():
+def test_mem_read_to_bank_fills_consecutive_lines_from_the_line_field():
+    model = VpiModel()
+    model.preload_l2(0x1000, [0x1, 0x2])
+    model.preload_l2(0x1100, [0x3, 0x4])
+    push(model, kind=vm.KIND_MEM_READ, to_bank=1, bank=2, line=254, start=0x1000, length=2, rows=2, stride=0x100)
+    model.finish()
+    assert model.banks[2] == {254: 0x1, 255: 0x2, 0: 0x3, 1: 0x4}
+
+
+def test_mem_read_to_bank_ignores_start_for_lines():
     model = VpiModel()
     model.preload_l2(0x1000, [0x1, 0x2, 0x3])
     push(model, kind=vm.KIND_MEM_READ, to_bank=1, bank=2, start=0x1000, length=3)
@@ -153,9 +168,10 @@ def test_mem_read_to_bank_fills_consecutive_lines_from_zero():
 def test_recur_to_bank_writes_two_lines_per_beat_and_wraps():
     model = VpiModel()
     model.queue_output_vector(2, vector(0x51, 0x50))
-    push(model, kind=vm.KIND_RECUR, out=2, to_bank=1, bank=6, start=255, length=1)
+    model.queue_output_vector(2, vector(0x61, 0x60))
+    push(model, kind=vm.KIND_RECUR, out=2, to_bank=1, bank=6, line=255, start=7, length=1, rows=2, stride=9)
     model.finish()
-    assert model.banks[6] == {255: 0x50, 0: 0x51}
+    assert model.banks[6] == {255: 0x50, 0: 0x51, 1: 0x60, 2: 0x61}
 
 
 def test_recur_to_port_packs_whole_vectors():
@@ -192,6 +208,8 @@ def test_streams_on_one_port_keep_queue_order():
     dict(kind=vm.KIND_RECUR, out=0, port=0, rows=0),
     dict(kind=vm.KIND_MEM_READ, port=0, start=0x80),
     dict(kind=vm.KIND_MEM_WRITE, out=0, stride=0x10),
+    dict(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=0, length=32768),
+    dict(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=0, length=128, rows=256),
 ])
 def test_illegal_descriptor_completes_and_sets_status(fields):
     model = VpiModel()
@@ -207,6 +225,9 @@ def test_legal_corner_descriptors():
     assert Descriptor(kind=vm.KIND_SPAD_READ, port=5, bank=5).illegal_reason() is None
     assert Descriptor(kind=vm.KIND_MEM_WRITE, out=0, start=0x100, stride=-0x100).illegal_reason() is None
     assert Descriptor(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=7, start=0x13).illegal_reason() is None
+    assert Descriptor(kind=vm.KIND_RECUR, out=0, to_bank=1, bank=7, length=32767).illegal_reason() is None
+    assert Descriptor(kind=vm.KIND_RECUR, out=0, port=1, length=65535, rows=2).illegal_reason() is None
+    assert Descriptor(kind=vm.KIND_MEM_READ, to_bank=1, bank=7, length=65535).illegal_reason() is None
 
 
 def test_register_reads():
@@ -290,4 +311,31 @@ def test_case_files_agree_with_the_model(name):
     folder = REPOSITORY / "tests" / "cases"
     model = vm.run_stimulus(vm.read_hex_words(folder / name))
     expected = vm.read_hex_words(folder / name.replace(".stim.hex", ".exp.hex"))
-    assert vm.expected_words(model) == expected
+    assert vm.expected_words(model, vm.expected_register_addresses(expected)) == expected
+
+
+def test_illegal_descriptor_case_expects_status_and_counters():
+    words = vm.read_hex_words(REPOSITORY / "tests" / "cases" / "illegal_descriptors.exp.hex")
+    assert words[-10:] == [
+        vm.EXP_REGISTER, vm.ADDR_STATUS, 0x00000003,
+        vm.EXP_REGISTER, vm.ADDR_CMD_PUSHED, 10,
+        vm.EXP_REGISTER, vm.ADDR_CMD_DONE, 10,
+        vm.RECORD_END,
+    ]
+
+
+def test_register_records_follow_data_records():
+    words = vm.expected_words(VpiModel(), [vm.ADDR_ID, vm.ADDR_STATUS])
+    assert words == [vm.EXP_REGISTER, 0x0000, 0x56504931, vm.EXP_REGISTER, 0x0004, 0x00000001, vm.RECORD_END]
+    assert vm.expected_register_addresses(words) == [0x0000, 0x0004]
+
+
+@pytest.mark.parametrize("words", [
+    [0x00000008, 0x0, 0x0, vm.RECORD_END],
+    [vm.EXP_REGISTER, 0x0004],
+    [vm.EXP_REGISTER, 0x0004, 0x1],
+    [vm.EXP_REGISTER, 0x0004, 0x1, vm.RECORD_END, 0x0],
+])
+def test_malformed_expected_file_is_refused(words):
+    with pytest.raises(ModelError):
+        vm.expected_register_addresses(words)

@@ -4,18 +4,25 @@
 
 const
   SLOTS: 2;
-  BLOCKS: 3;
+  BLOCKS: 4;
   ENTRIES: 2;
   LANDING: 1;
+  OUTPUT_QUEUE: 3;
 
-  -- Five read bursts fill the landing entry, the assembly register and all
-  -- three blocks.
-  READ_BURSTS: 5;
+  -- A read stream has four bursts. Its first burst may be a single entry,
+  -- so that every later pair straddles two blocks and the stream ends with
+  -- a half beat.
+  READ_BURSTS: 4;
+  READ_ENTRIES: READ_BURSTS * ENTRIES;
+  READ_BEATS: READ_BURSTS;
   WRITE_BURSTS: 1;
 
   -- A slot reserves a block only if one free block then remains for every
   -- other slot that holds none. Without it a stalled stream can take them all.
   STARVATION_RULE: true;
+
+  -- A slot holds at most (blocks - idle slots) / busy slots blocks.
+  SHARE_CAP: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -25,14 +32,14 @@ type
   EntryCount: 0..ENTRIES;
   Burst: 0..READ_BURSTS-1;
   BurstCount: 0..READ_BURSTS;
+  Position: 0..READ_ENTRIES-1;
+  PositionCount: 0..READ_ENTRIES;
+  Beat: 0..READ_BEATS-1;
+  BeatCount: 0..READ_BEATS;
+  QueueCount: 0..OUTPUT_QUEUE;
   SupplyCount: 0..WRITE_BURSTS*ENTRIES;
   Credit: 0..LANDING;
   Kind: enum { Idle, Reading, Writing };
-
-  -- read port requesters: slot s reads out for its feed target, SLOTS is W
-  ReadRequester: 0..SLOTS;
-  -- write port requesters: slot s stages drain data, SLOTS is R
-  WriteRequester: 0..SLOTS;
 
 -- ----------------------------------------------------------------------------
 -- State
@@ -42,11 +49,15 @@ var
   -- streams
   stream: array [Slot] of record
     kind: Kind;
-    reserved: BurstCount;
-    completed: BurstCount;
+    short_first: boolean;
     target_stalled: boolean;
+    reserved: BurstCount;
+    read_position: PositionCount;
+    delivered: BeatCount;
+    completed: BurstCount;
     supplied: SupplyCount;
     supply: SupplyCount;
+    credit_held: boolean;
   end;
 
   -- block table and reservation order per slot
@@ -54,6 +65,7 @@ var
     owned: boolean;
     owner: Slot;
     burst: Burst;
+    length: EntryCount;
     written: EntryCount;
     read: EntryCount;
     announced: boolean;
@@ -63,22 +75,27 @@ var
     list: array [0..BLOCKS-1] of Block;
   end;
 
-  -- read port pipeline and read-out registers
+  -- read port pipeline
   read_stage: record
     valid: boolean;
-    requester: ReadRequester;
+    feed: boolean;
+    slot: Slot;
+    position: Position;
     burst: Burst;
     entry: Entry;
-    owner: Slot;
   end;
-  assembly: array [Slot] of record
-    halves: EntryCount;
-    burst: Burst;
-  end;
-  output: record
+
+  -- per-slot low register
+  low: array [Slot] of record
     valid: boolean;
-    slot: Slot;
-    burst: Burst;
+    position: Position;
+  end;
+
+  -- shared output queue toward the crossbar
+  queue: record
+    count: QueueCount;
+    slot: array [0..OUTPUT_QUEUE-1] of Slot;
+    beat: array [0..OUTPUT_QUEUE-1] of Beat;
   end;
 
   -- write order and W register
@@ -93,15 +110,19 @@ var
     entry: Entry;
   end;
 
-  -- arbitration pointers
-  read_pointer: ReadRequester;
-  write_pointer: WriteRequester;
+  -- arbitration state
+  feed_pointer: Slot;
+  w_turn: boolean;
+  r_turn: boolean;
   reserve_pointer: Slot;
-  output_pointer: Slot;
 
-  -- feed targets
+  -- feed targets, one per slot
   credit: array [Slot] of Credit;
   landing: array [Slot] of Credit;
+
+  -- Set when a stream is dispatched while another busy stream holds no
+  -- block, cleared when a stream finishes.
+  together: boolean;
 
   -- AXI4 channels
   ar: record valid: boolean; id: Slot; burst: Burst; end;
@@ -112,7 +133,7 @@ var
   -- L2 slave
   slave_read: array [Slot] of record
     count: BurstCount;
-    list: array [0..BLOCKS-1] of Burst;
+    list: array [0..READ_BURSTS-1] of Burst;
     entry: EntryCount;
   end;
   -- A block is freed when its last W entry is read, so the slave can hold
@@ -126,7 +147,48 @@ var
   responses: array [Slot] of BurstCount;
 
 -- ----------------------------------------------------------------------------
--- Helpers
+-- Stream shape
+-- ----------------------------------------------------------------------------
+
+function burst_length(s: Slot; k: Burst): EntryCount;
+begin
+  if stream[s].kind = Reading & stream[s].short_first & k = 0 then
+    return 1;
+  endif;
+  return ENTRIES;
+end;
+
+function burst_first(s: Slot; k: Burst): PositionCount;
+begin
+  if stream[s].short_first & k > 0 then
+    return k * ENTRIES - 1;
+  endif;
+  return k * ENTRIES;
+end;
+
+function stream_entries(s: Slot): PositionCount;
+begin
+  if stream[s].short_first then
+    return READ_ENTRIES - 1;
+  endif;
+  return READ_ENTRIES;
+end;
+
+function stream_beats(s: Slot): BeatCount;
+begin
+  return (stream_entries(s) + 1) / 2;
+end;
+
+function stream_limit(s: Slot): BurstCount;
+begin
+  if stream[s].kind = Reading then
+    return READ_BURSTS;
+  endif;
+  return WRITE_BURSTS;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Block counts
 -- ----------------------------------------------------------------------------
 
 function held(s: Slot): BlockCount;
@@ -157,11 +219,35 @@ begin
   return count;
 end;
 
+function busy_slots(): 0..SLOTS;
+var
+  count: 0..SLOTS;
+begin
+  count := 0;
+  for t: Slot do
+    if stream[t].kind != Idle then
+      count := count + 1;
+    endif;
+  end;
+  return count;
+end;
+
+function share(): BlockCount;
+begin
+  if busy_slots() = 0 then
+    return BLOCKS;
+  endif;
+  return (BLOCKS - (SLOTS - busy_slots())) / busy_slots();
+end;
+
 function may_reserve(s: Slot): boolean;
 var
   empty_slots: 0..SLOTS;
 begin
   if free_blocks() = 0 then
+    return false;
+  endif;
+  if SHARE_CAP & held(s) >= share() then
     return false;
   endif;
   if !STARVATION_RULE then
@@ -176,26 +262,68 @@ begin
   return free_blocks() - 1 >= empty_slots;
 end;
 
-function stream_limit(s: Slot): BurstCount;
-begin
-  if stream[s].kind = Reading then
-    return READ_BURSTS;
-  endif;
-  return WRITE_BURSTS;
-end;
-
 -- oldest block of slot s that is still filling, or BLOCKS if none
 function filling_block(s: Slot): BlockCount;
 begin
   for i: 0..BLOCKS-1 do
     if i < order[s].count then
-      if block[order[s].list[i]].written < ENTRIES then
+      if block[order[s].list[i]].written < block[order[s].list[i]].length then
         return order[s].list[i];
       endif;
     endif;
   end;
   return BLOCKS;
 end;
+
+-- ----------------------------------------------------------------------------
+-- Read-out
+-- ----------------------------------------------------------------------------
+
+-- Beats completed by the read port and not yet taken by the crossbar.
+function outstanding(): QueueCount;
+begin
+  if read_stage.valid & read_stage.feed then
+    if read_stage.position % 2 = 1 | read_stage.position = stream_entries(read_stage.slot) - 1 then
+      return queue.count + 1;
+    endif;
+  endif;
+  return queue.count;
+end;
+
+function feed_request(s: Slot): boolean;
+var
+  head: Block;
+  position: PositionCount;
+  high: boolean;
+  complete: boolean;
+begin
+  if stream[s].kind != Reading | order[s].count = 0 then
+    return false;
+  endif;
+  head := order[s].list[0];
+  if block[head].read >= block[head].written then
+    return false;
+  endif;
+  position := stream[s].read_position;
+  high := position % 2 = 1;
+  complete := high | position = stream_entries(s) - 1;
+  if !high & credit[s] = 0 then
+    return false;
+  endif;
+  if complete & outstanding() >= OUTPUT_QUEUE then
+    return false;
+  endif;
+  return true;
+end;
+
+function w_request(): boolean;
+begin
+  return write_order.count > 0 & !w.valid & !(read_stage.valid & !read_stage.feed);
+end;
+
+-- ----------------------------------------------------------------------------
+-- Block release
+-- ----------------------------------------------------------------------------
 
 procedure free_head_block(s: Slot);
 var
@@ -208,6 +336,7 @@ begin
   block[k].owned := false;
   undefine block[k].owner;
   undefine block[k].burst;
+  undefine block[k].length;
   undefine block[k].written;
   undefine block[k].read;
   undefine block[k].announced;
@@ -224,11 +353,25 @@ end;
 procedure clear_stream(s: Slot);
 begin
   stream[s].kind := Idle;
-  undefine stream[s].reserved;
-  undefine stream[s].completed;
+  undefine stream[s].short_first;
   undefine stream[s].target_stalled;
+  undefine stream[s].reserved;
+  undefine stream[s].read_position;
+  undefine stream[s].delivered;
+  undefine stream[s].completed;
   undefine stream[s].supplied;
   undefine stream[s].supply;
+  undefine stream[s].credit_held;
+  together := false;
+end;
+
+procedure note_dispatch(s: Slot);
+begin
+  for t: Slot do
+    if t != s & stream[t].kind != Idle & held(t) = 0 then
+      together := true;
+    endif;
+  end;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -237,30 +380,36 @@ end;
 
 -- The target stall and the source supply are fixed at dispatch, so that the
 -- liveness check cannot reach them later and call the stream finished.
-ruleset s: Slot; stalled: boolean do
+ruleset s: Slot; stalled: boolean; short_first: boolean do
   rule "dispatch read stream"
     stream[s].kind = Idle
   ==>
   begin
+    note_dispatch(s);
     stream[s].kind := Reading;
-    stream[s].reserved := 0;
-    stream[s].completed := 0;
+    stream[s].short_first := short_first;
     stream[s].target_stalled := stalled;
+    stream[s].reserved := 0;
+    stream[s].read_position := 0;
+    stream[s].delivered := 0;
+    stream[s].credit_held := false;
   end;
 end;
 
 -- Only the last slot writes. Two write streams at once are left to the AXI4
--- message model, to keep this one under five minutes.
-ruleset s: Slot; supply: SupplyCount do
+-- message model.
+ruleset supply: SupplyCount do
   rule "dispatch write stream"
-    s = SLOTS - 1 & stream[s].kind = Idle & (supply = 1 | supply = WRITE_BURSTS * ENTRIES)
+    stream[SLOTS-1].kind = Idle & (supply = 1 | supply = WRITE_BURSTS * ENTRIES)
   ==>
   begin
-    stream[s].kind := Writing;
-    stream[s].reserved := 0;
-    stream[s].completed := 0;
-    stream[s].supplied := 0;
-    stream[s].supply := supply;
+    note_dispatch(SLOTS-1);
+    stream[SLOTS-1].kind := Writing;
+    stream[SLOTS-1].short_first := false;
+    stream[SLOTS-1].reserved := 0;
+    stream[SLOTS-1].completed := 0;
+    stream[SLOTS-1].supplied := 0;
+    stream[SLOTS-1].supply := supply;
   end;
 end;
 
@@ -272,68 +421,54 @@ rule "clock"
   true
 ==>
 var
-  load_slot: 0..SLOTS;
-  read_winner: 0..SLOTS+1;
-  write_winner: 0..SLOTS+1;
+  feed_any: boolean;
+  feed_slot: Slot;
+  w_wanted: boolean;
+  read_feed: boolean;
+  read_w: boolean;
+  stage_wanted: boolean;
+  write_r: boolean;
+  write_stage: boolean;
   reserve_winner: 0..SLOTS;
   announce_slot: 0..SLOTS;
-  candidate: 0..SLOTS;
+  candidate: Slot;
   k: Block;
   target: BlockCount;
   head: Block;
-  in_flight: 0..1;
+  position: Position;
   announced: boolean;
 begin
 
-  -- output register load
-  load_slot := SLOTS;
-  if !output.valid then
-    for step: 0..SLOTS-1 do
-      candidate := (output_pointer + step) % SLOTS;
-      if load_slot = SLOTS & assembly[candidate].halves = ENTRIES & credit[candidate] > 0 then
-        load_slot := candidate;
-      endif;
-    end;
+  -- feed arbitration, round robin over slots
+  feed_any := false;
+  for step: 0..SLOTS-1 do
+    candidate := (feed_pointer + step) % SLOTS;
+    if !feed_any & feed_request(candidate) then
+      feed_any := true;
+      feed_slot := candidate;
+    endif;
+  end;
+
+  -- read port: feed and W alternate when both ask
+  w_wanted := w_request();
+  read_feed := feed_any & (!w_wanted | !w_turn);
+  read_w := w_wanted & (!feed_any | w_turn);
+  if feed_any & w_wanted then
+    w_turn := !w_turn;
   endif;
 
-  -- read port arbitration
-  read_winner := SLOTS + 1;
-  for step: 0..SLOTS do
-    candidate := (read_pointer + step) % (SLOTS + 1);
-    if read_winner = SLOTS + 1 then
-      if candidate = SLOTS then
-        if write_order.count > 0 & !w.valid
-           & !(read_stage.valid & read_stage.requester = SLOTS) then
-          read_winner := SLOTS;
-        endif;
-      elsif stream[candidate].kind = Reading & order[candidate].count > 0 then
-        head := order[candidate].list[0];
-        in_flight := (read_stage.valid & read_stage.requester = candidate) ? 1 : 0;
-        if block[head].read < block[head].written
-           & assembly[candidate].halves + in_flight < ENTRIES then
-          read_winner := candidate;
-        endif;
-      endif;
+  -- write port: R and drain staging alternate when both ask
+  stage_wanted := false;
+  if stream[SLOTS-1].kind = Writing then
+    if stream[SLOTS-1].supplied < stream[SLOTS-1].supply & filling_block(SLOTS-1) != BLOCKS then
+      stage_wanted := true;
     endif;
-  end;
-
-  -- write port arbitration
-  write_winner := SLOTS + 1;
-  for step: 0..SLOTS do
-    candidate := (write_pointer + step) % (SLOTS + 1);
-    if write_winner = SLOTS + 1 then
-      if candidate = SLOTS then
-        if r.valid then
-          write_winner := SLOTS;
-        endif;
-      elsif stream[candidate].kind = Writing then
-        if stream[candidate].supplied < stream[candidate].supply
-           & filling_block(candidate) != BLOCKS then
-          write_winner := candidate;
-        endif;
-      endif;
-    endif;
-  end;
+  endif;
+  write_r := r.valid & (!stage_wanted | r_turn);
+  write_stage := stage_wanted & !write_r;
+  if r.valid & stage_wanted then
+    r_turn := !r_turn;
+  endif;
 
   -- reservation, one block per cycle
   reserve_winner := SLOTS;
@@ -353,13 +488,13 @@ begin
   -- AW for a staged block, lowest slot first
   announce_slot := SLOTS;
   if !aw.valid then
-    for candidate_slot: Slot do
-      if announce_slot = SLOTS & stream[candidate_slot].kind = Writing then
+    for s: Slot do
+      if announce_slot = SLOTS & stream[s].kind = Writing then
         for i: 0..BLOCKS-1 do
-          if i < order[candidate_slot].count then
-            k := order[candidate_slot].list[i];
-            if block[k].written = ENTRIES & !block[k].announced & announce_slot = SLOTS then
-              announce_slot := candidate_slot;
+          if i < order[s].count then
+            k := order[s].list[i];
+            if block[k].written = block[k].length & !block[k].announced then
+              announce_slot := s;
             endif;
           endif;
         end;
@@ -369,75 +504,105 @@ begin
 
   -- read data from the macro, one cycle after the read
   if read_stage.valid then
-    if read_stage.requester = SLOTS then
+    if !read_stage.feed then
       w.valid := true;
-      w.id := read_stage.owner;
+      w.id := read_stage.slot;
       w.burst := read_stage.burst;
       w.entry := read_stage.entry;
     else
-      alias a: assembly[read_stage.requester] do
-        if a.halves = 0 then
-          a.burst := read_stage.burst;
-        elsif a.burst != read_stage.burst then
-          error "read-out pairs entries of different bursts";
+      alias s: read_stage.slot do
+        position := read_stage.position;
+        if position % 2 = 0 & position != stream_entries(s) - 1 then
+          if low[s].valid then
+            error "low register overwritten";
+          endif;
+          low[s].valid := true;
+          low[s].position := position;
+        else
+          if position % 2 = 1 then
+            if !low[s].valid then
+              error "high entry without its low entry";
+            endif;
+            if low[s].position + 1 != position then
+              error "beat pairs entries that are not consecutive";
+            endif;
+            low[s].valid := false;
+            undefine low[s].position;
+          endif;
+          if queue.count = OUTPUT_QUEUE then
+            error "output queue overflow";
+          endif;
+          if !stream[s].credit_held then
+            error "beat reaches the output queue without a credit";
+          endif;
+          stream[s].credit_held := false;
+          queue.slot[queue.count] := s;
+          queue.beat[queue.count] := position / 2;
+          queue.count := queue.count + 1;
         endif;
-        if read_stage.entry != a.halves then
-          error "read-out entries out of order";
-        endif;
-        a.halves := a.halves + 1;
       end;
     endif;
     read_stage.valid := false;
-    undefine read_stage.requester;
+    undefine read_stage.feed;
+    undefine read_stage.slot;
+    undefine read_stage.position;
     undefine read_stage.burst;
     undefine read_stage.entry;
-    undefine read_stage.owner;
   endif;
 
-  if load_slot != SLOTS then
-    output.valid := true;
-    output.slot := load_slot;
-    output.burst := assembly[load_slot].burst;
-    credit[load_slot] := credit[load_slot] - 1;
-    assembly[load_slot].halves := 0;
-    undefine assembly[load_slot].burst;
-    output_pointer := (load_slot + 1) % SLOTS;
-  endif;
-
-  -- read issue; the block is free again once its last entry is read
-  if read_winner != SLOTS + 1 then
-    if read_winner = SLOTS then
-      head := write_order.list[0];
-    else
-      head := order[read_winner].list[0];
+  -- feed read; the credit is taken with the low entry
+  if read_feed then
+    head := order[feed_slot].list[0];
+    position := stream[feed_slot].read_position;
+    if burst_first(feed_slot, block[head].burst) + block[head].read != position then
+      error "read-out out of stream order";
+    endif;
+    if position % 2 = 0 then
+      if stream[feed_slot].credit_held then
+        error "second credit taken for one beat";
+      endif;
+      credit[feed_slot] := credit[feed_slot] - 1;
+      stream[feed_slot].credit_held := true;
     endif;
     read_stage.valid := true;
-    read_stage.requester := read_winner;
+    read_stage.feed := true;
+    read_stage.slot := feed_slot;
+    read_stage.position := position;
+    stream[feed_slot].read_position := position + 1;
+    block[head].read := block[head].read + 1;
+    if block[head].read = block[head].length then
+      free_head_block(feed_slot);
+    endif;
+    feed_pointer := (feed_slot + 1) % SLOTS;
+  endif;
+
+  -- W read; the block is free once its last entry is read
+  if read_w then
+    head := write_order.list[0];
+    read_stage.valid := true;
+    read_stage.feed := false;
+    read_stage.slot := block[head].owner;
     read_stage.burst := block[head].burst;
     read_stage.entry := block[head].read;
-    read_stage.owner := block[head].owner;
     block[head].read := block[head].read + 1;
-    if block[head].read = ENTRIES then
-      if read_winner = SLOTS then
-        for i: 0..BLOCKS-1 do
-          if i + 1 < write_order.count then
-            write_order.list[i] := write_order.list[i + 1];
-          else
-            undefine write_order.list[i];
-          endif;
-        end;
-        write_order.count := write_order.count - 1;
-      endif;
+    if block[head].read = block[head].length then
+      for i: 0..BLOCKS-1 do
+        if i + 1 < write_order.count then
+          write_order.list[i] := write_order.list[i + 1];
+        else
+          undefine write_order.list[i];
+        endif;
+      end;
+      write_order.count := write_order.count - 1;
       if order[block[head].owner].list[0] != head then
         error "block freed out of its slot's order";
       endif;
       free_head_block(block[head].owner);
     endif;
-    read_pointer := (read_winner + 1) % (SLOTS + 1);
   endif;
 
   -- buffer write: R data or drain staging
-  if write_winner = SLOTS then
+  if write_r then
     if stream[r.id].kind != Reading then
       error "R beat for a slot with no read stream";
     endif;
@@ -453,23 +618,26 @@ begin
     undefine r.id;
     undefine r.burst;
     undefine r.entry;
-    write_pointer := 0;
-  elsif write_winner != SLOTS + 1 then
-    target := filling_block(write_winner);
+  elsif write_stage then
+    target := filling_block(SLOTS-1);
     block[target].written := block[target].written + 1;
-    stream[write_winner].supplied := stream[write_winner].supplied + 1;
-    write_pointer := write_winner + 1;
+    stream[SLOTS-1].supplied := stream[SLOTS-1].supplied + 1;
   endif;
 
   if reserve_winner != SLOTS then
+    k := BLOCKS - 1;
     for free_block: Block do
-      if !block[free_block].owned then
+      if !block[free_block].owned & free_block < k then
         k := free_block;
       endif;
     end;
+    if block[k].owned then
+      error "reservation without a free block";
+    endif;
     block[k].owned := true;
     block[k].owner := reserve_winner;
     block[k].burst := stream[reserve_winner].reserved;
+    block[k].length := burst_length(reserve_winner, stream[reserve_winner].reserved);
     block[k].written := 0;
     block[k].read := 0;
     block[k].announced := false;
@@ -489,7 +657,7 @@ begin
     for i: 0..BLOCKS-1 do
       if !announced & i < order[announce_slot].count then
         k := order[announce_slot].list[i];
-        if block[k].written = ENTRIES & !block[k].announced then
+        if block[k].written = block[k].length & !block[k].announced then
           block[k].announced := true;
           aw.valid := true;
           aw.id := announce_slot;
@@ -522,29 +690,39 @@ end;
 -- ----------------------------------------------------------------------------
 
 rule "crossbar takes feed beat"
-  output.valid
+  queue.count > 0
 ==>
 var
   s: Slot;
 begin
-  s := output.slot;
+  s := queue.slot[0];
   if landing[s] = LANDING then
     error "feed beat sent without landing space";
   endif;
   if stream[s].kind != Reading then
     error "feed beat for a slot with no read stream";
   endif;
-  if output.burst != stream[s].completed then
+  if queue.beat[0] != stream[s].delivered then
     error "feed beats out of order";
   endif;
   landing[s] := landing[s] + 1;
-  stream[s].completed := stream[s].completed + 1;
-  if stream[s].completed = READ_BURSTS then
+  stream[s].delivered := stream[s].delivered + 1;
+  for i: 0..OUTPUT_QUEUE-1 do
+    if i + 1 < queue.count then
+      queue.slot[i] := queue.slot[i + 1];
+      queue.beat[i] := queue.beat[i + 1];
+    else
+      undefine queue.slot[i];
+      undefine queue.beat[i];
+    endif;
+  end;
+  queue.count := queue.count - 1;
+  if stream[s].delivered = stream_beats(s) then
+    if order[s].count != 0 | low[s].valid | stream[s].credit_held then
+      error "stream completes with entries left";
+    endif;
     clear_stream(s);
   endif;
-  output.valid := false;
-  undefine output.slot;
-  undefine output.burst;
 end;
 
 -- The fabric drains a landing entry and its credit returns. A stalled
@@ -587,8 +765,8 @@ ruleset s: Slot do
       r.id := s;
       r.burst := q.list[0];
       r.entry := q.entry;
-      if q.entry = ENTRIES - 1 then
-        for i: 0..BLOCKS-1 do
+      if q.entry = burst_length(s, q.list[0]) - 1 then
+        for i: 0..READ_BURSTS-1 do
           if i + 1 < q.count then
             q.list[i] := q.list[i + 1];
           else
@@ -666,8 +844,8 @@ begin
     clear_stream(s);
     order[s].count := 0;
     undefine order[s].list;
-    assembly[s].halves := 0;
-    undefine assembly[s].burst;
+    low[s].valid := false;
+    undefine low[s].position;
     credit[s] := LANDING;
     landing[s] := 0;
     slave_read[s].count := 0;
@@ -679,28 +857,31 @@ begin
     block[k].owned := false;
     undefine block[k].owner;
     undefine block[k].burst;
+    undefine block[k].length;
     undefine block[k].written;
     undefine block[k].read;
     undefine block[k].announced;
   end;
   read_stage.valid := false;
-  undefine read_stage.requester;
+  undefine read_stage.feed;
+  undefine read_stage.slot;
+  undefine read_stage.position;
   undefine read_stage.burst;
   undefine read_stage.entry;
-  undefine read_stage.owner;
-  output.valid := false;
-  undefine output.slot;
-  undefine output.burst;
+  queue.count := 0;
+  undefine queue.slot;
+  undefine queue.beat;
   write_order.count := 0;
   undefine write_order.list;
   w.valid := false;
   undefine w.id;
   undefine w.burst;
   undefine w.entry;
-  read_pointer := 0;
-  write_pointer := 0;
+  feed_pointer := 0;
+  w_turn := false;
+  r_turn := false;
   reserve_pointer := 0;
-  output_pointer := 0;
+  together := false;
   ar.valid := false;
   undefine ar.id;
   undefine ar.burst;
@@ -736,9 +917,12 @@ invariant "a block is listed at most once"
     end
   end;
 
-invariant "credits, landing entries and the output register add up"
+invariant "credits, held credits, queued beats and landing entries add up"
   forall s: Slot do
-    credit[s] + landing[s] + ((output.valid & output.slot = s) ? 1 : 0) = LANDING
+    credit[s] + landing[s]
+    + (stream[s].kind = Reading ? (stream[s].credit_held ? 1 : 0) : 0)
+    + ((exists i: 0..OUTPUT_QUEUE-1 do i < queue.count & queue.slot[i] = s end) ? 1 : 0)
+    = LANDING
   end;
 
 invariant "W order holds only staged blocks"
@@ -746,6 +930,9 @@ invariant "W order holds only staged blocks"
     i < write_order.count ->
       (block[write_order.list[i]].owned & block[write_order.list[i]].written = ENTRIES)
   end;
+
+invariant "streams started together hold at most their share"
+  together -> forall s: Slot do held(s) <= share() end;
 
 ruleset s: Slot do
   liveness "every stream whose target and source run completes"
