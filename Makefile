@@ -1,0 +1,176 @@
+# ============================================================================
+# Makefile: synthesis, layout and checks of Auger-VPI
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD         := build
+PARTITIONS    := vpi_partition_north vpi_partition_east
+RTL_FILES     := rtl/vpi_pkg.sv $(filter-out rtl/vpi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PARTITION_SDC ?= constraints/vpi_partition_func.sdc
+CI_LEVEL      := vpi_partition_north
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE
+all: $(foreach level,$(PARTITIONS),place-$(level) abstract-$(level)) pictures
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+results      = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+stamps       = $(BUILD)/$(1)/stamps
+level_config = flow/$(1)/config.mk flow/common/partition.mk
+orfs_level   = $(ORFS) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+               WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
+               SDC_FILE=$(abspath $(PARTITION_SDC))
+
+include tools/tools.mk
+-include model/model.mk
+
+# A stamp holds the checksums of what a step reads, and is rewritten only
+# when they change, so a step is redone only when its inputs' content changed.
+update_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new \
+  && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+define synthesis
+$(call stamps,$(1))/synth.sum: FORCE
+	@$$(call update_stamp,$$@,$(RTL_FILES) $(PARTITION_SDC) tools/synth.tcl)
+
+$(call stamps,$(1))/synth.done: $(call stamps,$(1))/synth.sum
+	@mkdir -p $(BUILD)/$(1)/synth
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,$(PARTITION_SDC),$(RTL_FILES))
+	cmp -s $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v \
+	  || cp $(BUILD)/$(1)/synth/synth.v $(BUILD)/$(1)/synth.v
+	cat $(BUILD)/$(1)/synth/synth_summary.txt
+	@touch $$@
+
+.PHONY: synth-$(1)
+synth-$(1): $(call stamps,$(1))/synth.done
+endef
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) stage before, $(4) files read, $(5) flow targets
+define layout_stage
+$(call stamps,$(1))/$(2).sum: $(call stamps,$(1))/$(3).done FORCE
+	@$$(call update_stamp,$$@,$(4) $(call level_config,$(1)))
+
+$(call stamps,$(1))/$(2).done: $(call stamps,$(1))/$(2).sum
+	$(call orfs_level,$(1)) $(5)
+	@touch $$@
+endef
+
+define layout
+$(call synthesis,$(1))
+
+$(call results,$(1))/1_2_yosys.v: $(call stamps,$(1))/synth.done
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/synth.v $$@
+	cp $(PARTITION_SDC) $(call results,$(1))/1_2_yosys.sdc
+
+$(call stamps,$(1))/synth_copy.done: $(call results,$(1))/1_2_yosys.v
+	@touch $$@
+
+$(eval $(call layout_stage,$(1),1_synth,synth_copy,\
+  $(BUILD)/$(1)/synth.v $(PARTITION_SDC),do-1_synth))
+$(eval $(call layout_stage,$(1),2_1_floorplan,1_synth,\
+  $(addprefix $(call results,$(1))/,1_synth.odb 1_synth.sdc) \
+  $(addprefix flow/common/,outline.tcl pins.tcl scan_swap.tcl scan_twin.tcl),do-2_1_floorplan))
+$(eval $(call layout_stage,$(1),2_2_floorplan_macro,2_1_floorplan,\
+  $(call results,$(1))/2_1_floorplan.odb flow/common/macros.tcl,do-2_2_floorplan_macro))
+$(eval $(call layout_stage,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro,\
+  $(call results,$(1))/2_2_floorplan_macro.odb flow/common/taps.tcl,do-2_3_floorplan_tapcell))
+$(eval $(call layout_stage,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,\
+  $(call results,$(1))/2_3_floorplan_tapcell.odb flow/common/grid.tcl,\
+  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call layout_stage,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn,\
+  $(addprefix $(call results,$(1))/,2_floorplan.odb 2_floorplan.sdc) flow/common/scan_stitch.tcl,\
+  do-3_1_place_gp_skip_io))
+$(eval $(call layout_stage,$(1),3_2_place_iop,3_1_place_gp_skip_io,\
+  $(call results,$(1))/3_1_place_gp_skip_io.odb,do-3_2_place_iop))
+$(eval $(call layout_stage,$(1),3_3_place_gp,3_2_place_iop,\
+  $(call results,$(1))/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call layout_stage,$(1),3_4_place_resized,3_3_place_gp,\
+  $(call results,$(1))/3_3_place_gp.odb,do-3_4_place_resized))
+$(eval $(call layout_stage,$(1),3_5_place_dp,3_4_place_resized,\
+  $(call results,$(1))/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# ----------------------------------------------------------------------------
+# Products of a level
+# ----------------------------------------------------------------------------
+
+$(BUILD)/$(1)/floorplan.def: $(call stamps,$(1))/2_4_floorplan_pdn.done flow/common/export.tcl
+	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_floorplan EXPORT_ODB=2_floorplan.odb EXPORT_DEF=$$(abspath $$@)
+
+$(BUILD)/$(1)/place.def: $(call stamps,$(1))/3_5_place_dp.done flow/common/export.tcl
+	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_place EXPORT_ODB=3_place.odb EXPORT_DEF=$$(abspath $$@)
+
+$(BUILD)/$(1)/$(1).lef: $(call stamps,$(1))/3_5_place_dp.done flow/common/export.tcl
+	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_abstract EXPORT_ODB=3_place.odb EXPORT_LEF=$$(abspath $$@)
+
+$(BUILD)/$(1)/place_timing.txt: $(call stamps,$(1))/3_5_place_dp.done flow/common/report_place.tcl
+	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=report_place REPORT_FILE=$$(abspath $$@)
+	cat $$@
+
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DEF=$$< LEVEL_PNG=$$@ \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+.PHONY: floorplan-$(1) place-$(1) abstract-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan.def
+place-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place_timing.txt
+abstract-$(1): $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call layout,$(level))))
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+pictures: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.png)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The flow through global placement of the main partition, held to its
+# constraints, macros and supplies.
+.PHONY: ci-flow
+ci-flow: $(call stamps,$(CI_LEVEL))/3_3_place_gp.done flow/common/ci_checks.tcl
+	$(call orfs_level,$(CI_LEVEL)) run RUN_SCRIPT=$(abspath flow/common/ci_checks.tcl) \
+	  RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=3_3_place_gp.odb \
+	  CHECK_REPORT=$(abspath $(BUILD)/$(CI_LEVEL)/ci_checks.txt)
+
+.PHONY: equivalence-ci
+equivalence-ci: $(EQUIV_DIR)/result.txt
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# ============================================================================
+# Shared top
+# ============================================================================
+
+include tools/top.mk
+include flow/vpi_top/rules.mk

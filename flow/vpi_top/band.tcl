@@ -1,0 +1,179 @@
+# ============================================================================
+# band.tcl: fabric port buffers into the bands, in pin order
+# ============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set plan [top_plan]
+set block [ord::get_db_block]
+set site_width [dict get $plan site_width]
+set row_height [dict get $plan row_height]
+set band [dict get $plan band]
+set west_arm_width [dict get $plan west_arm_width]
+set south_arm_depth [dict get $plan south_arm_depth]
+
+# ----------------------------------------------------------------------------
+# Band rows
+# ----------------------------------------------------------------------------
+
+# The south arm's band is the rows just under the inner edge, the west
+# arm's is the row pieces between the partitions and the inner edge. Each
+# row keeps a list of the spans that cells already hold there (end caps and
+# taps, then the buffers as they are placed).
+# The top rows of the south band run on into the bend, so a row counts only
+# with its part east of the bend.
+set south_rows {}
+set west_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $south_arm_depth - $band && [$box xMax] > $west_arm_width} {
+    lappend south_rows [list $row [expr {max([$box xMin], $west_arm_width)}] [$box xMax]]
+  } elseif {[$box xMin] >= $west_arm_width - $band && [$box yMin] >= $south_arm_depth} {
+    lappend west_rows [list $row [$box xMin] [$box xMax]]
+  }
+}
+if {[llength $south_rows] == 0 || [llength $west_rows] == 0} {
+  utl::error FLW 960 "No band rows found ([llength $south_rows] south, [llength $west_rows] west)."
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    lappend fixed([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+
+proc span_is_free {spans low high} {
+  foreach span $spans {
+    if {$low < [lindex $span 1] && [lindex $span 0] < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# One buffer per fabric port
+# ----------------------------------------------------------------------------
+
+# The buffers go in before global placement, and both they and the nets to
+# the pins are kept from the flow's own port buffering and repair. The
+# partition pins have no timing view yet, so the flow would leave most
+# fabric inputs without a buffer.
+set buffer_cell BUFx2_ASAP7_75t_R
+set south_buffers {}
+set west_buffers {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match fabric_* $port]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {[llength [$net getITerms]] != 1} {
+    utl::error FLW 961 "Port $port reaches [llength [$net getITerms]] cells, not one partition pin."
+  }
+  set name [string map {[ _ ] ""} $port]
+  set inst [insert_buffer -buffer_cell $buffer_cell -net $net \
+    -buffer_name ${name}_band -net_name ${name}_band]
+  set_dont_touch [$bterm getNet]
+
+  set pin [$bterm getBBox]
+  if {[$pin xMin] >= $west_arm_width} {
+    lappend south_buffers [list $inst [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  } else {
+    lappend west_buffers [list $inst [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Buffers go in pin order. Each takes the free site nearest to the point
+# across from its pin, in the band row that leaves it nearest, so that the
+# order along the edge is kept. They are then fixed and kept from resizing.
+proc place_buffers {buffers rows along_x site_width} {
+  upvar fixed fixed
+  set placed 0
+  set worst 0
+  foreach entry [lsort -integer -index 1 $buffers] {
+    lassign $entry inst target
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach entry $rows {
+      lassign $entry row low high
+      set box [$row getBBox]
+      set y [$box yMin]
+      if {!$along_x && ($target < $y - 2 * [$box dy] || $target > [$box yMax] + 2 * [$box dy])} {
+        continue
+      }
+      set spans [expr {[info exists fixed($y)] ? $fixed($y) : {}}]
+      set centre [expr {$along_x ? $target : ($low + $high) / 2}]
+      set start [expr {[$box xMin] + (($centre - $width / 2 - [$box xMin]) / $site_width) * $site_width}]
+      for {set step 0} {$step < 200} {incr step} {
+        set found ""
+        foreach x [list [expr {$start + $step * $site_width}] [expr {$start - $step * $site_width}]] {
+          if {$x >= $low && $x + $width <= $high
+              && [span_is_free $spans $x [expr {$x + $width}]]} {
+            set found $x
+            break
+          }
+        }
+        if {$found ne ""} {
+          break
+        }
+      }
+      if {$found eq ""} {
+        continue
+      }
+      if {$along_x} {
+        set cost [expr {abs($found + $width / 2 - $target)}]
+      } else {
+        set cost [expr {abs($y + [$box dy] / 2 - $target) + abs($found - $start)}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $found $y [$row getOrient]]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 962 "No free site in the band for [$inst getName]."
+    }
+    lassign $best cost x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    lappend fixed($y) [list $x [expr {$x + $width}]]
+    set worst [expr {max($worst, $cost)}]
+    incr placed
+  }
+  return [list $placed $worst]
+}
+
+lassign [place_buffers $south_buffers $south_rows 1 $site_width] south_count south_worst
+lassign [place_buffers $west_buffers $west_rows 0 $site_width] west_count west_worst
+
+set dbu [dict get $plan dbu]
+utl::info FLW 964 [format "Placed %d port buffers in the south band and %d in the west band, at most %.2f and %.2f um from their pins." \
+  $south_count $west_count [expr {double($south_worst) / $dbu}] [expr {double($west_worst) / $dbu}]]
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+# Along each edge the buffers must stand in the order of their pins.
+foreach {side buffers} [list south $south_buffers west $west_buffers] {
+  set previous -1
+  set out_of_order 0
+  foreach entry [lsort -integer -index 1 $buffers] {
+    set box [[lindex $entry 0] getBBox]
+    set position [expr {$side eq "south" ? [$box xMin] : [$box yMin]}]
+    if {$position < $previous} {
+      incr out_of_order
+    }
+    set previous $position
+  }
+  if {$out_of_order > 0} {
+    utl::warn FLW 965 "$out_of_order buffers in the $side band stand before the buffer of the previous pin."
+  }
+}

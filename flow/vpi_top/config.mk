@@ -1,0 +1,76 @@
+# ============================================================================
+# config.mk: flow settings of the shared top vpi_top
+# ============================================================================
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR  := $(abspath $(LEVEL_DIR)/../..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = vpi_top
+export DESIGN_NICKNAME = vpi_top
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+
+# The partitions enter as abstracts, with their timing views once written.
+PARTITION_VIEWS ?= $(REPO_DIR)/build
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PARTITION_VIEWS)/vpi_partition_north/vpi_partition_north.lef \
+                         $(PARTITION_VIEWS)/vpi_partition_east/vpi_partition_east.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(wildcard $(PARTITION_VIEWS)/vpi_partition_*/vpi_partition_*_slow.lib)
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PORT_BAND_ROWS         = 5
+export CORRIDOR_TRACK_USE     = 0.68
+export CORRIDOR_REPEATER_ROWS = 20
+export CHANNEL_MAX_UM         = 12
+export SOUTH_CHANNEL_UM       = 10.8
+export WEST_CHANNEL_UM        = 10.8
+
+export REGFILE_HALO_X_UM      = 1.08
+export REGFILE_HALO_Y_UM      = 0.54
+export RECURRENCE_STRIP_UM    = 10.8
+export RESPONSE_GAP_UM        = 2.16
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL         = $(LEVEL_DIR)/taps.tcl
+export PDN_TCL             = $(LEVEL_DIR)/grid.tcl
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export M7_STRAP_WIDTH_UM   = 0.288
+export M7_STRAP_SPACING_UM = 0.288
+export M7_STRAP_PITCH_UM   = 10.8
+export M8_STRAP_WIDTH_UM   = 2.0
+export M8_STRAP_PITCH_UM   = 10.0
+export M9_STRAP_WIDTH_UM   = 6.0
+export BUMP_PITCH_UM       = 50.0
+export BUMP_PAD_UM         = 16.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/band.tcl

@@ -1,0 +1,71 @@
+# ============================================================================
+# grid.tcl: top power grid from M1 rails to the M9 bump mesh
+# ============================================================================
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set plan [top_plan]
+set dbu [dict get $plan dbu]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The rows have no M3 to M6 straps. Their rails rise in one via stack to the
+# M7 straps, which keeps M4 and M6 free for the arm buses. The M8 and M9
+# meshes run to the die edge, so that they also cover the corridor's routing
+# strip, which has no rows.
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+# Offsets place the centre of the first strap, which is VDD. The M7 pairs
+# are placed by the plan, one of them in the west arm's port buffer band.
+set m7_offset [expr {([dict get $plan pair_offset] + [dict get $plan strap_width] / 2) / double($dbu)}]
+add_pdn_stripe -grid top -layer M7 -width $::env(M7_STRAP_WIDTH_UM) \
+  -spacing $::env(M7_STRAP_SPACING_UM) -pitch $::env(M7_STRAP_PITCH_UM) -offset $m7_offset
+
+# Each rail has an M9 strap every bump pitch, the two rails half a pitch
+# apart, and M8 straps that cross them at the same points, so that the bumps
+# of either rail form a square grid on straps of their own.
+set bump_pitch $::env(BUMP_PITCH_UM)
+add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH_UM) \
+  -pitch $::env(M8_STRAP_PITCH_UM) -offset [expr {$::env(M8_STRAP_PITCH_UM) / 4}] \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $::env(M9_STRAP_WIDTH_UM) \
+  -pitch $bump_pitch -spacing [expr {$bump_pitch / 2 - $::env(M9_STRAP_WIDTH_UM)}] \
+  -offset [expr {$bump_pitch / 4}] -extend_to_boundary
+
+# V6 cuts need 45 nm of spacing, which the default arrays do not keep, and
+# the M8 to M9 arrays need 0.114 um of pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# The partitions bring their supply pins on M6, under the top's M7 straps.
+define_pdn_grid -name partitions -macro -cells {vpi_partition_north vpi_partition_east} \
+  -voltage_domains CORE -halo {0.0 0.0 0.0 0.0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# ----------------------------------------------------------------------------
+# Buffer macros
+# ----------------------------------------------------------------------------
+
+# Their supply pins are M4 bars across the macro, reached from the M7
+# straps above by a via stack.
+define_pdn_grid -name buffers -macro -cells {fakeregfile_128x64} \
+  -voltage_domains CORE -halo {0.0 0.0 0.0 0.0}
+add_pdn_connect -grid buffers -layers {M4 M7} -cut_pitch 0.078

@@ -1,0 +1,115 @@
+# ============================================================================
+# rules.mk: synthesis, floorplan and placement of vpi_top
+# ============================================================================
+
+TOP_DIR         := $(BUILD)/vpi_top
+TOP_SDC         ?= constraints/vpi_top_func.sdc
+PARTITION_VIEWS ?= $(BUILD)
+TOP_ABSTRACTS   := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
+TOP_HOOKS       := $(sort $(wildcard flow/vpi_top/*.tcl)) flow/vpi_top/config.mk
+TOP_RESULTS     := $(call results,vpi_top)
+TOP_STAMPS      := $(call stamps,vpi_top)
+
+orfs_top = $(ORFS) DESIGN_CONFIG=$(abspath flow/vpi_top/config.mk) \
+  WORK_HOME=$(abspath $(TOP_DIR)/orfs) FLOW_VARIANT=base \
+  SDC_FILE=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/synth.sum: FORCE
+	@$(call update_stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/top_synth.tcl)
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
+	@mkdir -p $(TOP_DIR)/synth
+	$(call synthesize_top,$(TOP_DIR)/synth,$(TOP_SDC),$(RTL_FILES))
+	cmp -s $(TOP_DIR)/synth/synth.v $(TOP_DIR)/synth.v \
+	  || cp $(TOP_DIR)/synth/synth.v $(TOP_DIR)/synth.v
+	cat $(TOP_DIR)/synth/synth_summary.txt
+	@touch $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.done
+	@mkdir -p $(@D)
+	cp $(TOP_DIR)/synth.v $@
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_STAMPS)/synth_copy.done: $(TOP_RESULTS)/1_2_yosys.v
+	@touch $@
+
+.PHONY: synth-vpi_top
+synth-vpi_top: $(TOP_STAMPS)/synth.done
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the stage before it, a hook or the settings change.
+# $(1) stage, $(2) stage before, $(3) files read, $(4) flow targets
+define top_stage
+$(TOP_STAMPS)/$(1).sum: $(TOP_STAMPS)/$(2).done FORCE
+	@$$(call update_stamp,$$@,$(3) $(TOP_HOOKS))
+
+$(TOP_STAMPS)/$(1).done: $(TOP_STAMPS)/$(1).sum
+	$$(orfs_top) $(4)
+	@touch $$@
+endef
+
+$(TOP_STAMPS)/1_synth.sum: $(TOP_ABSTRACTS)
+
+$(eval $(call top_stage,1_synth,synth_copy,\
+  $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_ABSTRACTS),do-1_synth))
+$(eval $(call top_stage,2_1_floorplan,1_synth,\
+  $(TOP_RESULTS)/1_synth.odb,do-2_1_floorplan))
+$(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan,\
+  $(TOP_RESULTS)/2_1_floorplan.odb,do-2_2_floorplan_macro))
+$(eval $(call top_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,\
+  $(TOP_RESULTS)/2_2_floorplan_macro.odb,do-2_3_floorplan_tapcell))
+$(eval $(call top_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,\
+  $(TOP_RESULTS)/2_3_floorplan_tapcell.odb,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call top_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,\
+  $(TOP_RESULTS)/2_floorplan.odb,do-3_1_place_gp_skip_io))
+$(eval $(call top_stage,3_2_place_iop,3_1_place_gp_skip_io,\
+  $(TOP_RESULTS)/3_1_place_gp_skip_io.odb,do-3_2_place_iop))
+$(eval $(call top_stage,3_3_place_gp,3_2_place_iop,\
+  $(TOP_RESULTS)/3_2_place_iop.odb,do-3_3_place_gp))
+$(eval $(call top_stage,3_4_place_resized,3_3_place_gp,\
+  $(TOP_RESULTS)/3_3_place_gp.odb,do-3_4_place_resized))
+$(eval $(call top_stage,3_5_place_dp,3_4_place_resized,\
+  $(TOP_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# ----------------------------------------------------------------------------
+# Products
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/floorplan.def: $(TOP_STAMPS)/2_4_floorplan_pdn.done flow/common/export.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_floorplan EXPORT_ODB=2_floorplan.odb EXPORT_DEF=$(abspath $@)
+
+$(TOP_DIR)/place.def: $(TOP_STAMPS)/3_5_place_dp.done flow/common/export.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_place EXPORT_ODB=3_place.odb EXPORT_DEF=$(abspath $@)
+
+$(TOP_DIR)/place_timing.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/common/report_place.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=report_place REPORT_FILE=$(abspath $@)
+	cat $@
+
+# The floorplan report fails on a misplaced partition, a fabric port
+# without its band buffer, congestion in the corridor and a rail without
+# bumps. It also writes the bumps as feed points for the IR check.
+$(TOP_DIR)/place_floorplan.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/vpi_top/report.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/vpi_top/report.tcl) \
+	  RUN_LOG_NAME_STEM=report_floorplan REPORT_FILE=$(abspath $@) \
+	  CONGESTION_FILE=$(abspath $(TOP_DIR)/congestion.rpt) BUMP_FILE=$(abspath $(TOP_DIR)/bumps.toml)
+	cat $@
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/vpi_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DEF=$< LEVEL_PNG=$@ PARTITION_LEFS="$(abspath $(TOP_ABSTRACTS))" \
+	  openroad -no_init -no_splash -exit flow/vpi_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
+
+.PHONY: floorplan-vpi_top place-vpi_top
+floorplan-vpi_top: $(TOP_DIR)/floorplan.def
+place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
+  $(TOP_DIR)/place_floorplan.txt $(TOP_DIR)/place.png
