@@ -182,7 +182,8 @@ BIST_STATUS bits 13:0 are the per-macro fail flags, valid when bit 16 (done)
 is set.  Bits 7:0 are the scratchpad banks in the order partition 0 bank 0,
 partition 0 bank 1, partition 1 bank 0 and so on.  Bits 9:8 are the response
 buffer macros and bits 13:10 the recurrence buffer macros.  Bit 17 is set
-while BIST runs.
+from the BIST_CTRL write until BIST has finished, including the time in which
+the request waits for running streams to complete.  STATUS bit 2 follows it.
 
 4. Descriptors
 ==============

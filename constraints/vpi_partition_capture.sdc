@@ -1,0 +1,79 @@
+# ============================================================================
+# vpi_partition_capture.sdc: partition constraints, scan capture
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The capture pulse comes on the shift port
+create_clock -name clk_test -period 1250 [get_ports clk_shift]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan capture is test_mode = 1 and scan_enable = 0. The clock mux then
+# selects clk_shift, and every scan flop takes its functional input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+# clk_core is stopped in both scan modes.
+set_case_analysis 0 [get_ports clk_core]
+
+# ----------------------------------------------------------------------------
+# Variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The banks have a typical timing view only, so they get 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set clock_and_mode_inputs [get_ports {clk_core clk_shift test_mode scan_enable}]
+set data_inputs           [get_ports -filter "direction == input" {rst_core_n scan_in* fabric_* feed_* drain_* desc_* bist_*}]
+set fabric_outputs        [get_ports -filter "direction == output" fabric_*]
+set arm_outputs           [get_ports -filter "direction == output" {scan_out* feed_* drain_* desc_* status_* bist_*}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_and_mode_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 3 $fabric_outputs
+set_load 8 $arm_outputs
+
+# ----------------------------------------------------------------------------
+# Fabric ports
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set test [at_mean_arrival clk_test]
+
+# The capture pulse runs the functional paths, so every port keeps its
+# functional budget, now against clk_test.
+set fabric_inputs [get_ports -filter "direction == input" fabric_*]
+
+set_input_delay  {*}$test -max 400 $fabric_inputs
+set_input_delay  {*}$test -min   0 $fabric_inputs
+set_output_delay {*}$test -max 400 $fabric_outputs
+set_output_delay {*}$test -min   0 $fabric_outputs
+
+# ----------------------------------------------------------------------------
+# Ports toward the bend
+# ----------------------------------------------------------------------------
+
+set arm_inputs [get_ports -filter "direction == input" {rst_core_n scan_in* feed_* drain_* desc_* bist_*}]
+
+set_input_delay  {*}$test -max 500 $arm_inputs
+set_input_delay  {*}$test -min   0 $arm_inputs
+set_output_delay {*}$test -max 500 $arm_outputs
+set_output_delay {*}$test -min   0 $arm_outputs

@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------
+# vpi_partition_north.toml: sign-off of the south-arm partition
+# ------------------------------------------------------------------
+include = "signoff/vpi_partition_north.limits.toml"
+design  = "designs/vpi_partition_north.json"
+
+[files]
+synth = "build/vpi_partition_north/synth.v"
+def   = "build/vpi_partition_north/final.def"
+gds   = "build/vpi_partition_north/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/vpi_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vpi_partition_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/vpi_partition_capture.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# the top's 355 ps plus its port buffer and wire
+[[timing.port]]
+name      = "fabric_*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3
+
+# the top's 2250 ps plus the route from the bend
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+# ports toward the bend: the arm route gets 500 ps
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+[[timing.port]]
+name      = "rst_core_n"
+input_ns  = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "feed_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+[[timing.port]]
+name      = "drain_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+[[timing.port]]
+name      = "desc_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+[[timing.port]]
+name      = "status_*"
+output_ns = [0.0, 0.5]
+load_ff   = 8
+
+[[timing.port]]
+name      = "bist_*"
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 8
+
+# clocks and mode inputs
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+# the kit's own model ORs the write data
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# the top's buffer macro, for the bench that runs the partition in place
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
