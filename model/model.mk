@@ -25,12 +25,19 @@ model-test:
 # Murphi models
 # ----------------------------------------------------------------------------
 
-# Each model must pass as written. Each variant switches off one rule and must
-# report its violation, which shows that the property can fail.
+# Each model must pass as written. Each variant switches off a rule and must
+# report the failure given for it below, which shows that the property can
+# fail.
 model: $(MODEL_BUILD)/axi_messages.pass \
        $(MODEL_BUILD)/axi_messages_w_after_aw.fail \
        $(MODEL_BUILD)/response_buffer.pass \
-       $(MODEL_BUILD)/response_buffer_no_starvation_rule.fail
+       $(MODEL_BUILD)/response_buffer_one_beat_queue.pass \
+       $(MODEL_BUILD)/response_buffer_no_starvation_rule.fail \
+       $(MODEL_BUILD)/response_buffer_no_share_cap.fail
+
+FAILURE_axi_messages_w_after_aw            := liveness property .* violated
+FAILURE_response_buffer_no_starvation_rule := liveness property .* violated
+FAILURE_response_buffer_no_share_cap       := invariant "streams started together hold at most their share" failed
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -45,9 +52,25 @@ $(MODEL_BUILD)/axi_messages_w_after_aw.m: model/murphi/axi_messages.m | $(MODEL_
 $(MODEL_BUILD)/response_buffer.m: model/murphi/response_buffer.m | $(MODEL_BUILD)
 	cp $< $@
 
+# The share cap alone also leaves the second slot a block, so it is cleared
+# here as well, and its check with it.
 $(MODEL_BUILD)/response_buffer_no_starvation_rule.m: model/murphi/response_buffer.m | $(MODEL_BUILD)
-	sed 's/^  STARVATION_RULE: true;/  STARVATION_RULE: false;/' $< > $@
+	sed -e 's/^  STARVATION_RULE: true;/  STARVATION_RULE: false;/' \
+	    -e 's/^  SHARE_CAP: true;/  SHARE_CAP: false;/' \
+	    -e 's/^  SHARE_CHECK: true;/  SHARE_CHECK: false;/' $< > $@
 	grep -q '^  STARVATION_RULE: false;' $@
+	grep -q '^  SHARE_CAP: false;' $@
+	grep -q '^  SHARE_CHECK: false;' $@
+
+# With one credit per target and two slots the three-beat output queue never
+# fills, so a one-beat queue is also checked, to reach the queue room check.
+$(MODEL_BUILD)/response_buffer_one_beat_queue.m: model/murphi/response_buffer.m | $(MODEL_BUILD)
+	sed 's/^  OUTPUT_QUEUE: 3;/  OUTPUT_QUEUE: 1;/' $< > $@
+	grep -q '^  OUTPUT_QUEUE: 1;' $@
+
+$(MODEL_BUILD)/response_buffer_no_share_cap.m: model/murphi/response_buffer.m | $(MODEL_BUILD)
+	sed 's/^  SHARE_CAP: true;/  SHARE_CAP: false;/' $< > $@
+	grep -q '^  SHARE_CAP: false;' $@
 
 $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.m
 	$(RUMUR) $(RUMUR_FLAGS) $< --output $(MODEL_BUILD)/$*.c
@@ -62,6 +85,6 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.checker
 # A time-out (status 124) or a crash is not the expected violation.
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.checker
 	status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	grep -m 2 'violated' $(MODEL_BUILD)/$*.log; \
-	test $$status -eq 1 && grep -q 'liveness property .* violated' $(MODEL_BUILD)/$*.log
+	grep -m 2 'violated\|failed' $(MODEL_BUILD)/$*.log; \
+	test $$status -eq 1 && test -n '$(FAILURE_$*)' && grep -q '$(FAILURE_$*)' $(MODEL_BUILD)/$*.log
 	touch $@

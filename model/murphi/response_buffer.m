@@ -4,15 +4,15 @@
 
 const
   SLOTS: 2;
-  BLOCKS: 4;
+  BLOCKS: 3;
   ENTRIES: 2;
   LANDING: 1;
   OUTPUT_QUEUE: 3;
 
-  -- A read stream has four bursts. Its first burst may be a single entry,
+  -- A read stream has three bursts. Its first burst may be a single entry,
   -- so that every later pair straddles two blocks and the stream ends with
   -- a half beat.
-  READ_BURSTS: 4;
+  READ_BURSTS: 3;
   READ_ENTRIES: READ_BURSTS * ENTRIES;
   READ_BEATS: READ_BURSTS;
   WRITE_BURSTS: 1;
@@ -21,8 +21,11 @@ const
   -- other slot that holds none. Without it a stalled stream can take them all.
   STARVATION_RULE: true;
 
-  -- A slot holds at most (blocks - idle slots) / busy slots blocks.
+  -- A slot holds at most (blocks - idle slots) / busy slots blocks. With two
+  -- slots this alone leaves a block for the other slot, so the variant that
+  -- shows the deadlock clears both rules and the share check.
   SHARE_CAP: true;
+  SHARE_CHECK: true;
 
 type
   Slot: 0..SLOTS-1;
@@ -288,6 +291,21 @@ begin
     endif;
   endif;
   return queue.count;
+end;
+
+function queued_beats(s: Slot): QueueCount;
+var
+  count: QueueCount;
+begin
+  count := 0;
+  for i: 0..OUTPUT_QUEUE-1 do
+    if i < queue.count then
+      if queue.slot[i] = s then
+        count := count + 1;
+      endif;
+    endif;
+  end;
+  return count;
 end;
 
 function feed_request(s: Slot): boolean;
@@ -921,7 +939,7 @@ invariant "credits, held credits, queued beats and landing entries add up"
   forall s: Slot do
     credit[s] + landing[s]
     + (stream[s].kind = Reading ? (stream[s].credit_held ? 1 : 0) : 0)
-    + ((exists i: 0..OUTPUT_QUEUE-1 do i < queue.count & queue.slot[i] = s end) ? 1 : 0)
+    + queued_beats(s)
     = LANDING
   end;
 
@@ -932,7 +950,7 @@ invariant "W order holds only staged blocks"
   end;
 
 invariant "streams started together hold at most their share"
-  together -> forall s: Slot do held(s) <= share() end;
+  SHARE_CHECK & together -> forall s: Slot do held(s) <= share() end;
 
 ruleset s: Slot do
   liveness "every stream whose target and source run completes"
