@@ -33,9 +33,9 @@ read_lef $platform_dir/lef/fakeregfile_128x64.lef
 # Cell choice
 # ----------------------------------------------------------------------------
 
-# As for the partitions, but DFFASRHQNx1 stays usable: the reset
-# synchronizers need a flop with an asynchronous set, and they are not
-# scanned, so it needs no scan twin.
+# Unlike in the partitions, DFFASRHQNx1 stays usable, because the reset
+# synchronizers need a flop with an asynchronous set. They are not scanned,
+# so it needs no scan twin.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQx4_*
@@ -50,14 +50,13 @@ set_thread_count 8
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_layout_estimate -figures {leak_price 0.12}
 
 # The partitions are hardened apart. Their ports time against the default
 # guesses for a box without a Liberty view.
 read_rtl -top vpi_top -ignore_assertions \
   -blackbox vpi_partition_north -blackbox vpi_partition_east $rtl_files
 
-# The constraints source the port budget helper from the sign-off folder.
+# The constraints source the port budget procedures of the sign-off folder.
 read_sdc -read_dir /opt/signoff $sdc_file
 
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
