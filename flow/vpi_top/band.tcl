@@ -8,7 +8,8 @@ set plan [top_plan]
 set block [ord::get_db_block]
 set site_width [dict get $plan site_width]
 set row_height [dict get $plan row_height]
-set band [dict get $plan band]
+set south_band [dict get $plan south_band]
+set west_band [dict get $plan west_band]
 set west_arm_width [dict get $plan west_arm_width]
 set south_arm_depth [dict get $plan south_arm_depth]
 
@@ -17,18 +18,18 @@ set south_arm_depth [dict get $plan south_arm_depth]
 # ----------------------------------------------------------------------------
 
 # The south arm's band is the rows just under the inner edge, the west
-# arm's is the row pieces between the partitions and the inner edge. Each
-# row keeps a list of the spans that cells already hold there (end caps and
-# taps, then the buffers as they are placed).
-# The top rows of the south band run on into the bend, so a row counts only
-# with its part east of the bend.
+# arm's is the row pieces between the partitions and the inner edge. The
+# top rows of the south band run on into the bend, so a row counts only
+# with its part east of the bend. Each row keeps a list of the spans that
+# cells already hold there (end caps and taps, then the buffers as they are
+# placed).
 set south_rows {}
 set west_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $south_arm_depth - $band && [$box xMax] > $west_arm_width} {
+  if {[$box yMin] >= $south_arm_depth - $south_band && [$box xMax] > $west_arm_width} {
     lappend south_rows [list $row [expr {max([$box xMin], $west_arm_width)}] [$box xMax]]
-  } elseif {[$box xMin] >= $west_arm_width - $band && [$box yMin] >= $south_arm_depth} {
+  } elseif {[$box xMin] >= $west_arm_width - $west_band && [$box yMin] >= $south_arm_depth} {
     lappend west_rows [list $row [$box xMin] [$box xMax]]
   }
 }
@@ -73,8 +74,9 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 961 "Port $port reaches [llength [$net getITerms]] cells, not one partition pin."
   }
   set name [string map {[ _ ] ""} $port]
-  set inst [insert_buffer -buffer_cell $buffer_cell -net $net \
+  set buffer [insert_buffer -buffer_cell $buffer_cell -net $net \
     -buffer_name ${name}_band -net_name ${name}_band]
+  set inst [$block findInst [get_full_name $buffer]]
   set_dont_touch [$bterm getNet]
 
   set pin [$bterm getBBox]
@@ -100,8 +102,8 @@ proc place_buffers {buffers rows along_x site_width} {
     lassign $entry inst target
     set width [[$inst getMaster] getWidth]
     set best ""
-    foreach entry $rows {
-      lassign $entry row low high
+    foreach band_row $rows {
+      lassign $band_row row low high
       set box [$row getBBox]
       set y [$box yMin]
       if {!$along_x && ($target < $y - 2 * [$box dy] || $target > [$box yMax] + 2 * [$box dy])} {
@@ -158,22 +160,43 @@ utl::info FLW 964 [format "Placed %d port buffers in the south band and %d in th
   $south_count $west_count [expr {double($south_worst) / $dbu}] [expr {double($west_worst) / $dbu}]]
 
 # ----------------------------------------------------------------------------
-# Pin order
+# Fences
 # ----------------------------------------------------------------------------
 
-# Along each edge the buffers must stand in the order of their pins.
-foreach {side buffers} [list south $south_buffers west $west_buffers] {
-  set previous -1
-  set out_of_order 0
-  foreach entry [lsort -integer -index 1 $buffers] {
-    set box [[lindex $entry 0] getBBox]
-    set position [expr {$side eq "south" ? [$box xMin] : [$box yMin]}]
-    if {$position < $previous} {
-      incr out_of_order
+# Each band along a partition is an exclusive region that holds that
+# partition's port buffers alone. Without it, timing repair puts the
+# repeaters of the far partitions' buses into the west band, the only rows
+# beside the partitions, and their wires then crowd it.
+set north_width [dict get $plan north_width]
+set east_height [dict get $plan east_height]
+set east_width [dict get $plan east_width]
+set regions {}
+foreach {name origin} [dict get $plan origins] {
+  lassign $origin x y
+  if {$x >= $west_arm_width} {
+    set box [list $x [expr {$south_arm_depth - $south_band}] [expr {$x + $north_width}] $south_arm_depth]
+  } else {
+    set box [list $east_width $y $west_arm_width [expr {$y + $east_height}]]
+  }
+  set region [odb::dbRegion_create $block ${name}_band]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  lappend regions $region $box
+}
+
+set fenced 0
+foreach entry [concat $south_buffers $west_buffers] {
+  set inst_box [[lindex $entry 0] getBBox]
+  foreach {region box} $regions {
+    lassign $box low_x low_y high_x high_y
+    if {[$inst_box xMin] >= $low_x && [$inst_box xMax] <= $high_x
+        && [$inst_box yMin] >= $low_y && [$inst_box yMax] <= $high_y} {
+      $region addInst [lindex $entry 0]
+      incr fenced
+      break
     }
-    set previous $position
   }
-  if {$out_of_order > 0} {
-    utl::warn FLW 965 "$out_of_order buffers in the $side band stand before the buffer of the previous pin."
-  }
+}
+if {$fenced != $south_count + $west_count} {
+  utl::error FLW 965 "Only $fenced of [expr {$south_count + $west_count}] port buffers lie in their fences."
 }

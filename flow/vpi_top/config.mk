@@ -35,7 +35,7 @@ export PORT_BAND_ROWS         = 5
 export CORRIDOR_TRACK_USE     = 0.68
 export CORRIDOR_REPEATER_ROWS = 20
 export CHANNEL_MAX_UM         = 12
-export SOUTH_CHANNEL_UM       = 10.8
+export SOUTH_CHANNEL_UM       = 11.7
 export WEST_CHANNEL_UM        = 10.8
 
 export REGFILE_HALO_X_UM      = 1.08
@@ -43,14 +43,20 @@ export REGFILE_HALO_Y_UM      = 0.54
 export RECURRENCE_STRIP_UM    = 10.8
 export RESPONSE_GAP_UM        = 2.16
 
-export MIN_ROUTING_LAYER      = M2
-export MAX_ROUTING_LAYER      = M7
-
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL         = $(LEVEL_DIR)/taps.tcl
 export PDN_TCL             = $(LEVEL_DIR)/grid.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER        = M2
+export MAX_ROUTING_LAYER        = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export FASTROUTE_TCL            = $(LEVEL_DIR)/routing.tcl
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -65,11 +71,13 @@ export M9_STRAP_WIDTH_UM   = 6.0
 export BUMP_PITCH_UM       = 50.0
 export BUMP_PAD_UM         = 16.0
 
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.60
+export PLACE_DENSITY          = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R

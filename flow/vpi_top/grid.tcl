@@ -27,8 +27,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
 # Offsets place the centre of the first strap, which is VDD. The M7 pairs
-# are placed by the plan, one of them in the west arm's port buffer band.
+# come from top_plan, one of them in the west arm's port buffer band.
 set m7_offset [expr {([dict get $plan pair_offset] + [dict get $plan strap_width] / 2) / double($dbu)}]
 add_pdn_stripe -grid top -layer M7 -width $::env(M7_STRAP_WIDTH_UM) \
   -spacing $::env(M7_STRAP_SPACING_UM) -pitch $::env(M7_STRAP_PITCH_UM) -offset $m7_offset

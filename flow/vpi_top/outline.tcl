@@ -12,7 +12,6 @@ set ::env(CORE_AREA) [microns [dict get $plan core]]
 # Report
 # ----------------------------------------------------------------------------
 
-set um [dict get $plan dbu]
 proc plan_line {label value {unit um}} {
   puts [format "%-34s %12s %s" $label $value $unit]
 }
@@ -24,7 +23,8 @@ plan_line "corridor wires at the bend" [dict get $plan corridor_wires] ""
 plan_line "M4 and M6 tracks per um" [format %.2f [dict get $plan tracks_per_um]] ""
 plan_line "corridor routing strip" [microns [dict get $plan corridor_route]]
 plan_line "corridor with repeater rows" [microns [dict get $plan corridor]]
-plan_line "port buffer band" [microns [dict get $plan band]]
+plan_line "south port buffer band" [microns [dict get $plan south_band]]
+plan_line "west port buffer band" [microns [dict get $plan west_band]]
 plan_line "west arm width" [microns [dict get $plan west_arm_width]]
 plan_line "south arm depth" [microns [dict get $plan south_arm_depth]]
 plan_line "bounding box" [join [microns [list [dict get $plan die_width] [dict get $plan die_height]]] " x "]

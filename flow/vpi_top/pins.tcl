@@ -30,7 +30,9 @@ proc top_fabric_name {partition_pin index} {
 
 # Pins stand inside the outline with one end on its edge. The inner edges
 # are not edges of the bounding box, so a pin is never pushed to the die
-# boundary, which would move it to the outer edge across the arm.
+# boundary, which would move it to the outer edge across the arm. A pin is
+# 0.024 um wide and 0.084 um long, the least that meets the 0.002 um2
+# minimum area of M4 and M5.
 proc put_pin {port edge x y} {
   set length 0.084
   set width 0.024

@@ -87,11 +87,14 @@ proc top_plan {} {
   # Arms and bend
   # --------------------------------------------------------------------------
 
-  # The row next to a partition edge stays empty, because its rail would lie
-  # half on the partition's obstruction.
-  set band [expr {($::env(PORT_BAND_ROWS) + 1) * $row_height}]
-  set west_arm_width [expr {$width(east) + $band}]
-  set south_arm_depth [expr {$corridor + $height(north) + $band}]
+  # The south band keeps one row clear at the partition edge, where its rail
+  # would lie half on the partition's obstruction, and one at the die edge,
+  # where the grid drops a rail that lies half outside an inner edge. The
+  # west band runs across the rows and needs neither.
+  set south_band [expr {($::env(PORT_BAND_ROWS) + 2) * $row_height}]
+  set west_band [expr {$::env(PORT_BAND_ROWS) * $row_height}]
+  set west_arm_width [expr {$width(east) + $west_band}]
+  set south_arm_depth [expr {$corridor + $height(north) + $south_band}]
   if {$west_arm_width % $site_width != 0} {
     utl::error FLW 942 "The west arm width is off the site grid."
   }
@@ -137,7 +140,7 @@ proc top_plan {} {
   set strap_spacing [expr {round($::env(M7_STRAP_SPACING_UM) * $dbu)}]
   set strap_pitch [expr {round($::env(M7_STRAP_PITCH_UM) * $dbu)}]
   set pair_width [expr {2 * $strap_width + $strap_spacing}]
-  set band_middle [expr {$width(east) + $band / 2}]
+  set band_middle [expr {$width(east) + $west_band / 2}]
   set pair_offset [expr {($band_middle - $pair_width / 2) % $strap_pitch}]
 
   # --------------------------------------------------------------------------
@@ -158,15 +161,17 @@ proc top_plan {} {
   set core [list \
     0 0  $die_width 0  $die_width $repeater_band \
     $west_arm_width $repeater_band  $west_arm_width $corridor \
-    $die_width $corridor  $die_width $south_arm_depth \
-    $west_arm_width $south_arm_depth  $west_arm_width $die_height  0 $die_height]
+    $die_width $corridor  $die_width [expr {$south_arm_depth - $row_height}] \
+    $west_arm_width [expr {$south_arm_depth - $row_height}] \
+    $west_arm_width $die_height  0 $die_height]
 
   return [dict create \
     dbu $dbu site_width $site_width row_height $row_height \
     north_width $width(north) north_height $height(north) \
     east_width $width(east) east_height $height(east) \
     south_pins $south_pins corridor_wires $wires tracks_per_um $tracks_per_um \
-    corridor_route $route_width repeater_band $repeater_band corridor $corridor band $band \
+    corridor_route $route_width repeater_band $repeater_band corridor $corridor \
+    south_band $south_band west_band $west_band \
     west_arm_width $west_arm_width south_arm_depth $south_arm_depth \
     die_width $die_width die_height $die_height \
     origins $origins channels $channels die $die core $core \

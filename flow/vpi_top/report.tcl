@@ -27,7 +27,8 @@ line "die polygon" [join [microns [dict get $plan die]] " "] um
 line "bounding box" [join [microns [list [dict get $plan die_width] [dict get $plan die_height]]] " x "] um
 line "west arm width" [microns [dict get $plan west_arm_width]] um
 line "south arm depth" [microns [dict get $plan south_arm_depth]] um
-line "port buffer band" [microns [dict get $plan band]] um
+line "south port buffer band" [microns [dict get $plan south_band]] um
+line "west port buffer band" [microns [dict get $plan west_band]] um
 set core_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -56,6 +57,12 @@ dict for {name origin} [dict get $plan origins] {
 dict for {name gap} [dict get $plan channels] {
   line "channel $name" [microns $gap] um
 }
+
+# Without a timing view, paths into and out of a partition are not timed.
+foreach variant {vpi_partition_north vpi_partition_east} {
+  set view [expr {[llength [get_lib_cells -quiet */$variant]] > 0 ? "read" : "none, its paths are untimed"}]
+  line "$variant timing view" $view
+}
 puts $report ""
 
 # ----------------------------------------------------------------------------
@@ -68,18 +75,18 @@ set strip_floor [dict get $plan repeater_band]
 set tracks 0
 foreach layer_name {M4 M6} {
   set grid [$block findTrackGrid [$tech findLayer $layer_name]]
-  set count 0
+  set strip_tracks($layer_name) 0
   foreach y [$grid getGridY] {
     if {$y >= $strip_floor && $y < $strip_floor + $strip} {
-      incr count
+      incr strip_tracks($layer_name)
     }
   }
-  line "$layer_name tracks in the routing strip" $count
-  incr tracks $count
+  incr tracks $strip_tracks($layer_name)
 }
 set wires [dict get $plan corridor_wires]
 puts $report "Corridor"
 line "wires at the bend" $wires
+line "M4 and M6 tracks in the routing strip" "$strip_tracks(M4) + $strip_tracks(M6) = $tracks"
 line "routing strip" [microns $strip] um
 line "repeater rows" [microns $strip_floor] um
 line "planned track use" [format "%.1f" [expr {100.0 * $wires / $tracks}]] %
@@ -93,7 +100,6 @@ puts $report ""
 # along each edge the buffers follow the pins.
 set south_depth [dict get $plan south_arm_depth]
 set west_width [dict get $plan west_arm_width]
-set band [dict get $plan band]
 set in_band 0
 set out_of_band 0
 foreach bterm [$block getBTerms] {
@@ -105,10 +111,10 @@ foreach bterm [$block getBTerms] {
   set box [$inst getBBox]
   set pin [$bterm getBBox]
   if {[$pin xMin] >= $west_width} {
-    set inside [expr {[$box yMin] >= $south_depth - $band && [$box yMax] <= $south_depth}]
+    set inside [expr {[$box yMin] >= $south_depth - [dict get $plan south_band] && [$box yMax] <= $south_depth}]
     lappend order(south) [list [$pin xMin] [$box xMin]]
   } else {
-    set inside [expr {[$box xMin] >= $west_width - $band && [$box xMax] <= $west_width}]
+    set inside [expr {[$box xMin] >= $west_width - [dict get $plan west_band] && [$box xMax] <= $west_width}]
     lappend order(west) [list [$pin yMin] [$box yMin]]
   }
   if {[llength $iterms] == 1 && $inside && [$inst isFixed]
@@ -144,19 +150,14 @@ puts $report ""
 # Global route
 # ----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -congestion_report_file $::env(CONGESTION_FILE)
-
-# The congestion report lists each gcell edge whose demand passes the
-# adjusted capacity, with its box.
-set edges 0
-set worst 0
-set in_corridor 0
-set corridor [dict get $plan corridor]
-if {[file exists $::env(CONGESTION_FILE)]} {
-  set congestion [open $::env(CONGESTION_FILE)]
-  while {[gets $congestion text] >= 0} {
+# A congestion report lists each gcell edge whose demand passes the
+# capacity that the route allows, with its box.
+proc congestion {file west_width corridor dbu} {
+  set edges 0
+  set worst 0
+  set in_corridor 0
+  set report [open $file]
+  while {[gets $report text] >= 0} {
     if {[regexp {congestion:([0-9]+)} $text -> excess]} {
       incr edges
       set worst [expr {max($worst, $excess)}]
@@ -166,14 +167,34 @@ if {[file exists $::env(CONGESTION_FILE)]} {
       incr in_corridor
     }
   }
-  close $congestion
+  close $report
+  return [list $edges $worst $in_corridor]
 }
+
+# Overflow is judged on a route that may use every track. The route with
+# the flow's capacity adjustment, whose guides are counted below, shows
+# where detailed routing will be tight.
+set corridor [dict get $plan corridor]
+set full_file [file rootname $::env(CONGESTION_FILE)]_full.rpt
+file delete -force $full_file $::env(CONGESTION_FILE)
+source [file join [file dirname [info script]] routing.tcl]
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+global_route -allow_congestion -congestion_report_file $full_file
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -allow_congestion -congestion_report_file $::env(CONGESTION_FILE)
+
 puts $report "Global route"
-line "gcell edges over adjusted capacity" $edges
-line "largest excess" $worst tracks
-line "such edges in the corridor" $in_corridor
-if {$in_corridor > 0} {
-  lappend failures "$in_corridor gcell edges in the corridor are over capacity"
+foreach {label file} [list "all tracks" $full_file "adjusted capacity" $::env(CONGESTION_FILE)] {
+  if {[file exists $file]} {
+    lassign [congestion $file $west_width $corridor $dbu] edges worst in_corridor
+  } else {
+    lassign {0 0 0} edges worst in_corridor
+  }
+  line "gcell edges over $label" $edges "$in_corridor in the corridor, largest excess $worst"
+  if {$label eq "all tracks" && $in_corridor > 0} {
+    lappend failures "$in_corridor gcell edges in the corridor overflow"
+  }
 }
 
 # Nets that cross a line across the corridor, by the horizontal layer of
@@ -204,6 +225,22 @@ foreach {label x} $cuts {
   set upper [expr {[dict get $counts M4] + [dict get $counts M6]}]
   line "corridor nets $label" "M2 [dict get $counts M2], M4 [dict get $counts M4], M6 [dict get $counts M6]" \
     [format "(M4 and M6 %.1f%% of %d tracks)" [expr {100.0 * $upper / $tracks}] $tracks]
+}
+puts $report ""
+
+# ----------------------------------------------------------------------------
+# Supply
+# ----------------------------------------------------------------------------
+
+# Every shape and supply pin of both rails reaches the grid.
+puts $report "Supply"
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    line "$net_name grid" "open"
+    lappend failures "the $net_name grid has unconnected shapes or pins ($message)"
+  } else {
+    line "$net_name grid" "connected"
+  }
 }
 puts $report ""
 

@@ -96,13 +96,17 @@ $(TOP_DIR)/place_timing.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/common/report_
 	cat $@
 
 # The floorplan report fails on a misplaced partition, a fabric port
-# without its band buffer, congestion in the corridor and a rail without
-# bumps. It also writes the bumps as feed points for the IR check.
-$(TOP_DIR)/place_floorplan.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/vpi_top/report.tcl
+# without its band buffer, overflow in the corridor, an open supply and a
+# rail without bumps. It also writes the bumps as feed points for the IR
+# check. The report is no target, so that it stays for reading when the
+# check fails.
+$(TOP_STAMPS)/report_floorplan.done: $(TOP_STAMPS)/3_5_place_dp.done flow/vpi_top/report.tcl
 	$(orfs_top) run RUN_SCRIPT=$(abspath flow/vpi_top/report.tcl) \
-	  RUN_LOG_NAME_STEM=report_floorplan REPORT_FILE=$(abspath $@) \
-	  CONGESTION_FILE=$(abspath $(TOP_DIR)/congestion.rpt) BUMP_FILE=$(abspath $(TOP_DIR)/bumps.toml)
-	cat $@
+	  RUN_LOG_NAME_STEM=report_floorplan REPORT_FILE=$(abspath $(TOP_DIR)/place_floorplan.txt) \
+	  CONGESTION_FILE=$(abspath $(TOP_DIR)/congestion.rpt) BUMP_FILE=$(abspath $(TOP_DIR)/bumps.toml) \
+	  || { cat $(TOP_DIR)/place_floorplan.txt; exit 1; }
+	cat $(TOP_DIR)/place_floorplan.txt
+	@touch $@
 
 $(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/vpi_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL_DEF=$< LEVEL_PNG=$@ PARTITION_LEFS="$(abspath $(TOP_ABSTRACTS))" \
@@ -112,4 +116,4 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/vpi_top/picture.tcl
 .PHONY: floorplan-vpi_top place-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
 place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
-  $(TOP_DIR)/place_floorplan.txt $(TOP_DIR)/place.png
+  $(TOP_STAMPS)/report_floorplan.done $(TOP_DIR)/place.png

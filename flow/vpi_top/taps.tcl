@@ -23,15 +23,23 @@ cut_rows -halo_width_x 0 -halo_width_y $row_height_um
 
 # No bus turns into the channels beside the north partitions, and logic
 # placed there would only be drawn away from the bend toward the partition
-# pins, into the corridor's entry. Their rows are removed.
+# pins, into the corridor's entry. Their rows are removed, and the bend's
+# rows end at the bend's east edge.
 set corridor [dict get $plan corridor]
-set band_floor [expr {[dict get $plan south_arm_depth] - [dict get $plan band]}]
+set band_floor [expr {[dict get $plan south_arm_depth] - [dict get $plan south_band]}]
 set west_arm_width [dict get $plan west_arm_width]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $west_arm_width && [$box yMin] >= $corridor && [$box yMax] <= $band_floor} {
-    odb::dbRow_destroy $row
+  if {[$box xMax] <= $west_arm_width || [$box yMin] < $corridor || [$box yMax] > $band_floor} {
+    continue
   }
+  if {[$box xMin] < $west_arm_width} {
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    odb::dbRow_create $block [$row getName]_bend $site $x $y [$row getOrient] \
+      [$row getDirection] [expr {($west_arm_width - $x) / [$site getWidth]}] [$row getSpacing]
+  }
+  odb::dbRow_destroy $row
 }
 
 # The corridor's repeater rows are held by a soft blockage, so that
@@ -45,8 +53,8 @@ create_blockage -soft -region [microns [list \
 # ----------------------------------------------------------------------------
 
 # A row piece gets its supply only from an M7 strap pair that crosses it, so
-# a piece that no pair crosses (in the narrow channels of the south arm) is
-# removed rather than left with floating rails.
+# a piece that no pair crosses is removed rather than left with floating
+# rails.
 set offset [dict get $plan pair_offset]
 set pitch [dict get $plan strap_pitch]
 set pair_width [dict get $plan pair_width]
@@ -65,7 +73,7 @@ utl::info FLW 955 "Removed $removed row pieces that no M7 strap pair crosses."
 # Taps
 # ----------------------------------------------------------------------------
 
-# The west arm's band is made of row pieces 1.62 um long, so no piece is
+# The west arm's band is made of row pieces 1.35 um long, so no piece is
 # dropped for its length: each gets an end cap at both ends, which is a tap
 # cell in this kit.
 tapcell \
