@@ -73,7 +73,7 @@ fabric_out{p}_data        in     256     vector, element 0 in the low bits
 
 The AXI4 master uses the channel signals below, with the AXI4 meanings.  All
 bursts are INCR (axi_arburst and axi_awburst are 2'b01) with 16-byte beats
-(axi_arsize and axi_awsize are 3'b100).  No burst is longer than 16 beats or
+(axi_arsize and axi_awsize are 3'b100).  No burst is longer than 8 beats or
 crosses a 4 KB boundary.  axi_wstrb is all ones.
 
 ===============  =====  ======  ===============  =====  ======

@@ -10,22 +10,22 @@ module vpi_mem_address #(
   input  logic                   reset,
   input  logic                   test_enable,
   input  logic [SLOTS-1:0]       load,
-  input  logic [23:0]            load_address,
-  input  logic [23:0]            load_stride,
+  input  logic [24:0]            load_address,
+  input  logic [24:0]            load_stride,
   input  logic [15:0]            load_length,
   input  logic [15:0]            load_rows,
   input  logic [SLOTS-1:0]       advance,
   output logic [SLOTS-1:0]       done,
   output logic [SLOTS-1:0]       stepping,
-  output logic [SLOTS-1:0][23:0] burst_address,
-  output logic [SLOTS-1:0][3:0]  burst_length,
+  output logic [SLOTS-1:0][24:0] burst_address,
+  output logic [SLOTS-1:0][2:0]  burst_length,
   output logic [SLOTS-1:0]       burst_final
 );
 
-  // Addresses and strides are kept in 256-byte units. A row starts on a
-  // 256-byte boundary, so a 16-beat burst never crosses one.
-  logic [SLOTS-1:0][23:0] row_address;
-  logic [SLOTS-1:0][23:0] stride;
+  // Addresses and strides are kept in 128-byte units. A row starts on a
+  // 256-byte boundary, so an 8-beat burst never crosses a 128-byte one.
+  logic [SLOTS-1:0][24:0] row_address;
+  logic [SLOTS-1:0][24:0] stride;
   logic [SLOTS-1:0][15:0] length;
   logic [SLOTS-1:0][15:0] row_left;
   logic [SLOTS-1:0][15:0] rows_left;
@@ -81,23 +81,23 @@ module vpi_mem_address #(
   // A slot is loaded through the same datapath, so a start must not come in
   // a cycle in which a slot steps.
   logic        load_any;
-  logic [23:0] current_row_address;
-  logic [23:0] current_burst_address;
-  logic [23:0] current_stride;
+  logic [24:0] current_row_address;
+  logic [24:0] current_burst_address;
+  logic [24:0] current_stride;
   logic [15:0] current_length;
   logic [15:0] current_row_left;
   logic [15:0] current_rows_left;
   logic        long_row;
   logic        next_long_row;
   logic        load_long_row;
-  logic [23:0] next_row_start;
-  logic [23:0] next_row_address;
-  logic [23:0] next_burst_address;
-  logic [23:0] next_stride;
+  logic [24:0] next_row_start;
+  logic [24:0] next_row_address;
+  logic [24:0] next_burst_address;
+  logic [24:0] next_stride;
   logic [15:0] next_length;
   logic [15:0] next_row_left;
   logic [15:0] next_rows_left;
-  logic [3:0]  next_burst_length;
+  logic [2:0]  next_burst_length;
   logic        next_burst_final;
 
   assign load_any = |load;
@@ -109,13 +109,13 @@ module vpi_mem_address #(
   assign current_row_left = row_left[step_slot];
   assign current_rows_left = rows_left[step_slot];
 
-  assign long_row = current_row_left > 16'd16;
+  assign long_row = current_row_left > 16'd8;
   assign next_row_start = current_row_address + current_stride;
 
   // The next burst's length and final flag are taken from the current
   // values, not from the subtractions, to keep them short.
-  assign next_long_row = long_row ? current_row_left > 16'd32 : current_length > 16'd16;
-  assign load_long_row = load_length > 16'd16;
+  assign next_long_row = long_row ? current_row_left > 16'd16 : current_length > 16'd8;
+  assign load_long_row = load_length > 16'd8;
 
   always_comb begin
     if (load_any) begin
@@ -125,16 +125,16 @@ module vpi_mem_address #(
       next_length = load_length;
       next_row_left = load_length;
       next_rows_left = load_rows;
-      next_burst_length = load_long_row ? 4'd15 : load_length[3:0] - 4'd1;
+      next_burst_length = load_long_row ? 3'd7 : load_length[2:0] - 3'd1;
       next_burst_final = !load_long_row && load_rows == 16'd1;
     end else if (long_row) begin
       next_row_address = current_row_address;
-      next_burst_address = current_burst_address + 24'd1;
+      next_burst_address = current_burst_address + 25'd1;
       next_stride = current_stride;
       next_length = current_length;
-      next_row_left = current_row_left - 16'd16;
+      next_row_left = current_row_left - 16'd8;
       next_rows_left = current_rows_left;
-      next_burst_length = next_long_row ? 4'd15 : current_row_left[3:0] - 4'd1;
+      next_burst_length = next_long_row ? 3'd7 : current_row_left[2:0] - 3'd1;
       next_burst_final = !next_long_row && current_rows_left == 16'd1;
     end else begin
       next_row_address = next_row_start;
@@ -143,7 +143,7 @@ module vpi_mem_address #(
       next_length = current_length;
       next_row_left = current_length;
       next_rows_left = current_rows_left - 16'd1;
-      next_burst_length = next_long_row ? 4'd15 : current_length[3:0] - 4'd1;
+      next_burst_length = next_long_row ? 3'd7 : current_length[2:0] - 3'd1;
       next_burst_final = !next_long_row && current_rows_left == 16'd2;
     end
   end
@@ -154,13 +154,13 @@ module vpi_mem_address #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        slot_clock;
-    logic [23:0] stored_row_address;
-    logic [23:0] stored_burst_address;
-    logic [23:0] stored_stride;
+    logic [24:0] stored_row_address;
+    logic [24:0] stored_burst_address;
+    logic [24:0] stored_stride;
     logic [15:0] stored_length;
     logic [15:0] stored_row_left;
     logic [15:0] stored_rows_left;
-    logic [3:0]  stored_burst_length;
+    logic [2:0]  stored_burst_length;
     logic        stored_burst_final;
 
     vpi_clock_gate u_gate (
@@ -191,9 +191,21 @@ module vpi_mem_address #(
     assign burst_final[s] = stored_burst_final;
   end
 
-  // Step checks
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
       assert ($countones(advance) <= 1)
         else $error("vpi_mem_address: two slots advanced in one cycle");
       assert ((advance & (stepping | done | load)) == '0)

@@ -71,8 +71,8 @@ module vpi_mem_engine (
 );
 
   localparam int SLOTS      = vpi_pkg::MEMORY_SLOTS;
-  localparam int BLOCKS     = 8;
-  localparam int LIST_DEPTH = 8;
+  localparam int BLOCKS     = 16;
+  localparam int LIST_DEPTH = 16;
 
   // Macro read data is pushed into the output queues in the cycle it leaves
   // the macro, three cycles after the read decision, and a popped place is
@@ -101,33 +101,33 @@ module vpi_mem_engine (
   // Burst generation
   logic [SLOTS-1:0]       generator_done;
   logic [SLOTS-1:0]       generator_stepping;
-  logic [SLOTS-1:0][23:0] generator_address;
-  logic [SLOTS-1:0][3:0]  generator_length;
+  logic [SLOTS-1:0][24:0] generator_address;
+  logic [SLOTS-1:0][2:0]  generator_length;
   logic [SLOTS-1:0]       generator_final;
 
   // Block table and per-slot block lists
   logic [BLOCKS-1:0]      block_free;
-  logic [3:0]             block_length [BLOCKS];
+  logic [2:0]             block_length [BLOCKS];
   logic [BLOCKS-1:0]      block_final;
-  logic [23:0]            block_address [BLOCKS];
-  logic [2:0]             block_list [SLOTS][LIST_DEPTH];
-  logic [2:0]             head_pointer [SLOTS];
-  logic [2:0]             fill_pointer [SLOTS];
-  logic [2:0]             tail_pointer [SLOTS];
-  logic [2:0]             held_count [SLOTS];
-  logic [3:0]             fill_offset [SLOTS];
-  logic [3:0]             read_offset [SLOTS];
+  logic [24:0]            block_address [BLOCKS];
+  logic [3:0]             block_list [SLOTS][LIST_DEPTH];
+  logic [3:0]             head_pointer [SLOTS];
+  logic [3:0]             fill_pointer [SLOTS];
+  logic [3:0]             tail_pointer [SLOTS];
+  logic [3:0]             held_count [SLOTS];
+  logic [2:0]             fill_offset [SLOTS];
+  logic [2:0]             read_offset [SLOTS];
   logic [6:0]             ready_entries [SLOTS];
   logic [SLOTS-1:0]       pair_high;
-  logic [2:0]             staged_count [SLOTS];
+  logic [3:0]             staged_count [SLOTS];
   logic [3:0]             response_count [SLOTS];
 
   // Head and fill blocks of each slot, kept as registers
-  logic [2:0]             head_block [SLOTS];
-  logic [3:0]             head_length [SLOTS];
+  logic [3:0]             head_block [SLOTS];
+  logic [2:0]             head_length [SLOTS];
   logic [SLOTS-1:0]       head_last_burst;
-  logic [2:0]             fill_block [SLOTS];
-  logic [3:0]             fill_length [SLOTS];
+  logic [3:0]             fill_block [SLOTS];
+  logic [2:0]             fill_length [SLOTS];
   logic [SLOTS-1:0]       fill_last_burst;
   logic [SLOTS-1:0]       head_end;
   logic [SLOTS-1:0]       head_final;
@@ -139,15 +139,15 @@ module vpi_mem_engine (
   logic [SLOTS-1:0]       fill_step;
   logic [SLOTS-1:0]       head_takes_new;
   logic [SLOTS-1:0]       fill_takes_new;
-  logic [2:0]             head_next_block [SLOTS];
-  logic [2:0]             fill_next_block [SLOTS];
-  logic [3:0]             next_head_length [SLOTS];
-  logic [3:0]             next_fill_length [SLOTS];
-  logic [3:0]             next_read_offset [SLOTS];
-  logic [3:0]             next_fill_offset [SLOTS];
-  logic [2:0]             next_head_pointer [SLOTS];
-  logic [2:0]             next_fill_pointer [SLOTS];
-  logic [2:0]             next_tail_pointer [SLOTS];
+  logic [3:0]             head_next_block [SLOTS];
+  logic [3:0]             fill_next_block [SLOTS];
+  logic [2:0]             next_head_length [SLOTS];
+  logic [2:0]             next_fill_length [SLOTS];
+  logic [2:0]             next_read_offset [SLOTS];
+  logic [2:0]             next_fill_offset [SLOTS];
+  logic [3:0]             next_head_pointer [SLOTS];
+  logic [3:0]             next_fill_pointer [SLOTS];
+  logic [3:0]             next_tail_pointer [SLOTS];
   logic [SLOTS-1:0]       next_fill_last;
   logic [SLOTS-1:0]       next_fill_end;
   logic [SLOTS-1:0]       next_head_end;
@@ -158,18 +158,18 @@ module vpi_mem_engine (
   logic [SLOTS-1:0]       next_pair_high;
 
   // Reservation
-  logic [3:0]             free_count;
+  logic [4:0]             free_count;
   logic [2:0]             empty_count;
   logic                   spare_block;
   logic [2:0]             busy_count;
-  logic [2:0]             block_share;
-  logic [2:0]             free_index;
+  logic [3:0]             block_share;
+  logic [3:0]             free_index;
   logic [SLOTS-1:0]       reserve_request;
   logic [SLOTS-1:0]       reserve_choice;
   logic [1:0]             reserve_choice_slot;
   logic [SLOTS-1:0]       reserve_grant;
   logic [1:0]             reserve_slot;
-  logic [2:0]             reserve_block;
+  logic [3:0]             reserve_block;
   logic                   reserve_any;
   logic                   reserve_read;
 
@@ -205,15 +205,15 @@ module vpi_mem_engine (
   logic [1:0]             feed_slot;
   logic                   feed_any;
   logic [1:0]             feed_outstanding;
-  logic [2:0]             w_list_block [BLOCKS];
+  logic [3:0]             w_list_block [BLOCKS];
   logic [1:0]             w_list_slot [BLOCKS];
-  logic [3:0]             w_list_length [BLOCKS];
-  logic [3:0]             w_head;
-  logic [3:0]             w_tail;
-  logic [3:0]             w_offset;
-  logic [2:0]             w_block;
+  logic [2:0]             w_list_length [BLOCKS];
+  logic [4:0]             w_head;
+  logic [4:0]             w_tail;
+  logic [2:0]             w_offset;
+  logic [3:0]             w_block;
   logic [1:0]             w_slot;
-  logic [3:0]             w_length;
+  logic [2:0]             w_length;
   logic                   w_end;
   logic                   w_advance;
   logic                   w_request;
@@ -224,7 +224,7 @@ module vpi_mem_engine (
   logic                   read_w;
   logic [SLOTS-1:0]       read_here;
   logic                   release_any;
-  logic [2:0]             release_block;
+  logic [3:0]             release_block;
   logic [SLOTS-1:0]       release_slot;
 
   // Read pipeline: access (macro inputs), then return (macro outputs)
@@ -256,7 +256,7 @@ module vpi_mem_engine (
   logic [SLOTS-1:0]       aw_grant;
   logic [1:0]             aw_slot;
   logic                   aw_any;
-  logic [2:0]             aw_block;
+  logic [3:0]             aw_block;
   logic                   b_valid_q;
   logic [3:0]             b_id_q;
   logic [1:0]             b_resp_q;
@@ -292,8 +292,8 @@ module vpi_mem_engine (
     .reset         (reset),
     .test_enable   (scan_enable),
     .load          (start_load),
-    .load_address  (start_address[31:8]),
-    .load_stride   (start_stride[31:8]),
+    .load_address  (start_address[31:7]),
+    .load_stride   (start_stride[31:7]),
     .load_length   (start_length),
     .load_rows     (start_rows),
     .advance       (reserve_grant),
@@ -309,43 +309,52 @@ module vpi_mem_engine (
   // --------------------------------------------------------------------------
 
   always_comb begin
-    free_count = '0;
     free_index = '0;
     for (int b = BLOCKS - 1; b >= 0; b--) begin
-      free_count = free_count + 4'(block_free[b]);
       if (block_free[b]) begin
-        free_index = 3'(b);
+        free_index = 4'(b);
       end
+    end
+  end
+
+  // Free blocks are counted rather than summed from the table, to keep the
+  // sum out of the reservation path.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 5'(BLOCKS);
+    end else begin
+      free_count <= free_count - 5'(reserve_any) + 5'(release_any);
     end
   end
 
   // A slot may take a block only if every other slot that holds none could
   // still take one afterwards. Without this, a stream whose target has
   // stopped can hold all blocks while the fabric waits for another stream.
-  // A slot also holds no more than its share, (8 - idle slots) / busy slots,
-  // so that a stalled stream started together with another leaves it three.
+  // A slot also holds no more than (16 - 2 x idle slots) / busy slots
+  // blocks, so that a lone stream that stalls leaves four blocks to the
+  // next stream.
   always_comb begin
     busy_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
       busy_count = busy_count + 3'(slot_busy[s]);
     end
     case (busy_count)
-      3'd1:    block_share = 3'd5;
-      3'd2:    block_share = 3'd3;
-      default: block_share = 3'd2;
+      3'd1:    block_share = 4'd10;
+      3'd2:    block_share = 4'd6;
+      default: block_share = 4'd4;
     endcase
   end
 
   always_comb begin
     empty_count = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      empty_count = empty_count + 3'(held_count[s] == 3'd0);
+      empty_count = empty_count + 3'(held_count[s] == 4'd0);
     end
   end
 
   // Free blocks never number fewer than the slots that hold none, so the
   // rule reduces to: the slot holds none, or a block is spare.
-  assign spare_block = free_count > 4'(empty_count);
+  assign spare_block = free_count > 5'(empty_count);
 
   // The choice is registered and carried out in the next cycle, in which no
   // slot may choose. A slot whose next burst is being computed waits one
@@ -353,9 +362,9 @@ module vpi_mem_engine (
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       logic room;
-      room = slot_write[s] ? tail_pointer[s] - fill_pointer[s] < 3'd2 : !axi_arvalid;
+      room = slot_write[s] ? tail_pointer[s] - fill_pointer[s] < 4'd2 : !axi_arvalid;
       reserve_request[s] = slot_busy[s] && !generator_done[s] && !generator_stepping[s] && room
-                           && !reserve_any && (held_count[s] == 3'd0 || spare_block)
+                           && !reserve_any && (held_count[s] == 4'd0 || spare_block)
                            && held_count[s] < block_share;
     end
   end
@@ -419,8 +428,8 @@ module vpi_mem_engine (
       axi_arlen <= '0;
     end else begin
       axi_arid <= {2'b00, reserve_slot};
-      axi_araddr <= {generator_address[reserve_slot], 8'h00};
-      axi_arlen <= {4'h0, generator_length[reserve_slot]};
+      axi_araddr <= {generator_address[reserve_slot], 7'h00};
+      axi_arlen <= {5'h00, generator_length[reserve_slot]};
     end
   end
 
@@ -802,7 +811,7 @@ module vpi_mem_engine (
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      aw_request[s] = slot_busy[s] && slot_write[s] && staged_count[s] != 3'd0
+      aw_request[s] = slot_busy[s] && slot_write[s] && staged_count[s] != 4'd0
                       && response_count[s] != 4'd15 && !axi_awvalid;
     end
   end
@@ -845,8 +854,8 @@ module vpi_mem_engine (
       axi_awlen <= '0;
     end else begin
       axi_awid <= {2'b00, aw_slot};
-      axi_awaddr <= {block_address[aw_block], 8'h00};
-      axi_awlen <= {4'h0, head_length[aw_slot]};
+      axi_awaddr <= {block_address[aw_block], 7'h00};
+      axi_awlen <= {5'h00, head_length[aw_slot]};
     end
   end
 
@@ -857,12 +866,12 @@ module vpi_mem_engine (
       w_offset <= '0;
     end else begin
       if (aw_any) begin
-        w_tail <= w_tail + 4'd1;
+        w_tail <= w_tail + 5'd1;
       end
       if (read_w) begin
-        w_offset <= w_end ? 4'd0 : w_offset + 4'd1;
+        w_offset <= w_end ? 3'd0 : w_offset + 3'd1;
         if (w_end) begin
-          w_head <= w_head + 4'd1;
+          w_head <= w_head + 5'd1;
         end
       end
     end
@@ -870,19 +879,19 @@ module vpi_mem_engine (
 
   always_ff @(posedge clk) begin
     if (aw_any) begin
-      w_list_block[w_tail[2:0]] <= aw_block;
-      w_list_slot[w_tail[2:0]] <= aw_slot;
-      w_list_length[w_tail[2:0]] <= head_length[aw_slot];
+      w_list_block[w_tail[3:0]] <= aw_block;
+      w_list_slot[w_tail[3:0]] <= aw_slot;
+      w_list_length[w_tail[3:0]] <= head_length[aw_slot];
     end
   end
 
   // The burst at the head of the W list is kept in registers, in the same
   // way as the head and fill blocks of the slots.
   always_ff @(posedge clk) begin
-    logic [2:0] w_next;
+    logic [3:0] w_next;
     logic       w_takes_new;
-    w_next = w_head[2:0] + 3'd1;
-    w_takes_new = aw_any && (w_advance ? w_head + 4'd1 == w_tail : w_head == w_tail);
+    w_next = w_head[3:0] + 4'd1;
+    w_takes_new = aw_any && (w_advance ? w_head + 5'd1 == w_tail : w_head == w_tail);
     if (w_takes_new) begin
       w_block <= aw_block;
       w_slot <= aw_slot;
@@ -934,13 +943,13 @@ module vpi_mem_engine (
 
   for (genvar b = 0; b < BLOCKS; b++) begin : g_block
     logic        block_clock;
-    logic [3:0]  stored_length;
+    logic [2:0]  stored_length;
     logic        stored_final;
-    logic [23:0] stored_address;
+    logic [24:0] stored_address;
 
     vpi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (reserve_any && reserve_block == 3'(b)),
+      .enable      (reserve_any && reserve_block == 4'(b)),
       .test_enable (scan_enable),
       .clk_gated   (block_clock)
     );
@@ -985,21 +994,21 @@ module vpi_mem_engine (
       logic       head_new_on_stay;
       logic       fill_new_on_move;
       logic       fill_new_on_stay;
-      logic [3:0] head_move_length;
-      logic [3:0] head_stay_length;
-      logic [3:0] fill_move_length;
-      logic [3:0] fill_stay_length;
+      logic [2:0] head_move_length;
+      logic [2:0] head_stay_length;
+      logic [2:0] fill_move_length;
+      logic [2:0] fill_stay_length;
       logic       fill_move_last;
       logic       fill_stay_last;
 
-      head_next_block[s] = block_list[s][head_pointer[s] + 3'd1];
-      fill_next_block[s] = block_list[s][fill_pointer[s] + 3'd1];
-      next_tail_pointer[s] = tail_pointer[s] + 3'(reserve_grant[s]);
+      head_next_block[s] = block_list[s][head_pointer[s] + 4'd1];
+      fill_next_block[s] = block_list[s][fill_pointer[s] + 4'd1];
+      next_tail_pointer[s] = tail_pointer[s] + 4'(reserve_grant[s]);
 
       // Candidates
-      head_new_on_move = reserve_grant[s] && head_pointer[s] + 3'd1 == tail_pointer[s];
+      head_new_on_move = reserve_grant[s] && head_pointer[s] + 4'd1 == tail_pointer[s];
       head_new_on_stay = reserve_grant[s] && head_pointer[s] == tail_pointer[s];
-      fill_new_on_move = reserve_grant[s] && fill_pointer[s] + 3'd1 == tail_pointer[s];
+      fill_new_on_move = reserve_grant[s] && fill_pointer[s] + 4'd1 == tail_pointer[s];
       fill_new_on_stay = reserve_grant[s] && fill_pointer[s] == tail_pointer[s];
       head_move_length = head_new_on_move ? generator_length[s] : block_length[head_next_block[s]];
       head_stay_length = head_new_on_stay ? generator_length[s] : head_length[s];
@@ -1011,10 +1020,10 @@ module vpi_mem_engine (
       // Head
       head_takes_new[s] = head_advance[s] ? head_new_on_move : head_new_on_stay;
       next_head_length[s] = head_advance[s] ? head_move_length : head_stay_length;
-      next_head_pointer[s] = head_pointer[s] + 3'(head_advance[s]);
+      next_head_pointer[s] = head_pointer[s] + 4'(head_advance[s]);
       if (read_here[s]) begin
-        next_read_offset[s] = head_end[s] ? 4'd0 : read_offset[s] + 4'd1;
-        next_head_end[s] = head_end[s] ? head_move_length == 4'd0 : read_offset[s] + 4'd1 == head_stay_length;
+        next_read_offset[s] = head_end[s] ? 3'd0 : read_offset[s] + 3'd1;
+        next_head_end[s] = head_end[s] ? head_move_length == 3'd0 : read_offset[s] + 3'd1 == head_stay_length;
       end else begin
         next_read_offset[s] = read_offset[s];
         next_head_end[s] = read_offset[s] == (aw_grant[s] ? head_move_length : head_stay_length);
@@ -1024,12 +1033,12 @@ module vpi_mem_engine (
       fill_takes_new[s] = fill_advance[s] ? fill_new_on_move : fill_new_on_stay;
       next_fill_length[s] = fill_advance[s] ? fill_move_length : fill_stay_length;
       next_fill_last[s] = fill_advance[s] ? fill_move_last : fill_stay_last;
-      next_fill_pointer[s] = fill_pointer[s] + 3'(fill_advance[s]);
-      next_fill_open[s] = fill_advance[s] ? fill_pointer[s] + 3'd1 != next_tail_pointer[s]
+      next_fill_pointer[s] = fill_pointer[s] + 4'(fill_advance[s]);
+      next_fill_open[s] = fill_advance[s] ? fill_pointer[s] + 4'd1 != next_tail_pointer[s]
                                           : fill_pointer[s] != next_tail_pointer[s];
       if (fill_step[s]) begin
-        next_fill_offset[s] = fill_end[s] ? 4'd0 : fill_offset[s] + 4'd1;
-        next_fill_end[s] = fill_end[s] ? fill_move_length == 4'd0 : fill_offset[s] + 4'd1 == fill_stay_length;
+        next_fill_offset[s] = fill_end[s] ? 3'd0 : fill_offset[s] + 3'd1;
+        next_fill_end[s] = fill_end[s] ? fill_move_length == 3'd0 : fill_offset[s] + 3'd1 == fill_stay_length;
       end else begin
         next_fill_offset[s] = fill_offset[s];
         next_fill_end[s] = fill_offset[s] == fill_stay_length;
@@ -1063,7 +1072,7 @@ module vpi_mem_engine (
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_finished[s] = slot_busy[s] && generator_done[s] && held_count[s] == 3'd0
+      slot_finished[s] = slot_busy[s] && generator_done[s] && held_count[s] == 4'd0
                          && (!slot_write[s] || response_count[s] == 4'd0);
       next_busy[s] = start_load[s] || (slot_busy[s] && !slot_finished[s]);
       next_write[s] = start_load[s] ? start_write : slot_write[s];
@@ -1126,8 +1135,8 @@ module vpi_mem_engine (
 
         // Counts, with the late controls on the last mux
         case ({reserve_grant[s], release_slot[s]})
-          2'b10:   held_count[s] <= held_count[s] + 3'd1;
-          2'b01:   held_count[s] <= held_count[s] - 3'd1;
+          2'b10:   held_count[s] <= held_count[s] + 4'd1;
+          2'b01:   held_count[s] <= held_count[s] - 4'd1;
           default: held_count[s] <= held_count[s];
         endcase
 
@@ -1141,8 +1150,8 @@ module vpi_mem_engine (
 
         // AW and B
         case ({staged_here, aw_grant[s]})
-          2'b10:   staged_count[s] <= staged_count[s] + 3'd1;
-          2'b01:   staged_count[s] <= staged_count[s] - 3'd1;
+          2'b10:   staged_count[s] <= staged_count[s] + 4'd1;
+          2'b01:   staged_count[s] <= staged_count[s] - 4'd1;
           default: staged_count[s] <= staged_count[s];
         endcase
 
@@ -1212,8 +1221,10 @@ module vpi_mem_engine (
       end
       assert (feed_count <= feed_outstanding)
         else $error("vpi_mem_engine: feed queue holds more beats than were read");
-      assert (free_count >= 4'(empty_count))
+      assert (free_count >= 5'(empty_count))
         else $error("vpi_mem_engine: fewer free blocks than slots holding none");
+      assert (free_count == 5'($countones(block_free)))
+        else $error("vpi_mem_engine: free block count out of step with the table");
       for (int p = 0; p < 4; p++) begin
         logic open;
         logic take;
@@ -1258,8 +1269,8 @@ module vpi_mem_engine (
           else $error("vpi_mem_engine: open flag of slot %0d wrong", s);
       end
       if (w_head != w_tail) begin
-        assert (w_block == w_list_block[w_head[2:0]] && w_slot == w_list_slot[w_head[2:0]]
-                && w_length == w_list_length[w_head[2:0]])
+        assert (w_block == w_list_block[w_head[3:0]] && w_slot == w_list_slot[w_head[3:0]]
+                && w_length == w_list_length[w_head[3:0]])
           else $error("vpi_mem_engine: W burst out of step with the W list");
       end
     end

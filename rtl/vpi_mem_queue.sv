@@ -83,9 +83,21 @@ module vpi_mem_queue #(
     assign filled[i] = full;
   end
 
-  // Overflow check
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed;
+
   always_ff @(posedge clk) begin
-    if (!reset && push && !pop) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed && push && !pop) begin
       assert (!filled[DEPTH-1])
         else $error("vpi_mem_queue: push into a full queue");
     end
