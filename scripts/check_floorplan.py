@@ -282,9 +282,12 @@ def read_chain_report(path):
         text = line.split("#", 1)[0].split()
         if not text:
             continue
-        if len(text) != 2 or not text[0].isdigit() or not text[1].isdigit():
-            raise Unreadable(f"{path}:{number}: expected 'chain flops', got '{line.strip()}'")
-        lengths[text[0]] = int(text[1])
+        if len(text) not in (2, 3) or not text[0].isdigit() or not text[1].isdigit():
+            raise Unreadable(f"{path}:{number}: expected 'chain flops [closed|open]', got '{line.strip()}'")
+        if len(text) == 3 and text[2] not in ("closed", "open"):
+            raise Unreadable(f"{path}:{number}: expected 'closed' or 'open', got '{text[2]}'")
+        # A chain that does not reach its own scan output counts as empty
+        lengths[text[0]] = 0 if text[2:] == ["open"] else int(text[1])
     return lengths
 
 

@@ -78,6 +78,16 @@ def test_chain_report_stands_in(tmp_path):
     assert code == 0, output
 
 
+def test_open_chain_in_report_fails(tmp_path):
+    start = GOOD_DEF.index("SCANCHAINS")
+    end = GOOD_DEF.index("END SCANCHAINS") + len("END SCANCHAINS")
+    lines = [f"{chain} 40 closed\n" for chain in range(7)] + ["7 40 open\n"]
+    (tmp_path / "scan_chains.txt").write_text("".join(lines))
+    code, output = run(tmp_path, def_text=GOOD_DEF[:start] + GOOD_DEF[end:])
+    assert code == 1, output
+    assert "FAIL  scan_chains" in output
+
+
 def top_def(swap_partitions=False, outer_pin_far=False):
     # An L of two 200 um arms, 60 um wide, with the fabric to the north-east
     lines = ["VERSION 5.8 ;", "DESIGN vpi_top ;", "UNITS DISTANCE MICRONS 1000 ;",
