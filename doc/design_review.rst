@@ -16,7 +16,16 @@ severity, the fix or the reason for none, and the test or run that covers
 it.  A high finding is a deadlock, lost or repeated data, or a layout that
 cannot be built.  A medium finding misses a stated rate, budget or balance.
 Section numbers refer to *Auger-VPI specification* unless another document is
-named.  No covering test or run has been executed yet.
+named.
+
+The result column names the run that gave it.  Bench results come from the
+first run of the whole testbench, in which 9 of the 11 runs passed.  The
+memory run failed on row C4 and the bist run on an old reading of BIST_STATUS
+bit 17 that the testbench has yet to follow.  Placement results come from the
+flow through detailed placement of both partition variants and of the top,
+whose partitions entered as abstracts without timing views (*vpi_top: first
+placement of the L*).  Murphi results are those of section 8.2.  Nothing has
+been routed or signed off yet.
 
 1.1 First review
 ----------------
@@ -26,7 +35,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 30 30 22 8
+   :widths: 5 7 26 26 20 16
 
    * - Row
      - Severity
@@ -44,7 +53,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        fill through rows with stride 0 (section 2.3).
      - Workload run with at least two bank swaps per partition in its window
        at 512 bits per cycle.  A late fill stalls only its partition.
-     - not run yet
+     - workload: 512.0 bits per cycle over 768 cycles, pass.  Late fill: no
+       run yet
    * - R2
      - high
      - Write stream W0 sends 6 of 16 W beats and its fabric output stalls.
@@ -55,7 +65,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Memory run with two write streams from different partitions, one
        stalled mid-burst for 200 cycles, under an AXI4 checker.  AXI4 Murphi
        model with an in-order W channel and a stalling source.
-     - not run yet
+     - memory: 0.956 W beats per cycle beside the stalled stream, pass.
+       Murphi: no error, and the variant with W held until AWREADY fails
    * - R3
      - medium
      - The last queued read k is in the macro's pipeline when beat k+1 finds
@@ -66,7 +77,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        the crossbar (section 2.5).
      - Recurrence run lining up the last queued read with a new beat at
        offsets -1, 0 and +1, checking order and one beat per port per cycle.
-     - not run yet
+     - recurrence: pass, worst round trip 7 cycles
    * - R4
      - medium
      - Stream R2 has a backlog and a ready consumer while the consumer of R0
@@ -76,7 +87,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        credit.  The loser waits in its arm receive register.
      - Recurrence run asserting that fabric_out2_ready stays high while
        fabric_in4_ready is high.
-     - not run yet
+     - recurrence: pass
    * - R5
      - medium
      - With 16 buffer entries per stream and 20 cycles of L2 latency a lone
@@ -87,7 +98,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        kept for recurrence streams.
      - Memory run, one stream at 20 and at 60 cycles of latency reaching at
        least 0.9 R beats per cycle, and two streams with one stalled.
-     - not run yet
+     - memory, 16-entry blocks: 1.0 at 20 and at 60, pass.  One stalled:
+       fail (row C4).  8-entry blocks: not run yet
    * - L1
      - high
      - The shift phase ring is not scanned and no reset reaches clk_test, so
@@ -99,7 +111,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Netlist simulation from an X generator state: one capture pulse,
        then load, capture and unload through all chains, each captured bit
        unloaded once and in order.
-     - not run yet
+     - not run yet (no netlist with the top's chains)
    * - L2
      - high
      - A read has returned 4 of 16 beats and a write has sent 6 of 16 when
@@ -111,7 +123,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - reset_core run asserting rst_core_n in every beat of a read and a
        write burst, with the L2 model reset with it.  No pre-reset data
        reaches the fabric.
-     - not run yet
+     - reset_core: pass
    * - L3
      - high
      - With both crossing pointers at 5, rst_reg_n alone sends the write
@@ -125,7 +137,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - reset_reg run at every pointer value from 0 to 7 with commands in
        flight, and a register write in the first clk_reg cycle after
        release.  Every acknowledged command runs at most once.
-     - not run yet
+     - reset_reg: pass
    * - L5
      - medium
      - The partitions take the pipelined reset two edges after the top, so an
@@ -137,7 +149,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - reset_core run releasing rst_core_n in each cycle of drain, feed and
        descriptor traffic, asserting that no port handshakes in reset.  A
        command queued during reset completes on u_partition3.
-     - not run yet
+     - reset_core: pass
    * - B1
      - high
      - A 22 um corridor gives 801 M4 and M6 tracks, about 600 after routing
@@ -147,7 +159,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        M7 over the near partition.
      - Top global route with zero overflow in the corridor, and the
        floorplan check holding the corridor width.
-     - not run yet
+     - top placement: no gcell edge over all tracks, 11 corridor edges over
+       the adjusted capacity.  Not routed yet
    * - B2
      - high
      - Inner-band logic needs about 49 um of depth over 95 um, but about
@@ -157,7 +170,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        with halos of at most 5.5 um (section 6.2).
      - Floorplan check after global placement of both variants, with region
        density at most 60%, legal placement and no overflow.
-     - not run yet
+     - placement of both variants: legal, 53.8% utilization.  Density and
+       overflow figures not yet reported
    * - B3
      - medium
      - The 774 port buffers of one partition edge need 209 um of row, and a
@@ -166,7 +180,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        The 3,096 buffers count in the top's 16,000 cells.
      - Top placement check, the sign-off electrical checks, and the
        floorplan check of the band.
-     - not run yet
+     - top placement: 3,096 ports buffered in their bands, in pin order.
+       Electrical: not run yet
    * - B4
      - medium
      - The top's port buffer (26 to 35 ps at SS) sits in series with the
@@ -174,7 +189,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        top.
      - The partition's fabric ports carry 400 ps (section 7.2).
      - Flat timing at SS and FF with 355 ps at the top's fabric ports.
-     - not run yet
+     - not run yet (no timing views of the partitions)
    * - B5
      - medium
      - Partition chains are at least 816 flops long, and eight top chains of
@@ -184,7 +199,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        row D3).
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
-     - not run yet
+     - partitions: 8 chains of 1,513 and 1,514.  Top: not stitched (row D3)
 
 1.2 Second review
 -----------------
@@ -194,7 +209,7 @@ as settled in the design.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 30 30 22 8
+   :widths: 5 7 26 26 20 16
 
    * - Row
      - Severity
@@ -208,13 +223,15 @@ as settled in the design.
        entries.  The fabric stops taking port 0 until port 1 has data.
        Stream B (L2 to port 1), dispatched later, cannot issue an AR, so
        A and B wait for each other.
-     - The buffer is 8 blocks of 16 entries, one per burst.  A slot reserves
-       a block only if one free block remains after it for every other slot
-       that holds none, so a lone stream holds at most 5 (section 2.6).
+     - The buffer is shared in blocks, one per burst.  A slot reserves a
+       block only if it holds none or free blocks outnumber the slots that
+       hold none, and a share cap bounds what one slot holds (section 2.6,
+       row C4).
      - Memory run in which A fills and stalls port 0 and B is dispatched
        later: B completes, then A.  Buffer Murphi model, with and without
-       the rule.
-     - not run yet
+       the rules.
+     - memory: B completes, but below its rate (row C4).  Murphi: no error,
+       and the variant without the rules deadlocks
    * - S2
      - high
      - Feed beats for a bank had no credits and no landing buffer.  A
@@ -225,10 +242,10 @@ as settled in the design.
      - Each bank has credits and a landing buffer of 4 entries, and a credit
        returns only when both lines of its beat are written.  Each partition
        has a feed bus of its own (section 2.4).
-     - Directed case with a bank fill from the feed at one beat per cycle and
-       a fill held by the interlock, while the partition's ports keep
-       streaming.  No bench run carries it yet.
-     - not run yet
+     - Recurrence run with a bank fill from the feed at one beat per cycle
+       and a fill held by the interlock, while the partition's port keeps
+       streaming from its other bank.
+     - recurrence: pass
    * - S3
      - high
      - rst_reg_n alone, while the core streams, reaches the crossing's read
@@ -242,7 +259,7 @@ as settled in the design.
      - reset_reg and reset_both runs, with resets asserted in each cycle of a
        crossing transfer, and the sign-off crossing check of the
        synchronizers.
-     - not run yet
+     - reset_reg, reset_both: pass.  Crossing check: not run yet
    * - S4
      - high
      - The fabric adds ports 0 and 1.  D1 and D2 (L2 to port 0) are queued
@@ -253,7 +270,7 @@ as settled in the design.
        4.4).
      - Memory run with D1, D2 and D3 as above: D3 starts, then D1 and D2
        complete.
-     - not run yet
+     - memory: pass
    * - S5
      - high
      - The far south partition's bus turns north from the corridor into a
@@ -265,19 +282,22 @@ as settled in the design.
        turns into a channel (section 6.5).
      - Top global route with zero overflow in the corridor and the channels,
        and the floorplan check of pin sides.
-     - not run yet
+     - top placement: no gcell edge over all tracks.  Not routed yet
    * - S6
      - medium
      - A write burst was issued only when its data filled the output port
        FIFO.  At depth 2 the burst-ready and credit loop gives 4 AXI beats in
        7 cycles (57%), and depth 6 gives 80%, so the write rate depended on
        PORT_FIFO_DEPTH.
-     - Write data is staged in the memory buffer in 16-beat bursts, whatever
-       the FIFO depth (row C1).
+     - Write data is staged in the memory buffer, a burst at a time, whatever
+       the FIFO depth (row C1).  Bursts were 16 beats and are now at most 8
+       (row C4).  A write slot may hold two blocks that are not yet fully
+       staged, so the next burst is staged while the current one drains.
      - Memory run with a lone write stream at 0.9 W beats per cycle or more.
        The bench checks the built depth only, and the other depths rest on
        the derivation in section 2.6.
-     - not run yet
+     - memory, 16-beat bursts: 1.0 W beats per cycle, pass.  8-beat bursts:
+       not run yet
 
 1.3 Changes to the plan
 -----------------------
@@ -288,7 +308,7 @@ it opens a new one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 30 30 22 8
+   :widths: 5 7 26 26 20 16
 
    * - Row
      - Severity
@@ -301,12 +321,12 @@ it opens a new one.
      - Case S6, and the burst length of 2 x PORT_FIFO_DEPTH beats that
        followed from the drain's burst-ready signal.
      - The drain's burst-ready is removed, and write data is staged in the
-       memory buffer.  A stalled write stream holds at most a partly staged
-       block, which the starvation rule allows for, and its AW waits until
-       the block is complete, so W still does not wait on the fabric.
+       memory buffer.  A stalled write stream holds at most two partly
+       staged blocks, which the starvation rule allows for, and its AW waits
+       until a block is complete, so W still does not wait on the fabric.
      - Memory run (R2 and S6 cases), and the buffer Murphi model with write
        staging and W order.
-     - not run yet
+     - memory: pass with 16-beat bursts.  Murphi: no error
    * - C2
      - medium
      - Two recurrence streams into the two partitions of one arm each need
@@ -324,7 +344,57 @@ it opens a new one.
      - Each input port has two read slots, the running stream and the next
        (section 2.3).
      - Workload run.
-     - not run yet
+     - workload: 512.0 bits per cycle, pass
+   * - C4
+     - medium
+     - With 8 blocks of 16 entries a lone stream that stalls holds 5 blocks,
+       and the starvation rule keeps one for each of the two idle slots, so
+       a read stream dispatched beside it holds a single block.  At 20
+       cycles of L2 latency it reached 0.416 beats per cycle, against 0.517
+       beside a flowing stream, below the required 90%.
+     - The buffer is 16 blocks of 8 entries and a burst is at most 8 beats.
+       A slot holds at most (16 - 2 x idle slots) / busy slots blocks, so a
+       lone stream holds 10 and the later stream can take 4 (32 entries).
+       The new cases are the AR rate (one per 8 beats), the reservation rate
+       (one every two cycles), the 4 KB rule and odd-length pairs across
+       blocks.
+     - Memory run with a later stream beside a stalled one at L = 20, and
+       the lone-stream rates at 20 and 60.  Buffer Murphi model with the
+       share cap, and its variant without the cap.
+     - before: 0.416 against 0.517, fail.  After: not run yet (0.84
+       derived).  Murphi: no error, and the variant without the cap fails
+       its share check
+   * - C5
+     - high
+     - The AXI4 valids and readies came from flops cleared by the
+       synchronized reset, so they stayed high for up to 7 cycles after
+       rst_core_n was asserted, while the L2 slice's port was already in
+       reset on the same pin.  reg_ack did the same after rst_reg_n.  A
+       master in reset must hold its valids low.
+     - The AXI4 valids and readies are gated by the rst_core_n pin and
+       reg_ack by the rst_reg_n pin.  The paths from the pins are bounded to
+       one core period, and to 2,689 ps for reg_ack (section 7.3).  On
+       release the flops behind the gates are still in reset, so no valid
+       rises before the logic runs.
+     - reset_core run asserting rst_core_n in every beat of a burst under
+       the AXI4 checker, and sign-off timing of the bounded paths.
+     - reset_core: pass.  Timing: not run yet
+   * - C6
+     - medium
+     - Every landing buffer, FIFO entry and wide register loaded through a
+       load-enable mux (14,743 OAI22 cells in a partition), so a partition
+       synthesized to 39,994 cells against 26,000 estimated, and the top
+       without its memory stream engine to 38,477.
+     - Each entry loads through a clock gate of its own, with the gate held
+       open by scan_enable in shift.  The partition falls to 29,558 cells at
+       the same 12,110 flops, the top to 30,719 and the engine from 13,883
+       to 10,548.  The new cases are scan shift through gated flops and a
+       clock tree with 52 gates per partition and 92 in the top.
+     - All bench runs after the change, equivalence of the placed north
+       variant with the RTL, the shift simulation and the clock tree.
+     - bench: 9 of 11 pass (memory fails on row C4, bist on bit 17).
+       Equivalence: pass.
+       Shift simulation and clock tree: not run yet
 
 1.4 Found in the specification
 ------------------------------
@@ -334,7 +404,7 @@ of the specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 30 30 22 8
+   :widths: 5 7 26 26 20 16
 
    * - Row
      - Severity
@@ -347,30 +417,32 @@ of the specification.
      - A recurrence stream runs with the fabric always ready.  The drain
        credit loop is 4 cycles (section 2.4), and 2 credits allow 2 beats in
        4 cycles, so the stream runs at half the stated one beat per cycle.
-     - None yet.  Four drain credits, with four entries in each drain
-       receiver, meet the rate.  This changes *Auger-VPI interface*, section
-       7 and the package constant DRAIN_CREDITS.
+     - DRAIN_CREDITS is 4, with four entries in each drain receiver, and
+       *Auger-VPI interface*, section 7 gives the partition 4 drain credits.
      - Recurrence run with a long stream, checking one beat per cycle.
-     - open, not run yet
+     - recurrence: 128 beats within 140 cycles, pass
    * - D2
      - high
      - With all top-facing pins of the north variant on its south edge,
        u_partition0's 652 wires join u_partition1's 652 in the corridor
        between u_partition0's pin segment and the bend.  At 68% the 1,304
        wires need 52.6 um, against the 25 to 30 um planned.
-     - The corridor is 53 um wide along the whole arm, and the top's outline
-       is derived from it (sections 6.1 and 6.5).
+     - The corridor is a routing strip of 52.65 um (1,919 tracks, 68.0% used)
+       and 5.40 um of repeater rows, 58.05 um along the whole arm, and the
+       top's outline is derived from it (sections 6.1 and 6.5).
      - Top global route with zero overflow in the corridor, and the
        floorplan check holding the corridor width.
-     - not run yet
+     - top placement: no edge over all tracks, 11 corridor edges over the
+       adjusted capacity.  Not routed yet
    * - D3
      - medium
-     - The estimated 9,442 top flops in the 8 top chains of *Auger-VPI
-       interface*, section 2.1 give 1,180 flops per chain against partition
-       chains of 1,384, a spread of 204 flops.  Balance within one flop is
-       possible only when the top's total lies within N flops of N x 1,384.
-     - None yet.  The chain count is set from the synthesized flop counts,
-       and a spread that remains is listed as an open item with its figure
-       (section 5.4).
+     - The top's 13,930 flops in the 8 top chains of *Auger-VPI interface*,
+       section 2.1 give about 1,741 flops per chain against partition chains
+       of 1,513 and 1,514, a spread of about 228 flops.  Balance within one
+       flop is possible only when the top's total lies within N flops of N x
+       1,514, and no whole N meets that today.
+     - None yet.  The chain count and the top's ports follow the final flop
+       count, and a spread that remains is listed as an open item with its
+       figure (section 5.4).
      - Chain-length report per phase group from the stitched netlist.
-     - open, not run yet
+     - open, not run yet (top not stitched)

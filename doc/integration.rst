@@ -16,9 +16,11 @@ the south-west corner.  The fabric lies to the north-east, in the corner of
 the block's bounding box, which holds no cells, rows or wires of the block.
 The fabric abuts the inner edges of the L, where the vector ports lie.  AXI4 to
 the L2 slice, the register port, clocks, resets and scan pins lie on the
-outer edge at the bend.  The ports, registers and descriptors are specified
-in *Auger-VPI interface*, and the floorplan, budgets and derivations in
-*Auger-VPI specification*.
+outer edges of the bend.  The bounding box is 400.464 um east-west by
+457.38 um north-south.  The south arm is 184.68 um deep and the west arm
+126.63 um wide, and the L covers 108,490 um2.  The ports, registers and
+descriptors are specified in *Auger-VPI interface*, and the floorplan, budgets
+and derivations in *Auger-VPI specification*.
 
 2. Clocks
 =========
@@ -58,10 +60,14 @@ AXI4 port must be reset whenever rst_core_n is asserted, because both ends
 of one interface share its reset in the *AMBA AXI and ACE Protocol
 Specification*.  Otherwise read data and write responses of transactions
 issued before the reset can arrive after it and be taken for new ones.  The
+block's AXI4 valids and readies are gated by the rst_core_n pin, so they are
+low from the moment the pin is low, and not only after its synchronizer.  The
 rst_core_n pulse must also meet the L2 slice's minimum reset length.
 
 A register access is allowed in the first clk_reg cycle after a reset ends.
 Registers that need the core are acknowledged only once STATUS bit 0 is set.
+In simulation of the top the first core register was acknowledged 36
+clk_core cycles after rst_core_n was released.
 
 4. Modes and test pins
 ======================
@@ -109,7 +115,8 @@ Step  Action
 ====  ===================================================================================
 1     Read STATUS until bit 0 (core ready) is 1.
 2     To test the memories, write BIST_SEED, write 1 to BIST_CTRL, read BIST_STATUS
-      until bit 16 is set, and check that bits 13:0 are 0.
+      until bit 16 is set, and check that bits 13:0 are 0.  BIST leaves the
+      contents of every macro undefined, so it runs before any fill.
 3     For each descriptor, write CMD0 to CMD3 and then write any value to CMD_PUSH.
       The four words keep their values, so only the words that change need
       writing.  CMD_PUSH is not acknowledged while the queue is full.
@@ -146,8 +153,9 @@ arm's north edge and run from west to east.  In the west arm, which holds
 partitions 2 and 3, they are on the arm's east edge and run from south to
 north.  The order of the 774 pins within each partition's segment is given
 in *Auger-VPI specification*, section 6.4, and the fabric's pins must follow
-the same order.  A band of port buffers, five rows deep, lies between the
-block's edge and each partition.
+the same order.  The pins are on M5 in the south arm and on M4 in the west
+arm.  A band of port buffers lies between the block's edge and each
+partition, 1.89 um deep in the south arm and 1.35 um in the west arm.
 
 7. Hardened views and placement
 ===============================
@@ -166,8 +174,11 @@ whole L, so no tile signal can cross the block.
 ========
 
 The block has one supply pair, VDD and VSS.  Its M8 and M9 meshes cover the
-whole L and take power from bumps at a 50 um pitch on M9 over the L.  The
-block's static IR drop budget (*Auger-VPI specification*, section 6.7) starts
+whole L and take power from bumps at a 50 um pitch on M9 over the L.
+Measured from the south-west corner of the bounding box, VDD bumps lie at x
+and y of 12.5 + 50k um and VSS bumps at 37.5 + 50k um.  Only the 47 VDD and
+36 VSS pads that lie wholly on the L are used.  The block's static IR drop
+budget (*Auger-VPI specification*, section 6.7) starts
 at the bumps, and the drop in the package and the bumps lies outside it.
 The block's power and IR reports are given for its two workloads.
 

@@ -158,7 +158,14 @@ Address   Name          Access  Core   Contents
 CMD_PUSH is acknowledged only when the command crossing has a free entry, so
 a full queue stalls the register port rather than losing a descriptor.  Both
 counters wrap at 16 bits.  Software waits for completion by reading CMD_DONE
-until it equals CMD_PUSHED.
+until it equals CMD_PUSHED.  An illegal descriptor counts in CMD_DONE when it
+is decoded, which can be ahead of older legal descriptors.
+
+A register write takes effect on the edge that completes it.  Reads of
+write-only registers return 0, and a read of CMD_PUSH or BIST_CTRL also waits
+for core ready.  The BIST seed is taken when BIST_CTRL is written.  BIST takes
+about 1,033 clk_core cycles per macro and leaves the contents of every macro
+undefined.
 
 3.1 STATUS
 ----------
@@ -272,8 +279,15 @@ interleave at any rate.
 
 Each input port accepts one running and one next stream.  The next stream
 starts in the cycle after the running stream has issued its last read, so a
-port that reads bank 0 and then bank 1 loses no cycle at the swap.  Each bank
-and each output port accepts one stream at a time.
+port that reads bank 0 and then bank 1 loses no cycle at the swap.  Only a
+SPAD_READ can wait as the next stream behind another SPAD_READ.  A MEM_READ
+or RECUR to a port starts only when the port is idle.  Each bank and each
+output port accepts one stream at a time.
+
+An output port accepts vectors before any stream is set up for it.  They wait
+in its FIFO for the next SPAD_FILL, MEM_WRITE or RECUR from that port.  A
+MEM_READ to a bank has no length limit: lines past the 256th wrap and
+overwrite earlier ones.
 
 5. Outcomes where requests meet
 ===============================
@@ -313,14 +327,19 @@ rst_core_n resets the core domain: every stream, the partitions, the memory
 stream engine, the recurrence engine, both pointers of the command crossing
 and every queued descriptor.  Counters CMD_PUSHED and CMD_DONE are reset to
 0, and so are the STATUS sticky bits.  rst_reg_n resets the register port,
-both pointers of the command crossing and every descriptor that has not yet
-been dispatched.  Streams that have already been dispatched keep running.
+both pointers of the command crossing, every descriptor that has not yet been
+dispatched, and both counters.  A descriptor that the dispatcher has already
+selected is still issued.  Streams that have already been dispatched keep
+running, and are not counted in CMD_DONE when they complete.  The STATUS
+sticky bits are cleared by rst_core_n only.
 
 Each reset must be held low for at least 32 ns (8 clk_reg cycles and 36
 clk_core cycles) with both clocks running.  It may be asserted at any time.
 
 While any core logic is in reset, fabric_in{k}_valid, fabric_out{p}_ready,
-the AXI4 valids and readies listed in section 2.3 are low.  An access in the
+the AXI4 valids and readies listed in section 2.3 are low.  The AXI4 signals
+fall with the rst_core_n pin itself.  The fabric ports close when the reset
+reaches the partitions, up to 7 clk_core cycles after the pin falls.  An access in the
 first clk_reg cycle after a reset ends is allowed; a core register then waits
 for core ready.
 
@@ -341,9 +360,9 @@ test_mode                in     1       selects clk_shift for every register
 scan_enable              in     1       scan shift
 scan_in                  in     8       chain inputs
 scan_out                 out    8       chain outputs
-fabric_in0_*             ...            input port 2p, as section 2.2
-fabric_in1_*             ...            input port 2p+1
-fabric_out_*             ...            output port p
+fabric_in0_*             both   258     input port 2p, as section 2.2
+fabric_in1_*             both   258     input port 2p+1
+fabric_out_*             both   258     output port p
 feed_valid               in     1       feed beat valid
 feed_tag                 in     4       [1:0] destination: 0, 1 port; 2, 3 bank;
                                         [2] half: only bits 127:0 carry data;

@@ -21,10 +21,9 @@ formats, ordering rules and reset behaviour are specified in *Auger-VPI
 interface*, which this document cites and does not repeat.
 
 The block is built in ASAP7 for 1.125 GHz (889 ps at SS, 0.63 V, 100 C).  It
-holds about 120,000 placed cells and 14 SRAM macros, arranged as four
-instances of one partition under a shared top level.  Scan shift is staggered
-over four phases because the package cannot carry the current of a full-chip
-shift.
+holds 14 SRAM macros and four instances of one partition under a shared top
+level.  Scan shift is staggered over four phases because the package cannot
+carry the current of a full-chip shift.
 
 1.1 Levels
 ----------
@@ -36,23 +35,55 @@ direction of fins and gates.  A hardened block may be mirrored (MX, MY) but is
 never rotated.  Each variant is a port-for-port wrapper around
 ``vpi_partition`` with no logic, so both variants share one netlist.
 
-===================  ==========================  ===========  ============  =============  ========================  ========
-Level                Instances                   Fabric edge  Top-facing    Planned cells  Macros                    Routing
+===================  ==========================  ===========  ============  ========================  ========
+Level                Instances                   Fabric edge  Top-facing    Macros                    Routing
                                                               edge
-===================  ==========================  ===========  ============  =============  ========================  ========
-vpi_top              1                           inner edges  n/a           16,000 own     6 x fakeregfile_128x64    M1 to M7
+===================  ==========================  ===========  ============  ========================  ========
+vpi_top              1                           inner edges  n/a           6 x fakeregfile_128x64    M1 to M7
                                                  of the L
-vpi_partition_north  u_partition0 (near),        north        south         26,000         2 x fakeram_256x128       M1 to M6
+vpi_partition_north  u_partition0 (near),        north        south         2 x fakeram_256x128       M1 to M6
                      u_partition1 (far)
-vpi_partition_east   u_partition2 (near),        east         south         26,000         2 x fakeram_256x128       M1 to M6
+vpi_partition_east   u_partition2 (near),        east         south         2 x fakeram_256x128       M1 to M6
                      u_partition3 (far)
-===================  ==========================  ===========  ============  =============  ========================  ========
+===================  ==========================  ===========  ============  ========================  ========
 
-The near partition of each arm is the one next to the bend.  The sizing
-parameter ``PORT_FIFO_DEPTH`` in package ``vpi_pkg`` is planned at 4 and may
-be set from 2 to 6 after the first synthesis, to bring the total nearest
-120,000 cells.  It sets how much back-pressure a stream absorbs.  Sections 2.4
-and 2.6 show that no sustained rate depends on it.
+The near partition of each arm is the one next to the bend.
+
+1.2 Size
+--------
+
+The cell counts of each level are given in the table below, against the
+plan's estimates.  The synthesized figures come from the flow's synthesis at
+SS, and the placed figures include scan flops, port buffers and the buffers
+that timing repair adds.
+
+===================  ========  ==============  ============  ===============
+Level                Estimate  Synthesized     Flops         Placed
+===================  ========  ==============  ============  ===============
+vpi_partition_north  26,000    27,398          12,110        31,913
+vpi_partition_east   26,000    27,398          12,110        31,969
+vpi_top, own cells   16,000    44,655          13,930        53,185
+whole block          120,000   154,247                       180,949
+===================  ========  ==============  ============  ===============
+
+A partition synthesizes 5% above its estimate, and flops are 44% of its
+cells.  The first synthesis loaded every storage entry through a load-enable
+mux and gave 39,994 cells per partition.  Each landing buffer, FIFO entry and
+wide data register now loads through a clock gate of its own, which gives
+29,558 cells in the same estimate at the same flop count, and 27,398 in the
+flow's synthesis.  The top's own logic was treated in the same
+way (38,477 to 30,719 cells without the memory stream engine, and 13,883 to
+10,548 for the engine).
+
+The whole block is about 50% above the plan's 120,000 placed cells.  Most of
+the excess is in the top, whose own logic synthesizes to 2.8 times its
+estimate, and in placement, which adds about 16% to a partition and 19% to
+the top.  ``PORT_FIFO_DEPTH`` in package ``vpi_pkg`` is built at its planned
+value of 4.  The lowest accepted
+depth of 2 would remove three FIFOs of two entries per partition, about 1,540
+flops each, or some 6,200 cells over the four partitions, which still leaves
+the block well above 120,000.  The depth sets how much back-pressure a stream
+absorbs, and sections 2.4 and 2.6 show that no sustained rate depends on it.
 
 2. Data flow
 ============
@@ -81,6 +112,7 @@ vpi_input_port      partition  clk_core  element packer, repeat counter, port FI
                     (x2)
 vpi_output_port     partition  clk_core  port FIFO, lines for fills, whole vectors for the drain
 vpi_drain_sender    partition  clk_core  drain register and drain credits
+vpi_desc_intake     partition  clk_core  descriptor register and handshake
 vpi_spad_engine     partition  clk_core  read slots, fill slots, swap interlock, bank strip
 ==================  =========  ========  ==============================================================
 
@@ -102,9 +134,10 @@ recurrence buffer                         256    one write and one read per cycl
 ========================================  =====  =================================================
 
 The four partitions together deliver 512 bits per cycle to the fabric from
-their scratchpads.  This is the figure the workload run measures (section 8).
-AXI4 brings a quarter of that, so a sustained workload reuses each fill
-through its descriptor's rows with stride 0, or fills from the output ports.
+their scratchpads.  This is the figure the workload run measures (section
+8.3).  AXI4 brings a quarter of that, so a sustained workload reuses each
+fill through its descriptor's rows with stride 0, or fills from the output
+ports.
 
 2.3 Scratchpad streams
 ----------------------
@@ -112,15 +145,24 @@ through its descriptor's rows with stride 0, or fills from the output ports.
 A partition reads one bank while the other fills.  A bank fills from the
 partition's output port (SPAD_FILL) or from the feed with a bank
 destination (BANK_FEED), which carries data from L2 or from the recurrence
-engine.  The swap interlock lets a read enter a bank only after the bank's
-fill has completed, and a fill only after the read has left.  The scratchpad
-engine takes the bank's state when it accepts a descriptor, so the interlock
-follows queue order.
+engine.  The swap interlock is taken when the scratchpad engine accepts a
+descriptor, so it follows queue order.  A fill starts once every earlier read
+of its bank has issued its last read, and a read starts once the earlier fill
+of its bank has issued its last write.
 
 Each input port has two read slots, one for the running stream and one for
 the next.  They give the start without a lost cycle that *Auger-VPI
-interface*, section 4.4 requires.  Bank reads of two ports that use one bank
-alternate.
+interface*, section 4.4 requires.  The dispatcher sends a SPAD_READ as a
+port's next stream only behind another SPAD_READ, and a feed stream (PORT_FEED)
+only to an idle port, because the feed receiver has a single stream per port.
+The two ports of a partition share one bank read per cycle and alternate when
+both want it.
+
+The partition takes a descriptor through a registered ``desc_ready``, which
+is low in the cycle after each handshake, so it accepts one descriptor every
+two cycles.  Vectors from the fabric are accepted at an output port before
+any stream has been set up for it, and wait in the port FIFO for the next
+OUT_DRAIN or SPAD_FILL.
 
 Both banks turn their pins toward one strip of logic that holds the bank mux
 and the read-data register.  The macro's clock-to-output of 240 ps (derated,
@@ -135,7 +177,7 @@ Each partition has a feed bus of its own from the crossbar.  Inside the top a
 feed target is ``{partition[1:0], destination[1:0]}``, with destinations 0 and
 1 for the input ports and 2 and 3 for the banks.  The crossbar keeps one
 credit counter per target, preset to the landing depth and decremented when a
-source loads a beat.  A source loads a beat for a target only when that
+source takes a credit.  A source takes a credit for a target only when that
 target's counter is nonzero.  At most one source feeds a target at a time,
 because the dispatcher starts a feed stream only into an idle port or a free
 fill slot.
@@ -175,11 +217,10 @@ k+3   drain credit counter in the partition incremented
 k+4   next beat loaded on that credit
 ====  =============================================================
 
-The loop is 4 cycles, so a drain at one beat per cycle needs 4 credits.  With
-the 2 credits of ``DRAIN_CREDITS`` an output port drains half a beat per
-cycle.  That still matches AXI4's 128 bits per cycle for a MEM_WRITE stream,
-but it holds a recurrence stream to half rate.  This is open as row D1 of
-*Auger-VPI design review*.
+The loop is 4 cycles, and ``DRAIN_CREDITS`` is 4, so an output port drains
+one beat per cycle.  The first plan gave 2 credits, which held a recurrence
+stream to half rate.  An output port is freed for its next stream when the
+last drain beat of the current one leaves the top's drain receiver.
 
 2.5 Recurrence engine
 ---------------------
@@ -223,54 +264,109 @@ carries one stream at a time.  When the single write port is contested, it
 goes first to streams whose input port has credit.  A beat that loses waits
 in its arm receive register and stalls only its stream.
 
+A bypass register is reloaded in the cycle in which the crossbar takes its
+beat only when it is the sole request at its partition's feed.  Under
+contention this costs one cycle per beat.  The rule takes the crossbar's
+grant out of the reload path, which missed 889 ps by 115 ps in synthesis.
+
 2.6 Memory stream engine
 ------------------------
 
 The memory stream engine has four slots, and slot s uses AXI ID s on both
 read and write channels.  Its memory buffer is two 128x64 macros side by side
-(128 bits by 128 entries, one write and one read per cycle), divided into 8
-blocks of 16 entries.  The buffer holds read responses and write data alike.
-A burst is at most 16 beats and reserves one block.  Starts are 256-byte
-aligned and a burst is at most 256 bytes, so no burst crosses a 4 KB boundary.
+(128 bits by 128 entries, one write and one read per cycle), divided into 16
+blocks of 8 entries.  The buffer holds read responses and write data alike.
+A burst is at most 8 beats and reserves one block.  Starts are 256-byte
+aligned and a burst is at most 128 bytes, so no burst crosses a 4 KB
+boundary.
 
-A read slot reserves a block when it issues the AR.  R data of ID s goes to
-the oldest block of slot s that is still filling, because R data of one ID
-arrives in order while different IDs may interleave.  Each read slot reads
-its blocks out in order and pairs two entries into one 256-bit feed beat, with
-``half`` set for a lone last entry and ``last`` on the final beat.  Read-out
-picks round robin among slots that have a beat ready and a credit for its
-target, so a stalled target stalls only its stream.  ``axi_rready`` is low
-in any cycle in which R data cannot be written.
+A read slot reserves a block when it loads its AR, and only while
+``axi_arvalid`` is low.  R data of ID s goes to the oldest block of slot s
+that is still filling, because R data of one ID arrives in order while
+different IDs may interleave.  ``axi_rready`` is low in any cycle in which R
+data cannot be written.  The write port is shared by R data and write
+staging, and the read port by read-out and W, both round robin.
+
+Each read slot reads its blocks out in order and pairs its entries into
+256-bit feed beats, low half first, over the whole stream.  A pair can
+straddle two blocks when a burst has an odd length, so the low entry waits in
+a 128-bit low register that belongs to the slot.  A shared register would be
+overwritten by another slot's low entry.  A block is freed when its last
+entry is read, even when that entry is the low half of a pair.  ``half`` is
+set for a lone last entry, and ``last`` on the stream's final beat.
+
+The credit of a feed beat is taken when its low entry is read, and only while
+the target has credit.  Every beat in the shared output queue toward the
+crossbar therefore already holds a landing entry, the crossbar can always
+take the head beat, and a stalled target never blocks the queue.  The credit
+take is registered, so the crossbar counter falls two cycles after the read.
+Read-out picks round robin among slots that have an entry ready and, for a
+low entry, a credit.
 
 A write slot reserves a block, stages drain beats into it (two entries per
 beat) until the burst's data is complete, and only then issues the AW and
-streams W from the block.  W therefore never waits on the fabric, and the
-burst length does not depend on ``PORT_FIFO_DEPTH``.  A block is freed when
-its last entry has been read out, to the feed or to W.  ``write_done`` pulses
-when the B responses of all bursts of a write stream are in.  The write port
-is shared by R data and staging, the read port by read-out and W, both round
-robin.
+streams W from the block.  W does not wait for AWREADY, because a slave may
+wait for a W beat before it raises AWREADY.  W therefore never waits on the
+fabric, and the burst length does not depend on ``PORT_FIFO_DEPTH``.  A write
+slot holds at most two blocks that are not yet fully staged.  ``write_done``
+pulses when the B responses of all bursts of a write stream are in.
 
-A slot may reserve a new block only if at least one free block remains after
-it for every other slot that holds none, active or idle.  A lone stream can
-then hold 5 blocks (80 entries), and a stream dispatched later always finds a
-block.  A block's turnaround is the L2 latency L plus 18 cycles for the AR,
-the 16 R beats and the last read-out, so a slot holding b blocks sustains
-``min(1, 16 b / (L + 18))`` R beats per cycle.  The figures for the required
-latencies are given in the table below.
+One reservation is chosen per cycle, round robin among the slots, and made in
+the next cycle, in which no slot may choose.  Two rules limit what a slot
+may reserve:
 
-=========  ===========  =============  ==================================
-Latency L  Turnaround   One block      Five blocks (lone stream)
-=========  ===========  =============  ==================================
-20         38 cycles    0.42 beats     1.0 beats (AXI4-limited, 2.1)
-60         78 cycles    0.21 beats     1.0 beats (AXI4-limited, 1.03)
-=========  ===========  =============  ==================================
+- Starvation rule.  A slot may reserve a block only if it holds none, or if
+  free blocks outnumber the slots that hold none.  Every slot that holds no
+  block can then always take one, so a stream dispatched beside a stalled
+  one always starts.
+- Share cap.  A slot holds at most (16 - 2 x idle slots) / busy slots
+  blocks, rounded down.  A slot that holds more when another stream starts
+  keeps its blocks and reserves no more until it falls below the new cap.
 
-A lone memory stream must reach at least 0.9 R beats per cycle at 20 and at 60
-cycles of L2 latency.  At 60 cycles this holds for a turnaround of up to 88
-cycles, which leaves 10 cycles for arbitration.  A lone write stream stages a
-block at 128 bits per cycle while W drains the previous one, so it must reach
-at least 0.9 W beats per cycle, whatever ``PORT_FIFO_DEPTH`` is.
+The cap for each number of busy slots is given in the table below.
+
+==========  ===========  ======================
+Busy slots  Cap          Entries
+==========  ===========  ======================
+1           10 blocks    80
+2           6 blocks     48
+3           4 blocks     32
+4           4 blocks     32
+==========  ===========  ======================
+
+A lone stream whose target stalls holds at most 10 blocks.  A stream
+dispatched after it finds 6 free blocks, and the starvation rule leaves one
+of them for each of the two idle slots, so it can hold 4 blocks (32 entries).
+A third stream then gets one block and a fourth the last.
+
+A block turns around in L + 8 + p cycles, where L is the L2 latency, 8 cycles
+are its R beats, and p covers the engine's own stages (AR register, R
+register, macro read and read-out).  A slot that holds b blocks sustains
+``min(1, 8 b / (L + 8 + p))`` R beats per cycle, and streams that flow share
+AXI4's one beat per cycle.  The 16-entry blocks of the first design measured
+0.416 beats per cycle from one block at L = 20, a turnaround of 38.5 cycles,
+which puts p near 2.5 cycles.  The figures in the table below take p = 10 to
+cover the reworked pipeline.
+
+=======================================  ======  =========  ===========  ================
+Case                                     Blocks  L = 20     L = 60       Measured
+=======================================  ======  =========  ===========  ================
+lone read stream                         10      1.0        1.0          not run yet
+read stream beside a stalled stream      4       0.84       0.41         not run yet
+read stream beside a flowing stream      6       0.5        0.5          not run yet
+=======================================  ======  =========  ===========  ================
+
+A lone read stream must reach at least 0.9 R beats per cycle at 20 and at 60
+cycles of L2 latency.  At 60 cycles this holds for p up to 20.  A read stream
+beside a stalled one must reach at least 90% of its rate beside a flowing
+stream at L = 20, and the derivation gives 0.84 against 0.9 x 0.5 = 0.45.
+At L = 60 the same stream gets 0.41 to 0.45, which is 82% to 91% of the 0.5
+beside a flowing stream.  The testbench measures this case at L = 20 only.
+
+A lone write stream stages one entry per cycle while W drains an earlier
+block, so it must reach at least 0.9 W beats per cycle, whatever
+``PORT_FIFO_DEPTH`` is.  The measured write rates are not run yet with
+8-beat bursts.
 
 2.7 Dispatch
 ------------
@@ -295,7 +391,12 @@ RECUR       OUT_DRAIN to partition p, length x rows beats,      recurrence share
 
 CMD_DONE counts ``status_port_done``, ``status_fill_done``, ``write_done`` and
 illegal descriptors.  ``status_out_done`` does not count, because the
-destination of the same descriptor completes later.
+destination of the same descriptor completes later.  An illegal descriptor
+is counted when it is decoded, which can be ahead of older legal ones.
+Streams dispatched before a register-port reset are marked stale and are not
+counted when they complete, so CMD_DONE can lag the streams that ran but
+never runs ahead of CMD_PUSHED.  A descriptor that the dispatcher has already
+selected when rst_reg_n arrives is still issued.
 
 3. Clocks, modes and resets
 ===========================
@@ -323,7 +424,9 @@ shift mode and carries clk_test (1.25 ns) in capture mode.  In the top each
 phase group has a clock mux.  Group 0 holds the memory stream engine, group 1
 the recurrence engine, group 2 the crossbar and drain receivers, and group 3
 the dispatcher, BIST master and read side of the crossing.  The clk_reg
-domain is muxed onto clk_shift3.
+domain is muxed onto clk_shift3.  The top's constraints define clk_shift0 to
+clk_shift3 as generated clocks on the outputs of the phase gates, each
+passing one clk_test pulse in four.
 
 3.2 Modes
 ---------
@@ -364,7 +467,12 @@ rst_reg_n   clk_core  any depth d, of which d = 0 is the worst     read side of 
 
 The partitions and the top's core logic therefore enter and leave reset on the
 same edge.  Core registers are acknowledged only after the core-ready flag
-(STATUS bit 0) has passed two clk_reg flops.
+(STATUS bit 0) has passed two clk_reg flops.  The AXI4 valids and readies are
+also gated by the rst_core_n pin, and ``reg_ack`` by the rst_reg_n pin, so
+that they fall as soon as the reset is asserted and not only after the
+synchronizer.  A master in reset must hold them low, and the L2 slice's port
+is reset by the same pin.  The fabric ports fall with the partition's
+reset, which closes them from the cycle in which it is asserted.
 
 A synchronizer output asserts by the third edge after its reset input falls,
 since the first plain flop may resolve late.  Logic that sits d pipeline
@@ -387,17 +495,21 @@ The opposite orders need nothing, because the core side is cleared by
 6.2 ns and the clk_reg side cannot run before T + 16 ns.  The derived minimum
 is therefore 12.5 ns for either reset with both clocks running.  The 32 ns
 (8 clk_reg cycles, 36 clk_core cycles) of *Auger-VPI interface*, section 6 is
-confirmed as the specified minimum.  It covers the derived bound with 19.5 ns
-to spare, which leaves room for a late-resolving release flop in each
-synchronizer and for further pipeline stages without a change to the
-contract.  The testbench applies resets at 32 ns.
+the specified minimum.  It covers the derived bound with 19.5 ns to spare,
+which leaves room for a late-resolving release flop in each synchronizer and
+for further pipeline stages without a change to the contract.  The testbench
+applies resets at 32 ns.  In simulation of the top the first core register
+was acknowledged 36 clk_core cycles after rst_core_n was released.
+
+Either reset clears CMD_PUSHED and CMD_DONE.  The STATUS sticky bits are
+cleared by rst_core_n only.
 
 4. Memories
 ===========
 
 The 14 macros are listed in the table below.  Each sits behind a wrapper that
 also holds its memory BIST.  All macros have their pins on the west edge, on
-M4. The power figures are estimates from abstract models.
+M4.  The power figures are estimates from abstract models.
 
 ===================  ==================  =====  ============  =====  ============  ==================  =============
 Macro                Kit cell            Ports  Size (um)     Count  Level         Placement           Power, access
@@ -424,8 +536,11 @@ a reseedable 32-bit LFSR (x^32 + x^22 + x^2 + x + 1, seed 0 taken as 1),
 after the generator of *Design of a Power-Aware Reconfigurable and
 Parameterizable Pseudorandom Pattern Generator for BIST-Based Applications*,
 section 3.  Each macro gets a write pass, a reseed and a read-and-compare
-pass, and then the same with inverted data.  BIST is started and read through
-the register port, as *Auger-VPI interface*, sections 3 and 3.2 describe.
+pass, and then the same with inverted data.  A scratchpad bank takes about
+1,033 cycles, and BIST leaves the macros' contents undefined.  The seed is
+taken when BIST_CTRL is written, and BIST starts once every running stream has
+completed.  BIST is started and read through the register port, as
+*Auger-VPI interface*, sections 3 and 3.2 describe.
 
 5. Test
 =======
@@ -504,44 +619,33 @@ same edge, as between two flops on one clock, and the latch closes at least
 5.4 Chains
 ----------
 
-The chain lengths follow from the flop counts, which are estimated in the
-table below from the storage of the units until the first synthesis.
+The chain lengths follow from the synthesized flop counts.  The partition's
+flops by unit, from its first synthesis, are listed in the table below.
 
-======================================================  ================
-Partition storage                                       Flops (estimate)
-======================================================  ================
-feed register (valid, tag, data)                        261
-port landing buffers, 2 x 6 x 258                       3,096
-bank landing buffers, 2 x 4 x 258                       2,064
-input port FIFOs, 2 x 4 x 256                           2,048
-input port packers and output registers, 2 x 513        1,026
-output port register and FIFO, 257 + 4 x 256            1,281
-drain sender register                                   258
-bank strip, stream slots, descriptor, BIST              1,040
-total                                                   11,074
-======================================================  ================
+======================================================  ======
+Partition unit                                          Flops
+======================================================  ======
+feed receiver (of which landing buffers 5,160)          5,457
+input ports, 2 x 2,097                                  4,194
+output port                                             1,033
+scratchpad engine and bank strip                        1,070
+drain sender                                            293
+descriptor intake                                       59
+======================================================  ======
 
-A partition chain is thus about 11,074 / 8 = 1,384 flops long.  The top's
-estimate by phase group is given in the table below, with the number of
-chains that brings each group nearest that length.
-
-=====  ====================================================  ================  ======  ======
-Group  Units                                                 Flops (estimate)  Chains  Length
-=====  ====================================================  ================  ======  ======
-0      memory stream engine, BIST of its two macros          1,780             1       1,780
-1      recurrence engine, BIST of its four macros            940               1       940
-2      crossbar, four drain receivers                        4,192             3       1,397
-3      dispatcher, BIST master, crossing, register port      2,530             2       1,265
-=====  ====================================================  ================  ======  ======
+These units hold 12,106 of the partition's flops.  The partition's 12,110 flops make 8 chains of 1,513 and 1,514 flops, with
+``scan_in[k]`` feeding ``scan_out[k]``.  The partition holds no
+synchronizers.
 
 Each chain in a phase group should have the partition chain's length to
-within one flop.  That is possible only when the top's total is within N flops
-of N x 1,384 for its N chains.  The estimated 9,442 flops come nearest with 7
-chains of about 1,349, once the group borders are drawn by location to hold
-2, 2, 2 and 1 chains.  *Auger-VPI interface*, section 2.1 provides 8 top
-chains (two per phase), which gives about 1,180 flops each.  The count and
-the ports are settled from the synthesized flop counts, and row D3 of
-*Auger-VPI design review* tracks the spread.
+within one flop.  That is possible only when the top's total lies within N
+flops of N x 1,514 for its N chains.  The top's 13,930 flops (synthesis
+estimate, of which 3,206 in the memory stream engine) in the 8 top chains of
+*Auger-VPI interface*, section 2.1 give about 1,741 flops per chain, a spread
+of about 228 flops against the partition chains.  9 chains would give about
+1,548 and 10 chains about 1,393, so no whole number of chains balances the
+present count.  The top's chains are not yet swapped or stitched, and the
+spread is tracked as row D3 of *Auger-VPI design review*.
 
 6. Floorplan
 ============
@@ -552,70 +656,112 @@ the ports are settled from the synthesized flop counts, and row D3 of
 The top is an L whose bend lies at its south-west corner, with the fabric to
 the north-east.  The south arm runs east and holds u_partition0 then
 u_partition1.  The west arm runs north and holds u_partition2 then
-u_partition3.  The top's logic and its six macros sit in the bend, with the
-memory buffer and the AXI4 logic at the outer corner and the crossbar and the
-recurrence buffer at the inner corner.  AXI4, the register port, clocks,
-resets and scan pins lie on the outer edge at the bend.  Channels between
-partitions, and between the bend and the near partitions, are at most 12 um
-wide.  The fabric's corner of the bounding box holds no cells, rows or wires.
+u_partition3.  The die is the L polygon itself, so the fabric's corner of the
+bounding box holds no cells, rows or wires.  The top's logic and its six
+macros sit in the bend, with the memory buffer and the AXI4 logic at the
+outer corner and the crossbar and the recurrence buffer at the inner corner.
+AXI4, the register port, clocks, resets and scan pins lie on the outer edges
+of the bend.
 
-A band of five rows (1.35 um) runs along each fabric edge of the top and
-holds one port buffer for each of the 774 fabric pins of the partition
-behind it, in the pin order of section 6.4.  The 3,096 buffers count in the
-top's 16,000 cells.  At 0.27 um per buffer (BUFx2) an edge needs 209 um of
-row, which is 34% of the 622 um that five rows along a 124.47 um edge give.
+The outline follows from the partition abstracts (section 6.2), the corridor
+(section 6.5) and the port buffer bands, as derived in the table below.
 
-The outline that follows from the partition sizes of section 6.2, the
-corridor of section 6.5 and 12 um channels is estimated in the table below.
+=========================  ==========================================  ================
+Dimension                  Derivation                                  Value (um)
+=========================  ==========================================  ================
+west arm width             east variant width 125.28 + west band 1.35  126.63
+south arm depth            corridor 58.05 + north variant height       184.68
+                           124.74 + south band 1.89
+bend                       west arm width x south arm depth            126.63 x 184.68
+bounding box               east end of u_partition1 x north end of     400.464 x 457.38
+                           u_partition3
+area of the L              400.464 x 184.68 + 126.63 x 272.70          108,490 um2
+=========================  ==========================================  ================
 
-===========================  =====================================================  ================
-Dimension                    Derivation                                             Estimate (um)
-===========================  =====================================================  ================
-south arm depth              corridor 53 + partition 120.42 + band 1.35             174.77
-west arm depth               partition 120.42 + band 1.35                           121.77
-bend                         west arm depth x south arm depth                       121.77 x 174.77
-bounding box, east-west      121.77 + 12 + 124.47 + 12 + 124.47                     394.71
-bounding box, north-south    174.77 + 12 + 124.47 + 12 + 124.47                     447.71
-===========================  =====================================================  ================
+All four partitions are placed without mirroring, so that the fabric pin
+order holds at the top.  A partition's origin is rounded to 0.432 um in x,
+the common multiple of the 0.054 um site and the 0.048 um M5 pitch, and to
+2.16 um in y, a common multiple of the 0.27 um row and the 0.048 um M4 pitch,
+so that its pins lie on the top's tracks.  The placements and channels are
+listed in the table below.  Every channel is under the limit of 12 um.
 
-The bend offers 21,282 um2.  The top's cells outside the bands (about
-3,720 um2 of cell area, with the flop count of section 5.4) and its six
-macros with halos (5,181 um2) need about 11,400 um2 at 60% utilization, a
-little over half of the bend.
+============  ====================  ==================  ==================  ==============================
+Instance      Variant               Origin (um)         Channel (um)        Channel holds
+============  ====================  ==================  ==================  ==============================
+u_partition0  vpi_partition_north   138.240, 58.050     11.610 to the bend  routing only
+u_partition1  vpi_partition_north   275.184, 58.050     11.664 to           routing only
+                                                        u_partition0
+u_partition2  vpi_partition_east    0, 196.560          11.880 to the bend  rows, facing u_partition2's
+                                                                            pins
+u_partition3  vpi_partition_east    0, 332.640          11.340 to           rows, where u_partition3's
+                                                        u_partition2        buses drop from M7
+============  ====================  ==================  ==================  ==============================
+
+The channels beside the north partitions have no rows because no bus turns
+into them.  With rows there, placement drew the logic that serves
+u_partition0 out of the bend, and its wires crowded the corridor's entry.
+
+The six buffer macros stand at the bend with halos of 1.08 um in x and
+0.54 um in y.  They are placed at R0 or MY only, so that their M4 pins stay
+on the track grid.  The two memory buffer macros sit flush with the
+outer corner, pins facing east into the memory stream engine.  The four
+recurrence buffer macros stand in two columns under the inner corner, facing
+each other across a 10.8 um strip that holds the write-data and read-data
+registers of all 256 bits.
+
+Every fabric port of the top has one BUFx2 in a band along the partition
+behind it, placed across from its pin and in pin order, and each band is an
+exclusive region for that partition's buffers.  The bands are sized in the
+table below.
+
+=========  ===============================================  ================================  =========
+Band       Depth                                            Places                            Use by
+                                                                                              774
+=========  ===============================================  ================================  =========
+south arm  7 rows (1.89 um), 5 of buffers, one clear row    5 rows x 125.28 um = 626 um       209 um,
+           at the partition and one at the die edge                                           33%
+west arm   5 rows across (1.35 um)                          462 row pieces, 4 places each,    42%
+                                                            1,848 places
+=========  ===============================================  ================================  =========
+
+The row next to a north partition stays clear because its rail would lie
+half on the partition's obstruction.  The row at the south arm's inner edge
+is outside the core because the grid drops a rail that lies half outside an
+inner edge of the die.
 
 6.2 Partition outlines
 ----------------------
 
-The outline of each variant is derived in the table below from the planned
-26,000 cells at 54% utilization, with the kit's cell areas.  Flops are taken
-as the scan flop SDFHx1 (1.35 x 0.27 um = 0.3645 um2).  The other cells are
-taken at an average width of 0.30 um (0.081 um2), a mix of simple gates, AO22
-and buffers.  Each bank keeps a 5.5 um halo on all four sides.  These figures
-are the estimate before the first synthesis, and the synthesized figures will
-replace them.
+Both variants have the same outline, derived in the table below from the
+synthesized netlist at 54% utilization.  The cell area counts every flop as
+its scan twin.  The banks stand upright in a corner of the core, so each
+bank keeps its halo only toward the logic.
 
-=================================  ==================================  ==================================
-Item                               vpi_partition_north                 vpi_partition_east
-=================================  ==================================  ==================================
-cells                              26,000 (11,074 flops)               26,000 (11,074 flops)
-cell area                          11,074 x 0.3645 + 14,926 x 0.081    same
-                                   = 5,246 um2
-cell region at 54%                 5,246 / 0.54 = 9,714 um2            same
-macro area                         2 x 16.72 x 84.0 = 2,809 um2        same
-macro area with halos              2 x 27.72 x 95.0 = 5,267 um2        same
-core area                          9,714 + 5,267 = 14,981 um2          same
-width x height                     124.47 x 120.42 um                  120.42 x 124.47 um
-utilization of the outline         5,246 / (14,989 - 5,267) = 54.0%    same
-=================================  ==================================  ==================================
+=================================  ==============================================  ==============
+Item                               Derivation                                      Value
+=================================  ==============================================  ==============
+cells, synthesized                 both variants                                   27,398
+flops                                                                              12,110
+cell area, synthesized             8,011.7 um2 less 2,751.9 um2 of banks           5,259.8 um2
+cell area with scan twins                                                          6,142.6 um2
+logic region at 54%                6,142.6 / 0.54                                  11,375.3 um2
+banks and halos                    (2 x 16.72 + 3 x 3.0) x (84.0 + 2.7)            3,679.5 um2
+core                               11,375.3 + 3,679.5, rounded to sites and rows   123.12 x 122.58 um
+die                                core with a margin of 1.08 um                   125.28 x 124.74 um
+utilization of the logic region    6,142.6 / (15,092.0 - 3,679.5)                  53.8%
+=================================  ==============================================  ==============
 
-Both variants have the same area and a 124.47 um fabric edge (461 rows).  The
-north variant's fabric edge is its width and the east variant's is its height.
-The banks stand upright in both, so each variant holds a 95 um bank column
-with 25 to 29 um left for the logic bands above and below it.  The banks face
-their pins toward the bank strip, the fabric-port logic lies along the fabric
-edge, and the feed receiver, drain sender, descriptor, BIST and scan logic lie
-along the top-facing edge.  Region density must stay at or below 60% after
-global placement.
+The plan estimated a partition at about 12,000 um2.  The core is 26% larger
+because flops, which are larger than the average cell, make 44% of the
+cells.  The two banks face their pins toward
+each other across a bank strip of 15.12 um of rows, which is a gap of
+21.12 um with the halos of 3.0 um.  Rows under 14 um would get no taps.  Bank
+0 is mirrored (MY) and bank 1 is placed at R0.  The banks sit in the
+south-east corner of the north variant and the north-west corner of the east
+variant.  The fabric-port logic lies along the fabric edge, and the feed
+receiver, drain sender, descriptor, BIST and scan logic lie along the
+top-facing edge.  Region density must stay at or below 60% after global
+placement.
 
 6.3 Pin edges
 -------------
@@ -624,15 +770,17 @@ The pin edges of the two variants are listed in the table below.  All 652
 top-facing pins of the north variant lie on its south edge, which is the
 arm's outer edge where the corridor runs.
 
-===================  ===============================  =========================================
-Variant              Fabric pins                      Top-facing pins (feed, drain, desc,
-                                                      status, BIST, clocks, reset, test, scan)
-===================  ===============================  =========================================
-vpi_partition_north  north edge, from the west end    south edge, western half (62.2 um)
-vpi_partition_east   east edge, from the south end    south edge, toward the bend
-===================  ===============================  =========================================
+===================  ===================================  =========================================
+Variant              Fabric pins                          Top-facing pins (feed, drain, desc,
+                                                          status, BIST, clocks, reset, test, scan)
+===================  ===================================  =========================================
+vpi_partition_north  north edge, on M5, from the west     south edge, western half (62.64 um), on M5
+                     end
+vpi_partition_east   east edge, on M4, from the south     south edge, toward the bend
+                     end
+===================  ===================================  =========================================
 
-The 652 pins need half of the 1,296 M5 tracks along a 62.2 um half edge.
+The 652 pins need half of the 1,305 M5 tracks along the 62.64 um half edge.
 
 6.4 Fabric pin order
 --------------------
@@ -657,7 +805,9 @@ Position  Partition pin                                Top pin (partition p)
 ========  ===========================================  =====================================
 
 The order holds for the partitions as placed in ``vpi_top``, which is without
-mirroring.
+mirroring.  Each fabric pin of the top sits straight across the band from the
+partition pin that it serves, on M5 in the south arm and on M4 in the west
+arm.
 
 6.5 South-arm corridor
 ----------------------
@@ -685,61 +835,60 @@ total                                                                          6
 ==========================  =================================================  =====
 
 The corridor runs east-west on M4 (0.048 um pitch) and M6 (0.064 um pitch),
-which give 1/0.048 + 1/0.064 = 36.46 tracks per um of width.  The top has no
-M4 or M6 straps there, and the wires may use at most 68% of the tracks.  East
-of the near partition's pin segment the corridor carries the far partition's
-652 wires.  Because the near partition's pins also lie on its south edge, its
-652 wires join them between its pin segment and the bend.  The widths that
-follow are given in the table below.
+which give 1/0.048 + 1/0.064 = 36.46 tracks per um of width.  The wires may
+use at most 68% of the tracks.  East of u_partition0's pin segment the
+corridor carries the far partition's 652 wires, and between that segment and
+the bend it carries both partitions' 1,304.  The corridor is sized for the
+larger count along the whole arm, which keeps the L's outer edge straight.
+The width is derived in the table below.
 
-===========================================  =====  =========================  ============
-Cross-section                                Wires  Tracks at 68%              Width (um)
-===========================================  =====  =========================  ============
-east of the near partition's pin segment     652    652 / 0.68 = 959           26.3
-from that segment to the bend                1,304  1,304 / 0.68 = 1,918       52.6
-===========================================  =====  =========================  ============
+=============================  =========================================  ===========
+Item                           Derivation                                 Value
+=============================  =========================================  ===========
+routing strip                  1,304 / 0.68 / 36.46 = 52.6 um, in rows    52.65 um
+tracks in the strip            1,097 (M4) + 822 (M6)                      1,919
+track use at the bend          1,304 / 1,919                              68.0%
+repeater rows                  20 rows along the outer edge               5.40 um
+corridor                       routing strip + repeater rows              58.05 um
+=============================  =========================================  ===========
 
-The corridor is 53 um wide along the whole arm, which keeps the L's outer
-edge straight.  It also holds the repeaters of the far partition's buses.
-
-The track count at each turn is given in the table below.  No bus turns into
-the channel between the partitions or between the bend and u_partition0.
-
-====================================  ===================================  ============================  ======
-Turn                                  Resource                             Tracks                        Use
-====================================  ===================================  ============================  ======
-u_partition1 pins down into the       M5 along the 62.2 um pin segment     1,296                         50%
-corridor
-u_partition0 pins down into the       M5 along the 62.2 um pin segment     1,296                         50%
-corridor
-corridor into the bend                M4 and M6 across 53 um               1,932                         67%
-====================================  ===================================  ============================  ======
+The routing strip lies outside the core, so it has no rows, rails, via stacks
+or M4 and M6 straps.  The repeater rows lie under the strip along the die
+edge, where the wires that drop from the partition pins do not cross them,
+and a soft blockage keeps the bend's logic out of them.  No bus turns into the
+channel between the partitions or between the bend and u_partition0.
 
 6.6 West arm
 ------------
 
-In the west arm the top-facing pins of u_partition2 face the bend across the
-12 um channel, and its buses drop straight into the bend.  The far
-partition's 652 wires run on M7 over u_partition2, which routes only to M6.
-The 120.42 um width of the east variant holds 1,881 M7 tracks, so the buses
-use 35% of them before the top's M7 straps.  The pins of u_partition3 sit
-under the M7 tracks they use, so they rise through the channel between the
-partitions without a turn.
+In the west arm the top-facing pins of u_partition2 face the bend across its
+channel, and its buses drop straight into the bend.  The far partition's 652
+wires run on M7 over u_partition2, which routes only to M6.  The 125.28 um
+width of the east variant holds 1,957 M7 tracks, so the buses use 33% of
+them before the top's M7 straps.  The pins of u_partition3 sit under the M7
+tracks they use, so they rise through the channel between the partitions
+without a turn.
 
 6.7 Power grid
 --------------
 
 The power grid layers are listed in the table below.
 
-==========  ========  ====================================================
+==========  ========  ===============================================================
 Level       Layers    Use
-==========  ========  ====================================================
-partition   M1        rails along the rows
-partition   M5, M6    straps, with the supply pins on M6
-top         M1        rails along the top's rows
-top         M7        straps that reach the partitions' M6 pins
-top         M8, M9    meshes over the whole L, fed from bumps at 50 um pitch
-==========  ========  ====================================================
+==========  ========  ===============================================================
+partition   M1, M2    rails along the rows, doubled on M2
+partition   M5, M6    straps (M5 at a 2.7 um pitch), with the supply pins on M6
+top         M1, M2    rails along the top's rows
+top         M7        VDD and VSS straps of 0.288 um, a pair every 10.8 um, reaching
+                      the rails, the partitions' M6 pins and the macros' supply bars
+top         M8        straps of 2.0 um, both rails every 10 um
+top         M9        straps of 6.0 um, each rail every 50 um, carrying the bumps
+==========  ========  ===============================================================
+
+The top's rows have no M3 to M6 straps, so M4 and M6 stay free for the arm
+buses.  Bumps sit at a 50 um pitch, and only pads that lie wholly on the L
+count, 47 for VDD and 36 for VSS.
 
 Static IR drop is at most 3% per rail at 1.25 times the power of each
 workload.  Static drop scales with current, so the limit at the workload's
@@ -749,6 +898,22 @@ top's cells) and 0.6% inside a partition (M6 pins to the cells).  The two
 workloads are all ports streaming with recurrence active, and all chains
 shifting random data with the SRAMs idle.  Their SRAM power is estimated at
 no more than 8 x 3.0 + 6 x 1.6 = 33.6 mW and at 14 x 0.1 = 1.4 mW.
+
+Before the workloads' activity exists, the top's drop is estimated at a
+uniform 1.6 W/mm2 over the L at 0.63 V, layer by layer in the table below.
+
+=====  ===================================================  =========
+Layer  Case                                                 Drop (mV)
+=====  ===================================================  =========
+M9     6.35 mA of one bump spread 25 um each way            2.6
+M8     1.27 mA over a 50 um span fed at both ends           1.3
+M7     0.27 mA over a 10 um span fed at both ends           0.5
+M1 M2  7.4 uA over a 10.8 um span, rails in parallel        0.3
+total                                                       4.7
+=====  ===================================================  =========
+
+The 4.7 mV are 0.75% of the supply against the top's 1.8%.  This is an
+estimate, which the static IR check at sign-off replaces.
 
 7. Budgets
 ==========
@@ -779,17 +944,19 @@ takes about 10 ps more with its slew, so the partition's fabric budget is
 The partition's top-facing ports are registered on its side (feed receiver,
 drain sender, descriptor and status registers), and the top's arm wire uses
 most of the cycle.  The farthest pin is at the east end of u_partition1's
-pin segment, 222 um east and 112 um south of the crossbar, which makes 335 um
-of Manhattan wire.  A repeated M4 wire with BUFx6f every 140 um takes
-0.72 ps per um at SS (73 ps buffer and 28 ps wire per segment, from the
-kit's SS Liberty and the platform's M4 resistance and capacitance).  The
-top's side of the path is then a register's clock-to-output of 102 ps plus
-335 x 0.72 = 241 ps of wire, 343 ps in all.  The top-facing ports get 550 ps,
-which leaves the top 207 ps for detours and congestion and leaves the
-partition 889 - 25 - 550 = 314 ps from pin to register, against about 100 ps
-needed.  The west arm's farthest pin is 270 um away, on M7, and is covered by
-the same figure.  The scan ports add about 400 um of wire from the outer
-corner of the bend (0.29 ns) to the top's 2.25 ns, which rounds to 2.6 ns.
+pin segment (x = 337.8 um, y = 58.05 um), 211 um east and 127 um south of the
+bend's inner corner, which makes 338 um of Manhattan wire to the crossbar.
+A repeated M4 wire with BUFx6f every 140 um takes 0.72 ps per um at SS (73 ps
+buffer and 28 ps wire per segment, from the kit's SS Liberty and the
+platform's M4 resistance and capacitance).  The top's side of the path is
+then a register's clock-to-output of 102 ps plus 338 x 0.72 = 243 ps of wire,
+345 ps in all.  The top-facing ports get 500 ps, which leaves the top 155 ps
+for detours and congestion and leaves the partition 889 - 25 - 500 = 364 ps
+from pin to register, against about 100 ps needed.  The west arm's farthest
+pin is nearer, on M7, and is covered by the same figure.  The scan pins lie
+on the west edge of the bend, at most 460 um of wire from the far partition's
+pins (0.33 ns), which is added to the top's 2.25 ns and rounded to 2.6 ns.
+
 The partition budgets are listed in the table below.
 
 =================================================  ==========  ==================
@@ -797,13 +964,54 @@ Ports                                              Clock       Input and output
                                                                delay
 =================================================  ==========  ==================
 fabric_in0\_, fabric_in1\_, fabric_out\_           clk_core    400 ps
-feed\_, drain\_, desc\_, status\_, bist\_          clk_core    550 ps
-scan_in, scan_out                                  clk_shift   2.6 ns
+feed\_, drain\_, desc\_, status\_, bist\_,         clk_core    500 ps
+rst_core_n
+scan_in, scan_out in shift                         clk_shift   2.6 ns
 =================================================  ==========  ==================
 
-In capture mode the same delays apply against clk_test.
+7.3 Test modes
+--------------
 
-7.3 Other targets
+In a test mode each port is timed against the clock of the logic behind it.
+A port that carries no test data keeps its functional budget (fabric, AXI4,
+and the partition's top-facing ports) or, if its functional clock is slower
+than the mode's, 45% of the mode's period, which is its share of its own
+clock (1.8 of 4.0 ns for the register port, 2.25 of 5.0 ns for scan).  The
+budgets at both levels are listed in the table below.
+
+=================================  ========================  ==========================  =================
+Ports                              func                      shift                       capture
+=================================  ========================  ==========================  =================
+top fabric ports of partition p    355 ps, clk_core          355 ps, clk_shift{p}        355 ps, clk_test
+top AXI4                           490 ps, clk_core          490 ps, clk_shift0          490 ps, clk_test
+top register port                  1.8 ns, clk_reg           1.8 ns, clk_shift3          560 ps, clk_test
+top scan                           400 ps, clk_core          2.25 ns, the chain's phase  560 ps, clk_test
+partition fabric                   400 ps, clk_core          400 ps, clk_shift           400 ps, clk_test
+partition top-facing               500 ps, clk_core          500 ps, clk_shift           500 ps, clk_test
+partition scan                     500 ps, clk_core          2.6 ns, clk_shift           500 ps, clk_test
+=================================  ========================  ==========================  =================
+
+The timing exceptions and their reasons are listed in the table below.  They
+are the only exceptions at either level.
+
+======================================  ===================================  ============================================
+Paths                                   Exception                            Reason
+======================================  ===================================  ============================================
+clk_reg to clk_core and back            setup bounded to 889 ps,             every such path ends at a synchronizer or at
+                                        hold not checked                     held data read after a synchronized pointer
+                                                                             or flag, and the bound keeps Gray pointer
+                                                                             bits within one cycle of each other
+rst_core_n and rst_reg_n pins           setup bounded to 889 ps,             they reach only the reset synchronizers and
+                                        removal not checked                  the handshake gates, and release is
+                                                                             synchronized in each domain
+rst_reg_n to reg_ack                    2,689 ps (1,449 ps in capture)       one core period plus the register port's
+                                                                             outside budget
+======================================  ===================================  ============================================
+
+The crossing bounds in the scan modes assume that the tester holds both
+resets inactive, as *Auger-VPI integration notes*, section 4 asks.
+
+7.4 Other targets
 -----------------
 
 The remaining targets are listed in the table below.
@@ -813,7 +1021,7 @@ Target                                     Value
 =========================================  ==========================================================
 setup and hold                             all three modes, SS and FF corners
 clock uncertainty                          25 ps setup, 8 ps hold, all clocks
-on-chip variation                          5% early and late on cells and nets
+on-chip variation                          5% early and late on cells and nets, 10% on the macros
 SLVT cells                                 at most 32% of all cells
 static IR drop at workload power           1.8% top, 0.6% partition (section 6.7)
 shift arrival windows                      adjacent phase groups at least 0.9 ns apart, SS and FF
@@ -821,6 +1029,8 @@ scratchpad throughput                      at least 512 bits per cycle at the ei
 recurrence round trip                      at most 10 cycles without contention
 memory read stream, alone                  at least 0.9 R beats per cycle at 20 and 60 cycles of L2
                                            latency
+memory read stream beside a stalled one    at least 90% of its rate beside a flowing one, at 20
+                                           cycles of L2 latency
 memory write stream, alone                 at least 0.9 W beats per cycle
 reset length                               32 ns (*Auger-VPI interface*, section 6)
 =========================================  ==========================================================
@@ -831,33 +1041,130 @@ combined spread of two adjacent phase trees at each corner.
 8. Verification
 ===============
 
-8.1 Reference model and protocol models
----------------------------------------
+8.1 Reference model
+-------------------
 
 A Python reference model of the descriptors, streams, element packing, bank
 contents and register counters comes before the RTL.  It is transaction-level
 and untimed, and it generates the test cases in ``tests/cases/``.
 
-The ordering rules of the memory stream engine are a main job of the block,
-so two Murphi models check them before the engine's RTL is relied on.  The
-first covers AXI4 messages between the engine and L2 at the smallest size at
-which requests collide, with an in-order W channel and a source that can
-stall, and treats a message that a state does not expect as an error.  The
-second follows the memory-buffer reservation pipeline cycle by cycle, with
-its tables, the starvation rule, write staging and W order, and only the
-stalls and bypasses stated in section 2.6.  Both check block ownership, data,
-order and deadlock, and each must finish in under five minutes.  Their
-results and each counterexample's test are tracked in *Auger-VPI design
-review*.
+8.2 Model checking of the memory stream engine
+----------------------------------------------
 
-8.2 Testbench runs
+The ordering rules of the memory stream engine are a main job of the block,
+so two Murphi models check them.  ``make model`` runs both, and each must
+finish within five minutes.  The AXI4 message model covers the transactions
+between the engine and L2, and treats a message that a state does not expect
+as an error.  The memory-buffer model follows the engine cycle by cycle.  It
+holds the block table, the block list of each slot, the low register of each
+slot, the shared output queue toward the crossbar, the feed credits and the
+W order.  Both check block ownership, data, order and deadlock.  Each
+variant switches off one rule and must fail in the stated way, which shows
+that the property can fail.  The results are listed in the table below.
+
+==============  ===================================  ===================  =========
+Model           Rules in force                       Result               States
+==============  ===================================  ===================  =========
+AXI4 messages   as designed                          no error             34,974
+AXI4 messages   W held until AWREADY                 liveness violated    14,594
+memory buffer   starvation rule and share cap        no error             2,767,944
+memory buffer   as designed, one-beat output queue   no error             2,715,884
+memory buffer   neither rule                         liveness violated    7,300,356
+memory buffer   starvation rule only                 share check fails    189
+==============  ===================================  ===================  =========
+
+The findings, and the test that each counterexample became, are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 50 46
+
+   * - No.
+     - Finding
+     - Test
+   * - 1
+     - Without a limit on reservation, a read stream whose target has stalled
+       takes every block.  A stream dispatched later never issues an AR, and
+       the fabric waits for it forever.  With the starvation rule and the
+       share cap, every stream whose target and source keep running
+       completes.
+     - Memory run: stream B to a port that is never drained, then stream A to
+       another port.  A must complete.
+   * - 2
+     - With two slots the share cap alone leaves the second slot a block, so
+       the deadlock appears only with both rules off.  With four slots the
+       cap alone is not enough: a lone stalled stream takes 10 of the 16
+       blocks, a second stalled stream the other 6, and a third finds none.
+       The starvation rule is therefore kept.
+     - Worked by hand in section 2.6, not model-checked.
+   * - 3
+     - Without the share cap, two stalled streams dispatched in the same
+       cycle split the blocks unevenly.  With the cap, every stream holds at
+       most its share.
+     - Memory run: a stalled read stream and a running one dispatched in the
+       same cycle.  The running one keeps its share.
+   * - 4
+     - Credits, credits held by a slot, queued beats and landing entries
+       always add up to the landing depth, and a stalled target never blocks
+       the shared output queue, because the credit is taken at the low-entry
+       read.
+     - Invariant of the model.  The memory runs with a stalled target cover
+       it in the RTL.
+   * - 5
+     - A pair straddles two blocks when a burst has an odd length.  Freeing a
+       block at its last entry, even the low half of a pair, needs a low
+       register in each slot, because a shared one is overwritten.
+     - Memory mixed-traffic run, whose rows of 7 beats make bursts of odd
+       length.
+   * - 6
+     - With one credit per target and two slots a three-beat output queue
+       never fills, so the room check is reached only with a one-beat queue.
+     - The one-beat variant of the model.
+   * - 7
+     - W must not wait for AWREADY, because a slave may wait for a W beat
+       before it raises AWREADY.
+     - Memory run with an L2 mode in which AWREADY rises only after the
+       burst's first W beat.
+
+The models were made small enough to finish, with the decisions listed
+below.
+
+- The memory-buffer model has 2 slots, 3 blocks of 2 entries, one landing
+  entry per target and a three-beat output queue.  Its share cap takes the
+  form (blocks - idle slots) / busy slots, which suits that size.
+- A read stream has three bursts, and its first burst is one or two entries,
+  chosen at dispatch.
+- Whether a target stalls, and how much a write source supplies, are fixed at
+  dispatch.
+- Feed slots take turns on the read port, and feed and W alternate on it.  R
+  data and drain staging share the write port.
+- Only the last slot writes, with one burst per write stream.
+- The AXI4 message model has 2 slots and 2 bursts of 2 beats.  R is always
+  taken and a write source supplies 0 to 4 beats.  The slave interleaves R
+  across IDs in order per ID, matches W to the oldest AW, and may wait for W
+  before it raises AWREADY.
+
+The models leave out the full size (4 slots, 16 blocks of 8 entries, landing
+depths of 6 and 4), bursts longer than two entries, the two-cycle delay
+before a credit take reaches the crossbar counter, the three-cycle read
+latency, and the cycle between choosing and making a reservation.  They also
+leave out the four-beat W queue, two write streams at once, multi-burst
+writes, short source pauses, reset, error responses, BIST and the four-slot
+share-cap case.  These are left to the testbench.
+
+The contract sets no length limit for a MEM_READ to a bank.  The model lets a
+stream of more than 256 lines wrap, with later lines overwriting earlier ones,
+as the line addresses wrap modulo 256 (*Auger-VPI interface*, section 4.1).
+
+8.3 Testbench runs
 ------------------
 
 The self-checking testbench is written from this specification apart from
 the RTL.  It drives only ``vpi_top``'s ports and runs in Verilator for
 sign-off, in at most twelve runs that take under 40 s together.  The same
-bench runs in a four-state simulator and on netlists.  The runs are listed in
-the table below.
+bench runs in the four-state simulator and on netlists.  The runs are listed
+in the table below.
 
 ============  ===================================================================================
 Run           Checks
@@ -865,9 +1172,11 @@ Run           Checks
 workload      all four partitions stream from their scratchpads with at least two bank swaps
               each inside the window and the fabric always ready, print
               ``FIGURE fabric_bits_per_cycle N`` and give the activity for power
-recurrence    round trip, order at the bypass (R3), write-port priority (R4)
+recurrence    round trip, order at the bypass (R3), write-port priority (R4), one beat per
+              cycle, fills into a bank beside a streaming port (S2)
 memory        AXI4 protocol checker, stalled write stream (R2), rates at 20 and 60 cycles
-              (R5), later stream not starved (S1), passing a busy port (S4), write rate (S6)
+              (R5), later stream beside a stalled one (S1, C4), passing a busy port (S4),
+              write rate (S6), the Murphi findings of section 8.2
 reset_core    rst_core_n alone in mid-traffic, with the L2 model reset with it (L2, L5)
 reset_reg     rst_reg_n alone at every crossing pointer value (L3)
 reset_both    both resets from a random start state and in each cycle of a crossing transfer
@@ -880,9 +1189,10 @@ random        random legal descriptors against a scoreboard
 
 Each reset run also makes an access in the first cycle after the reset
 ends, and asserts that no port handshakes while the logic behind it is in
-reset.
+reset.  The results of each run are kept in *Auger-VPI design review*, next
+to the finding that the run covers.
 
-8.3 What runs where
+8.4 What runs where
 -------------------
 
 The checks and where they run are listed in the table below.
@@ -908,5 +1218,9 @@ four-state simulation, no control output unknown after reset        outside CI
 flat timing across the hierarchy at SS and FF                       outside CI
 ==================================================================  ==========================
 
-None of these has run on the design yet.  Results are recorded in the run
-table and in *Auger-VPI design review*.
+So far the testbench, the Murphi models, the flow through detailed placement
+of both partition variants and of the top, and the equivalence of the placed
+north variant with the RTL (equivalent) have run.  No level has been routed
+or signed off, and the scan shift simulation, the four-state netlist
+simulation and the flat timing have not run.  The placement figures are in
+*vpi_top: first placement of the L* and in *Auger-VPI design review*.
