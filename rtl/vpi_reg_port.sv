@@ -49,6 +49,8 @@ module vpi_reg_port
   logic        running_synced;
   logic        done_synced;
   logic        done_reported;
+  logic        bist_busy;
+  logic        done_shown;
   logic [13:0] fail_held;
   logic [15:0] done_gray_synced;
   logic [15:0] done_count;
@@ -122,7 +124,7 @@ module vpi_reg_port
   always_comb begin
     case (word)
       ADDR_ID[15:2]:          read_value = BLOCK_ID;
-      ADDR_STATUS[15:2]:      read_value = {27'd0, axi_error_synced, done_reported, running_synced,
+      ADDR_STATUS[15:2]:      read_value = {27'd0, axi_error_synced, done_shown, bist_busy,
                                             error_synced, core_ready_synced};
       ADDR_CMD0[15:2]:        read_value = command[0];
       ADDR_CMD1[15:2]:        read_value = command[1];
@@ -131,8 +133,8 @@ module vpi_reg_port
       ADDR_CMD_PUSHED[15:2]:  read_value = {16'd0, pushed_count};
       ADDR_CMD_DONE[15:2]:    read_value = {16'd0, done_count};
       ADDR_BIST_SEED[15:2]:   read_value = seed_register;
-      ADDR_BIST_STATUS[15:2]: read_value = {14'd0, running_synced, done_reported, 2'd0,
-                                            done_reported ? fail_held : 14'd0};
+      ADDR_BIST_STATUS[15:2]: read_value = {14'd0, bist_busy, done_shown, 2'd0,
+                                            done_shown ? fail_held : 14'd0};
       default:                read_value = 32'd0;
     endcase
   end
@@ -200,6 +202,11 @@ module vpi_reg_port
     else if (push_valid)
       pushed_count <= pushed_count + 16'd1;
   end
+
+  // A start is shown as busy from the write on, and the last run's done is
+  // hidden, while the request is still crossing to the core.
+  assign bist_busy  = bist_outstanding || running_synced;
+  assign done_shown = done_reported && !bist_busy;
 
   // BIST start
   // A start is taken only when no earlier one is on its way to the core,
