@@ -81,7 +81,8 @@
       "+test=shift_power",
       "+test=cases +cases=fill_read_elements,mem_read_port,mem_read_bank,mem_write,recurrence,shared_bank,pass_busy_port,illegal_descriptors,bank_ping_pong",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -516,14 +516,17 @@ module vpi_dispatcher
       recur_target    <= '0;
       drain_to_memory <= '0;
     end else begin
-      recur_start <= '0;
-      if (issue && (issued_kind == KIND_RECUR)) begin
-        recur_start[issued_out]           <= 1'b1;
-        recur_target[4 * issued_out +: 4] <= issued_target;
-        drain_to_memory[issued_out]       <= 1'b0;
+      // One output port at a time, written as a loop over the ports so that
+      // every reader of the RTL sees the same indexed assignments
+      for (int p = 0; p < 4; p++) begin
+        recur_start[p] <= issue && (issued_kind == KIND_RECUR) && (issued_out == 2'(p));
+        if (issue && (issued_kind == KIND_RECUR) && (issued_out == 2'(p))) begin
+          recur_target[4 * p +: 4] <= issued_target;
+          drain_to_memory[p]       <= 1'b0;
+        end
+        if (issue && (issued_kind == KIND_MEM_WRITE) && (issued_out == 2'(p)))
+          drain_to_memory[p] <= 1'b1;
       end
-      if (issue && (issued_kind == KIND_MEM_WRITE))
-        drain_to_memory[issued_out] <= 1'b1;
     end
   end
 

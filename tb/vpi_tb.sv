@@ -522,8 +522,6 @@ module vpi_tb;
       sink_push(port, vector, 1);
   endtask
 
-  // Lines for a bank destination of MEM_READ and RECUR are taken to start at
-  // line 0, because the descriptor's start and stride address L2 or nothing.
   task automatic fill_bank(input int bank, ref logic [127:0] units [$], input int first_line,
                            input int length, input int rows, input int stride);
     int u;
@@ -551,7 +549,7 @@ module vpi_tb;
 
   task automatic predict_body(input int kind, input int port, input bit to_bank, input int bank, input int out,
                          input int elem, input int repeat_code, input logic [31:0] start,
-                         input int length, input int rows, input logic [31:0] stride);
+                         input int length, input int rows, input logic [31:0] stride, input int line);
     logic [127:0] units [$];
 
     case (kind)
@@ -575,7 +573,7 @@ module vpi_tb;
           for (int i = 0; i < length; i++)
             units.push_back(u_l2.read_beat(start + r * stride + 16 * i));
         if (to_bank)
-          fill_bank(bank, units, 0, units.size(), 1, 0);
+          fill_bank(bank, units, line, units.size(), 1, 0);
         else
           expect_stream(port, units, elem, repeat_code);
       end
@@ -594,7 +592,7 @@ module vpi_tb;
       default: begin
         source_units(out, 2 * length * rows, units);
         if (to_bank)
-          fill_bank(bank, units, 0, units.size(), 1, 0);
+          fill_bank(bank, units, line, units.size(), 1, 0);
         else
           expect_stream(port, units, elem, repeat_code);
       end
@@ -602,8 +600,10 @@ module vpi_tb;
   endtask
 
   function automatic logic [31:0] control_word(input int kind, input int port, input bit to_bank, input int bank,
-                                               input int out, input int elem, input int repeat_code);
-    return kind | (port << 3) | (to_bank << 6) | (bank << 7) | (out << 10) | (elem << 12) | (repeat_code << 14);
+                                               input int out, input int elem, input int repeat_code,
+                                               input int line = 0);
+    return kind | (port << 3) | (to_bank << 6) | (bank << 7) | (out << 10) | (elem << 12) | (repeat_code << 14)
+         | ((line & 255) << 16);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -647,8 +647,8 @@ module vpi_tb;
     descriptor(MEM_READ, port, 0, 0, 0, elem, repeat_code, start, length, rows, stride);
   endtask
 
-  task automatic mem_read_bank(input int bank, input logic [31:0] start, input int length);
-    descriptor(MEM_READ, 0, 1, bank, 0, 0, 0, start, length, 1, 0);
+  task automatic mem_read_bank(input int bank, input logic [31:0] start, input int length, input int line = 0);
+    descriptor(MEM_READ, 0, 1, bank, 0, 0, 0, start, length, 1, 0, line);
   endtask
 
   task automatic mem_write(input int out, input logic [31:0] start, input int length, input int rows,
@@ -660,8 +660,8 @@ module vpi_tb;
     descriptor(RECUR, port, 0, 0, out, elem, repeat_code, 0, length, 1, 0);
   endtask
 
-  task automatic recur_bank(input int out, input int bank, input int length);
-    descriptor(RECUR, 0, 1, bank, out, 0, 0, 0, length, 1, 0);
+  task automatic recur_bank(input int out, input int bank, input int length, input int line = 0);
+    descriptor(RECUR, 0, 1, bank, out, 0, 0, 0, length, 1, 0, line);
   endtask
 
   // --------------------------------------------------------------------------
@@ -800,7 +800,7 @@ module vpi_tb;
   int          service_requests = 0;
   int          service_served   = 0;
   int          service_kind     = 0;
-  logic [31:0] service_argument [11];
+  logic [31:0] service_argument [12];
   logic [31:0] service_data     = 0;
   bit          service_acked    = 0;
 
@@ -821,11 +821,11 @@ module vpi_tb;
         SERVE_DESCRIPTOR, SERVE_PREDICT: begin
           predict_body(service_argument[0], service_argument[1], service_argument[2][0], service_argument[3],
                        service_argument[4], service_argument[5], service_argument[6], service_argument[7],
-                       service_argument[8], service_argument[9], service_argument[10]);
+                       service_argument[8], service_argument[9], service_argument[10], service_argument[11]);
           if (service_kind == SERVE_DESCRIPTOR)
             push_words_body(control_word(service_argument[0], service_argument[1], service_argument[2][0],
                                          service_argument[3], service_argument[4], service_argument[5],
-                                         service_argument[6]),
+                                         service_argument[6], service_argument[11]),
                             service_argument[7], service_argument[8] | (service_argument[9] << 16),
                             service_argument[10]);
         end
@@ -844,7 +844,7 @@ module vpi_tb;
   task automatic set_descriptor_arguments(input int kind, input int port, input bit to_bank, input int bank,
                                           input int out, input int elem, input int repeat_code,
                                           input logic [31:0] start, input int length, input int rows,
-                                          input logic [31:0] stride);
+                                          input logic [31:0] stride, input int line);
     service_argument[0]  = kind;
     service_argument[1]  = port;
     service_argument[2]  = to_bank;
@@ -856,19 +856,20 @@ module vpi_tb;
     service_argument[8]  = length;
     service_argument[9]  = rows;
     service_argument[10] = stride;
+    service_argument[11] = line;
   endtask
 
   task automatic descriptor(input int kind, input int port, input bit to_bank, input int bank, input int out,
                             input int elem, input int repeat_code, input logic [31:0] start,
-                            input int length, input int rows, input logic [31:0] stride);
-    set_descriptor_arguments(kind, port, to_bank, bank, out, elem, repeat_code, start, length, rows, stride);
+                            input int length, input int rows, input logic [31:0] stride, input int line = 0);
+    set_descriptor_arguments(kind, port, to_bank, bank, out, elem, repeat_code, start, length, rows, stride, line);
     call_service(SERVE_DESCRIPTOR);
   endtask
 
   task automatic predict(input int kind, input int port, input bit to_bank, input int bank, input int out,
                          input int elem, input int repeat_code, input logic [31:0] start,
-                         input int length, input int rows, input logic [31:0] stride);
-    set_descriptor_arguments(kind, port, to_bank, bank, out, elem, repeat_code, start, length, rows, stride);
+                         input int length, input int rows, input logic [31:0] stride, input int line = 0);
+    set_descriptor_arguments(kind, port, to_bank, bank, out, elem, repeat_code, start, length, rows, stride, line);
     call_service(SERVE_PREDICT);
   endtask
 
@@ -1160,19 +1161,35 @@ module vpi_tb;
     sink_ready(1, 0, 100);
     wait_done(3000);
 
-    // sustained one beat per cycle on a free stream
+    // sustained one beat per cycle on a free stream from every output port
     step = "recurrence rate";
-    u_sink.clear_in(5);
-    recur(1, 5, 3, 0, 128);
-    wait_done(2000);
-    if (u_sink.last_accept[5] - u_sink.first_accept[5] + 1 > 128 + 12)
-      fail($sformatf("a free recurrence stream took %0d cycles for 128 beats",
-                     u_sink.last_accept[5] - u_sink.first_accept[5] + 1));
+    for (int out = 0; out < 4; out++) begin
+      int port;
+      port = (2 * out + 3) % 8;
+      u_sink.clear_in(port);
+      recur(out, port, 3, 0, 128);
+      wait_done(2000);
+      if (u_sink.last_accept[port] - u_sink.first_accept[port] + 1 > 128 + 12)
+        fail($sformatf("a free recurrence stream from fabric_out%0d took %0d cycles for 128 beats",
+                       out, u_sink.last_accept[port] - u_sink.first_accept[port] + 1));
+    end
 
     // recurrence into a bank, read back from line 0
     step = "recurrence to bank";
     recur_bank(1, 3, 8);
     spad_read(3, 2, 2, 0, 0, 16, 1, 0);
+    wait_done(2000);
+
+    // bank feeds from a nonzero line field, wrapping past line 255
+    step = "bank feeds from the line field";
+    recur_bank(1, 3, 8, 250);
+    spad_read(3, 2, 2, 0, 250, 16, 1, 0);
+    mem_read_bank(2, 32'h0000_7000, 21, 245);
+    spad_read(2, 3, 1, 0, 245, 21, 1, 0);
+    recur_bank(0, 1, 5, 77);
+    mem_read_bank(0, 32'h0000_7800, 3, 255);
+    spad_read(1, 1, 3, 0, 77, 10, 1, 0);
+    spad_read(0, 0, 3, 0, 255, 3, 1, 0);
     wait_done(2000);
 
     // S2: feed fills at one beat per cycle and a fill held by the interlock,
@@ -1191,6 +1208,24 @@ module vpi_tb;
     spad_read(1, 1, 3, 0, 0, 64, 1, 0);
     spad_read(0, 0, 3, 0, 0, 24, 1, 0);
     wait_done(1000);
+
+    // In every partition a slow strided fill runs while a read of its bank
+    // waits behind it, and a short feed fill of the other bank ends first.
+    // The read must still wait for its own bank.
+    step = "fills and interlock in every partition";
+    for (int p = 0; p < 4; p++)
+      source_valid(p, 1, 20, 0);
+    for (int p = 0; p < 4; p++) begin
+      spad_fill(p, 2 * p, 5, 16, 4, 21);
+      spad_read(2 * p, 2 * p, 2, 0, 5, 16, 4, 21);
+      mem_read_bank(2 * p + 1, 32'h0000_9000 + 32'h1000 * p, 4, 100);
+      spad_read(2 * p + 1, 2 * p + 1, 1, 0, 100, 4, 1, 0);
+      spad_fill(p, 2 * p + 1, 200, 6, 3, -9);
+      spad_read(2 * p + 1, 2 * p + 1, 3, 1, 200, 6, 3, -9);
+    end
+    wait_done(8000);
+    for (int p = 0; p < 4; p++)
+      source_valid(p, 0, 100, 0);
   endtask
 
   // ==========================================================================
@@ -1203,6 +1238,7 @@ module vpi_tb;
   endfunction
 
   task automatic test_memory();
+    logic [31:0] status;
     real measured;
     real flowing;
     int  window_start;
@@ -1280,6 +1316,63 @@ module vpi_tb;
       sink_ready(0, 0, 100);
       wait_done(4000);
     end
+
+    // A stalled stream and a running one released together. BIST holds the
+    // dispatcher, so both start in the cycles after it ends.
+    step = "memory stalled and running streams dispatched together";
+    sink_ready(0, 2, 0);
+    u_sink.clear_in(2);
+    register_write(BIST_CTRL, 1);
+    mem_read(0, 3, 0, 32'h0090_0000, 1000, 1, 0);
+    mem_read(2, 3, 0, 32'h00A0_0000, 256, 1, 0);
+    wait_bist(400, 0, status);
+    forget_banks();
+    wait_sink(2, 128, 3000);
+    measured = rate(2 * u_sink.accepted[2], u_sink.first_accept[2], u_sink.last_accept[2]);
+    $display("memory read rate beside a stalled stream dispatched with it: %0.3f beats per cycle", measured);
+    if (measured < 0.9 * flowing)
+      fail($sformatf("read stream B dispatched with a stalled stream reached %0.3f beats per cycle, %0.3f beside a flowing one",
+                     measured, flowing));
+    if (measured < 0.9 * 16.0 / 38.0)
+      fail($sformatf("read stream B dispatched with a stalled stream reached %0.3f beats per cycle, below 90%% of one block",
+                     measured));
+    if (sink_pending(0) == 0)
+      fail("stream A completed while its port was stalled");
+    sink_ready(0, 0, 100);
+    wait_done(4000);
+
+    // A read stream whose port is never drained must not block later
+    // streams, reads or writes.
+    step = "memory streams beside an undrained port";
+    sink_ready(1, 2, 0);
+    mem_read(1, 3, 0, 32'h00B0_0000, 512, 1, 0);
+    cycles(300);
+    u_sink.clear_in(3);
+    u_l2.clear_statistics();
+    mem_read(3, 3, 0, 32'h00C0_0000, 200, 1, 0);
+    mem_write(2, 32'h00D0_0000, 64, 1, 0);
+    wait_sink(3, 100, 3000);
+    while ((u_l2.w_beats < 64 || u_l2.b_count < u_l2.aw_count) && core_cycle < u_sink.last_accept[3] + 2000)
+      @(negedge clk_core);
+    if (u_l2.w_beats < 64 || u_l2.b_count < u_l2.aw_count)
+      fail($sformatf("write stream beside an undrained port: %0d of 64 W beats, %0d of %0d B responses",
+                     u_l2.w_beats, u_l2.b_count, u_l2.aw_count));
+    if (sink_pending(1) == 0)
+      fail("the undrained stream completed while its port was stalled");
+    sink_ready(1, 0, 100);
+    wait_done(4000);
+
+    // AXI4 allows the slave to take a burst's address after its first W
+    // beat, so the engine must not wait for AWREADY before W.
+    step = "memory writes with AWREADY after the first W beat";
+    u_l2.aw_after_w = 1;
+    u_l2.clear_statistics();
+    mem_write(1, 32'h00E0_0000, 100, 2, 32'h0000_1000);
+    mem_write(3, 32'h00E8_0000, 37, 1, 0);
+    wait_done(3000);
+    if (u_l2.b_count == 0 || u_l2.b_count != u_l2.aw_count)
+      fail($sformatf("%0d B responses for %0d bursts with AWREADY after W", u_l2.b_count, u_l2.aw_count));
+    u_l2.aw_after_w = 0;
 
     // S4: D3 must pass D2, which waits behind D1 on port 0
     step = "memory dispatch past a busy port";
@@ -1567,6 +1660,32 @@ module vpi_tb;
       cycles(150);
     end
     check_commands();
+
+    // Streams dispatched before a register-port reset run to the end, and
+    // their completions are not counted once CMD_DONE restarts from 0.
+    step = "reg reset with streams running";
+    register_read(CMD_PUSHED, data);
+    pushed_count = data[15:0];
+    sink_ready(2, 2, 0);
+    for (int p = 1; p < 4; p++)
+      source_valid(p, 2, 0, 0);
+    recur(1, 2, 3, 0, 8);
+    spad_fill(3, 6, 0, 16, 1, 0);
+    mem_write(2, 32'h0004_0000, 32, 1, 0);
+    cycles(200);
+    reg_reset(RESET_NS);
+    pushed_count = 0;
+    for (int p = 1; p < 4; p++)
+      source_valid(p, 0, 100, 0);
+    sink_ready(2, 0, 100);
+    wait_sink(2, 8, 1000);
+    for (int p = 1; p < 4; p++)
+      wait_source(p, source_accepted(p) + source_pending(p), 1000);
+    cycles(300);
+    expect_register(CMD_PUSHED, 32'hFFFF_FFFF, 0);
+    expect_register(CMD_DONE, 32'hFFFF_FFFF, 0);
+    spad_read(6, 7, 2, 0, 0, 16, 1, 0);
+    wait_done(1000);
   endtask
 
   // ==========================================================================
@@ -1631,6 +1750,8 @@ module vpi_tb;
   // ==========================================================================
   // Memory BIST
   // ==========================================================================
+  int bist_done_cycle = 0;
+
   task automatic wait_bist(input int limit_reads, input bit queued, output logic [31:0] status);
     for (int i = 0; i < limit_reads; i++) begin
       register_read(BIST_STATUS, status);
@@ -1641,8 +1762,10 @@ module vpi_tb;
           u_sink.first_accept[0] < core_cycle - 24)
         fail($sformatf("a descriptor queued during BIST delivered data at cycle %0d, BIST still running at cycle %0d",
                        u_sink.first_accept[0], core_cycle));
-      if (status[16] === 1'b1 && status[17] === 1'b0)
+      if (status[16] === 1'b1 && status[17] === 1'b0) begin
+        bist_done_cycle = core_cycle;
         return;
+      end
     end
     fail($sformatf("BIST not done after %0d BIST_STATUS reads (0x%08h)", limit_reads, status));
   endtask
@@ -1650,6 +1773,11 @@ module vpi_tb;
   task automatic test_bist();
     logic [31:0] status;
     bit started;
+    int started_at;
+    int bist_cycles;
+    int held_until;
+    int streams_end;
+    int reads;
 
     step = "BIST run";
     all_sinks_ready(0, 100);
@@ -1660,6 +1788,7 @@ module vpi_tb;
     u_sink.clear_in(0);
     u_source.clear_out(0);
     register_write(BIST_CTRL, 1);
+    started_at = core_cycle;
     started = 0;
     for (int i = 0; i < 20 && !started; i++) begin
       register_read(BIST_STATUS, status);
@@ -1674,6 +1803,8 @@ module vpi_tb;
     recur(0, 0, 3, 0, 4);
     register_write(BIST_CTRL, 1);
     wait_bist(400, 1, status);
+    bist_cycles = bist_done_cycle - started_at;
+    $display("BIST run took %0d core cycles from the BIST_CTRL write", bist_cycles);
     if (status[13:0] !== 0)
       fail($sformatf("BIST failed on macros 0x%04h", status[13:0]));
     expect_register(STATUS, 32'hC, 32'h8);
@@ -1684,25 +1815,56 @@ module vpi_tb;
         fail("BIST started again after a BIST_CTRL write that came while it ran");
     end
 
-    // a start while a stream runs waits for the stream
-    step = "BIST start while a stream runs";
+    // A start while streams run waits for them. BIST_STATUS bit 17 must read
+    // 1 from the write on, and done may show only after the streams end. The
+    // streams are held for longer than a whole BIST run, so a start that
+    // ignored them would also finish early.
+    step = "BIST start while streams run";
+    forget_banks();
+    spad_fill(1, 2, 0, 64, 1, 0);
+    wait_done(1000);
+    sink_ready(0, 2, 0);
     sink_ready(2, 2, 0);
-    recur(1, 2, 3, 0, 8);
-    wait_source(1, 8, 500);
+    sink_ready(7, 2, 0);
+    spad_read(2, 2, 2, 0, 0, 64, 1, 0);
+    mem_read(0, 3, 0, 32'h0000_4000, 64, 1, 0);
+    recur(3, 7, 3, 0, 16);
+    wait_source(3, 8, 500);
+    cycles(50);
     register_write(BIST_SEED, 0);
     register_write(BIST_CTRL, 1);
-    for (int i = 0; i < 10; i++) begin
+    held_until = core_cycle + 2 * bist_cycles + 200;
+    reads = 0;
+    while (core_cycle < held_until) begin
       register_read(BIST_STATUS, status);
-      if (status[17] === 1'b1) begin
-        fail("BIST_STATUS shows BIST running while a stream has not completed");
+      reads++;
+      if (status[17] !== 1'b1) begin
+        fail($sformatf("BIST_STATUS read %0d after the BIST_CTRL write shows 0x%08h, bit 17 clear while streams wait",
+                       reads, status));
         break;
       end
     end
+    expect_register(STATUS, 32'h4, 32'h4);
+    if (sink_pending(0) == 0 || sink_pending(2) == 0 || sink_pending(7) == 0)
+      fail("a stream held by its port completed during the hold");
+    sink_ready(0, 0, 100);
     sink_ready(2, 0, 100);
-    wait_done(1000);
+    sink_ready(7, 0, 100);
+    wait_done(2000);
+    streams_end = u_sink.last_accept[0];
+    if (u_sink.last_accept[2] > streams_end)
+      streams_end = u_sink.last_accept[2];
+    if (u_sink.last_accept[7] > streams_end)
+      streams_end = u_sink.last_accept[7];
     wait_bist(400, 0, status);
+    if (bist_done_cycle <= streams_end)
+      fail($sformatf("BIST done read at cycle %0d, streams ended at cycle %0d", bist_done_cycle, streams_end));
+    if (bist_done_cycle - streams_end < bist_cycles / 2)
+      fail($sformatf("BIST done %0d cycles after the streams ended, a run takes %0d",
+                     bist_done_cycle - streams_end, bist_cycles));
     if (status[13:0] !== 0)
       fail($sformatf("BIST with seed 0 failed on macros 0x%04h", status[13:0]));
+    forget_banks();
 
     // banks are usable after BIST
     step = "banks after BIST";
@@ -1754,6 +1916,21 @@ module vpi_tb;
     #5.0;
     if (shift_checks < 1500)
       fail($sformatf("only %0d clk_test cycles were checked in shift mode", shift_checks));
+
+    // one capture pulse on every phase, then the next shift starts at phase 0
+    step = "capture";
+    scan_enable   = 0;
+    #5.0;
+    test_clock_on = 1;
+    #2.5;
+    test_clock_on = 0;
+    #5.0;
+    scan_enable   = 1;
+    #5.0;
+    test_clock_on = 1;
+    #10.0;
+    test_clock_on = 0;
+    #5.0;
 
     step = "leave shift mode";
     scan_enable   = 0;
@@ -1852,6 +2029,10 @@ module vpi_tb;
     push_words(control_word(MEM_READ, 1, 0, 0, 0, 0, 0), 32'h0000_1000, 32'h0002_0001, 32'h0000_0010);
     push_words(control_word(MEM_WRITE, 0, 0, 0, 2, 0, 0), 32'h0000_2004, 32'h0001_0001, 0);
     push_words(control_word(MEM_WRITE, 0, 0, 0, 2, 0, 0), 32'h0000_2000, 32'h0002_0001, 32'h0000_0180);
+    push_words(control_word(RECUR, 0, 1, 2, 1, 0, 0), 0, 32'h0001_8000, 0);
+    push_words(control_word(RECUR, 0, 1, 3, 1, 0, 0), 0, 32'h0002_4000, 0);
+    push_words(control_word(RECUR, 0, 1, 4, 2, 0, 0), 0, 32'h0002_8000, 0);
+    push_words(control_word(RECUR, 0, 1, 7, 3, 0, 0, 9), 0, 32'hFFFF_FFFF, 0);
     wait_done(2000);
     expect_register(STATUS, 32'h12, 32'h02);
     cycles(20);
@@ -1910,35 +2091,193 @@ module vpi_tb;
   // ==========================================================================
   // Cases from the reference model
   // ==========================================================================
-  localparam int CASE_WORDS = 65536;
+  logic [31:0] stimulus [$];
+  logic [31:0] expected [$];
 
-  logic [31:0] stimulus [CASE_WORDS];
-  logic [31:0] expected [CASE_WORDS];
+  function automatic bit hex_word(input string text, output logic [31:0] value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 8)
+      return 0;
+    for (int i = 0; i < text.len(); i++) begin
+      logic [3:0] digit;
+      if (text[i] >= "0" && text[i] <= "9")
+        digit = 4'(text[i] - "0");
+      else if (text[i] >= "a" && text[i] <= "f")
+        digit = 4'(text[i] - "a" + 10);
+      else if (text[i] >= "A" && text[i] <= "F")
+        digit = 4'(text[i] - "A" + 10);
+      else
+        return 0;
+      value = {value[27:0], digit};
+    end
+    return 1;
+  endfunction
+
+  // The files are read word by word rather than with $readmemh, because a
+  // record cut short at the end of the file must fail the case.
+  task automatic read_words(input string path, output logic [31:0] words [$], output bit ok);
+    int          handle;
+    int          length;
+    string       text;
+    string       token;
+    logic [31:0] value;
+
+    words.delete();
+    ok     = 1;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open %s", path));
+      ok = 0;
+      return;
+    end
+    while ($fgets(text, handle) > 0) begin
+      length = text.len();
+      for (int i = 0; i + 1 < text.len(); i++)
+        if (text[i] == "/" && text[i + 1] == "/" && i < length)
+          length = i;
+      token = "";
+      for (int i = 0; i <= length; i++) begin
+        if (i == length || text[i] == " " || text[i] == "\t" || text[i] == "\n" || text[i] == "\r") begin
+          if (token.len() > 0) begin
+            if (!hex_word(token, value)) begin
+              fail($sformatf("%s: word %0d (%s) is not a 32-bit hex number", path, words.size(), token));
+              ok = 0;
+            end
+            words.push_back(value);
+          end
+          token = "";
+        end else begin
+          token = {token, string'(text[i])};
+        end
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  // Record sizes in words: 0 for a record that runs past the end of the
+  // file, -1 for an unknown record.
+  function automatic longint stimulus_record_words(input int at);
+    longint words;
+    case (stimulus[at])
+      32'h1:         words = 3;
+      32'h2:         words = 10;
+      32'h3:         words = 1;
+      32'h4:         words = at + 3 <= stimulus.size() ? 3 + 4 * longint'(stimulus[at + 2]) : 3;
+      32'hFFFF_FFFF: words = 1;
+      default:       return -1;
+    endcase
+    return at + words <= stimulus.size() ? words : 0;
+  endfunction
+
+  function automatic longint expected_record_words(input int at);
+    longint words;
+    case (expected[at])
+      32'h5:         words = at + 3 <= expected.size() ? 3 + 4 * longint'(expected[at + 2]) : 3;
+      32'h6:         words = at + 3 <= expected.size() ? 3 + 8 * longint'(expected[at + 2]) : 3;
+      32'h7:         words = 3;
+      32'hFFFF_FFFF: words = 1;
+      default:       return -1;
+    endcase
+    return at + words <= expected.size() ? words : 0;
+  endfunction
 
   task automatic run_case(input string name);
-    int at;
-    int count;
-    int register_checks;
-    logic [31:0] register_address [16];
-    logic [31:0] register_value   [16];
+    int          at;
+    int          count;
+    longint      words;
+    bit          ok;
+    bit          ended;
+    bit          registers_begun;
+    logic [15:0] register_address [$];
+    logic [31:0] register_value   [$];
 
     step = {"case ", name};
-    for (int i = 0; i < CASE_WORDS; i++) begin
-      stimulus[i] = 32'hFFFF_FFFF;
-      expected[i] = 32'hFFFF_FFFF;
+    read_words({"tests/cases/", name, ".stim.hex"}, stimulus, ok);
+    if (!ok)
+      return;
+    read_words({"tests/cases/", name, ".exp.hex"}, expected, ok);
+    if (!ok)
+      return;
+
+    // both files are checked whole before the case starts
+    at    = 0;
+    ended = 0;
+    while (!ended) begin
+      if (at == stimulus.size()) begin
+        fail($sformatf("case %s: stimulus file has no end record", name));
+        return;
+      end
+      words = stimulus_record_words(at);
+      if (words < 0) begin
+        fail($sformatf("case %s: unknown stimulus record 0x%08h at word %0d", name, stimulus[at], at));
+        return;
+      end
+      if (words == 0) begin
+        fail($sformatf("case %s: stimulus file ends inside the record at word %0d", name, at));
+        return;
+      end
+      if (stimulus[at] == 32'h1 && stimulus[at + 1] > 32'hFFFF) begin
+        fail($sformatf("case %s: register address 0x%08h at word %0d", name, stimulus[at + 1], at));
+        return;
+      end
+      if (stimulus[at] == 32'h2 && stimulus[at + 1] > 3) begin
+        fail($sformatf("case %s: output port %0d at word %0d", name, stimulus[at + 1], at));
+        return;
+      end
+      ended = stimulus[at] == 32'hFFFF_FFFF;
+      at += int'(words);
     end
-    $readmemh({"tests/cases/", name, ".stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", name, ".exp.hex"}, expected);
-    if (stimulus[0] === 32'hFFFF_FFFF || $isunknown(stimulus[0])) begin
+    if (at != stimulus.size()) begin
+      fail($sformatf("case %s: %0d stimulus words after the end record", name, stimulus.size() - at));
+      return;
+    end
+    if (stimulus.size() == 1) begin
       fail($sformatf("case %s has no stimulus", name));
+      return;
+    end
+
+    registers_begun = 0;
+    at    = 0;
+    ended = 0;
+    while (!ended) begin
+      if (at == expected.size()) begin
+        fail($sformatf("case %s: expectation file has no end record", name));
+        return;
+      end
+      words = expected_record_words(at);
+      if (words < 0) begin
+        fail($sformatf("case %s: unknown expectation record 0x%08h at word %0d", name, expected[at], at));
+        return;
+      end
+      if (words == 0) begin
+        fail($sformatf("case %s: expectation file ends inside the record at word %0d", name, at));
+        return;
+      end
+      if ((expected[at] == 32'h5 || expected[at] == 32'h6) && registers_begun) begin
+        fail($sformatf("case %s: record 0x%08h at word %0d follows a register record", name, expected[at], at));
+        return;
+      end
+      if (expected[at] == 32'h6 && expected[at + 1] > 7) begin
+        fail($sformatf("case %s: input port %0d at word %0d", name, expected[at + 1], at));
+        return;
+      end
+      if (expected[at] == 32'h7 && expected[at + 1] > 32'hFFFF) begin
+        fail($sformatf("case %s: register address 0x%08h at word %0d", name, expected[at + 1], at));
+        return;
+      end
+      registers_begun |= expected[at] == 32'h7;
+      ended = expected[at] == 32'hFFFF_FFFF;
+      at += int'(words);
+    end
+    if (at != expected.size()) begin
+      fail($sformatf("case %s: %0d expectation words after the end record", name, expected.size() - at));
       return;
     end
     u_l2.memory.delete();
 
     // expected vectors, L2 contents and final register values
-    register_checks = 0;
     at = 0;
-    while (expected[at] !== 32'hFFFF_FFFF) begin
+    while (expected[at] != 32'hFFFF_FFFF) begin
       case (expected[at])
         32'h6: begin
           count = expected[at + 2];
@@ -1957,30 +2296,17 @@ module vpi_tb;
                                                         expected[at + 4 + 4 * b], expected[at + 3 + 4 * b]};
           at += 3 + 4 * count;
         end
-        32'h7: begin
-          if (register_checks < 16) begin
-            register_address[register_checks] = expected[at + 1];
-            register_value[register_checks]   = expected[at + 2];
-            register_checks++;
-          end else begin
-            fail($sformatf("case %s: more than 16 register records", name));
-          end
+        default: begin
+          register_address.push_back(expected[at + 1][15:0]);
+          register_value.push_back(expected[at + 2]);
           at += 3;
         end
-        default: begin
-          fail($sformatf("case %s: unknown expectation record 0x%08h at word %0d", name, expected[at], at));
-          return;
-        end
       endcase
-      if (at >= CASE_WORDS - 16) begin
-        fail($sformatf("case %s: expectation file has no end record", name));
-        return;
-      end
     end
 
     // stimulus records
     at = 0;
-    while (stimulus[at] !== 32'hFFFF_FFFF) begin
+    while (stimulus[at] != 32'hFFFF_FFFF) begin
       case (stimulus[at])
         32'h1: begin
           register_write(stimulus[at + 1][15:0], stimulus[at + 2]);
@@ -1999,30 +2325,22 @@ module vpi_tb;
           wait_counters(20000);
           at += 1;
         end
-        32'h4: begin
+        default: begin
           count = stimulus[at + 2];
           for (int b = 0; b < count; b++)
             u_l2.preload(stimulus[at + 1] + 16 * b, {stimulus[at + 6 + 4 * b], stimulus[at + 5 + 4 * b],
                                                       stimulus[at + 4 + 4 * b], stimulus[at + 3 + 4 * b]});
           at += 3 + 4 * count;
         end
-        default: begin
-          fail($sformatf("case %s: unknown stimulus record 0x%08h at word %0d", name, stimulus[at], at));
-          return;
-        end
       endcase
-      if (at >= CASE_WORDS - 16) begin
-        fail($sformatf("case %s: stimulus file has no end record", name));
-        return;
-      end
     end
 
     wait_counters(20000);
     cycles(8);
     check_idle();
-    for (int i = 0; i < register_checks; i++)
-      expect_register(register_address[i][15:0], 32'hFFFF_FFFF, register_value[i]);
-    $display("case %s checked", name);
+    foreach (register_address[i])
+      expect_register(register_address[i], 32'hFFFF_FFFF, register_value[i]);
+    $display("case %s checked, %0d register reads", name, register_address.size());
   endtask
 
   task automatic test_cases();
@@ -2064,8 +2382,8 @@ module vpi_tb;
   task automatic random_lines(output int start, output int length, output int rows, output int stride);
     length = random_range(1, 8);
     rows   = random_range(1, 3);
-    stride = random_range(0, 8);
-    start  = random_range(0, 63 - (length - 1) - (rows - 1) * stride);
+    stride = random_range(-8, 8);
+    start  = random_range(0, 255);
   endtask
 
   task automatic test_random();
@@ -2081,7 +2399,7 @@ module vpi_tb;
     u_l2.rvalid_percent  = 85;
     u_l2.wready_percent  = 85;
     for (int b = 0; b < 8; b++)
-      spad_fill(b / 2, b, 0, 64, 1, 0);
+      spad_fill(b / 2, b, 0, 256, 1, 0);
     wait_done(3000);
 
     step = "random descriptors";
@@ -2110,14 +2428,15 @@ module vpi_tb;
         end
         2: mem_read(port, random_range(0, 3), random_range(0, 3), 32'h0010_0000 + 256 * random_range(0, 255),
                     random_range(1, 40), random_range(1, 2), 256 * random_range(0, 4));
-        3: mem_read_bank(random_range(0, 7), 32'h0018_0000 + 256 * random_range(0, 255), random_range(1, 48));
+        3: mem_read_bank(random_range(0, 7), 32'h0018_0000 + 256 * random_range(0, 255), random_range(1, 48),
+                         random_range(0, 255));
         4: begin
           mem_write(out, 32'h0020_0000 + 32'h1000 * write_block, random_range(1, 40), random_range(1, 2), 32'h400);
           write_block++;
         end
         5: descriptor(RECUR, port, 0, 0, out, random_range(0, 3), random_range(0, 3), 0,
                       random_range(1, 12), random_range(1, 2), 0);
-        default: recur_bank(out, random_range(0, 7), random_range(1, 16));
+        default: recur_bank(out, random_range(0, 7), random_range(1, 16), random_range(0, 255));
       endcase
     end
     wait_done(30000);

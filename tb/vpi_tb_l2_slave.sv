@@ -76,6 +76,9 @@ module vpi_tb_l2_slave (
   int wready_percent  = 100;
   int rvalid_percent  = 100;
   bit interleave      = 0;
+  // AXI4 lets a slave wait for write data before it takes the address, so
+  // with this set AWREADY rises only after a burst's first W beat.
+  bit aw_after_w      = 0;
   int unsigned random_state = 32'h2468_ace1;
 
   int ar_count = 0;
@@ -125,6 +128,11 @@ module vpi_tb_l2_slave (
   int          write_len  [$];
   int          write_beat = 0;
 
+  logic [127:0] w_data [$];
+  int           w_bursts_started = 0;
+  int           aw_taken         = 0;
+  bit           w_in_burst       = 0;
+
   int          response_id    [$];
   int          response_ready [$];
   logic [1:0]  response_code  [$];
@@ -166,6 +174,10 @@ module vpi_tb_l2_slave (
       response_id.delete();
       response_ready.delete();
       response_code.delete();
+      w_data.delete();
+      w_bursts_started = 0;
+      aw_taken         = 0;
+      w_in_burst       = 0;
       write_beat     = 0;
       write_response = 0;
       r_sent      = 0;
@@ -237,22 +249,38 @@ module vpi_tb_l2_slave (
         r_sent = 1;
       end
 
-      // write address and data
-      axi_awready = chance(awready_percent);
+      // write address
+      if (aw_after_w)
+        axi_awready = w_bursts_started > aw_taken && chance(awready_percent);
+      else
+        axi_awready = chance(awready_percent);
       if (axi_awvalid === 1'b1 && axi_awready) begin
         write_id.push_back(axi_awid);
         write_addr.push_back(axi_awaddr);
         write_len.push_back(axi_awlen);
         aw_count++;
+        aw_taken++;
       end
-      axi_wready = write_id.size() > 0 && chance(wready_percent);
+
+      // write data, held until its address is known
+      if (aw_after_w)
+        axi_wready = w_data.size() < 64 && chance(wready_percent);
+      else
+        axi_wready = write_id.size() > 0 && chance(wready_percent);
       if (axi_wvalid === 1'b1 && axi_wready) begin
-        memory[(write_addr[0] >> 4) + write_beat] = axi_wdata;
-        write_response = write_response | response_for(write_addr[0]);
+        w_data.push_back(axi_wdata);
+        if (!w_in_burst)
+          w_bursts_started++;
+        w_in_burst = axi_wlast !== 1'b1;
         w_beats++;
         if (first_w < 0)
           first_w = cycle + 1;
         last_w = cycle + 1;
+      end
+
+      while (write_id.size() > 0 && w_data.size() > 0) begin
+        memory[(write_addr[0] >> 4) + write_beat] = w_data.pop_front();
+        write_response = write_response | response_for(write_addr[0]);
         if (write_beat == write_len[0]) begin
           response_id.push_back(write_id[0]);
           response_ready.push_back(cycle + 1 + write_latency);
