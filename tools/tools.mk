@@ -29,6 +29,15 @@ synthesize = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 
+# Partition clock tree. Without -max_skew the tree builder spends skew on
+# data paths, while the port registers must stay close to their mean arrival.
+# No gate of the clock network is copied, so the 52 clock gates and the
+# test_mode mux stay as the netlist has them.
+PARTITION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
+
+# Partition timing repair after the detailed route, which only the router has.
+PARTITION_ROUTE_HOOK = $(abspath tools/route_timing.tcl)
+
 # ----------------------------------------------------------------------------
 # Equivalence of the main partition's last CI netlist with the RTL
 # ----------------------------------------------------------------------------

@@ -1,0 +1,10 @@
+# ============================================================================
+# route_timing.tcl: router's repair on extracted parasitics
+# ============================================================================
+
+# Scan paths between flip-flops under different clock gates reach the fast
+# corner's hold limit only through the clock skew, which the detailed routes
+# move by up to 20 ps from the global-route estimate. The router repairs
+# them on extracted parasitics, routes the change and extracts again.
+repair_routed_timing -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
