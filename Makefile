@@ -10,13 +10,14 @@ BUILD         := build
 PARTITIONS    := vpi_partition_north vpi_partition_east
 RTL_FILES     := rtl/vpi_pkg.sv $(filter-out rtl/vpi_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 PARTITION_SDC ?= constraints/vpi_partition_func.sdc
+MODES         := func shift capture
 CI_LEVEL      := vpi_partition_north
 
 export FLOW_HOME ?= /opt/orfs/flow
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE
-all: $(foreach level,$(PARTITIONS),place-$(level) abstract-$(level)) pictures
+all: $(foreach level,$(PARTITIONS),final-$(level) views-$(level)) pictures
 
 FORCE:
 
@@ -29,7 +30,9 @@ stamps       = $(BUILD)/$(1)/stamps
 level_config = flow/$(1)/config.mk flow/common/partition.mk
 orfs_level   = $(ORFS) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
                WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) FLOW_VARIANT=base \
-               SDC_FILE=$(abspath $(PARTITION_SDC))
+               SDC_FILE=$(abspath $(PARTITION_SDC)) \
+               PARTITION_SDC_FILE=$(abspath $(PARTITION_SDC)) \
+               CTS_ARGS="$(PARTITION_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(PARTITION_ROUTE_HOOK)
 
 include tools/tools.mk
 -include model/model.mk
@@ -107,6 +110,21 @@ $(eval $(call layout_stage,$(1),3_4_place_resized,3_3_place_gp,\
   $(call results,$(1))/3_3_place_gp.odb,do-3_4_place_resized))
 $(eval $(call layout_stage,$(1),3_5_place_dp,3_4_place_resized,\
   $(call results,$(1))/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call layout_stage,$(1),4_1_cts,3_5_place_dp,\
+  $(addprefix $(call results,$(1))/,3_place.odb 3_place.sdc) $(PARTITION_SDC) tools/tools.mk \
+  $(addprefix flow/common/,clock_prepare.tcl clock_finish.tcl),do-4_1_cts do-4_cts))
+$(eval $(call layout_stage,$(1),5_1_grt,4_1_cts,\
+  $(addprefix $(call results,$(1))/,4_cts.odb 4_cts.sdc) \
+  $(addprefix flow/common/,route_layers.tcl route_repair.tcl),do-5_1_grt))
+$(eval $(call layout_stage,$(1),5_2_route,5_1_grt,\
+  $(call results,$(1))/5_1_grt.odb tools/tools.mk tools/route_timing.tcl,do-5_2_route))
+$(eval $(call layout_stage,$(1),5_3_fillcell,5_2_route,\
+  $(call results,$(1))/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout_stage,$(1),6_report,5_3_fillcell,\
+  $(addprefix $(call results,$(1))/,5_route.odb 5_route.sdc),\
+  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call layout_stage,$(1),6_gds,6_report,\
+  $(call results,$(1))/6_final.def,do-gds))
 
 # ----------------------------------------------------------------------------
 # Products of a level
@@ -116,13 +134,52 @@ $(BUILD)/$(1)/floorplan.def: $(call stamps,$(1))/2_4_floorplan_pdn.done flow/com
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  RUN_LOG_NAME_STEM=export_floorplan EXPORT_ODB=2_floorplan.odb EXPORT_DEF=$$(abspath $$@)
 
-$(BUILD)/$(1)/place.def: $(call stamps,$(1))/3_5_place_dp.done flow/common/export.tcl
+$(BUILD)/$(1)/place.def: $(call stamps,$(1))/3_5_place_dp.done flow/common/export.tcl flow/common/chain_report.tcl
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
-	  RUN_LOG_NAME_STEM=export_place EXPORT_ODB=3_place.odb EXPORT_DEF=$$(abspath $$@)
+	  RUN_LOG_NAME_STEM=export_place EXPORT_ODB=3_place.odb EXPORT_DEF=$$(abspath $$@) \
+	  EXPORT_CHAINS=$$(abspath $(BUILD)/$(1)/scan_chains.txt)
 
-$(BUILD)/$(1)/$(1).lef: $(call stamps,$(1))/3_5_place_dp.done flow/common/export.tcl
+$(BUILD)/$(1)/final.def: $(call stamps,$(1))/6_report.done
+	cp $(call results,$(1))/6_final.def $$@
+
+$(BUILD)/$(1)/final.odb: $(call stamps,$(1))/6_report.done
+	cp $(call results,$(1))/6_final.odb $$@
+
+$(BUILD)/$(1)/final.v: $(call stamps,$(1))/6_report.done
+	cp $(call results,$(1))/6_final.v $$@
+
+$(BUILD)/$(1)/final.gds: $(call stamps,$(1))/6_gds.done
+	cp $(call results,$(1))/6_final.gds $$@
+
+$(BUILD)/$(1)/$(1).lef: $(call stamps,$(1))/6_report.done flow/common/export.tcl
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
-	  RUN_LOG_NAME_STEM=export_abstract EXPORT_ODB=3_place.odb EXPORT_LEF=$$(abspath $$@)
+	  RUN_LOG_NAME_STEM=export_abstract EXPORT_ODB=6_final.odb EXPORT_LEF=$$(abspath $$@)
+
+# The timing views are written from the SDC without its driving cells, which
+# would otherwise be counted into every arc, and one corner at a time.
+$(BUILD)/$(1)/views.sdc: $(PARTITION_SDC)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	! grep -n set_driving_cell $$@
+
+$(BUILD)/$(1)/$(1)_%.lib: $(call stamps,$(1))/6_report.done $(BUILD)/$(1)/views.sdc flow/common/views.tcl
+	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$$* CORNERS=$$* VIEW_SDC=$$(abspath $(BUILD)/$(1)/views.sdc) \
+	  VIEW_LIB=$$(abspath $$@)
+
+$(BUILD)/$(1)/final_timing_%.txt: $(call stamps,$(1))/6_report.done constraints/vpi_partition_%.sdc \
+                                 flow/common/report_final.tcl
+	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) \
+	  RUN_LOG_NAME_STEM=report_final_$$* REPORT_MODE=$$* \
+	  REPORT_SDC=$$(abspath constraints/vpi_partition_$$*.sdc) REPORT_FILE=$$(abspath $$@)
+
+$(BUILD)/$(1)/final_timing.txt: $(foreach mode,$(MODES),$(BUILD)/$(1)/final_timing_$(mode).txt)
+	cat $$^ > $$@
+	cat $$@
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DEF=$$< LEVEL_PNG=$$@ \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
 
 $(BUILD)/$(1)/place_timing.txt: $(call stamps,$(1))/3_5_place_dp.done flow/common/report_place.tcl
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
@@ -134,9 +191,13 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.def flow/common/picture.tcl
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
-.PHONY: floorplan-$(1) place-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) abstract-$(1)
 floorplan-$(1): $(BUILD)/$(1)/floorplan.def
 place-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place_timing.txt
+cts-$(1): $(call stamps,$(1))/4_1_cts.done
+route-$(1): $(call stamps,$(1))/5_3_fillcell.done
+final-$(1): $(addprefix $(BUILD)/$(1)/,final.def final.odb final.v final.gds final_timing.txt final.png)
+views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 

@@ -31,10 +31,13 @@ if {$unmatched > 0} {
   lappend failures "$unmatched warnings while reading the SDC"
 }
 
+# With both corners loaded, timing notes a few RVT cells whose fast view has
+# an arc that the slow view lacks (STA-1122). Those notes are no endpoints
+# and are left out of the count.
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints}
 set unconstrained 0
 foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
+  if {[string trim $line] ne "" && ![string match {*STA-1122*} $line]} {
     puts $report "endpoint: $line"
     incr unconstrained
   }

@@ -11,6 +11,12 @@ export CORNER          = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# Repair works on both corners. The banks have a typical view only, which
+# serves both lists.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The platform overwrites DONT_USE_CELLS, hence the override. Flops without
 # a scan twin stay barred, and scan flops enter only through the scan swap.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
@@ -50,3 +56,33 @@ export SCAN_CHAINS            = 8
 # Stitching before the stage that buffers the ports gives the scan ports
 # their buffers too.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in the hook after the tree, once the port budgets have
+# been read again against it. The bank inputs need about 50 ps of hold at
+# both corners, and hold inside a partition reads a few ps worse in flat
+# timing than alone, hence the hold margin. The setup margin covers the
+# router's estimates against extraction, which differed by up to 4 ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(COMMON_DIR)/clock_prepare.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/clock_finish.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(COMMON_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/route_repair.tcl
+export GLOBAL_ROUTE_RESERVE ?= M4 0.15 M6 0.10
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The banks have no layout in the kit.
+export GDS_ALLOW_EMPTY = fake.*
