@@ -142,6 +142,15 @@ module vpi_crossbar
     assign bypass_taken[s] = |bypass_granted[s];
   end
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Credit counters per feed target
   // ==========================================================================
@@ -169,7 +178,7 @@ module vpi_crossbar
     assign target_credit[t] = (credit_count[t] != '0);
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && checks_armed) begin
         assert (!(taken_credit && (credit_count[t] == '0)))
           else $error("feed target %0d taken without a credit", t);
         assert (!(memory_credit_take[t] && recur_credit_take[t]))

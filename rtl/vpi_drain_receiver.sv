@@ -92,9 +92,18 @@ module vpi_drain_receiver
     end
   end
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (!reset && checks_armed)
       assert (!(drain_valid && (kept_valid == '1)))
         else $error("drain beat arrived without a credit");
   end

@@ -80,9 +80,18 @@ module vpi_fifo #(
     end
   end
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Overflow and underflow checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(store && !release_entry && count == COUNT_BITS'(DEPTH)))
         else $error("vpi_fifo overflow");
       assert (!(pop && !head_valid))

@@ -105,9 +105,18 @@ module vpi_gated_fifo #(
     end
   end
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Overflow and underflow checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(store && !release_entry && count == COUNT_BITS'(DEPTH)))
         else $error("vpi_gated_fifo overflow");
       assert (!(pop && !head_valid))

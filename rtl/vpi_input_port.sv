@@ -115,9 +115,6 @@ module vpi_input_port
 
   logic [VECTOR_COUNT_BITS-1:0] vector_count;
 
-  assign chunk_complete = (chunk_halves == 2'd2)
-                       || (chunk_halves == 2'd1 && (chunk_last || chunk_repeat != 2'd0));
-
   always_comb begin
     case (chunk_repeat)
       2'd0:    final_segment = 3'd0;
@@ -131,7 +128,6 @@ module vpi_input_port
   assign emit           = chunk_complete && vector_space;
   assign chunk_consumed = emit && (chunk_segment == final_segment);
   assign chunk_open     = (chunk_halves == 2'd0) || chunk_consumed;
-  assign chunk_pairing  = (chunk_halves == 2'd1) && !chunk_complete;
 
   assign load_line = order_valid && !order_from_feed && queue_valid && (chunk_open || chunk_pairing);
   assign load_beat = order_valid && order_from_feed && feed_valid && chunk_open;
@@ -139,20 +135,33 @@ module vpi_input_port
   assign feed_pop  = load_beat;
   assign order_pop = (load_line && queue_head[128]) || (load_beat && feed_last);
 
+  // chunk_complete and chunk_pairing are registers set from the values that
+  // a load writes. They select and enable all 256 chunk bits, and decoding
+  // them from chunk_halves and chunk_last left too little of the cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
-      chunk_halves  <= 2'd0;
-      chunk_segment <= 3'd0;
+      chunk_halves   <= 2'd0;
+      chunk_segment  <= 3'd0;
+      chunk_complete <= 1'b0;
+      chunk_pairing  <= 1'b0;
     end else if (load_line && chunk_pairing) begin
-      chunk_halves <= 2'd2;
+      chunk_halves   <= 2'd2;
+      chunk_complete <= 1'b1;
+      chunk_pairing  <= 1'b0;
     end else if (load_line) begin
-      chunk_halves  <= 2'd1;
-      chunk_segment <= 3'd0;
+      chunk_halves   <= 2'd1;
+      chunk_segment  <= 3'd0;
+      chunk_complete <= queue_head[128] || (order_repeat != 2'd0);
+      chunk_pairing  <= !queue_head[128] && (order_repeat == 2'd0);
     end else if (load_beat) begin
-      chunk_halves  <= feed_half ? 2'd1 : 2'd2;
-      chunk_segment <= 3'd0;
+      chunk_halves   <= feed_half ? 2'd1 : 2'd2;
+      chunk_segment  <= 3'd0;
+      chunk_complete <= !feed_half || feed_last || (order_repeat != 2'd0);
+      chunk_pairing  <= feed_half && !feed_last && (order_repeat == 2'd0);
     end else if (chunk_consumed) begin
-      chunk_halves <= 2'd0;
+      chunk_halves   <= 2'd0;
+      chunk_complete <= 1'b0;
+      chunk_pairing  <= 1'b0;
     end else if (emit) begin
       chunk_segment <= chunk_segment + 3'd1;
     end
@@ -190,14 +199,16 @@ module vpi_input_port
     .clk_gated   (chunk_high_clock)
   );
 
+  // Both halves load only in a load cycle, so the stream's source at the head
+  // of the order queue selects between feed and line data.
   always_ff @(posedge chunk_low_clock) begin
-    chunk_low <= load_beat ? feed_data[127:0] : queue_head[127:0];
+    chunk_low <= order_from_feed ? feed_data[127:0] : queue_head[127:0];
   end
 
   // A first line clears the high half and a second line fills it. Unused
   // high halves are zero, which gives the zero fill of a short final vector.
   always_ff @(posedge chunk_high_clock) begin
-    if (load_beat) begin
+    if (order_from_feed) begin
       chunk_high <= feed_half ? 128'd0 : feed_data[255:128];
     end else if (chunk_pairing) begin
       chunk_high <= queue_head[127:0];
@@ -305,6 +316,29 @@ module vpi_input_port
 
   always_ff @(posedge output_clock) begin
     fabric_data <= fifo_valid ? fifo_head[255:0] : vector;
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed) begin
+      assert (chunk_complete == ((chunk_halves == 2'd2)
+                                 || (chunk_halves == 2'd1 && (chunk_last || chunk_repeat != 2'd0))))
+        else $error("vpi_input_port: chunk_complete out of step with the chunk");
+      assert (chunk_pairing == ((chunk_halves == 2'd1) && !chunk_complete))
+        else $error("vpi_input_port: chunk_pairing out of step with the chunk");
+    end
   end
 
 endmodule

@@ -1191,7 +1191,7 @@ module vpi_mem_engine (
   // --------------------------------------------------------------------------
 
   // Checks start after the first reset, since the state before it is arbitrary
-  logic checks_armed;
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -88,7 +88,7 @@ module vpi_mem_queue #(
   // --------------------------------------------------------------------------
 
   // Checks start after the first reset, since the state before it is arbitrary
-  logic checks_armed;
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -5,7 +5,7 @@
 package vpi_pkg;
 
   // Sizing
-  localparam int PORT_FIFO_DEPTH   = 4;
+  localparam int PORT_FIFO_DEPTH   = 2;
   localparam int PORT_LANDING_DEPTH = 6;
   localparam int BANK_LANDING_DEPTH = 4;
   localparam int DRAIN_CREDITS     = 4;

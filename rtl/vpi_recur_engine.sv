@@ -242,8 +242,17 @@ module vpi_recur_engine (
     );
   end
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset)
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && checks_armed)
       assert (!((macro_bist_busy != 4'd0) && (write_enable || read_enable)))
         else $error("recurrence buffer accessed during BIST");
   end

@@ -289,6 +289,15 @@ module vpi_spad_engine (
   assign issue_port  = port_issue[1];
   assign issue_id    = {issue_port, slot_head[issue_port]};
 
+  // Checks start after the first reset, since the state before it is arbitrary
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The swap interlock keeps a read and a fill off one bank, so a bank
   // sees at most one of them in a cycle.
   for (genvar bank = 0; bank < 2; bank++) begin : g_request
@@ -327,7 +336,7 @@ module vpi_spad_engine (
     end
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (!reset && checks_armed) begin
         assert (!(fill_write[bank] && read_here))
           else $error("read and fill on one bank in one cycle");
       end
