@@ -117,3 +117,12 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]",
+          "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "bits 63:57 of the partition descriptor are reserved; the top drives them to zero"

@@ -48,7 +48,8 @@ export PDN_TCL             = $(COMMON_DIR)/grid.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.62
+# The floorplan review caps region density at 60%.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS            = 8
