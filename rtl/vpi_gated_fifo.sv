@@ -105,12 +105,15 @@ module vpi_gated_fifo #(
     end
   end
 
-  // Checks start after the first reset, since the state before it is arbitrary
+  // Checks start after the first reset, since the state before it is arbitrary,
+  // and again after a scan shift, which fills the registers with arbitrary data
   logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       checks_armed <= 1'b1;
+    end else if (test_enable) begin
+      checks_armed <= 1'b0;
     end
   end
 
