@@ -1,0 +1,91 @@
+# ============================================================================
+# netlist.mk: scan, BIST, unknown-output and SLVT checks of netlists
+# ============================================================================
+
+NETLIST_DIR     := $(BUILD)/netlist_checks
+NETLIST_THREADS ?= 4
+NETLIST_LEVELS  := vpi_partition_north vpi_partition_east vpi_top
+KIT_CELL_MODELS  = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS      = $(foreach vt,R L SL,$(addprefix $(NETLIST_DIR)/cells/,$(notdir $(KIT_CELL_MODELS:.v=_$(vt).v))))
+
+# $(call netlist_sim,TOP,FILE_LIST,MORE,LOG) leaves the exit code as the log's last line
+netlist_sim = { $(SIM_EXE) sim --threads $(NETLIST_THREADS) --top $(1) -f $(2) $(3) > $(4) 2>&1 \
+  && echo "SIMULATOR EXIT 0" >> $(4) || echo "SIMULATOR EXIT $$?" >> $(4); }
+
+# $(call netlist_result,TARGET,LOG,PASS_LINE) passes on a clean exit and the pass line
+netlist_result = grep -qx "SIMULATOR EXIT 0" $(2) && grep -m1 "^$(3)" $(2) | sed 's/^/$(1): /' \
+  || { tail -25 $(2); echo "$(1): FAIL, log $(2)"; exit 1; }
+
+.PHONY: netlist-checks netlist-scan netlist-bist netlist-known netlist-slvt
+netlist-checks: netlist-scan netlist-bist netlist-known netlist-slvt
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+
+# The kit has simulation models for its RVT cells only. LVT and SLVT cells
+# have the same function, so each model file is copied once per threshold
+# with the cell names renamed.
+$(NETLIST_DIR)/cells/%_R.v $(NETLIST_DIR)/cells/%_L.v $(NETLIST_DIR)/cells/%_SL.v: \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	for vt in R L SL; do \
+	  sed -E "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $< > $(@D)/$*_$$vt.v; \
+	done
+
+# ----------------------------------------------------------------------------
+# Partition netlists
+# ----------------------------------------------------------------------------
+
+define partition_netlist_checks
+$(NETLIST_DIR)/$(1)/netlist.f: $(CELL_MODELS) FORCE
+	@mkdir -p $$(@D)
+	test -s $(BUILD)/$(1)/final.v || { echo "netlist-checks: no $(BUILD)/$(1)/final.v"; exit 1; }
+	printf '%s\n' -nospecify +define+PARTITION=$(1) $(BUILD)/$(1)/final.v \
+	  models/fakeram_256x128.v $(CELL_MODELS) > $$@
+
+.PHONY: netlist-scan-$(1) netlist-bist-$(1) netlist-known-$(1)
+netlist-scan-$(1): $(NETLIST_DIR)/$(1)/netlist.f
+	test -s $(BUILD)/$(1)/scan_chains.txt || { echo "$$@: no chain report"; exit 1; }
+	python3 scripts/scan_order.py $(BUILD)/$(1)/final.v --chains 8 \
+	  --probes $(NETLIST_DIR)/$(1)/scan_probes.svh --order $(NETLIST_DIR)/$(1)/scan_order.txt
+	$$(call netlist_sim,vpi_scan_tb,$$<,-I $(NETLIST_DIR)/$(1) tests/netlist/vpi_scan_tb.sv \
+	  +chains=$(BUILD)/$(1)/scan_chains.txt,$(NETLIST_DIR)/$(1)/scan.log)
+	@grep -E "^(CHAIN|CAPTURE) " $(NETLIST_DIR)/$(1)/scan.log || true
+	@$$(call netlist_result,$$@,$(NETLIST_DIR)/$(1)/scan.log,SCAN PASS)
+
+netlist-bist-$(1): $(NETLIST_DIR)/$(1)/netlist.f
+	$$(call netlist_sim,vpi_bist_tb,$$<,tests/netlist/vpi_bist_tb.sv,$(NETLIST_DIR)/$(1)/bist.log)
+	@$$(call netlist_result,$$@,$(NETLIST_DIR)/$(1)/bist.log,BIST PASS)
+
+netlist-known-$(1): $(NETLIST_DIR)/$(1)/netlist.f
+	$$(call netlist_sim,vpi_unknown_partition_tb,$$<,tests/netlist/vpi_unknown_partition_tb.sv,\
+	  $(NETLIST_DIR)/$(1)/known.log)
+	@$$(call netlist_result,$$@,$(NETLIST_DIR)/$(1)/known.log,KNOWN PASS)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_netlist_checks,$(level))))
+
+netlist-scan: $(foreach level,$(PARTITIONS),netlist-scan-$(level))
+netlist-bist: $(foreach level,$(PARTITIONS),netlist-bist-$(level))
+
+# ----------------------------------------------------------------------------
+# Top RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: netlist-known-vpi_top
+netlist-known-vpi_top:
+	@mkdir -p $(NETLIST_DIR)/vpi_top
+	printf '%s\n' -I rtl $(RTL_FILES) $(wildcard models/*.v) > $(NETLIST_DIR)/vpi_top/rtl.f
+	$(call netlist_sim,vpi_unknown_top_tb,$(NETLIST_DIR)/vpi_top/rtl.f,tests/netlist/vpi_unknown_top_tb.sv,\
+	  $(NETLIST_DIR)/vpi_top/known.log)
+	@$(call netlist_result,$@,$(NETLIST_DIR)/vpi_top/known.log,KNOWN PASS)
+
+netlist-known: netlist-known-vpi_top $(foreach level,$(PARTITIONS),netlist-known-$(level))
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+
+netlist-slvt:
+	python3 scripts/slvt_share.py $(foreach level,$(NETLIST_LEVELS),$(level)=$(BUILD)/$(level)/final.v)
