@@ -235,3 +235,5 @@ ci:
 
 include tools/top.mk
 include flow/vpi_top/rules.mk
+
+include tools/netlist.mk

@@ -765,6 +765,8 @@ module vpi_mem_engine (
     .count       (feed_count)
   );
 
+  logic w_head_last;
+
   // W leaves from a head register, because the AXI4 outputs have little
   // of the period left.
   vpi_mem_queue #(
@@ -778,9 +780,12 @@ module vpi_mem_engine (
     .push_data   (w_push_data),
     .ready       (axi_wready),
     .valid       (axi_wvalid),
-    .data        ({axi_wlast, axi_wdata})
+    .data        ({w_head_last, axi_wdata})
   );
 
+  // The queue's entries hold no reset, so WLAST is qualified by WVALID to
+  // keep it known after reset
+  assign axi_wlast = w_head_last && axi_wvalid;
   assign axi_wstrb = '1;
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,146 @@
+..
+   ==========================================================================
+   netlist_checks.rst: scan, BIST, unknown-output and SLVT checks
+   ==========================================================================
+
+=============================
+Netlist checks of the levels
+=============================
+
+1. Run
+======
+
+The checks were run on the routed partitions of north route 4 and east
+route 3 in the table of runs (``build/LEVEL/final.v``) and on the RTL of
+the top, whose layout is placed but not routed. Each check is a make target
+of ``tools/netlist.mk`` that prints one result line and fails on a failed
+check, an unreadable input or a simulator exit other than 0. The netlists
+are simulated from X, without delays, with the kit's cell models (the RVT
+models renamed for the LVT and SLVT cells) and the project's model of the
+scratchpad macro.
+
+The targets and their results are listed in the table below.
+
+=================================  ===========================  ===========================
+Target                             vpi_partition_north          vpi_partition_east
+=================================  ===========================  ===========================
+netlist-scan-LEVEL                 pass                         pass
+netlist-bist-LEVEL                 pass, 1,033 cycles           pass, 1,033 cycles
+netlist-known-LEVEL                pass, 619 cycles             pass, 619 cycles
+netlist-known-vpi_top (RTL)        FAIL, axi_wlast unknown      (top level)
+netlist-slvt                       1.9%                         2.4%, vpi_top FAIL
+=================================  ===========================  ===========================
+
+2. Scan shift and capture
+=========================
+
+Each chain is flushed with zeros and with ones at test_mode = 1 and
+scan_enable = 1, with clk_shift at 5 ns. The flush gives the chain's
+inversion, since every SDFH flop inverts. A pseudo-random pattern of twice
+the longest chain is then shifted through. The unloaded bits must equal the
+loaded ones, delayed by exactly the length in the chain report
+(``scan_chains.txt``, traced in the placed database), and the flop states,
+taken in the order that ``scripts/scan_order.py`` traces in the final
+netlist, must hold the pattern. One capture pulse (scan_enable = 0 for one
+clock) follows, and every captured bit must come out once and in order.
+
+The per-chain results of both partitions are given in the table below.
+Length is the chain report's, and the shift and the traced netlist gave the
+same figure for every chain.
+
+=====  ======  =========  ================  ================  ===============
+Chain  Length  Inversion  North, changed    East, changed     Captured bits
+                          by capture        by capture        unloaded wrong
+=====  ======  =========  ================  ================  ===============
+0      1,320   no         105               67                0
+1      1,321   yes        57                74                0
+2      1,320   no         37                40                0
+3      1,321   yes        19                59                0
+4      1,321   yes        0                 64                0
+5      1,320   no         1                 36                0
+6      1,321   yes        87 (64 unknown)   86                0
+7      1,321   yes        117 (64 unknown)  67                0
+=====  ======  =========  ================  ================  ===============
+
+The 128 unknown bits of the north partition are the scratchpad read-data
+register (``u_spad_engine.line_data``), which captures the output of a bank
+that was never written. They are unloaded as unknown in their own places,
+which the check accepts. Chain 2 of the east partition passes through a
+clock inverter cell (CKINVDCx20) on its way between two flops.
+
+3. Memory BIST
+==============
+
+The partition is reset in functional mode, and BIST is started through
+bist_start with bist_seed = 0x1D872B41. Both banks finish in 1,033 cycles
+with bist_fail = 0. A probe bound into each macro counts 512 writes and 512
+reads in each of the two banks, so both macros were tested over every line.
+
+4. Control outputs after reset
+==============================
+
+After 40 cycles of reset, every valid, ready, last, credit, done, fail and
+status output is sampled on each falling clock edge through 300 idle cycles,
+a little traffic and 300 more idle cycles. The partition's traffic is a fill
+of bank 0 from the output port, a read of it into port 0, a feed beat into
+port 1 and a drain of one vector. The top's traffic is the same fill and
+read, given through the register port, and a MEM_READ of two AXI4 beats
+into port 2. AXI4 identifiers, lengths, sizes and burst types are checked
+while their valid is high.
+
+Both partition netlists pass. The top's RTL fails because axi_wlast is
+unknown in every sampled cycle, including the whole traffic, since no write
+burst was issued. It is the last bit of the head register of the memory
+engine's W queue (``u_w_queue`` in ``vpi_mem_engine``), which is stored with
+the write data and has no reset. axi_wvalid is low throughout, so an AXI4
+slave ignores it, but the rule of the check counts every last output. The
+fix is a reset of that bit, or a last flag kept apart from the data.
+
+5. SLVT share
+=============
+
+``scripts/slvt_share.py`` counts the standard cells of each final netlist,
+without macros, partition blocks, taps and fillers, and the share whose
+name ends in ``_SL``. The results are given in the table below.
+
+===================  ======  =====  =====  ======
+Level                Cells   SLVT   Share  Result
+===================  ======  =====  =====  ======
+vpi_partition_north  42,373  795    1.9%   pass
+vpi_partition_east   42,449  1,033  2.4%   pass
+vpi_top              n/a     n/a    n/a    FAIL
+===================  ======  =====  =====  ======
+
+The top fails because it has no final netlist yet.
+
+6. Checks seen to fail
+======================
+
+Each check was run once on a bad input, held outside the repository. The
+results are given in the table below.
+
+==================  =====================================  ==============================================
+Check               Bad input                              Result
+==================  =====================================  ==============================================
+scan                north netlist with the SI pins of      chain 5 traced at 620 flops, shifted at 620,
+                    chain 5 positions 200 and 900 swapped  report 1,320, 995 captured bits wrong, FAIL
+scan                north netlist with SI pins swapped     the chain tracer stops with chain 0 open
+                    between chain 0 and chain 3            after 721 flops
+BIST                macro model with read bit 12 stuck     bist_fail = 1 on both banks, FAIL
+                    at 1
+control outputs     partition RTL without the reset of     drain_valid, drain_last, fabric_out_ready and
+                    the drain sender's credit counter      status_out_done unknown, traffic stalls, FAIL
+SLVT                north netlist with every RVT cell      95.7%, FAIL
+                    renamed to SLVT
+SLVT                north netlist cut short                not ending with endmodule, FAIL
+==================  =====================================  ==============================================
+
+7. Not checked
+==============
+
+The top has no scan chains yet and no final netlist, so its shift, its
+BIST of the six 128x64 macros and its own netlist simulation are not run
+here. The partition checks run without delays, so shift timing and the
+stagger of the phases are left to sign-off's timing. The chain report is
+read from the placed database, and a chain changed after placement would
+show as a difference between the report and the final netlist.
