@@ -237,3 +237,40 @@ include tools/top.mk
 include flow/vpi_top/rules.mk
 
 include tools/netlist.mk
+
+# ============================================================================
+# Hand-off views and sign-off
+# ============================================================================
+
+# The views handed to chip integration, per level
+HANDOFF = $(BUILD)/handoff
+
+define handoff_level
+$(HANDOFF)/$(1)/.done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
+	cp $(BUILD)/$(1)/final.def $$(@D)/$(1).def
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $$(@D)/$(1).spef
+	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc constraints/$(2)_capture.sdc $$(@D)/
+	if [ -f $(BUILD)/$(1)/$(1).lef ]; then cp $(BUILD)/$(1)/$(1).lef $$(@D)/; fi
+	if [ -f $(BUILD)/$(1)/$(1)_slow.lib ]; then cp $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $$(@D)/; fi
+	touch $$@
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call handoff_level,$(level),vpi_partition)))
+$(eval $(call handoff_level,vpi_top,vpi_top))
+
+.PHONY: handoff
+handoff: $(foreach level,$(PARTITIONS),views-$(level)) \
+         $(foreach level,$(PARTITIONS) vpi_top,$(HANDOFF)/$(level)/.done)
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level, partitions first, and the project's own netlist checks. One whole
+# sign-off runs at a time, because each takes most of the machine's memory.
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/vpi_partition_north.toml --out $(BUILD)/signoff-run/vpi_partition_north -j $(THREADS)
+	signoff run signoff/vpi_partition_east.toml --out $(BUILD)/signoff-run/vpi_partition_east -j $(THREADS)
+	signoff run signoff/vpi_top.toml --out $(BUILD)/signoff-run/vpi_top -j $(THREADS)
+	$(MAKE) netlist-checks
