@@ -46,7 +46,7 @@ step lock signoff lock
 # ----------------------------------------------------------------------------
 
 for level in "${levels[@]}"; do
-    step "$level-bench" signoff run "signoff/$level.toml" --only lock,design,bench \
+    step "$level-bench" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
         --out "$logs/$level-bench" -j "$jobs"
 done
 
