@@ -1,8 +1,20 @@
 # ============================================================================
-# top.mk: synthesis command of the shared top
+# top.mk: synthesis and layout commands of the shared top
 # ============================================================================
 
 # $(call synthesize_top,OUTDIR,SDC,RTL_FILES) builds vpi_top with the two
 # partition variants as black boxes.
 synthesize_top = $(SYNTH_EXE) tools/top_synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
+
+# Top clock tree. The tree builder reads the partitions' clock latency from
+# their timing views and balances the top's registers against it. No gate of
+# the clock network is copied, so that the phase gates and the group clock
+# muxes stay as the netlist has them and the constraints find them. The
+# partitions cover over a quarter of the core, so by default every clock
+# net would get a non-default rule of double width and spacing, which the
+# channels under u_partition3 and the port buffer bands cannot carry.
+TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones -apply_ndr none
+
+# Timing repair after detailed routing, which only the router has.
+TOP_ROUTE_HOOK = $(abspath tools/route_timing.tcl)
