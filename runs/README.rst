@@ -32,6 +32,11 @@ north route 3           sign-off    +31.5     0        +9.9     1         0     
 east route 2            sign-off    +32.3     0        +5.9     0         0      7,941     ``vpi_partition_east_route_1.rst``
 north route 4           partial     +27.6     0        +10.7    1         0      n/a       this table, section 2
 east route 3            route       +28.5     0        +10.2    0         0      n/a       this table, section 2
+top place 2             place       -260.4    -3,650   n/a      124       n/a    7,808     ``vpi_top_route_1.rst``
+top route 1             global      -215.7    -4,620   -119.0   9,597     n/a    n/a       ``vpi_top_route_1.rst``
+                        route
+top route trial         detailed    n/a       n/a      n/a      4,984     15,064 n/a       ``vpi_top_route_1.rst``
+                        route
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -47,3 +52,12 @@ die from 125.28 x 124.74 um to 119.88 x 118.80 um. North route 4 passed
 sign-off's slack, electrical, clocks and IR checks (``--only``, 9 minutes),
 and east route 3 is given from the routed report. No whole sign-off run has
 been made on either.
+
+The top's rows come from ``make place-vpi_top`` and ``make route-vpi_top``
+on the abstracts of 119.88 x 118.80 um. Top place 2 times the top's own
+paths alone, because the placement stages run without the partitions'
+views. Top route 1 gives the slack after the repair that follows the clock
+tree (setup at SS and hold at FF, functional mode) and the overflow in
+tracks of its last global route. The trial held hold repair back and
+forced the detailed route, so its figures show the layout only.
+

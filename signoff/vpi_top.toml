@@ -75,6 +75,407 @@ modes     = ["capture"]
 output_ns = [0.0, 0.56]
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# feed points along the M9 strap under each 16 um bump pad, as written
+# by the top's floorplan report; only pads wholly on the L count
+[power]
+sources.VDD = [
+  ["M9", 12.500, 4.500],
+  ["M9", 12.500, 8.500],
+  ["M9", 12.500, 12.500],
+  ["M9", 12.500, 16.500],
+  ["M9", 12.500, 20.500],
+  ["M9", 12.500, 54.500],
+  ["M9", 12.500, 58.500],
+  ["M9", 12.500, 62.500],
+  ["M9", 12.500, 66.500],
+  ["M9", 12.500, 70.500],
+  ["M9", 12.500, 104.500],
+  ["M9", 12.500, 108.500],
+  ["M9", 12.500, 112.500],
+  ["M9", 12.500, 116.500],
+  ["M9", 12.500, 120.500],
+  ["M9", 12.500, 154.500],
+  ["M9", 12.500, 158.500],
+  ["M9", 12.500, 162.500],
+  ["M9", 12.500, 166.500],
+  ["M9", 12.500, 170.500],
+  ["M9", 12.500, 204.500],
+  ["M9", 12.500, 208.500],
+  ["M9", 12.500, 212.500],
+  ["M9", 12.500, 216.500],
+  ["M9", 12.500, 220.500],
+  ["M9", 12.500, 254.500],
+  ["M9", 12.500, 258.500],
+  ["M9", 12.500, 262.500],
+  ["M9", 12.500, 266.500],
+  ["M9", 12.500, 270.500],
+  ["M9", 12.500, 304.500],
+  ["M9", 12.500, 308.500],
+  ["M9", 12.500, 312.500],
+  ["M9", 12.500, 316.500],
+  ["M9", 12.500, 320.500],
+  ["M9", 12.500, 354.500],
+  ["M9", 12.500, 358.500],
+  ["M9", 12.500, 362.500],
+  ["M9", 12.500, 366.500],
+  ["M9", 12.500, 370.500],
+  ["M9", 12.500, 404.500],
+  ["M9", 12.500, 408.500],
+  ["M9", 12.500, 412.500],
+  ["M9", 12.500, 416.500],
+  ["M9", 12.500, 420.500],
+  ["M9", 62.500, 4.500],
+  ["M9", 62.500, 8.500],
+  ["M9", 62.500, 12.500],
+  ["M9", 62.500, 16.500],
+  ["M9", 62.500, 20.500],
+  ["M9", 62.500, 54.500],
+  ["M9", 62.500, 58.500],
+  ["M9", 62.500, 62.500],
+  ["M9", 62.500, 66.500],
+  ["M9", 62.500, 70.500],
+  ["M9", 62.500, 104.500],
+  ["M9", 62.500, 108.500],
+  ["M9", 62.500, 112.500],
+  ["M9", 62.500, 116.500],
+  ["M9", 62.500, 120.500],
+  ["M9", 62.500, 154.500],
+  ["M9", 62.500, 158.500],
+  ["M9", 62.500, 162.500],
+  ["M9", 62.500, 166.500],
+  ["M9", 62.500, 170.500],
+  ["M9", 62.500, 204.500],
+  ["M9", 62.500, 208.500],
+  ["M9", 62.500, 212.500],
+  ["M9", 62.500, 216.500],
+  ["M9", 62.500, 220.500],
+  ["M9", 62.500, 254.500],
+  ["M9", 62.500, 258.500],
+  ["M9", 62.500, 262.500],
+  ["M9", 62.500, 266.500],
+  ["M9", 62.500, 270.500],
+  ["M9", 62.500, 304.500],
+  ["M9", 62.500, 308.500],
+  ["M9", 62.500, 312.500],
+  ["M9", 62.500, 316.500],
+  ["M9", 62.500, 320.500],
+  ["M9", 62.500, 354.500],
+  ["M9", 62.500, 358.500],
+  ["M9", 62.500, 362.500],
+  ["M9", 62.500, 366.500],
+  ["M9", 62.500, 370.500],
+  ["M9", 62.500, 404.500],
+  ["M9", 62.500, 408.500],
+  ["M9", 62.500, 412.500],
+  ["M9", 62.500, 416.500],
+  ["M9", 62.500, 420.500],
+  ["M9", 112.500, 4.500],
+  ["M9", 112.500, 8.500],
+  ["M9", 112.500, 12.500],
+  ["M9", 112.500, 16.500],
+  ["M9", 112.500, 20.500],
+  ["M9", 112.500, 54.500],
+  ["M9", 112.500, 58.500],
+  ["M9", 112.500, 62.500],
+  ["M9", 112.500, 66.500],
+  ["M9", 112.500, 70.500],
+  ["M9", 112.500, 104.500],
+  ["M9", 112.500, 108.500],
+  ["M9", 112.500, 112.500],
+  ["M9", 112.500, 116.500],
+  ["M9", 112.500, 120.500],
+  ["M9", 112.500, 154.500],
+  ["M9", 112.500, 158.500],
+  ["M9", 112.500, 162.500],
+  ["M9", 112.500, 166.500],
+  ["M9", 112.500, 170.500],
+  ["M9", 112.500, 204.500],
+  ["M9", 112.500, 208.500],
+  ["M9", 112.500, 212.500],
+  ["M9", 112.500, 216.500],
+  ["M9", 112.500, 220.500],
+  ["M9", 112.500, 254.500],
+  ["M9", 112.500, 258.500],
+  ["M9", 112.500, 262.500],
+  ["M9", 112.500, 266.500],
+  ["M9", 112.500, 270.500],
+  ["M9", 112.500, 304.500],
+  ["M9", 112.500, 308.500],
+  ["M9", 112.500, 312.500],
+  ["M9", 112.500, 316.500],
+  ["M9", 112.500, 320.500],
+  ["M9", 112.500, 354.500],
+  ["M9", 112.500, 358.500],
+  ["M9", 112.500, 362.500],
+  ["M9", 112.500, 366.500],
+  ["M9", 112.500, 370.500],
+  ["M9", 112.500, 404.500],
+  ["M9", 112.500, 408.500],
+  ["M9", 112.500, 412.500],
+  ["M9", 112.500, 416.500],
+  ["M9", 112.500, 420.500],
+  ["M9", 162.500, 4.500],
+  ["M9", 162.500, 8.500],
+  ["M9", 162.500, 12.500],
+  ["M9", 162.500, 16.500],
+  ["M9", 162.500, 20.500],
+  ["M9", 162.500, 54.500],
+  ["M9", 162.500, 58.500],
+  ["M9", 162.500, 62.500],
+  ["M9", 162.500, 66.500],
+  ["M9", 162.500, 70.500],
+  ["M9", 162.500, 104.500],
+  ["M9", 162.500, 108.500],
+  ["M9", 162.500, 112.500],
+  ["M9", 162.500, 116.500],
+  ["M9", 162.500, 120.500],
+  ["M9", 162.500, 154.500],
+  ["M9", 162.500, 158.500],
+  ["M9", 162.500, 162.500],
+  ["M9", 162.500, 166.500],
+  ["M9", 162.500, 170.500],
+  ["M9", 212.500, 4.500],
+  ["M9", 212.500, 8.500],
+  ["M9", 212.500, 12.500],
+  ["M9", 212.500, 16.500],
+  ["M9", 212.500, 20.500],
+  ["M9", 212.500, 54.500],
+  ["M9", 212.500, 58.500],
+  ["M9", 212.500, 62.500],
+  ["M9", 212.500, 66.500],
+  ["M9", 212.500, 70.500],
+  ["M9", 212.500, 104.500],
+  ["M9", 212.500, 108.500],
+  ["M9", 212.500, 112.500],
+  ["M9", 212.500, 116.500],
+  ["M9", 212.500, 120.500],
+  ["M9", 212.500, 154.500],
+  ["M9", 212.500, 158.500],
+  ["M9", 212.500, 162.500],
+  ["M9", 212.500, 166.500],
+  ["M9", 212.500, 170.500],
+  ["M9", 262.500, 4.500],
+  ["M9", 262.500, 8.500],
+  ["M9", 262.500, 12.500],
+  ["M9", 262.500, 16.500],
+  ["M9", 262.500, 20.500],
+  ["M9", 262.500, 54.500],
+  ["M9", 262.500, 58.500],
+  ["M9", 262.500, 62.500],
+  ["M9", 262.500, 66.500],
+  ["M9", 262.500, 70.500],
+  ["M9", 262.500, 104.500],
+  ["M9", 262.500, 108.500],
+  ["M9", 262.500, 112.500],
+  ["M9", 262.500, 116.500],
+  ["M9", 262.500, 120.500],
+  ["M9", 262.500, 154.500],
+  ["M9", 262.500, 158.500],
+  ["M9", 262.500, 162.500],
+  ["M9", 262.500, 166.500],
+  ["M9", 262.500, 170.500],
+  ["M9", 312.500, 4.500],
+  ["M9", 312.500, 8.500],
+  ["M9", 312.500, 12.500],
+  ["M9", 312.500, 16.500],
+  ["M9", 312.500, 20.500],
+  ["M9", 312.500, 54.500],
+  ["M9", 312.500, 58.500],
+  ["M9", 312.500, 62.500],
+  ["M9", 312.500, 66.500],
+  ["M9", 312.500, 70.500],
+  ["M9", 312.500, 104.500],
+  ["M9", 312.500, 108.500],
+  ["M9", 312.500, 112.500],
+  ["M9", 312.500, 116.500],
+  ["M9", 312.500, 120.500],
+  ["M9", 312.500, 154.500],
+  ["M9", 312.500, 158.500],
+  ["M9", 312.500, 162.500],
+  ["M9", 312.500, 166.500],
+  ["M9", 312.500, 170.500],
+  ["M9", 362.500, 4.500],
+  ["M9", 362.500, 8.500],
+  ["M9", 362.500, 12.500],
+  ["M9", 362.500, 16.500],
+  ["M9", 362.500, 20.500],
+  ["M9", 362.500, 54.500],
+  ["M9", 362.500, 58.500],
+  ["M9", 362.500, 62.500],
+  ["M9", 362.500, 66.500],
+  ["M9", 362.500, 70.500],
+  ["M9", 362.500, 104.500],
+  ["M9", 362.500, 108.500],
+  ["M9", 362.500, 112.500],
+  ["M9", 362.500, 116.500],
+  ["M9", 362.500, 120.500],
+  ["M9", 362.500, 154.500],
+  ["M9", 362.500, 158.500],
+  ["M9", 362.500, 162.500],
+  ["M9", 362.500, 166.500],
+  ["M9", 362.500, 170.500]
+]
+sources.VSS = [
+  ["M9", 37.500, 29.500],
+  ["M9", 37.500, 33.500],
+  ["M9", 37.500, 37.500],
+  ["M9", 37.500, 41.500],
+  ["M9", 37.500, 45.500],
+  ["M9", 37.500, 79.500],
+  ["M9", 37.500, 83.500],
+  ["M9", 37.500, 87.500],
+  ["M9", 37.500, 91.500],
+  ["M9", 37.500, 95.500],
+  ["M9", 37.500, 129.500],
+  ["M9", 37.500, 133.500],
+  ["M9", 37.500, 137.500],
+  ["M9", 37.500, 141.500],
+  ["M9", 37.500, 145.500],
+  ["M9", 37.500, 179.500],
+  ["M9", 37.500, 183.500],
+  ["M9", 37.500, 187.500],
+  ["M9", 37.500, 191.500],
+  ["M9", 37.500, 195.500],
+  ["M9", 37.500, 229.500],
+  ["M9", 37.500, 233.500],
+  ["M9", 37.500, 237.500],
+  ["M9", 37.500, 241.500],
+  ["M9", 37.500, 245.500],
+  ["M9", 37.500, 279.500],
+  ["M9", 37.500, 283.500],
+  ["M9", 37.500, 287.500],
+  ["M9", 37.500, 291.500],
+  ["M9", 37.500, 295.500],
+  ["M9", 37.500, 329.500],
+  ["M9", 37.500, 333.500],
+  ["M9", 37.500, 337.500],
+  ["M9", 37.500, 341.500],
+  ["M9", 37.500, 345.500],
+  ["M9", 37.500, 379.500],
+  ["M9", 37.500, 383.500],
+  ["M9", 37.500, 387.500],
+  ["M9", 37.500, 391.500],
+  ["M9", 37.500, 395.500],
+  ["M9", 87.500, 29.500],
+  ["M9", 87.500, 33.500],
+  ["M9", 87.500, 37.500],
+  ["M9", 87.500, 41.500],
+  ["M9", 87.500, 45.500],
+  ["M9", 87.500, 79.500],
+  ["M9", 87.500, 83.500],
+  ["M9", 87.500, 87.500],
+  ["M9", 87.500, 91.500],
+  ["M9", 87.500, 95.500],
+  ["M9", 87.500, 129.500],
+  ["M9", 87.500, 133.500],
+  ["M9", 87.500, 137.500],
+  ["M9", 87.500, 141.500],
+  ["M9", 87.500, 145.500],
+  ["M9", 87.500, 179.500],
+  ["M9", 87.500, 183.500],
+  ["M9", 87.500, 187.500],
+  ["M9", 87.500, 191.500],
+  ["M9", 87.500, 195.500],
+  ["M9", 87.500, 229.500],
+  ["M9", 87.500, 233.500],
+  ["M9", 87.500, 237.500],
+  ["M9", 87.500, 241.500],
+  ["M9", 87.500, 245.500],
+  ["M9", 87.500, 279.500],
+  ["M9", 87.500, 283.500],
+  ["M9", 87.500, 287.500],
+  ["M9", 87.500, 291.500],
+  ["M9", 87.500, 295.500],
+  ["M9", 87.500, 329.500],
+  ["M9", 87.500, 333.500],
+  ["M9", 87.500, 337.500],
+  ["M9", 87.500, 341.500],
+  ["M9", 87.500, 345.500],
+  ["M9", 87.500, 379.500],
+  ["M9", 87.500, 383.500],
+  ["M9", 87.500, 387.500],
+  ["M9", 87.500, 391.500],
+  ["M9", 87.500, 395.500],
+  ["M9", 137.500, 29.500],
+  ["M9", 137.500, 33.500],
+  ["M9", 137.500, 37.500],
+  ["M9", 137.500, 41.500],
+  ["M9", 137.500, 45.500],
+  ["M9", 137.500, 79.500],
+  ["M9", 137.500, 83.500],
+  ["M9", 137.500, 87.500],
+  ["M9", 137.500, 91.500],
+  ["M9", 137.500, 95.500],
+  ["M9", 137.500, 129.500],
+  ["M9", 137.500, 133.500],
+  ["M9", 137.500, 137.500],
+  ["M9", 137.500, 141.500],
+  ["M9", 137.500, 145.500],
+  ["M9", 187.500, 29.500],
+  ["M9", 187.500, 33.500],
+  ["M9", 187.500, 37.500],
+  ["M9", 187.500, 41.500],
+  ["M9", 187.500, 45.500],
+  ["M9", 187.500, 79.500],
+  ["M9", 187.500, 83.500],
+  ["M9", 187.500, 87.500],
+  ["M9", 187.500, 91.500],
+  ["M9", 187.500, 95.500],
+  ["M9", 187.500, 129.500],
+  ["M9", 187.500, 133.500],
+  ["M9", 187.500, 137.500],
+  ["M9", 187.500, 141.500],
+  ["M9", 187.500, 145.500],
+  ["M9", 237.500, 29.500],
+  ["M9", 237.500, 33.500],
+  ["M9", 237.500, 37.500],
+  ["M9", 237.500, 41.500],
+  ["M9", 237.500, 45.500],
+  ["M9", 237.500, 79.500],
+  ["M9", 237.500, 83.500],
+  ["M9", 237.500, 87.500],
+  ["M9", 237.500, 91.500],
+  ["M9", 237.500, 95.500],
+  ["M9", 237.500, 129.500],
+  ["M9", 237.500, 133.500],
+  ["M9", 237.500, 137.500],
+  ["M9", 237.500, 141.500],
+  ["M9", 237.500, 145.500],
+  ["M9", 287.500, 29.500],
+  ["M9", 287.500, 33.500],
+  ["M9", 287.500, 37.500],
+  ["M9", 287.500, 41.500],
+  ["M9", 287.500, 45.500],
+  ["M9", 287.500, 79.500],
+  ["M9", 287.500, 83.500],
+  ["M9", 287.500, 87.500],
+  ["M9", 287.500, 91.500],
+  ["M9", 287.500, 95.500],
+  ["M9", 287.500, 129.500],
+  ["M9", 287.500, 133.500],
+  ["M9", 287.500, 137.500],
+  ["M9", 287.500, 141.500],
+  ["M9", 287.500, 145.500],
+  ["M9", 337.500, 29.500],
+  ["M9", 337.500, 33.500],
+  ["M9", 337.500, 37.500],
+  ["M9", 337.500, 41.500],
+  ["M9", 337.500, 45.500],
+  ["M9", 337.500, 79.500],
+  ["M9", 337.500, 83.500],
+  ["M9", 337.500, 87.500],
+  ["M9", 337.500, 91.500],
+  ["M9", 337.500, 95.500],
+  ["M9", 337.500, 129.500],
+  ["M9", 337.500, 133.500],
+  ["M9", 337.500, 137.500],
+  ["M9", 337.500, 141.500],
+  ["M9", 337.500, 145.500]
+]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 # the kit's models OR the write data or have the wrong ports

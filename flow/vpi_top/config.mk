@@ -21,8 +21,23 @@ PARTITION_VIEWS ?= $(REPO_DIR)/build
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(PARTITION_VIEWS)/vpi_partition_north/vpi_partition_north.lef \
                          $(PARTITION_VIEWS)/vpi_partition_east/vpi_partition_east.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
-                         $(wildcard $(PARTITION_VIEWS)/vpi_partition_*/vpi_partition_*_slow.lib)
+# Timing-driven global placement stops with an internal error of the
+# placer when the partitions' timing views are loaded, so the placement stages are
+# run with PARTITION_TIMING empty and time the top's own paths alone.
+PARTITION_TIMING ?= $(PARTITION_VIEWS)
+REGFILE_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(REGFILE_LIB) \
+                         $(wildcard $(PARTITION_TIMING)/vpi_partition_*/vpi_partition_*_slow.lib)
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/vpi_partition_north/final.gds \
+                         $(PARTITION_VIEWS)/vpi_partition_east/final.gds
+
+# Each corner reads the partitions' view of that corner. The buffer macros
+# have a typical view only, which serves both lists.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIB) \
+                        $(wildcard $(PARTITION_TIMING)/vpi_partition_*/vpi_partition_*_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIB) \
+                        $(wildcard $(PARTITION_TIMING)/vpi_partition_*/vpi_partition_*_fast.lib)
 
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
@@ -50,6 +65,30 @@ export TAPCELL_TCL         = $(LEVEL_DIR)/taps.tcl
 export PDN_TCL             = $(LEVEL_DIR)/grid.tcl
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/band.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in the hook after the tree, once the port budgets have
+# been read against it. The buffer macros' inputs need hold at both corners,
+# and the router's estimates differed from extraction by a few ps in the
+# partitions, hence the margins.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_prepare.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/clock_finish.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -57,6 +96,9 @@ export MIN_ROUTING_LAYER        = M2
 export MAX_ROUTING_LAYER        = M7
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export FASTROUTE_TCL            = $(LEVEL_DIR)/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_RESERVE    ?= 0.10
+export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -74,11 +116,9 @@ export BUMP_PAD_UM         = 16.0
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
-# Placement
+# Finishing
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.45
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
-export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/band.tcl
+# The buffer macros have no layout in the kit. The partitions' GDS is
+# merged in from their own builds.
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,18 +1,27 @@
 # ============================================================================
-# rules.mk: synthesis, floorplan and placement of vpi_top
+# rules.mk: synthesis and layout of vpi_top
 # ============================================================================
 
 TOP_DIR         := $(BUILD)/vpi_top
 TOP_SDC         ?= constraints/vpi_top_func.sdc
 PARTITION_VIEWS ?= $(BUILD)
 TOP_ABSTRACTS   := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
-TOP_HOOKS       := $(sort $(wildcard flow/vpi_top/*.tcl)) flow/vpi_top/config.mk
+TOP_HOOKS       := $(addprefix flow/vpi_top/,config.mk plan.tcl outline.tcl pins.tcl macros.tcl \
+                     taps.tcl grid.tcl band.tcl routing.tcl)
+TOP_GDS         := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final.gds)
+TOP_VIEWS       := $(foreach level,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(level)/$(level),_slow.lib _fast.lib))
 TOP_RESULTS     := $(call results,vpi_top)
 TOP_STAMPS      := $(call stamps,vpi_top)
 
 orfs_top = $(ORFS) DESIGN_CONFIG=$(abspath flow/vpi_top/config.mk) \
   WORK_HOME=$(abspath $(TOP_DIR)/orfs) FLOW_VARIANT=base \
-  SDC_FILE=$(abspath $(TOP_SDC)) PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
+  SDC_FILE=$(abspath $(TOP_SDC)) TOP_SDC_FILE=$(abspath $(TOP_SDC)) \
+  PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS)) \
+  CTS_ARGS="$(TOP_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(TOP_ROUTE_HOOK)
+
+# Global placement crashes with the partitions' timing views loaded, so the
+# stages up to detailed placement run without them.
+orfs_top_place = $(orfs_top) PARTITION_TIMING=
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -45,13 +54,14 @@ synth-vpi_top: $(TOP_STAMPS)/synth.done
 # ----------------------------------------------------------------------------
 
 # A stage is redone when the stage before it, a hook or the settings change.
-# $(1) stage, $(2) stage before, $(3) files read, $(4) flow targets
+# $(1) stage, $(2) stage before, $(3) files read, $(4) flow targets,
+# $(5) flow command
 define top_stage
 $(TOP_STAMPS)/$(1).sum: $(TOP_STAMPS)/$(2).done FORCE
 	@$$(call update_stamp,$$@,$(3) $(TOP_HOOKS))
 
 $(TOP_STAMPS)/$(1).done: $(TOP_STAMPS)/$(1).sum
-	$$(orfs_top) $(4)
+	$$($(or $(5),orfs_top_place)) $(4)
 	@touch $$@
 endef
 
@@ -79,19 +89,39 @@ $(eval $(call top_stage,3_5_place_dp,3_4_place_resized,\
   $(TOP_RESULTS)/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+$(eval $(call top_stage,4_1_cts,3_5_place_dp,\
+  $(addprefix $(TOP_RESULTS)/,3_place.odb 3_place.sdc) $(TOP_VIEWS) tools/top.mk \
+  $(addprefix flow/vpi_top/,clock_prepare.tcl clock_finish.tcl),do-4_1_cts do-4_cts,orfs_top))
+$(eval $(call top_stage,5_1_grt,4_1_cts,\
+  $(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc) flow/vpi_top/route_layers.tcl \
+  flow/vpi_top/route_repair.tcl,do-5_1_grt,orfs_top))
+$(eval $(call top_stage,5_2_route,5_1_grt,\
+  $(TOP_RESULTS)/5_1_grt.odb tools/top.mk $(TOP_ROUTE_HOOK),do-5_2_route,orfs_top))
+$(eval $(call top_stage,5_3_fillcell,5_2_route,\
+  $(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,orfs_top))
+$(eval $(call top_stage,6_report,5_3_fillcell,\
+  $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc) flow/vpi_top/layer_rc.tcl,\
+  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,orfs_top))
+$(eval $(call top_stage,6_gds,6_report,\
+  $(TOP_RESULTS)/6_final.def $(TOP_GDS),do-gds,orfs_top))
+
+# ----------------------------------------------------------------------------
 # Products
 # ----------------------------------------------------------------------------
 
 $(TOP_DIR)/floorplan.def: $(TOP_STAMPS)/2_4_floorplan_pdn.done flow/common/export.tcl
-	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  RUN_LOG_NAME_STEM=export_floorplan EXPORT_ODB=2_floorplan.odb EXPORT_DEF=$(abspath $@)
 
 $(TOP_DIR)/place.def: $(TOP_STAMPS)/3_5_place_dp.done flow/common/export.tcl
-	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  RUN_LOG_NAME_STEM=export_place EXPORT_ODB=3_place.odb EXPORT_DEF=$(abspath $@)
 
 $(TOP_DIR)/place_timing.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/common/report_place.tcl
-	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
+	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
 	  RUN_LOG_NAME_STEM=report_place REPORT_FILE=$(abspath $@)
 	cat $@
 
@@ -101,7 +131,7 @@ $(TOP_DIR)/place_timing.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/common/report_
 # check. The report is no target, so that it stays for reading when the
 # check fails.
 $(TOP_STAMPS)/report_floorplan.done: $(TOP_STAMPS)/3_5_place_dp.done flow/vpi_top/report.tcl
-	$(orfs_top) run RUN_SCRIPT=$(abspath flow/vpi_top/report.tcl) \
+	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/vpi_top/report.tcl) \
 	  RUN_LOG_NAME_STEM=report_floorplan REPORT_FILE=$(abspath $(TOP_DIR)/place_floorplan.txt) \
 	  CONGESTION_FILE=$(abspath $(TOP_DIR)/congestion.rpt) BUMP_FILE=$(abspath $(TOP_DIR)/bumps.toml) \
 	  || { cat $(TOP_DIR)/place_floorplan.txt; exit 1; }
@@ -113,7 +143,37 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.def flow/vpi_top/picture.tcl
 	  openroad -no_init -no_splash -exit flow/vpi_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
 
-.PHONY: floorplan-vpi_top place-vpi_top
+$(TOP_DIR)/final.def: $(TOP_STAMPS)/6_report.done
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_DIR)/final.odb: $(TOP_STAMPS)/6_report.done
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP_DIR)/final.v: $(TOP_STAMPS)/6_report.done
+	cp $(TOP_RESULTS)/6_final.v $@
+
+$(TOP_DIR)/final.gds: $(TOP_STAMPS)/6_gds.done
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+$(TOP_DIR)/final_timing_%.txt: $(TOP_STAMPS)/6_report.done constraints/vpi_top_%.sdc \
+                               flow/common/report_final.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) \
+	  RUN_LOG_NAME_STEM=report_final_$* REPORT_MODE=$* \
+	  REPORT_SDC=$(abspath constraints/vpi_top_$*.sdc) REPORT_FILE=$(abspath $@)
+
+$(TOP_DIR)/final_timing.txt: $(foreach mode,$(MODES),$(TOP_DIR)/final_timing_$(mode).txt)
+	cat $^ > $@
+	cat $@
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/vpi_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL_DEF=$< LEVEL_PNG=$@ PARTITION_LEFS="$(abspath $(TOP_ABSTRACTS))" \
+	  openroad -no_init -no_splash -exit flow/vpi_top/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final_picture.log; exit 1; }
+
+.PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
 place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
   $(TOP_STAMPS)/report_floorplan.done $(TOP_DIR)/place.png
+cts-vpi_top: $(TOP_STAMPS)/4_1_cts.done
+route-vpi_top: $(TOP_STAMPS)/5_3_fillcell.done
+final-vpi_top: $(addprefix $(TOP_DIR)/,final.def final.odb final.v final.gds final_timing.txt final.png)
