@@ -197,7 +197,7 @@ place-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def $(BUILD)/$(1)/pl
 cts-$(1): $(call stamps,$(1))/4_1_cts.done
 route-$(1): $(call stamps,$(1))/5_3_fillcell.done
 final-$(1): $(addprefix $(BUILD)/$(1)/,final.def final.odb final.v final.gds final_timing.txt final.png)
-views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _fast.lib)
+views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 
@@ -254,7 +254,7 @@ $(HANDOFF)/$(1)/.done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(
 	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $$(@D)/$(1).spef
 	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc constraints/$(2)_capture.sdc $$(@D)/
 	if [ -f $(BUILD)/$(1)/$(1).lef ]; then cp $(BUILD)/$(1)/$(1).lef $$(@D)/; fi
-	if [ -f $(BUILD)/$(1)/$(1)_slow.lib ]; then cp $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $$(@D)/; fi
+	if [ -f $(BUILD)/$(1)/$(1)_slow.lib ]; then cp $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $$(@D)/; fi
 	touch $$@
 endef
 

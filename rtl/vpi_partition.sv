@@ -253,9 +253,11 @@ module vpi_partition (
     );
   end
 
-  assign fabric_in0_valid = fabric_valid[0];
+  // Scan shift loads arbitrary data into the port registers, so the fabric
+  // handshakes are held low in test mode to keep the fabric from taking it
+  assign fabric_in0_valid = fabric_valid[0] && !test_mode;
   assign fabric_in0_data  = fabric_data[0];
-  assign fabric_in1_valid = fabric_valid[1];
+  assign fabric_in1_valid = fabric_valid[1] && !test_mode;
   assign fabric_in1_data  = fabric_data[1];
   assign fabric_ready     = {fabric_in1_ready, fabric_in0_ready};
 

@@ -356,7 +356,7 @@ module vpi_top
   // No request may complete once rst_reg_n is asserted, and the synchronized
   // reset reaches the register port several clk_reg edges later. The reset
   // pin therefore gates reg_ack directly.
-  assign reg_ack = register_ack && rst_reg_n;
+  assign reg_ack = register_ack && rst_reg_n && !test_mode;
 
   vpi_cmd_crossing u_cmd_crossing (
     .scan_enable (scan_enable),
@@ -532,11 +532,11 @@ module vpi_top
   // reset is asserted, several clk_core edges before the synchronized reset
   // reaches the engine. The reset pin therefore gates the valids and the
   // readies directly, which also holds them low while clk_core is stopped.
-  assign axi_arvalid = memory_arvalid && rst_core_n;
-  assign axi_awvalid = memory_awvalid && rst_core_n;
-  assign axi_wvalid  = memory_wvalid && rst_core_n;
-  assign axi_rready  = memory_rready && rst_core_n;
-  assign axi_bready  = memory_bready && rst_core_n;
+  assign axi_arvalid = memory_arvalid && rst_core_n && !test_mode;
+  assign axi_awvalid = memory_awvalid && rst_core_n && !test_mode;
+  assign axi_wvalid  = memory_wvalid && rst_core_n && !test_mode;
+  assign axi_rready  = memory_rready && rst_core_n && !test_mode;
+  assign axi_bready  = memory_bready && rst_core_n && !test_mode;
 
   // ==========================================================================
   // Drain receivers, recurrence engine and crossbar
