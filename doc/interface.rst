@@ -21,8 +21,10 @@ All transfers on valid/ready ports complete on a rising clock edge at which
 both valid and ready are high.  Every output is driven by a flip-flop,
 except axi_arvalid, axi_awvalid, axi_wvalid, axi_rready and axi_bready, which
 are also gated by the rst_core_n pin, and reg_ack, which is also gated by the
-rst_reg_n pin, so that each falls as soon as its reset is asserted.  A data
-output is defined only while its valid is high.
+rst_reg_n pin, so that each falls as soon as its reset is asserted.  While
+test_mode is 1, fabric_in{k}_valid, the AXI4 valids and readies and reg_ack
+are held low, because scan shift loads arbitrary data into the registers
+behind them.  A data output is defined only while its valid is high.
 
 2. Top-level ports
 ==================
