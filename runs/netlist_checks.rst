@@ -19,17 +19,24 @@ are simulated from X, without delays, with the kit's cell models (the RVT
 models renamed for the LVT and SLVT cells) and the project's model of the
 scratchpad macro.
 
-The targets and their results are listed in the table below.
+The targets and their results are listed in the table below.  The first
+run showed axi_wlast unknown after reset in the top's RTL, since the W
+queue's entries hold no reset; WLAST is now qualified by WVALID.  The second
+run, on the routed partitions of commit da374d9 (``make -k netlist-scan
+netlist-bist netlist-known``, two threads each), passed every target.
 
 =================================  ===========================  ===========================
 Target                             vpi_partition_north          vpi_partition_east
 =================================  ===========================  ===========================
-netlist-scan-LEVEL                 pass                         pass
+netlist-scan-LEVEL                 pass, 8 chains               pass, 8 chains
 netlist-bist-LEVEL                 pass, 1,033 cycles           pass, 1,033 cycles
 netlist-known-LEVEL                pass, 619 cycles             pass, 619 cycles
-netlist-known-vpi_top (RTL)        FAIL, axi_wlast unknown      (top level)
-netlist-slvt                       1.9%                         2.4%, vpi_top FAIL
+netlist-known-vpi_top (RTL)        pass, 893 cycles             (top level)
+netlist-slvt                       1.2% of 42,294 cells         1.8% of 41,651 cells
 =================================  ===========================  ===========================
+
+The top has no final netlist, so its SLVT share, its shift and the BIST of
+its six macros on a netlist are not run.
 
 2. Scan shift and capture
 =========================
