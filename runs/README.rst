@@ -32,10 +32,12 @@ north route 3           sign-off    +31.5     0        +9.9     1         0     
 east route 2            sign-off    +32.3     0        +5.9     0         0      7,941     ``vpi_partition_east_route_1.rst``
 north route 4           partial     +27.6     0        +10.7    1         0      n/a       this table, section 2
 east route 3            route       +28.5     0        +10.2    0         0      n/a       this table, section 2
+north route 5           sign-off    +28.7     0        +10.9    1         0      6,951     this table, section 2
+east route 4            sign-off    +45.2     0        +10.3    0         0      6,924     this table, section 2
 top place 2             place       -260.4    -3,650   n/a      124       n/a    7,808     ``vpi_top_route_1.rst``
 top route 1             global      -215.7    -4,620   -119.0   9,597     n/a    n/a       ``vpi_top_route_1.rst``
                         route
-top route trial         detailed    n/a       n/a      n/a      4,984     15,064 n/a       ``vpi_top_route_1.rst``
+top route trial         detailed    n/a       n/a      n/a      4,984     15064  n/a       ``vpi_top_route_1.rst``
                         route
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
@@ -61,3 +63,12 @@ tree (setup at SS and hold at FF, functional mode) and the overflow in
 tracks of its last global route. The trial held hold repair back and
 forced the detailed route, so its figures show the layout only.
 
+North route 5 and east route 4 were built at commit da374d9, with the
+fabric, AXI4 and register handshakes held low in test mode. Both whole
+sign-off runs (``signoff run signoff/vpi_partition_L.toml --record -j 4``,
+run side by side, 28 and 29 minutes) ended SIGNOFF PASS with 27 checks
+passed. Their figures are in ``runs/signoff.csv``. The run before them
+failed only gatesim, on two RTL faults that the gate-level shift run
+showed: the top's RTL checks fired on the arbitrary data that a netlist
+partition shifts onto its outputs, and a partition's fabric valid rose in
+test mode.

@@ -5,33 +5,33 @@ vpi_partition_east,bench_shift_window_end_ns,2091
 vpi_partition_east,bench_shift_window_start_ns,91
 vpi_partition_east,bench_workload_window_end_ns,1148.6
 vpi_partition_east,bench_workload_window_start_ns,465.8
-vpi_partition_east,cell_area_um2,6980.47
+vpi_partition_east,cell_area_um2,6924.04
 vpi_partition_east,core_area_um2,13730.9
 vpi_partition_east,die_area_um2,14241.7
 vpi_partition_east,excepted_endpoints,0
 vpi_partition_east,exceptions,9
-vpi_partition_east,hold_slack_ns,0.010533
+vpi_partition_east,hold_slack_ns,0.010334
 vpi_partition_east,period_ns,0.889
-vpi_partition_east,power_mw,11.5307
-vpi_partition_east,setup_slack_ns,0.043181
-vpi_partition_east,synth_cells,24574
-vpi_partition_east,timed_endpoints,66738
-vpi_partition_east,wire_length_um,331018
+vpi_partition_east,power_mw,11.5577
+vpi_partition_east,setup_slack_ns,0.045212
+vpi_partition_east,synth_cells,24685
+vpi_partition_east,timed_endpoints,66734
+vpi_partition_east,wire_length_um,333737
 vpi_partition_north,bench_fabric_bits_per_cycle,512
 vpi_partition_north,bench_recurrence_round_trip_cycles,7
 vpi_partition_north,bench_shift_window_end_ns,2091
 vpi_partition_north,bench_shift_window_start_ns,91
 vpi_partition_north,bench_workload_window_end_ns,1148.6
 vpi_partition_north,bench_workload_window_start_ns,465.8
-vpi_partition_north,cell_area_um2,6968.96
+vpi_partition_north,cell_area_um2,6951.25
 vpi_partition_north,core_area_um2,13730.9
 vpi_partition_north,die_area_um2,14241.7
 vpi_partition_north,excepted_endpoints,0
 vpi_partition_north,exceptions,9
-vpi_partition_north,hold_slack_ns,0.010865
+vpi_partition_north,hold_slack_ns,0.010939
 vpi_partition_north,period_ns,0.889
-vpi_partition_north,power_mw,11.6311
-vpi_partition_north,setup_slack_ns,0.040782
-vpi_partition_north,synth_cells,24574
-vpi_partition_north,timed_endpoints,66738
-vpi_partition_north,wire_length_um,343396
+vpi_partition_north,power_mw,11.6083
+vpi_partition_north,setup_slack_ns,0.028733
+vpi_partition_north,synth_cells,24685
+vpi_partition_north,timed_endpoints,66734
+vpi_partition_north,wire_length_um,349107

@@ -18,27 +18,28 @@ abstracts and the top's logic and six macros at the bend.
 ## Targets and results
 
 The figures below come from commit `da374d9` (RTL frozen there, see below): the
-partitions' whole sign-off runs of that commit where they are marked "sign-off",
-and otherwise the run named in the table of runs (`runs/README.rst`). Setup is
+partitions' whole sign-off runs of that commit, both SIGNOFF PASS, where they are
+marked "sign-off", and otherwise the run named in the table of runs
+(`runs/README.rst`). Setup is
 timed at SS with maximum RC, hold at FF with minimum RC, with 5% OCV and 25 ps
 (setup) and 8 ps (hold) of uncertainty. Figures that rest on the macros'
 typical-only views are estimates.
 
 | Target | Specification | Partition (north / east) | Top |
 |---|---|---|---|
-| Core clock at SS | 889 ps | met, setup slack +40.8 / +32.3 ps (sign-off, earlier RTL of d295b11); routed report +27.0 / +32.2 ps | not met: -215.7 ps after the clock tree, not routed |
-| Hold, all modes, SS and FF | no negative slack | +10.9 / +5.9 ps (sign-off); routed report +10.4 / +6.7 ps | -119.0 ps after the clock tree |
+| Core clock at SS | 889 ps | met, setup slack +28.7 / +45.2 ps (sign-off) | not met: -215.7 ps after the clock tree, not routed |
+| Hold, all modes, SS and FF | no negative slack | +10.9 / +10.3 ps (sign-off) | -119.0 ps after the clock tree |
 | Shift and capture modes | setup and hold met | met in both (sign-off) | not timed |
 | Port budgets (fabric 355 ps, AXI4 490 ps, register 1.8 ns, scan 2.25 ns) | at the top's pins | partition budgets met (fabric 400 ps, bend ports 500 ps) | not routed |
 | SLVT share | at most 32% | 1.2% / 1.8% of the final netlists | no final netlist |
-| Static IR drop | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | 0.16% / 0.23% at the workload's power (functional workload) | not run |
+| Static IR drop | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | 0.13% / 0.30% at the workload's power (functional workload, sign-off) | not run |
 | Shift IR workload | same | not run | not run |
 | Shift arrival windows of adjacent groups | at least 0.9 ns apart | n/a | not run |
 | Fabric throughput | at least 512 bits per cycle | 512 (bench workload run) | same bench |
 | Recurrence round trip | at most 10 cycles | 7 cycles (bench) | same bench |
 | Partition utilization at start | 54% | 54% of the synthesized area sets the outline | n/a |
 | Channels between partitions | at most 12 um | n/a | 10.8 to 11.9 um |
-| Cells | about 120,000 placed | 24,574 synthesized, 42,373 placed (north) | 44,655 synthesized, 53,185 placed |
+| Cells | about 120,000 placed | 24,685 synthesized, 42,294 / 41,651 placed | 44,655 synthesized, 53,185 placed |
 | Netlist shift through every chain | passes | 8 chains of 1,320 or 1,321 flops pass | top chains not stitched |
 | Memory BIST on every macro | passes on netlists | both banks pass | six top macros not run on a netlist |
 
@@ -53,7 +54,7 @@ Closed:
   clock muxes and synchronizers behind wrappers, and own models of both macros in
   `models/`. `PORT_FIFO_DEPTH` is 2, the depth in 2 to 6 that brings the block
   nearest 120,000 cells (27,398 synthesized cells per partition at depth 4,
-  24,574 at depth 2).
+  24,685 at depth 2).
 - The self-checking testbench (`tb/`): all twelve runs pass, line coverage 99.5% and
   branch coverage 99.1%, mutants over the bars on both partitions.
 - The Python reference model and its cases (`model/`, `tests/cases/`), and two Murphi
@@ -81,7 +82,9 @@ Open (each stands in `signoff/pending` with its figure and reason):
   one 8-entry block (about 0.11 beats per cycle at 60 cycles of L2 latency); the
   response-buffer Murphi model checks a reduced share-cap formula.
 
-The design is not signed off: no level has reached SIGNOFF PASS at this commit.
+Both partition variants give SIGNOFF PASS at commit `da374d9` (27 checks passed,
+the rest not applicable). The design is not signed off, because the top has no
+routed layout and no whole sign-off run.
 
 ## Building and testing
 
