@@ -51,6 +51,134 @@ proc register_leaf_nets {start_net} {
 }
 
 # ----------------------------------------------------------------------------
+# Partition core clock trunk
+# ----------------------------------------------------------------------------
+
+# The four clk_core pins get a tree of their own from the port buffer,
+# balanced among themselves and without the partitions' insertion delay.
+set port_buffer [$block findInst [dict get $::port_buffers clk_core]]
+set core_net [[$port_buffer findITerm Y] getNet]
+set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] \
+                  partition_clock_root]
+set trunk_net [odb::dbNet_create $block partition_clock]
+$trunk_net setSigType CLOCK
+[$trunk_root findITerm A] connect $core_net
+[$trunk_root findITerm Y] connect $trunk_net
+lassign [$port_buffer getLocation] x y
+$trunk_root setLocation [expr {$x + 2 * $dbu}] $y
+$trunk_root setPlacementStatus PLACED
+foreach entry $::partition_clock_pins {
+  lassign $entry inst_name pin_name
+  if {$pin_name eq "clk_core"} {
+    [[$block findInst $inst_name] findITerm clk_core] connect $trunk_net
+  }
+}
+detailed_placement
+clock_tree_synthesis -clk_nets partition_clock -no_insertion_delay -max_skew 10 \
+  -no_gate_clones -apply_ndr none
+set_dont_touch [get_cells partition_clock_root]
+
+# ----------------------------------------------------------------------------
+# Partition shift clock trunks
+# ----------------------------------------------------------------------------
+
+# Capture pulses every phase at once, so each partition's clk_shift pin must
+# see the same delay as its clk_core pin. Its trunk copies the cells and
+# places of the core trunk's branch, starting at the phase gate.
+foreach partition {0 1 2 3} {
+  set inst [$block findInst u_partition$partition]
+  set net [[$inst findITerm clk_core] getNet]
+  set stages {}
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] eq "partition_clock_root"} {
+      break
+    }
+    lassign [$driver getLocation] x y
+    set stages [linsert $stages 0 [list [[$driver getMaster] getName] $x $y]]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  set source [lindex $::shift_nets $partition]
+  lassign [[[$source getFirstOutput] getInst] getLocation] x y
+  set stages [linsert $stages 0 [list BUFx16f_ASAP7_75t_R [expr {$x + $dbu}] $y]]
+
+  set current $source
+  set index 0
+  foreach stage $stages {
+    lassign $stage master_name x y
+    set name shift_trunk_${partition}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set stage_net [odb::dbNet_create $block $name]
+    $stage_net setSigType CLOCK
+    [$buffer findITerm A] connect $current
+    [$buffer findITerm Y] connect $stage_net
+    $buffer setLocation $x [expr {$y + $dbu}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+    set current $stage_net
+    incr index
+  }
+  [$inst findITerm clk_shift] connect $current
+  utl::info FLW 983 "u_partition$partition/clk_shift trunk of $index cells."
+}
+
+# ----------------------------------------------------------------------------
+# Delays ahead of the group muxes
+# ----------------------------------------------------------------------------
+
+# The partitions' registers sit behind their own insertion delay (about 400
+# ps at SS and 215 at FF) and the trunk, so the top's registers need the same
+# delay ahead of their tree, at both corners. It is put on the core clock
+# ahead of every group mux, where it is common to all the top's registers,
+# and on each shift phase ahead of its group mux for capture. The SLVT
+# buffers scale less from SS to FF than the RVT ones, and the mix of the two
+# sets the ratio.
+set slvt_count $::env(CLOCK_DELAY_SLVT)
+set rvt_count  $::env(CLOCK_DELAY_RVT)
+proc delay_ahead {net skip name} {
+  upvar slvt_count slvt_count rvt_count rvt_count
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $skip} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set buffers {}
+  for {set index 0} {$index < $slvt_count + $rvt_count} {incr index} {
+    set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
+    set location [list [expr {double($x) / $dbu + 1.0 + 0.5 * $index}] [expr {double($y) / $dbu - 1.0}]]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
+                  -buffer_name $name -net_name $name]
+    lappend buffers $buffer
+    set loads [list "[get_full_name $buffer]/A"]
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+  utl::info FLW 984 "[llength $buffers] delay buffers ahead of the loads of [$net getName]."
+}
+
+foreach mux $::group_muxes {
+  unset_dont_touch [get_cells $mux]
+}
+delay_ahead $core_net {partition_clock_root} core_delay
+foreach group {0 1 2 3} {
+  delay_ahead [lindex $::shift_nets $group] [list shift_trunk_${group}_0] shift_delay_$group
+}
+foreach mux $::group_muxes {
+  set_dont_touch [get_cells $mux]
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Buffer macros beside the nearest leaf
 # ----------------------------------------------------------------------------
 
@@ -127,6 +255,34 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Port buffer bands
+# ----------------------------------------------------------------------------
+
+# The band rows hold the port buffers and their taps, with no room for the
+# hold buffers that repair would add on the fabric paths. Placed elsewhere,
+# those drew every fabric wire along the band and overflowed it. The band
+# buffers and their nets are kept as they are, so a fabric path that misses
+# hold stays in the report.
+set band_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *_band* [$inst getName]]} {
+    continue
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend band_nets [$net getName]
+    }
+  }
+}
+set band_nets [lsort -unique $band_nets]
+foreach net $band_nets {
+  set_dont_touch [get_nets $net]
+}
+utl::info FLW 985 "Kept [llength $band_nets] nets of the port buffer bands."
 
 # ----------------------------------------------------------------------------
 # Timing repair

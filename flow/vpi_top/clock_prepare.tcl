@@ -29,6 +29,7 @@ create_clock -name clk_test -period 1250 [get_ports clk_test]
 # buffer at its pin, kept through the tree so that the tree builder does not
 # take it for its own and remove it.
 set dbu [$block getDbUnitsPerMicron]
+set ::port_buffers [dict create]
 foreach port {clk_core clk_reg clk_test} {
   set box [[$block findBTerm $port] getBBox]
   set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
@@ -36,6 +37,7 @@ foreach port {clk_core clk_reg clk_test} {
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] \
                 -location $location -buffer_name ${port}_port -net_name ${port}_buffered]
   set_dont_touch $buffer
+  dict set ::port_buffers $port [get_full_name $buffer]
   utl::info FLW 970 "Clock port $port buffered by [get_full_name $buffer]."
 }
 
@@ -69,4 +71,79 @@ foreach inst [$block getInsts] {
 }
 if {[llength $::macro_clock_pins] != 6} {
   utl::error FLW 974 "Expected six buffer macros, found [llength $::macro_clock_pins]."
+}
+
+# ----------------------------------------------------------------------------
+# Group clock muxes
+# ----------------------------------------------------------------------------
+
+# Each phase group's registers sit behind a mux that takes the core clock,
+# or the register clock, and the group's shift phase. The muxes are found
+# by the two clocks that they read, and kept, so that the delays that match
+# the partitions' insertion can be put behind them after the tree.
+set ::shift_nets {}
+foreach group {0 1 2 3} {
+  set gate [$block findInst "u_phase_gen.gen_phase\\\[$group\\\].u_gate.u_icg"]
+  if {$gate eq "NULL"} {
+    utl::error FLW 975 "No phase gate for shift phase $group."
+  }
+  lappend ::shift_nets [[$gate findITerm GCLK] getNet]
+}
+
+proc cells_reading {net_a net_b} {
+  set cells {}
+  foreach iterm [$net_a getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] eq $net_b} {
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set core_net [[[$block findInst [dict get $::port_buffers clk_core]] findITerm Y] getNet]
+set reg_net  [[[$block findInst [dict get $::port_buffers clk_reg]] findITerm Y] getNet]
+set ::group_muxes {}
+foreach group {0 1 2 3} {
+  set cells [cells_reading [lindex $::shift_nets $group] $core_net]
+  if {[llength $cells] != 1} {
+    utl::error FLW 976 "Expected one clock mux for group $group, found [llength $cells]."
+  }
+  lappend ::group_muxes [lindex $cells 0]
+}
+set cells [cells_reading [lindex $::shift_nets 3] $reg_net]
+if {[llength $cells] != 1} {
+  utl::error FLW 977 "Expected one clock mux for the register port, found [llength $cells]."
+}
+lappend ::group_muxes [lindex $cells 0]
+foreach mux $::group_muxes {
+  set_dont_touch [get_cells $mux]
+}
+utl::info FLW 978 "Group clock muxes: $::group_muxes."
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The partitions' clock pins leave their nets here. After the tree they get
+# trunks of their own, so that the tree builder does not stretch the top's
+# tree to the partitions' insertion delay at one corner only.
+set ::partition_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match vpi_partition_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin_name {clk_core clk_shift} {
+    set pin [$inst findITerm $pin_name]
+    if {[$pin getNet] eq "NULL"} {
+      utl::error FLW 979 "[$inst getName]/$pin_name has no net."
+    }
+    lappend ::partition_clock_pins [list [$inst getName] $pin_name]
+    $pin disconnect
+  }
 }

@@ -85,7 +85,12 @@ export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/band.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock_finish.tcl
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 2
+
+# Buffers behind each group clock mux that match the partitions' insertion
+# delay at SS and FF (clock_finish.tcl)
+export CLOCK_DELAY_SLVT = 7
+export CLOCK_DELAY_RVT  = 4
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------

@@ -49,6 +49,32 @@ create_blockage -soft -region [microns [list \
   $west_arm_width 0 [dict get $plan die_width] [dict get $plan repeater_band]]]
 
 # ----------------------------------------------------------------------------
+# West arm channel
+# ----------------------------------------------------------------------------
+
+# u_partition3's buses come over u_partition2 on M7 and drop into the
+# channel between the two. Logic placed there was drawn toward the pins and
+# left the drops no room, so the channel keeps only the port buffer band at
+# its fabric end, and the arm's receivers and repeaters stay at the bend.
+set channel_floor [expr {[lindex [dict get $plan origins u_partition2] 1] + [dict get $plan east_height]}]
+set channel_top [lindex [dict get $plan origins u_partition3] 1]
+set band_start [dict get $plan east_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $channel_floor || [$box yMax] > $channel_top || [$box xMin] >= $band_start} {
+    continue
+  }
+  if {[$box xMax] > $band_start} {
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set first [expr {$x + (($band_start - $x + [$site getWidth] - 1) / [$site getWidth]) * [$site getWidth]}]
+    odb::dbRow_create $block [$row getName]_band $site $first $y [$row getOrient] \
+      [$row getDirection] [expr {([$box xMax] - $first) / [$site getWidth]}] [$row getSpacing]
+  }
+  odb::dbRow_destroy $row
+}
+
+# ----------------------------------------------------------------------------
 # Row pieces without a strap
 # ----------------------------------------------------------------------------
 
