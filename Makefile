@@ -237,6 +237,7 @@ include tools/top.mk
 include flow/vpi_top/rules.mk
 
 include tools/netlist.mk
+include tools/flat.mk
 
 # ============================================================================
 # Hand-off views and sign-off

@@ -106,3 +106,11 @@ set_input_delay  {*}$test -max 560 $scan_inputs
 set_input_delay  {*}$test -min   0 $scan_inputs
 set_output_delay {*}$test -max 560 $scan_outputs
 set_output_delay {*}$test -min   0 $scan_outputs
+
+# As in functional mode, scan_enable is 0 during capture and the scan ports
+# are held still, so setup through them gets a second clk_test cycle while
+# hold stays on the launch edge.
+set_multicycle_path -setup 2 -from $scan_inputs
+set_multicycle_path -hold  1 -from $scan_inputs
+set_multicycle_path -setup 2 -to $scan_outputs
+set_multicycle_path -hold  1 -to $scan_outputs

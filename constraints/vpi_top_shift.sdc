@@ -9,22 +9,26 @@
 create_clock -name clk_test -period 1250 [get_ports clk_test]
 
 # Each phase gate is found from the partition shift port that it drives,
-# back through any tree buffers, because the gate's instance name depends
-# on how synthesis flattens the phase generator.
+# back through any tree buffers and inverter pairs, because the gate's
+# instance name depends on how synthesis flattens the phase generator.
 proc phase_gate_output {partition} {
     set pin [get_pins u_partition$partition/clk_shift]
+    set inversions 0
     for {set step 0} {$step < 64} {incr step} {
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         set cell   [get_cells -of_objects $driver]
-        if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R"} {
+        if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R" && $inversions % 2 == 0} {
             return $driver
         }
-        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        set lib_cell [get_lib_cells -of_objects $cell]
+        if {[get_property $lib_cell is_inverter]} {
+            incr inversions
+        } elseif {![get_property $lib_cell is_buffer]} {
             break
         }
         set pin [get_pins -of_objects $cell -filter "direction == input"]
     }
-    error "u_partition$partition/clk_shift is not driven by an ICGx1_ASAP7_75t_R through buffers"
+    error "u_partition$partition/clk_shift is not driven by an ICGx1_ASAP7_75t_R through buffers and inverter pairs"
 }
 
 # Each phase passes one clk_test pulse in four, phase p rising at p x 1250 ps
@@ -110,18 +114,35 @@ set_load 8 $scan_outputs
 
 source /opt/signoff/sdc.tcl
 
-# Chains 8p to 8p+7 run through partition p, and chains 32+2p and 33+2p
-# are the top's own chains on the same phase.
+# Chains 8p to 8p+7 run through partition p. The top's own chains are
+# stitched in phase order, and the three that cross to the next phase
+# group start and end on different phases. Each scan input is timed
+# against the phase of its chain's first flop and each scan output against
+# that of its last, as the top's chain report lists them.
+set top_chain_in  {32 0  33 0  34 0  35 1  36 1  37 2  38 2  39 2  40 2  41 3  42 3}
+set top_chain_out {32 0  33 0  34 1  35 1  36 2  37 2  38 2  39 2  40 3  41 3  42 3}
+
 foreach phase {0 1 2 3} {
-    set chains {}
+    set in_chains {}
+    set out_chains {}
     for {set chain [expr {8 * $phase}]} {$chain < 8 * $phase + 8} {incr chain} {
-        lappend chains $chain
+        lappend in_chains $chain
+        lappend out_chains $chain
     }
-    lappend chains [expr {32 + 2 * $phase}] [expr {33 + 2 * $phase}]
+    dict for {chain chain_phase} $top_chain_in {
+        if {$chain_phase == $phase} {
+            lappend in_chains $chain
+        }
+    }
+    dict for {chain chain_phase} $top_chain_out {
+        if {$chain_phase == $phase} {
+            lappend out_chains $chain
+        }
+    }
 
     set shift   [at_mean_arrival clk_shift$phase]
-    set inputs  [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
-    set outputs [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
+    set inputs  [get_ports [lmap chain $in_chains { string cat "scan_in\[$chain\]" }]]
+    set outputs [get_ports [lmap chain $out_chains { string cat "scan_out\[$chain\]" }]]
 
     set_input_delay  {*}$shift -max 2250 $inputs
     set_input_delay  {*}$shift -min    0 $inputs

@@ -15,7 +15,7 @@ package vpi_pkg;
   localparam int PARTITIONS        = 4;
   localparam int INPUT_PORTS       = 8;
   localparam int MEMORY_SLOTS      = 4;
-  localparam int TOP_CHAINS        = 8;
+  localparam int TOP_CHAINS        = 11;
   localparam int PARTITION_CHAINS  = 8;
 
   // Register-port descriptor kinds

@@ -13,9 +13,9 @@ module vpi_top
   input  logic         test_mode,
   input  logic         scan_enable,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0]  scan_in,
+  input  logic [PARTITIONS*PARTITION_CHAINS+TOP_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [39:0]  scan_out,
+  output logic [PARTITIONS*PARTITION_CHAINS+TOP_CHAINS-1:0] scan_out,
   output logic         fabric_in0_valid,
   input  logic         fabric_in0_ready,
   output logic [255:0] fabric_in0_data,
@@ -626,7 +626,7 @@ module vpi_top
 
   // Top chains are stitched after synthesis, so their outputs are tied low
   // here and their inputs are not read.
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[PARTITIONS*PARTITION_CHAINS+:TOP_CHAINS] = '0;
 
   vpi_partition_north u_partition0 (
     .clk_core          (clk_core),

@@ -29,6 +29,10 @@ def is_inverter(cell):
     return "INV" in cell
 
 
+def is_lockup(cell):
+    return cell.startswith("DHL") or cell.startswith("DLL")
+
+
 def read_netlist(path):
     text = Path(path).read_text()
     body = text[text.index(";") + 1:]
@@ -41,7 +45,7 @@ def read_netlist(path):
         connections = dict(PIN.findall(pins))
         cells[name] = (cell, connections)
         for pin, net in connections.items():
-            if pin in ("A", "SI"):
+            if pin in ("A", "SI") or (pin == "D" and is_lockup(cell)):
                 loads.setdefault(net, []).append((name, pin))
     if not cells:
         raise Unreadable(f"{path}: no cell instances found")
@@ -49,7 +53,7 @@ def read_netlist(path):
 
 
 def next_link(net, out_port, cells, loads):
-    """Follow buffers and inverters from net to the next SI pin or the port."""
+    """Follow buffers, inverters and lockup latches from net to the next SI pin or the port."""
     frontier = [(net, 0)]
     for _ in range(MAX_HOPS):
         following = []
@@ -62,6 +66,8 @@ def next_link(net, out_port, cells, loads):
                     return ("flop", name, inversions)
                 if pin == "A" and (is_buffer(cell) or is_inverter(cell)):
                     following.append((connections.get("Y"), inversions + is_inverter(cell)))
+                if pin == "D" and is_lockup(cell):
+                    following.append((connections.get("Q"), inversions))
         frontier = [item for item in following if item[0]]
     return ("open", None, 0)
 
@@ -104,6 +110,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--first-chain", type=int, default=0, help="port index of the first chain")
     parser.add_argument("--instance", default="dut")
     parser.add_argument("--probes", required=True)
     parser.add_argument("--order", required=True)
@@ -116,12 +123,13 @@ def main():
         parities = []
         order = []
         for chain in range(args.chains):
-            flops, inversions = trace(cells, loads, chain)
+            port = args.first_chain + chain
+            flops, inversions = trace(cells, loads, port)
             lines, parity = probe_lines(chain, flops, inversions, args.instance)
             probes += lines
             lengths.append(len(flops))
             parities.append(parity)
-            order += [f"{chain} {position} {name}" for position, name in enumerate(flops)]
+            order += [f"{port} {position} {name}" for position, name in enumerate(flops)]
     except (Unreadable, OSError, ValueError) as error:
         print(f"scan order: FAIL {error}")
         return 1

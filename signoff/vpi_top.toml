@@ -508,6 +508,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a top chain crosses to a later or an earlier shift phase, of the types that Auger-VPI specification, section 5.3, derives"
+
 # ------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------

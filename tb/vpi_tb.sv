@@ -68,8 +68,8 @@ module vpi_tb;
   logic        rst_reg_n   = 0;
   logic        test_mode   = 0;
   logic        scan_enable = 0;
-  logic [39:0] scan_in     = 0;
-  logic [39:0] scan_out;
+  logic [42:0] scan_in     = 0;
+  logic [42:0] scan_out;
 
   logic checks_on  = 0;
   logic core_quiet = 0;
@@ -1888,7 +1888,7 @@ module vpi_tb;
         fail($sformatf("AXI4 valids are %b in test mode", {axi_arvalid, axi_awvalid, axi_wvalid}));
       if (reg_ack !== 1'b0)
         fail($sformatf("reg_ack is %b in test mode", reg_ack));
-      scan_in = {next_random(), 8'(next_random())};
+      scan_in = {next_random(), 11'(next_random())};
     end
 
   task automatic test_shift_power();

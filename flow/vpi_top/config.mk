@@ -60,6 +60,7 @@ export RESPONSE_GAP_UM        = 2.16
 
 export PRE_FLOORPLAN_TCL   = $(LEVEL_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL         = $(LEVEL_DIR)/taps.tcl
 export PDN_TCL             = $(LEVEL_DIR)/grid.tcl
@@ -73,6 +74,18 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/band.tcl
+
+# The top's 14,457 scan flops make 11 chains of 1,314 and 1,315, the
+# nearest to the partition chains' 1,320 and 1,321 that whole chains
+# allow. Chains 0 to 31 run through the partitions. The phase generator
+# and the reset synchronizers are not scanned.
+export SCAN_CHAINS      = 11
+export SCAN_FIRST_CHAIN = 32
+export SCAN_UNSCANNED   = u_phase_gen.* u_*reset*_sync.*
+
+# Stitching before the stage that buffers the ports gives the scan ports
+# their buffers too.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

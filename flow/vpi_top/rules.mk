@@ -7,7 +7,8 @@ TOP_SDC         ?= constraints/vpi_top_func.sdc
 PARTITION_VIEWS ?= $(BUILD)
 TOP_ABSTRACTS   := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
 TOP_HOOKS       := $(addprefix flow/vpi_top/,config.mk plan.tcl outline.tcl pins.tcl macros.tcl \
-                     taps.tcl grid.tcl band.tcl routing.tcl)
+                     taps.tcl grid.tcl band.tcl routing.tcl scan_swap.tcl scan_stitch.tcl \
+                     scan_groups.tcl) flow/common/scan_twin.tcl
 TOP_GDS         := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final.gds)
 TOP_VIEWS       := $(foreach level,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(level)/$(level),_slow.lib _fast.lib))
 TOP_RESULTS     := $(call results,vpi_top)
@@ -120,6 +121,17 @@ $(TOP_DIR)/place.def: $(TOP_STAMPS)/3_5_place_dp.done flow/common/export.tcl
 	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  RUN_LOG_NAME_STEM=export_place EXPORT_ODB=3_place.odb EXPORT_DEF=$(abspath $@)
 
+# The chains are traced through the placed database. The step fails on an
+# open chain and on a missing or wrong lockup latch, and leaves both reports.
+$(TOP_DIR)/scan_chains.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/vpi_top/chain_report.tcl \
+                            flow/vpi_top/scan_groups.tcl
+	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/vpi_top/chain_report.tcl) \
+	  RUN_LOG_NAME_STEM=chain_report CHAIN_ODB=3_place.odb EXPORT_CHAINS=$(abspath $@.new) \
+	  EXPORT_GROUPS=$(abspath $(TOP_DIR)/scan_groups.txt) \
+	  || { cat $(TOP_DIR)/scan_groups.txt; exit 1; }
+	mv $@.new $@
+	cat $(TOP_DIR)/scan_groups.txt
+
 $(TOP_DIR)/place_timing.txt: $(TOP_STAMPS)/3_5_place_dp.done flow/common/report_place.tcl
 	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
 	  RUN_LOG_NAME_STEM=report_place REPORT_FILE=$(abspath $@)
@@ -173,7 +185,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/vpi_top/picture.tcl
 .PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
 place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
-  $(TOP_STAMPS)/report_floorplan.done $(TOP_DIR)/place.png
+  $(TOP_STAMPS)/report_floorplan.done $(TOP_DIR)/place.png $(TOP_DIR)/scan_chains.txt
 cts-vpi_top: $(TOP_STAMPS)/4_1_cts.done
 route-vpi_top: $(TOP_STAMPS)/5_3_fillcell.done
 final-vpi_top: $(addprefix $(TOP_DIR)/,final.def final.odb final.v final.gds final_timing.txt final.png)
