@@ -66,18 +66,34 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_netlist_checks,$(level))))
 
-netlist-scan: $(foreach level,$(PARTITIONS),netlist-scan-$(level))
-netlist-bist: $(foreach level,$(PARTITIONS),netlist-bist-$(level))
+netlist-scan: $(foreach level,$(PARTITIONS),netlist-scan-$(level)) netlist-scan-vpi_top
+netlist-bist: netlist-bist-vpi_top $(foreach level,$(PARTITIONS),netlist-bist-$(level))
 
 # ----------------------------------------------------------------------------
-# Top RTL
+# Top netlist
 # ----------------------------------------------------------------------------
 
-.PHONY: netlist-known-vpi_top
-netlist-known-vpi_top:
-	@mkdir -p $(NETLIST_DIR)/vpi_top
-	printf '%s\n' -I rtl $(RTL_FILES) $(wildcard models/*.v) > $(NETLIST_DIR)/vpi_top/rtl.f
-	$(call netlist_sim,vpi_unknown_top_tb,$(NETLIST_DIR)/vpi_top/rtl.f,tests/netlist/vpi_unknown_top_tb.sv,\
+# TOP_NETLIST can name another netlist of the top, such as a trial route.
+TOP_NETLIST ?= $(BUILD)/vpi_top/final.v
+TOP_NETLISTS = $(TOP_NETLIST) $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.v)
+
+# The package is there for the benches, which import its register addresses.
+$(NETLIST_DIR)/vpi_top/netlist.f: $(CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	for netlist in $(TOP_NETLISTS); do \
+	  test -s $$netlist || { echo "netlist-checks: no $$netlist"; exit 1; }; \
+	done
+	printf '%s\n' -nospecify rtl/vpi_pkg.sv $(TOP_NETLISTS) \
+	  models/fakeram_256x128.v models/fakeregfile_128x64.v $(CELL_MODELS) > $@
+
+.PHONY: netlist-bist-vpi_top netlist-known-vpi_top
+netlist-bist-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f
+	$(call netlist_sim,vpi_bist_top_tb,$<,tests/netlist/vpi_bist_top_tb.sv,$(NETLIST_DIR)/vpi_top/bist.log)
+	@grep -E "^(FLAG|MACRO) " $(NETLIST_DIR)/vpi_top/bist.log || true
+	@$(call netlist_result,$@,$(NETLIST_DIR)/vpi_top/bist.log,BIST PASS)
+
+netlist-known-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f
+	$(call netlist_sim,vpi_unknown_top_tb,$<,tests/netlist/vpi_unknown_top_tb.sv,\
 	  $(NETLIST_DIR)/vpi_top/known.log)
 	@$(call netlist_result,$@,$(NETLIST_DIR)/vpi_top/known.log,KNOWN PASS)
 
@@ -89,3 +105,28 @@ netlist-known: netlist-known-vpi_top $(foreach level,$(PARTITIONS),netlist-known
 
 netlist-slvt:
 	python3 scripts/slvt_share.py $(foreach level,$(NETLIST_LEVELS),$(level)=$(BUILD)/$(level)/final.v)
+
+# ----------------------------------------------------------------------------
+# Top chains
+# ----------------------------------------------------------------------------
+
+# The top's own chains are shifted through its netlist, with the partitions'
+# netlists in place. Until the top is routed, TOP_NETLIST can name the
+# netlist written from the placed database ($(BUILD)/vpi_top/place.v).
+TOP_SCAN_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/vpi_top/config.mk)
+TOP_FIRST_CHAIN = $(shell sed -n 's/^export SCAN_FIRST_CHAIN *= *//p' flow/vpi_top/config.mk)
+
+$(BUILD)/vpi_top/place.v: $(TOP_STAMPS)/3_5_place_dp.done flow/common/export.tcl
+	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_place_netlist EXPORT_ODB=3_place.odb EXPORT_VERILOG=$(abspath $@)
+
+.PHONY: netlist-scan-vpi_top
+netlist-scan-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f
+	test -s $(BUILD)/vpi_top/scan_chains.txt || { echo "$@: no chain report"; exit 1; }
+	python3 scripts/scan_order.py $(TOP_NETLIST) --chains $(TOP_SCAN_CHAINS) \
+	  --first-chain $(TOP_FIRST_CHAIN) --probes $(NETLIST_DIR)/vpi_top/scan_probes.svh \
+	  --order $(NETLIST_DIR)/vpi_top/scan_order.txt
+	$(call netlist_sim,vpi_scan_top_tb,$<,-I $(NETLIST_DIR)/vpi_top tests/netlist/vpi_scan_top_tb.sv \
+	  +chains=$(BUILD)/vpi_top/scan_chains.txt,$(NETLIST_DIR)/vpi_top/scan.log)
+	@grep -E "^(CHAIN|CAPTURE) " $(NETLIST_DIR)/vpi_top/scan.log || true
+	@$(call netlist_result,$@,$(NETLIST_DIR)/vpi_top/scan.log,SCAN PASS)

@@ -1,0 +1,127 @@
+# ============================================================================
+# flat.mk: flat timing and shift windows across the hierarchy
+# ============================================================================
+
+FLAT_DIR     := $(BUILD)/flat
+FLAT_BAD     := $(FLAT_DIR)/bad
+FLAT_THREADS ?= 1
+FLAT_CORNERS := slow fast
+FLAT_SDC_DIR ?= constraints
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+FLAT_LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_CELL_LIBS  = AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz \
+                  SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz
+FLAT_MACRO_LIBS = $(addprefix $(FLAT_LIB_DIR)/,fakeram_256x128.lib fakeregfile_128x64.lib)
+
+# $(call flat_liberty,SS or FF) lists the cells of every threshold and the
+# macros, whose one typical view serves both corners.
+flat_liberty = $(foreach vt,RVT LVT SLVT,\
+  $(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt)_$(1),$(FLAT_CELL_LIBS)))) $(FLAT_MACRO_LIBS)
+FLAT_LIBERTY_slow = $(call flat_liberty,SS)
+FLAT_LIBERTY_fast = $(call flat_liberty,FF)
+
+FLAT_TOP_NETLIST ?= $(BUILD)/vpi_top/final.v
+FLAT_NETLISTS     = $(BUILD)/vpi_partition_north/final.v $(BUILD)/vpi_partition_east/final.v \
+                    $(FLAT_TOP_NETLIST)
+FLAT_INSTANCES    = u_partition0=vpi_partition_north u_partition1=vpi_partition_north \
+                    u_partition2=vpi_partition_east u_partition3=vpi_partition_east
+
+# ASAP7 has one set of extraction rules, so both corners read each level's
+# extracted file by default. An empty FLAT_TOP_SPEF times the top's nets
+# without wires, which the run reports as a development run that fails.
+FLAT_TOP_SPEF   ?= $(call results,vpi_top)/6_final.spef
+FLAT_NORTH_SPEF ?= $(call results,vpi_partition_north)/6_final.spef
+FLAT_EAST_SPEF  ?= $(call results,vpi_partition_east)/6_final.spef
+FLAT_SPEF       ?= $(if $(FLAT_TOP_SPEF),vpi_top=$(FLAT_TOP_SPEF)) \
+                   u_partition0=$(FLAT_NORTH_SPEF) u_partition1=$(FLAT_NORTH_SPEF) \
+                   u_partition2=$(FLAT_EAST_SPEF) u_partition3=$(FLAT_EAST_SPEF)
+FLAT_SPEF_slow  ?= $(FLAT_SPEF)
+FLAT_SPEF_fast  ?= $(FLAT_SPEF)
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# $(call flat_session,SCRIPT,REPORT,MODE,CORNER,SDC,SPEF,NETLISTS) runs one
+# mode at one corner. A session that stops early leaves its report without
+# its last line, which the summary fails.
+flat_session = rm -f $(2) && mkdir -p $(dir $(2)) && \
+  { FLAT_REPORT=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=$(5) FLAT_SPEF="$(strip $(6))" \
+    FLAT_NETLISTS="$(strip $(or $(7),$(FLAT_NETLISTS)))" FLAT_LIBERTY="$(strip $(FLAT_LIBERTY_$(4)))" \
+    FLAT_TOP=vpi_top FLAT_INSTANCES="$(strip $(FLAT_INSTANCES))" FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
+    $(ROUTER_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(2:.txt=.log) 2>&1 \
+    || echo "session exit $$?" >> $(2:.txt=.log); }
+
+define flat_sessions
+$(FLAT_DIR)/timing_$(1)_$(2).txt: FORCE
+	$$(call flat_session,scripts/flat_timing.tcl,$$@,$(1),$(2),$(FLAT_SDC_DIR)/vpi_top_$(1).sdc,$(FLAT_SPEF_$(2)))
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_sessions,$(mode),$(corner)))))
+
+$(FLAT_DIR)/windows_%.txt: FORCE
+	$(call flat_session,scripts/shift_windows.tcl,$@,shift,$*,$(FLAT_SDC_DIR)/vpi_top_shift.sdc,$(FLAT_SPEF_$*))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: flat-timing shift-windows
+flat-timing: $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/timing_$(mode)_$(corner).txt))
+	python3 scripts/flat_summary.py --title "FLAT TIMING" $^ | tee $(FLAT_DIR)/timing.txt
+
+shift-windows: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/windows_$(corner).txt)
+	python3 scripts/flat_summary.py --title "SHIFT WINDOWS" $^ | tee $(FLAT_DIR)/windows.txt
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# $(call flat_must_fail,CASE,TITLE,TEXT) passes only when the case's summary
+# fails and names the fault that the case was built to show.
+flat_must_fail = \
+  if python3 scripts/flat_summary.py --title "$(2)" $(FLAT_BAD)/$(1).txt > $(FLAT_BAD)/$(1).summary; then \
+    cat $(FLAT_BAD)/$(1).summary; echo "$(1): passed, but must fail"; exit 1; \
+  fi; \
+  grep -q -- "$(3)" $(FLAT_BAD)/$(1).summary \
+    || { cat $(FLAT_BAD)/$(1).summary; echo "$(1): failed without '$(3)'"; exit 1; }; \
+  echo "$(1): failed as it must, $$(grep -m1 -- "$(3)" $(FLAT_BAD)/$(1).summary | sed 's/^ *//')"
+
+FLAT_BAD_CASES = wrong-block missing-netlist unlinked-partition unconstrained late-phase
+
+.PHONY: flat-bad-inputs $(addprefix flat-bad-,$(FLAT_BAD_CASES))
+flat-bad-inputs: $(addprefix flat-bad-,$(FLAT_BAD_CASES))
+
+# u_partition2 reads the north variant's parasitics
+flat-bad-wrong-block:
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_BAD)/$@.txt,func,slow,$(FLAT_SDC_DIR)/vpi_top_func.sdc,\
+	  $(subst u_partition2=$(FLAT_EAST_SPEF),u_partition2=$(FLAT_NORTH_SPEF),$(FLAT_SPEF_slow)))
+	@$(call flat_must_fail,$@,FLAT TIMING,describes 'vpi_partition_north', not vpi_partition_east)
+
+# The top's netlist is named but absent
+flat-bad-missing-netlist:
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_BAD)/$@.txt,func,slow,$(FLAT_SDC_DIR)/vpi_top_func.sdc,\
+	  $(FLAT_SPEF_slow),$(filter-out $(FLAT_TOP_NETLIST),$(FLAT_NETLISTS)) $(FLAT_BAD)/absent/vpi_top.v)
+	@$(call flat_must_fail,$@,FLAT TIMING,missing input $(FLAT_BAD)/absent/vpi_top.v)
+
+# The east partition's netlist is left out, so two instances have no module
+flat-bad-unlinked-partition:
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_BAD)/$@.txt,func,slow,$(FLAT_SDC_DIR)/vpi_top_func.sdc,\
+	  $(FLAT_SPEF_slow),$(filter-out %/vpi_partition_east/final.v,$(FLAT_NETLISTS)))
+	@$(call flat_must_fail,$@,FLAT TIMING,link: 2 cells have no library cell or module)
+
+# Constraints without any port budget
+flat-bad-unconstrained:
+	$(call flat_session,scripts/flat_timing.tcl,$(FLAT_BAD)/$@.txt,func,slow,tests/cases/flat_clocks_only.sdc,\
+	  $(FLAT_SPEF_slow))
+	@$(call flat_must_fail,$@,FLAT TIMING,func slow: [0-9]* unconstrained endpoints)
+
+# Phase 1 given 700 ps of source latency
+flat-bad-late-phase:
+	$(call flat_session,scripts/shift_windows.tcl,$(FLAT_BAD)/$@.txt,shift,fast,tests/cases/shift_late_phase1.sdc,\
+	  $(FLAT_SPEF_fast))
+	@$(call flat_must_fail,$@,SHIFT WINDOWS,fast: clk_shift1 to clk_shift2 are)
