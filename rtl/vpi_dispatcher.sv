@@ -474,8 +474,10 @@ module vpi_dispatcher
       .clk_gated   (word_clock)
     );
 
+    // The pending flag picks the word, because it equals drain_moves while
+    // the gate is open. desc_ready then reaches only the clock gate.
     always_ff @(posedge word_clock)
-      partition_word <= drain_moves[p] ? drain_descriptor(drain_count) : stream_word;
+      partition_word <= drain_pending_valid[p] ? drain_descriptor(drain_count) : stream_word;
 
     assign desc_word[p] = partition_word;
   end

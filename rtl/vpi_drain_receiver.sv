@@ -24,69 +24,61 @@ module vpi_drain_receiver
   output logic         stream_end
 );
 
-  localparam int DEPTH = DRAIN_CREDITS;
+  localparam int DEPTH        = DRAIN_CREDITS;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
-  logic [DEPTH-1:0] entry_valid;
-  logic [256:0]     entry [DEPTH];
-
-  logic [DEPTH:0]   valid_above;
-  logic [DEPTH-1:0] kept_valid;
-  logic [DEPTH-1:0] load;
-  logic [DEPTH-1:0] shift;
-  logic             pop;
+  logic [256:0]            entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    head_valid;
+  logic                    pop;
 
   // Head entry
-  assign recur_valid  = entry_valid[0] && !to_memory;
-  assign memory_valid = entry_valid[0] && to_memory;
-  assign head_last    = entry[0][256];
-  assign head_data    = entry[0][255:0];
-  assign pop          = entry_valid[0] && (to_memory ? memory_take : recur_take);
+  assign recur_valid  = head_valid && !to_memory;
+  assign memory_valid = head_valid && to_memory;
+  assign head_last    = entry[read_pointer][256];
+  assign head_data    = entry[read_pointer][255:0];
+  assign pop          = head_valid && (to_memory ? memory_take : recur_take);
 
-  // Entries move toward the head, so entry 0 is the arm receive register
-  assign valid_above = {1'b0, entry_valid};
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      kept_valid[i] = pop ? valid_above[i + 1] : entry_valid[i];
-      shift[i]      = pop && valid_above[i + 1];
-    end
-    load[0] = drain_valid && !kept_valid[0];
-    for (int i = 1; i < DEPTH; i++)
-      load[i] = drain_valid && !kept_valid[i] && kept_valid[i - 1];
-  end
-
-  // Gated entry storage
+  // Beats stay in the entry they were written to, and the entry at the read
+  // pointer is the arm receive register. The take decision arrives late in
+  // the cycle from the recurrence and memory engines, so it moves only the
+  // pointers and never reaches the 257-bit entries.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
     logic         entry_clock;
-    logic [256:0] next_entry;
     logic [256:0] stored;
 
     vpi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load[i] || shift[i]),
+      .enable      (drain_valid && (write_pointer == POINTER_BITS'(i))),
       .test_enable (scan_enable),
       .clk_gated   (entry_clock)
     );
 
-    if (i < DEPTH - 1) begin : gen_shift
-      assign next_entry = load[i] ? {drain_last, drain_data} : entry[i + 1];
-    end else begin : gen_last
-      assign next_entry = {drain_last, drain_data};
-    end
-
     always_ff @(posedge entry_clock)
-      stored <= next_entry;
+      stored <= {drain_last, drain_data};
 
     assign entry[i] = stored;
   end
 
+  // Pointers and occupancy
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid  <= '0;
-      drain_credit <= 1'b0;
-      stream_end   <= 1'b0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      head_valid    <= 1'b0;
+      drain_credit  <= 1'b0;
+      stream_end    <= 1'b0;
     end else begin
-      entry_valid  <= kept_valid | load;
+      if (drain_valid)
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count        <= count + COUNT_BITS'(drain_valid) - COUNT_BITS'(pop);
+      head_valid   <= drain_valid || (count > COUNT_BITS'(1)) || (head_valid && !pop);
       drain_credit <= pop;
       stream_end   <= pop && head_last;
     end
@@ -106,9 +98,12 @@ module vpi_drain_receiver
 
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset && checks_armed)
-      assert (!(drain_valid && (kept_valid == '1)))
+    if (!reset && checks_armed) begin
+      assert (!(drain_valid && (count == COUNT_BITS'(DEPTH)) && !pop))
         else $error("drain beat arrived without a credit");
+      assert (head_valid == (count != '0))
+        else $error("drain receiver head flag disagrees with its count");
+    end
   end
 
 endmodule
