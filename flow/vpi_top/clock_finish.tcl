@@ -79,6 +79,97 @@ clock_tree_synthesis -clk_nets partition_clock -no_insertion_delay -max_skew 10 
 set_dont_touch [get_cells partition_clock_root]
 
 # ----------------------------------------------------------------------------
+# Partition trims
+# ----------------------------------------------------------------------------
+
+# The trunk is balanced at SS only, and the two variants' insertion delays
+# differ, so the partitions' registers still lie up to 35 ps apart at FF.
+# Each partition but the latest gets a short string of buffers at its pin
+# that brings it to the latest at both corners.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
+  if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+    utl::error FLW 986 "No clk_core arrival at $pin in $corner."
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Midway between the first entries of min_clock_tree_path and
+# max_clock_tree_path in a partition's view
+proc insertion_delay {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\[^\}\]*?values\\(\"(\[0-9.\]+)," $text -> value]} {
+      utl::error FLW 987 "No $type in $lib_file."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Delay of one BUFx4 in a string, SS and FF, RVT and SLVT. The strings are
+# built in up to three rounds, each from the balance left by the last.
+set step_delay [dict create rvt {slow 32.0 fast 17.0} slvt {slow 20.0 fast 13.0}]
+
+proc delay_counts {needed step_delay} {
+  set best ""
+  for {set rvt 0} {$rvt <= 20} {incr rvt} {
+    for {set slvt 0} {$slvt <= 20} {incr slvt} {
+      set error 0.0
+      foreach corner {slow fast} {
+        set rest [expr {[dict get $needed $corner] - $rvt * [dict get $step_delay rvt $corner] \
+                        - $slvt * [dict get $step_delay slvt $corner]}]
+        set error [expr {max($error, abs($rest))}]
+      }
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $rvt $slvt]
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc partition_arrival {partition corner} {
+  set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
+  set master [[[ord::get_db_block] findInst u_partition$partition] getMaster]
+  set lib_file [lsearch -inline $::env($variable) *[$master getName]_$corner.lib]
+  return [expr {[pin_arrival u_partition$partition/clk_core $corner] + [insertion_delay $lib_file]}]
+}
+
+estimate_parasitics -placement
+set latest [dict create slow 0.0 fast 0.0]
+foreach partition {0 1 2 3} {
+  foreach corner {slow fast} {
+    set arrival($partition,$corner) [partition_arrival $partition $corner]
+    dict set latest $corner [expr {max([dict get $latest $corner], $arrival($partition,$corner))}]
+  }
+}
+foreach partition {0 1 2 3} {
+  set needed [dict create]
+  foreach corner {slow fast} {
+    dict set needed $corner [expr {[dict get $latest $corner] - $arrival($partition,$corner)}]
+  }
+  lassign [delay_counts $needed $step_delay] rvt_count slvt_count
+  set pin u_partition$partition/clk_core
+  for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
+    set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+                  -buffer_name partition_trim_$partition -net_name partition_trim_$partition]
+    set_dont_touch $buffer
+    set pin "[get_full_name $buffer]/A"
+  }
+  utl::info FLW 990 [format "u_partition%d %.1f ps at SS and %.1f at FF before the latest: %d RVT and %d SLVT buffers." \
+    $partition [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Partition shift clock trunks
 # ----------------------------------------------------------------------------
 
@@ -135,12 +226,25 @@ foreach partition {0 1 2 3} {
 # delay ahead of their tree, at both corners. It is put on the core clock
 # ahead of every group mux, where it is common to all the top's registers,
 # and on each shift phase ahead of its group mux for capture. The SLVT
-# buffers scale less from SS to FF than the RVT ones, and the mix of the two
-# sets the ratio.
-set slvt_count $::env(CLOCK_DELAY_SLVT)
-set rvt_count  $::env(CLOCK_DELAY_RVT)
-proc delay_ahead {net skip name} {
-  upvar slvt_count slvt_count rvt_count rvt_count
+# buffers scale less from SS to FF than the RVT ones, so the mix of the two
+# is chosen from the arrivals measured at each corner.
+proc clock_balance {} {
+  set balance {}
+  foreach corner {slow fast} {
+    set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
+    set total 0.0
+    foreach partition {0 1 2 3} {
+      set master [[[ord::get_db_block] findInst u_partition$partition] getMaster]
+      set lib_file [lsearch -inline $::env($variable) *[$master getName]_$corner.lib]
+      set total [expr {$total + [pin_arrival u_partition$partition/clk_core $corner] \
+                               + [insertion_delay $lib_file]}]
+    }
+    dict set balance $corner [expr {$total / 4 - [mean_clock_arrival clk_core $corner]}]
+  }
+  return $balance
+}
+
+proc delay_ahead {net skip name rvt_count slvt_count} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set loads {}
@@ -162,19 +266,34 @@ proc delay_ahead {net skip name} {
   foreach buffer $buffers {
     set_dont_touch $buffer
   }
-  utl::info FLW 984 "[llength $buffers] delay buffers ahead of the loads of [$net getName]."
 }
 
 foreach mux $::group_muxes {
   unset_dont_touch [get_cells $mux]
 }
-delay_ahead $core_net {partition_clock_root} core_delay
-foreach group {0 1 2 3} {
-  delay_ahead [lindex $::shift_nets $group] [list shift_trunk_${group}_0] shift_delay_$group
+set total_rvt 0
+set total_slvt 0
+for {set round 0} {$round < 3} {incr round} {
+  set needed [clock_balance]
+  lassign [delay_counts $needed $step_delay] rvt_count slvt_count
+  utl::info FLW 988 [format "Partitions later than the top's registers by %.1f ps at SS and %.1f at FF: %d RVT and %d SLVT buffers added." \
+    [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
+  if {$rvt_count + $slvt_count == 0} {
+    break
+  }
+  delay_ahead $core_net {partition_clock_root} core_delay $rvt_count $slvt_count
+  foreach group {0 1 2 3} {
+    delay_ahead [lindex $::shift_nets $group] [list shift_trunk_${group}_0] shift_delay_$group \
+      $rvt_count $slvt_count
+  }
+  incr total_rvt $rvt_count
+  incr total_slvt $slvt_count
+  estimate_parasitics -placement
 }
 foreach mux $::group_muxes {
   set_dont_touch [get_cells $mux]
 }
+utl::info FLW 984 "Delays of $total_rvt RVT and $total_slvt SLVT buffers ahead of each group mux."
 global_connect
 detailed_placement
 

@@ -100,10 +100,6 @@ export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock_finish.tcl
 export HOLD_SLACK_MARGIN      = 2
 
-# Buffers behind each group clock mux that match the partitions' insertion
-# delay at SS and FF (clock_finish.tcl)
-export CLOCK_DELAY_SLVT = 7
-export CLOCK_DELAY_RVT  = 4
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
@@ -117,6 +113,7 @@ export FASTROUTE_TCL            = $(LEVEL_DIR)/routing.tcl
 export PRE_GLOBAL_ROUTE_TCL     = $(LEVEL_DIR)/route_layers.tcl
 export GLOBAL_ROUTE_RESERVE    ?= 0.10
 export POST_GLOBAL_ROUTE_TCL    = $(LEVEL_DIR)/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR  = 1
 
 # ----------------------------------------------------------------------------
 # Power grid
