@@ -77,7 +77,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=bist",
+      "+test=bist +macro_collision_ns=6500 +macro_fault_ns=7800",
       "+test=shift_power",
       "+test=cases +cases=fill_read_elements,mem_read_port,mem_read_bank,mem_write,recurrence,shared_bank,pass_busy_port,illegal_descriptors,bank_ping_pong",
       "+test=registers",

@@ -1752,6 +1752,12 @@ module vpi_tb;
   // ==========================================================================
   int bist_done_cycle = 0;
 
+  // A bank's BIST is four passes over 256 lines, about 1,033 cycles, and
+  // all macros run at once. The upper bound adds the start and done
+  // crossings, the BIST master and one BIST_STATUS poll.
+  localparam int BIST_MIN_CYCLES = 1024;
+  localparam int BIST_MAX_CYCLES = 1033 + 96;
+
   task automatic wait_bist(input int limit_reads, input bit queued, output logic [31:0] status);
     for (int i = 0; i < limit_reads; i++) begin
       register_read(BIST_STATUS, status);
@@ -1770,6 +1776,18 @@ module vpi_tb;
     fail($sformatf("BIST not done after %0d BIST_STATUS reads (0x%08h)", limit_reads, status));
   endtask
 
+  // The macro models switch their faults on by time, so a run that reaches
+  // this point late would have checked the passing runs on faulty macros.
+  task automatic bist_from(input int from_ns, output logic [31:0] status, output int started_at);
+    if ($realtime >= from_ns)
+      fail($sformatf("the previous steps ran past %0d ns, where the macro models change", from_ns));
+    while ($realtime < from_ns)
+      @(posedge clk_core);
+    register_write(BIST_CTRL, 1);
+    started_at = core_cycle;
+    wait_bist(400, 0, status);
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     bit started;
@@ -1778,6 +1796,8 @@ module vpi_tb;
     int held_until;
     int streams_end;
     int reads;
+    int collision_ns;
+    int fault_ns;
 
     step = "BIST run";
     all_sinks_ready(0, 100);
@@ -1798,15 +1818,22 @@ module vpi_tb;
       fail("BIST_STATUS bit 17 never showed BIST running");
     expect_register(STATUS, 32'h4, 32'h4);
 
-    // registers during BIST: a descriptor waits, a second start is ignored
+    // Registers during BIST: a descriptor waits, a second start is ignored
+    // and BIST_SEED takes a new value. The running BIST keeps the seed it
+    // took, or its read passes would regenerate other data and fail.
     step = "registers during BIST";
     recur(0, 0, 3, 0, 4);
     register_write(BIST_CTRL, 1);
+    register_write(BIST_SEED, 32'hC001_D00D);
+    expect_register(BIST_SEED, 32'hFFFF_FFFF, 32'hC001_D00D);
     wait_bist(400, 1, status);
     bist_cycles = bist_done_cycle - started_at;
     $display("BIST run took %0d core cycles from the BIST_CTRL write", bist_cycles);
     if (status[13:0] !== 0)
       fail($sformatf("BIST failed on macros 0x%04h", status[13:0]));
+    if (bist_cycles < BIST_MIN_CYCLES || bist_cycles > BIST_MAX_CYCLES)
+      fail($sformatf("BIST run took %0d core cycles, expected %0d to %0d", bist_cycles, BIST_MIN_CYCLES,
+                     BIST_MAX_CYCLES));
     expect_register(STATUS, 32'hC, 32'h8);
     wait_done(1000);
     repeat (4) begin
@@ -1866,11 +1893,51 @@ module vpi_tb;
       fail($sformatf("BIST with seed 0 failed on macros 0x%04h", status[13:0]));
     forget_banks();
 
+    // A run with another seed passes and takes as long, since the length
+    // does not depend on the data.
+    step = "BIST with another seed";
+    expect_register(BIST_SEED, 32'hFFFF_FFFF, 0);
+    register_write(BIST_SEED, 32'hFFFF_FFFF);
+    register_write(BIST_CTRL, 1);
+    started_at = core_cycle;
+    wait_bist(400, 0, status);
+    $display("BIST run with seed 0xFFFFFFFF took %0d core cycles", bist_done_cycle - started_at);
+    if (status[13:0] !== 0)
+      fail($sformatf("BIST with seed 0xFFFFFFFF failed on macros 0x%04h", status[13:0]));
+    if (bist_done_cycle - started_at > bist_cycles + 20 || bist_done_cycle - started_at < bist_cycles - 20)
+      fail($sformatf("BIST run with seed 0xFFFFFFFF took %0d core cycles, the first took %0d",
+                     bist_done_cycle - started_at, bist_cycles));
+    expect_register(STATUS, 32'hC, 32'h8);
+    forget_banks();
+
     // banks are usable after BIST
     step = "banks after BIST";
     spad_fill(2, 5, 0, 8, 1, 0);
     spad_read(5, 4, 0, 2, 0, 8, 1, 0);
     wait_done(1000);
+
+    // The buffer models corrupt a read of the row written on the same edge,
+    // which BIST must never cause, so every macro still passes.
+    step = "BIST with collision reads corrupted";
+    if (!$value$plusargs("macro_collision_ns=%d", collision_ns) ||
+        !$value$plusargs("macro_fault_ns=%d", fault_ns)) begin
+      fail("the bist run needs +macro_collision_ns and +macro_fault_ns for the macro models");
+      return;
+    end
+    register_write(BIST_SEED, 32'h2545_F491);
+    bist_from(collision_ns, status, started_at);
+    if (status[13:0] !== 0)
+      fail($sformatf("BIST failed on macros 0x%04h with collision reads corrupted", status[13:0]));
+
+    // Every macro now has an address bit stuck, and BIST must flag all 14
+    step = "BIST on faulty macros";
+    bist_from(fault_ns, status, started_at);
+    if (status[13:0] !== 14'h3FFF)
+      fail($sformatf("BIST missed the address fault on macros 0x%04h", ~status[13:0] & 14'h3FFF));
+    if (bist_done_cycle - started_at > bist_cycles + 20 || bist_done_cycle - started_at < bist_cycles - 20)
+      fail($sformatf("BIST on faulty macros took %0d core cycles, the first run took %0d",
+                     bist_done_cycle - started_at, bist_cycles));
+    expect_register(STATUS, 32'hC, 32'h8);
   endtask
 
   // ==========================================================================
@@ -1891,8 +1958,75 @@ module vpi_tb;
       scan_in = {next_random(), 11'(next_random())};
     end
 
+  // With scan_enable low every register takes its functional input on each
+  // clk_test pulse, in all four phase groups at once. The fabric ports are
+  // closed first, because test mode hides fabric_in valid from the sink and
+  // a pulse with ready high would lose the vector. The caller leaves the
+  // register port and AXI4 idle, for the same reason.
+  task automatic capture_pulses(input int count);
+    int waited;
+
+    @(negedge clk_reg);
+    reg_clock_on = 0;
+    @(negedge clk_core);
+    all_sinks_ready(2, 0);
+    for (int p = 0; p < 4; p++)
+      set_source_stop(p, source_accepted(p));
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      #0.1;
+      waited++;
+    end while (waited < 40 && (fabric_out_valid[0] || fabric_out_valid[1] || fabric_out_valid[2] ||
+                                fabric_out_valid[3]));
+    if (waited == 40)
+      fail("a fabric output port kept its vector for 40 cycles before capture");
+    core_clock_on = 0;
+    #1.0;
+    test_quiet = 1;
+    test_mode  = 1;
+    #5.0;
+
+    test_clock_on = 1;
+    repeat (count) @(posedge clk_test);
+    @(negedge clk_test);
+    test_clock_on = 0;
+    #5.0;
+
+    test_mode = 0;
+    #5.0;
+    test_quiet    = 0;
+    core_clock_on = 1;
+    reg_clock_on  = 1;
+    @(negedge clk_core);
+    all_sinks_ready(0, 100);
+    for (int p = 0; p < 4; p++)
+      set_source_stop(p, -1);
+  endtask
+
   task automatic test_shift_power();
     logic [31:0] data;
+
+    // Capture pulses in mid-stream must act as core cycles in every phase
+    // group. Partition 0 takes a bank fill through the top and drains into
+    // a fill of partition 1, so a group that missed the pulses drops or
+    // repeats a beat. Bank fills keep the feed busy while the sinks wait.
+    step = "capture pulses in flight";
+    all_sinks_ready(0, 100);
+    for (int p = 0; p < 4; p++)
+      source_valid(p, 0, 100, 0);
+    for (int round = 0; round < 3; round++) begin
+      int accepted_before;
+      accepted_before = source_accepted(1);
+      recur_bank(1, 0, 48, 16 * round);
+      recur_bank(0, 3, 48, 16 * round);
+      wait_source(1, accepted_before + 12 + 6 * round, 500);
+      capture_pulses(1 + 2 * round);
+      wait_done(2000);
+      spad_read(0, 0, 3, 0, 16 * round, 96, 1, 0);
+      spad_read(3, 2, 3, 0, 16 * round, 96, 1, 0);
+      wait_done(2000);
+    end
 
     // functional clocks stop low, then the mode changes with clk_test stopped
     step = "enter shift mode";
@@ -2076,6 +2210,40 @@ module vpi_tb;
     if (!acked)
       fail("stalled CMD_PUSH was not acknowledged after the queue drained");
     wait_done(3000);
+
+    // Port 0 holds a running and a next stream, and 0 to 6 more wait for it
+    // in the queue. A read of the other bank for port 1, pushed behind them,
+    // must pass and count once in CMD_DONE while port 0 stays stalled. A
+    // fill of bank 0 pushed last must not pass the reads of that bank. The
+    // waiting ones then run in queue order when port 0 is released.
+    step = "descriptor passing a stalled port";
+    spad_fill(0, 0, 0, 16, 1, 0);
+    spad_fill(0, 1, 0, 64, 1, 0);
+    wait_done(1000);
+    for (int waiting = 0; waiting <= 6; waiting++) begin
+      int accepted_before;
+      int expected_done;
+      accepted_before = sink_accepted(1);
+      expected_done   = pushed_count + 1;
+      sink_ready(0, 2, 0);
+      for (int i = 0; i < waiting + 2; i++)
+        spad_read(0, 0, 2, i % 3, 2 * i, 2, 1, 0);
+      spad_read(1, 1, 1, waiting % 4, 20 + waiting, 2 + waiting, 1, 0);
+      if (waiting % 2 == 1)
+        spad_fill(0, 0, 0, 16, 1, 0);
+      wait_sink(1, accepted_before + 1, 1000);
+      for (int i = 0; i < 40; i++) begin
+        register_read(CMD_DONE, data);
+        if (data[15:0] === 16'(expected_done))
+          break;
+      end
+      cycles(100);
+      expect_register(CMD_DONE, 32'hFFFF, expected_done);
+      if (sink_pending(0) == 0)
+        fail("port 0 completed its streams while its sink was stalled");
+      sink_ready(0, 0, 100);
+      wait_done(3000);
+    end
 
     step = "counters and sticky bits after a core reset";
     register_read(CMD_PUSHED, pushed_before);
