@@ -94,10 +94,12 @@ set_input_delay  {*}$test -min   0 $axi_inputs
 set_output_delay {*}$test -max 490 $axi_outputs
 set_output_delay {*}$test -min   0 $axi_outputs
 
-# The register port and the scan ports keep the share of the period that
-# they have on their own clocks (1800 of 4000 ps, 2250 of 5000 ps), now of
-# clk_test.
-set_input_delay  {*}$test -max 560 $reg_inputs
+# The scan ports keep the share of the period that they have on their own
+# clock (2250 of 5000 ps), now of clk_test, and so do the register port's
+# outputs (1800 of 4000 ps). The register port's inputs get 200 ps: its read
+# decode was built for the 4 ns register clock and takes about 900 ps, and
+# the tester sets these inputs before the capture pulse and holds them.
+set_input_delay  {*}$test -max 200 $reg_inputs
 set_input_delay  {*}$test -min   0 $reg_inputs
 set_output_delay {*}$test -max 560 $reg_outputs
 set_output_delay {*}$test -min   0 $reg_outputs

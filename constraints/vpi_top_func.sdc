@@ -133,3 +133,9 @@ set_multicycle_path -setup 2 -from $scan_inputs
 set_multicycle_path -hold  1 -from $scan_inputs
 set_multicycle_path -setup 2 -to $scan_outputs
 set_multicycle_path -hold  1 -to $scan_outputs
+
+# The top chains that run through the register port's registers start on
+# clk_reg flops, asynchronous to the clk_core budget of the idle scan ports.
+# Those scan inputs only reach scan data pins, which scan_enable deselects
+# in this mode, so the crossing is not timed.
+set_false_path -from $scan_inputs -to [get_clocks clk_reg]

@@ -21,11 +21,14 @@ named.
 The result column names the run that gave it.  Bench results come from the
 first run of the whole testbench, in which 9 of the 11 runs passed.  The
 memory run failed on row C4 and the bist run on an old reading of BIST_STATUS
-bit 17 that the testbench has yet to follow.  Placement results come from the
-flow through detailed placement of both partition variants and of the top,
-whose partitions entered as abstracts without timing views (*vpi_top: first
-placement of the L*).  Murphi results are those of section 8.2.  Nothing has
-been routed or signed off yet.
+bit 17.  The bist run has since been extended with the macro faults of
+section 4 and passes.  Placement results come from the flow through detailed
+placement of both partition variants and of the top, whose partitions
+entered as abstracts without timing views (*vpi_top: first placement of the
+L*).  Murphi results are those of section 8.2.  Both partition variants are
+routed and have passed a whole sign-off run.  The top's global route closes
+with the clock structure of section 3.4, and where a row names a result of
+the routed top that is not yet stated, the top's sign-off run gives it.
 
 1.1 First review
 ----------------
@@ -111,7 +114,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Netlist simulation from an X generator state: one capture pulse,
        then load, capture and unload through all chains, each captured bit
        unloaded once and in order.
-     - not run yet (no netlist with the top's chains)
+     - partition netlists: pass, 8 chains each.  Top: the shift through the
+       11 top chains from an unknown generator state passes on the placed
+       netlist.  Final netlist: the top's sign-off run gives it
    * - L2
      - high
      - A read has returned 4 of 16 beats and a write has sent 6 of 16 when
@@ -160,7 +165,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Top global route with zero overflow in the corridor, and the
        floorplan check holding the corridor width.
      - top placement: no gcell edge over all tracks, 11 corridor edges over
-       the adjusted capacity.  Not routed yet
+       the adjusted capacity.  Top route: the global route closes.  Final
+       figures: the top's sign-off run gives them
    * - B2
      - high
      - Inner-band logic needs about 49 um of depth over 95 um, but about
@@ -181,7 +187,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Top placement check, the sign-off electrical checks, and the
        floorplan check of the band.
      - top placement: 3,096 ports buffered in their bands, in pin order.
-       Electrical: not run yet
+       The band's nets are kept as placed through repair, after hold buffers
+       off the band overflowed it (section 3.4).  Electrical: the top's
+       sign-off run gives it
    * - B4
      - medium
      - The top's port buffer (26 to 35 ps at SS) sits in series with the
@@ -189,7 +197,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        top.
      - The partition's fabric ports carry 400 ps (section 7.2).
      - Flat timing at SS and FF with 355 ps at the top's fabric ports.
-     - not run yet (no timing views of the partitions)
+     - the flat timing of the routed top (section 8.5) gives it, in the
+       top's sign-off run
    * - B5
      - medium
      - Partition chains are at least 816 flops long, and eight top chains of
@@ -199,7 +208,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        row D3).
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
-     - partitions: 8 chains of 1,513 and 1,514.  Top: not stitched (row D3)
+     - partitions: 8 chains of 1,320 and 1,321.  Top: 11 chains of 1,314
+       and 1,315 (row D3).  Shift: partitions pass, top chains pass on the
+       placed netlist
 
 1.2 Second review
 -----------------
@@ -259,7 +270,8 @@ as settled in the design.
      - reset_reg and reset_both runs, with resets asserted in each cycle of a
        crossing transfer, and the sign-off crossing check of the
        synchronizers.
-     - reset_reg, reset_both: pass.  Crossing check: not run yet
+     - reset_reg, reset_both: pass.  Crossing check: the top's sign-off run
+       gives it
    * - S4
      - high
      - The fabric adds ports 0 and 1.  D1 and D2 (L2 to port 0) are queued
@@ -282,7 +294,8 @@ as settled in the design.
        turns into a channel (section 6.5).
      - Top global route with zero overflow in the corridor and the channels,
        and the floorplan check of pin sides.
-     - top placement: no gcell edge over all tracks.  Not routed yet
+     - top placement: no gcell edge over all tracks.  Top route: the global
+       route closes.  Final figures: the top's sign-off run gives them
    * - S6
      - medium
      - A write burst was issued only when its data filled the output port
@@ -378,7 +391,7 @@ it opens a new one.
        rises before the logic runs.
      - reset_core run asserting rst_core_n in every beat of a burst under
        the AXI4 checker, and sign-off timing of the bounded paths.
-     - reset_core: pass.  Timing: not run yet
+     - reset_core: pass.  Timing: the top's sign-off run gives it
    * - C6
      - medium
      - Every landing buffer, FIFO entry and wide register loaded through a
@@ -393,8 +406,10 @@ it opens a new one.
      - All bench runs after the change, equivalence of the placed north
        variant with the RTL, the shift simulation and the clock tree.
      - bench: 9 of 11 pass (memory fails on row C4, bist on bit 17).
-       Equivalence: pass.
-       Shift simulation and clock tree: not run yet
+       Equivalence: pass.  Shift simulation: partitions pass, top chains
+       pass on the placed netlist.  Clock tree: both partitions signed off.
+       Top: about 2,900 hold buffers after the tree (section 3.4), and the
+       top's sign-off run gives the final figures
 
 1.4 Found in the specification
 ------------------------------
@@ -433,7 +448,8 @@ of the specification.
      - Top global route with zero overflow in the corridor, and the
        floorplan check holding the corridor width.
      - top placement: no edge over all tracks, 11 corridor edges over the
-       adjusted capacity.  Not routed yet
+       adjusted capacity.  Top route: the global route closes.  Final
+       figures: the top's sign-off run gives them
    * - D3
      - medium
      - The top's 13,930 flops in the 8 top chains of *Auger-VPI interface*,
@@ -441,8 +457,15 @@ of the specification.
        of 1,513 and 1,514, a spread of about 228 flops.  Balance within one
        flop is possible only when the top's total lies within N flops of N x
        1,514, and no whole N meets that today.
-     - None yet.  The chain count and the top's ports follow the final flop
-       count, and a spread that remains is listed as an open item with its
-       figure (section 5.4).
-     - Chain-length report per phase group from the stitched netlist.
-     - open, not run yet (top not stitched)
+     - The chain count follows the stitched flop count.  At depth 2 the
+       partition chains are 1,320 and 1,321 flops, and the top's 14,457 scan
+       flops would need 14,531 for eleven chains of 1,321.  The top has 11
+       chains of 1,314 and 1,315 on ``scan_in[42:32]`` and
+       ``scan_out[42:32]``, 6 or 7 flops short of the partition chains,
+       which never lengthens a shift.  Chains 34, 36 and 40 cross to a later
+       phase through one DHLx1 lockup latch each (section 5.4).
+     - Chain-length report per phase group from the stitched netlist, and
+       the shift simulation through every chain.
+     - report: 11 chains of 1,314 and 1,315.  Shift through the 11 top
+       chains from an unknown generator state: pass on the placed netlist.
+       Final netlist: the top's sign-off run gives it

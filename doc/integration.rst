@@ -45,6 +45,13 @@ arrival at the port registers.  The other side of each port must fit in the
 same budget, which is 355 ps for the fabric, 490 ps for AXI4 and 1.8 ns for
 the register port.
 
+Inside the block, each partition's registers sit behind the partition's own
+clock tree.  The top's registers get about 340 to 380 ps at SS (190 to
+220 ps at FF) of extra delay ahead of their tree, so that they are clocked
+on the same edge as the partitions' registers (*Auger-VPI specification*,
+section 3.4).  A user of the block sees this only through the port budgets,
+which count from the mean clock arrival at the port registers.
+
 3. Resets
 =========
 
@@ -96,12 +103,33 @@ Step  test_mode   scan_enable  clk_test             Action
 ====  ==========  ===========  ===================  ============================================
 
 After the capture pulse, the first clk_test cycle of the shift pulses
-clk_shift0, the second clk_shift1, and so on.  Chains 8p to 8p+7 shift on
-clk_shift{p}, and the top chains on their phase as listed in *Auger-VPI
-interface*, section 2.1.  Each chain moves by one flop per frame, so its
-scan_in and scan_out change once per frame, timed with a budget of 2.25 ns
-against the chain's phase.  To leave test mode, stop clk_test, set
-scan_enable and test_mode to 0, and apply a functional reset.
+clk_shift0, the second clk_shift1, and so on.  ``scan_in`` and ``scan_out``
+are 43 bits wide.  Chains 8p to 8p+7 run through partition p and shift on
+clk_shift{p}.  The top's 11 chains, 32 to 42, hold 1,314 or 1,315 flops
+each and run through the top's phase groups in phase order (*Auger-VPI
+specification*, section 5.4).  Chains 34, 36 and 40 cross to the next phase
+through a lockup latch, so they take their scan input on one phase and
+give their scan output on the next.  The phases of the top's chains are
+listed in the table below.
+
+=========  ===============  ================
+Chain      scan_in phase    scan_out phase
+=========  ===============  ================
+32, 33     clk_shift0       clk_shift0
+34         clk_shift0       clk_shift1
+35         clk_shift1       clk_shift1
+36         clk_shift1       clk_shift2
+37 to 39   clk_shift2       clk_shift2
+40         clk_shift2       clk_shift3
+41, 42     clk_shift3       clk_shift3
+=========  ===============  ================
+
+Each chain moves by one flop per frame, so its scan_in and scan_out change
+once per frame.  Both are timed with a budget of 2.25 ns, scan_in against
+the phase of the chain's first flop and scan_out against that of its last.
+The partition chains of 1,320 and 1,321 flops are the longest, so a load
+takes 1,321 frames.  To leave test mode, stop
+clk_test, set scan_enable and test_mode to 0, and apply a functional reset.
 
 5. Register programming
 =======================
@@ -127,18 +155,18 @@ Step  Action
 Some descriptors of a typical program are given in the table below, as the
 hexadecimal words written to CMD0 to CMD3.
 
-=====================================================  ==========  ==========  ==========  ==========
-Stream                                                 CMD0        CMD1        CMD2        CMD3
-=====================================================  ==========  ==========  ==========  ==========
-fill bank 0 from output port 0, 256 lines              0x00000001  0x00000000  0x00010100  0x00000000
-read bank 0 to input port 0, 32-bit elements, 256      0x00002000  0x00000000  0x00040100  0x00000000
-lines four times over
-read L2 to input port 3, 64-bit elements, 4 rows of    0x0000301A  0x80000000  0x00040020  0x00001000
-32 beats, 4 KB apart
-write output port 2 to L2, 64 beats                    0x00000803  0x80100000  0x00010040  0x00000000
-loop output port 1 back to input port 6, 16-bit        0x00001434  0x00000000  0x00010064  0x00000000
-elements, 100 beats
-=====================================================  ==========  ==========  ==========  ==========
+==========  ==========  ==========  ==========  =========================================================
+CMD0        CMD1        CMD2        CMD3        Stream
+==========  ==========  ==========  ==========  =========================================================
+0x00000001  0x00000000  0x00010100  0x00000000  fill bank 0 from output port 0, 256 lines
+0x00002000  0x00000000  0x00040100  0x00000000  read bank 0 to input port 0, 32-bit elements, 256 lines
+                                                four times over
+0x0000301A  0x80000000  0x00040020  0x00001000  read L2 to input port 3, 64-bit elements, 4 rows of 32
+                                                beats, 4 KB apart
+0x00000803  0x80100000  0x00010040  0x00000000  write output port 2 to L2, 64 beats
+0x00001434  0x00000000  0x00010064  0x00000000  loop output port 1 back to input port 6, 16-bit
+                                                elements, 100 beats
+==========  ==========  ==========  ==========  =========================================================
 
 Because order is kept per resource, the read of bank 0 in the second row
 waits for the fill in the first row, while streams on other resources may

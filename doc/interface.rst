@@ -45,12 +45,13 @@ rst_core_n          in     1       core reset, active low, asynchronous assertio
 rst_reg_n           in     1       register port reset, active low, asynchronous assertion
 test_mode           in     1       1 in scan shift and scan capture
 scan_enable         in     1       1 in scan shift; changes only while clk_test is stopped
-scan_in             in     40      scan chain inputs (chains 0 to 31 in the partitions)
-scan_out            out    40      scan chain outputs
+scan_in             in     43      scan chain inputs (chains 0 to 31 in the partitions)
+scan_out            out    43      scan chain outputs
 ==================  =====  ======  =====================================================
 
-Chains 8p to 8p+7 run through partition p.  Chains 32 to 39 belong to the top,
-two on each shift phase (chains 32+2g and 33+2g on phase g).
+Chains 8p to 8p+7 run through partition p.  Chains 32 to 42 belong to the top.
+Each starts and ends on the phase given in *Auger-VPI integration notes*,
+section 4, and chains 34, 36 and 40 pass to the next phase on their way.
 
 2.2 Fabric ports
 ----------------

@@ -78,12 +78,13 @@ way (38,477 to 30,719 cells without the memory stream engine, and 13,883 to
 The whole block is about 50% above the plan's 120,000 placed cells.  Most of
 the excess is in the top, whose own logic synthesizes to 2.8 times its
 estimate, and in placement, which adds about 16% to a partition and 19% to
-the top.  ``PORT_FIFO_DEPTH`` in package ``vpi_pkg`` is built at its planned
-value of 4.  The lowest accepted
-depth of 2 would remove three FIFOs of two entries per partition, about 1,540
-flops each, or some 6,200 cells over the four partitions, which still leaves
-the block well above 120,000.  The depth sets how much back-pressure a stream
-absorbs, and sections 2.4 and 2.6 show that no sustained rate depends on it.
+the top.  The figures in the table are for ``PORT_FIFO_DEPTH`` (package
+``vpi_pkg``) at its planned value of 4.  The design is built at the lowest
+accepted depth of 2, which removes two entries from each of the three FIFOs
+of a partition, about 1,540 flops in each partition, and gives 24,685
+synthesized cells per partition.  The block still stays well above 120,000.
+The depth sets how much back-pressure a stream absorbs, and sections 2.4 and
+2.6 show that no sustained rate depends on it.
 
 2. Data flow
 ============
@@ -504,6 +505,85 @@ was acknowledged 36 clk_core cycles after rst_core_n was released.
 Either reset clears CMD_PUSHED and CMD_DONE.  The STATUS sticky bits are
 cleared by rst_core_n only.
 
+3.4 Top clock structure
+-----------------------
+
+The top's registers and the partitions' registers must be clocked on one
+edge at both corners.  A partition's registers sit behind the insertion delay
+of its own tree, which is read from the variant's timing view, midway
+between its shortest and longest clock path.  It is 413 ps at SS and 218 ps
+at FF for the north variant, and 397 ps and 212 ps for the east variant.
+The partitions' trees scale from SS to FF differently from the top's, so the
+first top tree, which the tree builder balanced to these views at SS alone,
+clocked the partitions 60 to 100 ps ahead of the top's registers at FF.
+Hold repair then added 6,785 buffers and global routing overflowed.
+
+The top's clock is therefore built in the clock tree stage from a few pieces
+of its own.  Before the tree, each clock port gets a BUFx4 port buffer, and
+the clock pins of the six buffer macros and the clk_core and clk_shift pins of
+the four partitions are taken off their nets.  The five clock muxes are found
+by the two clocks that each reads and are kept as they are.  They are the four
+group muxes, each selecting clk_core or clk_shift{g}, and the register port's
+mux, which selects clk_reg or clk_shift3.  The tree builder then builds the
+top's own trees of clk_core, clk_reg and clk_test with a skew target of
+40 ps.  The pieces added around these trees are listed in the table below.
+
+===============================  ===========================================  ==============================  ========================================
+Piece                            Built from                                   Balances                        Figures
+===============================  ===========================================  ==============================  ========================================
+core trunk                       a BUFx16f beside the clk_core port buffer,   clk_core at the four            pins within 1 ps of each other at SS,
+                                 driving a net of its own to the four         partition pins                  about 270 to 300 ps after the port at
+                                 clk_core pins, balanced alone with a 10 ps                                   SS and 150 to 200 ps at FF
+                                 skew target and no insertion delay
+partition trims                  a short string of BUFx4 (RVT or SLVT) at     the partitions' registers       up to 34 ps apart at FF without trims,
+                                 the pin of each partition but the latest     against each other at both      at most 3 ps past the latest with them
+                                                                              corners
+delays ahead of the group muxes  a string of BUFx4 on clk_core ahead of       the top's registers against     typically 8 to 10 RVT and 2 to 4 SLVT,
+                                 every group mux, and the same string on      the partitions' registers       under 9 ps left at either corner
+                                 each shift phase ahead of its group mux
+shift trunks                     a copy of the cells and places of the core   each clk_shift pin against the  copies up to 83 ps late at SS and 57 ps
+                                 trunk's branch to each partition, its trim   clk_core pin of the same        at FF, then 4 SLVT on every group mux's
+                                 included, starting at the phase gate of      partition, for capture          shift input and trims on early pins,
+                                 the partition's phase                                                        within about 20 ps at SS and 10 ps at FF
+register port mux                its shift input moved onto the net of group  the register port's registers   about 40 to 50 ps at SS, measured on the
+                                 3's mux, with the difference of the two      against group 3 in the scan     functional clocks
+                                 muxes and their trees put ahead of it        modes
+buffer macros                    a copy of the nearest leaf buffer of the     each macro against the          unchanged from the first tree
+                                 register tree, one for each of the six       registers beside it
+                                 macros
+===============================  ===========================================  ==============================  ========================================
+
+The delay that the top's registers need ahead of their tree is about 340 to
+380 ps at SS and 190 to 220 ps at FF.  An RVT BUFx4 takes about 32 ps at SS
+and 17 ps at FF, and an SLVT BUFx4 about 20 ps and 13 ps, so the mix of the
+two sets how a string's delay scales between the corners.  The mix is chosen
+in up to three rounds from the arrivals measured at both corners, the
+partitions' pin arrival plus their insertion delay against the mean clock
+arrival at the top's registers, which is the arrival that sign-off takes for
+the port budgets.  The string ahead of the group muxes is common to all the
+top's registers, so it adds no skew between groups.
+
+Capture pulses every phase at once, so each partition's clk_shift pin must
+lead the shift input of its group mux by as much as its clk_core pin leads
+the mux's core input.  Both leads are measured for each partition after the
+shift trunks are copied.  Where a shift pin is late, the shift input of every
+group mux is delayed to match, and each partition whose shift pin is then
+early gets a trim.
+
+After the tree and after global routing, setup and hold are repaired in the
+functional mode at both corners, and hold repair after global routing may
+add at most 2% of the cells.  Scenes of shift and capture were tried in
+these repairs.  They cleared hold in both scan modes, but took up to 8,300
+more hold buffers, and the detailed route then lost about 300 ps of setup on
+the arm buses of u_partition1 and u_partition3, so the repairs keep to the
+functional mode and the scan modes' hold misses at the register port and the
+scan inputs are listed as open.  The nets of the
+fabric port buffer bands are kept as placed, and repair may only resize the
+band buffers, because hold buffers placed off the band had drawn the fabric
+wires along it and overflowed the band by 53,918 tracks.  With this
+structure the hold buffers added after the tree fell to about 2,900 in the
+functional mode, and the top's global route closes.
+
 4. Memories
 ===========
 
@@ -531,6 +611,15 @@ estimates.  The kit's simulation models are not used, because the 1R1W model
 is wrong.  The project writes its own models of both cells from their LEF and
 Liberty pins, with the read data registered on the clock edge.
 
+Two plusargs of these models add faults for the testbench and leave the
+models unchanged otherwise.  From the time given by ``+macro_fault_ns`` on,
+address bit 2 of every macro is held at 0, so words four apart share one
+row.  From the time given by ``+macro_collision_ns`` on, a read of a 128x64
+macro at the row written on the same edge returns the written bits
+inverted.  The kit leaves the result of such a collision undefined, and the
+inverted bits are a pessimistic model of it.  The bist run of section 8.3
+uses both.
+
 Memory BIST covers all 14 macros at clk_core.  Its data backgrounds come from
 a reseedable 32-bit LFSR (x^32 + x^22 + x^2 + x + 1, seed 0 taken as 1),
 after the generator of *Design of a Power-Aware Reconfigurable and
@@ -551,8 +640,9 @@ completed.  BIST is started and read through the register port, as
 Scan uses mux-D scan flops, swapped in after the floorplan and stitched by
 location after the first global placement.  Each partition has 8 chains on the
 partition's phase, on ``scan_in[7:0]`` and ``scan_out[7:0]``.  The top's
-registers are divided into four phase groups by location, and each group's
-chains shift on its phase.  Chains 8p to 8p+7 of the top run through partition
+registers are divided into four phase groups by their group clock mux (section
+3), which follows the units' places at the bend, and each group's chains shift
+on its phase.  Chains 8p to 8p+7 of the top run through partition
 p, and chains 32 and up belong to the top.  The macros, the phase generator
 and the reset synchronizers are not scanned, and no chain ends on the first
 flop of a synchronizer.
@@ -633,19 +723,29 @@ drain sender                                            293
 descriptor intake                                       59
 ======================================================  ======
 
-These units hold 12,106 of the partition's flops.  The partition's 12,110 flops make 8 chains of 1,513 and 1,514 flops, with
-``scan_in[k]`` feeding ``scan_out[k]``.  The partition holds no
+These units hold 12,106 of the partition's flops at the first synthesis,
+with PORT_FIFO_DEPTH of 4.  At the depth of 2 that was chosen (section 1.2),
+the partition has 10,565 scan flops, which make 8 chains of 1,320 and 1,321
+flops, with ``scan_in[k]`` feeding ``scan_out[k]``.  The partition holds no
 synchronizers.
 
 Each chain in a phase group should have the partition chain's length to
 within one flop.  That is possible only when the top's total lies within N
-flops of N x 1,514 for its N chains.  The top's 13,930 flops (synthesis
-estimate, of which 3,206 in the memory stream engine) in the 8 top chains of
-*Auger-VPI interface*, section 2.1 give about 1,741 flops per chain, a spread
-of about 228 flops against the partition chains.  9 chains would give about
-1,548 and 10 chains about 1,393, so no whole number of chains balances the
-present count.  The top's chains are not yet swapped or stitched, and the
-spread is tracked as row D3 of *Auger-VPI design review*.
+flops of N x 1,321 for its N chains.  The top has 14,457 scan flops (14,475
+flops less the 2 of the phase generator and the 16 of the reset
+synchronizers), of which 3,733 are in group 0, 1,790 in group 1, 5,244 in
+group 2 and 3,690 in group 3.  Eleven chains of 1,321 would need 14,531
+flops and ten chains would be 1,446 long, so the top has 11 chains of 1,314
+and 1,315 flops, 6 or 7 short of the partition chains, which never lengthens
+a shift.  The top's chains are ``scan_in[42:32]`` and ``scan_out[42:32]``.
+
+The groups are chained in phase order, so a chain that runs out of one
+group's flops continues in the next group.  Chains 34, 36 and 40 cross to a
+later phase, each through one DHLx1 lockup latch (section 5.3) clocked by the
+destination group's clock.  No chain crosses to an earlier phase.  The
+chain-length report of each phase group is written by the top's placement
+(``build/vpi_top/scan_groups.txt``), and an excerpt stands in
+*Auger-VPI runs*.
 
 6. Floorplan
 ============
@@ -693,13 +793,17 @@ u_partition1  vpi_partition_north   275.184, 58.050     11.664 to           rout
                                                         u_partition0
 u_partition2  vpi_partition_east    0, 196.560          11.880 to the bend  rows, facing u_partition2's
                                                                             pins
-u_partition3  vpi_partition_east    0, 332.640          11.340 to           rows, where u_partition3's
-                                                        u_partition2        buses drop from M7
+u_partition3  vpi_partition_east    0, 332.640          11.340 to           routing, and rows for the port
+                                                        u_partition2        buffer band at its fabric end
 ============  ====================  ==================  ==================  ==============================
 
 The channels beside the north partitions have no rows because no bus turns
 into them.  With rows there, placement drew the logic that serves
 u_partition0 out of the bend, and its wires crowded the corridor's entry.
+The channel between u_partition2 and u_partition3 keeps only the rows of the
+port buffer band.  Logic placed in it was drawn toward the pins and left no
+room for u_partition3's buses where they drop from M7, so the arm's
+receivers and repeaters stay at the bend.
 
 The six buffer macros stand at the bend with halos of 1.08 um in x and
 0.54 um in y.  They are placed at R0 or MY only, so that their M4 pins stay
@@ -915,6 +1019,40 @@ total                                                       4.7
 The 4.7 mV are 0.75% of the supply against the top's 1.8%.  This is an
 estimate, which the static IR check at sign-off replaces.
 
+Sign-off's power check takes one workload per configuration, so each
+partition variant has a second sign-off configuration for the shift
+workload.  It takes the activity of the shift_power run (section 8.3) in
+shift mode, with 0.1 mW on each bank, and runs only the power and IR checks.
+The results on the partitions' routed databases of their last whole sign-off
+runs are listed in the table below, beside those of the functional workload.
+The macro power rests on the kit's typical-only model and is an estimate.
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          north       north       east        east
+                                workload    shift       workload    shift
+==============================  ==========  ==========  ==========  ==========
+power (mW)                      11.61       14.23       11.56       13.95
+macro power (mW)                6.36        1.54        6.37        1.54
+drop VDD, limit 0.6%            0.126%      0.058%      0.227%      0.100%
+drop VSS, limit 0.6%            0.126%      0.056%      0.297%      0.089%
+==============================  ==========  ==========  ==========  ==========
+
+Shift takes more power than the functional workload but gives about half its
+drop.  The functional drop peaks at the leaf buffers of the 1.125 GHz
+clk_core tree, while shift runs at 200 MHz and spreads its power over all
+10,565 flops.  The shift figures are pessimistic for two reasons.  The banks
+are not idle in shift, because the bank wrapper does not hold ``ce_in`` and
+``we_in`` low in test mode and the bank clock follows clk_shift, so each
+bank's Liberty power of about 0.67 mW is counted on top of the 0.1 mW
+estimate.  The window is 400 shift cycles, so random data reaches only the
+first 400 flops of each chain and the rest shift the alternating pattern of
+the reset state.  73% of the flops then toggle in every cycle, about 1.85
+times as often as with random data.
+
+The top's shift-workload drop comes from a run of its own on the routed top,
+with the top's share of 1.8%, and that run has not been made at the time of
+writing.
+
 7. Budgets
 ==========
 
@@ -959,15 +1097,14 @@ pins (0.33 ns), which is added to the top's 2.25 ns and rounded to 2.6 ns.
 
 The partition budgets are listed in the table below.
 
-=================================================  ==========  ==================
-Ports                                              Clock       Input and output
-                                                               delay
-=================================================  ==========  ==================
-fabric_in0\_, fabric_in1\_, fabric_out\_           clk_core    400 ps
-feed\_, drain\_, desc\_, status\_, bist\_,         clk_core    500 ps
-rst_core_n
-scan_in, scan_out in shift                         clk_shift   2.6 ns
-=================================================  ==========  ==================
+=========================================================  ==========  ==================
+Ports                                                      Clock       Input and output
+                                                                       delay
+=========================================================  ==========  ==================
+fabric_in0\_, fabric_in1\_, fabric_out\_                   clk_core    400 ps
+feed\_, drain\_, desc\_, status\_, bist\_, rst_core_n       clk_core    500 ps
+scan_in, scan_out in shift                                 clk_shift   2.6 ns
+=========================================================  ==========  ==================
 
 7.3 Test modes
 --------------
@@ -977,19 +1114,23 @@ A port that carries no test data keeps its functional budget (fabric, AXI4,
 and the partition's top-facing ports) or, if its functional clock is slower
 than the mode's, 45% of the mode's period, which is its share of its own
 clock (1.8 of 4.0 ns for the register port, 2.25 of 5.0 ns for scan).  The
-budgets at both levels are listed in the table below.
+register port's inputs in capture are the one exception to this rule and get
+200 ps, because the port's read decode was built for the 4.0 ns clock and
+takes about 900 ps, while the tester sets these inputs before the capture
+pulse and holds them.  The budgets at both levels are listed in the table
+below.
 
-=================================  ========================  ==========================  =================
+=================================  ========================  ==========================  =================================
 Ports                              func                      shift                       capture
-=================================  ========================  ==========================  =================
+=================================  ========================  ==========================  =================================
 top fabric ports of partition p    355 ps, clk_core          355 ps, clk_shift{p}        355 ps, clk_test
 top AXI4                           490 ps, clk_core          490 ps, clk_shift0          490 ps, clk_test
-top register port                  1.8 ns, clk_reg           1.8 ns, clk_shift3          560 ps, clk_test
+top register port                  1.8 ns, clk_reg           1.8 ns, clk_shift3          200 ps in, 560 ps out, clk_test
 top scan                           400 ps, clk_core          2.25 ns, the chain's phase  560 ps, clk_test
 partition fabric                   400 ps, clk_core          400 ps, clk_shift           400 ps, clk_test
 partition top-facing               500 ps, clk_core          500 ps, clk_shift           500 ps, clk_test
 partition scan                     500 ps, clk_core          2.6 ns, clk_shift           500 ps, clk_test
-=================================  ========================  ==========================  =================
+=================================  ========================  ==========================  =================================
 
 The timing exceptions and their reasons are listed in the table below.  They
 are the only exceptions at either level.
@@ -1006,6 +1147,11 @@ rst_core_n and rst_reg_n pins           setup bounded to 889 ps,             the
                                                                              synchronized in each domain
 rst_reg_n to reg_ack                    2,689 ps (1,449 ps in capture)       one core period plus the register port's
                                                                              outside budget
+top scan ports in func and capture      setup over two cycles, hold on the   scan_enable deselects the scan inputs in
+                                        launch edge                          these modes, and the tester holds the ports
+                                                                             still
+top scan inputs to clk_reg, in func     not timed                            an asynchronous crossing that reaches only
+                                                                             scan data pins, which scan_enable deselects
 ======================================  ===================================  ============================================
 
 The crossing bounds in the scan modes assume that the tester holds both
@@ -1180,47 +1326,177 @@ memory        AXI4 protocol checker, stalled write stream (R2), rates at 20 and 
 reset_core    rst_core_n alone in mid-traffic, with the L2 model reset with it (L2, L5)
 reset_reg     rst_reg_n alone at every crossing pointer value (L3)
 reset_both    both resets from a random start state and in each cycle of a crossing transfer
-bist          memory BIST passes on all 14 macros, register behaviour during BIST
-shift_power   test mode with random scan data and idle SRAMs, the activity for shift power
+bist          memory BIST passes on all 14 macros in 1,024 to 1,129 core cycles, and a second
+              seed (0xFFFFFFFF) takes the same length to within 20 cycles.  A BIST_SEED write
+              during BIST is accepted and the BIST still passes.  From 6,500 ns collision
+              reads are corrupted (section 4) and a BIST must leave all 14 fail flags clear.
+              From 7,800 ns the address fault is on and a BIST must set all 14 (0x3FFF).
+              Register behaviour during BIST
+shift_power   test mode with random scan data, the activity for shift power.  Before it, 1, 3
+              and 5 capture pulses (clk_test with test_mode 1 and scan_enable 0) in the middle
+              of recurrence streams into bank fills, which must then complete with correct
+              data
 cases         model-generated cases from ``tests/cases/``
-registers     all registers, illegal descriptors, unmapped addresses, full queue
+registers     all registers, illegal descriptors, unmapped addresses, full queue.  A
+              descriptor passing a stalled port, with 0 to 6 older reads waiting for stalled
+              port 0.  A read of the other bank for port 1 must pass them and count exactly
+              once in CMD_DONE, and a fill of bank 0 behind them must not pass the reads of
+              bank 0
 random        random legal descriptors against a scoreboard
 ============  ===================================================================================
 
 Each reset run also makes an access in the first cycle after the reset
 ends, and asserts that no port handshakes while the logic behind it is in
 reset.  The results of each run are kept in *Auger-VPI design review*, next
-to the finding that the run covers.
+to the finding that the run covers.  In the bist run a BIST takes 1,067 core
+cycles.  The collision reads leave every fail flag clear, because BIST never
+reads and writes one buffer row on the same edge.
+
+The bench's mutants of the top's RTL give the result listed in the table
+below, against the 85% that sign-off requires.
+
+===========================  ===========  ========
+Level                        Caught       Score
+===========================  ===========  ========
+vpi_top                      28 of 30     93%
+===========================  ===========  ========
+
+Neither survivor points to a missing test, as the table below shows.
+
+=========================  ====================================  ==========================================
+Unit                       Mutant                                Reason it survives
+=========================  ====================================  ==========================================
+dispatcher                 a change to ``queue_valid``           equivalent, because the valid bits are
+                                                                 packed from entry 0
+recurrence engine          the read arbiter's first grant after  an order that *Auger-VPI interface*
+                           reset                                 leaves free
+=========================  ====================================  ==========================================
 
 8.4 What runs where
 -------------------
 
 The checks and where they run are listed in the table below.
 
-==================================================================  ==========================
-Check                                                               Where
-==================================================================  ==========================
-``signoff run --only lock,design,bench`` on each level, mutants     CI, every landing
-once the bench passes, coverage from RTL freeze
-pytest of the reference model and of the floorplan check            CI
-flow through global placement of vpi_partition_north, failing on    CI
-an unconstrained endpoint, an unmatched constraint, an illegal
-macro or an unconnected supply
-equivalence of that netlist to the RTL                              CI
-``signoff run --early`` on each level                               CI
-floorplan and scan check of the placed design against section 6     CI
-and section 5 (utilization, keep-outs, pin sides, macro
-orientation, chains, routing layers)
-Murphi models (``make model``)                                      outside CI
-full rebuild to GDS and sign-off of all levels (``make signoff``)   outside CI
-scan shift simulation through all chains on the netlist             outside CI
-four-state simulation, no control output unknown after reset        outside CI
-flat timing across the hierarchy at SS and FF                       outside CI
-==================================================================  ==========================
+=================  ===============================================================================
+Where              Check
+=================  ===============================================================================
+CI, every landing  ``signoff run --only lock,design,bench`` on each level, mutants once the
+                   bench passes, coverage from RTL freeze
+CI                 pytest of the reference model and of the floorplan check
+CI                 flow through global placement of vpi_partition_north, failing on an
+                   unconstrained endpoint, an unmatched constraint, an illegal macro or an
+                   unconnected supply
+CI                 equivalence of that netlist to the RTL
+CI                 ``signoff run --early`` on each level
+CI                 floorplan and scan check of the placed design against section 6 and section 5
+                   (utilization, keep-outs, pin sides, macro orientation, chains, routing layers)
+outside CI         Murphi models (``make model``)
+outside CI         full rebuild to GDS and sign-off of all levels (``make signoff``)
+outside CI         power and IR drop of each partition in the shift workload (section 6.7)
+outside CI         scan shift simulation through all chains on the netlist
+outside CI         memory BIST on all 14 macros on the netlist
+outside CI         four-state simulation, no control output unknown after reset
+outside CI         flat timing across the hierarchy and shift arrival windows at SS and FF
+                   (section 8.5)
+=================  ===============================================================================
 
-So far the testbench, the Murphi models, the flow through detailed placement
-of both partition variants and of the top, and the equivalence of the placed
-north variant with the RTL (equivalent) have run.  No level has been routed
-or signed off, and the scan shift simulation, the four-state netlist
-simulation and the flat timing have not run.  The placement figures are in
+The testbench, the Murphi models and the flow of every level have run.  Both
+partition variants are routed and have passed a whole sign-off run, and
+their final netlists pass the scan shift, BIST and four-state simulations
+(*Netlist checks of the levels*).  The top's global route closes with the
+clock structure of section 3.4.  The top's final netlist, linked with the
+partitions' final netlists, the macro models and the kit's cells, passes
+BIST on all 14 macros in about 1,066 cycles, and no control output is
+unknown after reset (893 cycles).  The shift through the 11 top chains from
+an unknown phase generator state passes on the placed netlist of the top.
+Each of these simulations was seen to fail on a bad input.  The top's
+sign-off run, its shift on the final netlist, its shift-workload IR drop,
+the flat timing and the shift windows give the remaining figures of the top
+and have not run at the time of writing.  The placement figures are in
 *vpi_top: first placement of the L* and in *Auger-VPI design review*.
+
+8.5 Flat timing and shift windows
+---------------------------------
+
+Sign-off times each level on its own, so two checks of the project time
+``vpi_top`` with both partition variants linked in as modules.  The top's
+routed netlist and the two variants' routed netlists are read together.
+u_partition0 and u_partition1 link to ``vpi_partition_north``, and
+u_partition2 and u_partition3 to ``vpi_partition_east``.  Each partition
+instance reads its variant's extracted parasitics under its own instance
+path, and the top reads its own.  The top's constraints of the mode are then
+read with the clock tree marked as built and all clocks propagated.  The
+top's parasitics are read a second time, because the constraints set the
+port loads after the first read.
+
+Each mode is timed at each corner in a session of its own, as sign-off does.
+The slow corner reads the kit's SS cell libraries of all three thresholds,
+and the fast corner the FF libraries.  The banks and buffer macros have one
+typical view, which both corners read, so figures of paths through a macro
+are estimates.  ASAP7 has one set of extraction rules, so by default both
+corners read the same extracted file of each level (``FLAT_SPEF_slow`` and
+``FLAT_SPEF_fast`` can name one file per corner).
+
+The make targets are listed in the table below.  Each prints the files that
+it read, its tables, its problems and a last line that ends in PASS or FAIL,
+and exits nonzero on FAIL.  The sessions run side by side under ``make -j``,
+one thread each unless ``FLAT_THREADS`` is set.
+
+=====================  ==================================================  =============================
+Target                 Result                                              Report
+=====================  ==================================================  =============================
+``flat-timing``        setup and hold WNS and TNS, worst fabric port       ``build/flat/timing.txt``
+                       path and worst slack by instance, for each mode
+                       and corner
+``shift-windows``      clock arrival window of each phase group and the    ``build/flat/windows.txt``
+                       gap between adjacent groups, at SS and FF
+``flat-bad-inputs``    five bad inputs, each of which must fail with its   ``build/flat/bad/``
+                       own message
+=====================  ==================================================  =============================
+
+A run fails on any of the faults listed in the table below.  A missing
+input, a crash or a report without its last line is a failure, never a pass.
+
+================================  ==========================================================
+Fault                             Test
+================================  ==========================================================
+missing input                     every library, netlist, constraint and parasitics file
+                                  named must be readable
+link                              every leaf cell has a library cell, and each partition
+                                  instance is a module of its own variant
+parasitics of another block       the ``*DESIGN`` name of each file must equal the module
+                                  of its instance, or the file is not read
+unannotated net                   every net with a driver and a load, in each partition and
+                                  in the top, has full parasitics
+constraint gap                    no unconstrained endpoint, no input that no delay or
+                                  exception times, no generated clock without its master
+timing                            setup and hold slack at least 0 in every mode and corner,
+                                  fabric port paths included
+shift windows                     each adjacent pair at least as far apart as section 7.4
+                                  requires, at both corners
+================================  ==========================================================
+
+The fabric ports carry 355 ps of external delay in the top's constraints, so
+a fabric port path with positive slack keeps the budget of section 7.1.
+Unclocked registers (the phase generator outside the test modes) are listed
+and do not fail a run.  An input port that drives nothing is listed apart
+from the unconstrained endpoints, since it has no path to time.
+
+A shift arrival window covers every register clock pin that clk_shift{g}
+reaches, the banks included.  Partition g must be clocked by clk_shift{g}
+alone, and a register on two phases fails the run.  The window of group g
+runs from the earliest early arrival to the latest late arrival of the
+rising edge at these pins, with the constraints' 5% derates and without
+pessimism removal.  The gap between group g and group g+1 is ::
+
+    gap = (rising edge of g+1 + earliest arrival in g+1) - (rising edge of g + latest arrival in g)
+
+This is 1,250 ps plus the difference of the two latencies.  The pair from
+group 3 to group 0 of the next frame is taken across the 5 ns frame.  The
+window is compared with the timer's latency report, and a difference of more
+than 0.5 ps fails the run.
+
+Until the routed top has its extracted parasitics, the checks can be run on
+a development netlist, with ``FLAT_TOP_NETLIST`` set to it and
+``FLAT_TOP_SPEF`` left empty.  The top's nets are then timed without wires,
+and the run always fails with a line that names the development run.

@@ -3,9 +3,9 @@
    README.rst: table of the layout and sign-off runs
    ==========================================================================
 
-====
-Runs
-====
+===============
+Auger-VPI runs
+===============
 
 1. Table
 ========

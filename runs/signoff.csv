@@ -1,8 +1,8 @@
 name,figure,value
 vpi_partition_east,bench_fabric_bits_per_cycle,512
 vpi_partition_east,bench_recurrence_round_trip_cycles,7
-vpi_partition_east,bench_shift_window_end_ns,2091
-vpi_partition_east,bench_shift_window_start_ns,91
+vpi_partition_east,bench_shift_window_end_ns,3538.3
+vpi_partition_east,bench_shift_window_start_ns,1538.3
 vpi_partition_east,bench_workload_window_end_ns,1148.6
 vpi_partition_east,bench_workload_window_start_ns,465.8
 vpi_partition_east,cell_area_um2,6924.04
@@ -19,8 +19,8 @@ vpi_partition_east,timed_endpoints,66734
 vpi_partition_east,wire_length_um,333737
 vpi_partition_north,bench_fabric_bits_per_cycle,512
 vpi_partition_north,bench_recurrence_round_trip_cycles,7
-vpi_partition_north,bench_shift_window_end_ns,2091
-vpi_partition_north,bench_shift_window_start_ns,91
+vpi_partition_north,bench_shift_window_end_ns,3538.3
+vpi_partition_north,bench_shift_window_start_ns,1538.3
 vpi_partition_north,bench_workload_window_end_ns,1148.6
 vpi_partition_north,bench_workload_window_start_ns,465.8
 vpi_partition_north,cell_area_um2,6951.25

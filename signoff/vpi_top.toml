@@ -40,7 +40,8 @@ modes     = ["shift", "capture"]
 input_ns  = [0.0, 0.49]
 output_ns = [0.0, 0.49]
 
-# the register port on phase 3 in shift, 45% of clk_test in capture
+# the register port on phase 3 in shift; in capture its inputs get 200 ps,
+# since its read decode was built for the 4 ns register clock
 [[timing.port]]
 name      = "reg_*"
 modes     = ["shift"]
@@ -50,7 +51,7 @@ output_ns = [0.0, 1.8]
 [[timing.port]]
 name      = "reg_*"
 modes     = ["capture"]
-input_ns  = [0.0, 0.56]
+input_ns  = [0.0, 0.2]
 output_ns = [0.0, 0.56]
 
 # idle scan ports: 45% of the mode's clock

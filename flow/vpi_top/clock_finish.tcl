@@ -85,15 +85,16 @@ set_dont_touch [get_cells partition_clock_root]
 # The trunk is balanced at SS only, and the two variants' insertion delays
 # differ, so the partitions' registers still lie up to 35 ps apart at FF.
 # Each partition but the latest gets a short string of buffers at its pin
-# that brings it to the latest at both corners.
+# that brings it to the latest at both corners, never more than 3 ps past
+# it at FF, where hold is decided.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-proc pin_arrival {pin corner} {
+proc pin_arrival {pin corner {clock clk_core}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
-  if {![regexp {\(clk_core \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
-    utl::error FLW 986 "No clk_core arrival at $pin in $corner."
+  if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+    utl::error FLW 986 "No $clock arrival at $pin in $corner."
   }
   return [expr {($early + $late) / 2}]
 }
@@ -117,10 +118,14 @@ proc insertion_delay {lib_file} {
 # built in up to three rounds, each from the balance left by the last.
 set step_delay [dict create rvt {slow 32.0 fast 17.0} slvt {slow 20.0 fast 13.0}]
 
-proc delay_counts {needed step_delay} {
+proc delay_counts {needed step_delay {fast_over ""}} {
   set best ""
   for {set rvt 0} {$rvt <= 20} {incr rvt} {
     for {set slvt 0} {$slvt <= 20} {incr slvt} {
+      set fast_delay [expr {$rvt * [dict get $step_delay rvt fast] + $slvt * [dict get $step_delay slvt fast]}]
+      if {$fast_over ne "" && $rvt + $slvt > 0 && $fast_delay > [dict get $needed fast] + $fast_over} {
+        continue
+      }
       set error 0.0
       foreach corner {slow fast} {
         set rest [expr {[dict get $needed $corner] - $rvt * [dict get $step_delay rvt $corner] \
@@ -155,14 +160,18 @@ foreach partition {0 1 2 3} {
   foreach corner {slow fast} {
     dict set needed $corner [expr {[dict get $latest $corner] - $arrival($partition,$corner)}]
   }
-  lassign [delay_counts $needed $step_delay] rvt_count slvt_count
+  lassign [delay_counts $needed $step_delay 3.0] rvt_count slvt_count
   set pin u_partition$partition/clk_core
+  set trims {}
   for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
     set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
     set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
                   -buffer_name partition_trim_$partition -net_name partition_trim_$partition]
-    set_dont_touch $buffer
+    lappend trims $buffer
     set pin "[get_full_name $buffer]/A"
+  }
+  foreach buffer $trims {
+    set_dont_touch $buffer
   }
   utl::info FLW 990 [format "u_partition%d %.1f ps at SS and %.1f at FF before the latest: %d RVT and %d SLVT buffers." \
     $partition [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
@@ -294,6 +303,148 @@ foreach mux $::group_muxes {
   set_dont_touch [get_cells $mux]
 }
 utl::info FLW 984 "Delays of $total_rvt RVT and $total_slvt SLVT buffers ahead of each group mux."
+
+# In the scan modes the register port's registers take shift phase 3
+# through their own mux. The tree builder gave that mux's shift input a
+# branch of its own, so it is moved onto the net of group 3's mux, and the
+# difference between the two muxes and trees below them, measured on the
+# functional clocks, is put ahead of it. Capture and shift then see both
+# domains on one edge.
+set group_mux [lindex $::group_muxes 3]
+set register_mux [lindex $::group_muxes 4]
+set shift_net [[[$block findInst $group_mux] findITerm [lindex $::group3_shift_pins 0]] getNet]
+unset_dont_touch [get_cells $register_mux]
+set old_nets {}
+foreach pin_name $::register_mux_shift_pins {
+  set iterm [[$block findInst $register_mux] findITerm $pin_name]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $shift_net
+}
+
+# Tree buffers left with no load are taken out, back to the shared net
+foreach net [lsort -unique $old_nets] {
+  while {$net ne $shift_net && [llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+estimate_parasitics -placement
+set needed [dict create]
+foreach corner {slow fast} {
+  set core_tree [expr {[mean_clock_arrival clk_core $corner] \
+                       - [pin_arrival $group_mux/[lindex $::group3_core_pins 0] $corner]}]
+  set register_tree [expr {[mean_clock_arrival clk_reg $corner] \
+                           - [pin_arrival $register_mux/[lindex $::register_mux_clock_pins 0] $corner clk_reg]}]
+  dict set needed $corner [expr {$core_tree - $register_tree}]
+}
+lassign [delay_counts $needed $step_delay 3.0] rvt_count slvt_count
+set loads {}
+foreach pin_name $::register_mux_shift_pins {
+  lappend loads "$register_mux/$pin_name"
+}
+set buffers {}
+for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
+  set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
+                -buffer_name register_delay -net_name register_delay]
+  lappend buffers $buffer
+  set loads [list "[get_full_name $buffer]/A"]
+}
+foreach buffer $buffers {
+  set_dont_touch $buffer
+}
+set_dont_touch [get_cells $register_mux]
+utl::info FLW 992 [format "Register tree %.1f ps at SS and %.1f at FF shallower than the core's: %d RVT and %d SLVT buffers." \
+  [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Shift trunk balance
+# ----------------------------------------------------------------------------
+
+# Capture pulses every phase at once, so each partition's clk_shift pin must
+# lead its group mux's shift input by what its clk_core pin leads the mux's
+# core input. The copied trunks start at the phase gates and come out up to
+# 30 ps later at FF. Where a partition's shift pin is late, every group mux's
+# shift input is delayed to match, and each partition whose shift pin is
+# then early gets a trim at that pin.
+estimate_parasitics -placement
+proc shift_lag {partition corner} {
+  set mux [lindex $::group_muxes $partition]
+  set core_lead [expr {[pin_arrival u_partition$partition/clk_core $corner] \
+                       - [pin_arrival $mux/[lindex $::group_core_pins $partition 0] $corner]}]
+  set shift_lead [expr {[pin_arrival u_partition$partition/clk_shift $corner clk_test] \
+                        - [pin_arrival $mux/[lindex $::group_shift_pins $partition 0] $corner clk_test]}]
+  return [expr {$shift_lead - $core_lead}]
+}
+
+proc delay_pins {pins name rvt_count slvt_count} {
+  set buffers {}
+  for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
+    set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+                  -buffer_name $name -net_name $name]
+    lappend buffers $buffer
+    set pins [list "[get_full_name $buffer]/A"]
+  }
+  foreach buffer $buffers {
+    set_dont_touch $buffer
+  }
+}
+
+set latest [dict create slow 0.0 fast 0.0]
+foreach partition {0 1 2 3} {
+  foreach corner {slow fast} {
+    dict set latest $corner [expr {max([dict get $latest $corner], [shift_lag $partition $corner])}]
+  }
+}
+lassign [delay_counts $latest $step_delay 3.0] rvt_count slvt_count
+if {$rvt_count + $slvt_count > 0} {
+  foreach mux $::group_muxes {
+    unset_dont_touch [get_cells $mux]
+  }
+  foreach group {0 1 2 3} {
+    set pins {}
+    foreach pin_name [lindex $::group_shift_pins $group] {
+      lappend pins "[lindex $::group_muxes $group]/$pin_name"
+    }
+    delay_pins $pins shift_balance_$group $rvt_count $slvt_count
+  }
+  set pins {}
+  foreach pin_name $::register_mux_shift_pins {
+    lappend pins "[lindex $::group_muxes 4]/$pin_name"
+  }
+  delay_pins $pins shift_balance_register $rvt_count $slvt_count
+  foreach mux $::group_muxes {
+    set_dont_touch [get_cells $mux]
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 993 [format "Shift pins up to %.1f ps late at SS and %.1f at FF: %d RVT and %d SLVT buffers ahead of every group mux's shift input." \
+  [dict get $latest slow] [dict get $latest fast] $rvt_count $slvt_count]
+foreach partition {0 1 2 3} {
+  set needed [dict create]
+  foreach corner {slow fast} {
+    dict set needed $corner [expr {-[shift_lag $partition $corner]}]
+  }
+  lassign [delay_counts $needed $step_delay 3.0] rvt_count slvt_count
+  delay_pins [list u_partition$partition/clk_shift] shift_trim_$partition $rvt_count $slvt_count
+  utl::info FLW 994 [format "u_partition%d/clk_shift %.1f ps early at SS and %.1f at FF: %d RVT and %d SLVT buffers." \
+    $partition [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
+}
 global_connect
 detailed_placement
 
@@ -382,14 +533,13 @@ report_worst_slack -min
 # The band rows hold the port buffers and their taps, with no room for the
 # hold buffers that repair would add on the fabric paths. Placed elsewhere,
 # those drew every fabric wire along the band and overflowed it. The band
-# buffers and their nets are kept as they are, so a fabric path that misses
-# hold stays in the report.
+# nets are kept as they are, and only the band buffers' sizes may change, so
+# a fabric path that misses hold stays in the report.
 set band_nets {}
 foreach inst [$block getInsts] {
   if {![string match *_band* [$inst getName]]} {
     continue
   }
-  set_dont_touch [get_cells [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

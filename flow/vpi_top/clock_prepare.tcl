@@ -121,6 +121,27 @@ if {[llength $cells] != 1} {
   utl::error FLW 977 "Expected one clock mux for the register port, found [llength $cells]."
 }
 lappend ::group_muxes [lindex $cells 0]
+
+# Pins of the group 3 and register muxes by the clock that they take
+proc pins_on {inst_name net} {
+  set pins {}
+  foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
+    if {[$iterm getNet] eq $net} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+set ::group3_shift_pins        [pins_on [lindex $::group_muxes 3] [lindex $::shift_nets 3]]
+set ::group3_core_pins         [pins_on [lindex $::group_muxes 3] $core_net]
+set ::register_mux_shift_pins  [pins_on [lindex $::group_muxes 4] [lindex $::shift_nets 3]]
+set ::register_mux_clock_pins  [pins_on [lindex $::group_muxes 4] $reg_net]
+set ::group_shift_pins {}
+set ::group_core_pins {}
+foreach group {0 1 2 3} {
+  lappend ::group_shift_pins [pins_on [lindex $::group_muxes $group] [lindex $::shift_nets $group]]
+  lappend ::group_core_pins  [pins_on [lindex $::group_muxes $group] $core_net]
+}
 foreach mux $::group_muxes {
   set_dont_touch [get_cells $mux]
 }

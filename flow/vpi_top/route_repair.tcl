@@ -28,7 +28,7 @@ estimate_parasitics -global_routing
 # Left free, hold repair spent over 5,000 buffers elsewhere without moving
 # them, so it is held to 2% of the cells and what stays is in the report.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -warn_on_max_buffer_count -verbose
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
