@@ -208,8 +208,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        row D3).
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
-     - partitions: 8 chains of 1,320 and 1,321.  Top: 11 chains of 1,314
-       and 1,315 (row D3).  Shift: partitions pass, top chains pass on the
+     - partitions: 8 chains of 1,320 and 1,321.  Top: 11 chains of 1,315
+       and 1,316 (row D3).  Shift: partitions pass, top chains pass on the
        placed netlist
 
 1.2 Second review
@@ -458,14 +458,14 @@ of the specification.
        flop is possible only when the top's total lies within N flops of N x
        1,514, and no whole N meets that today.
      - The chain count follows the stitched flop count.  At depth 2 the
-       partition chains are 1,320 and 1,321 flops, and the top's 14,457 scan
+       partition chains are 1,320 and 1,321 flops, and the top's 14,473 scan
        flops would need 14,531 for eleven chains of 1,321.  The top has 11
-       chains of 1,314 and 1,315 on ``scan_in[42:32]`` and
+       chains of 1,315 and 1,316 on ``scan_in[42:32]`` and
        ``scan_out[42:32]``, 6 or 7 flops short of the partition chains,
        which never lengthens a shift.  Chains 34, 36 and 40 cross to a later
        phase through one DHLx1 lockup latch each (section 5.4).
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
-     - report: 11 chains of 1,314 and 1,315.  Shift through the 11 top
+     - report: 11 chains of 1,315 and 1,316.  Shift through the 11 top
        chains from an unknown generator state: pass on the placed netlist.
        Final netlist: the top's sign-off run gives it

@@ -105,7 +105,7 @@ Step  test_mode   scan_enable  clk_test             Action
 After the capture pulse, the first clk_test cycle of the shift pulses
 clk_shift0, the second clk_shift1, and so on.  ``scan_in`` and ``scan_out``
 are 43 bits wide.  Chains 8p to 8p+7 run through partition p and shift on
-clk_shift{p}.  The top's 11 chains, 32 to 42, hold 1,314 or 1,315 flops
+clk_shift{p}.  The top's 11 chains, 32 to 42, hold 1,315 or 1,316 flops
 each and run through the top's phase groups in phase order (*Auger-VPI
 specification*, section 5.4).  Chains 34, 36 and 40 cross to the next phase
 through a lockup latch, so they take their scan input on one phase and

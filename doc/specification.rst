@@ -731,13 +731,12 @@ synchronizers.
 
 Each chain in a phase group should have the partition chain's length to
 within one flop.  That is possible only when the top's total lies within N
-flops of N x 1,321 for its N chains.  The top has 14,457 scan flops (14,475
-flops less the 2 of the phase generator and the 16 of the reset
-synchronizers), of which 3,733 are in group 0, 1,790 in group 1, 5,244 in
-group 2 and 3,690 in group 3.  Eleven chains of 1,321 would need 14,531
-flops and ten chains would be 1,446 long, so the top has 11 chains of 1,314
-and 1,315 flops, 6 or 7 short of the partition chains, which never lengthens
-a shift.  The top's chains are ``scan_in[42:32]`` and ``scan_out[42:32]``.
+flops of N x 1,321 for its N chains.  The top has 14,473 scan flops (all its flops
+less the 2 of the phase generator and the 16 of the reset synchronizers), of
+which 3,733 are in group 0, 1,790 in group 1, 5,260 in group 2 and 3,690 in
+group 3.  Eleven chains of 1,321 would need 14,531 flops and ten chains would
+be 1,448 long, so the top has 11 chains of 1,315 and 1,316 flops, 5 or 6
+short of the partition chains, which never lengthens a shift.  The top's chains are ``scan_in[42:32]`` and ``scan_out[42:32]``.
 
 The groups are chained in phase order, so a chain that runs out of one
 group's flops continues in the next group.  Chains 34, 36 and 40 cross to a

@@ -12,6 +12,7 @@ LIMIT_PCT = 32.0
 
 DECLARATION = re.compile(r"^(input|output|inout|wire|supply0|supply1|tri)\b")
 HEADER      = re.compile(r"^module\s+(\w+)\b")
+ASSIGNMENT  = re.compile(r"^assign\s+\S.*=.*\S$", re.S)
 INSTANCE    = re.compile(r"^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(.*\)$", re.S)
 COMMENT     = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 MACRO       = re.compile(r"^(fakeram|fakeregfile|vpi_partition)")
@@ -34,7 +35,8 @@ def count_cells(path):
     counts = {"cells": 0, "slvt": 0, "macros": 0, "physical": 0}
     for number, statement in enumerate(text.split(";")):
         statement = statement.strip()
-        if not statement or DECLARATION.match(statement) or HEADER.match(statement):
+        if not statement or DECLARATION.match(statement) or HEADER.match(statement) \
+                or ASSIGNMENT.match(statement):
             continue
         match = INSTANCE.match(statement)
         if not match:

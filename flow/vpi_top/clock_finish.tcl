@@ -212,7 +212,7 @@ foreach partition {0 1 2 3} {
     lassign $stage master_name x y
     set name shift_trunk_${partition}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set stage_net [odb::dbNet_create $block $name]
+    set stage_net [odb::dbNet_create $block ${name}_clock]
     $stage_net setSigType CLOCK
     [$buffer findITerm A] connect $current
     [$buffer findITerm Y] connect $stage_net
