@@ -8,8 +8,3 @@
 # them on extracted parasitics, routes the change and extracts again.
 repair_routed_timing -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
-
-# The repair's own incremental route can leave a few shorts behind, which
-# extraction refuses. A second detailed route goes on from the wires that
-# stand and clears them.
-detailed_route -droute_end_iter 20 -verbose 1

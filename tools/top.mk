@@ -17,4 +17,4 @@ synthesize_top = $(SYNTH_EXE) tools/top_synth.tcl $(1) $(2) $(3) > $(1)/synth.lo
 TOP_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones -apply_ndr none
 
 # Timing repair after detailed routing, which only the router has.
-TOP_ROUTE_HOOK = $(abspath tools/route_timing.tcl)
+TOP_ROUTE_HOOK = $(abspath tools/top_route_timing.tcl)

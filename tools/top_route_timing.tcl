@@ -1,0 +1,18 @@
+# ============================================================================
+# top_route_timing.tcl: the top's repair on extracted parasitics
+# ============================================================================
+
+# The router repairs the top on extracted parasitics, routes each change and
+# extracts again. Sign-off's own extraction left 75 pins over the slew limit
+# at SS after a repair without margin, so the design repair keeps 20% in
+# hand. Shift and capture scenes in this repair cleared the scan modes' hold
+# misses at the register, AXI4 and scan inputs, but the hold buffers on
+# axi_wready cost 90 ps of functional setup, so the repair keeps to the
+# functional mode.
+repair_routed_timing -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# The repair's own incremental route can leave a few shorts behind, which
+# extraction refuses. A second detailed route goes on from the wires that
+# stand and clears them.
+detailed_route -droute_end_iter 20 -verbose 1
