@@ -536,7 +536,7 @@ reason = "Gray pointers of the command crossing, one bit changes per step"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cmd_crossing.entry*"]
+from   = ["u_cmd_crossing.gen_entry*"]
 reason = "a command word is written before the write pointer that covers it crosses"
 
 [[crossing]]
@@ -564,3 +564,22 @@ reason = "the seed is held from before the start toggle until BIST ends"
 scheme = "qualified"
 from   = ["u_bist_master.fail*"]
 reason = "the fail flags are static once done is set, and are taken only after done has crossed"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arburst[0]", "axi_arburst[1]", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]",
+          "axi_awburst[0]", "axi_awburst[1]", "axi_awsize[0]", "axi_awsize[1]", "axi_awsize[2]",
+          "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wstrb[4]",
+          "axi_wstrb[5]", "axi_wstrb[6]", "axi_wstrb[7]", "axi_wstrb[8]", "axi_wstrb[9]",
+          "axi_wstrb[10]", "axi_wstrb[11]", "axi_wstrb[12]", "axi_wstrb[13]", "axi_wstrb[14]",
+          "axi_wstrb[15]"]
+reason = "every AXI4 burst is INCR of 16-byte beats with all bytes written"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid[2]", "axi_bid[3]", "axi_rid[2]", "axi_rid[3]", "axi_rlast",
+          "reg_addr[0]", "reg_addr[1]"]
+reason = "the four stream slots use IDs 0 to 3, each slot counts its R beats, and registers are word addressed"
