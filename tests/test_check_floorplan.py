@@ -114,8 +114,8 @@ def top_def(swap_partitions=False, outer_pin_far=False):
     for name, x, y in pins:
         lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( {x} {y} ) N ;")
     lines.append("END PINS")
-    lines.append("SCANCHAINS 8 ;")
-    for chain in range(8):
+    lines.append("SCANCHAINS 11 ;")
+    for chain in range(11):
         lines.append(f"    - chain{chain} + START PIN scan_in[{32 + chain}] + FLOATING u_flop{chain} ( IN SI ) ( OUT QN ) + STOP PIN scan_out[{32 + chain}] ;")
     lines.append("END SCANCHAINS")
     lines.append("END DESIGN")
