@@ -267,11 +267,19 @@ handoff: $(foreach level,$(PARTITIONS),views-$(level)) \
          $(foreach level,$(PARTITIONS) vpi_top,$(HANDOFF)/$(level)/.done)
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level, partitions first, and the project's own netlist checks. One whole
+# level, partitions first, power and IR on the shift workload, and the
+# project's own netlist, flat timing and shift window checks. One whole
 # sign-off runs at a time, because each takes most of the machine's memory.
 .PHONY: signoff
 signoff: handoff
 	signoff run signoff/vpi_partition_north.toml --out $(BUILD)/signoff-run/vpi_partition_north -j $(THREADS)
 	signoff run signoff/vpi_partition_east.toml --out $(BUILD)/signoff-run/vpi_partition_east -j $(THREADS)
 	signoff run signoff/vpi_top.toml --out $(BUILD)/signoff-run/vpi_top -j $(THREADS)
+	signoff run signoff/vpi_partition_north_shift.toml --only power,ir \
+	  --out $(BUILD)/signoff-run/vpi_partition_north_shift -j $(THREADS)
+	signoff run signoff/vpi_partition_east_shift.toml --only power,ir \
+	  --out $(BUILD)/signoff-run/vpi_partition_east_shift -j $(THREADS)
+	signoff run signoff/vpi_top_shift.toml --only power,ir \
+	  --out $(BUILD)/signoff-run/vpi_top_shift -j $(THREADS)
 	$(MAKE) netlist-checks
+	$(MAKE) flat-timing shift-windows

@@ -39,6 +39,13 @@ top route 1             global      -215.7    -4,620   -119.0   9,597     n/a   
                         route
 top route trial         detailed    n/a       n/a      n/a      4,984     15064  n/a       ``vpi_top_route_1.rst``
                         route
+north route 6           sign-off    +28.7     0        +10.9    1         0      6,951     this table, section 2
+east route 5            sign-off    +45.2     0        +10.3    0         0      6,924     this table, section 2
+top route 2             detailed    -325.8    n/a      -21.0    23        n/a    n/a       ``vpi_top_route_2.rst``
+                        route
+top route 3             detailed    -297.0    -172k    -8.7     n/a       n/a    n/a       ``vpi_top_route_2.rst``
+                        route
+top route 4             sign-off    0.0       0        -97.7    0         0      10,713    ``vpi_top_route_2.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -72,3 +79,13 @@ failed only gatesim, on two RTL faults that the gate-level shift run
 showed: the top's RTL checks fired on the arbitrary data that a netlist
 partition shifts onto its outputs, and a partition's fabric valid rose in
 test mode.
+
+North route 6 and east route 5 are the same layouts, signed off again
+(SIGNOFF PASS, 27 checks) after the bench, the macro models and the top's
+RTL changed. Top routes 2 to 4 are ``make final-vpi_top`` with the clock
+structure of ``vpi_top_route_2.rst``. Their setup and hold come from the
+routed report (setup at SS and hold at FF, functional mode), except top
+route 4, whose figures are its whole sign-off run: func met at every
+corner, and the hold column gives the worst scan-mode miss (capture, SS).
+Overflow is that of the last global route, and the DRC column of top
+route 4 is sign-off's routing check, which passes.

@@ -10,38 +10,38 @@ fabric's corner and holds four instances of one partition, hardened twice
 (`vpi_partition_north` for the south arm, `vpi_partition_east` for the west arm),
 with 14 SRAM macros and scan shift staggered over four phases.
 
-<img src="doc/images/vpi_top_layout.png" width="360" alt="vpi_top placed: the L with the bend logic at the south-west corner">
+<img src="doc/images/vpi_top_layout.png" width="360" alt="vpi_top routed: the L with the bend logic at the south-west corner">
 
-The picture shows `vpi_top` after detailed placement, with the four partitions as
-abstracts and the top's logic and six macros at the bend.
+The picture shows `vpi_top` after routing, with the four partitions as abstracts
+and the top's logic and six macros at the bend.
 
 ## Targets and results
 
-The figures below come from commit `da374d9` (RTL frozen there, see below): the
-partitions' whole sign-off runs of that commit, both SIGNOFF PASS, where they are
-marked "sign-off", and otherwise the run named in the table of runs
-(`runs/README.rst`). Setup is
-timed at SS with maximum RC, hold at FF with minimum RC, with 5% OCV and 25 ps
-(setup) and 8 ps (hold) of uncertainty. Figures that rest on the macros'
+The figures below come from the layouts built from commit `5a46ac1` and the
+whole sign-off runs on them (marked "sign-off"), the project's own checks
+(`tools/netlist.mk`, `tools/flat.mk`) and the runs named in `runs/README.rst`.
+Setup is timed at SS with maximum RC, hold at FF with minimum RC, with 5% OCV and
+25 ps (setup) and 8 ps (hold) of uncertainty. Figures that rest on the macros'
 typical-only views are estimates.
 
 | Target | Specification | Partition (north / east) | Top |
 |---|---|---|---|
-| Core clock at SS | 889 ps | met, setup slack +28.7 / +45.2 ps (sign-off) | not met: -215.7 ps after the clock tree, not routed |
-| Hold, all modes, SS and FF | no negative slack | +10.9 / +10.3 ps (sign-off) | -119.0 ps after the clock tree |
-| Shift and capture modes | setup and hold met | met in both (sign-off) | not timed |
-| Port budgets (fabric 355 ps, AXI4 490 ps, register 1.8 ns, scan 2.25 ns) | at the top's pins | partition budgets met (fabric 400 ps, bend ports 500 ps) | not routed |
-| SLVT share | at most 32% | 1.2% / 1.8% of the final netlists | no final netlist |
-| Static IR drop | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | 0.13% / 0.30% at the workload's power (functional workload, sign-off) | not run |
-| Shift IR workload | same | not run | not run |
-| Shift arrival windows of adjacent groups | at least 0.9 ns apart | n/a | not run |
+| Core clock at SS | 889 ps | met, setup slack +28.7 / +45.2 ps (sign-off) | met in func (sign-off); flat across the hierarchy -0.0 ps |
+| Hold, all modes, SS and FF | no negative slack | +10.9 / +10.3 ps (sign-off) | func met (sign-off); shift -77.2 ps and capture -97.7 ps at SS on the register port, AXI4 and scan inputs |
+| Shift and capture modes | setup and hold met | met in both (sign-off) | setup met; hold as above |
+| Port budgets (fabric 355 ps, AXI4 490 ps, register 1.8 ns, scan 2.25 ns) | at the top's pins | partition budgets met (fabric 400 ps, bend ports 500 ps) | met in func (sign-off); fabric 355 ps met flat in func |
+| SLVT share | at most 32% | 1.2% / 1.8% of the final netlists | 11.8% of the final netlist |
+| Static IR drop, functional workload | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | 0.13% / 0.30% (sign-off) | VDD met, VSS 4.92% along the west band (sign-off) |
+| Static IR drop, shift workload | same | 0.058% / 0.100% | not run |
+| Shift arrival windows of adjacent groups | at least 0.9 ns apart | n/a | 931 ps at SS, 1,077 ps at FF (flat) |
 | Fabric throughput | at least 512 bits per cycle | 512 (bench workload run) | same bench |
 | Recurrence round trip | at most 10 cycles | 7 cycles (bench) | same bench |
 | Partition utilization at start | 54% | 54% of the synthesized area sets the outline | n/a |
 | Channels between partitions | at most 12 um | n/a | 10.8 to 11.9 um |
-| Cells | about 120,000 placed | 24,685 synthesized, 42,294 / 41,651 placed | 44,655 synthesized, 53,185 placed |
-| Netlist shift through every chain | passes | 8 chains of 1,320 or 1,321 flops pass | top chains not stitched |
-| Memory BIST on every macro | passes on netlists | both banks pass | six top macros not run on a netlist |
+| Cells | about 120,000 placed | 24,685 synthesized, 42,294 / 41,651 placed | 40,453 synthesized, 69,571 in the final netlist |
+| Netlist shift through every chain | passes | 8 chains of 1,320 or 1,321 flops pass | 11 chains of 1,315 or 1,316 flops pass |
+| Memory BIST on every macro | passes on netlists | both banks pass | all 14 macros pass on the top's final netlist |
+| Mutants caught | 85% | over the bar (sign-off) | 28 of 30, 93% |
 
 ## What is closed and what is open
 
@@ -49,42 +49,43 @@ Closed:
 
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
   the review table (`doc/design_review.rst`) and the integration notes
-  (`doc/integration.rst`), with the fabric pin order.
+  (`doc/integration.rst`), with the fabric pin order and the top's clock structure.
 - The RTL of every unit, one module per file in `rtl/`, with the SRAMs, clock gates,
   clock muxes and synchronizers behind wrappers, and own models of both macros in
   `models/`. `PORT_FIFO_DEPTH` is 2, the depth in 2 to 6 that brings the block
-  nearest 120,000 cells (27,398 synthesized cells per partition at depth 4,
-  24,685 at depth 2).
-- The self-checking testbench (`tb/`): all twelve runs pass, line coverage 99.5% and
-  branch coverage 99.1%, mutants over the bars on both partitions.
+  nearest 120,000 cells.
+- The self-checking testbench (`tb/`): all twelve runs pass, coverage is over 90% of
+  lines and branches and runs in CI with the mutants, and BIST is shown to flag a
+  faulty macro.
 - The Python reference model and its cases (`model/`, `tests/cases/`), and two Murphi
   models run by `make model` outside CI.
 - Constraints by mode (`constraints/`), synthesis, floorplan, grid, scan, placement,
-  clock tree, routing and views for both partitions (`flow/`), and the top through
-  placement and its clock tree.
-- RTL freeze at commit `da374d9`. A later RTL change needs a reason from a report,
-  a review or a failing test. The die outlines that 54% partition utilization gives
-  are 119.88 x 118.80 um (14,242 um2) for each partition variant, and for the top
-  the L in a bounding box of 400.464 x 457.38 um (placed with the depth-4 partition
-  abstracts; the top follows the abstracts' size).
+  clock tree, routing, GDS and views for every level (`flow/`). Both partitions give
+  SIGNOFF PASS. The top is routed, with its 11 scan chains stitched by phase group
+  with three lockup latches, and has a whole sign-off run (`runs/vpi_top_route_2.rst`).
+- RTL freeze at commit `fb824e4`, after two changes that the top's placement report
+  asked for (the drain receiver's pointers and the dispatcher's word select). A later
+  RTL change needs a reason from a report, a review or a failing test. The die
+  outlines that 54% partition utilization gives are 119.88 x 118.80 um (14,242 um2)
+  for each partition variant, and for the top the L of 100,249 um2 in a bounding box
+  of 384.696 x 438.480 um.
 
 Open (each stands in `signoff/pending` with its figure and reason):
 
-- The top does not route: global routing overflows after the hold repair that
-  follows its clock tree (`runs/vpi_top_route_1.rst`). The top therefore has no
-  final netlist, GDS, whole sign-off run, IR figure, shift-window figure or flat
-  timing across the hierarchy, and its own scan chains are not stitched.
-- The shift workload's IR drop, the shift arrival windows and flat timing are not
-  measured at any level.
-- The block has about 170,000 placed cells against the planned 120,000; the top's own
-  logic is 2.8 times its estimate.
+- The top's hold in shift and capture at the register port, AXI4 and scan inputs
+  (-97.7 ps at worst). Repairing them in the flow cost 90 ps of functional setup.
+- 75 pins over the slew limit at SS in the top.
+- The top's VSS drop along the west arm's port buffer band (4.92% against 1.8%).
+- Flat timing across the hierarchy in the scan modes, and the top's shift-workload IR.
+- The block has about 237,000 placed cells against the planned 120,000.
+- The top's placement alone misses 889 ps on one path by 102 ps; the routed top
+  meets it.
 - Known weaknesses: a read stream dispatched after two stalled memory streams gets
-  one 8-entry block (about 0.11 beats per cycle at 60 cycles of L2 latency); the
-  response-buffer Murphi model checks a reduced share-cap formula.
+  one 8-entry block; the banks' clock and enables still toggle in shift, which makes
+  the shift-workload power pessimistic.
 
-Both partition variants give SIGNOFF PASS at commit `da374d9` (27 checks passed,
-the rest not applicable). The design is not signed off, because the top has no
-routed layout and no whole sign-off run.
+Both partition variants give SIGNOFF PASS. The design is not signed off, because
+the top's sign-off run ends SIGNOFF OPEN with the items above.
 
 ## Building and testing
 
@@ -92,10 +93,11 @@ The test command is `make ci` (called by `.ci/run`), which runs the sign-off
 command's lock, design, bench, coverage and mutant checks on every level, the unit
 tests, the flow through global placement of `vpi_partition_north` with its
 equivalence check, the early constraint checks of every level and the floorplan
-check. `make all` builds both partitions to GDS and views, `make handoff` collects
-the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), and `make signoff`
-rebuilds every level from a clean checkout and runs the sign-off command on each
-level and the netlist checks of `tools/netlist.mk`.
+check. `make final-vpi_top` builds the partitions and the top to GDS, `make handoff`
+collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), and
+`make signoff` rebuilds every level from a clean checkout and runs the sign-off
+command on each level and the project's own checks (`tools/netlist.mk`,
+`tools/flat.mk`).
 
 The project needs the `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform in
