@@ -26,9 +26,9 @@ section 4 and passes.  Placement results come from the flow through detailed
 placement of both partition variants and of the top, whose partitions
 entered as abstracts without timing views (*vpi_top: first placement of the
 L*).  Murphi results are those of section 8.2.  Both partition variants are
-routed and have passed a whole sign-off run.  The top's global route closes
-with the clock structure of section 3.4, and where a row names a result of
-the routed top that is not yet stated, the top's sign-off run gives it.
+routed and have passed a whole sign-off run.  The top is routed with the
+clock structure of section 3.4, and its whole sign-off run ends open on the
+items that *Auger-VPI runs*, section 2, lists.
 
 1.1 First review
 ----------------
@@ -116,7 +116,7 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        unloaded once and in order.
      - partition netlists: pass, 8 chains each.  Top: the shift through the
        11 top chains from an unknown generator state passes on the placed
-       netlist.  Final netlist: the top's sign-off run gives it
+       netlist and on the final netlist.
    * - L2
      - high
      - A read has returned 4 of 16 beats and a write has sent 6 of 16 when
@@ -165,8 +165,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Top global route with zero overflow in the corridor, and the
        floorplan check holding the corridor width.
      - top placement: no gcell edge over all tracks, 11 corridor edges over
-       the adjusted capacity.  Top route: the global route closes.  Final
-       figures: the top's sign-off run gives them
+       the adjusted capacity.  Top route: 23 tracks over in the last global
+       route, none short, and sign-off's routing check passes.
    * - B2
      - high
      - Inner-band logic needs about 49 um of depth over 95 um, but about
@@ -188,8 +188,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        floorplan check of the band.
      - top placement: 3,096 ports buffered in their bands, in pin order.
        The band's nets are kept as placed through repair, after hold buffers
-       off the band overflowed it (section 3.4).  Electrical: the top's
-       sign-off run gives it
+       off the band overflowed it (section 3.4).  Electrical: 75 pins of the
+       top over the slew limit at SS, the worst on repair buffers, open
    * - B4
      - medium
      - The top's port buffer (26 to 35 ps at SS) sits in series with the
@@ -197,8 +197,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        top.
      - The partition's fabric ports carry 400 ps (section 7.2).
      - Flat timing at SS and FF with 355 ps at the top's fabric ports.
-     - the flat timing of the routed top (section 8.5) gives it, in the
-       top's sign-off run
+     - flat timing of the routed top: fabric ports meet setup in func
+       (+0.2 ps at SS) and hold (+4.3 ps at FF); in capture they miss hold
+       by 65.9 ps at u_partition3, which stays open
    * - B5
      - medium
      - Partition chains are at least 816 flops long, and eight top chains of
@@ -270,8 +271,8 @@ as settled in the design.
      - reset_reg and reset_both runs, with resets asserted in each cycle of a
        crossing transfer, and the sign-off crossing check of the
        synchronizers.
-     - reset_reg, reset_both: pass.  Crossing check: the top's sign-off run
-       gives it
+     - reset_reg, reset_both: pass.  Crossing check: pass on the routed
+       top
    * - S4
      - high
      - The fabric adds ports 0 and 1.  D1 and D2 (L2 to port 0) are queued
@@ -295,7 +296,8 @@ as settled in the design.
      - Top global route with zero overflow in the corridor and the channels,
        and the floorplan check of pin sides.
      - top placement: no gcell edge over all tracks.  Top route: the global
-       route closes.  Final figures: the top's sign-off run gives them
+       route closes with 23 tracks over and none short, and sign-off's
+       routing check passes.
    * - S6
      - medium
      - A write burst was issued only when its data filled the output port
@@ -391,7 +393,8 @@ it opens a new one.
        rises before the logic runs.
      - reset_core run asserting rst_core_n in every beat of a burst under
        the AXI4 checker, and sign-off timing of the bounded paths.
-     - reset_core: pass.  Timing: the top's sign-off run gives it
+     - reset_core: pass.  Timing: func setup and hold met in the top's
+       sign-off run
    * - C6
      - medium
      - Every landing buffer, FIFO entry and wide register loaded through a
@@ -408,8 +411,8 @@ it opens a new one.
      - bench: 9 of 11 pass (memory fails on row C4, bist on bit 17).
        Equivalence: pass.  Shift simulation: partitions pass, top chains
        pass on the placed netlist.  Clock tree: both partitions signed off.
-       Top: about 2,900 hold buffers after the tree (section 3.4), and the
-       top's sign-off run gives the final figures
+       Top: about 2,900 hold buffers after the tree (section 3.4); func
+       met in the top's sign-off run, scan-mode hold at the inputs open
 
 1.4 Found in the specification
 ------------------------------
@@ -448,8 +451,8 @@ of the specification.
      - Top global route with zero overflow in the corridor, and the
        floorplan check holding the corridor width.
      - top placement: no edge over all tracks, 11 corridor edges over the
-       adjusted capacity.  Top route: the global route closes.  Final
-       figures: the top's sign-off run gives them
+       adjusted capacity.  Top route: 23 tracks over in the last global
+       route, none short, and sign-off's routing check passes.
    * - D3
      - medium
      - The top's 13,930 flops in the 8 top chains of *Auger-VPI interface*,
@@ -467,5 +470,5 @@ of the specification.
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
      - report: 11 chains of 1,315 and 1,316.  Shift through the 11 top
-       chains from an unknown generator state: pass on the placed netlist.
-       Final netlist: the top's sign-off run gives it
+       chains from an unknown generator state: pass on the placed netlist
+       and on the final netlist.
