@@ -1049,8 +1049,10 @@ the reset state.  73% of the flops then toggle in every cycle, about 1.85
 times as often as with random data.
 
 The top's shift-workload drop comes from a run of its own on the routed top,
-with the top's share of 1.8%, and that run has not been made at the time of
-writing.
+against the top's share of 1.8%, with each partition counted at the power of
+its own shift-workload run and each buffer macro at 0.1 mW on top of its
+Liberty power.  The top then takes 82.1 mW and drops 0.99% (6.9 mV) at
+worst.
 
 7. Budgets
 ==========
@@ -1408,10 +1410,14 @@ partitions' final netlists, the macro models and the kit's cells, passes
 BIST on all 14 macros in about 1,066 cycles, and no control output is
 unknown after reset (893 cycles).  The shift through the 11 top chains from
 an unknown phase generator state passes on the placed netlist of the top.
-Each of these simulations was seen to fail on a bad input.  The top's
-sign-off run, its shift on the final netlist, its shift-workload IR drop,
-the flat timing and the shift windows give the remaining figures of the top
-and have not run at the time of writing.  The placement figures are in
+Each of these simulations was seen to fail on a bad input.  On the routed
+top, the shift through the 11 top chains also passes on its final netlist,
+the shift windows of adjacent phase groups are at least 931 ps apart (SS,
+phase 3 to phase 0), and flat timing meets func setup, misses func hold by
+3.2 ps at SS and misses hold in the scan modes by up to 91.4 ps.  The top's
+whole sign-off run meets func setup and hold and leaves open the scan
+modes' hold at the register port, AXI4 and scan inputs, 75 pins over the
+slew limit and the VSS drop along the west band (*Auger-VPI runs*).  The placement figures are in
 *vpi_top: first placement of the L* and in *Auger-VPI design review*.
 
 8.5 Flat timing and shift windows
