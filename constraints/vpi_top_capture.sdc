@@ -38,10 +38,6 @@ set_max_delay 889 -from $reset_inputs
 # Removal is not checked because release is synchronized in each domain
 set_false_path -hold -from $reset_inputs
 
-# rst_reg_n also gates reg_ack directly. That path gets one core period on
-# top of the 560 ps that the register port keeps outside.
-set_max_delay 1449 -from [get_ports rst_reg_n] -to [get_ports reg_ack]
-
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------

@@ -137,5 +137,8 @@ set_multicycle_path -hold  1 -to $scan_outputs
 # The top chains that run through the register port's registers start on
 # clk_reg flops, asynchronous to the clk_core budget of the idle scan ports.
 # Those scan inputs only reach scan data pins, which scan_enable deselects
-# in this mode, so the crossing is not timed.
-set_false_path -from $scan_inputs -to [get_clocks clk_reg]
+# in this mode, so the crossing only keeps a bound of two core periods, which
+# holds the 400 ps budget on top of the reference register's latency, and
+# no hold check.
+set_max_delay 1778 -ignore_clock_latency -from $scan_inputs -to [get_clocks clk_reg]
+set_false_path -hold -from $scan_inputs -to [get_clocks clk_reg]

@@ -1146,13 +1146,14 @@ clk_reg to clk_core and back            setup bounded to 889 ps,             eve
 rst_core_n and rst_reg_n pins           setup bounded to 889 ps,             they reach only the reset synchronizers and
                                         removal not checked                  the handshake gates, and release is
                                                                              synchronized in each domain
-rst_reg_n to reg_ack                    2,689 ps (1,449 ps in capture)       one core period plus the register port's
+rst_reg_n to reg_ack, in func           2,689 ps                             one core period plus the register port's
                                                                              outside budget
 top scan ports in func and capture      setup over two cycles, hold on the   scan_enable deselects the scan inputs in
                                         launch edge                          these modes, and the tester holds the ports
-                                                                             still
-top scan inputs to clk_reg, in func     not timed                            an asynchronous crossing that reaches only
-                                                                             scan data pins, which scan_enable deselects
+                                                                             still, which the testbench asserts for
+                                                                             scan_in
+top scan inputs to clk_reg, in func     setup bounded to 1,778 ps,           an asynchronous crossing that reaches only
+                                        hold not checked                     scan data pins, which scan_enable deselects
 ======================================  ===================================  ============================================
 
 The crossing bounds in the scan modes assume that the tester holds both

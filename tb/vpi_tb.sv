@@ -1955,8 +1955,16 @@ module vpi_tb;
         fail($sformatf("AXI4 valids are %b in test mode", {axi_arvalid, axi_awvalid, axi_wvalid}));
       if (reg_ack !== 1'b0)
         fail($sformatf("reg_ack is %b in test mode", reg_ack));
-      scan_in = {next_random(), 11'(next_random())};
+      if (scan_enable)
+        scan_in = {next_random(), 11'(next_random())};
     end
+
+  // The constraints time the scan ports as held still while scan_enable is
+  // low (functional mode and capture), so the tester model never moves them
+  // then.
+  always @(scan_in)
+    if (checks_on && !scan_enable)
+      fail("scan_in changed while scan_enable was low");
 
   // With scan_enable low every register takes its functional input on each
   // clk_test pulse, in all four phase groups at once. The fabric ports are
@@ -2067,9 +2075,10 @@ module vpi_tb;
     #5.0;
 
     step = "leave shift mode";
+    scan_in       = 0;
+    #1.0;
     scan_enable   = 0;
     test_mode     = 0;
-    scan_in       = 0;
     #5.0;
     core_clock_on = 1;
     reg_clock_on  = 1;

@@ -75,7 +75,10 @@ Open (each stands in `signoff/pending` with its figure and reason):
 - The top's hold in shift and capture at the register port, AXI4 and scan inputs
   (-97.7 ps at worst). Repairing them in the flow cost 90 ps of functional setup.
 - 75 pins over the slew limit at SS in the top.
-- The top's VSS drop along the west arm's port buffer band (4.92% against 1.8%).
+- The top's VSS drop along the west arm's port buffer band (4.92% against 1.8%),
+  and the M9 bump straps, 6.0 um wide against the DRC rule's 2.0 um maximum.
+- Two exception lines and one unbounded crossing that the top's sign-off run
+  found in the constraints; both are corrected and not yet re-run.
 - Flat timing across the hierarchy in the scan modes.
 - The block has about 237,000 placed cells against the planned 120,000.
 - The top's placement alone misses 889 ps on one path by 102 ps; the routed top
@@ -84,8 +87,10 @@ Open (each stands in `signoff/pending` with its figure and reason):
   one 8-entry block; the banks' clock and enables still toggle in shift, which makes
   the shift-workload power pessimistic.
 
-Both partition variants give SIGNOFF PASS. The design is not signed off, because
-the top's sign-off run ends SIGNOFF OPEN with the items above.
+Both partition variants give SIGNOFF PASS. The design is not signed off: the
+top's whole sign-off run ends with the items above open (the run began before the
+pending list was brought up to date, so its recorded verdict is FAIL on the list's
+stale rows as well).
 
 ## Building and testing
 
