@@ -40,3 +40,12 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.008, 0.025]
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# 119.88 x 118.80 um: 54% utilization of the synthesized partition at
+# the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 14242

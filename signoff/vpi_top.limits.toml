@@ -100,3 +100,12 @@ load_ff = 3
 [[goal]]
 figure = "bench_fabric_bits_per_cycle"
 min    = 512
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# bounding box of the L, 384.696 x 438.480 um, around four partitions
+# of 119.88 x 118.80 um at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 168682
