@@ -1083,7 +1083,6 @@ module vpi_tb;
     int pairs_out  [6] = '{0, 1, 2, 3, 0, 3};
     int pairs_port [6] = '{0, 3, 4, 7, 6, 1};
     int worst;
-    real measured;
 
     // round trip without contention
     step = "recurrence round trip";
@@ -1169,9 +1168,45 @@ module vpi_tb;
       u_sink.clear_in(port);
       recur(out, port, 3, 0, 128);
       wait_done(2000);
-      if (u_sink.last_accept[port] - u_sink.first_accept[port] + 1 > 128 + 12)
-        fail($sformatf("a free recurrence stream from fabric_out%0d took %0d cycles for 128 beats",
-                       out, u_sink.last_accept[port] - u_sink.first_accept[port] + 1));
+      check_rate($sformatf("free recurrence stream fabric_out%0d to fabric_in%0d", out, port),
+                 rate(u_sink.accepted[port], u_sink.first_accept[port], u_sink.last_accept[port]), 128.0 / 140.0);
+    end
+
+    // C2: recurrence streams into u_partition0 and u_partition1 at once,
+    // each at one beat per cycle. The sources are held until both streams
+    // are dispatched, so both start together. The first pair comes from
+    // the north arm's own output ports, the second from the east arm's.
+    for (int pair = 0; pair < 2; pair++) begin
+      int outs  [2];
+      int ports [2];
+      int overlap;
+      step = $sformatf("recurrence into both north partitions at once, pair %0d", pair);
+      outs[0]  = 2 * pair;
+      outs[1]  = 2 * pair + 1;
+      ports[0] = pair == 0 ? 2 : 1;
+      ports[1] = pair == 0 ? 0 : 3;
+      for (int i = 0; i < 2; i++) begin
+        u_sink.clear_in(ports[i]);
+        set_source_stop(outs[i], source_accepted(outs[i]));
+      end
+      for (int i = 0; i < 2; i++)
+        recur(outs[i], ports[i], 3, 0, 128);
+      cycles(40);
+      for (int i = 0; i < 2; i++)
+        set_source_stop(outs[i], -1);
+      wait_done(2000);
+      for (int i = 0; i < 2; i++)
+        check_rate($sformatf("recurrence fabric_out%0d to fabric_in%0d beside a stream into the other north partition",
+                             outs[i], ports[i]),
+                   rate(u_sink.accepted[ports[i]], u_sink.first_accept[ports[i]], u_sink.last_accept[ports[i]]),
+                   128.0 / 140.0);
+      overlap = (u_sink.last_accept[ports[0]] < u_sink.last_accept[ports[1]] ?
+                 u_sink.last_accept[ports[0]] : u_sink.last_accept[ports[1]])
+              - (u_sink.first_accept[ports[0]] > u_sink.first_accept[ports[1]] ?
+                 u_sink.first_accept[ports[0]] : u_sink.first_accept[ports[1]]) + 1;
+      $display("recurrence pair %0d ran together for %0d cycles", pair, overlap);
+      if (overlap < 120)
+        fail($sformatf("the two streams into u_partition0 and u_partition1 ran together for %0d cycles only", overlap));
     end
 
     // recurrence into a bank, read back from line 0
@@ -1202,9 +1237,8 @@ module vpi_tb;
     recur_bank(1, 1, 32);
     mem_read_bank(0, 32'h0000_6000, 24);
     wait_done(3000);
-    measured = rate(u_sink.accepted[0], u_sink.first_accept[0], u_sink.last_accept[0]);
-    if (measured < 0.45)
-      fail($sformatf("fabric_in0 took %0.3f vectors per cycle while its banks filled from the feed", measured));
+    check_rate("fabric_in0 while its banks fill from the feed",
+               rate(u_sink.accepted[0], u_sink.first_accept[0], u_sink.last_accept[0]), 0.45);
     spad_read(1, 1, 3, 0, 0, 64, 1, 0);
     spad_read(0, 0, 3, 0, 0, 24, 1, 0);
     wait_done(1000);
@@ -1237,10 +1271,27 @@ module vpi_tb;
     return real'(count) / real'(last - first + 1);
   endfunction
 
+  // Every rate bound of the memory and recurrence runs is scaled by
+  // +bound_percent, so that a run with bounds above what the design can
+  // reach shows each check failing.
+  int bound_percent = 100;
+
+  task automatic check_rate(input string name, input real measured, input real bound);
+    real scaled;
+    scaled = bound * real'(bound_percent) / 100.0;
+    if (measured >= scaled) begin
+      $display("RATE %s: %0.3f, bound %0.3f, met", name, measured, scaled);
+    end else begin
+      $display("RATE %s: %0.3f, bound %0.3f, missed", name, measured, scaled);
+      fail($sformatf("%s reached %0.3f, below its bound of %0.3f", name, measured, scaled));
+    end
+  endtask
+
   task automatic test_memory();
     logic [31:0] status;
     real measured;
     real flowing;
+    real flowing_20;
     int  window_start;
     int  beats_start;
 
@@ -1273,46 +1324,54 @@ module vpi_tb;
     for (int p = 0; p < 4; p++)
       source_valid(p, 0, 100, 0);
 
-    // R5: a lone read stream at 20 and 60 cycles of L2 latency
+    // R5: a lone read stream at 20 and 60 cycles of L2 latency, in bursts
+    // of at most 8 beats
     for (int pass = 0; pass < 2; pass++) begin
       step = pass == 0 ? "memory read rate at latency 20" : "memory read rate at latency 60";
       u_l2.read_latency = pass == 0 ? 20 : 60;
       u_l2.clear_statistics();
       mem_read(0, 3, 0, 32'h0010_0000, 256, 1, 0);
       wait_done(3000);
-      measured = rate(u_l2.r_beats, u_l2.first_r, u_l2.last_r);
-      $display("memory read rate at latency %0d: %0.3f beats per cycle", u_l2.read_latency, measured);
-      if (measured < 0.9)
-        fail($sformatf("lone read stream reached %0.3f R beats per cycle at latency %0d, at least 0.9 needed",
-                       measured, u_l2.read_latency));
+      if (u_l2.ar_count != 32)
+        fail($sformatf("a 256-beat read took %0d bursts, 32 of 8 beats expected", u_l2.ar_count));
+      check_rate($sformatf("lone read stream at latency %0d, R beats per cycle", u_l2.read_latency),
+                 rate(u_l2.r_beats, u_l2.first_r, u_l2.last_r), 0.9);
     end
 
-    // S1 and R5 with two streams: B is measured beside a flowing A and
-    // beside an A whose port stalls. A's stall must not slow B, and B must
-    // reach 90% of the one-block rate 16 / (L + 18) of the specification.
-    u_l2.read_latency = 20;
-    for (int pass = 0; pass < 2; pass++) begin
-      step = pass == 0 ? "memory stream B beside a flowing stream A" : "memory stalled stream A, later stream B";
-      sink_ready(0, pass == 0 ? 0 : 2, 0);
+    // S1, R5 and C4: stream B is measured by its own R beats, beside a
+    // flowing stream A and beside an A whose port stalls, at 20 and at 60
+    // cycles of latency. At 20 cycles A's stall must leave B at least 90%
+    // of its rate beside a flowing A, and never below 0.9 x 0.5. The
+    // specification sets no bound at 60 cycles, so that rate is printed.
+    for (int pass = 0; pass < 4; pass++) begin
+      bit stalled;
+      stalled = pass % 2;
+      u_l2.read_latency = pass < 2 ? 20 : 60;
+      step = $sformatf("memory stream B beside a %s stream A at latency %0d", stalled ? "stalled" : "flowing",
+                       u_l2.read_latency);
+      sink_ready(0, stalled ? 2 : 0, 0);
       mem_read(0, 3, 0, 32'h0020_0000, 1000, 1, 0);
       cycles(400);
       u_sink.clear_in(2);
+      u_l2.watch_reads(32'h0030_0000, 32'h0030_1000);
       mem_read(2, 3, 0, 32'h0030_0000, 256, 1, 0);
       wait_sink(2, 128, 3000);
-      measured = rate(2 * u_sink.accepted[2], u_sink.first_accept[2], u_sink.last_accept[2]);
-      if (pass == 0) begin
+      if (u_l2.watch_beats != 256)
+        fail($sformatf("stream B took %0d R beats, 256 expected", u_l2.watch_beats));
+      measured = rate(u_l2.watch_beats, u_l2.watch_first, u_l2.watch_last);
+      if (!stalled) begin
         flowing = measured;
-        $display("memory read rate beside a flowing stream: %0.3f beats per cycle", measured);
+        if (u_l2.read_latency == 20)
+          flowing_20 = measured;
+        $display("RATE read stream beside a flowing stream at latency %0d: %0.3f", u_l2.read_latency, measured);
+      end else if (u_l2.read_latency == 20) begin
+        check_rate("read stream beside a stalled stream at latency 20", measured, 0.9 * (flowing > 0.5 ? flowing : 0.5));
       end else begin
-        $display("memory read rate beside a stalled stream: %0.3f beats per cycle", measured);
-        if (measured < 0.9 * flowing)
-          fail($sformatf("read stream B reached %0.3f beats per cycle beside a stalled stream, %0.3f beside a flowing one",
-                         measured, flowing));
-        if (measured < 0.9 * 16.0 / 38.0)
-          fail($sformatf("read stream B reached %0.3f beats per cycle, below 90%% of one block at latency 20", measured));
-        if (sink_pending(0) == 0)
-          fail("stream A completed while its port was stalled");
+        $display("RATE read stream beside a stalled stream at latency %0d: %0.3f, %0.0f%% of %0.3f beside a flowing one",
+                 u_l2.read_latency, measured, 100.0 * measured / flowing, flowing);
       end
+      if (stalled && sink_pending(0) == 0)
+        fail("stream A completed while its port was stalled");
       sink_ready(0, 0, 100);
       wait_done(4000);
     end
@@ -1320,22 +1379,19 @@ module vpi_tb;
     // A stalled stream and a running one released together. BIST holds the
     // dispatcher, so both start in the cycles after it ends.
     step = "memory stalled and running streams dispatched together";
+    u_l2.read_latency = 20;
     sink_ready(0, 2, 0);
     u_sink.clear_in(2);
     register_write(BIST_CTRL, 1);
     mem_read(0, 3, 0, 32'h0090_0000, 1000, 1, 0);
+    u_l2.watch_reads(32'h00A0_0000, 32'h00A0_1000);
     mem_read(2, 3, 0, 32'h00A0_0000, 256, 1, 0);
     wait_bist(400, 0, status);
     forget_banks();
     wait_sink(2, 128, 3000);
-    measured = rate(2 * u_sink.accepted[2], u_sink.first_accept[2], u_sink.last_accept[2]);
-    $display("memory read rate beside a stalled stream dispatched with it: %0.3f beats per cycle", measured);
-    if (measured < 0.9 * flowing)
-      fail($sformatf("read stream B dispatched with a stalled stream reached %0.3f beats per cycle, %0.3f beside a flowing one",
-                     measured, flowing));
-    if (measured < 0.9 * 16.0 / 38.0)
-      fail($sformatf("read stream B dispatched with a stalled stream reached %0.3f beats per cycle, below 90%% of one block",
-                     measured));
+    check_rate("read stream dispatched with a stalled stream at latency 20",
+               rate(u_l2.watch_beats, u_l2.watch_first, u_l2.watch_last),
+               0.9 * (flowing_20 > 0.5 ? flowing_20 : 0.5));
     if (sink_pending(0) == 0)
       fail("stream A completed while its port was stalled");
     sink_ready(0, 0, 100);
@@ -1397,22 +1453,19 @@ module vpi_tb;
     window_start = core_cycle;
     beats_start  = u_l2.w_beats;
     cycles(160);
-    measured = real'(u_l2.w_beats - beats_start) / real'(core_cycle - window_start);
-    $display("W rate beside a stalled write stream: %0.3f beats per cycle", measured);
-    if (measured < 0.9)
-      fail($sformatf("write stream beside a stalled one reached %0.3f W beats per cycle, at least 0.9 needed", measured));
+    check_rate("write stream beside a stalled one, W beats per cycle",
+               real'(u_l2.w_beats - beats_start) / real'(core_cycle - window_start), 0.9);
     set_source_stop(0, -1);
     wait_done(3000);
 
-    // S6: a lone write stream
+    // S6: a lone write stream in bursts of 8 beats
     step = "memory lone write rate";
     u_l2.clear_statistics();
     mem_write(1, 32'h0070_0000, 256, 1, 0);
     wait_done(3000);
-    measured = rate(u_l2.w_beats, u_l2.first_w, u_l2.last_w);
-    $display("lone write stream: %0.3f W beats per cycle", measured);
-    if (measured < 0.9)
-      fail($sformatf("lone write stream reached %0.3f W beats per cycle, at least 0.9 needed", measured));
+    if (u_l2.aw_count != 32)
+      fail($sformatf("a 256-beat write took %0d bursts, 32 of 8 beats expected", u_l2.aw_count));
+    check_rate("lone write stream, W beats per cycle", rate(u_l2.w_beats, u_l2.first_w, u_l2.last_w), 0.9);
   endtask
 
   // ==========================================================================
@@ -2629,6 +2682,8 @@ module vpi_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.889;
+    if (!$value$plusargs("bound_percent=%d", bound_percent))
+      bound_percent = 100;
     random_state = 32'h1357_9bdf ^ (seed * 32'd2654435761);
     if (random_state == 0)
       random_state = 1;

@@ -69,8 +69,8 @@ module vpi_tb_axi_checker (
       fail($sformatf("%s burst type %0d is not INCR", channel, burst));
     if (size !== 3'b100)
       fail($sformatf("%s size %0d is not 16 bytes", channel, size));
-    if (length > 15)
-      fail($sformatf("%s length %0d beats exceeds 16", channel, length + 1));
+    if (length > 7)
+      fail($sformatf("%s length %0d beats exceeds 8", channel, length + 1));
     if (address[3:0] != 0)
       fail($sformatf("%s address 0x%08h is not beat aligned", channel, address));
     if ({20'd0, address[11:0]} + (length + 1) * 16 > 4096)

@@ -91,6 +91,21 @@ module vpi_tb_l2_slave (
   int first_w  = -1;
   int last_w   = -1;
 
+  // R beats of one stream, told apart by address whatever slot it has
+  logic [31:0] watch_low   = 0;
+  logic [31:0] watch_high  = 0;
+  int          watch_beats = 0;
+  int          watch_first = -1;
+  int          watch_last  = -1;
+
+  task automatic watch_reads(input logic [31:0] low, input logic [31:0] high);
+    watch_low   = low;
+    watch_high  = high;
+    watch_beats = 0;
+    watch_first = -1;
+    watch_last  = -1;
+  endtask
+
   task automatic clear_statistics();
     ar_count = 0;
     aw_count = 0;
@@ -139,6 +154,7 @@ module vpi_tb_l2_slave (
   logic [1:0]  write_response = 0;
 
   int r_index = 0;
+  logic [31:0] r_address = 0;
   int candidates [$];
   bit older_same_id = 0;
   bit r_sent  = 0;
@@ -237,6 +253,13 @@ module vpi_tb_l2_slave (
         if (first_r < 0)
           first_r = cycle + 1;
         last_r = cycle + 1;
+        r_address = read_addr[r_index] + 16 * read_beat_index[r_index];
+        if (r_address >= watch_low && r_address < watch_high) begin
+          watch_beats++;
+          if (watch_first < 0)
+            watch_first = cycle + 1;
+          watch_last = cycle + 1;
+        end
         if (axi_rlast) begin
           read_id.delete(r_index);
           read_addr.delete(r_index);
