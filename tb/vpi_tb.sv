@@ -1359,6 +1359,7 @@ module vpi_tb;
       if (u_l2.watch_beats != 256)
         fail($sformatf("stream B took %0d R beats, 256 expected", u_l2.watch_beats));
       measured = rate(u_l2.watch_beats, u_l2.watch_first, u_l2.watch_last);
+      $display("stream B had at most %0d bursts in flight", u_l2.watch_most);
       if (!stalled) begin
         flowing = measured;
         if (u_l2.read_latency == 20)

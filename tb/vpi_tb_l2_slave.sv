@@ -91,12 +91,15 @@ module vpi_tb_l2_slave (
   int first_w  = -1;
   int last_w   = -1;
 
-  // R beats of one stream, told apart by address whatever slot it has
+  // R beats and bursts in flight of one stream, told apart by address
+  // whatever slot it has
   logic [31:0] watch_low   = 0;
   logic [31:0] watch_high  = 0;
   int          watch_beats = 0;
   int          watch_first = -1;
   int          watch_last  = -1;
+  int          watch_open  = 0;
+  int          watch_most  = 0;
 
   task automatic watch_reads(input logic [31:0] low, input logic [31:0] high);
     watch_low   = low;
@@ -104,6 +107,8 @@ module vpi_tb_l2_slave (
     watch_beats = 0;
     watch_first = -1;
     watch_last  = -1;
+    watch_open  = 0;
+    watch_most  = 0;
   endtask
 
   task automatic clear_statistics();
@@ -223,6 +228,11 @@ module vpi_tb_l2_slave (
         read_ready.push_back(cycle + 1 + read_latency);
         read_beat_index.push_back(0);
         ar_count++;
+        if (axi_araddr >= watch_low && axi_araddr < watch_high) begin
+          watch_open++;
+          if (watch_open > watch_most)
+            watch_most = watch_open;
+        end
       end
 
       // read data, in order per ID
@@ -259,6 +269,8 @@ module vpi_tb_l2_slave (
           if (watch_first < 0)
             watch_first = cycle + 1;
           watch_last = cycle + 1;
+          if (axi_rlast)
+            watch_open--;
         end
         if (axi_rlast) begin
           read_id.delete(r_index);
