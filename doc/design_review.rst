@@ -21,14 +21,18 @@ named.
 The result column names the run that gave it.  Bench results come from the
 first run of the whole testbench, in which 9 of the 11 runs passed.  The
 memory run failed on row C4 and the bist run on an old reading of BIST_STATUS
-bit 17.  The bist run has since been extended with the macro faults of
-section 4 and passes.  Placement results come from the flow through detailed
-placement of both partition variants and of the top, whose partitions
+bit 17.  The bist run has since been extended with the macro faults of section
+4 and passes.  Rows R2, R5, S1, S6, C1, C2 and C4 also give the memory and
+recurrence runs of the testbench at commit ad0f1b0 (seed 1), which pass in
+Verilator and in the four-state simulator with the same figures.  Each of
+their rate checks fails when its bound is raised to 250% (*Auger-VPI
+specification*, section 8.3).  Placement results come from the flow through
+detailed placement of both partition variants and of the top, whose partitions
 entered as abstracts without timing views (*vpi_top: first placement of the
 L*).  Murphi results are those of section 8.2.  Both partition variants are
-routed and have passed a whole sign-off run.  The top is routed with the
-clock structure of section 3.4, and its whole sign-off run ends open on the
-items that *Auger-VPI runs*, section 2, lists.
+routed and have passed a whole sign-off run.  The top is routed with the clock
+structure of section 3.4, and its whole sign-off run ends open on the items
+that *Auger-VPI runs*, section 2, lists.
 
 1.1 First review
 ----------------
@@ -68,8 +72,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Memory run with two write streams from different partitions, one
        stalled mid-burst for 200 cycles, under an AXI4 checker.  AXI4 Murphi
        model with an in-order W channel and a stalling source.
-     - memory: 0.956 W beats per cycle beside the stalled stream, pass.
-       Murphi: no error, and the variant with W held until AWREADY fails
+     - memory, 16-beat bursts: 0.956 W beats per cycle beside the stalled
+       stream, pass.  8-beat bursts: 1.000, pass.  Murphi: no error, and
+       the variant with W held until AWREADY fails
    * - R3
      - medium
      - The last queued read k is in the macro's pipeline when beat k+1 finds
@@ -102,7 +107,8 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Memory run, one stream at 20 and at 60 cycles of latency reaching at
        least 0.9 R beats per cycle, and two streams with one stalled.
      - memory, 16-entry blocks: 1.0 at 20 and at 60, pass.  One stalled:
-       fail (row C4).  8-entry blocks: not run yet
+       fail (row C4).  8-entry blocks: 1.000 at 20 and at 60, and 1.000
+       beside a stalled stream at 20, pass
    * - L1
      - high
      - The shift phase ring is not scanned and no reset reaches clk_test, so
@@ -242,8 +248,9 @@ as settled in the design.
      - Memory run in which A fills and stalls port 0 and B is dispatched
        later: B completes, then A.  Buffer Murphi model, with and without
        the rules.
-     - memory: B completes, but below its rate (row C4).  Murphi: no error,
-       and the variant without the rules deadlocks
+     - memory: B completes, at 1.000 R beats per cycle when dispatched
+       after the stalled A and 0.842 when dispatched with it, pass (row
+       C4).  Murphi: no error, and the variant without the rules deadlocks
    * - S2
      - high
      - Feed beats for a bank had no credits and no landing buffer.  A
@@ -312,7 +319,7 @@ as settled in the design.
        The bench checks the built depth only, and the other depths rest on
        the derivation in section 2.6.
      - memory, 16-beat bursts: 1.0 W beats per cycle, pass.  8-beat bursts:
-       not run yet
+       1.000 W beats per cycle in 32 bursts, pass
 
 1.3 Changes to the plan
 -----------------------
@@ -341,7 +348,8 @@ it opens a new one.
        until a block is complete, so W still does not wait on the fabric.
      - Memory run (R2 and S6 cases), and the buffer Murphi model with write
        staging and W order.
-     - memory: pass with 16-beat bursts.  Murphi: no error
+     - memory: pass with 16-beat bursts and with 8-beat bursts.  Murphi:
+       no error
    * - C2
      - medium
      - Two recurrence streams into the two partitions of one arm each need
@@ -350,7 +358,9 @@ it opens a new one.
        partition are counted in the corridor (section 6.5).
      - Directed case with recurrence streams into u_partition0 and
        u_partition1 at once, each at one beat per cycle.
-     - not run yet
+     - recurrence: 1.000 beats per cycle on each stream, from the north
+       arm's output ports and from the east arm's, the two running
+       together for 128 cycles, pass
    * - C3
      - medium
      - With one read slot per input port, a port that ends a stream on bank
@@ -376,9 +386,11 @@ it opens a new one.
      - Memory run with a later stream beside a stalled one at L = 20, and
        the lone-stream rates at 20 and 60.  Buffer Murphi model with the
        share cap, and its variant without the cap.
-     - before: 0.416 against 0.517, fail.  After: not run yet (0.84
-       derived).  Murphi: no error, and the variant without the cap fails
-       its share check
+     - before: 0.416 against 0.517, fail.  After: 1.000 against 0.516 at
+       L = 20 (0.84 derived) and 0.478 at L = 60 (0.41 derived), with at
+       most 4 bursts in flight.  Lone streams 1.000 at 20 and at 60, pass.
+       Murphi: no error, and the variant without the cap fails its share
+       check
    * - C5
      - high
      - The AXI4 valids and readies came from flops cleared by the

@@ -346,28 +346,36 @@ register, macro read and read-out).  A slot that holds b blocks sustains
 ``min(1, 8 b / (L + 8 + p))`` R beats per cycle, and streams that flow share
 AXI4's one beat per cycle.  The 16-entry blocks of the first design measured
 0.416 beats per cycle from one block at L = 20, a turnaround of 38.5 cycles,
-which puts p near 2.5 cycles.  The figures in the table below take p = 10 to
-cover the reworked pipeline.
+which puts p near 2.5 cycles.  The derived figures in the table below take
+p = 10 to cover the reworked pipeline.  The measured ones come from the
+memory run of the testbench (seed 1, commit ad0f1b0), which counts a
+stream's own R beats from its first beat to its last.
 
-=======================================  ======  =========  ===========  ================
-Case                                     Blocks  L = 20     L = 60       Measured
-=======================================  ======  =========  ===========  ================
-lone read stream                         10      1.0        1.0          not run yet
-read stream beside a stalled stream      4       0.84       0.41         not run yet
-read stream beside a flowing stream      6       0.5        0.5          not run yet
-=======================================  ======  =========  ===========  ================
+=======================================  ======  =======  ========  =======  ========
+Case                                     Blocks  Derived  Measured  Derived  Measured
+                                                 L = 20   L = 20    L = 60   L = 60
+=======================================  ======  =======  ========  =======  ========
+lone read stream                         10      1.0      1.000     1.0      1.000
+read stream beside a stalled stream      4       0.84     1.000     0.41     0.478
+read stream beside a flowing stream      6       0.5      0.516     0.5      0.516
+=======================================  ======  =======  ========  =======  ========
 
 A lone read stream must reach at least 0.9 R beats per cycle at 20 and at 60
 cycles of L2 latency.  At 60 cycles this holds for p up to 20.  A read stream
 beside a stalled one must reach at least 90% of its rate beside a flowing
 stream at L = 20, and the derivation gives 0.84 against 0.9 x 0.5 = 0.45.
 At L = 60 the same stream gets 0.41 to 0.45, which is 82% to 91% of the 0.5
-beside a flowing stream.  The testbench measures this case at L = 20 only.
+beside a flowing stream.  The testbench holds this case to its bound at
+L = 20 only, and at L = 60 it measures 93% of the rate beside a flowing
+stream.  In the run the later stream has at most 4 bursts in flight beside
+a stalled stream and 6 beside a flowing one, as the share cap gives, and its
+measured rates lie above the derived ones, which take p = 10.
 
 A lone write stream stages one entry per cycle while W drains an earlier
 block, so it must reach at least 0.9 W beats per cycle, whatever
-``PORT_FIFO_DEPTH`` is.  The measured write rates are not run yet with
-8-beat bursts.
+``PORT_FIFO_DEPTH`` is.  In the same run a lone write stream reaches 1.000 W
+beats per cycle in 32 bursts of 8 beats, and so does a write stream beside a
+stalled one.
 
 2.7 Dispatch
 ------------
@@ -1321,10 +1329,12 @@ workload      all four partitions stream from their scratchpads with at least tw
               each inside the window and the fabric always ready, print
               ``FIGURE fabric_bits_per_cycle N`` and give the activity for power
 recurrence    round trip, order at the bypass (R3), write-port priority (R4), one beat per
-              cycle, fills into a bank beside a streaming port (S2)
+              cycle, two streams into u_partition0 and u_partition1 at once (C2), fills
+              into a bank beside a streaming port (S2)
 memory        AXI4 protocol checker, stalled write stream (R2), rates at 20 and 60 cycles
-              (R5), later stream beside a stalled one (S1, C4), passing a busy port (S4),
-              write rate (S6), the Murphi findings of section 8.2
+              (R5), later stream beside a flowing and a stalled one at both latencies (S1,
+              C4), passing a busy port (S4), write rate (S6), the Murphi findings of
+              section 8.2
 reset_core    rst_core_n alone in mid-traffic, with the L2 model reset with it (L2, L5)
 reset_reg     rst_reg_n alone at every crossing pointer value (L3)
 reset_both    both resets from a random start state and in each cycle of a crossing transfer
@@ -1347,12 +1357,15 @@ registers     all registers, illegal descriptors, unmapped addresses, full queue
 random        random legal descriptors against a scoreboard
 ============  ===================================================================================
 
-Each reset run also makes an access in the first cycle after the reset
-ends, and asserts that no port handshakes while the logic behind it is in
-reset.  The results of each run are kept in *Auger-VPI design review*, next
-to the finding that the run covers.  In the bist run a BIST takes 1,067 core
-cycles.  The collision reads leave every fail flag clear, because BIST never
-reads and writes one buffer row on the same edge.
+Each reset run also makes an access in the first cycle after the reset ends,
+and asserts that no port handshakes while the logic behind it is in reset.
+The memory and recurrence runs print each rate with its bound and fail on a
+miss.  The plusarg ``+bound_percent=N`` scales every one of these bounds, and
+with N = 250 both runs fail on each rate.  The results of each run are kept in
+*Auger-VPI design review*, next to the finding that the run covers.  In the
+bist run a BIST takes 1,067 core cycles.  The collision reads leave every fail
+flag clear, because BIST never reads and writes one buffer row on the same
+edge.
 
 The bench's mutants of the top's RTL give the result listed in the table
 below, against the 85% that sign-off requires.
