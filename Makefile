@@ -243,28 +243,74 @@ include tools/flat.mk
 # Hand-off views and sign-off
 # ============================================================================
 
-# The views handed to chip integration, per level
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Sign-off times SS with maximum RC, TT with nominal RC and FF with minimum
+# RC. ASAP7 ships one set of extraction rules, which sign-off takes for all
+# three, so the three files carry the same parasitics until a corner is given
+# rules of its own.
+SPEF_CORNERS       := slow typical fast
+SPEF_RULES         ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+SPEF_RULES_slow    ?= $(SPEF_RULES)
+SPEF_RULES_typical ?= $(SPEF_RULES)
+SPEF_RULES_fast    ?= $(SPEF_RULES)
+
+# $(1) level, $(2) the level's flow command
+define spef_level
+.PRECIOUS: $(call stamps,$(1))/spef_%.sum
+
+$(call stamps,$(1))/spef_%.sum: $(call stamps,$(1))/6_report.done FORCE
+	@$$(call update_stamp,$$@,$(call results,$(1))/6_final.odb flow/common/spef.tcl $$(SPEF_RULES_$$*))
+
+$(BUILD)/$(1)/$(1)_%.spef: $(call stamps,$(1))/spef_%.sum
+	$$(call $(2),$(1)) run RUN_SCRIPT=$(abspath flow/common/spef.tcl) RUN_LOG_NAME_STEM=spef_$$* \
+	  SPEF_CORNER=$$* SPEF_RULES=$$(SPEF_RULES_$$*) SPEF_FILE=$$(abspath $$@)
+
+# Every corner has the same nets, and the totals fall from maximum to
+# minimum RC.
+$(BUILD)/$(1)/spef_corners.txt: $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) \
+                               scripts/spef_corners.py
+	python3 scripts/spef_corners.py --design $(1) \
+	  $(foreach corner,$(SPEF_CORNERS),$(corner)=$(BUILD)/$(1)/$(1)_$(corner).spef) > $$@.new \
+	  || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+	cat $$@
+
+.PHONY: spef-$(1)
+spef-$(1): $(BUILD)/$(1)/spef_corners.txt
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call spef_level,$(level),orfs_level)))
+$(eval $(call spef_level,vpi_top,orfs_top))
+
+# ----------------------------------------------------------------------------
+# Views for chip integration
+# ----------------------------------------------------------------------------
+
 HANDOFF = $(BUILD)/handoff
 
+# $(1) level, $(2) name of its constraints, $(3) views of its own
 define handoff_level
-$(HANDOFF)/$(1)/.done: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.def
-	@mkdir -p $$(@D)
+$(HANDOFF)/$(1)/.done: $(addprefix $(BUILD)/$(1)/,final.gds final.v final.def spef_corners.txt) \
+                       $(foreach mode,$(MODES),constraints/$(2)_$(mode).sdc) $(3)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.gds $$(@D)/$(1).gds
 	cp $(BUILD)/$(1)/final.v $$(@D)/$(1).v
 	cp $(BUILD)/$(1)/final.def $$(@D)/$(1).def
-	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $$(@D)/$(1).spef
-	cp constraints/$(2)_func.sdc constraints/$(2)_shift.sdc constraints/$(2)_capture.sdc $$(@D)/
-	if [ -f $(BUILD)/$(1)/$(1).lef ]; then cp $(BUILD)/$(1)/$(1).lef $$(@D)/; fi
-	if [ -f $(BUILD)/$(1)/$(1)_slow.lib ]; then cp $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib $$(@D)/; fi
+	cp $(foreach corner,$(SPEF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef) $$(@D)/
+	cp $(foreach mode,$(MODES),constraints/$(2)_$(mode).sdc) $(3) $$(@D)/
 	touch $$@
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call handoff_level,$(level),vpi_partition)))
+$(foreach level,$(PARTITIONS),$(eval $(call handoff_level,$(level),vpi_partition,\
+  $(addprefix $(BUILD)/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))))
 $(eval $(call handoff_level,vpi_top,vpi_top))
 
 .PHONY: handoff
-handoff: $(foreach level,$(PARTITIONS),views-$(level)) \
-         $(foreach level,$(PARTITIONS) vpi_top,$(HANDOFF)/$(level)/.done)
+handoff: $(foreach level,$(PARTITIONS) vpi_top,$(HANDOFF)/$(level)/.done)
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level, partitions first, power and IR on the shift workload, and the
