@@ -910,7 +910,24 @@ Position  Partition pin                                Top pin (partition p)
 The order holds for the partitions as placed in ``vpi_top``, which is without
 mirroring.  Each fabric pin of the top sits straight across the band from the
 partition pin that it serves, on M5 in the south arm and on M4 in the west
-arm.
+arm.  The edge, layer and ports of every pin segment are listed in the table
+below, with position 1 at the end named in the fourth column.
+
+====================  ===========================  =====  ==========  ==========  ===========  ==========
+Segment               Edge                         Layer  Position 1  1 to 258    259 to 516   517 to 774
+====================  ===========================  =====  ==========  ==========  ===========  ==========
+vpi_partition_north   north                        M5     west end    fabric_in0  fabric_out   fabric_in1
+vpi_partition_east    east                         M4     south end   fabric_in0  fabric_out   fabric_in1
+vpi_top, partition 0  north edge of the south arm  M5     west end    fabric_in0  fabric_out0  fabric_in1
+vpi_top, partition 1  north edge of the south arm  M5     west end    fabric_in2  fabric_out1  fabric_in3
+vpi_top, partition 2  east edge of the west arm    M4     south end   fabric_in4  fabric_out2  fabric_in5
+vpi_top, partition 3  east edge of the west arm    M4     south end   fabric_in6  fabric_out3  fabric_in7
+====================  ===========================  =====  ==========  ==========  ===========  ==========
+
+Within each port the valid pin comes first, then ready, then data bits 0 to
+255.  Partition 0's segment lies west of partition 1's, and partition 2's
+south of partition 3's.  The floorplan check of section 8.4 fails a level
+whose fabric pins leave their edge or this order.
 
 6.5 South-arm corridor
 ----------------------

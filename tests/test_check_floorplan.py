@@ -2,6 +2,7 @@
 # test_check_floorplan.py: floorplan check on a small placed partition
 # ============================================================================
 
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -88,7 +89,29 @@ def test_open_chain_in_report_fails(tmp_path):
     assert "FAIL  scan_chains" in output
 
 
-def top_def(swap_partitions=False, outer_pin_far=False):
+def swap_pins(def_text, first, second):
+    places = {}
+    for name in (first, second):
+        match = re.search(rf"- {re.escape(name)} \+ NET [^;]*?\+ PLACED \( (-?\d+ -?\d+) \)", def_text)
+        assert match, name
+        places[name] = match
+    (a, b) = sorted(places.values(), key=lambda match: match.start(1))
+    return (def_text[:a.start(1)] + b.group(1) + def_text[a.end(1):b.start(1)]
+            + a.group(1) + def_text[b.end(1):])
+
+
+@pytest.mark.parametrize("first, second", [
+    ("fabric_in0_valid", "fabric_in0_ready"),
+    ("fabric_out_data[1]", "fabric_in1_valid"),
+    ("fabric_in0_data[0]", "fabric_in1_data[1]"),
+])
+def test_swapped_fabric_pins_fail(tmp_path, first, second):
+    code, output = run(tmp_path, def_text=swap_pins(GOOD_DEF, first, second))
+    assert code == 1, output
+    assert "FAIL  fabric_pins" in output and "out of order" in output
+
+
+def top_def(swap_partitions=False, outer_pin_far=False, swap_pins=()):
     # An L of two 200 um arms, 60 um wide, with the fabric to the north-east
     lines = ["VERSION 5.8 ;", "DESIGN vpi_top ;", "UNITS DISTANCE MICRONS 1000 ;",
              "DIEAREA ( 0 0 ) ( 200000 0 ) ( 200000 60000 ) ( 60000 60000 ) ( 60000 200000 ) ( 0 200000 ) ;",
@@ -110,6 +133,11 @@ def top_def(swap_partitions=False, outer_pin_far=False):
         pins.append((name, 5000 + 1000 * index, 0))
     if outer_pin_far:
         pins[-1] = ("reg_req", 150000, 0)
+    if swap_pins:
+        places = {name: (x, y) for name, x, y in pins}
+        first, second = swap_pins
+        places[first], places[second] = places[second], places[first]
+        pins = [(name, *places[name]) for name, _, _ in pins]
     lines.append(f"PINS {len(pins)} ;")
     for name, x, y in pins:
         lines.append(f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 48 ) + PLACED ( {x} {y} ) N ;")
@@ -143,6 +171,9 @@ def test_top_floorplan_passes(tmp_path):
 @pytest.mark.parametrize("options, failing", [
     ({"swap_partitions": True}, "fabric_pins"),
     ({"outer_pin_far": True}, "outer_pins"),
+    ({"swap_pins": ("fabric_in0_valid", "fabric_in0_ready")}, "fabric_pins"),
+    ({"swap_pins": ("fabric_out2_data[0]", "fabric_in5_valid")}, "fabric_pins"),
+    ({"swap_pins": ("fabric_in6_ready", "fabric_in7_ready")}, "fabric_pins"),
 ])
 def test_top_floorplan_fails(tmp_path, options, failing):
     code, output = run_top(tmp_path, top_def(**options))
