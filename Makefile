@@ -286,6 +286,26 @@ $(foreach level,$(PARTITIONS),$(eval $(call spef_level,$(level),orfs_level)))
 $(eval $(call spef_level,vpi_top,orfs_top))
 
 # ----------------------------------------------------------------------------
+# Clock arrival at the top's registers
+# ----------------------------------------------------------------------------
+
+# The top's configuration times two corners, so the typical libraries are
+# named here, with the partitions' typical views.
+TOP_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) $$(REGFILE_LIB) \
+  $$(wildcard $$(PARTITION_TIMING)/vpi_partition_*/vpi_partition_*_typical.lib)
+
+$(BUILD)/vpi_top/clock_arrival_%.txt: $(foreach corner,$(SPEF_CORNERS),$(BUILD)/vpi_top/vpi_top_$(corner).spef) \
+                                     $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_typical.lib) \
+                                     constraints/vpi_top_%.sdc flow/common/clock_arrival.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/clock_arrival.tcl) RUN_LOG_NAME_STEM=clock_arrival_$* \
+	  CORNERS="$(SPEF_CORNERS)" TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' SPEF_DIR=$(abspath $(BUILD)/vpi_top) \
+	  REPORT_MODE=$* REPORT_SDC=$(abspath constraints/vpi_top_$*.sdc) REPORT_FILE=$(abspath $@)
+
+$(BUILD)/vpi_top/clock_arrival.txt: $(foreach mode,$(MODES),$(BUILD)/vpi_top/clock_arrival_$(mode).txt)
+	cat $^ > $@
+	cat $@
+
+# ----------------------------------------------------------------------------
 # Views for chip integration
 # ----------------------------------------------------------------------------
 
@@ -307,7 +327,7 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_level,$(level),vpi_partition,\
   $(addprefix $(BUILD)/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))))
-$(eval $(call handoff_level,vpi_top,vpi_top))
+$(eval $(call handoff_level,vpi_top,vpi_top,$(BUILD)/vpi_top/clock_arrival.txt))
 
 .PHONY: handoff
 handoff: $(foreach level,$(PARTITIONS) vpi_top,$(HANDOFF)/$(level)/.done)

@@ -1,0 +1,51 @@
+# ============================================================================
+# clock_arrival.tcl: clock arrival at the registers, one mode
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file join $::env(SPEF_DIR) $::env(DESIGN_NAME)_$corner.spef]
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+# The mean is taken as the constraints take it for the port budgets. The
+# early and late ends are those of the rising edge at every register clock
+# pin, hardened blocks' own trees and the derates included.
+proc latency_ends {text clock} {
+  set found 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq "Clock $clock"} {
+      set found 1
+    } elseif {$found && [regexp {^\s*([0-9.-]+)\s+([0-9.-]+) latency$} $line -> early late]} {
+      return [list $early $late]
+    }
+  }
+  utl::error FLW 1064 "No latency of $clock in the clock report."
+}
+
+set mode $::env(REPORT_MODE)
+set report [open $::env(REPORT_FILE) w]
+puts $report [format "%-8s %-8s %-11s %9s %9s %9s" mode corner clock mean_ps early_ps late_ps]
+foreach corner $::env(CORNERS) {
+  tee -variable latencies "report_clock_latency -scenes $corner -include_internal_latency -digits 1"
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    if {[llength [all_registers -clock $clock -clock_pins]] == 0} {
+      continue
+    }
+    lassign [latency_ends $latencies $clock] early late
+    puts $report [format "%-8s %-8s %-11s %9.1f %9.1f %9.1f" $mode $corner $clock \
+      [mean_clock_arrival $clock $corner] $early $late]
+  }
+}
+close $report
+utl::info FLW 1065 "Wrote the clock arrivals of $::env(DESIGN_NAME) in $mode."
