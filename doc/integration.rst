@@ -14,13 +14,100 @@ Auger-VPI is delivered as one hardened block, ``vpi_top``, that wraps the
 corner of the tile's compute fabric.  Its outline is an L with the bend at
 the south-west corner.  The fabric lies to the north-east, in the corner of
 the block's bounding box, which holds no cells, rows or wires of the block.
-The fabric abuts the inner edges of the L, where the vector ports lie.  AXI4 to
-the L2 slice, the register port, clocks, resets and scan pins lie on the
-outer edges of the bend.  The bounding box is 400.464 um east-west by
-457.38 um north-south.  The south arm is 184.68 um deep and the west arm
-126.63 um wide, and the L covers 108,490 um2.  The ports, registers and
-descriptors are specified in *Auger-VPI interface*, and the floorplan, budgets
-and derivations in *Auger-VPI specification*.
+The fabric abuts the inner edges of the L, where the vector ports lie.  AXI4
+to the L2 slice, the register port, clocks, resets and scan pins lie on the
+outer edges of the bend.  The ports, registers and descriptors are specified
+in *Auger-VPI interface*, and the floorplan, budgets and derivations in
+*Auger-VPI specification*.
+
+Inside the L stand four partitions, hardened in two variants, and six buffer
+macros at the bend.  The figures of this document come from the layouts
+built from commit ``6bb2904`` (``make final-vpi_top`` and the partitions'
+final and view targets) unless a section names another run.
+
+1.1 Outlines
+------------
+
+The outlines of the three levels are given in the table below.  Coordinates
+are in um from the south-west corner of each level.
+
+===================  ==================================================  ==================  ===========
+Level                Outline                                             Size (um)           Area (um2)
+===================  ==================================================  ==================  ===========
+vpi_top              L with corners (0, 0), (384.696, 0),                bounding box        100,249
+                     (384.696, 178.740), (121.230, 178.740),             384.696 x 438.480
+                     (121.230, 438.480), (0, 438.480)
+vpi_partition_north  rectangle                                           119.880 x 118.800   14,242
+vpi_partition_east   rectangle                                           119.880 x 118.800   14,242
+===================  ==================================================  ==================  ===========
+
+The south arm is 178.740 um deep and the west arm 121.230 um wide.  The
+partitions are placed in ``vpi_top`` as listed in the table below, all
+without mirroring.  The kit fixes the direction of fins and gates, so a
+hardened block may be mirrored about either axis (MX or MY) but never
+rotated, and mirroring would reverse the fabric pin order along its edge.
+
+============  ===================  ==================  ===========================
+Instance      Variant              Origin (um)         Channel (um)
+============  ===================  ==================  ===========================
+u_partition0  vpi_partition_north  133.056, 58.050     11.826 to the bend
+u_partition1  vpi_partition_north  264.816, 58.050     11.880 to u_partition0
+u_partition2  vpi_partition_east   0, 190.080          11.340 to the bend
+u_partition3  vpi_partition_east   0, 319.680          10.800 to u_partition2
+============  ===================  ==================  ===========================
+
+The block routes signals on M1 to M7, and M8 and M9 carry its power meshes
+over the whole L, so no tile signal can cross the block.
+
+1.2 Pin edges
+-------------
+
+The pins of each level are grouped by edge in the table below.  Spans
+give the pin centres along the edge, in um from the level's origin.
+
+===================  ===========================  =====  ====================  =================================================
+Level                Edge                         Layer  Span (um)             Pins
+===================  ===========================  =====  ====================  =================================================
+vpi_top              west edge of the bend        M4     y 73.884 to 174.684   reg_req, reg_ack, reg_write, reg_addr, reg_wdata,
+                                                                               reg_rdata, clk_reg, rst_reg_n, clk_core,
+                                                                               rst_core_n, clk_test, test_mode, scan_enable,
+                                                                               scan_in, scan_out, from the south
+vpi_top              south edge of the bend       M5     x 18.156 to 112.476   AXI4 channels R, W, AR, AW and B, from the west
+vpi_top              north edge of the south arm  M5     x 137.340 to 380.412  fabric ports of partitions 0 and 1
+vpi_top              east edge of the west arm    M4     y 193.836 to 434.748  fabric ports of partitions 2 and 3
+vpi_top              over the whole L             M9     n/a                   VDD and VSS, on their bump straps
+vpi_partition_north  north                        M5     x 4.284 to 115.596    774 fabric pins
+vpi_partition_north  south, western half          M5     x 15.324 to 46.572    652 top-facing pins
+vpi_partition_east   east                         M4     y 3.756 to 115.068    774 fabric pins
+vpi_partition_east   south                        M5     x 13.068 to 106.812   652 top-facing pins
+both variants        over the partition           M6     n/a                   VDD and VSS straps
+===================  ===========================  =====  ====================  =================================================
+
+1.3 Fabric pins
+---------------
+
+The fabric pins of partition p lie on the inner edge of the L facing that
+partition, one every 0.144 um.  The order of the 774 pins within each
+segment, and the edge, layer and ports of each segment, are given in
+*Auger-VPI specification*, section 6.4, and the fabric's pins must follow
+the same order.  Each top pin sits straight across the port buffer band
+from the partition pin that it serves.  The band is 1.89 um deep in the
+south arm and 1.35 um in the west arm.  The segments of the top are placed
+as given in the table below.
+
+=========  ===========  ====================  ====================  ====================
+Partition  Along        fabric_in{2p}         fabric_out{p}         fabric_in{2p+1}
+=========  ===========  ====================  ====================  ====================
+0          x (um)       137.340 to 174.348    174.492 to 211.500    211.644 to 248.652
+1          x (um)       269.100 to 306.108    306.252 to 343.260    343.404 to 380.412
+2          y (um)       193.836 to 230.844    230.988 to 267.996    268.140 to 305.148
+3          y (um)       323.436 to 360.444    360.588 to 397.596    397.740 to 434.748
+=========  ===========  ====================  ====================  ====================
+
+The floorplan check (``scripts/check_floorplan.py``), run by hand on the
+routed top of commit ``6bb2904`` with the chain report of its placement,
+finds the fabric pins on the inner edges in order and the 570 other pins on
+the outer edges of the bend.
 
 2. Clocks
 =========
@@ -37,30 +124,94 @@ clk_reg     250 MHz      the clock of the tile's register bus              async
 clk_test    800 MHz      the test clock, stopped in functional mode        used only when test_mode is 1
 ==========  ===========  ================================================  ===========================================
 
-The block's timing views carry the insertion delay of clk_core to its port
-registers.  The tile's clock tree must balance clk_core at the fabric's and
-the L2 slice's port registers against it, because the port budgets of
-*Auger-VPI specification*, section 7.1 are taken against the mean clock
-arrival at the port registers.  The other side of each port must fit in the
-same budget, which is 355 ps for the fabric, 490 ps for AXI4 and 1.8 ns for
-the register port.
+The tile's clock tree must balance clk_core at the fabric's and the L2
+slice's port registers against the block's mean clock arrival at its port
+registers, because the port budgets of *Auger-VPI specification*, section
+7.1 are taken against that arrival.  The other side of each port must fit
+in the same budget, which is 355 ps for the fabric, 490 ps for AXI4 and
+1.8 ns for the register port.
 
-Inside the block, each partition's registers sit behind the partition's own
-clock tree.  The top's registers get about 340 to 380 ps at SS (190 to
-220 ps at FF) of extra delay ahead of their tree, so that they are clocked
-on the same edge as the partitions' registers (*Auger-VPI specification*,
-section 3.4).  A user of the block sees this only through the port budgets,
-which count from the mean clock arrival at the port registers.
+2.1 Insertion delay of the top
+------------------------------
+
+The clock arrival at the top's registers is given in the table below, from
+``build/vpi_top/clock_arrival.txt`` (``make build/vpi_top/clock_arrival.txt``)
+on the layouts of commit ``6bb2904``.  The mean is the arrival at the port
+registers against which the budgets count.  The early and late ends are
+those of the rising edge at every register clock pin, with the 5% derates
+of the constraints and the partitions' own trees from their views.  The
+late end of clk_core lies at a buffer macro's clock pin.
+
+=======  ======  ===============  ==============  ==================
+Mode     Corner  Clock            Mean (ps)       Early to late (ps)
+=======  ======  ===============  ==============  ==================
+func     SS      clk_core         713.3           621.5 to 842.4
+func     TT      clk_core         518.3           458.1 to 605.6
+func     FF      clk_core         408.8           364.0 to 473.0
+func     SS      clk_reg          209.9           184.7 to 235.3
+func     TT      clk_reg          150.4           132.6 to 168.6
+func     FF      clk_reg          117.4           101.8 to 131.9
+capture  SS      clk_test         839.5           358.0 to 971.4
+capture  TT      clk_test         602.9           254.6 to 694.6
+capture  FF      clk_test         470.2           195.2 to 540.2
+shift    SS      clk_shift0 to 3  830.1 to 850.0  758.1 to 971.4
+shift    TT      clk_shift0 to 3  595.9 to 610.9  544.4 to 694.6
+shift    FF      clk_shift0 to 3  464.5 to 477.1  424.4 to 540.2
+=======  ======  ===============  ==============  ==================
+
+The shift rows give the range over the four phases, which the report lists
+one by one.
+
+2.2 Insertion delay of the partitions
+-------------------------------------
+
+A partition's registers sit behind its own tree, whose insertion delay its
+timing views carry as the clock tree paths of clk_core.  The table below
+gives the shortest and longest path at zero input slew, rising, from the
+views of commit ``6bb2904`` (``build/LEVEL/LEVEL_{slow,typical,fast}.lib``,
+``make views-LEVEL``), and the midpoint that the top's clock structure
+balances against (*Auger-VPI specification*, section 3.4).
+
+===================  ========  ==========  ==========  ==========
+Variant              Corner    Shortest    Longest     Midpoint
+                               (ps)        (ps)        (ps)
+===================  ========  ==========  ==========  ==========
+vpi_partition_north  SS        371.9       453.2       412.6
+vpi_partition_north  TT        263.1       316.7       289.9
+vpi_partition_north  FF        198.1       239.1       218.6
+vpi_partition_east   SS        364.0       430.4       397.2
+vpi_partition_east   TT        255.6       303.0       279.3
+vpi_partition_east   FF        194.0       230.7       212.4
+===================  ========  ==========  ==========  ==========
+
+The views are written from the functional constraints, so they carry no
+arcs of clk_shift.  clk_shift enters the same tree through the partition's
+clock mux, and the top balances it against clk_core for capture.  Inside the
+block, the top's registers get about 340 to 380 ps at SS (190 to 220 ps at
+FF) of extra delay ahead of their tree, so that they are clocked on the same
+edge as the partitions' registers.  A user of the block sees this only
+through the mean arrival of section 2.1.
 
 3. Resets
 =========
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted at any
-time, without regard to either clock.  Each must be held low for the minimum
-length of *Auger-VPI interface*, section 6, with clk_core and clk_reg
-running.  At power-up both should stay low until both clocks are stable.
-The two resets may be asserted together or alone, and what each one clears
-is given in the same section.
+time, without regard to either clock.  Their minimum lengths are given in
+the table below, with clk_core and clk_reg running.
+
+==========  ==========================  ================  ===================================================
+Reset       Specified minimum           Derived minimum   Bound of the derivation
+==========  ==========================  ================  ===================================================
+rst_core_n  32 ns (8 clk_reg and        12.5 ns           the core side (3 stages after its synchronizer) must
+            36 clk_core cycles)                           not leave reset before the clk_reg side is cleared
+rst_reg_n   32 ns (8 clk_reg and        12.5 ns           the core side (any depth) must not leave reset
+            36 clk_core cycles)                           before the clk_reg side is cleared
+==========  ==========================  ================  ===================================================
+
+The derivation is in *Auger-VPI specification*, section 3.3, and the 32 ns
+are the contract of *Auger-VPI interface*, section 6, which also gives what
+each reset clears.  At power-up both resets should stay low until both
+clocks are stable.  The two resets may be asserted together or alone.
 
 ``rst_core_n`` is the reset of the block's AXI4 interface.  The L2 slice's
 AXI4 port must be reset whenever rst_core_n is asserted, because both ends
@@ -76,62 +227,7 @@ Registers that need the core are acknowledged only once STATUS bit 0 is set.
 In simulation of the top the first core register was acknowledged 36
 clk_core cycles after rst_core_n was released.
 
-4. Modes and test pins
-======================
-
-The mode is set by ``test_mode`` and ``scan_enable``, as given in
-*Auger-VPI specification*, section 3.2.  ``scan_enable`` may change only while
-clk_test is stopped.  In test modes every scanned register runs on a shift
-phase.  clk_core and clk_reg should then be stopped and both resets held
-high, to keep the reset synchronizers, which are not scanned, steady.  The
-sequence for one scan pattern is given in the table below.
-
-====  ==========  ===========  ===================  ============================================
-Step  test_mode   scan_enable  clk_test             Action
-====  ==========  ===========  ===================  ============================================
-1     0           0            stopped              functional reset, then stop clk_core and
-                                                    clk_reg
-2     1           1            stopped              enter shift mode
-3     1           1            running              shift in whole frames of four clk_test
-                                                    cycles, one frame per flop of the longest
-                                                    chain
-4     1           1            stopped              end of load
-5     1           0            stopped              enter capture mode
-6     1           0            one pulse            capture on all four phases at once
-7     1           1            stopped              enter shift mode, then step 3 unloads the
-                                                    result and loads the next pattern
-====  ==========  ===========  ===================  ============================================
-
-After the capture pulse, the first clk_test cycle of the shift pulses
-clk_shift0, the second clk_shift1, and so on.  ``scan_in`` and ``scan_out``
-are 43 bits wide.  Chains 8p to 8p+7 run through partition p and shift on
-clk_shift{p}.  The top's 11 chains, 32 to 42, hold 1,315 or 1,316 flops
-each and run through the top's phase groups in phase order (*Auger-VPI
-specification*, section 5.4).  Chains 34, 36 and 40 cross to the next phase
-through a lockup latch, so they take their scan input on one phase and
-give their scan output on the next.  The phases of the top's chains are
-listed in the table below.
-
-=========  ===============  ================
-Chain      scan_in phase    scan_out phase
-=========  ===============  ================
-32, 33     clk_shift0       clk_shift0
-34         clk_shift0       clk_shift1
-35         clk_shift1       clk_shift1
-36         clk_shift1       clk_shift2
-37 to 39   clk_shift2       clk_shift2
-40         clk_shift2       clk_shift3
-41, 42     clk_shift3       clk_shift3
-=========  ===============  ================
-
-Each chain moves by one flop per frame, so its scan_in and scan_out change
-once per frame.  Both are timed with a budget of 2.25 ns, scan_in against
-the phase of the chain's first flop and scan_out against that of its last.
-The partition chains of 1,320 and 1,321 flops are the longest, so a load
-takes 1,321 frames.  To leave test mode, stop
-clk_test, set scan_enable and test_mode to 0, and apply a functional reset.
-
-5. Register programming
+4. Register programming
 =======================
 
 Software brings the block up and runs streams in the order given in the
@@ -172,62 +268,228 @@ Because order is kept per resource, the read of bank 0 in the second row
 waits for the fill in the first row, while streams on other resources may
 run in any order.
 
-6. Fabric pins
-==============
-
-The fabric pins of partition p lie on the inner edge of the L facing that
-partition.  In the south arm, which holds partitions 0 and 1, they are on the
-arm's north edge and run from west to east.  In the west arm, which holds
-partitions 2 and 3, they are on the arm's east edge and run from south to
-north.  The order of the 774 pins within each partition's segment is given
-in *Auger-VPI specification*, section 6.4, and the fabric's pins must follow
-the same order.  The pins are on M5 in the south arm and on M4 in the west
-arm.  A band of port buffers lies between the block's edge and each
-partition, 1.89 um deep in the south arm and 1.35 um in the west arm.
-
-7. Hardened views and placement
-===============================
-
-The two partition variants, vpi_partition_north and vpi_partition_east, are
-hardened separately and placed inside ``vpi_top`` without mirroring.  Their
-views travel with the block's hand-off for timing and checks, and the block
-is placed as a whole.  The kit fixes the direction of fins and gates, so a
-hardened view may be placed mirrored about either axis (MX or MY) but never
-rotated.  Mirroring reverses the pin order along the mirrored edge.
-
-The block routes on M1 to M7, and M8 and M9 carry its power meshes over the
-whole L, so no tile signal can cross the block.
-
-8. Power
+5. Power
 ========
 
-The block has one supply pair, VDD and VSS.  Its M8 and M9 meshes cover the
-whole L and take power from bumps at a 50 um pitch on M9 over the L.
-Measured from the south-west corner of the bounding box, VDD bumps lie at x
-and y of 12.5 + 50k um and VSS bumps at 37.5 + 50k um.  Only the 47 VDD and
-36 VSS pads that lie wholly on the L are used.  The block's static IR drop
-budget (*Auger-VPI specification*, section 6.7) starts
-at the bumps, and the drop in the package and the bumps lies outside it.
-The block's power and IR reports are given for its two workloads.
+The block has one supply pair, VDD and VSS.  Its pins are the rails' M9
+straps over the whole L, which carry the bumps.
+The bumps of each rail sit on a square grid of 50 um, and the two rails'
+grids are offset by half a pitch in both directions.  Measured from the
+south-west corner of the bounding box, VDD bumps lie at x and y of
+12.5 + 50k um and VSS bumps at 37.5 + 50k um.  Only the 16 um pads that lie
+wholly on the L are used, which are 47 for VDD and 31 for VSS on the
+outline of section 1.1.  The widths and pitches of the M7 to M9 straps are
+given in *Auger-VPI specification*, section 6.7.
 
-9. Hand-off views
+The partitions bring VDD and VSS on M6 straps, which the top's M7 straps
+reach.  The block's static IR drop budget (*Auger-VPI specification*,
+section 6.7) starts at the bumps, and the drop in the package and the bumps
+lies outside it.  The block's power and IR reports are given for its two
+workloads, functional and shift.
+
+6. Test mode
+============
+
+6.1 Sequence
+------------
+
+The mode is set by ``test_mode`` and ``scan_enable``, as given in
+*Auger-VPI specification*, section 3.2.  ``scan_enable`` may change only while
+clk_test is stopped.  In test modes every scanned register runs on a shift
+phase.  clk_core and clk_reg should then be stopped and both resets held
+high, to keep the reset synchronizers, which are not scanned, steady.  The
+sequence for one scan pattern is given in the table below.
+
+====  ==========  ===========  ===================  ============================================
+Step  test_mode   scan_enable  clk_test             Action
+====  ==========  ===========  ===================  ============================================
+1     0           0            stopped              functional reset, then stop clk_core and
+                                                    clk_reg
+2     1           1            stopped              enter shift mode
+3     1           1            running              shift in whole frames of four clk_test
+                                                    cycles, one frame per flop of the longest
+                                                    chain
+4     1           1            stopped              end of load
+5     1           0            stopped              enter capture mode
+6     1           0            one pulse            capture on all four phases at once
+7     1           1            stopped              enter shift mode, then step 3 unloads the
+                                                    result and loads the next pattern
+====  ==========  ===========  ===================  ============================================
+
+To leave test mode, stop clk_test, set scan_enable and test_mode to 0, and
+apply a functional reset.
+
+6.2 Phases
+----------
+
+The phase generator divides clk_test (1.25 ns) into four shift phases.  One
+frame is four clk_test cycles (5 ns), in which clk_shift{g} pulses once,
+0.625 ns wide, at 1.25 g ns.  After the capture pulse the first clk_test
+cycle pulses clk_shift0, the second clk_shift1, and so on, from any
+power-up state, so the phases always shift in the order 0, 1, 2, 3.  Each
+chain moves by one flop per frame, so its scan_in and scan_out change once
+per frame.  Partition p shifts on clk_shift{p}.  The top's registers are
+divided into four phase groups, group g on clk_shift{g}, as listed in the
+table below.
+
+=====  ==================================================  ======
+Group  Units                                               Flops
+=====  ==================================================  ======
+0      memory stream engine                                3,733
+1      recurrence engine                                   1,790
+2      crossbar and drain receivers                        5,260
+3      dispatcher, BIST master, register port, read side   3,690
+       of the command crossing
+=====  ==================================================  ======
+
+6.3 Chains and lockup latches
+-----------------------------
+
+``scan_in`` and ``scan_out`` are 43 bits wide, and scan_in[k] feeds
+scan_out[k].  Chains 8p to 8p+7 run through partition p.  Chains 8p, 8p+2
+and 8p+5 hold 1,320 flops and the other five 1,321, in both variants.  The
+top's 11 chains, 32 to 42, run through the top's phase groups in phase
+order, as traced by the top's chain report (``flow/vpi_top/chain_report.tcl``)
+in the placed top of commit ``6bb2904`` and listed in the table below.
+
+=====  ======  ==========  ===========  ================================
+Chain  Flops   scan_in     scan_out     Flops by group and lockup latch
+                phase      phase
+=====  ======  ==========  ===========  ================================
+32     1,315   clk_shift0  clk_shift0   1,315 in group 0
+33     1,316   clk_shift0  clk_shift0   1,316 in group 0
+34     1,316   clk_shift0  clk_shift1   1,102 in group 0, DHLx2 latch on
+                                        group 1, 214 in group 1
+35     1,315   clk_shift1  clk_shift1   1,315 in group 1
+36     1,316   clk_shift1  clk_shift2   261 in group 1, DHLx1 latch on
+                                        group 2, 1,055 in group 2
+37     1,316   clk_shift2  clk_shift2   1,316 in group 2
+38     1,316   clk_shift2  clk_shift2   1,316 in group 2
+39     1,315   clk_shift2  clk_shift2   1,315 in group 2
+40     1,316   clk_shift2  clk_shift3   258 in group 2, DHLx1 latch on
+                                        group 3, 1,058 in group 3
+41     1,316   clk_shift3  clk_shift3   1,316 in group 3
+42     1,316   clk_shift3  clk_shift3   1,316 in group 3
+=====  ======  ==========  ===========  ================================
+
+Each lockup latch is transparent while the destination phase is high, as
+*Auger-VPI specification*, section 5.3 derives for a crossing to a later
+phase, so a chain that crosses takes its scan input on one phase and gives
+its scan output on the next.  No chain crosses to an earlier phase.  The
+partition chains of 1,321 flops are the longest, so a load takes 1,321
+frames (6.6 us).  The macros, the phase generator and the reset
+synchronizers are not scanned.
+
+6.4 Scan ports
+--------------
+
+In shift mode scan_in and scan_out are timed with a budget of 2.25 ns,
+scan_in against the phase of the chain's first flop and scan_out against
+that of its last, each from that phase's mean arrival (section 2.1).
+Outside shift mode scan_in must be held still, which the constraints take
+as a path over two cycles and the testbench asserts while scan_enable is
+low.  In functional use the tile ties test_mode and scan_enable low and
+stops clk_test.
+
+7. Hand-off views
 =================
 
-The Makefile builds the views listed in the table below from a clean
-checkout.  None of them is kept in the repository.
+``make handoff`` builds the views listed in the table below from a clean
+checkout and collects them in ``build/handoff/LEVEL/``.  None of them is
+kept in the repository.  The SPEF, clock arrival and collection rules were
+run on the layouts of commit ``6bb2904`` and gave every file of the table.
 
-================================  ==================================  ==========================
-View                              Levels                              Corners and modes
-================================  ==================================  ==========================
-GDS, partitions merged            vpi_top                             n/a
-LEF abstract                      vpi_top, both partition variants    n/a
-Liberty timing model              vpi_top, both partition variants    SS and FF
-gate-level netlist with scan      vpi_top, both partition variants    n/a
-SPEF                              vpi_top, both partition variants    SS and FF
-SDC                               vpi_top, both partition variants    func, shift, capture
-routed database (DEF)             vpi_top, both partition variants    n/a
-static IR drop reports            vpi_top, both partition variants    both workloads
-netlist simulation results        vpi_top                             shift through all
-                                                                      chains, BIST on all
-                                                                      macros
-================================  ==================================  ==========================
+==========================  ======================================  =============================  ==================================
+View                        Path under build/handoff/LEVEL/         Made by                        Levels, corners and modes
+==========================  ======================================  =============================  ==================================
+GDS                         LEVEL.gds                               ``final-LEVEL``                all three levels, the top with
+                                                                                                   both variants merged
+routed database             LEVEL.def                               ``final-LEVEL``                all three levels
+gate-level netlist          LEVEL.v                                 ``final-LEVEL``                all three levels, with scan
+extracted parasitics        LEVEL_slow.spef, LEVEL_typical.spef,    ``spef-LEVEL``                 all three levels, SS with maximum
+                            LEVEL_fast.spef                                                        RC, TT, FF with minimum RC
+constraints                 vpi_partition_MODE.sdc,                 committed in constraints/      func, shift and capture
+                            vpi_top_MODE.sdc
+LEF abstract                LEVEL.lef                               ``views-LEVEL``                both partition variants
+Liberty timing view         LEVEL_slow.lib, LEVEL_typical.lib,      ``views-LEVEL``                both partition variants, SS, TT
+                            LEVEL_fast.lib                                                         and FF
+clock arrival               clock_arrival.txt                       ``build/vpi_top/               vpi_top, every mode at SS, TT
+                                                                    clock_arrival.txt``            and FF
+==========================  ======================================  =============================  ==================================
+
+Each SPEF is extracted from the level's final database in a session of its
+own and read back, and the run fails if a net with a load lacks
+parasitics.  The three corners of a level must then have the same nets and
+a total capacitance that does not rise from SS to FF
+(``build/LEVEL/spef_corners.txt``).  ASAP7 ships one set of extraction
+rules, which sign-off takes for the maximum, nominal and minimum RC alike,
+so the three files of a level are equal, and each equals the flow's own
+extraction.  The totals of the layouts of commit ``6bb2904`` are given in
+the table below.
+
+===================  ======  ===================  ======================
+Level                Nets    Total capacitance    Drivers without a load
+                             (pF, every corner)
+===================  ======  ===================  ======================
+vpi_partition_north  43,236  66.598               17
+vpi_partition_east   42,593  62.052               17
+vpi_top              73,933  187.762              31
+===================  ======  ===================  ======================
+
+The drivers without a load are unused carry outputs of adder cells, one tie
+cell in each partition and the four partitions' status_out_done outputs in
+the top, which need no parasitics.
+
+7.1 What the views leave out
+----------------------------
+
+The views leave out the items in the table below, which the tile must
+supply or take as estimates.
+
+=========================  ===================================================================
+View                       Left out
+=========================  ===================================================================
+GDS                        the 14 SRAM macros, which the kit gives as abstracts only, so
+                           their cells are empty and the tile must merge their layouts
+vpi_top                    a LEF abstract and a Liberty view.  The flow's abstract writer
+                           covers the whole bounding box, fabric corner included, so the
+                           tile takes the L from the DEF or the GDS of the top
+top SPEF                   the nets inside the partitions, which each partition's own SPEF
+                           gives under its instance path (u_partition0 to u_partition3)
+SPEF corners               RC corners of their own, because ASAP7 has one set of rules
+Liberty views              arcs of clk_shift and of the scan modes, because they are
+                           written from the functional constraints, and power data
+Liberty views, timing      exact timing through the banks and buffer macros, whose
+                           typical-only views (10% derate) make those paths estimates
+SDC                        the sign-off command's SDC helper, which each file sources for
+                           the mean clock arrival that its port budgets count from
+netlist                    fillers, taps and other cells without logic
+=========================  ===================================================================
+
+8. Open items
+=============
+
+The items in the table below are open at commit ``6bb2904``.  Each stands
+with its figure and reason in the project's pending list, and a later
+layout or sign-off run may close it.
+
+==========================  ==============================================================
+Item                        State
+==========================  ==============================================================
+scan-mode hold at the top   shift and capture miss hold at the register port, AXI4 and
+                            scan inputs (-97.7 ps at worst, SS), while func is met
+slew at the top             75 pins over the slew limit at SS
+VSS drop at the top         4.92% along the west arm's port buffer band against 1.8%
+M9 bump straps              6.0 um wide against the DRC rule's 2.0 um maximum
+constraint corrections      two exceptions removed and one crossing bounded, which no
+                            whole sign-off run has checked yet
+flat timing                 hold across the hierarchy fails in the scan modes
+cell count                  about 237,000 placed cells against the planned 120,000
+top placement               the placed top misses 889 ps by 102 ps on one path, which the
+                            routed top meets
+==========================  ==============================================================
+
+The design is not signed off while any of these is open.  Both partition
+variants have passed sign-off on their own.  The hand-off has gaps of its
+own, listed in section 7.1, of which the top's missing LEF abstract and
+Liberty view matter most to the tile.

@@ -51,7 +51,7 @@ scan_out            out    43      scan chain outputs
 
 Chains 8p to 8p+7 run through partition p.  Chains 32 to 42 belong to the top.
 Each starts and ends on the phase given in *Auger-VPI integration notes*,
-section 4, and chains 34, 36 and 40 pass to the next phase on their way.
+section 6.3, and chains 34, 36 and 40 pass to the next phase on their way.
 
 2.2 Fabric ports
 ----------------

@@ -1174,7 +1174,7 @@ top scan inputs to clk_reg, in func     setup bounded to 1,778 ps,           an 
 ======================================  ===================================  ============================================
 
 The crossing bounds in the scan modes assume that the tester holds both
-resets inactive, as *Auger-VPI integration notes*, section 4 asks.
+resets inactive, as *Auger-VPI integration notes*, section 6.1 asks.
 
 7.4 Other targets
 -----------------
@@ -1401,7 +1401,8 @@ Where              Check
 =================  ===============================================================================
 CI, every landing  ``signoff run --only lock,design,bench`` on each level, mutants once the
                    bench passes, coverage from RTL freeze
-CI                 pytest of the reference model and of the floorplan check
+CI                 pytest of the reference model, the floorplan check and the parasitics
+                   corner check
 CI                 flow through global placement of vpi_partition_north, failing on an
                    unconstrained endpoint, an unmatched constraint, an illegal macro or an
                    unconnected supply
@@ -1411,6 +1412,8 @@ CI                 floorplan and scan check of the placed design against section
                    (utilization, keep-outs, pin sides, macro orientation, chains, routing layers)
 outside CI         Murphi models (``make model``)
 outside CI         full rebuild to GDS and sign-off of all levels (``make signoff``)
+outside CI         hand-off views of every level, with parasitics at SS, TT and FF in which
+                   every loaded net is annotated (``make handoff``)
 outside CI         power and IR drop of each partition in the shift workload (section 6.7)
 outside CI         scan shift simulation through all chains on the netlist
 outside CI         memory BIST on all 14 macros on the netlist

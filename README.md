@@ -99,7 +99,8 @@ command's lock, design, bench, coverage and mutant checks on every level, the un
 tests, the flow through global placement of `vpi_partition_north` with its
 equivalence check, the early constraint checks of every level and the floorplan
 check. `make final-vpi_top` builds the partitions and the top to GDS, `make handoff`
-collects the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), and
+collects the hand-off views (GDS, netlist, SPEF at SS, TT and FF, the SDC of
+each mode, the partitions' LEF and Liberty, and the top's clock arrival), and
 `make signoff` rebuilds every level from a clean checkout and runs the sign-off
 command on each level and the project's own checks (`tools/netlist.mk`,
 `tools/flat.mk`).
