@@ -272,9 +272,9 @@ run in any order.
 ========
 
 The block has one supply pair, VDD and VSS.  Its pins are the rails' M9
-straps over the whole L, which carry the bumps.
-The bumps of each rail sit on a square grid of 50 um, and the two rails'
-grids are offset by half a pitch in both directions.  Measured from the
+straps over the whole L, which carry the bumps.  The bumps of each rail sit
+on a square grid of 50 um, and the two rails' grids are offset by half a
+pitch in both directions.  Measured from the
 south-west corner of the bounding box, VDD bumps lie at x and y of
 12.5 + 50k um and VSS bumps at 37.5 + 50k um.  Only the 16 um pads that lie
 wholly on the L are used, which are 47 for VDD and 31 for VSS on the
