@@ -918,7 +918,24 @@ Position  Partition pin                                Top pin (partition p)
 The order holds for the partitions as placed in ``vpi_top``, which is without
 mirroring.  Each fabric pin of the top sits straight across the band from the
 partition pin that it serves, on M5 in the south arm and on M4 in the west
-arm.
+arm.  The edge, layer and ports of every pin segment are listed in the table
+below, with position 1 at the end named in the fourth column.
+
+====================  ===========================  =====  ==========  ==========  ===========  ==========
+Segment               Edge                         Layer  Position 1  1 to 258    259 to 516   517 to 774
+====================  ===========================  =====  ==========  ==========  ===========  ==========
+vpi_partition_north   north                        M5     west end    fabric_in0  fabric_out   fabric_in1
+vpi_partition_east    east                         M4     south end   fabric_in0  fabric_out   fabric_in1
+vpi_top, partition 0  north edge of the south arm  M5     west end    fabric_in0  fabric_out0  fabric_in1
+vpi_top, partition 1  north edge of the south arm  M5     west end    fabric_in2  fabric_out1  fabric_in3
+vpi_top, partition 2  east edge of the west arm    M4     south end   fabric_in4  fabric_out2  fabric_in5
+vpi_top, partition 3  east edge of the west arm    M4     south end   fabric_in6  fabric_out3  fabric_in7
+====================  ===========================  =====  ==========  ==========  ===========  ==========
+
+Within each port the valid pin comes first, then ready, then data bits 0 to
+255.  Partition 0's segment lies west of partition 1's, and partition 2's
+south of partition 3's.  The floorplan check of section 8.4 fails a level
+whose fabric pins leave their edge or this order.
 
 6.5 South-arm corridor
 ----------------------
@@ -1165,7 +1182,7 @@ top scan inputs to clk_reg, in func     setup bounded to 1,778 ps,           an 
 ======================================  ===================================  ============================================
 
 The crossing bounds in the scan modes assume that the tester holds both
-resets inactive, as *Auger-VPI integration notes*, section 4 asks.
+resets inactive, as *Auger-VPI integration notes*, section 6.1 asks.
 
 7.4 Other targets
 -----------------
@@ -1397,7 +1414,8 @@ Where              Check
 =================  ===============================================================================
 CI, every landing  ``signoff run --only lock,design,bench`` on each level, mutants once the
                    bench passes, coverage from RTL freeze
-CI                 pytest of the reference model and of the floorplan check
+CI                 pytest of the reference model, the floorplan check and the parasitics
+                   corner check
 CI                 flow through global placement of vpi_partition_north, failing on an
                    unconstrained endpoint, an unmatched constraint, an illegal macro or an
                    unconnected supply
@@ -1407,6 +1425,8 @@ CI                 floorplan and scan check of the placed design against section
                    (utilization, keep-outs, pin sides, macro orientation, chains, routing layers)
 outside CI         Murphi models (``make model``)
 outside CI         full rebuild to GDS and sign-off of all levels (``make signoff``)
+outside CI         hand-off views of every level, with parasitics at SS, TT and FF in which
+                   every loaded net is annotated (``make handoff``)
 outside CI         power and IR drop of each partition in the shift workload (section 6.7)
 outside CI         scan shift simulation through all chains on the netlist
 outside CI         memory BIST on all 14 macros on the netlist
