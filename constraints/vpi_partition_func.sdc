@@ -48,7 +48,9 @@ set arm_outputs           [get_ports -filter "direction == output" {scan_out* fe
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_and_mode_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_load 3 $fabric_outputs
-set_load 8 $arm_outputs
+# The arm ports toward the bend see the top's wire over the next partition:
+# 35 to 38 fF extracted at u_partition3's drain outputs, so 40 fF.
+set_load 40 $arm_outputs
 
 # ----------------------------------------------------------------------------
 # Fabric ports

@@ -42,7 +42,7 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.6]
 output_ns = [0.0, 2.6]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 8
+load_ff   = 40
 
 # ports toward the bend: the arm route gets 500 ps
 [[timing.port]]
@@ -50,7 +50,7 @@ name      = "scan_*"
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 8
+load_ff   = 40
 
 [[timing.port]]
 name      = "rst_core_n"
@@ -62,33 +62,33 @@ name      = "feed_*"
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 8
+load_ff   = 40
 
 [[timing.port]]
 name      = "drain_*"
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 8
+load_ff   = 40
 
 [[timing.port]]
 name      = "desc_*"
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 8
+load_ff   = 40
 
 [[timing.port]]
 name      = "status_*"
 output_ns = [0.0, 0.5]
-load_ff   = 8
+load_ff   = 40
 
 [[timing.port]]
 name      = "bist_*"
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 8
+load_ff   = 40
 
 # clocks and mode inputs
 [[timing.port]]
