@@ -112,7 +112,7 @@ $(eval $(call layout_stage,$(1),3_5_place_dp,3_4_place_resized,\
   $(call results,$(1))/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call layout_stage,$(1),4_1_cts,3_5_place_dp,\
   $(addprefix $(call results,$(1))/,3_place.odb 3_place.sdc) $(PARTITION_SDC) tools/tools.mk \
-  $(addprefix flow/common/,clock_prepare.tcl clock_finish.tcl),do-4_1_cts do-4_cts))
+  $(addprefix flow/common/,clock_prepare.tcl clock_finish.tcl scan_order.tcl),do-4_1_cts do-4_cts))
 $(eval $(call layout_stage,$(1),5_1_grt,4_1_cts,\
   $(addprefix $(call results,$(1))/,4_cts.odb 4_cts.sdc) \
   $(addprefix flow/common/,route_layers.tcl route_repair.tcl),do-5_1_grt))
