@@ -240,6 +240,25 @@ include tools/netlist.mk
 include tools/flat.mk
 
 # ============================================================================
+# Cell census
+# ============================================================================
+
+# Cells of each routed level by kind, with the hold buffers sorted by what
+# they feed
+CENSUS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef) \
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+
+.PHONY: census
+census:
+	for level in $(PARTITIONS) vpi_top; do \
+	  python3 scripts/cell_census.py --level $$level --holds \
+	    --def $(BUILD)/$$level/final.def --synth $(BUILD)/$$level/synth.v \
+	    $(addprefix --lef ,$(CENSUS_LEFS)) || exit 1; \
+	done
+
+# ============================================================================
 # Hand-off views and sign-off
 # ============================================================================
 
