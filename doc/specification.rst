@@ -52,39 +52,104 @@ The near partition of each arm is the one next to the bend.
 1.2 Size
 --------
 
-The cell counts of each level are given in the table below, against the
-plan's estimates.  The synthesized figures come from the flow's synthesis at
-SS, and the placed figures include scan flops, port buffers and the buffers
-that timing repair adds.
+The plan's estimate, its correction, the synthesized netlist and the placed
+cells of each level are given in the table below.  Placed cells are the
+standard cells of the final netlist without the macros, partitions, taps,
+endcaps, fillers and decaps.  The partitions are counted from their layouts
+at commit 51991ec and the top from its layout at commit 6bb2904.
 
-===================  ========  ==============  ============  ===============
-Level                Estimate  Synthesized     Flops         Placed
-===================  ========  ==============  ============  ===============
-vpi_partition_north  26,000    27,398          12,110        31,913
-vpi_partition_east   26,000    27,398          12,110        31,969
-vpi_top, own cells   16,000    44,655          13,930        53,185
-whole block          120,000   154,247                       180,949
-===================  ========  ==============  ============  ===============
+===================  ========  =========  ===========  ======  =======
+Level                Plan      Corrected  Synthesized  Flops   Placed
+===================  ========  =========  ===========  ======  =======
+vpi_partition_north  26,000    26,000     24,685       10,565  35,329
+vpi_partition_east   26,000    26,000     24,685       10,565  34,793
+vpi_top, own cells   16,000    41,000     40,453       14,491  69,037
+whole block          120,000   145,000    139,193              209,281
+===================  ========  =========  ===========  ======  =======
 
-A partition synthesizes 5% above its estimate, and flops are 44% of its
-cells.  The first synthesis loaded every storage entry through a load-enable
-mux and gave 39,994 cells per partition.  Each landing buffer, FIFO entry and
-wide data register now loads through a clock gate of its own, which gives
-29,558 cells in the same estimate at the same flop count, and 27,398 in the
-flow's synthesis.  The top's own logic was treated in the same
-way (38,477 to 30,719 cells without the memory stream engine, and 13,883 to
-10,548 for the engine).
+The first synthesis of a partition loaded every storage entry through a
+load-enable mux and gave 39,994 cells.  Each landing buffer, FIFO entry and
+wide data register now loads through a clock gate of its own, which gave
+27,398 cells with ``PORT_FIFO_DEPTH`` (package ``vpi_pkg``) at its planned
+value of 4.  The design is built at the lowest accepted depth of 2, which
+removes two entries from each of the three FIFOs of a partition, about 1,540
+flops, and gives 24,685 synthesized cells.  The depth sets how much
+back-pressure a stream absorbs, and sections 2.4 and 2.6 show that no
+sustained rate depends on it.
 
-The whole block is about 50% above the plan's 120,000 placed cells.  Most of
-the excess is in the top, whose own logic synthesizes to 2.8 times its
-estimate, and in placement, which adds about 16% to a partition and 19% to
-the top.  The figures in the table are for ``PORT_FIFO_DEPTH`` (package
-``vpi_pkg``) at its planned value of 4.  The design is built at the lowest
-accepted depth of 2, which removes two entries from each of the three FIFOs
-of a partition, about 1,540 flops in each partition, and gives 24,685
-synthesized cells per partition.  The block still stays well above 120,000.
-The depth sets how much back-pressure a stream absorbs, and sections 2.4 and
-2.6 show that no sustained rate depends on it.
+The plan gave the top's own logic 16,000 cells, of which 3,096 were the
+fabric port buffers of its bands (section 6.1).  At the RTL freeze (commit
+fb824e4) the top synthesizes to 40,453 cells, and its estimate is corrected
+to about 41,000.  Its 14,491 flops alone come close to the first estimate,
+and 8,096 of them are bits of registers 128 bits wide or wider.
+The units of the top, synthesized once with their hierarchy kept (41,611
+cells in all), are listed in the table below.
+
+===========================  ======  =====  ==========================================
+Unit                         Cells   Flops  Registers that set the size
+===========================  ======  =====  ==========================================
+memory stream engine         12,013  3,733  128-bit AXI4 data, four slots, memory
+                                            buffer control
+dispatcher                   6,669   2,025  8-entry queue of descriptors
+recurrence engine            5,904   1,790  256-bit bypass and read-data registers,
+                                            write-port arbitration
+crossbar                     5,838   1,108  four 256-bit feed output registers and
+                                            their source muxes, 16 credit counters
+drain receivers, 4 x         7,431   4,152  256-bit drain entries of each partition
+command crossing             1,574   992    8 descriptors
+register port                907     316
+descriptor decode            666     209
+BIST master, done counter,   609     166
+status, resets, phase
+generator and glue
+===========================  ======  =====  ==========================================
+
+The memory stream engine alone is about the size that the plan gave all of
+the top's logic, and the crossbar, the recurrence engine and the four drain
+receivers each register 256-bit beats.
+
+The placed cells of each level are listed by kind in the table below, with
+their area in um2 from the cells' LEF sizes.  Each instance is classed by
+the name that synthesis or the flow step that added it gives, and by
+whether the synthesized netlist holds it (``scripts/cell_census.py``, which
+fails on an instance in no kind or in two).
+
+=================  ===============  ===============  ================
+Kind               North            East             Top
+                   cells (um2)      cells (um2)      cells (um2)
+=================  ===============  ===============  ================
+synthesized logic  13,815 (1,558)   13,477 (1,523)   25,729 (2,774)
+scan flops         10,565 (3,852)   10,565 (3,852)   14,473 (5,277)
+tie cells          1 (0)            1 (0)            459 (20)
+port buffers       1,414 (105)      1,411 (105)      3,592 (264)
+clock tree         900 (178)        655 (157)        882 (164)
+delay strings      0                0                86 (9)
+lockup latches     0                0                3 (1)
+design repair      32 (3)           20 (2)           12,405 (1,105)
+setup repair       4,177 (290)      4,372 (320)      7,785 (644)
+hold repair        4,425 (362)      4,292 (361)      3,623 (286)
+placed cells       35,329 (6,349)   34,793 (6,320)   69,037 (10,544)
+macros             2 (2,809)        2 (2,809)        10 (58,652)
+taps and endcaps   2,055 (60)       2,055 (60)       5,226 (152)
+fillers            17,985 (374)     17,225 (357)     38,273 (795)
+decaps             19,090 (3,253)   19,038 (3,299)   55,674 (11,599)
+=================  ===============  ===============  ================
+
+The top's macros are its six buffer macros and the four partitions.  Setup
+repair counts the buffers, inverters and rebuilt gates that it adds, and
+the cells that it only resizes stay under their synthesized kind.
+
+The partitions' chains are ordered by clock leaf after the tree (section
+5.1), which took each partition's hold buffers from about 11,700 to 4,400.
+Of those left, about 2,500 delay the inputs from the arm and the fabric,
+whose minimum input delay of 0 counts from the mean clock arrival, while
+the port registers are clocked about 35 ps after it at FF.  The top's
+design repair is nearly all added after global routing: about 5,100 buffers
+on the nets to and from the partitions, most of them on the far partitions' drain
+buses, about 850 on the scan_enable tree, and about 6,400 on the top's own
+nets.  The causes are traced in *Cell count by kind*, section 2.  The whole
+block is 74% above the plan's 120,000 placed cells, and 44% above the
+corrected estimate of 145,000.
 
 2. Data flow
 ============
@@ -639,10 +704,16 @@ completed.  BIST is started and read through the register port, as
 
 Scan uses mux-D scan flops, swapped in after the floorplan and stitched by
 location after the first global placement.  Each partition has 8 chains on the
-partition's phase, on ``scan_in[7:0]`` and ``scan_out[7:0]``.  The top's
-registers are divided into four phase groups by their group clock mux (section
-3), which follows the units' places at the bend, and each group's chains shift
-on its phase.  Chains 8p to 8p+7 of the top run through partition
+partition's phase, on ``scan_in[7:0]`` and ``scan_out[7:0]``.  Once a
+partition's clock tree is built, the inner flops of each chain are grouped
+by the leaf net that clocks them, in the order of the groups' mean places
+along the chain, and the chain keeps its flops and both ends.  Neighbours on
+one leaf see almost no skew, while the tree lets two leaves differ by up to
+40 ps, so this leaves about 1,300 of a partition's 10,557 links between
+leaves instead of about 8,500, and most such links took one or two hold
+buffers.  The top's registers are divided into four phase groups by their
+group clock mux (section 3), which follows the units' places at the bend,
+and each group's chains shift on its phase.  Chains 8p to 8p+7 of the top run through partition
 p, and chains 32 and up belong to the top.  The macros, the phase generator
 and the reset synchronizers are not scanned, and no chain ends on the first
 flop of a synchronizer.

@@ -46,6 +46,8 @@ top route 2             detailed    -325.8    n/a      -21.0    23        n/a   
 top route 3             detailed    -297.0    -172k    -8.7     n/a       n/a    n/a       ``vpi_top_route_2.rst``
                         route
 top route 4             sign-off    0.0       0        -97.7    0         0      10,713    ``vpi_top_route_2.rst``
+north route 7           partial     +42.0     0        +14.5    1         0      6,349     ``cell_count.rst``
+east route 6            partial     +39.7     0        +11.0    1         0      6,320     ``cell_count.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -89,3 +91,10 @@ route 4, whose figures are its whole sign-off run: func met at every
 corner, and the hold column gives the worst scan-mode miss (capture, SS).
 Overflow is that of the last global route, and the DRC column of top
 route 4 is sign-off's routing check, which passes.
+
+North route 7 and east route 6 were built at commit 51991ec, with each
+partition's scan chains ordered by clock leaf after the tree, in a build
+folder of their own. Sign-off's slack, electrical and clocks checks passed
+on both (``--only``, about 20 minutes each), and their slack is sign-off's. No
+whole sign-off run has been made on them, and the top was not rebuilt on
+them.
