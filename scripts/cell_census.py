@@ -33,7 +33,7 @@ RULES = [
     ("delay strings",     FLOW,  DELAY_STRINGS, r"BUF"),
     ("lockup latches",    FLOW,  r"scan_lockup_\d+_\d+", r"DHL|DLL"),
     # Buffers that design repair puts behind a tie cell at a partition pin
-    # are named after the tie, which is named after the partition.
+    # are named after the partition, as the tie is.
     ("design repair",     FLOW,  r"(load_slew|wire|max_length|max_cap|fanout)\d+"
                                  r"|u_partition\d+_\d+", r"BUF|HB"),
     ("setup repair",      FLOW,  r"(rebuffer|split|clone|remap)\d+", r".*"),
