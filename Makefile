@@ -112,7 +112,7 @@ $(eval $(call layout_stage,$(1),3_5_place_dp,3_4_place_resized,\
   $(call results,$(1))/3_4_place_resized.odb,do-3_5_place_dp do-3_place do-3_place.sdc))
 $(eval $(call layout_stage,$(1),4_1_cts,3_5_place_dp,\
   $(addprefix $(call results,$(1))/,3_place.odb 3_place.sdc) $(PARTITION_SDC) tools/tools.mk \
-  $(addprefix flow/common/,clock_prepare.tcl clock_finish.tcl),do-4_1_cts do-4_cts))
+  $(addprefix flow/common/,clock_prepare.tcl clock_finish.tcl scan_order.tcl),do-4_1_cts do-4_cts))
 $(eval $(call layout_stage,$(1),5_1_grt,4_1_cts,\
   $(addprefix $(call results,$(1))/,4_cts.odb 4_cts.sdc) \
   $(addprefix flow/common/,route_layers.tcl route_repair.tcl),do-5_1_grt))
@@ -238,6 +238,25 @@ include flow/vpi_top/rules.mk
 
 include tools/netlist.mk
 include tools/flat.mk
+
+# ============================================================================
+# Cell census
+# ============================================================================
+
+# Cells of each routed level by kind, with the hold buffers sorted by what
+# they feed
+CENSUS_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef) \
+  $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+
+.PHONY: census
+census:
+	for level in $(PARTITIONS) vpi_top; do \
+	  python3 scripts/cell_census.py --level $$level --holds \
+	    --def $(BUILD)/$$level/final.def --synth $(BUILD)/$$level/synth.v \
+	    $(addprefix --lef ,$(CENSUS_LEFS)) || exit 1; \
+	done
 
 # ============================================================================
 # Hand-off views and sign-off
