@@ -42,6 +42,33 @@ foreach port {clk_core clk_reg clk_test} {
 }
 
 # ----------------------------------------------------------------------------
+# Other unbuffered inputs
+# ----------------------------------------------------------------------------
+
+# The stock port buffering has passed over rst_core_n, whose pin drives the
+# reset synchronizers' asynchronous sets and the AXI4 handshake gates.
+# Every input that still meets logic gets a buffer at its pin.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk_core clk_reg clk_test}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+                -location $location -buffer_name input_port -net_name input_port]
+  utl::info FLW 971 "Input [$bterm getName] buffered by [get_full_name $buffer]."
+}
+
+# ----------------------------------------------------------------------------
 # Buffer macro clock pins
 # ----------------------------------------------------------------------------
 
