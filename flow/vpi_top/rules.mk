@@ -100,7 +100,9 @@ $(eval $(call top_stage,5_1_grt,4_1_cts,\
   $(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc) flow/vpi_top/route_layers.tcl \
   flow/vpi_top/route_repair.tcl,do-5_1_grt,orfs_top))
 $(eval $(call top_stage,5_2_route,5_1_grt,\
-  $(TOP_RESULTS)/5_1_grt.odb tools/top.mk $(TOP_ROUTE_HOOK),do-5_2_route,orfs_top))
+  $(TOP_RESULTS)/5_1_grt.odb tools/top.mk $(TOP_ROUTE_HOOK) \
+  $(addprefix flow/vpi_top/,scan_hold.tcl scan_hold_slack.tcl) \
+  $(addprefix constraints/vpi_top_,shift.sdc capture.sdc),do-5_2_route,orfs_top))
 $(eval $(call top_stage,5_3_fillcell,5_2_route,\
   $(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,orfs_top))
 $(eval $(call top_stage,6_report,5_3_fillcell,\
