@@ -12,6 +12,9 @@
 repair_routed_timing -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
+# The scan modes' hold misses get buffer strings where setup allows.
+source [file join [file dirname [info script]] .. flow vpi_top scan_hold.tcl]
+
 # The repair's own incremental route can leave a few shorts behind, which
 # extraction refuses. A second detailed route goes on from the wires that
 # stand and clears them.
