@@ -6,9 +6,9 @@
 # capture the top's registers sit behind about 840 ps of clock at SS, and
 # an input's delay counts from a reference register with no common path
 # credited, so the derates leave hold misses at the register port and scan
-# inputs and between phase groups in capture. Each such endpoint gets a
-# string of buffers ahead of its pin, as long as the setup slack of every
-# mode at SS keeps 15 ps after it.
+# inputs and between phase groups in capture. Each endpoint under 10 ps of
+# hold slack gets a string of buffers ahead of its pin, as long as the
+# setup slack of every mode at SS keeps 15 ps after it.
 
 set work [file join $::env(RESULTS_DIR) scan_hold]
 file mkdir $work [file join $work liberty]
@@ -78,9 +78,9 @@ foreach {mode corner} $runs {
     if {$corner eq "slow" && (![dict exists $setup $pin] || $setup_slack < [dict get $setup $pin])} {
       dict set setup $pin $setup_slack
     }
-    if {$mode ne "func" && $hold_slack < 5.0} {
+    if {$mode ne "func" && $hold_slack < 10.0} {
       set key [list $pin $corner]
-      set missing [expr {5.0 - $hold_slack}]
+      set missing [expr {10.0 - $hold_slack}]
       if {![dict exists $need $key] || $missing > [dict get $need $key]} {
         dict set need $key $missing
       }
