@@ -34,16 +34,28 @@ set m7_offset [expr {([dict get $plan pair_offset] + [dict get $plan strap_width
 add_pdn_stripe -grid top -layer M7 -width $::env(M7_STRAP_WIDTH_UM) \
   -spacing $::env(M7_STRAP_SPACING_UM) -pitch $::env(M7_STRAP_PITCH_UM) -offset $m7_offset
 
-# Each rail has an M9 strap every bump pitch, the two rails half a pitch
-# apart, and M8 straps that cross them at the same points, so that the bumps
-# of either rail form a square grid on straps of their own.
-set bump_pitch $::env(BUMP_PITCH_UM)
+# The router keeps a strap end one spacing of the LEF's table away from an
+# inner edge of the L, 1.0 um for a strap of 1.0 um or more. M8 straps of
+# 2.0 um therefore stopped at x = 120.23 um in the west arm, short of the
+# band's VSS strap, so M8 stays under 0.5 um, where that spacing is 0.04 um.
 add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH_UM) \
   -pitch $::env(M8_STRAP_PITCH_UM) -offset [expr {$::env(M8_STRAP_PITCH_UM) / 4}] \
   -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $::env(M9_STRAP_WIDTH_UM) \
-  -pitch $bump_pitch -spacing [expr {$bump_pitch / 2 - $::env(M9_STRAP_WIDTH_UM)}] \
-  -offset [expr {$bump_pitch / 4}] -extend_to_boundary
+
+# Each bump column is a set of M9 straps of one rail, as many as fit under
+# the pad at the layer's widest and at the 1.0 um spacing that long M9
+# edges need. The set is one command with the net repeated, because the
+# router drops a strap of a second command that lies within a few um of a
+# strap of the first.
+set bump_pitch [expr {double([dict get $plan bump_pitch]) / $dbu}]
+set m9_width $::env(M9_STRAP_WIDTH_UM)
+set m9_step [expr {$m9_width + $::env(M9_STRAP_SPACING_UM)}]
+set m9_count [expr {int(($::env(BUMP_PAD_UM) - $m9_width) / $m9_step) + 1}]
+dict for {net phase} [dict get $plan bump_phase] {
+  set first [expr {double($phase) / $dbu - ($m9_count - 1) * $m9_step / 2}]
+  add_pdn_stripe -grid top -layer M9 -nets [lrepeat $m9_count $net] -width $m9_width \
+    -spacing $::env(M9_STRAP_SPACING_UM) -pitch $bump_pitch -offset $first -extend_to_boundary
+}
 
 # V6 cuts need 45 nm of spacing, which the default arrays do not keep, and
 # the M8 to M9 arrays need 0.114 um of pitch.

@@ -144,6 +144,15 @@ proc top_plan {} {
   set pair_offset [expr {($band_middle - $pair_width / 2) % $strap_pitch}]
 
   # --------------------------------------------------------------------------
+  # Bumps
+  # --------------------------------------------------------------------------
+
+  # Each rail's bumps lie on a square grid of the bump pitch, VDD from a
+  # quarter pitch and VSS from three quarters, in x and in y alike.
+  set bump_pitch [expr {round($::env(BUMP_PITCH_UM) * $dbu)}]
+  set bump_phase [dict create VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]]
+
+  # --------------------------------------------------------------------------
   # Outline
   # --------------------------------------------------------------------------
 
@@ -176,7 +185,7 @@ proc top_plan {} {
     die_width $die_width die_height $die_height \
     origins $origins channels $channels die $die core $core \
     pair_offset $pair_offset strap_pitch $strap_pitch strap_width $strap_width \
-    pair_width $pair_width]
+    pair_width $pair_width bump_pitch $bump_pitch bump_phase $bump_phase]
 }
 
 # ----------------------------------------------------------------------------

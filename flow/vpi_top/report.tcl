@@ -248,61 +248,68 @@ puts $report ""
 # Bumps
 # ----------------------------------------------------------------------------
 
-# The bumps of a rail sit on its M9 straps where they cross its M8 straps,
-# on a square grid of the bump pitch. Each bump is given as points along
-# the M9 strap under its pad, and only pads that lie wholly on the L count.
-set pitch [expr {round($::env(BUMP_PITCH_UM) * $dbu)}]
+# A rail has a bump at each point of its grid where the pad lies wholly on
+# the L. The bump is given as points along every M9 strap of its rail that
+# lies under the pad, five to a strap across the pad.
+set pitch [dict get $plan bump_pitch]
 set pad [expr {round($::env(BUMP_PAD_UM) * $dbu)}]
+set die_width [dict get $plan die_width]
+set die_height [dict get $plan die_height]
 set bumps [open $::env(BUMP_FILE) w]
 puts $bumps "# feed points of the top's bumps, layer and x y in um"
 puts $bumps "\[power\]"
 puts $report "Bumps"
-foreach net_name {VDD VSS} {
-  set columns {}
-  set rows {}
+dict for {net_name phase} [dict get $plan bump_phase] {
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      if {$layer eq "M9"} {
-        lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
-      } elseif {$layer eq "M8"} {
-        lappend rows [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  set columns [lsort -integer -unique $columns]
-  set rows [lsort -integer -unique $rows]
-  set phase [expr {[lindex $columns 0] % $pitch}]
   set points {}
   set count 0
-  foreach x $columns {
-    foreach y $rows {
-      if {($y - $phase) % $pitch != 0} {
-        continue
-      }
+  set bare 0
+  for {set x $phase} {$x + $pad / 2 <= $die_width} {incr x $pitch} {
+    for {set y $phase} {$y + $pad / 2 <= $die_height} {incr y $pitch} {
       set low_x [expr {$x - $pad / 2}]
       set high_x [expr {$x + $pad / 2}]
       set low_y [expr {$y - $pad / 2}]
       set high_y [expr {$y + $pad / 2}]
-      set on_south_arm [expr {$high_y <= $south_depth && $high_x <= [dict get $plan die_width]}]
-      set on_west_arm [expr {$high_x <= $west_width && $high_y <= [dict get $plan die_height]}]
+      set on_south_arm [expr {$high_y <= $south_depth}]
+      set on_west_arm [expr {$high_x <= $west_width}]
       if {$low_x < 0 || $low_y < 0 || !($on_south_arm || $on_west_arm)} {
         continue
       }
+      set columns {}
+      foreach strap $straps {
+        lassign $strap strap_low_x strap_low_y strap_high_x strap_high_y
+        if {$strap_low_x >= $low_x && $strap_high_x <= $high_x
+            && $strap_low_y <= $low_y && $strap_high_y >= $high_y} {
+          lappend columns [expr {($strap_low_x + $strap_high_x) / 2}]
+        }
+      }
+      if {[llength $columns] == 0} {
+        incr bare
+        continue
+      }
       incr count
-      foreach step {-2 -1 0 1 2} {
-        lappend points [format {["M9", %.3f, %.3f]} [expr {double($x) / $dbu}] \
-          [expr {double($y + $step * $pad / 4) / $dbu}]]
+      foreach column [lsort -integer $columns] {
+        foreach step {-2 -1 0 1 2} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {double($column) / $dbu}] \
+            [expr {double($y + $step * $pad / 4) / $dbu}]]
+        }
       }
     }
   }
   puts $bumps "sources.$net_name = \[\n  [join $points ",\n  "]\n\]"
-  line "$net_name bumps" $count "M9 straps at [join [microns [lrange $columns 0 1]] " "] .. um"
+  line "$net_name bumps" $count "[llength $points] feed points on M9"
   if {$count == 0} {
     lappend failures "no bump of $net_name lands on the L"
+  }
+  if {$bare > 0} {
+    lappend failures "$bare bumps of $net_name have no M9 strap of their rail under the pad"
   }
 }
 close $bumps
