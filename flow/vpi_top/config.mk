@@ -64,6 +64,7 @@ export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export TAPCELL_TCL         = $(LEVEL_DIR)/taps.tcl
 export PDN_TCL             = $(LEVEL_DIR)/grid.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/grid_check.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

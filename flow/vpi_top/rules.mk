@@ -7,8 +7,8 @@ TOP_SDC         ?= constraints/vpi_top_func.sdc
 PARTITION_VIEWS ?= $(BUILD)
 TOP_ABSTRACTS   := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
 TOP_HOOKS       := $(addprefix flow/vpi_top/,config.mk plan.tcl outline.tcl pins.tcl macros.tcl \
-                     taps.tcl grid.tcl band.tcl routing.tcl scan_swap.tcl scan_stitch.tcl \
-                     scan_groups.tcl) flow/common/scan_twin.tcl
+                     taps.tcl grid.tcl grid_check.tcl band.tcl routing.tcl scan_swap.tcl \
+                     scan_stitch.tcl scan_groups.tcl) flow/common/scan_twin.tcl
 TOP_GDS         := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final.gds)
 TOP_VIEWS       := $(foreach level,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(level)/$(level),_slow.lib _fast.lib))
 TOP_RESULTS     := $(call results,vpi_top)
