@@ -120,15 +120,16 @@ export SKIP_INCREMENTAL_REPAIR  = 1
 # Power grid
 # ----------------------------------------------------------------------------
 
-export M7_STRAP_WIDTH_UM   = 0.288
-export M7_STRAP_SPACING_UM = 0.288
-export M7_STRAP_PITCH_UM   = 10.8
-export M8_STRAP_WIDTH_UM   = 0.48
-export M8_STRAP_PITCH_UM   = 3.0
-export M9_STRAP_WIDTH_UM   = 2.0
-export M9_STRAP_SPACING_UM = 1.0
-export BUMP_PITCH_UM       = 50.0
-export BUMP_PAD_UM         = 16.0
+export M7_STRAP_WIDTH_UM     = 0.288
+export M7_STRAP_SPACING_UM   = 0.288
+export M7_STRAP_PITCH_UM     = 10.8
+export M8_VSS_STRAP_WIDTH_UM = 2.0
+export M8_VDD_STRAP_WIDTH_UM = 0.48
+export M8_STRAP_PITCH_UM     = 4.68
+export M9_STRAP_WIDTH_UM     = 2.0
+export M9_STRAP_SPACING_UM   = 1.0
+export BUMP_PITCH_UM         = 50.0
+export BUMP_PAD_UM           = 16.0
 
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 
