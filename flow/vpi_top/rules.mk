@@ -182,6 +182,22 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/vpi_top/picture.tcl
 	  openroad -no_init -no_splash -exit flow/vpi_top/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/final_picture.log; exit 1; }
 
+# Drop maps of both rails for the documents, from the pin tables of an IR
+# run on the final top (IR_RUN, named IR_CASE in the pictures). The supply
+# is that of the IR check's typical corner, and the scale ends at the top's
+# share of the drop. The maps take the final DEF as it stands, without
+# rebuilding the top.
+IR_RUN  ?= $(BUILD)/so-ir-func
+IR_CASE ?= func
+
+.PHONY: drop-maps-vpi_top
+drop-maps-vpi_top: scripts/drop_map.py
+	for rail in VDD VSS; do \
+	  python3 scripts/drop_map.py $(IR_RUN)/ir/$$rail.voltage.csv \
+	    doc/images/vpi_top_drop_$(IR_CASE)_$$rail.png --def $(TOP_DIR)/final.def \
+	    --supply 0.7 --limit-pct 1.8; \
+	done
+
 .PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
 place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
