@@ -9,13 +9,17 @@ row per supply pin: instance, terminal, layer, x and y in um, and voltage.
 Each pixel takes the largest drop of the pins inside it. The colour runs
 from dark blue at no drop through green and yellow to red at the limit, and
 white marks pins over it. A bar along the bottom edge shows the scale.
+Instances whose names match --mark, such as hardened blocks that the table
+gives as one pin each, are drawn as framed squares.
 
     drop_map.py VOLTAGE_CSV PNG --supply 0.7 --limit-pct 1.8 [--rail VDD|VSS]
                 [--um-per-pixel 0.5] [--die X0,Y0,X1,Y1,... | --def FINAL.def]
+                [--mark REGEX]
 """
 
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -39,7 +43,8 @@ class MapError(Exception):
 # Input
 # ----------------------------------------------------------------------------
 
-def read_pins(path):
+def read_pins(path, mark):
+    """Rows of x, y, voltage and whether the instance is marked."""
     with open(path, newline="") as table:
         rows = csv.reader(table)
         header = next(rows, None)
@@ -53,7 +58,8 @@ def read_pins(path):
         points = []
         for number, row in enumerate(rows, start=2):
             try:
-                points.append([float(row[index]) for index in columns])
+                points.append([float(row[index]) for index in columns]
+                          + [1.0 if mark and mark.fullmatch(row[0]) else 0.0])
             except (IndexError, ValueError):
                 raise MapError(f"{path} line {number} does not parse: {row}")
     if not points:
@@ -117,7 +123,7 @@ def inside(polygon, x, y):
 
 
 def draw(points, supply, limit_pct, rail, um_per_pixel, die):
-    x, y, volts = points.T
+    x, y, volts, marked = points.T
     drop = supply - volts if rail == "VDD" else volts
     limit = supply * limit_pct / 100.0
 
@@ -142,6 +148,14 @@ def draw(points, supply, limit_pct, rail, um_per_pixel, die):
     has_pin = worst >= 0
     image[has_pin] = colour(worst[has_pin] / limit)
     image[has_pin & (worst > limit)] = OVER
+
+    half = max(2, round(1.5 / um_per_pixel))
+    for column, row, value in zip(columns[marked > 0], rows[marked > 0], drop[marked > 0]):
+        low_row, high_row = max(0, row - half), min(height, row + half + 1)
+        low_column, high_column = max(0, column - half), min(width, column + half + 1)
+        image[low_row:high_row, low_column:high_column] = OVER
+        fill = OVER if value > limit else colour(np.array(value / limit))
+        image[low_row + 1:high_row - 1, low_column + 1:high_column - 1] = fill
 
     # Scale bar: 0 to the limit left to right, ticks at every fifth.
     bar_height = max(6, height // 40)
@@ -184,13 +198,14 @@ def main():
     parser.add_argument("--um-per-pixel", type=float, default=0.5)
     parser.add_argument("--die", help="die polygon as x,y pairs in um; default the pins' bounding box")
     parser.add_argument("--def", dest="design", help="DEF whose DIEAREA gives the die polygon")
+    parser.add_argument("--mark", help="regular expression of instances drawn as framed squares")
     args = parser.parse_args()
 
     rail = args.rail or Path(args.table).name.split(".")[0]
     try:
         if rail not in ("VDD", "VSS"):
             raise MapError(f"give --rail, the table's name {args.table} names none")
-        points = read_pins(args.table)
+        points = read_pins(args.table, re.compile(args.mark) if args.mark else None)
         die = parse_polygon(args.die) if args.die else read_die(args.design) if args.design else None
         image, worst, limit = draw(points, args.supply, args.limit_pct, rail, args.um_per_pixel, die)
     except (MapError, OSError) as error:

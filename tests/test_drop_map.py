@@ -93,6 +93,18 @@ def test_die_from_def(tmp_path):
     assert "no UNITS and DIEAREA" in result.stderr
 
 
+def test_marked_instance_is_a_framed_square(tmp_path):
+    png = tmp_path / "map.png"
+    assert run(TABLE, png, "--rail", "VSS", "--die", "0,0,10,0,10,10,0,10", "--mark", "u_a").returncode == 0
+    _, _, pixel, _ = read_png(png)
+    # u_a at (0.5, 0.5) um: its colour inside a white frame two pixels out,
+    # which the die's corner cuts.
+    assert pixel(1, 8) == (0, 30, 171)
+    assert pixel(2, 7) == (255, 255, 255)
+    assert pixel(0, 9) == (255, 255, 255)
+    assert pixel(3, 6) == (64, 64, 64)
+
+
 def test_rail_must_be_known(tmp_path):
     table = tmp_path / "drop.csv"
     table.write_text(TABLE.read_text())

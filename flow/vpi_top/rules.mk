@@ -185,7 +185,8 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/vpi_top/picture.tcl
 # Drop maps of both rails for the documents, from the pin tables of an IR
 # run on the final top (IR_RUN, named IR_CASE in the pictures). The supply
 # is that of the IR check's typical corner, and the scale ends at the top's
-# share of the drop. The maps take the final DEF as it stands, without
+# share of the drop. Each partition is one pin of the table, drawn as a
+# framed square. The maps take the final DEF as it stands, without
 # rebuilding the top.
 IR_RUN  ?= $(BUILD)/so-ir-func
 IR_CASE ?= func
@@ -195,7 +196,7 @@ drop-maps-vpi_top: scripts/drop_map.py
 	for rail in VDD VSS; do \
 	  python3 scripts/drop_map.py $(IR_RUN)/ir/$$rail.voltage.csv \
 	    doc/images/vpi_top_drop_$(IR_CASE)_$$rail.png --def $(TOP_DIR)/final.def \
-	    --supply 0.7 --limit-pct 1.8; \
+	    --supply 0.7 --limit-pct 1.8 --mark 'u_partition[0-9]+'; \
 	done
 
 .PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top
