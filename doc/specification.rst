@@ -983,15 +983,41 @@ Level       Layers    Use
 partition   M1, M2    rails along the rows, doubled on M2
 partition   M5, M6    straps (M5 at a 2.7 um pitch), with the supply pins on M6
 top         M1, M2    rails along the top's rows
-top         M7        VDD and VSS straps of 0.288 um, a pair every 10.8 um, reaching
-                      the rails, the partitions' M6 pins and the macros' supply bars
-top         M8        straps of 2.0 um, both rails every 10 um
-top         M9        straps of 6.0 um, each rail every 50 um, carrying the bumps
+top         M7        VSS and VDD straps of 0.288 um, a pair every 10.8 um, reaching
+                      the rails and the partitions' M6 pins, and a pair every
+                      1.728 um over each buffer macro, reaching its M4 supply bars
+top         M8        VSS straps of 2.0 um and VDD straps of 0.48 um, one of each
+                      every 4.68 um, 1.1 um apart
+top         M9        five straps of 2.0 um, 1.0 um apart, under each bump column,
+                      each rail's columns 50 um apart
 ==========  ========  ===============================================================
 
 The top's rows have no M3 to M6 straps, so M4 and M6 stay free for the arm
-buses.  Bumps sit at a 50 um pitch, and only pads that lie wholly on the L
-count, 47 for VDD and 36 for VSS.
+buses.  Bumps sit at a 50 um pitch, VDD at x and y of 12.5 + 50k um and VSS
+at 37.5 + 50k um.  Only pads that lie wholly on the L count, 47 for VDD and
+31 for VSS.  The IR check feeds each bump at five points along every M9
+strap of its rail under the pad.
+
+M8 and M9 straps may be at most 2.0 um wide (rules M8.W.5 and M9.W.5), and
+edges of 1.0 um or longer on these layers need 1.0 um of spacing.  Five M9
+straps of 2.0 um at a 3.0 um pitch span 14 um, so they fit under a 16 um pad
+and give each bump 10 um of M9.
+
+The router keeps the end of a strap one spacing of the LEF's table away from
+an inner edge of the L.  The spacing is 1.0 um for a strap of 1.0 um or more
+and 0.04 um below 0.5 um, so a 2.0 um M8 strap ends at x = 120.23 um in the
+west arm, inside the M7 pair of the west port buffer band (120.12 to
+120.99 um).  The pairs therefore start with VSS, whose strap the 2.0 um VSS
+straps reach, and the 0.48 um VDD straps reach the VDD strap east of it.
+VSS takes the wide straps because its bump columns lie 30 um and 40 um from
+the die's west and east edges, against 5.5 um and 15 um for VDD.  The
+router drops a strap that lies within about 1.02 um of a strap placed by an
+earlier command, so the two rails' M8 straps stand 1.1 um apart.
+
+The six buffer macros draw 6.2 mW each in the functional workload by their
+Liberty power, against the 1.6 mW of section 4, which is about 22 W/mm2 over
+8.36 x 33.6 um.  One core pair crosses each macro, so each macro has M7
+pairs of its own, and the current of its M4 bars rises through five pairs.
 
 Static IR drop is at most 3% per rail at 1.25 times the power of each
 workload.  Static drop scales with current, so the limit at the workload's
@@ -1003,20 +1029,23 @@ shifting random data with the SRAMs idle.  Their SRAM power is estimated at
 no more than 8 x 3.0 + 6 x 1.6 = 33.6 mW and at 14 x 0.1 = 1.4 mW.
 
 Before the workloads' activity exists, the top's drop is estimated at a
-uniform 1.6 W/mm2 over the L at 0.63 V, layer by layer in the table below.
+uniform 1.6 W/mm2 over the L at 0.63 V, with 0.4 ohm per square on M7 to
+M9 as sign-off takes them, layer by layer in the table below.
 
-=====  ===================================================  =========
-Layer  Case                                                 Drop (mV)
-=====  ===================================================  =========
-M9     6.35 mA of one bump spread 25 um each way            2.6
-M8     1.27 mA over a 50 um span fed at both ends           1.3
-M7     0.27 mA over a 10 um span fed at both ends           0.5
-M1 M2  7.4 uA over a 10.8 um span, rails in parallel        0.3
-total                                                       4.7
-=====  ===================================================  =========
+=====  ====================================================  ========  ========
+Layer  Case                                                  VDD (mV)  VSS (mV)
+=====  ====================================================  ========  ========
+M9     6.35 mA of one bump spread 25 um each way on 10 um    1.6       1.6
+M8     0.59 mA over a 50 um span fed at both ends, on a      3.1       0.7
+       0.48 um (VDD) or 2.0 um (VSS) strap
+M7     0.13 mA over a 4.68 um span fed at both ends          0.1       0.1
+M1 M2  7.4 uA over a 10.8 um span, rails in parallel         0.3       0.3
+total                                                        5.1       2.7
+=====  ====================================================  ========  ========
 
-The 4.7 mV are 0.75% of the supply against the top's 1.8%.  This is an
-estimate, which the static IR check at sign-off replaces.
+The 5.1 mV are 0.81% of the supply against the top's 1.8%.  The estimate
+leaves out the buffer macros' load, which the static IR check at sign-off
+counts.
 
 Sign-off's power check takes one workload per configuration, so each
 partition variant has a second sign-off configuration for the shift
@@ -1049,10 +1078,28 @@ the reset state.  73% of the flops then toggle in every cycle, about 1.85
 times as often as with random data.
 
 The top's shift-workload drop comes from a run of its own on the routed top,
-against the top's share of 1.8%, with each partition counted at the power of
-its own shift-workload run and each buffer macro at 0.1 mW on top of its
-Liberty power.  The top then takes 82.1 mW and drops 0.99% (6.9 mV) at
-worst.
+with each partition counted at the power of its own shift-workload run and
+each buffer macro at 0.1 mW on top of its Liberty power.  In the functional
+workload each partition counts at the power of its own sign-off run (11.61
+and 11.56 mW).  The top's drops against its share of 1.8% are listed in the
+table below, at the 0.7 V of the IR check's typical corner, from the routed
+top of commit fbd843b (top grid 2 in the record of runs).
+
+==============================  ==========================  ==========================
+Figure                          workload                    shift
+==============================  ==========================  ==========================
+power (mW)                      89.2                        82.5
+buffer macros' power (mW)       37.1                        7.9
+drop VDD, limit 1.8%            1.22% (8.55 mV)             0.90% (6.32 mV)
+drop VSS, limit 1.8%            1.51% (10.5 mV)             0.71% (4.99 mV)
+worst place                     clock buffers and drain     u_partition0 (VDD) and
+                                registers between the       u_partition3 (VSS)
+                                recurrence buffer columns
+==============================  ==========================  ==========================
+
+The functional drop peaks in the 10.8 um strip between the two columns of
+recurrence buffers, where the rows reach M7 only at the pair in the strip's
+east half.
 
 7. Budgets
 ==========
