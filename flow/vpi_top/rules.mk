@@ -7,8 +7,8 @@ TOP_SDC         ?= constraints/vpi_top_func.sdc
 PARTITION_VIEWS ?= $(BUILD)
 TOP_ABSTRACTS   := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
 TOP_HOOKS       := $(addprefix flow/vpi_top/,config.mk plan.tcl outline.tcl pins.tcl macros.tcl \
-                     taps.tcl grid.tcl band.tcl routing.tcl scan_swap.tcl scan_stitch.tcl \
-                     scan_groups.tcl) flow/common/scan_twin.tcl
+                     taps.tcl grid.tcl grid_check.tcl band.tcl routing.tcl scan_swap.tcl \
+                     scan_stitch.tcl scan_groups.tcl) flow/common/scan_twin.tcl
 TOP_GDS         := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/final.gds)
 TOP_VIEWS       := $(foreach level,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(level)/$(level),_slow.lib _fast.lib))
 TOP_RESULTS     := $(call results,vpi_top)
@@ -183,6 +183,23 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/vpi_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL_DEF=$< LEVEL_PNG=$@ PARTITION_LEFS="$(abspath $(TOP_ABSTRACTS))" \
 	  openroad -no_init -no_splash -exit flow/vpi_top/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/final_picture.log; exit 1; }
+
+# Drop maps of both rails for the documents, from the pin tables of an IR
+# run on the final top (IR_RUN, named IR_CASE in the pictures). The supply
+# is that of the IR check's typical corner, and the scale ends at the top's
+# share of the drop. Each partition is one pin of the table, drawn as a
+# framed square. The maps take the final DEF as it stands, without
+# rebuilding the top.
+IR_RUN  ?= $(BUILD)/so-ir-func
+IR_CASE ?= func
+
+.PHONY: drop-maps-vpi_top
+drop-maps-vpi_top: scripts/drop_map.py
+	for rail in VDD VSS; do \
+	  python3 scripts/drop_map.py $(IR_RUN)/ir/$$rail.voltage.csv \
+	    doc/images/vpi_top_drop_$(IR_CASE)_$$rail.png --def $(TOP_DIR)/final.def \
+	    --supply 0.7 --limit-pct 1.8 --mark 'u_partition[0-9]+'; \
+	done
 
 .PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
