@@ -45,7 +45,7 @@ $(NETLIST_DIR)/$(1)/netlist.f: $(CELL_MODELS) FORCE
 	  models/fakeram_256x128.v $(CELL_MODELS) > $$@
 
 .PHONY: netlist-scan-$(1) netlist-bist-$(1) netlist-known-$(1)
-netlist-scan-$(1): $(NETLIST_DIR)/$(1)/netlist.f
+netlist-scan-$(1): $(NETLIST_DIR)/$(1)/netlist.f $(BUILD)/$(1)/place.def
 	test -s $(BUILD)/$(1)/scan_chains.txt || { echo "$$@: no chain report"; exit 1; }
 	python3 scripts/scan_order.py $(BUILD)/$(1)/final.v --chains 8 \
 	  --probes $(NETLIST_DIR)/$(1)/scan_probes.svh --order $(NETLIST_DIR)/$(1)/scan_order.txt
@@ -121,7 +121,7 @@ $(BUILD)/vpi_top/place.v: $(TOP_STAMPS)/3_5_place_dp.done flow/common/export.tcl
 	  RUN_LOG_NAME_STEM=export_place_netlist EXPORT_ODB=3_place.odb EXPORT_VERILOG=$(abspath $@)
 
 .PHONY: netlist-scan-vpi_top
-netlist-scan-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f
+netlist-scan-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f $(TOP_DIR)/scan_chains.txt
 	test -s $(BUILD)/vpi_top/scan_chains.txt || { echo "$@: no chain report"; exit 1; }
 	python3 scripts/scan_order.py $(TOP_NETLIST) --chains $(TOP_SCAN_CHAINS) \
 	  --first-chain $(TOP_FIRST_CHAIN) --probes $(NETLIST_DIR)/vpi_top/scan_probes.svh \
