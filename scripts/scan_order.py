@@ -10,7 +10,9 @@ from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 PIN      = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
-MAX_HOPS = 8
+# A scan input may reach its first flop through the port buffer and up to
+# a few dozen hold buffers.
+MAX_HOPS = 32
 
 
 class Unreadable(Exception):
