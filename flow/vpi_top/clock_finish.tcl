@@ -527,6 +527,31 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
+# Scan-mode clock nets
+# ----------------------------------------------------------------------------
+
+# The functional constraints stop clk_test, so the repairs take the shift
+# trunks, trims and delay strings for data nets. Left free, they put two
+# wire-length buffers on u_partition3's shift trunk, which clocked that
+# partition 150 ps after the others in capture. These nets are kept.
+set scan_clock_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(shift_trunk|shift_trim|shift_delay|shift_balance|register_delay|core_delay|partition_trim)} $name]
+      && !([string match u_phase_gen.* $name] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R")} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend scan_clock_nets [$net getName]
+    }
+  }
+}
+utl::info FLW 986 "Kept [llength [lsort -unique $scan_clock_nets]] nets of the scan-mode clock."
+
+# ----------------------------------------------------------------------------
 # Port buffer bands
 # ----------------------------------------------------------------------------
 
