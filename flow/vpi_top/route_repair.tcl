@@ -5,6 +5,78 @@
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Repeaters ahead of the near partitions
+# ----------------------------------------------------------------------------
+
+# A bus to a far partition crosses the near one on M7, where no repeater can
+# stand, so its last top driver must sit at the near partition's edge. The
+# repair placed some of them 80 um short of it, which left the far pins over
+# their slew limit. Each such net gets a BUFx12f 4 um outside the crossed
+# partition, on the line from its driver to the far pin, where the driver
+# stands over 20 um from that point. The repairs that follow keep them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+
+proc crossing_point {x0 y0 x1 y1 box} {
+  lassign $box left bottom right top
+  if {$x0 < $left && $x1 > $right && $y1 > $bottom && $y1 < $top} {
+    return [list [expr {$left - 4.0}] $y1]
+  }
+  if {$x0 > $right && $x1 < $left && $y1 > $bottom && $y1 < $top} {
+    return [list [expr {$right + 4.0}] $y1]
+  }
+  if {$y0 < $bottom && $y1 > $top && $x1 > $left && $x1 < $right} {
+    return [list $x1 [expr {$bottom - 4.0}]]
+  }
+  if {$y0 > $top && $y1 < $bottom && $x1 > $left && $x1 < $right} {
+    return [list $x1 [expr {$top + 4.0}]]
+  }
+  return {}
+}
+
+set edge_repeaters 0
+foreach far $partitions {
+  foreach iterm [$far getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    foreach near $partitions {
+      if {$near eq $far} {
+        continue
+      }
+      set box [$near getBBox]
+      set microns [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+      set point [crossing_point [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                   [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $microns]
+      if {![llength $point] || hypot([lindex $point 0] - double($x0) / $dbu, [lindex $point 1] - double($y0) / $dbu) < 20.0} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} "[$far getName]/[[$iterm getMTerm] getName]"]]
+      set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin -location $point \
+                      -buffer_name edge_repeater -net_name edge_repeater]
+      set_dont_touch $repeater
+      incr edge_repeaters
+      break
+    }
+  }
+}
+detailed_placement
+utl::info FLW 1110 "$edge_repeaters repeaters placed at the edges of crossed partitions."
+
+# ----------------------------------------------------------------------------
 # Mode inputs
 # ----------------------------------------------------------------------------
 
