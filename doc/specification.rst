@@ -56,15 +56,16 @@ The plan's estimate, its correction, the synthesized netlist and the placed
 cells of each level are given in the table below.  Placed cells are the
 standard cells of the final netlist without the macros, partitions, taps,
 endcaps, fillers and decaps.  The partitions are counted from their layouts
-at commit 51991ec and the top from its layout at commit 6bb2904.
+at commit 9774579 and the top from its layout at commit aca65a7
+(``make census``).
 
 ===================  ========  =========  ===========  ======  =======
 Level                Plan      Corrected  Synthesized  Flops   Placed
 ===================  ========  =========  ===========  ======  =======
-vpi_partition_north  26,000    26,000     24,685       10,565  35,329
-vpi_partition_east   26,000    26,000     24,685       10,565  34,793
-vpi_top, own cells   16,000    41,000     40,453       14,491  69,037
-whole block          120,000   145,000    139,193              209,281
+vpi_partition_north  26,000    26,000     24,643       10,565  35,394
+vpi_partition_east   26,000    26,000     24,643       10,565  35,116
+vpi_top, own cells   16,000    41,000     40,447       14,491  71,927
+whole block          120,000   145,000    139,019              212,947
 ===================  ========  =========  ===========  ======  =======
 
 The first synthesis of a partition loaded every storage entry through a
@@ -73,7 +74,7 @@ wide data register now loads through a clock gate of its own, which gave
 27,398 cells with ``PORT_FIFO_DEPTH`` (package ``vpi_pkg``) at its planned
 value of 4.  The design is built at the lowest accepted depth of 2, which
 removes two entries from each of the three FIFOs of a partition, about 1,540
-flops, and gives 24,685 synthesized cells.  The depth sets how much
+flops, and gives 24,643 synthesized cells.  The depth sets how much
 back-pressure a stream absorbs, and sections 2.4 and 2.6 show that no
 sustained rate depends on it.
 
@@ -118,21 +119,21 @@ fails on an instance in no kind or in two).
 Kind               North            East             Top
                    cells (um2)      cells (um2)      cells (um2)
 =================  ===============  ===============  ================
-synthesized logic  13,815 (1,558)   13,477 (1,523)   25,729 (2,774)
+synthesized logic  13,874 (1,566)   13,747 (1,554)   25,730 (2,769)
 scan flops         10,565 (3,852)   10,565 (3,852)   14,473 (5,277)
 tie cells          1 (0)            1 (0)            459 (20)
-port buffers       1,414 (105)      1,411 (105)      3,592 (264)
-clock tree         900 (178)        655 (157)        882 (164)
-delay strings      0                0                86 (9)
+port buffers       1,412 (110)      1,405 (110)      3,628 (265)
+clock tree         871 (177)        895 (181)        968 (175)
+delay strings      0                0                91 (9)
 lockup latches     0                0                3 (1)
-design repair      32 (3)           20 (2)           12,405 (1,105)
-setup repair       4,177 (290)      4,372 (320)      7,785 (644)
-hold repair        4,425 (362)      4,292 (361)      3,623 (286)
-placed cells       35,329 (6,349)   34,793 (6,320)   69,037 (10,544)
+design repair      38 (4)           17 (2)           11,183 (1,041)
+setup repair       4,103 (283)      4,109 (287)      8,343 (722)
+hold repair        4,530 (374)      4,377 (356)      7,049 (549)
+placed cells       35,394 (6,365)   35,116 (6,342)   71,927 (10,828)
 macros             2 (2,809)        2 (2,809)        10 (58,652)
 taps and endcaps   2,055 (60)       2,055 (60)       5,226 (152)
-fillers            17,985 (374)     17,225 (357)     38,273 (795)
-decaps             19,090 (3,253)   19,038 (3,299)   55,674 (11,599)
+fillers            17,583 (364)     17,479 (363)     38,558 (805)
+decaps             18,961 (3,247)   19,068 (3,272)   54,968 (11,304)
 =================  ===============  ===============  ================
 
 The top's macros are its six buffer macros and the four partitions.  Setup
@@ -649,8 +650,19 @@ add at most 2% of the cells.  Scenes of shift and capture were tried in
 these repairs.  They cleared hold in both scan modes, but took up to 8,300
 more hold buffers, and the detailed route then lost about 300 ps of setup on
 the arm buses of u_partition1 and u_partition3, so the repairs keep to the
-functional mode and the scan modes' hold misses at the register port and the
-scan inputs are listed as open.  The nets of the
+functional mode.  The scan modes' hold is repaired after the routed repair
+instead, on the routed netlist and its extraction: shift and capture are
+timed at SS and FF, func at SS, and each endpoint under 10 ps of hold slack
+gets a string of BUFx2 ahead of its pin, cut short where the setup slack of
+any mode at SS would fall under 15 ps.  Those misses are not skew, since the
+register port's registers are clocked within 2 ps of the mean arrival in
+both func and shift.  They come from the 5% derates on the 840 ps of test
+clock, phase gate, delay string and tree that the scan modes put ahead of
+every top register, with no common path credited between an input's
+reference register and the capturing one.  The shift trunks, trims, delay
+strings and phase gate outputs are kept out of every repair, because the
+functional constraints stop clk_test and the repairs otherwise take them for
+data nets.  The nets of the
 fabric port buffer bands are kept as placed, and repair may only resize the
 band buffers, because hold buffers placed off the band had drawn the fabric
 wires along it and overflowed the band by 53,918 tracks.  With this

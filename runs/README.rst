@@ -48,6 +48,13 @@ top route 3             detailed    -297.0    -172k    -8.7     n/a       n/a   
 top route 4             sign-off    0.0       0        -97.7    0         0      10,713    ``vpi_top_route_2.rst``
 north route 7           partial     +42.0     0        +14.5    1         0      6,349     ``cell_count.rst``
 east route 6            partial     +39.7     0        +11.0    1         0      6,320     ``cell_count.rst``
+north route 8           sign-off    +28.0     0        +14.0    n/a       0      6,365     ``vpi_top_closure.rst``
+east route 7            sign-off    +35.4     0        +14.6    n/a       0      6,342     ``vpi_top_closure.rst``
+top base                partial     -31.3     n/a      -111.4   n/a       n/a    n/a       ``vpi_top_closure.rst``
+top r2                  partial     -91.4     n/a      -8.4     n/a       n/a    n/a       ``vpi_top_closure.rst``
+top r3                  partial     -26.3     n/a      -1.4     n/a       n/a    n/a       ``vpi_top_closure.rst``
+top r4                  partial     -24.2     n/a      -3.8     n/a       n/a    n/a       ``vpi_top_closure.rst``
+top r5                  partial     -28.1     -54      -3.1     n/a       n/a    10,828    ``vpi_top_closure.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -98,3 +105,12 @@ folder of their own. Sign-off's slack, electrical and clocks checks passed
 on both (``--only``, about 20 minutes each), and their slack is sign-off's. No
 whole sign-off run has been made on them, and the top was not rebuilt on
 them.
+
+North route 8 and east route 7 are the partitions built at commit 9774579,
+with their chains ordered by clock leaf and 40 fF on their arm outputs. Both
+whole sign-off runs (``signoff run ... --record -j 4``, side by side, about
+25 minutes) ended SIGNOFF PASS with 28 checks, and their figures are in
+``runs/signoff.csv``. The top rows base to r5 are ``make final-vpi_top``
+followed by ``signoff run signoff/vpi_top.toml --only slack,electrical``
+and more checks as ``vpi_top_closure.rst`` names; their hold column is the
+worst scan-mode hold at any corner.

@@ -151,3 +151,47 @@ here. The partition checks run without delays, so shift timing and the
 stagger of the phases are left to sign-off's timing. The chain report is
 read from the placed database, and a chain changed after placement would
 show as a difference between the report and the final netlist.
+
+2. Final layouts
+================
+
+The checks were run again on the final netlists of every level built from
+commit aca65a7 (``make netlist-checks``, four threads), whose partition
+chains are ordered by clock leaf after the tree.  Every target passed: the
+shift through every chain from an unknown phase-generator state, BIST on
+both banks of each partition (1,033 cycles) and on all 14 macros of the top
+(about 1,066 cycles, seed 1d872b41), the unknown-output runs (619 and 893
+cycles), and the SLVT share (3.0%, 3.2% and 11.7%).  Each chain and its
+result are listed in the table below.
+
+=====================  =====  ======  ======
+Level                  Chain  Flops   Result
+=====================  =====  ======  ======
+vpi_partition_north    0      1,320   pass
+vpi_partition_north    1      1,321   pass
+vpi_partition_north    2      1,320   pass
+vpi_partition_north    3      1,321   pass
+vpi_partition_north    4      1,321   pass
+vpi_partition_north    5      1,320   pass
+vpi_partition_north    6      1,321   pass
+vpi_partition_north    7      1,321   pass
+vpi_partition_east     0      1,320   pass
+vpi_partition_east     1      1,321   pass
+vpi_partition_east     2      1,320   pass
+vpi_partition_east     3      1,321   pass
+vpi_partition_east     4      1,321   pass
+vpi_partition_east     5      1,320   pass
+vpi_partition_east     6      1,321   pass
+vpi_partition_east     7      1,321   pass
+vpi_top                32     1,315   pass
+vpi_top                33     1,316   pass
+vpi_top                34     1,316   pass
+vpi_top                35     1,315   pass
+vpi_top                36     1,316   pass
+vpi_top                37     1,316   pass
+vpi_top                38     1,316   pass
+vpi_top                39     1,315   pass
+vpi_top                40     1,316   pass
+vpi_top                41     1,316   pass
+vpi_top                42     1,316   pass
+=====================  =====  ======  ======

@@ -110,6 +110,25 @@ output buffers were sized for a fifth of the load they drive.
 The partitions' arm outputs are now loaded with 40 fF in every mode, in the
 constraints and in the port entries of the partitions' sign-off files, so
 that their output buffers are sized for the wire over the next partition.
+That took the misses from 84 pins to 9 (run *r2*). The rest were the
+opposite direction, buses from the bend into u_partition1 and u_partition3,
+whose last top driver stood up to 80 um short of the near partition's edge
+and left 230 to 280 um of wire to the far pin (0.39 ns against the pin's
+0.32 ns limit). The repair after global routing now first puts a BUFx12f
+4 um outside the near partition on each such bus (141 nets), kept through
+the later repairs, and run *r5* has no pin over its limit.
+
+2.3 u_partition3's shift trunk
+------------------------------
+
+The first flat timing run on these layouts missed hold by 76.7 ps in
+capture at SS, at u_partition3's fabric registers. Its clk_shift pin
+arrived 120 to 150 ps after the other partitions' in capture, against
+20 ps or less in func, because the repairs, which time the functional mode,
+took the shift trunk for a data net and put two wire-length buffers on it
+(75.6 and 61.6 ps at SS). The trunks, trims, delay strings and phase gate
+outputs are now kept out of the repairs. The top's sign-off does not see
+this, since the partitions' timing views carry no arcs of clk_shift.
 
 3. Constraints
 ==============
@@ -164,3 +183,38 @@ The top's placement is timed without the partitions' views, because global
 placement stops with them loaded. Its one miss (a drain receiver's read
 pointer placed 110 um from its logic) is met after the tree and routing, and
 the classes above do not reach it, so it stays listed with that reason.
+
+6. Runs
+=======
+
+The runs are given in the table below, worst slack of each kind from
+``signoff run --only slack,electrical`` (setup at SS, hold at the corner
+named) and the flat timing check where it was run. Each run is
+``make final-vpi_top`` at the commit that added its change.
+
+==========  ==============================================  ============  ==================  ==========  ============
+Run         Change                                          Func setup    Scan-mode hold      Slew pins   Flat hold
+                                                            SS (ps)       worst (ps)          SS          worst (ps)
+==========  ==============================================  ============  ==================  ==========  ============
+base        none (layouts of 6bb2904 rebuilt)               -31.3         -111.4 capture SS   84          not run
+r2          arm loads 40 fF, scan-mode hold repair, input   -91.4         -8.4 capture SS     9           not run
+            buffers
+r3          partitions with chains ordered by clock leaf    -26.3         -1.4 capture FF     5           not run
+r4          new power grid, hold repair to 10 ps            -24.2         -3.8 capture FF     2           -78.4 shift SS
+r5          scan-mode clock nets kept, edge repeaters       -28.1         -3.1 capture SS     0           -39.4 shift FF
+==========  ==============================================  ============  ==================  ==========  ============
+
+The setup misses move between the same three places from run to run: the
+fabric ready inputs into u_partition3, axi_wready into the memory stream
+engine's write queue, and in run *r2* the crossbar's feed into
+u_partition3. In run *r5* five endpoints miss, all of them fabric ready
+inputs into u_partition3 (-28.1 ps) and axi_wready (capture hold -3.1 ps
+at SS on six endpoints). Both are ports whose budget is split across the
+boundary with little to spare once 5% derates act on 700 to 840 ps of clock
+with no common path credited. The fabric ready inputs have 355 ps outside
+the top and 400 ps inside the partition, which leaves 45 ps for the band
+buffer (32 ps) and the derates. axi_wready has 490 ps outside, its hold
+buffers cost the setup that it misses, and in run *r3* its hold slack at FF
+in capture was +9.7 ps against about 15 ps for each of them at FF, so taking
+one out was not tried.
+Neither is closed, and both stand in ``signoff/pending``.
