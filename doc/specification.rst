@@ -1088,18 +1088,18 @@ top of commit fbd843b (top grid 2 in the record of runs).
 ==============================  ==========================  ==========================
 Figure                          workload                    shift
 ==============================  ==========================  ==========================
-power (mW)                      89.2                        82.5
+power (mW)                      89.2                        82.3
 buffer macros' power (mW)       37.1                        7.9
-drop VDD, limit 1.8%            1.22% (8.55 mV)             0.90% (6.32 mV)
-drop VSS, limit 1.8%            1.51% (10.5 mV)             0.71% (4.99 mV)
-worst place                     clock buffers and drain     u_partition0 (VDD) and
-                                registers between the       u_partition3 (VSS)
-                                recurrence buffer columns
+drop VDD, limit 1.8%            1.03% (7.24 mV)             0.90% (6.32 mV)
+drop VSS, limit 1.8%            1.32% (9.26 mV)             0.71% (4.99 mV)
+worst place                     clock buffers beside the    u_partition0 (VDD) and
+                                buffer macros               u_partition3 (VSS)
 ==============================  ==========================  ==========================
 
-The functional drop peaks in the 10.8 um strip between the two columns of
-recurrence buffers, where the rows reach M7 only at the pair in the strip's
-east half.
+The functional drop peaks at the clock buffers that drive the buffer macros,
+next to the south-west macros on VSS and in the 10.8 um strip between the
+two columns of recurrence buffers on VDD, where the rows reach M7 only at
+the pair in the strip's east half.
 
 7. Budgets
 ==========
