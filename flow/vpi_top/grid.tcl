@@ -89,8 +89,8 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Their supply pins are M4 bars across the macro, reached by via stacks
 # from M7 pairs of their own at twice the pair width. The core's pairs,
-# 10.8 um apart, gave each 8.36 um macro one pair, and the macros' 8.8 mA
-# on each rail dropped 9.8 mV on VDD along the bars and stacks alone.
+# 10.8 um apart, gave each 8.36 um macro one pair, and a macro's 8.8 mA
+# then dropped 9.8 mV on VDD even under a VDD bump column.
 set pair [expr {2 * $::env(M7_STRAP_WIDTH_UM) + $::env(M7_STRAP_SPACING_UM)}]
 define_pdn_grid -name buffers -macro -cells {fakeregfile_128x64} \
   -voltage_domains CORE -halo {0.0 0.0 0.0 0.0}
