@@ -94,7 +94,9 @@ Open (each stands in `signoff/pending` with its figure and reason):
   the shift-workload power pessimistic; the top has no LEF abstract or Liberty view
   of its own.
 
-TOP_WHOLE_RUN
+Both partition variants give SIGNOFF PASS. The top's last checks are `--only`
+runs on the layouts of `aca65a7` (`runs/vpi_top_closure.rst`); a whole sign-off
+run on them was started but had not ended when these figures were written.
 The design is not signed off.
 
 ## Building and testing
