@@ -41,17 +41,12 @@ vpi_top,bench_shift_window_end_ns,3538.3
 vpi_top,bench_shift_window_start_ns,1538.3
 vpi_top,bench_workload_window_end_ns,1148.6
 vpi_top,bench_workload_window_start_ns,465.8
-vpi_top,cell_area_um2,10583.9
+vpi_top,cell_area_um2,10828.2
 vpi_top,core_area_um2,168682
 vpi_top,die_area_um2,168682
-vpi_top,excepted_endpoints,1170
-vpi_top,exceptions,33
-vpi_top,hold_slack_ns,-0.097697
-vpi_top,max_delays_ns,5.027
-vpi_top,multicycles,3
+vpi_top,hold_slack_ns,-0.003111
 vpi_top,period_ns,0.889
-vpi_top,power_mw,89.1155
-vpi_top,setup_slack_ns,0
+vpi_top,power_mw,89.4148
+vpi_top,setup_slack_ns,-0.028093
 vpi_top,synth_cells,40447
-vpi_top,timed_endpoints,85688
-vpi_top,wire_length_um,1.01889e+06
+vpi_top,wire_length_um,1.00831e+06

@@ -218,3 +218,19 @@ buffers cost the setup that it misses, and in run *r3* its hold slack at FF
 in capture was +9.7 ps against about 15 ps for each of them at FF, so taking
 one out was not tried.
 Neither is closed, and both stand in ``signoff/pending``.
+
+7. Whole sign-off run
+=====================
+
+The whole run on the layouts of run *r5* (``signoff run signoff/vpi_top.toml
+--record -j 12``, 76 minutes, with a CI run and other jobs on the machine)
+ended SIGNOFF FAIL with 24 checks passed, DRC (M9.W.5 no longer found), LVS,
+IR (VDD 0.97%, VSS 1.34%), electrical and routing among them, and slack open
+on the rows of ``signoff/pending``. The shift audit at SS did not finish::
+
+    ERROR sdc          0 of 1 items passed, 3988 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+It fails clocks, sdc, constrained and exceptions, which all passed on the
+same layouts in the ``--only`` run *r5* when the audit ran alone. They are
+open until a whole run ends with them judged.

@@ -33,7 +33,7 @@ Figures that rest on the macros' typical-only views are estimates.
 | Port budgets (fabric 355 ps, AXI4 490 ps, register 1.8 ns, scan 2.25 ns) | at the top's pins | partition budgets met (fabric 400 ps, bend ports 500 ps) | met but for the two items above |
 | Slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met at every corner (`--only`, run r5) |
 | SLVT share | at most 32% | 3.0% / 3.2% of the final netlists | 11.7% of the final netlist |
-| Static IR drop, functional workload | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | VDD 0.16% / 0.25%, VSS 0.15% / 0.29% (sign-off) | VDD 0.97%, VSS 1.34% (`--only`, run r4) |
+| Static IR drop, functional workload | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | VDD 0.16% / 0.25%, VSS 0.15% / 0.29% (sign-off) | VDD 0.97%, VSS 1.34% (sign-off) |
 | Static IR drop, shift workload | same | VDD 0.10% / 0.09%, VSS 0.10% / 0.09% | VDD 0.90%, VSS 0.71% (82.6 mW) |
 | Shift arrival windows of adjacent groups | at least 0.9 ns apart | n/a | 1,025 ps at SS, 1,115 ps at FF (flat) |
 | Fabric throughput | at least 512 bits per cycle | 512 (bench workload run) | same bench |
@@ -94,9 +94,14 @@ Open (each stands in `signoff/pending` with its figure and reason):
   the shift-workload power pessimistic; the top has no LEF abstract or Liberty view
   of its own.
 
-Both partition variants give SIGNOFF PASS. The top's last checks are `--only`
-runs on the layouts of `aca65a7` (`runs/vpi_top_closure.rst`); a whole sign-off
-run on them was started but had not ended when these figures were written.
+Both partition variants give SIGNOFF PASS. The top's whole sign-off run on the
+layouts of `aca65a7` (`signoff run signoff/vpi_top.toml --record -j 12`, 76
+minutes) ended SIGNOFF FAIL: 24 checks passed (DRC, LVS, IR, electrical, equiv,
+gatesim among them), slack is open on the two items above, and the timing audit
+of shift at SS, which the clocks, sdc, constrained and exceptions checks share,
+ran past its 60-minute limit on the loaded machine. Those four checks passed on
+the same layouts in the `--only` run r5 (44 minutes alone), but a time-out is
+no pass, so they are open too.
 The design is not signed off.
 
 ## Building and testing
