@@ -136,8 +136,19 @@ The run of ``signoff/vpi_top.toml`` on the first build also failed
 ``pending/*``, because nothing fails any longer under the row
 ``vpi_top:ir``, which is removed.
 
-The DRC run on the first build of top grid 2 found no marker of a judged
-rule, M9.W.5 included, on the 344 windows drawn.
+The DRC run found no marker of a judged rule in the 344 windows that
+sign-off draws, where top route 4 had 15 of M9.W.5::
+
+    pass deck ran 258 rules; markers in .../build/so-drc/drc/violations.txt
+    fail gds/cells: 2 cells differ between the GDS and the database: vpi_partition_east is not drawn as in its library, vpi_partition_north is not drawn as in its library
+
+The partition cells of the merged GDS have the same area on every layer as
+the partitions' own GDS, but other shape counts (16.2 million shapes
+against 0.88 million on layer 17/0 of vpi_partition_north). The GDS merge
+is the flow's stock stage, which the grid does not touch, and the run of
+top route 4 reported the check under the same open row, so it is not known
+whether this failed there too. The row ``vpi_top:drc`` now states this
+failure.
 
 5. Results
 ==========
@@ -148,14 +159,16 @@ IR check's 0.7 V against the top's 1.8%.
 =================  ==============  ==========  ==========  ==========  ==========
 Run                DRC markers     VDD func    VSS func    VDD shift   VSS shift
 =================  ==============  ==========  ==========  ==========  ==========
-top route 4        15 (M9.W.5)     within      4.92%       0.99% at worst of
-                                   1.8%                    both rails
+top route 4        15 (M9.W.5)     within      4.92%       at most     at most
+                                   1.8%                    0.99%       0.99%
 top grid 1         not run         1.39%       3.64%       not run     not run
 top grid 2         0 judged        1.03%       1.32%       0.90%       0.71%
 =================  ==============  ==========  ==========  ==========  ==========
 
-Top route 4's VDD figure in the functional workload was not kept. Top grid
-1's functional figures count the partitions at 0 mW.
+Top route 4's VDD figure in the functional workload and its shift figure
+of each rail were not kept, only that the worst was 0.99%. Top grid
+1's functional figures count the partitions at 0 mW. The DRC check of top
+grid 2 still fails on ``gds/cells`` (section 4).
 
 The maps below show the drop of each rail of top grid 2 in the functional
 workload, drawn by ``make drop-maps-vpi_top
@@ -188,3 +201,13 @@ No whole sign-off run has been made on top grid 2, and the DRC deck ran on
 the 344 windows that sign-off draws of the die's 1,716. The buffer macros'
 power is their Liberty's and an estimate, and the partitions' power in the
 functional workload is given by hand as above.
+
+7. Whole run on the final layouts
+=================================
+
+The top's whole sign-off run on the layouts of commit aca65a7, which carry
+top grid 2 and were built on the partitions that they merge, passed all
+three DRC items, ``gds/cells`` included, and IR with VDD 0.97% and VSS 1.34%
+in the functional workload (``vpi_top_closure.rst``, section 7). The
+``gds/cells`` failure above came with the partitions rebuilt under a running
+build, and the ``vpi_top:drc`` row is removed.
