@@ -64,9 +64,9 @@ set test [at_mean_arrival clk_test]
 # functional budget, now against clk_test.
 set fabric_inputs [get_ports -filter "direction == input" fabric_*]
 
-set_input_delay  {*}$test -max 400 $fabric_inputs
+set_input_delay  {*}$test -max 435 $fabric_inputs
 set_input_delay  {*}$test -min   0 $fabric_inputs
-set_output_delay {*}$test -max 400 $fabric_outputs
+set_output_delay {*}$test -max 435 $fabric_outputs
 set_output_delay {*}$test -min   0 $fabric_outputs
 
 # ----------------------------------------------------------------------------

@@ -59,13 +59,14 @@ set_load 40 $arm_outputs
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
-# 400 ps is the top's 355 ps at its own fabric pin, plus its port buffer
-# (26 to 35 ps at SS) and the short wire from the buffer band to this pin.
+# 435 ps is the top's 355 ps, its port buffer and the wire to this pin, and
+# the wider derate window of the top's clock, which credits only the path
+# shared with the top's reference register.
 set fabric_inputs [get_ports -filter "direction == input" fabric_*]
 
-set_input_delay  {*}$core -max 400 $fabric_inputs
+set_input_delay  {*}$core -max 435 $fabric_inputs
 set_input_delay  {*}$core -min   0 $fabric_inputs
-set_output_delay {*}$core -max 400 $fabric_outputs
+set_output_delay {*}$core -max 435 $fabric_outputs
 set_output_delay {*}$core -min   0 $fabric_outputs
 
 # ----------------------------------------------------------------------------

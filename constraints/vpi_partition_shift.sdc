@@ -79,9 +79,9 @@ set fabric_inputs [get_ports -filter "direction == input" fabric_*]
 set arm_inputs    [get_ports -filter "direction == input" {rst_core_n feed_* drain_* desc_* bist_*}]
 set arm_outputs   [get_ports -filter "direction == output" {feed_* drain_* desc_* status_* bist_*}]
 
-set_input_delay  {*}$shift -max 400 $fabric_inputs
+set_input_delay  {*}$shift -max 435 $fabric_inputs
 set_input_delay  {*}$shift -min   0 $fabric_inputs
-set_output_delay {*}$shift -max 400 $fabric_outputs
+set_output_delay {*}$shift -max 435 $fabric_outputs
 set_output_delay {*}$shift -min   0 $fabric_outputs
 
 set_input_delay  {*}$shift -max 500 $arm_inputs

@@ -201,7 +201,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - The top's port buffer (26 to 35 ps at SS) sits in series with the
        partition's fabric port, so a partition closed at 355 ps fails at the
        top.
-     - The partition's fabric ports carry 400 ps (section 7.2).
+     - The partition's fabric ports carry 435 ps, which also cover the
+       top's wider derate window (section 7.2).  They carried 400 ps
+       until the top's whole run on the layouts of aca65a7.
      - Flat timing at SS and FF with 355 ps at the top's fabric ports.
      - flat timing of the routed top: fabric ports meet setup in func
        (+0.2 ps at SS) and hold (+4.3 ps at FF); in capture they miss hold

@@ -1232,8 +1232,19 @@ scan            scan_in, scan_out   the chain's clk_shift  2.25 ns
 
 The partition's fabric ports sit behind the top's port buffer.  That buffer
 takes 26 to 35 ps at SS, and the wire from the band to the partition pin
-takes about 10 ps more with its slew, so the partition's fabric budget is
-355 + 35 + 10 = 400 ps.
+takes about 10 ps more with its slew.  The two levels also count the same
+external delay from different clock paths.  The top's 355 ps start at the
+late arrival of the top's reference register, and the partition's register
+is clocked early, with 5% derates on both whole paths from clk_core, since
+the two share only the port buffer.  In the partition's own run the
+reference register and the capturing one share the partition's trunk.  On
+the path from fabric_in7_ready to u_partition3's port FIFO in the layouts of
+commit aca65a7, the uncredited window at SS is 62 ps at the top (36 ps on the
+reference register's 722 ps, 26 ps on the clock gate's 519 ps) and 33 ps in
+the partition's own run (20 ps on 403 ps, 13 ps on 254 ps), 29 ps apart.
+With 5 ps of margin the partition's fabric budget is
+355 + 35 + 10 + 29 + 5 = 434 ps, rounded to 435 ps, for inputs and outputs
+alike.
 
 The partition's top-facing ports are registered on its side (feed receiver,
 drain sender, descriptor and status registers), and the top's arm wire uses
@@ -1257,7 +1268,7 @@ The partition budgets are listed in the table below.
 Ports                                                      Clock       Input and output
                                                                        delay
 =========================================================  ==========  ==================
-fabric_in0\_, fabric_in1\_, fabric_out\_                   clk_core    400 ps
+fabric_in0\_, fabric_in1\_, fabric_out\_                   clk_core    435 ps
 feed\_, drain\_, desc\_, status\_, bist\_, rst_core_n       clk_core    500 ps
 scan_in, scan_out in shift                                 clk_shift   2.6 ns
 =========================================================  ==========  ==================
@@ -1283,7 +1294,7 @@ top fabric ports of partition p    355 ps, clk_core          355 ps, clk_shift{p
 top AXI4                           490 ps, clk_core          490 ps, clk_shift0          490 ps, clk_test
 top register port                  1.8 ns, clk_reg           1.8 ns, clk_shift3          200 ps in, 560 ps out, clk_test
 top scan                           400 ps, clk_core          2.25 ns, the chain's phase  560 ps, clk_test
-partition fabric                   400 ps, clk_core          400 ps, clk_shift           400 ps, clk_test
+partition fabric                   435 ps, clk_core          435 ps, clk_shift           435 ps, clk_test
 partition top-facing               500 ps, clk_core          500 ps, clk_shift           500 ps, clk_test
 partition scan                     500 ps, clk_core          2.6 ns, clk_shift           500 ps, clk_test
 =================================  ========================  ==========================  =================================

@@ -27,11 +27,11 @@ sdc  = ["constraints/vpi_partition_capture.sdc"]
 # ------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------
-# the top's 355 ps plus its port buffer and wire
+# the top's 355 ps, its port buffer and wire, and the wider derate window at the top (specification section 7.2)
 [[timing.port]]
 name      = "fabric_*"
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns  = [0.0, 0.435]
+output_ns = [0.0, 0.435]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 3
 
