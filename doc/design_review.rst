@@ -430,7 +430,7 @@ it opens a new one.
 ------------------------------
 
 The faults listed in the table below were found while deriving the figures
-of the specification.
+of the specification.  Row D5 was found in the top's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -484,3 +484,35 @@ of the specification.
      - report: 11 chains of 1,315 and 1,316.  Shift through the 11 top
        chains from an unknown generator state: pass on the placed netlist
        and on the final netlist.
+   * - D5
+     - medium
+     - Capture-mode hold misses by 3.1 ps at SS and 0.6 ps at FF on six
+       endpoints behind the axi_wready input, and func setup on the same
+       endpoints leaves no room for more hold buffers.  At SS in func the
+       path from axi_wready through a NAND2 and an AO331 to the clock-gate
+       enable of ``u_mem_engine.u_w_queue.g_entry[2]`` misses setup by
+       4.1 ps, where the enable needs 65 ps of setup.  The W queue's pop
+       reached every entry's clock-gate enable, its 129-bit data select and
+       its full flag.
+     - The W queue is a head register and a circular store of three entries.
+       Every push writes the store entry at the write pointer, also when the
+       beat goes straight to the head, so push alone enables the entries'
+       clock gates.  The head loads when it is empty or popped, from the entry
+       at the read pointer or, with the store empty, from the push data, and
+       the registered count makes that choice.  axi_wready reaches only the
+       head's clock-gate enable, its valid flag, the read pointer and the
+       count.  The capacity stays at the four beats that the writer counts,
+       and WVALID, WDATA and WLAST still come from the head register.
+     - All twelve bench runs of the top under the AXI4 checker, in the
+       four-state simulator and in Verilator, with the write-rate checks of
+       the memory run, and coverage and mutants of the top.
+     - Commit f4fafbe.  bench: 12 of 12 pass in both simulators with the same
+       figures as before (1.000 W beats per cycle for a lone write stream
+       and beside a stalled one, 512 fabric bits per cycle).  Coverage 99.63%
+       of lines and 99.29% of branches, mutants 28 of 30 and 17 of 20, no
+       survivor in the queue.  Synthesis: axi_wready fans out to 23 gates,
+       8 flops (with the writer's w_outstanding) and one clock gate, against
+       419 gates, 394 flops and four clock gates before.  With ideal clocks
+       and no wires the head gate's enable has +184.4 ps of setup slack at
+       SS, against +57.0 ps for the worst entry gate before.  Layout: not
+       yet run.
