@@ -29,8 +29,9 @@ module vpi_input_port
   output logic [255:0] fabric_data
 );
 
-  localparam int LINE_QUEUE_DEPTH = 4;
-  localparam int VECTOR_COUNT_BITS = $clog2(PORT_FIFO_DEPTH + 1);
+  localparam int LINE_QUEUE_DEPTH  = 4;
+  localparam int VECTOR_FIFO_DEPTH = PORT_FIFO_DEPTH + 1;
+  localparam int VECTOR_COUNT_BITS = $clog2(VECTOR_FIFO_DEPTH + 1);
 
   // --------------------------------------------------------------------------
   // Stream order
@@ -124,7 +125,7 @@ module vpi_input_port
     endcase
   end
 
-  assign vector_space   = (vector_count != VECTOR_COUNT_BITS'(PORT_FIFO_DEPTH));
+  assign vector_space   = (vector_count != VECTOR_COUNT_BITS'(VECTOR_FIFO_DEPTH));
   assign emit           = chunk_complete && vector_space;
   assign chunk_consumed = emit && (chunk_segment == final_segment);
   assign chunk_open     = (chunk_halves == 2'd0) || chunk_consumed;
@@ -253,69 +254,42 @@ module vpi_input_port
   end
 
   // --------------------------------------------------------------------------
-  // Port FIFO and output register
+  // Port FIFO
   // --------------------------------------------------------------------------
 
-  logic         fifo_valid;
+  // The FIFO head drives the fabric port, so the FIFO holds one entry more
+  // than PORT_FIFO_DEPTH. A push depends on emit alone, which keeps
+  // fabric_ready out of every entry's clock gate enable.
+  logic         fifo_pop;
   logic [256:0] fifo_head;
-  logic         output_load;
-  logic         output_from_fifo;
-  logic         output_from_packer;
-  logic         output_last;
-  logic         output_clock;
 
-  assign output_load        = !fabric_valid || fabric_ready;
-  assign output_from_fifo   = output_load && fifo_valid;
-  assign output_from_packer = output_load && !fifo_valid && emit;
+  assign fifo_pop = fabric_valid && fabric_ready;
 
+  // The port reset empties the FIFO one edge ahead of the registered reset,
+  // so that fabric_valid falls with it.
   vpi_gated_fifo #(
     .WIDTH (257),
-    .DEPTH (PORT_FIFO_DEPTH)
+    .DEPTH (VECTOR_FIFO_DEPTH)
   ) u_vector_fifo (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset || port_reset),
     .test_enable (test_enable),
-    .push        (emit && !output_from_packer),
+    .push        (emit),
     .push_data   ({chunk_last && chunk_consumed, vector}),
-    .pop         (output_from_fifo),
-    .head_valid  (fifo_valid),
+    .pop         (fifo_pop),
+    .head_valid  (fabric_valid),
     .head_data   (fifo_head),
     .count       (vector_count)
   );
 
-  always_ff @(posedge clk) begin
-    if (reset || port_reset) begin
-      fabric_valid <= 1'b0;
-    end else if (output_load) begin
-      fabric_valid <= fifo_valid || emit;
-    end
-  end
+  assign fabric_data = fifo_head[255:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_done <= 1'b0;
     end else begin
-      stream_done <= fabric_valid && fabric_ready && output_last;
+      stream_done <= fifo_pop && fifo_head[256];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (output_from_fifo) begin
-      output_last <= fifo_head[256];
-    end else if (output_from_packer) begin
-      output_last <= chunk_last && chunk_consumed;
-    end
-  end
-
-  vpi_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_from_fifo || output_from_packer),
-    .test_enable (test_enable),
-    .clk_gated   (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    fabric_data <= fifo_valid ? fifo_head[255:0] : vector;
   end
 
   // --------------------------------------------------------------------------
