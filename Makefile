@@ -164,7 +164,7 @@ $(BUILD)/$(1)/views.sdc: $(PARTITION_SDC)
 $(BUILD)/$(1)/$(1)_%.lib: $(call stamps,$(1))/6_report.done $(BUILD)/$(1)/views.sdc flow/common/views.tcl
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
 	  RUN_LOG_NAME_STEM=views_$$* CORNERS=$$* VIEW_SDC=$$(abspath $(BUILD)/$(1)/views.sdc) \
-	  VIEW_LIB=$$(abspath $$@)
+	  VIEW_SPEF=$$(abspath $(call results,$(1))/6_final.spef) VIEW_LIB=$$(abspath $$@)
 
 $(BUILD)/$(1)/final_timing_%.txt: $(call stamps,$(1))/6_report.done constraints/vpi_partition_%.sdc \
                                  flow/common/report_final.tcl

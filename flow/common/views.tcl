@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl: Liberty timing view of the routed partition, one corner
+# views.tcl: Liberty timing view of a routed level, one corner
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,7 +19,7 @@ if {[llength $::env(CORNERS)] != 1} {
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
