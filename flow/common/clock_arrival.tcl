@@ -20,14 +20,24 @@ set_propagated_clock [all_clocks]
 
 # The mean is taken as the constraints take it for the port budgets. The
 # early and late ends are those of the rising edge at every register clock
-# pin, hardened blocks' own trees and the derates included.
+# pin, hardened blocks' own trees and the derates included, each with the
+# pin where it lies.
 proc latency_ends {text clock} {
   set found 0
+  set pins {}
   foreach line [split $text "\n"] {
     if {[string trim $line] eq "Clock $clock"} {
       set found 1
+    } elseif {$found && [regexp {network latency (\S+)$} $line -> pin]} {
+      lappend pins $pin
     } elseif {$found && [regexp {^\s*([0-9.-]+)\s+([0-9.-]+) latency$} $line -> early late]} {
-      return [list $early $late]
+      # Both ends at one pin share a line.
+      if {[llength $pins] == 1} {
+        lappend pins [lindex $pins 0]
+      } elseif {[llength $pins] != 2} {
+        utl::error FLW 1066 "No end pins of $clock in the clock report."
+      }
+      return [list $early $late {*}$pins]
     }
   }
   utl::error FLW 1064 "No latency of $clock in the clock report."
@@ -35,16 +45,17 @@ proc latency_ends {text clock} {
 
 set mode $::env(REPORT_MODE)
 set report [open $::env(REPORT_FILE) w]
-puts $report [format "%-8s %-8s %-11s %9s %9s %9s" mode corner clock mean_ps early_ps late_ps]
+puts $report [format "%-8s %-8s %-11s %9s %9s %9s  %s  %s" mode corner clock mean_ps early_ps late_ps \
+  early_pin late_pin]
 foreach corner $::env(CORNERS) {
   tee -variable latencies "report_clock_latency -scenes $corner -include_internal_latency -digits 1"
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {[llength [all_registers -clock $clock -clock_pins]] == 0} {
       continue
     }
-    lassign [latency_ends $latencies $clock] early late
-    puts $report [format "%-8s %-8s %-11s %9.1f %9.1f %9.1f" $mode $corner $clock \
-      [mean_clock_arrival $clock $corner] $early $late]
+    lassign [latency_ends $latencies $clock] early late early_pin late_pin
+    puts $report [format "%-8s %-8s %-11s %9.1f %9.1f %9.1f  %s  %s" $mode $corner $clock \
+      [mean_clock_arrival $clock $corner] $early $late $early_pin $late_pin]
   }
 }
 close $report
