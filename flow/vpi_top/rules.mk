@@ -201,10 +201,37 @@ drop-maps-vpi_top: scripts/drop_map.py
 	    --supply 0.7 --limit-pct 1.8 --mark 'u_partition[0-9]+'; \
 	done
 
-.PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top
+# ----------------------------------------------------------------------------
+# Views for the tile
+# ----------------------------------------------------------------------------
+
+TOP_VIEW_SDC ?= constraints/vpi_top_func.sdc
+
+$(TOP_DIR)/vpi_top.lef: $(TOP_STAMPS)/6_report.done flow/common/export.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
+	  RUN_LOG_NAME_STEM=export_abstract EXPORT_ODB=6_final.odb EXPORT_LEF=$(abspath $@)
+
+# As for the partitions, the driving cells would be counted into every arc.
+$(TOP_DIR)/views.sdc: $(TOP_VIEW_SDC)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+# Each corner reads the partitions' views and the top's parasitics of that
+# corner. The typical libraries are named here, as for the clock arrival.
+$(TOP_DIR)/vpi_top_%.lib: $(TOP_STAMPS)/6_report.done $(TOP_DIR)/views.sdc $(TOP_DIR)/vpi_top_%.spef \
+                          $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_%.lib) \
+                          flow/common/views.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/views.tcl) RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$* TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SDC=$(abspath $(TOP_DIR)/views.sdc) \
+	  VIEW_SPEF=$(abspath $(TOP_DIR)/vpi_top_$*.spef) VIEW_LIB=$(abspath $@)
+
+.PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top \
+  views-vpi_top abstract-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
 place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
   $(TOP_STAMPS)/report_floorplan.done $(TOP_DIR)/place.png $(TOP_DIR)/scan_chains.txt
 cts-vpi_top: $(TOP_STAMPS)/4_1_cts.done
 route-vpi_top: $(TOP_STAMPS)/5_3_fillcell.done
 final-vpi_top: $(addprefix $(TOP_DIR)/,final.def final.odb final.v final.gds final_timing.txt final.png)
+views-vpi_top: $(addprefix $(TOP_DIR)/vpi_top,.lef _slow.lib _typical.lib _fast.lib)
+abstract-vpi_top: $(TOP_DIR)/vpi_top.lef
