@@ -1,0 +1,103 @@
+# ============================================================================
+# test_check_top_views.py: view check on a small L-shaped top
+# ============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "check_top_views.py"
+CASES = ROOT / "tests" / "cases"
+
+FILES = {
+    "netlist": "top_views.v",
+    "def": "top_views.def",
+    "lef": "top_views.lef",
+    "view": "top_views_slow.lib",
+    "partition": "top_views_partition_slow.lib",
+    "driver": "top_views_driver_slow.lib",
+    "sdc": "top_views.sdc",
+    "arrival": "top_views_arrival.txt",
+}
+GOOD = {key: (CASES / name).read_text() for key, name in FILES.items()}
+
+
+def run(tmp_path, **changed):
+    paths = {}
+    for key, name in FILES.items():
+        paths[key] = tmp_path / name
+        paths[key].write_text(changed.get(key, GOOD[key]))
+    command = [sys.executable, str(SCRIPT), "--top", "vpi_top", "--netlist", paths["netlist"],
+               "--def", paths["def"], "--lef", paths["lef"], "--view", f"slow={paths['view']}",
+               "--partition-view", f"slow={paths['partition']}", "--driver-lib", f"slow={paths['driver']}",
+               "--driver", "BUFx4_ASAP7_75t_R", "--sdc", paths["sdc"], "--arrival", paths["arrival"]]
+    result = subprocess.run([str(word) for word in command], capture_output=True, text=True, check=False)
+    return result.returncode, result.stdout
+
+
+def changed(key, old, new):
+    assert old in GOOD[key], old
+    return {key: GOOD[key].replace(old, new, 1)}
+
+
+def test_good_views_pass(tmp_path):
+    code, output = run(tmp_path)
+    assert code == 0, output
+    assert "netlist  8 ports, 4 inputs and 4 outputs" in output
+    assert "slow     8 ports with the netlist's direction" in output
+    assert any(line.split()[:2] == ["north", "inner"] and line.split()[2] == "3" for line in output.splitlines())
+    rows = [line.split() for line in output.splitlines() if line.startswith("slow     clk_")]
+    assert len(rows) == 4
+    assert rows[0][:8] == ["slow", "clk_core", "early", "5.0", "605.0", "593.8", "594.0", "-0.2"]
+    assert output.endswith("top views: PASS\n")
+
+
+@pytest.mark.parametrize("key, old, new, message", [
+    ("lef", "  PIN fabric_out0_valid\n    DIRECTION INPUT", "  PIN spare_valid\n    DIRECTION INPUT",
+     "ports  LEF: 1 ports missing, first fabric_out0_valid"),
+    ("lef", "  PIN axi_wvalid\n    DIRECTION OUTPUT", "  PIN axi_wvalid\n    DIRECTION INPUT",
+     "axi_wvalid is input, the netlist has output"),
+    ("lef", "USE GROUND", "USE SIGNAL", "ports  LEF: 1 pins not in the netlist, first VSS"),
+    ("view", 'pin("reg_ack") {\n      direction : output;', 'pin("reg_ack") {\n      direction : input;',
+     "slow view: reg_ack is input, the netlist has output"),
+    ("view", 'pin("fabric_in0_data[0]")', 'pin("fabric_in0_data[2]")', "slow view: 1 ports missing"),
+    ("view", "library (vpi_top_slow)", "library (vpi_top_fast)", "library vpi_top_fast, not vpi_top_slow"),
+    ("netlist", " output reg_ack;", " input reg_ack;", "LEF: reg_ack is output, the netlist has input"),
+    ("lef", "RECT  9.916 30 10 30.024", "RECT  30 19.916 30.024 20",
+     "fabric_in4_ready lies on north inner, the floorplan puts it on the east inner edge"),
+    ("lef", "RECT  5 0 5.024 0.084", "RECT  5 1 5.024 1.084",
+     "axi_wvalid lies on no edge, the floorplan puts it on the south outer edge"),
+    ("lef", "SIZE 40 BY 40", "SIZE 40 BY 44", "not the outline's bounding box"),
+    ("def", "( 10000 20000 ) ( 40000 20000 )", "( 10000 30000 ) ( 40000 30000 )",
+     "fabric_in0_data[0] lies on no edge"),
+    ("arrival", "594.0     845.3", "604.0     845.3", "insertion  slow clk_core early: the view gives 593.8 ps"),
+    ("arrival", "225.8  u_reg_flop", "219.0  u_reg_flop", "insertion  slow clk_reg late"),
+    ("arrival", "u_partition3/clk_core", "u_top_flop/CLK", "insertion  slow clk_core early"),
+    ("sdc", "-late  1.05 -cell_delay\n", "-late  1.10 -cell_delay\n", "read  "),
+    ("view", "timing_type : max_clock_tree_path;", "timing_type : combinational;",
+     "slow view: clk_core has no clock tree paths"),
+    ("driver", '"10, 20", \\\n            "10, 20"', '"30, 40", \\\n            "30, 40"', "insertion  slow clk_core"),
+])
+def test_bad_input_fails(tmp_path, key, old, new, message):
+    code, output = run(tmp_path, **changed(key, old, new))
+    assert code == 1, output
+    assert message in output
+    assert output.endswith("top views: FAIL\n")
+
+
+@pytest.mark.parametrize("key, old, new, message", [
+    ("lef", "MACRO vpi_top", "MACRO vpi_top_old", "no macro vpi_top"),
+    ("view", "    }\n  }\n}\n", "    }\n  }\n", "unbalanced braces"),
+    ("arrival", "u_reg_flop/CLK  u_reg_flop/CLK", "u_reg_flop/CLK", "arrival line"),
+    ("def", "DIEAREA", "DIE", "no DIEAREA"),
+    ("netlist", " output [1:0] fabric_in0_data;", " output [1:0] fabric_in0_data;\n output reg_ack;",
+     "port reg_ack declared twice"),
+    ("driver", "cell (BUFx4_ASAP7_75t_R)", "cell (BUFx2_ASAP7_75t_R)", "no cell BUFx4_ASAP7_75t_R"),
+])
+def test_unreadable_input_fails(tmp_path, key, old, new, message):
+    code, output = run(tmp_path, **changed(key, old, new))
+    assert code == 1, output
+    assert "FAIL  read" in output and message in output
