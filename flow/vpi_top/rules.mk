@@ -225,8 +225,30 @@ $(TOP_DIR)/vpi_top_%.lib: $(TOP_STAMPS)/6_report.done $(TOP_DIR)/views.sdc $(TOP
 	  CORNERS=$* TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' VIEW_SDC=$(abspath $(TOP_DIR)/views.sdc) \
 	  VIEW_SPEF=$(abspath $(TOP_DIR)/vpi_top_$*.spef) VIEW_LIB=$(abspath $@)
 
+# The views are checked against the netlist, the floorplan's pin edges and
+# the clock arrival. The clock ports are driven by a BUFx4 in the func
+# constraints, and the check reads the views behind the same driver.
+TOP_CLOCK_DRIVER = BUFx4_ASAP7_75t_R
+TOP_DRIVER_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+TOP_KIT_CORNER   = slow=SS typical=TT fast=FF
+
+$(TOP_DIR)/views_check.txt: $(addprefix $(TOP_DIR)/,vpi_top.lef vpi_top_slow.lib vpi_top_typical.lib \
+                              vpi_top_fast.lib final.v final.def views.sdc clock_arrival.txt) \
+                            scripts/check_top_views.py
+	python3 scripts/check_top_views.py --top vpi_top --netlist $(TOP_DIR)/final.v \
+	  --def $(TOP_DIR)/final.def --lef $(TOP_DIR)/vpi_top.lef --sdc $(TOP_DIR)/views.sdc \
+	  --arrival $(TOP_DIR)/clock_arrival.txt --mode func --driver $(TOP_CLOCK_DRIVER) \
+	  $(foreach pair,$(TOP_KIT_CORNER),$(call top_view_args,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))) \
+	  > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# $(1) corner, $(2) the kit's name of it
+top_view_args = --view $(1)=$(TOP_DIR)/vpi_top_$(1).lib --driver-lib $(1)=$(call TOP_DRIVER_LIB,$(2)) \
+  $(foreach level,$(PARTITIONS),--partition-view $(1)=$(PARTITION_VIEWS)/$(level)/$(level)_$(1).lib)
+
 .PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top \
-  views-vpi_top abstract-vpi_top
+  views-vpi_top abstract-vpi_top check-views-vpi_top
 floorplan-vpi_top: $(TOP_DIR)/floorplan.def
 place-vpi_top: $(TOP_DIR)/floorplan.def $(TOP_DIR)/place.def $(TOP_DIR)/place_timing.txt \
   $(TOP_STAMPS)/report_floorplan.done $(TOP_DIR)/place.png $(TOP_DIR)/scan_chains.txt
@@ -235,3 +257,4 @@ route-vpi_top: $(TOP_STAMPS)/5_3_fillcell.done
 final-vpi_top: $(addprefix $(TOP_DIR)/,final.def final.odb final.v final.gds final_timing.txt final.png)
 views-vpi_top: $(addprefix $(TOP_DIR)/vpi_top,.lef _slow.lib _typical.lib _fast.lib)
 abstract-vpi_top: $(TOP_DIR)/vpi_top.lef
+check-views-vpi_top: $(TOP_DIR)/views_check.txt
