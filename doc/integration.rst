@@ -396,8 +396,9 @@ stops clk_test.
 
 ``make handoff`` builds the views listed in the table below from a clean
 checkout and collects them in ``build/handoff/LEVEL/``.  None of them is
-kept in the repository.  The SPEF, clock arrival and collection rules were
-run on the layouts of commit ``6bb2904`` and gave every file of the table.
+kept in the repository.  The whole collection was run on the layouts of
+commit ``aca65a7`` with the rules of commit ``f00997f`` and gave every file
+of the table.
 
 ==========================  ======================================  =============================  ==================================
 View                        Path under build/handoff/LEVEL/         Made by                        Levels, corners and modes
@@ -410,11 +411,12 @@ extracted parasitics        LEVEL_slow.spef, LEVEL_typical.spef,    ``spef-LEVEL
                             LEVEL_fast.spef                                                        RC, TT, FF with minimum RC
 constraints                 vpi_partition_MODE.sdc,                 committed in constraints/      func, shift and capture
                             vpi_top_MODE.sdc
-LEF abstract                LEVEL.lef                               ``views-LEVEL``                both partition variants
-Liberty timing view         LEVEL_slow.lib, LEVEL_typical.lib,      ``views-LEVEL``                both partition variants, SS, TT
-                            LEVEL_fast.lib                                                         and FF
+LEF abstract                LEVEL.lef                               ``views-LEVEL``                all three levels
+Liberty timing view         LEVEL_slow.lib, LEVEL_typical.lib,      ``views-LEVEL``                all three levels, SS, TT and FF,
+                            LEVEL_fast.lib                                                         functional mode
 clock arrival               clock_arrival.txt                       ``build/vpi_top/               vpi_top, every mode at SS, TT
                                                                     clock_arrival.txt``            and FF
+view check                  views_check.txt                         ``check-views-vpi_top``        vpi_top
 ==========================  ======================================  =============================  ==================================
 
 Each SPEF is extracted from the level's final database in a session of its
@@ -424,23 +426,188 @@ a total capacitance that does not rise from SS to FF
 (``build/LEVEL/spef_corners.txt``).  ASAP7 ships one set of extraction
 rules, which sign-off takes for the maximum, nominal and minimum RC alike,
 so the three files of a level are equal, and each equals the flow's own
-extraction.  The totals of the layouts of commit ``6bb2904`` are given in
+extraction.  The totals of the layouts of commit ``aca65a7`` are given in
 the table below.
 
 ===================  ======  ===================  ======================
 Level                Nets    Total capacitance    Drivers without a load
                              (pF, every corner)
 ===================  ======  ===================  ======================
-vpi_partition_north  43,236  66.598               17
-vpi_partition_east   42,593  62.052               17
-vpi_top              73,933  187.762              31
+vpi_partition_north  36,336  77.637               16
+vpi_partition_east   36,058  74.380               16
+vpi_top              76,823  186.131              31
 ===================  ======  ===================  ======================
 
-The drivers without a load are unused carry outputs of adder cells, one tie
-cell in each partition and the four partitions' status_out_done outputs in
-the top, which need no parasitics.
+The drivers without a load are unused carry outputs of adder cells and, in
+the top, the four partitions' status_out_done outputs, which need no
+parasitics.
 
-7.1 What the views leave out
+7.1 Views of the top
+--------------------
+
+The top's LEF abstract and timing views are written from the routed
+database of the top, as the partitions' views are written from theirs.
+Each timing view is written in a session of its own with one corner
+loaded, which holds the kit's libraries of that corner, the partitions'
+views of the same corner and the top's SPEF of that corner, with
+propagated clocks.  The files are listed in the table below.
+
+===================  ==================  ======  ==========================================
+File                 Corner              Size    Read in the session
+===================  ==================  ======  ==========================================
+vpi_top.lef          none                0.7 MB  routed database
+vpi_top_slow.lib     SS, 0.63 V, 100 C   8.3 MB  SS libraries, the partitions' SS views,
+                                                 vpi_top_slow.spef
+vpi_top_typical.lib  TT, 0.70 V, 25 C    8.4 MB  TT libraries, the partitions' TT views,
+                                                 vpi_top_typical.spef
+vpi_top_fast.lib     FF, 0.77 V, 0 C     8.3 MB  FF libraries, the partitions' FF views,
+                                                 vpi_top_fast.spef
+===================  ==================  ======  ==========================================
+
+The views describe functional mode.  They are written from
+``constraints/vpi_top_func.sdc`` without its set_driving_cell lines, so
+that each arc starts at the pin and the tile adds its own drivers.  Those
+constraints hold test_mode, scan_enable and clk_test at 0, so the views
+have no arcs of clk_test or of the shift phases, and no scan-mode timing.
+The arcs of each view are counted in the table below, which is the same
+at all three corners.
+
+===========================================  =====  ==========================================
+Arcs                                         Pins   Notes
+===========================================  =====  ==========================================
+setup and hold, inputs                       1,270  1,221 setup arcs to clk_core and 51 to
+                                                    clk_reg
+clocked outputs                              2,358  from clk_core and clk_reg
+combinational                                6      rst_core_n to five AXI4 valids and
+                                                    readies, rst_reg_n to reg_ack
+clock tree paths, minimum period and width   2      clk_core and clk_reg
+inputs without arcs                          12     the three clocks, test_mode and
+                                                    scan_enable, and seven inputs that reach
+                                                    no register or output: axi_bid[3:2],
+                                                    axi_rid[3:2], axi_rlast, reg_addr[1:0]
+outputs without arcs                         26     AXI4 size, burst and write strobes, which
+                                                    are driven from tie cells
+===========================================  =====  ==========================================
+
+The timing model writer leaves out path exceptions that have -to or
+-through, and warns that the model may then be too tight (LPN-0006).  Of the func
+constraints this drops the 2,689 ps bound from rst_reg_n to reg_ack, the
+multicycle paths to scan_out and the bounds on the clock crossings, so the
+tile must set the first two itself at the block's pins.  The arcs carry no
+derates, which the tile applies on its side.  The late arc from clk_core to
+fabric_in0_data[0] of the SS view, for example, is the routed top's derated
+arrival at that pin divided by 1.05.
+
+The insertion delay of each clock stands in the views as its minimum and
+maximum clock tree path, read for an ideal clock pin and without derates.
+The values at zero input transition, rising, are given in the table below.
+A tree builder that reads them sees the ends of the block's tree, not its
+mean arrival, which the tile must balance against (section 2).
+
+========  ===========  ==========  ==========
+Corner    Clock        Shortest    Longest
+                       (ps)        (ps)
+========  ===========  ==========  ==========
+SS        clk_core     627.2       805.0
+SS        clk_reg      188.4       219.4
+TT        clk_core     463.8       583.7
+TT        clk_reg      135.2       157.4
+FF        clk_core     369.6       459.2
+FF        clk_reg      105.3       123.2
+========  ===========  ==========  ==========
+
+The abstract carries the 3,666 signal pins, each a 0.024 by 0.084 um shape
+on M4 or M5 with one end on its edge, and VDD and VSS on their M7 and M9
+straps.  The writer blocks each of the 20 layers over the whole bounding
+box, the fabric corner included, so the abstract does not describe the L.
+The tile must take the L from the DIEAREA of the DEF or from the GDS until
+the abstract leaves the corner free (section 8).
+
+7.2 Checks of the top's views
+-----------------------------
+
+``make check-views-vpi_top`` reads the abstract and the three views against
+the routed netlist, the outline in the routed DEF, the pin edges of the
+floorplan and the clock arrival report, and fails on any of the items in
+the table below.  Its report is handed off as ``views_check.txt``.  The
+results are those of the layouts of commit ``aca65a7``.
+
+==============================  ==================================================  ===========================
+Check                           Rule                                                Result
+==============================  ==================================================  ===========================
+ports                           every port of the netlist is a pin of the           3,666 ports (1,282 inputs,
+                                abstract and of each view, with the netlist's       2,384 outputs) in all four
+                                direction, and no other signal pin is there         files
+supplies                        the abstract has power and ground pins              VDD and VSS
+pin edges                       every pin lies on the edge of the L that the        every pin on its edge
+                                floorplan gives its group, and on no other
+library names                   each view is named after its corner                 vpi_top_slow, _typical,
+                                                                                    _fast
+insertion                       each end of each functional clock lies within       largest difference 1.4 ps
+                                5 ps of the clock arrival report
+==============================  ==================================================  ===========================
+
+The pins of each group lie on the edges given in the table below.
+
+==========================================  ==========================  =====
+Ports                                       Edge                        Pins
+==========================================  ==========================  =====
+fabric_in0 to fabric_in3, fabric_out0 and   north edge of the south     1,548
+fabric_out1                                 arm, inner
+fabric_in4 to fabric_in7, fabric_out2 and   east edge of the west arm,  1,548
+fabric_out3                                 inner
+axi\_                                       south edge of the bend      394
+reg\_, clocks, resets, test_mode,           west edge of the bend       176
+scan_enable, scan_in and scan_out
+==========================================  ==========================  =====
+
+For the insertion, each clock tree path of a view is read at the input
+transition that the constraints' BUFx4 driver gives into the clock pin's
+capacitance, multiplied by the early or late derate of the constraints
+(0.95 and 1.05), and compared with the early or late end of the report in
+functional mode at the same corner.  An end that lies at a partition's
+clock pin takes the derate on the top's share alone, because the report
+adds the partition's own tree from its view without derate.  Without the
+driver the report's ends come 5.0 to 6.0 ps earlier at SS, which is why
+the views are read behind it.  The bound of 5 ps is 0.6% of the clock
+period.  The differences, view less report, are given in the table below.
+
+========  ===========  =====  ==========  ==========  ==========  ==================================
+Corner    Clock        End    View (ps)   Report      Difference  Pin of the end
+                                          (ps)        (ps)
+========  ===========  =====  ==========  ==========  ==========  ==================================
+SS        clk_core     early  618.4       619.8       -1.4        u_partition3/clk_core
+SS        clk_core     late   850.1       851.3       -1.2        a buffer macro's rclk
+SS        clk_reg      early  183.4       184.0       -0.6        a register port flop
+SS        clk_reg      late   235.2       236.4       -1.2        a command crossing flop
+TT        clk_core     early  456.3       457.4       -1.1        u_partition3/clk_core
+TT        clk_core     late   616.1       616.8       -0.7        a buffer macro's rclk
+TT        clk_reg      early  131.1       131.5       -0.4        a register port flop
+TT        clk_reg      late   168.2       169.0       -0.8        a command crossing flop
+FF        clk_core     early  362.8       363.7       -0.9        u_partition3/clk_core
+FF        clk_core     late   484.4       484.9       -0.5        a buffer macro's rclk
+FF        clk_reg      early  101.9       102.3       -0.4        a register port flop
+FF        clk_reg      late   131.5       132.0       -0.5        a command crossing flop
+========  ===========  =====  ==========  ==========  ==========  ==================================
+
+The layouts' stamps name ``flow/vpi_top/grid.tcl`` as it stood before
+commit ``87bf01e``, which changed only a comment in it, so make would redo
+every stage of the top from them.  The views were therefore made with the
+stage stamps held as built (``make -o`` on each).  The steps took the times
+in the table below, each alone on four threads.
+
+=============================================  ========
+Step                                           Time
+=============================================  ========
+LEF abstract                                   2 s
+top SPEF, three corners                        25 s
+timing view, each corner                       14 to 16 s
+clock arrival, three modes                     79 s
+view check                                     8 s
+rest of ``make handoff`` (partition SPEF)      30 s
+=============================================  ========
+
+7.3 What the views leave out
 ----------------------------
 
 The views leave out the items in the table below, which the tile must
@@ -451,9 +618,11 @@ View                       Left out
 =========================  ===================================================================
 GDS                        the 14 SRAM macros, which the kit gives as abstracts only, so
                            their cells are empty and the tile must merge their layouts
-vpi_top                    a LEF abstract and a Liberty view.  The flow's abstract writer
-                           covers the whole bounding box, fabric corner included, so the
-                           tile takes the L from the DEF or the GDS of the top
+vpi_top LEF                the L.  The abstract writer blocks every layer over the whole
+                           bounding box, fabric corner included, so the tile takes the L
+                           from the DEF or the GDS of the top
+vpi_top Liberty            path exceptions with -to or -through (section 7.1), and the
+                           derates in the clock tree paths
 top SPEF                   the nets inside the partitions, which each partition's own SPEF
                            gives under its instance path (u_partition0 to u_partition3)
 SPEF corners               RC corners of their own, because ASAP7 has one set of rules
@@ -491,5 +660,8 @@ top placement               the placed top misses 889 ps by 102 ps on one path, 
 
 The design is not signed off while any of these is open.  Both partition
 variants have passed sign-off on their own.  The hand-off has gaps of its
-own, listed in section 7.1, of which the top's missing LEF abstract and
-Liberty view matter most to the tile.
+own, listed in section 7.3, of which the top's LEF abstract matters most to
+the tile.  It blocks every layer over the fabric corner, so the tile cannot
+place the fabric against the block from the abstract alone.  That item is
+open at commit ``f00997f`` and is not on the pending list, which holds
+sign-off's items only.

@@ -64,7 +64,8 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, floorplan, grid, scan, placement,
   clock tree, routing, ECO, GDS and views for every level (`flow/`), and the
   hand-off views (`make handoff`: GDS, netlist, SPEF per corner, SDC per mode, LEF
-  and Liberty per corner of each partition).
+  and Liberty per corner of every level, the top's in functional mode and checked
+  by `make check-views-vpi_top` against its netlist, pin edges and clock arrival).
 - Both partition variants give SIGNOFF PASS (28 checks), on layouts whose scan chains
   are ordered by clock leaf after the tree and whose arm outputs drive 40 fF.
 - At the top: the scan-mode hold misses at the register port and scan inputs, the
@@ -91,8 +92,8 @@ Open (each stands in `signoff/pending` with its figure and reason):
 - `make signoff` has not been run from a clean checkout on these commits, and
   release 1.0 is not marked.
 - Known weaknesses: the banks' clock and enables still toggle in shift, which makes
-  the shift-workload power pessimistic; the top has no LEF abstract or Liberty view
-  of its own.
+  the shift-workload power pessimistic; the top's LEF abstract blocks every layer
+  over the fabric corner, so the tile takes the L from the DEF or the GDS.
 
 Both partition variants give SIGNOFF PASS. The top's whole sign-off run on the
 layouts of `aca65a7` (`signoff run signoff/vpi_top.toml --record -j 12`, 76
@@ -112,7 +113,8 @@ tests, the flow through global placement of `vpi_partition_north` with its
 equivalence check, the early constraint checks of every level and the floorplan
 check. `make final-vpi_top` builds the partitions and the top to GDS, `make handoff`
 collects the hand-off views (GDS, netlist, SPEF at SS, TT and FF, the SDC of
-each mode, the partitions' LEF and Liberty, and the top's clock arrival), and
+each mode, the LEF and Liberty of every level, and the top's clock arrival and
+view check), and
 `make signoff` rebuilds every level from a clean checkout and runs the sign-off
 command on each level and the project's own checks (`tools/netlist.mk`,
 `tools/flat.mk`).
