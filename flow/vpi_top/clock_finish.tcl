@@ -121,11 +121,11 @@ proc insertion_delay {lib_file pin corner} {
   set slew [get_property [get_pins $pin] slew_max_rise]
   set values {}
   foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\[^\}\]*?cell_rise\\((\[a-z_0-9\]+)\\) .\[^\}\]*?values\\(\"(\[0-9.,\]+)\"" \
+    if {![regexp "timing_type : $type;\[^\}\]*?cell_rise\\((\[a-z_0-9\]+)\\) \\{\[^\}\]*?values\\(\"(\[0-9.,\]+)\"" \
             $text -> template table]} {
       utl::error FLW 987 "No $type in $lib_file."
     }
-    if {![regexp "lu_table_template\\($template\\) .\[^\}\]*?index_1\\(\"(\[0-9.,\]+)\"" $text -> index]} {
+    if {![regexp "lu_table_template\\($template\\) \\{\[^\}\]*?index_1\\(\"(\[0-9.,\]+)\"" $text -> index]} {
       utl::error FLW 989 "No index of $template in $lib_file."
     }
     lappend values [table_value [split $index ,] [split $table ,] $slew]
