@@ -89,20 +89,7 @@ set_dont_touch [get_cells partition_clock_root]
 # it at FF, where hold is decided.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
-
-# The trims are measured on global routes. Placement estimates put
-# u_partition3's clk_core 32 ps later at SS than its routed wires do, and its
-# clk_shift 13 ps earlier, which left its shift trim 45 ps too long.
-lassign $::env(TRIM_ROUTING_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER) ::env(MIN_CLK_ROUTING_LAYER)
-lassign $::env(TRIM_ROUTING_RESERVE) ::env(ROUTING_LAYER_ADJUSTMENT) ::env(GLOBAL_ROUTE_RESERVE)
-source [file join [file dirname [info script]] route_layers.tcl]
-
-proc routed_parasitics {} {
-  global_route -allow_congestion -congestion_iterations 5
-  estimate_parasitics -global_routing
-}
-
-routed_parasitics
+estimate_parasitics -placement
 
 proc pin_arrival {pin corner {clock clk_core}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin]}
@@ -112,41 +99,19 @@ proc pin_arrival {pin corner {clock clk_core}} {
   return [expr {($early + $late) / 2}]
 }
 
-# Midway between min_clock_tree_path and max_clock_tree_path in a
-# partition's view, at the rise slew of its clk_core pin. The far partition's
-# pin sees 44 ps against 14 at its twin, which is worth 11 ps inside.
-proc insertion_delay {lib_file pin corner} {
+# Midway between the first entries of min_clock_tree_path and
+# max_clock_tree_path in a partition's view
+proc insertion_delay {lib_file} {
   set text [read [set channel [open $lib_file]]]
   close $channel
-  set slew [get_property [get_pins $pin] slew_max_rise]
   set values {}
   foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\[^\}\]*?cell_rise\\((\[a-z_0-9\]+)\\) \\{\[^\}\]*?values\\(\"(\[0-9.,\]+)\"" \
-            $text -> template table]} {
+    if {![regexp "timing_type : $type;\[^\}\]*?values\\(\"(\[0-9.\]+)," $text -> value]} {
       utl::error FLW 987 "No $type in $lib_file."
     }
-    if {![regexp "lu_table_template\\($template\\) \\{\[^\}\]*?index_1\\(\"(\[0-9.,\]+)\"" $text -> index]} {
-      utl::error FLW 989 "No index of $template in $lib_file."
-    }
-    lappend values [table_value [split $index ,] [split $table ,] $slew]
+    lappend values $value
   }
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
-
-# Linear between the neighbouring entries, held at the table's ends
-proc table_value {index table at} {
-  if {$at <= [lindex $index 0]} {
-    return [lindex $table 0]
-  }
-  for {set entry 1} {$entry < [llength $index]} {incr entry} {
-    set upper [lindex $index $entry]
-    if {$at <= $upper} {
-      set lower [lindex $index $entry-1]
-      set share [expr {($at - $lower) / ($upper - $lower)}]
-      return [expr {[lindex $table $entry-1] + $share * ([lindex $table $entry] - [lindex $table $entry-1])}]
-    }
-  }
-  return [lindex $table end]
 }
 
 # Delay of one BUFx4 in a string, SS and FF, RVT and SLVT. The strings are
@@ -179,11 +144,10 @@ proc partition_arrival {partition corner} {
   set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
   set master [[[ord::get_db_block] findInst u_partition$partition] getMaster]
   set lib_file [lsearch -inline $::env($variable) *[$master getName]_$corner.lib]
-  set pin u_partition$partition/clk_core
-  return [expr {[pin_arrival $pin $corner] + [insertion_delay $lib_file $pin $corner]}]
+  return [expr {[pin_arrival u_partition$partition/clk_core $corner] + [insertion_delay $lib_file]}]
 }
 
-routed_parasitics
+estimate_parasitics -placement
 set latest [dict create slow 0.0 fast 0.0]
 foreach partition {0 1 2 3} {
   foreach corner {slow fast} {
@@ -281,8 +245,8 @@ proc clock_balance {} {
     foreach partition {0 1 2 3} {
       set master [[[ord::get_db_block] findInst u_partition$partition] getMaster]
       set lib_file [lsearch -inline $::env($variable) *[$master getName]_$corner.lib]
-      set pin u_partition$partition/clk_core
-      set total [expr {$total + [pin_arrival $pin $corner] + [insertion_delay $lib_file $pin $corner]}]
+      set total [expr {$total + [pin_arrival u_partition$partition/clk_core $corner] \
+                               + [insertion_delay $lib_file]}]
     }
     dict set balance $corner [expr {$total / 4 - [mean_clock_arrival clk_core $corner]}]
   }
@@ -333,7 +297,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   incr total_rvt $rvt_count
   incr total_slvt $slvt_count
-  routed_parasitics
+  estimate_parasitics -placement
 }
 foreach mux $::group_muxes {
   set_dont_touch [get_cells $mux]
@@ -376,7 +340,7 @@ foreach net [lsort -unique $old_nets] {
     set net $input_net
   }
 }
-routed_parasitics
+estimate_parasitics -placement
 set needed [dict create]
 foreach corner {slow fast} {
   set core_tree [expr {[mean_clock_arrival clk_core $corner] \
@@ -417,7 +381,7 @@ detailed_placement
 # 30 ps later at FF. Where a partition's shift pin is late, every group mux's
 # shift input is delayed to match, and each partition whose shift pin is
 # then early gets a trim at that pin.
-routed_parasitics
+estimate_parasitics -placement
 proc shift_lag {partition corner} {
   set mux [lindex $::group_muxes $partition]
   set core_lead [expr {[pin_arrival u_partition$partition/clk_core $corner] \
@@ -467,7 +431,7 @@ if {$rvt_count + $slvt_count > 0} {
   foreach mux $::group_muxes {
     set_dont_touch [get_cells $mux]
   }
-  routed_parasitics
+  estimate_parasitics -placement
 }
 utl::info FLW 993 [format "Shift pins up to %.1f ps late at SS and %.1f at FF: %d RVT and %d SLVT buffers ahead of every group mux's shift input." \
   [dict get $latest slow] [dict get $latest fast] $rvt_count $slvt_count]

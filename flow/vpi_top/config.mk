@@ -101,12 +101,6 @@ export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/clock_finish.tcl
 export HOLD_SLACK_MARGIN      = 2
 
-# The hook after the tree measures its trims on global routes, and the flow
-# gives that stage none of the routing settings, so they pass under names
-# of their own.
-export TRIM_ROUTING_LAYERS    = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
-export TRIM_ROUTING_RESERVE   = $(ROUTING_LAYER_ADJUSTMENT) $(GLOBAL_ROUTE_RESERVE)
-
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
