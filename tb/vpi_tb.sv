@@ -1260,6 +1260,43 @@ module vpi_tb;
     wait_done(8000);
     for (int p = 0; p < 4; p++)
       source_valid(p, 0, 100, 0);
+
+    // Both input ports of every partition read one bank together, and each
+    // must get half of its reads. Each port runs two streams of 257 rows,
+    // one in each read slot, so that the row count passes 8 bits. The sinks
+    // are held until every stream is dispatched, so that the ports start
+    // together.
+    step = "both input ports on one bank";
+    all_sinks_ready(2, 0);
+    for (int slot = 0; slot < 2; slot++)
+      for (int p = 0; p < 4; p++)
+        for (int side = 0; side < 2; side++)
+          spad_read(2 * p, 2 * p + side, 3, 1, 5 + 2 * slot + side, 1, 257, 0);
+    cycles(40);
+    all_sinks_ready(0, 100);
+    cycles(32);
+    begin
+      int shared_start [8];
+      for (int k = 0; k < 8; k++)
+        shared_start[k] = sink_accepted(k);
+      cycles(256);
+      for (int k = 0; k < 8; k++)
+        check_rate($sformatf("fabric_in%0d beside fabric_in%0d on one bank, lines per cycle", k, k ^ 1),
+                   real'(sink_accepted(k) - shared_start[k]) / 256.0, 0.45);
+    end
+    wait_done(4000);
+
+    // The second port of each partition alone takes one line per cycle
+    step = "second input ports alone";
+    for (int p = 0; p < 4; p++) begin
+      u_sink.clear_in(2 * p + 1);
+      spad_read(2 * p + 1, 2 * p + 1, 3, 1, 100, 4, 32, 0);
+    end
+    wait_done(2000);
+    for (int p = 0; p < 4; p++)
+      check_rate($sformatf("fabric_in%0d alone, lines per cycle", 2 * p + 1),
+                 rate(u_sink.accepted[2 * p + 1], u_sink.first_accept[2 * p + 1], u_sink.last_accept[2 * p + 1]),
+                 0.9);
   endtask
 
   // ==========================================================================
