@@ -74,9 +74,11 @@ wide data register now loads through a clock gate of its own, which gave
 27,398 cells with ``PORT_FIFO_DEPTH`` (package ``vpi_pkg``) at its planned
 value of 4.  The design is built at the lowest accepted depth of 2, which
 removes two entries from each of the three FIFOs of a partition, about 1,540
-flops, and gives 24,643 synthesized cells.  The depth sets how much
-back-pressure a stream absorbs, and sections 2.4 and 2.6 show that no
-sustained rate depends on it.
+flops, and gives 24,643 synthesized cells.  The input ports' FIFOs were later
+made one entry deeper in place of their output registers (section 2.3), which
+adds one flop per port and leaves the count of clock gates as it was.  The
+depth sets how much back-pressure a stream absorbs, and sections 2.4 and 2.6
+show that no sustained rate depends on it.
 
 The plan gave the top's own logic 16,000 cells, of which 3,096 were the
 fabric port buffers of its bands (section 6.1).  At the RTL freeze (commit
@@ -175,7 +177,7 @@ vpi_drain_receiver  top (x4)   clk_core  drain entries of one partition, routing
 vpi_bist_master     top        clk_core  starts BIST on all 14 macros and collects the results
 vpi_phase_gen       top        clk_test  shift phase counter, decoder and four clock gates
 vpi_feed_receiver   partition  clk_core  feed register, landing buffers per port and per bank, credits
-vpi_input_port      partition  clk_core  element packer, repeat counter, port FIFO, output register
+vpi_input_port      partition  clk_core  element packer, repeat counter, port FIFO at the fabric port
                     (x2)
 vpi_output_port     partition  clk_core  port FIFO, lines for fills, whole vectors for the drain
 vpi_drain_sender    partition  clk_core  drain register and drain credits
@@ -224,6 +226,17 @@ port's next stream only behind another SPAD_READ, and a feed stream (PORT_FEED)
 only to an idle port, because the feed receiver has a single stream per port.
 The two ports of a partition share one bank read per cycle and alternate when
 both want it.
+
+An input port packs lines or feed beats into vectors and pushes every vector
+into its port FIFO, whose head drives the fabric port.  The FIFO holds
+``PORT_FIFO_DEPTH`` + 1 vectors (3 at the built depth), because no output
+register follows it.  ``fabric_in*_valid`` is decoded from the FIFO's count
+register and ``fabric_in*_data`` is its read mux, selected by the registered
+read pointer.  ``fabric_in*_ready`` reaches only the read pointer, the count
+and the stream's done pulse.  No clock gate enable depends on it, because the
+ready input arrives late in the cycle and a gate's enable must settle earlier
+than a flop's data input.  A vector is valid at the fabric port in the cycle
+after its chunk is complete.
 
 The partition takes a descriptor through a registered ``desc_ready``, which
 is low in the cycle after each handshake, so it accepts one descriptor every
@@ -311,10 +324,10 @@ Edge   Bypass path                       Path through the macro
 3      bypass register                   macro write
 4      crossbar output register          macro read
 5      feed receiver register            read-data register
-6      landing buffer, port FIFO         crossbar output register
-7      input port output register        feed receiver register
-8      valid at the fabric pin           landing buffer, port FIFO
-9                                        input port output register
+6      landing buffer, chunk register    crossbar output register
+7      input port FIFO entry             feed receiver register
+8      valid at the fabric pin           landing buffer, chunk register
+9                                        input port FIFO entry
 10                                       valid at the fabric pin
 =====  ================================  ================================
 
@@ -817,8 +830,9 @@ descriptor intake                                       59
 These units hold 12,106 of the partition's flops at the first synthesis,
 with PORT_FIFO_DEPTH of 4.  At the depth of 2 that was chosen (section 1.2),
 the partition has 10,565 scan flops, which make 8 chains of 1,320 and 1,321
-flops, with ``scan_in[k]`` feeding ``scan_out[k]``.  The partition holds no
-synchronizers.
+flops, with ``scan_in[k]`` feeding ``scan_out[k]``.  The input ports' deeper
+FIFOs (section 2.3) add 2 flops, and 10,567 flops still make 8 chains of
+1,320 and 1,321.  The partition holds no synchronizers.
 
 Each chain in a phase group should have the partition chain's length to
 within one flop.  That is possible only when the top's total lies within N
@@ -1488,7 +1502,9 @@ workload      all four partitions stream from their scratchpads with at least tw
               ``FIGURE fabric_bits_per_cycle N`` and give the activity for power
 recurrence    round trip, order at the bypass (R3), write-port priority (R4), one beat per
               cycle, two streams into u_partition0 and u_partition1 at once (C2), fills
-              into a bank beside a streaming port (S2)
+              into a bank beside a streaming port (S2), both input ports of each partition
+              on one bank at 0.45 lines per cycle or more each, with streams of 257 rows in
+              both read slots, and the second input port alone at 0.9 lines per cycle or more
 memory        AXI4 protocol checker, stalled write stream (R2), rates at 20 and 60 cycles
               (R5), later stream beside a flowing and a stalled one at both latencies (S1,
               C4), passing a busy port (S4), write rate (S6), the Murphi findings of
