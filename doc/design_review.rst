@@ -432,7 +432,7 @@ it opens a new one.
 ------------------------------
 
 The faults listed in the table below were found while deriving the figures
-of the specification.  Row D5 was found in the top's sign-off runs.
+of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +486,39 @@ of the specification.  Row D5 was found in the top's sign-off runs.
      - report: 11 chains of 1,315 and 1,316.  Shift through the 11 top
        chains from an unknown generator state: pass on the placed netlist
        and on the final netlist.
+   * - D4
+     - medium
+     - The top's whole sign-off run misses func setup by 28.1 ps at SS from
+       fabric_in7_ready (17.9 ps from fabric_in6_ready) into u_partition3,
+       and flat timing across the hierarchy misses the same path by 19.9 ps.
+       In the partition's own run the endpoints behind fabric_in1_ready with
+       the least setup slack at SS are clock gate enables: port FIFO entry 0
+       at +48.0 ps, entry 1 at +59.3 ps and the output register's gate at
+       +70.4 ps, ahead of the flops (output_last at +88.8 ps, the FIFO count
+       at +111.4 ps).  fabric_ready chose between the FIFO and the output
+       register, so it reached every entry's clock gate.
+     - The output register and its clock gate are removed, and the port FIFO
+       drives the fabric port from its head (section 2.3).  It holds
+       ``PORT_FIFO_DEPTH`` + 1 vectors, as many as the FIFO and output
+       register did, and takes every vector the packer emits.  fabric_ready
+       reaches only the read pointer, the count and stream_done.  A complete
+       chunk is still valid at the fabric one cycle later.  The new cases
+       are the fabric outputs, which now leave through the FIFO's read mux
+       (data) and a gate on its count (valid) into the 435 ps output budget,
+       and the port reset, which now clears the FIFO's pointers and count.
+     - The whole testbench in Verilator and in the four-state simulator,
+       with the recurrence run's new checks of both input ports on one bank,
+       the second port alone and streams of 257 rows.  Coverage and mutants
+       of every level.  The top's timing once the partitions are rebuilt.
+     - Commit ea05d6a: all 12 runs pass in both simulators with 512.0 bits
+       per cycle, a round trip of 7 cycles and every earlier rate unchanged.
+       Each run takes as many cycles as before but the recurrence run, which
+       the new checks take from 8,832 to 10,951 cycles.  A simulation of the port alone gives one cycle from
+       a complete chunk to fabric_valid and 3 vectors held, before and after.
+       Coverage 99.7% of lines and 99.5% of branches in each partition,
+       99.6% and 99.3% in the top.  Mutants 28 of 30 and 19 of 20 (control)
+       in each partition, 28 of 30 and 17 of 20 in the top.  Layout: not
+       yet run.
    * - D5
      - medium
      - Capture-mode hold misses by 3.1 ps at SS and 0.6 ps at FF on six
