@@ -113,12 +113,18 @@ foreach partition {0 1 2 3} {
     if {max(abs($slow_after), abs($fast_after)) >= max(abs($slow), abs($fast))} {
       break
     }
+    # The scan-mode clock nets and trims are kept from repair, so the keep
+    # is lifted for the edit and put back on the net that stays.
     set input_net [[$driver findITerm A] getNet]
+    $net setDoNotTouch false
+    $input_net setDoNotTouch false
+    $driver setDoNotTouch false
     $iterm disconnect
     [$driver findITerm A] disconnect
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     $iterm connect $input_net
+    $input_net setDoNotTouch true
     lappend touched $input_net
     set slow $slow_after
     set fast $fast_after
@@ -126,10 +132,14 @@ foreach partition {0 1 2 3} {
   }
 
   while {$slow < -10.0 && $fast < -10.0 && $fast + [dict get $step_delay SL fast] <= 3.0} {
+    set pin_net [$iterm getNet]
+    $pin_net setDoNotTouch false
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $name/clk_shift] \
                   -buffer_name shift_trim_$partition -net_name shift_trim_$partition]
     set_dont_touch $buffer
-    lappend touched [$iterm getNet] [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
+    $pin_net setDoNotTouch true
+    [$iterm getNet] setDoNotTouch true
+    lappend touched [$iterm getNet] $pin_net
     set slow [expr {$slow + [dict get $step_delay SL slow]}]
     set fast [expr {$fast + [dict get $step_delay SL fast]}]
     incr added
