@@ -125,7 +125,7 @@ foreach partition {0 1 2 3} {
     odb::dbNet_destroy $net
     $iterm connect $input_net
     $input_net setDoNotTouch true
-    lappend touched $input_net
+    lappend touched [$input_net getName]
     set slow $slow_after
     set fast $fast_after
     incr removed
@@ -139,7 +139,7 @@ foreach partition {0 1 2 3} {
     set_dont_touch $buffer
     $pin_net setDoNotTouch true
     [$iterm getNet] setDoNotTouch true
-    lappend touched [$iterm getNet] $pin_net
+    lappend touched [[$iterm getNet] getName] [$pin_net getName]
     set slow [expr {$slow + [dict get $step_delay SL slow]}]
     set fast [expr {$fast + [dict get $step_delay SL fast]}]
     incr added
@@ -163,8 +163,10 @@ if {$added > 0} {
     $inst setPlacementStatus PLACED
   }
 }
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
+# A net that a later removal took away is no longer found by name
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
