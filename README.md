@@ -105,6 +105,14 @@ the same layouts in the `--only` run r5 (44 minutes alone), but a time-out is
 no pass, so they are open too.
 The design is not signed off.
 
+Since those runs the input port drives the fabric from its FIFO head, the AXI4
+W queue has a registered head, the partitions' fabric budget is 435 ps
+(specification section 7.2), the top's sign-off has `patience = 2`, and the
+routed repair sets the partitions' shift trims again. Both partitions rebuilt
+on that RTL give SIGNOFF PASS (28 checks, figures in `runs/signoff.csv`); the
+top has not yet been rebuilt to GDS on them (`runs/vpi_top_closure_2.rst`), so
+its figures above are still those of aca65a7.
+
 ## Building and testing
 
 The test command is `make ci` (called by `.ci/run`), which runs the sign-off
