@@ -56,8 +56,8 @@ top r3                  partial     -26.3     n/a      -1.4     n/a       n/a   
 top r4                  partial     -24.2     n/a      -3.8     n/a       n/a    n/a       ``vpi_top_closure.rst``
 top r5                  partial     -28.1     -54      -3.1     n/a       n/a    10,828    ``vpi_top_closure.rst``
 top r6, r7              route       n/a       n/a      n/a      n/a       n/a    n/a       ``vpi_top_closure_2.rst``
-north route 9           sign-off    +33.4     0        +15.3     n/a       0      n/a       ``vpi_top_closure_2.rst``
-east route 8            sign-off    +31.0     0        +16.3     n/a       0      n/a       ``vpi_top_closure_2.rst``
+north route 9           sign-off    +33.4     0        +15.3    n/a       0      n/a       ``vpi_top_closure_2.rst``
+east route 8            sign-off    +31.0     0        +16.3    n/a       0      n/a       ``vpi_top_closure_2.rst``
 top r8                  route       n/a       n/a      n/a      n/a       n/a    n/a       ``vpi_top_closure_2.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
