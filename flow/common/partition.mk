@@ -31,11 +31,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 
 # The strip between the banks must keep rows of over 14 um once the halos
 # are cut from them, or its rows get no taps.
-# The top's floorplan is built round a partition of 119.88 x 118.80 um
-# (14,242 um2 at most). The input port's FIFO head took the cell area from
-# 5,420.9 to 5,530.5 um2, and 0.552 keeps that outline.
-export CORE_UTILIZATION_TARGET = 0.552
-export CORE_MARGIN_UM          = 1.08
+# Utilization starts at 54%. The top's floorplan is built round a partition
+# of 119.88 x 118.80 um (14,242 um2 at most). The input port's FIFO head took
+# the cell area from 5,420.9 to 5,530.5 um2, which needs a core one site step
+# wider and two rows taller; a margin of two rows between the core and the die
+# edge keeps the outline.
+export CORE_UTILIZATION_TARGET = 0.54
+export CORE_MARGIN_UM          = 0.54
 export BANK_STRIP_UM           = 15.12
 export MACRO_ROWS_HALO_X       = 3.0
 export MACRO_ROWS_HALO_Y       = 2.7
