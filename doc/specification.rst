@@ -941,26 +941,32 @@ inner edge of the die.
 ----------------------
 
 Both variants have the same outline, derived in the table below from the
-synthesized netlist at 54% utilization.  The cell area counts every flop as
-its scan twin.  The banks stand upright in a corner of the core, so each
-bank keeps its halo only toward the logic.
+synthesized netlist at 54% utilization (the synthesis of commit 7fc4b04, the
+same for both variants).  The cell area counts every flop as its scan twin.
+The banks stand upright in a corner of the core, so each bank keeps its halo
+only toward the logic.  The core's width is rounded up to 20 sites
+(1.08 um) and its height to two rows (0.54 um).
 
 =================================  ==============================================  ==============
 Item                               Derivation                                      Value
 =================================  ==============================================  ==============
-cells, synthesized                 both variants                                   27,398
-flops                                                                              12,110
-cell area, synthesized             8,011.7 um2 less 2,751.9 um2 of banks           5,259.8 um2
-cell area with scan twins                                                          6,142.6 um2
-logic region at 54%                6,142.6 / 0.54                                  11,375.3 um2
+cells, synthesized                 both variants                                   25,509
+flops                                                                              10,567
+cell area, synthesized             7,512.0 um2 less 2,751.9 um2 of banks           4,760.1 um2
+cell area with scan twins                                                          5,530.5 um2
+logic region at 54%                5,530.5 / 0.54                                  10,241.7 um2
 banks and halos                    (2 x 16.72 + 3 x 3.0) x (84.0 + 2.7)            3,679.5 um2
-core                               11,375.3 + 3,679.5, rounded to sites and rows   123.12 x 122.58 um
-die                                core with a margin of 1.08 um                   125.28 x 124.74 um
-utilization of the logic region    6,142.6 / (15,092.0 - 3,679.5)                  53.8%
+core                               10,241.7 + 3,679.5, rounded to sites and rows   118.80 x 117.72 um
+die                                core with a margin of 0.54 um (two rows)        119.88 x 118.80 um
+utilization of the logic region    5,530.5 / (13,985.1 - 3,679.5)                  53.7%
 =================================  ==============================================  ==============
 
-The plan estimated a partition at about 12,000 um2.  The core is 26% larger
-because flops, which are larger than the average cell, make 44% of the
+The die is 14,241.7 um2, within the 14,242 um2 of the RTL freeze.  The input
+port's FIFO head took the cell area with scan twins from 5,420.9 to
+5,530.5 um2 after the freeze; the margin of two rows, in place of four, keeps
+the die at the freeze's outline with the core sized at 54%.  The plan
+estimated a partition at about 12,000 um2.  The core is 17% larger because
+flops, which are larger than the average cell, make 41% of the
 cells.  The two banks face their pins toward
 each other across a bank strip of 15.12 um of rows, which is a gap of
 21.12 um with the halos of 3.0 um.  Rows under 14 um would get no taps.  Bank
