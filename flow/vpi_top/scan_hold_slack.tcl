@@ -6,6 +6,11 @@
 # SCAN_HOLD_SDC and SCAN_HOLD_OUT set. Writes one line for each timed data
 # pin of a register or output port: the pin, its worst setup slack and its
 # worst hold slack, in ps. The buffer macros' inputs count as data pins.
+# With SCAN_HOLD_PINS set, it also writes there the worst setup slack
+# through every input pin, and with SCAN_HOLD_PATHS, one line for each path
+# under 10 ps of hold slack into an endpoint (up to eight an endpoint): the
+# endpoint, the path's slack and the input pins along it, from the endpoint
+# back to the start.
 
 foreach library $::env(SCAN_HOLD_LIBS) {
   read_liberty $library
@@ -38,3 +43,37 @@ foreach pin $endpoints {
   puts $out [format "%s %.1f %.1f" [get_full_name $pin] $setup $hold]
 }
 close $out
+
+if {[info exists ::env(SCAN_HOLD_PINS)]} {
+  set out [open $::env(SCAN_HOLD_PINS) w]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set setup [get_property $pin slack_max]
+    if {[catch {expr {double($setup)}}] || abs($setup) > 1e6} {
+      continue
+    }
+    puts $out [format "%s %.1f" [get_full_name $pin] $setup]
+  }
+  close $out
+}
+
+if {[info exists ::env(SCAN_HOLD_PATHS)]} {
+  set out [open $::env(SCAN_HOLD_PATHS) w]
+  foreach pin $endpoints {
+    set hold [get_property $pin slack_min]
+    if {[catch {expr {double($hold)}}] || $hold >= 10.0} {
+      continue
+    }
+    foreach end [find_timing_paths -to $pin -path_delay min -group_path_count 8 \
+                   -endpoint_path_count 8 -slack_max 10.0] {
+      set pins {}
+      foreach point [get_property $end points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "input"} {
+          set pins [linsert $pins 0 [get_full_name $point_pin]]
+        }
+      }
+      puts $out [list [get_full_name $pin] [format %.1f [get_property $end slack]] $pins]
+    }
+  }
+  close $out
+}
