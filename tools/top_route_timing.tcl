@@ -9,7 +9,16 @@
 # misses at the register, AXI4 and scan inputs, but the hold buffers on
 # axi_wready cost 90 ps of functional setup, so the repair keeps to the
 # functional mode.
-repair_routed_timing -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
+#
+# At the default price of 1.2% of area for 1% of period, the repair stopped
+# with functional setup 14 ps short on the far south partition's drain and
+# BIST outputs, whose arm wires run 530 ps behind weak buffers (RSZ-9933:
+# 12,052 um2 free, 112% of the cells). Cell area counts for little in the
+# top's core, which its cells fill to 41%, so the price is 20%, and the
+# repair aims 5 ps past zero for the gap to sign-off's extraction (2 ps on
+# that path).
+set_opt_config -area_per_period 20
+repair_routed_timing -setup_margin 5 -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # The partitions' shift trims are set again on the extracted routes.
