@@ -61,6 +61,7 @@ exec bash [file join $work arrival.sh]
 
 # Late by this much at each corner, for each partition
 set late [dict create]
+set gain [dict create]
 foreach corner {slow fast} {
   set file [file join $work $corner.txt]
   if {![file exists $file] || [file size $file] == 0} {
@@ -74,8 +75,14 @@ foreach corner {slow fast} {
   }
   set top_mean [lindex $lines 0 2]
   foreach line [lrange $lines 1 end] {
-    lassign $line name arrival slew insertion
+    if {[llength $line] < 4} {
+      utl::error FLW 1112 "Capture arrivals at $corner cannot be read: see $file."
+    }
+    set name [lindex $line 0]
+    lassign [lrange $line 1 3] arrival slew insertion
     dict set late $name $corner [expr {$arrival + 1.05 * $insertion - $top_mean}]
+    # What the pin gains by losing the k nearest trims, k = 1, 2, ...
+    dict set gain $name $corner [lmap upstream [lrange $line 4 end] {expr {$arrival - $upstream}}]
   }
 }
 
@@ -83,13 +90,16 @@ foreach corner {slow fast} {
 # Trims
 # ----------------------------------------------------------------------------
 
-# Delay of one BUFx4 in a trim, SS and FF, RVT and SLVT
-set step_delay [dict create R {slow 32.0 fast 17.0} SL {slow 20.0 fast 13.0}]
+# Delay of one added SLVT BUFx4 in a trim, SS and FF
+set step_delay [dict create SL {slow 20.0 fast 13.0}]
 
 # A partition within 10 ps at both corners is left as it is. A later one
 # loses trim buffers from its pin upwards while that brings it closer at
-# both corners; an earlier one gains SLVT buffers, never more than 3 ps past
-# the mean at FF, where hold is decided.
+# both corners, each taking off what the extracted arrivals give between
+# the pin and that trim's input (in run r9 a fixed 32 or 20 ps a trim left
+# u_partition3 about 68 ps earlier than foreseen); an earlier one gains
+# SLVT buffers, never more than 3 ps past the mean at FF, where hold is
+# decided.
 global_route -start_incremental
 set block [ord::get_db_block]
 set touched {}
@@ -101,18 +111,21 @@ foreach partition {0 1 2 3} {
   set fast [dict get $late $name fast]
   set iterm [[$block findInst $name] findITerm clk_shift]
 
-  while {$slow > 10.0 && $fast > 10.0} {
+  set slow_gains [dict get $gain $name slow]
+  set fast_gains [dict get $gain $name fast]
+  set taken 0
+  while {$slow > 10.0 && $fast > 10.0 && $taken < [llength $slow_gains]} {
     set net [$iterm getNet]
     set driver [[$net getFirstOutput] getInst]
     if {![string match shift_trim_* [$driver getName]]} {
       break
     }
-    set flavour [expr {[string match *_SL [[$driver getMaster] getName]] ? "SL" : "R"}]
-    set slow_after [expr {$slow - [dict get $step_delay $flavour slow]}]
-    set fast_after [expr {$fast - [dict get $step_delay $flavour fast]}]
+    set slow_after [expr {[dict get $late $name slow] - [lindex $slow_gains $taken]}]
+    set fast_after [expr {[dict get $late $name fast] - [lindex $fast_gains $taken]}]
     if {max(abs($slow_after), abs($fast_after)) >= max(abs($slow), abs($fast))} {
       break
     }
+    incr taken
     # The scan-mode clock nets and trims are kept from repair, so the keep
     # is lifted for the edit and put back on the net that stays.
     set input_net [[$driver findITerm A] getNet]

@@ -5,8 +5,9 @@
 # Run in sta with SHIFT_TRIM_LIBS (the partitions' views among them),
 # SHIFT_TRIM_NETLIST, SHIFT_TRIM_SPEF, SHIFT_TRIM_SDC and SHIFT_TRIM_OUT set.
 # Writes the mean late arrival of the top's own registers, then for each
-# partition the late arrival at its clk_shift pin, that pin's slew and its
-# view's insertion delay at that slew, in ps.
+# partition the late arrival at its clk_shift pin, that pin's slew, its
+# view's insertion delay at that slew and the late arrival at each trim
+# buffer's input back from the pin, in ps.
 
 foreach library $::env(SHIFT_TRIM_LIBS) {
   read_liberty $library
@@ -75,13 +76,30 @@ if {$count == 0} {
 }
 puts $out [format "top %d %.2f" $count [expr {$total / $count}]]
 
-# Partition pins
+# Partition pins, each followed by the late arrival at the input of each
+# trim buffer ahead of it, nearest the pin first: taking off the k nearest
+# trims brings the pin to about the arrival at the k-th one's input.
 foreach partition {0 1 2 3} {
   set pin [get_pins u_partition$partition/clk_shift]
   set master [get_property [get_cells u_partition$partition] ref_name]
   set view [lsearch -inline $::env(SHIFT_TRIM_LIBS) *${master}_*.lib]
   set slew [get_property $pin slew_max_rise]
   set arrival [get_property $pin arrival_max_rise]
-  puts $out [format "u_partition%d %.2f %.2f %.2f" $partition $arrival $slew [insertion_delay $view $slew]]
+  set line [format "u_partition%d %.2f %.2f %.2f" $partition $arrival $slew [insertion_delay $view $slew]]
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match shift_trim_* [get_full_name $cell]]} {
+      break
+    }
+    set input [get_pins [get_full_name $cell]/A]
+    append line [format " %.2f" [get_property $input arrival_max_rise]]
+    set net [get_nets -of_objects $input]
+  }
+  puts $out $line
 }
 close $out
