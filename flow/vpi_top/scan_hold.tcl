@@ -11,7 +11,10 @@
 # lies nearest its endpoint and still keeps 15 ps of setup slack in every
 # mode at SS after the string. Where a func-critical path joins near the
 # endpoint, as at the buffer macros' data inputs behind the crossbar, the
-# string thus goes onto the leg that only the short path uses.
+# string thus goes onto the leg that only the short path uses. Up to 64
+# paths an endpoint are taken: a macro data input is reached from the 16
+# entries of four drain receivers, and with eight in run r10 the ninth
+# was left at -12.6 ps.
 
 set work [file join $::env(RESULTS_DIR) scan_hold]
 file mkdir $work [file join $work liberty]

@@ -8,7 +8,7 @@
 # worst hold slack, in ps. The buffer macros' inputs count as data pins.
 # With SCAN_HOLD_PINS set, it also writes there the worst setup slack
 # through every input pin, and with SCAN_HOLD_PATHS, one line for each path
-# under 10 ps of hold slack into an endpoint (up to eight an endpoint): the
+# under 10 ps of hold slack into an endpoint (up to 64 an endpoint): the
 # endpoint, the path's slack and the input pins along it, from the endpoint
 # back to the start.
 
@@ -63,8 +63,8 @@ if {[info exists ::env(SCAN_HOLD_PATHS)]} {
     if {[catch {expr {double($hold)}}] || $hold >= 10.0} {
       continue
     }
-    foreach end [find_timing_paths -to $pin -path_delay min -group_path_count 8 \
-                   -endpoint_path_count 8 -slack_max 10.0] {
+    foreach end [find_timing_paths -to $pin -path_delay min -group_path_count 64 \
+                   -endpoint_path_count 64 -slack_max 10.0] {
       set pins {}
       foreach point [get_property $end points] {
         set point_pin [get_property $point pin]
