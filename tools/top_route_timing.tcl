@@ -14,11 +14,11 @@
 # with functional setup 14 ps short on the far south partition's drain and
 # BIST outputs, whose arm wires run 530 ps behind weak buffers (RSZ-9933:
 # 12,052 um2 free, 112% of the cells). Cell area counts for little in the
-# top's core, which its cells fill to 41%, so the price is 20%, and the
-# repair aims 5 ps past zero for the gap to sign-off's extraction (2 ps on
-# that path).
+# top's core, which its cells fill to 41%, so the price is 20%. On those
+# arm wires sign-off's extraction read 17.7 to 18.5 ps less setup slack than
+# the repair's own in run r10, so the repair aims 20 ps past zero.
 set_opt_config -area_per_period 20
-repair_routed_timing -setup_margin 5 -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
+repair_routed_timing -setup_margin 20 -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 # The partitions' shift trims are set again on the extracted routes.
