@@ -517,8 +517,11 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
        a complete chunk to fabric_valid and 3 vectors held, before and after.
        Coverage 99.7% of lines and 99.5% of branches in each partition,
        99.6% and 99.3% in the top.  Mutants 28 of 30 and 19 of 20 (control)
-       in each partition, 28 of 30 and 17 of 20 in the top.  Layout: not
-       yet run.
+       in each partition, 28 of 30 and 17 of 20 in the top.  Layout: both
+       partitions rebuilt at 7fc4b04 give SIGNOFF PASS (setup +26.8 and
+       +29.9 ps); on the top built at a214925 (run r11) sign-off's slack
+       check meets func setup at SS from fabric_in7_ready (+11.5 ps) and
+       fabric_in6_ready (+21.4 ps) into u_partition3.
    * - D5
      - medium
      - Capture-mode hold misses by 3.1 ps at SS and 0.6 ps at FF on six
@@ -549,5 +552,8 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
        8 flops (with the writer's w_outstanding) and one clock gate, against
        419 gates, 394 flops and four clock gates before.  With ideal clocks
        and no wires the head gate's enable has +184.4 ps of setup slack at
-       SS, against +57.0 ps for the worst entry gate before.  Layout: not
-       yet run.
+       SS, against +57.0 ps for the worst entry gate before.  Layout: on
+       the top built at a214925 (run r11) sign-off's slack check meets
+       capture hold behind axi_wready by +13.5 ps at SS, +8.4 ps at TT and
+       +4.7 ps at FF, and func setup, with the scan-mode hold step's
+       buffers in place.

@@ -59,6 +59,12 @@ top r6, r7              route       n/a       n/a      n/a      n/a       n/a   
 north route 9           sign-off    +33.4     0        +15.3    n/a       0      n/a       ``vpi_top_closure_2.rst``
 east route 8            sign-off    +31.0     0        +16.3    n/a       0      n/a       ``vpi_top_closure_2.rst``
 top r8                  route       n/a       n/a      n/a      n/a       n/a    n/a       ``vpi_top_closure_2.rst``
+north route 10          sign-off    +26.8     0        +16.3    n/a       0      6,399     ``vpi_top_closure_3.rst``
+east route 9            sign-off    +29.9     0        +15.5    n/a       0      6,374     ``vpi_top_closure_3.rst``
+top r9                  partial     -16.2     -153     -14.4    n/a       n/a    n/a       ``vpi_top_closure_3.rst``
+top r10                 partial     -11.1     -45      -12.6    n/a       n/a    n/a       ``vpi_top_closure_3.rst``
+top r11                 sign-off    +3.8      0        +1.7     n/a       0      10,732    ``vpi_top_closure_3.rst``
+top r12                 partial     0.0       0        -4.6     n/a       n/a    n/a       ``vpi_top_closure_3.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
