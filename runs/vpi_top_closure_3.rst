@@ -213,7 +213,7 @@ The shift workload's IR drop is VDD 0.90% and VSS 0.71% at the top (82.6 mW,
 =========================  ======================================================  ============================
 Class                      Attempts (runs)                                         State
 =========================  ======================================================  ============================
-fabric ready setup         output register kept (not built); trims on             closed on r11: +11.5 ps
+fabric ready setup         output register kept (not built); trims on              closed on r11: +11.5 ps
                            global routes (r6); FIFO head drives the port and a     (fabric_in7_ready)
                            derived 435 ps budget (r7 to r11)
 axi_wready capture hold    W queue with a registered head (r9 to r11); hold        closed on r11: +4.7 ps at FF
