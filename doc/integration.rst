@@ -530,7 +530,7 @@ the abstract leaves the corner free (section 8).
 the routed netlist, the outline in the routed DEF, the pin edges of the
 floorplan and the clock arrival report, and fails on any of the items in
 the table below.  Its report is handed off as ``views_check.txt``.  The
-results are those of the layouts of commit ``aca65a7``.
+results are those of the layouts of commit ``a214925`` (run r11).
 
 ==============================  ==================================================  ===========================
 Check                           Rule                                                Result
@@ -543,7 +543,7 @@ pin edges                       every pin lies on the edge of the L that the    
                                 floorplan gives its group, and on no other
 library names                   each view is named after its corner                 vpi_top_slow, _typical,
                                                                                     _fast
-insertion                       each end of each functional clock lies within       largest difference 1.4 ps
+insertion                       each end of each functional clock lies within       largest difference 1.5 ps
                                 5 ps of the clock arrival report
 ==============================  ==================================================  ===========================
 
