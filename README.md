@@ -12,8 +12,10 @@ with 14 SRAM macros and scan shift staggered over four phases.
 
 <img src="doc/images/vpi_top_layout.png" width="360" alt="vpi_top routed: the L with the bend logic at the south-west corner">
 
-The picture shows `vpi_top` after routing, with the four partitions as abstracts
-and the top's logic and six macros at the bend.
+The picture shows `vpi_top` after routing in run r11 (commit `a214925`), with the
+four partitions as abstracts and the top's logic and six macros at the bend. It
+is `build/vpi_top/final.png` from `make final-vpi_top` (`flow/vpi_top/picture.tcl`),
+scaled to 720 pixels wide.
 
 ## Targets and results
 
