@@ -229,3 +229,12 @@ crossings (chain 40)       stitch rule for register port flops (r12), taken     
 whole run time             patience = 2 with its measured reason; run alone        closed: 60 minutes, audits
                            but for r12's build                                     passed
 =========================  ======================================================  ============================
+
+7. Whole run with the crossing listed
+=====================================
+
+With the crossing in ``signoff/pending``, the top's whole run on the same
+r11 layouts was made again at commit 22a9fb5, alone on the machine
+(``signoff run signoff/vpi_top.toml --record -j 12``, 55 minutes). It ended
+SIGNOFF OPEN: 28 checks passed, crossings open (12 of 13 items), the timing
+audits done at 55 minutes. Its figures are in ``runs/signoff.csv``.

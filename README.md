@@ -73,14 +73,16 @@ Closed:
   by `make check-views-vpi_top` against its netlist, pin edges and clock arrival).
 - Both partition variants give SIGNOFF PASS (28 checks) in whole runs on the
   layouts of `7fc4b04`, with utilization started at 54%.
-- The top's whole sign-off run on the layouts of run r11 (`signoff run
-  signoff/vpi_top.toml --record -j 12`, 60 minutes, with `patience = 2`)
-  passed 28 checks, among them slack (every mode and corner), electrical, DRC,
-  LVS, IR, gate-level simulation, equivalence, mutants and the timing audits
-  (clocks, sdc, constrained, exceptions), which finished within their time
-  limits. It ended SIGNOFF FAIL on one check, crossings; that item now stands in
-  `signoff/pending`. The fabric ready setup miss and the axi_wready capture hold
-  miss of the earlier top are closed (`runs/vpi_top_closure_3.rst`).
+- The top's whole sign-off run on the layouts of run r11 at commit `22a9fb5`
+  (`signoff run signoff/vpi_top.toml --record -j 12`, 55 minutes alone, with
+  `patience = 2`) ended SIGNOFF OPEN: 28 checks passed, among them slack (every
+  mode and corner), electrical, DRC, LVS, IR, gate-level simulation,
+  equivalence, mutants and the timing audits (clocks, sdc, constrained,
+  exceptions), and the one open check, crossings, stands in `signoff/pending`.
+  An earlier whole run on the same layouts, before the row was listed, ended
+  SIGNOFF FAIL on crossings alone. The fabric ready setup miss and the
+  axi_wready capture hold miss of the earlier top are closed
+  (`runs/vpi_top_closure_3.rst`).
 - The project's own checks on the same layouts: netlist shift through every chain,
   BIST on every macro, the four-state runs, the SLVT share, the shift windows and
   the cell census pass.
@@ -105,9 +107,9 @@ Open (each stands in `signoff/pending` with its figure and reason):
   the shift-workload power pessimistic; the top's LEF abstract blocks every layer
   over the fabric corner, so the tile takes the L from the DEF or the GDS.
 
-The design is not signed off: the top's whole run ended SIGNOFF FAIL on
-crossings, which the pending list now holds, and no whole run has been made
-since with that list.
+The design is not signed off: both partitions give SIGNOFF PASS, and the
+top's whole run gives SIGNOFF OPEN with crossings open; flat timing, a
+project check, fails as listed above.
 
 ## Building and testing
 
