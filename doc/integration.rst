@@ -518,10 +518,23 @@ FF        clk_reg      105.3       123.2
 
 The abstract carries the 3,666 signal pins, each a 0.024 by 0.084 um shape
 on M4 or M5 with one end on its edge, and VDD and VSS on their M7 and M9
-straps.  The writer blocks each of the 20 layers over the whole bounding
-box, the fabric corner included, so the abstract does not describe the L.
-The tile must take the L from the DIEAREA of the DEF or from the GDS until
-the abstract leaves the corner free (section 8).
+straps.  It keeps the size of the bounding box and carries the L of the
+DEF's DIEAREA as a polygon on the OVERLAP layer, which is how LEF describes
+a rectilinear block.  Its obstructions and pins lie over the L alone.  The
+router blocks each of the 20 layers over the whole bounding box, so
+``scripts/lef_footprint.py`` adds the polygon to the router's abstract and
+clips every other obstruction to the L.  The bottom rails end 9 nm past
+the south edge, and the supply pins keep only the part of those shapes
+inside the L.  The step keeps every other pin shape as it is and fails,
+writing no abstract, if one lies outside the L.
+ASAP7's technology LEF defines no OVERLAP layer, so a reader may drop the
+polygon with a warning.  The polygon is written last among the
+obstructions, because OpenROAD's reader skips the rest of them after an
+undefined layer.  The clipped obstructions leave the corner free without
+the polygon.
+
+On the layouts of run r11 the step clipped two VSS shapes, the ends of the
+bottom rail on M1 and M2 at x 384.678 to 384.696 um.
 
 7.2 Checks of the top's views
 -----------------------------
@@ -545,7 +558,13 @@ library names                   each view is named after its corner             
                                                                                     _fast
 insertion                       each end of each functional clock lies within       largest difference 1.5 ps
                                 5 ps of the clock arrival report
+footprint                       the OVERLAP polygon has the vertices of the         run r11: polygon equal,
+                                DIEAREA, and every obstruction on a routing layer   obstructions and pins
+                                and every pin shape lies inside the L               inside
 ==============================  ==================================================  ===========================
+
+The footprint is compared with the floorplan's outline in any vertex order
+and direction, and an abstract without an OVERLAP polygon fails.
 
 The pins of each group lie on the edges given in the table below.
 
@@ -618,9 +637,8 @@ View                       Left out
 =========================  ===================================================================
 GDS                        the 14 SRAM macros, which the kit gives as abstracts only, so
                            their cells are empty and the tile must merge their layouts
-vpi_top LEF                the L.  The abstract writer blocks every layer over the whole
-                           bounding box, fabric corner included, so the tile takes the L
-                           from the DEF or the GDS of the top
+vpi_top LEF                the OVERLAP layer, which the tile's technology LEF must define
+                           for a reader to keep the footprint polygon (section 7.1)
 vpi_top Liberty            path exceptions with -to or -through (section 7.1), and the
                            derates in the clock tree paths
 top SPEF                   the nets inside the partitions, which each partition's own SPEF
@@ -660,8 +678,5 @@ top placement               the placed top misses 889 ps by 102 ps on one path, 
 
 The design is not signed off while any of these is open.  Both partition
 variants have passed sign-off on their own.  The hand-off has gaps of its
-own, listed in section 7.3, of which the top's LEF abstract matters most to
-the tile.  It blocks every layer over the fabric corner, so the tile cannot
-place the fabric against the block from the abstract alone.  That item is
-open at commit ``f00997f`` and is not on the pending list, which holds
-sign-off's items only.
+own, listed in section 7.3.  The top's LEF abstract carries the L and leaves
+the fabric corner free (section 7.1).

@@ -16,6 +16,8 @@ from pathlib import Path
 
 INSERTION_BOUND_PS = 5.0
 SUPPLY_USES        = {"POWER", "GROUND"}
+ROUTING_LAYERS     = re.compile(r"M\d+|Pad")
+FOOTPRINT_LAYER    = "OVERLAP"
 
 # Edge of the L that each port group faces, as the floorplan places them.
 # Inner edges face the fabric and lie off the bounding box.
@@ -132,6 +134,48 @@ def outline_edges(points):
     return edges, (left, bottom, right, top)
 
 
+def check_rectilinear(points, source):
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if x1 != x2 and y1 != y2:
+            raise Unreadable(f"{source}: the polygon is not rectilinear")
+
+
+def pieces(points):
+    verticals = []
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if x1 == x2 and y1 != y2:
+            verticals.append((x1, min(y1, y2), max(y1, y2)))
+    levels = sorted({y for _, y in points})
+    found = []
+    for bottom, top in zip(levels, levels[1:]):
+        crossings = sorted(x for x, low, high in verticals if low <= bottom and top <= high)
+        for left, right in zip(crossings[0::2], crossings[1::2]):
+            found.append((left, bottom, right, top))
+    return found
+
+
+def within(rect, regions):
+    x1, y1, x2, y2 = rect
+    covered = 0
+    for left, bottom, right, top in regions:
+        width = min(x2, right) - max(x1, left)
+        height = min(y2, top) - max(y1, bottom)
+        if width > 0 and height > 0:
+            covered += width * height
+    return covered == (x2 - x1) * (y2 - y1)
+
+
+def cycle(points):
+    points = list(points)
+    if len(points) > 1 and points[0] == points[-1]:
+        points = points[:-1]
+    forms = []
+    for order in (points, points[::-1]):
+        for start in range(len(order)):
+            forms.append(tuple(order[start:] + order[:start]))
+    return min(forms)
+
+
 def edges_of(rect, edges):
     x1, y1, x2, y2 = rect
     found = set()
@@ -152,10 +196,15 @@ class Abstract:
     size: tuple = None
     pins: dict = field(default_factory=dict)
     obstructions: dict = field(default_factory=dict)
+    footprint: list = field(default_factory=list)
 
 
 def nanometres(value):
     return round(float(value) * 1000)
+
+
+def microns(value):
+    return f"{value / 1000:g}"
 
 
 def read_lef(path, macro):
@@ -164,9 +213,18 @@ def read_lef(path, macro):
     pin = None
     layer = None
     in_obstruction = False
+    pending = []
     with open(path, encoding="ascii", errors="replace") as lef:
         for number, line in enumerate(lef, 1):
             words = line.replace(";", " ; ").split()
+            if pending:
+                pending.extend(words)
+                if ";" not in words:
+                    continue
+                words, pending = pending, []
+            elif words[:1] == ["POLYGON"] and ";" not in words:
+                pending = words
+                continue
             if not words:
                 continue
             if words[:2] == ["MACRO", macro]:
@@ -200,8 +258,28 @@ def read_lef(path, macro):
                 rect = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
                 if pin:
                     abstract.pins[pin]["shapes"].append((layer, rect))
+                elif in_obstruction and layer == FOOTPRINT_LAYER:
+                    abstract.footprint.append([(x1, y1), (x1, y2), (x2, y2), (x2, y1)])
                 elif in_obstruction:
                     abstract.obstructions.setdefault(layer, []).append(rect)
+            elif words[0] == "POLYGON":
+                values = words[1:words.index(";")]
+                if values[:1] == ["MASK"]:
+                    values = values[2:]
+                try:
+                    coordinates = [nanometres(value) for value in values]
+                except ValueError:
+                    raise Unreadable(f"{path}:{number}: polygon '{' '.join(words)}'") from None
+                points = list(zip(coordinates[0::2], coordinates[1::2]))
+                if len(points) < 3 or len(coordinates) % 2:
+                    raise Unreadable(f"{path}:{number}: polygon '{' '.join(words)}'")
+                if pin:
+                    raise Unreadable(f"{path}:{number}: polygon of pin {pin}, only rectangles are read")
+                if in_obstruction and layer == FOOTPRINT_LAYER:
+                    abstract.footprint.append(points)
+                elif in_obstruction:
+                    check_rectilinear(points, f"{path}:{number}")
+                    abstract.obstructions.setdefault(layer, []).extend(pieces(points))
     if not inside_macro:
         raise Unreadable(f"{path}: no macro {macro}")
     if abstract.size is None or not abstract.pins:
@@ -473,16 +551,47 @@ def check_sides(abstract, outline, ports, failed):
     return counts
 
 
-def reaches_outside(abstract, outline):
-    layers = []
+def check_footprint(abstract, outline, failed):
+    if not abstract.footprint:
+        failed.append(f"footprint  the LEF has no {FOOTPRINT_LAYER} footprint")
+    elif len(abstract.footprint) > 1:
+        failed.append(f"footprint  the LEF has {len(abstract.footprint)} {FOOTPRINT_LAYER} shapes, "
+                      f"the DIEAREA is one polygon")
+    elif cycle(abstract.footprint[0]) != cycle(outline):
+        found = " ".join(f"({microns(x)} {microns(y)})" for x, y in abstract.footprint[0])
+        wanted = " ".join(f"({microns(x)} {microns(y)})" for x, y in outline)
+        failed.append(f"footprint  {FOOTPRINT_LAYER} {found} is not the DIEAREA {wanted}")
+
+    regions = pieces(outline)
+    counts = {"layers": 0, "obstructions": 0, "obstructions inside": 0, "pins": 0, "pins inside": 0}
+    blocked = []
     for layer, rects in sorted(abstract.obstructions.items()):
-        for x1, y1, x2, y2 in rects:
-            probes = [(x1 + 1, y1 + 1), (x1 + 1, y2 - 1), (x2 - 1, y1 + 1), (x2 - 1, y2 - 1),
-                      ((x1 + x2) / 2, (y1 + y2) / 2)]
-            if any(not inside(outline, x, y) for x, y in probes):
-                layers.append(layer)
-                break
-    return layers
+        outside = [rect for rect in rects if not within(rect, regions)]
+        if not ROUTING_LAYERS.fullmatch(layer):
+            if outside:
+                blocked.append(layer)
+            continue
+        counts["layers"] += 1
+        counts["obstructions"] += len(rects)
+        counts["obstructions inside"] += len(rects) - len(outside)
+        if outside:
+            first = " ".join(microns(value) for value in outside[0])
+            failed.append(f"footprint  OBS on {layer}: {len(outside)} of {len(rects)} shapes outside the "
+                          f"outline, first {first}")
+
+    stray = []
+    for name, pin in sorted(abstract.pins.items()):
+        for layer, rect in pin["shapes"]:
+            counts["pins"] += 1
+            if within(rect, regions):
+                counts["pins inside"] += 1
+            else:
+                stray.append(f"footprint  pin {name} on {layer} at {' '.join(microns(value) for value in rect)} "
+                             f"lies outside the outline")
+    failed.extend(stray[:5])
+    if len(stray) > 5:
+        failed.append(f"footprint  {len(stray) - 5} more pin shapes outside the outline")
+    return counts, blocked
 
 
 def driven_transition(driver, library, capacitance, path):
@@ -580,10 +689,23 @@ def main():
     print(f"{'edge':<14} {'pins':>6}")
     for edge in sorted(counts):
         print(f"{' '.join(edge):<14} {counts[edge]:>6}")
-    blocked = reaches_outside(abstract, outline)
+
+    # Footprint
+    counts, blocked = check_footprint(abstract, outline, failed)
+    print()
+    if len(abstract.footprint) == 1 and cycle(abstract.footprint[0]) == cycle(outline):
+        print(f"footprint  {FOOTPRINT_LAYER} polygon equal to the DIEAREA, {len(outline)} vertices")
+    elif not abstract.footprint:
+        print(f"footprint  no {FOOTPRINT_LAYER} shape")
+    else:
+        print(f"footprint  {len(abstract.footprint)} {FOOTPRINT_LAYER} shapes, "
+              f"not the DIEAREA of {len(outline)} vertices")
+    print(f"footprint  {counts['obstructions inside']} of {counts['obstructions']} obstructions on "
+          f"{counts['layers']} routing layers and {counts['pins inside']} of {counts['pins']} pin shapes "
+          f"inside the outline")
     if blocked:
         print(f"note: the abstract's obstructions reach outside the outline on {len(blocked)} "
-              f"of {len(abstract.obstructions)} layers")
+              f"of {len(abstract.obstructions)} layers, which are not routing layers")
 
     # Insertion
     # The views carry the tree of each clock without derates and for an ideal

@@ -52,6 +52,23 @@ def test_good_views_pass(tmp_path):
     rows = [line.split() for line in output.splitlines() if line.startswith("slow     clk_")]
     assert len(rows) == 4
     assert rows[0][:8] == ["slow", "clk_core", "early", "5.0", "605.0", "593.8", "594.0", "-0.2"]
+    assert "footprint  OVERLAP polygon equal to the DIEAREA, 6 vertices" in output
+    assert "footprint  2 of 2 obstructions on 1 routing layers and 10 of 10 pin shapes inside the outline" in output
+    assert "note:" not in output
+    assert output.endswith("top views: PASS\n")
+
+
+FOOTPRINT = "    LAYER OVERLAP ;\n     POLYGON  0 0 0 40 10 40 10 20 40 20 40 0 ;\n"
+
+
+@pytest.mark.parametrize("old, new", [
+    ("POLYGON  0 0 0 40 10 40 10 20 40 20 40 0", "POLYGON  10 20 10 40 0 40 0 0 40 0 40 20"),
+    ("POLYGON  0 0 0 40 10 40 10 20 40 20 40 0", "POLYGON  0 0 0 40 10 40\n       10 20 40 20 40 0 0 0"),
+    ("    LAYER M1 ;", "    LAYER LVTN ;\n     RECT  0 -0.027 40 40.027 ;\n    LAYER M1 ;"),
+])
+def test_footprint_variants_pass(tmp_path, old, new):
+    code, output = run(tmp_path, **changed("lef", old, new))
+    assert code == 0, output
     assert output.endswith("top views: PASS\n")
 
 
@@ -80,6 +97,25 @@ def test_good_views_pass(tmp_path):
     ("view", "timing_type : max_clock_tree_path;", "timing_type : combinational;",
      "slow view: clk_core has no clock tree paths"),
     ("driver", '"10, 20", \\\n            "10, 20"', '"30, 40", \\\n            "30, 40"', "insertion  slow clk_core"),
+    ("lef", "POLYGON  0 0 0 40 10 40 10 20 40 20 40 0", "POLYGON  0 0 0 40 40 40 40 0",
+     "footprint  OVERLAP (0 0) (0 40) (40 40) (40 0) is not the DIEAREA (0 0) (0 40) (10 40) (10 20) (40 20) (40 0)"),
+    ("lef", "POLYGON  0 0 0 40 10 40 10 20 40 20 40 0", "RECT  0 0 40 40",
+     "footprint  OVERLAP (0 0) (0 40) (40 40) (40 0) is not the DIEAREA"),
+    ("lef", "POLYGON  0 0 0 40 10 40 10 20 40 20 40 0", "POLYGON  0 0 0 40 12 40 12 20 40 20 40 0",
+     "footprint  OVERLAP (0 0) (0 40) (12 40) (12 20) (40 20) (40 0) is not the DIEAREA"),
+    ("lef", "POLYGON  0 0 0 40 10 40 10 20 40 20 40 0", "POLYGON  0 0 0 40 10 40 10 20 40 0",
+     "is not the DIEAREA"),
+    ("lef", FOOTPRINT, "", "footprint  the LEF has no OVERLAP footprint"),
+    ("lef", FOOTPRINT, FOOTPRINT + "     RECT  0 0 1 1 ;\n", "footprint  the LEF has 2 OVERLAP shapes"),
+    ("lef", "RECT  0 20 10 40", "RECT  0 20 40 40",
+     "footprint  OBS on M1: 1 of 2 shapes outside the outline, first 0 20 40 40"),
+    ("lef", "    LAYER M1 ;", "    LAYER M2 ;\n     POLYGON  20 25 20 35 30 35 30 25 ;\n    LAYER M1 ;",
+     "footprint  OBS on M2: 1 of 1 shapes outside the outline, first 20 25 30 35"),
+    ("lef", "RECT  0 0 40 20 ;\n     RECT  0 20 10 40 ;", "RECT  0 -0.027 40 40.027 ;",
+     "footprint  OBS on M1: 1 of 1 shapes outside the outline, first 0 -0.027 40 40.027"),
+    ("lef", "RECT  21 19.916 21.024 20", "RECT  21 20 21.024 20.084",
+     "footprint  pin fabric_in0_data[1] on M5 at 21 20 21.024 20.084 lies outside the outline"),
+    ("lef", "RECT  0 4 40 5", "RECT  0 -0.009 40 0.009", "footprint  pin VSS on M9 at 0 -0.009 40 0.009"),
 ])
 def test_bad_input_fails(tmp_path, key, old, new, message):
     code, output = run(tmp_path, **changed(key, old, new))
@@ -96,6 +132,8 @@ def test_bad_input_fails(tmp_path, key, old, new, message):
     ("netlist", " output [1:0] fabric_in0_data;", " output [1:0] fabric_in0_data;\n output reg_ack;",
      "port reg_ack declared twice"),
     ("driver", "cell (BUFx4_ASAP7_75t_R)", "cell (BUFx2_ASAP7_75t_R)", "no cell BUFx4_ASAP7_75t_R"),
+    ("lef", "RECT  20 19.916 20.024 20", "POLYGON  20 19.916 20 20 20.024 20 20.024 19.916", "polygon of pin"),
+    ("lef", "    LAYER M1 ;", "    LAYER M2 ;\n     POLYGON  0 0 5 5 5 0 ;\n    LAYER M1 ;", "not rectilinear"),
 ])
 def test_unreadable_input_fails(tmp_path, key, old, new, message):
     code, output = run(tmp_path, **changed(key, old, new))

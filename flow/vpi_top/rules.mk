@@ -207,9 +207,16 @@ drop-maps-vpi_top: scripts/drop_map.py
 
 TOP_VIEW_SDC ?= constraints/vpi_top_func.sdc
 
-$(TOP_DIR)/vpi_top.lef: $(TOP_STAMPS)/6_report.done flow/common/export.tcl
+$(TOP_DIR)/vpi_top_box.lef: $(TOP_STAMPS)/6_report.done flow/common/export.tcl
 	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  RUN_LOG_NAME_STEM=export_abstract EXPORT_ODB=6_final.odb EXPORT_LEF=$(abspath $@)
+
+# The router's abstract blocks every layer over the bounding box. The
+# footprint step puts the L of the DIEAREA on the OVERLAP layer and clips
+# the obstructions and the rail ends to it. It fails on any other pin shape
+# outside the L.
+$(TOP_DIR)/vpi_top.lef: $(TOP_DIR)/vpi_top_box.lef $(TOP_DIR)/final.def scripts/lef_footprint.py
+	python3 scripts/lef_footprint.py --top vpi_top --lef $< --def $(TOP_DIR)/final.def --output $@
 
 # As for the partitions, the driving cells would be counted into every arc.
 $(TOP_DIR)/views.sdc: $(TOP_VIEW_SDC)

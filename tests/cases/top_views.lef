@@ -91,7 +91,10 @@ MACRO vpi_top
   END VSS
   OBS
     LAYER M1 ;
-     RECT  0 -0.027 40 40.027 ;
+     RECT  0 0 40 20 ;
+     RECT  0 20 10 40 ;
+    LAYER OVERLAP ;
+     POLYGON  0 0 0 40 10 40 10 20 40 20 40 0 ;
   END
 END vpi_top
 END LIBRARY
