@@ -346,7 +346,7 @@ endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_level,$(level),vpi_partition,\
   $(addprefix $(BUILD)/$(level)/$(level),.lef _slow.lib _typical.lib _fast.lib))))
-$(eval $(call handoff_level,vpi_top,vpi_top,$(BUILD)/vpi_top/clock_arrival.txt \
+$(eval $(call handoff_level,vpi_top,vpi_top,constraints/reference.tcl $(BUILD)/vpi_top/clock_arrival.txt \
   $(addprefix $(BUILD)/vpi_top/vpi_top,.lef _slow.lib _typical.lib _fast.lib) $(BUILD)/vpi_top/views_check.txt))
 
 .PHONY: handoff

@@ -76,7 +76,8 @@ set_load 8 $scan_outputs
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set test [at_mean_arrival clk_test]
+source [file join [file dirname [info script]] reference.tcl]
+set test [at_top_mean_arrival clk_test]
 
 # The capture pulse runs the functional paths, so the fabric and AXI4 ports
 # keep their functional budgets.

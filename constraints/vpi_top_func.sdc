@@ -99,8 +99,9 @@ set_load 8 $scan_outputs
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk_core]
-set reg  [at_mean_arrival clk_reg]
+source [file join [file dirname [info script]] reference.tcl]
+set core [at_top_mean_arrival clk_core]
+set reg  [at_top_mean_arrival clk_reg]
 
 set_input_delay  {*}$core -max  355 $fabric_inputs
 set_input_delay  {*}$core -min    0 $fabric_inputs

@@ -109,6 +109,7 @@ set_load 8 $scan_outputs
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] reference.tcl]
 
 # Chains 8p to 8p+7 run through partition p. The top's own chains are
 # stitched in phase order, and the three that cross to the next phase
@@ -136,7 +137,7 @@ foreach phase {0 1 2 3} {
         }
     }
 
-    set shift   [at_mean_arrival clk_shift$phase]
+    set shift   [at_top_mean_arrival clk_shift$phase]
     set inputs  [get_ports [lmap chain $in_chains { string cat "scan_in\[$chain\]" }]]
     set outputs [get_ports [lmap chain $out_chains { string cat "scan_out\[$chain\]" }]]
 
@@ -155,7 +156,7 @@ foreach phase {0 1 2 3} {
 # ports, phase 0 for the memory stream engine, phase 3 for the register
 # port.
 foreach phase {0 1 2 3} {
-    set shift   [at_mean_arrival clk_shift$phase]
+    set shift   [at_top_mean_arrival clk_shift$phase]
     set names   [list fabric_in[expr {2 * $phase}]_* fabric_in[expr {2 * $phase + 1}]_* fabric_out${phase}_*]
     set inputs  [get_ports -filter "direction == input"  $names]
     set outputs [get_ports -filter "direction == output" $names]
@@ -166,13 +167,13 @@ foreach phase {0 1 2 3} {
     set_output_delay {*}$shift -min   0 $outputs
 }
 
-set memory [at_mean_arrival clk_shift0]
+set memory [at_top_mean_arrival clk_shift0]
 set_input_delay  {*}$memory -max  490 $axi_inputs
 set_input_delay  {*}$memory -min    0 $axi_inputs
 set_output_delay {*}$memory -max  490 $axi_outputs
 set_output_delay {*}$memory -min    0 $axi_outputs
 
-set register [at_mean_arrival clk_shift3]
+set register [at_top_mean_arrival clk_shift3]
 set_input_delay  {*}$register -max 1800 $reg_inputs
 set_input_delay  {*}$register -min    0 $reg_inputs
 set_output_delay {*}$register -max 1800 $reg_outputs

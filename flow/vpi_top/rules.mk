@@ -4,6 +4,7 @@
 
 TOP_DIR         := $(BUILD)/vpi_top
 TOP_SDC         ?= constraints/vpi_top_func.sdc
+TOP_REFERENCE   := constraints/reference.tcl
 PARTITION_VIEWS ?= $(BUILD)
 TOP_ABSTRACTS   := $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level).lef)
 TOP_HOOKS       := $(addprefix flow/vpi_top/,config.mk plan.tcl outline.tcl pins.tcl macros.tcl \
@@ -29,7 +30,7 @@ orfs_top_place = $(orfs_top) PARTITION_TIMING=
 # ----------------------------------------------------------------------------
 
 $(TOP_STAMPS)/synth.sum: FORCE
-	@$(call update_stamp,$@,$(RTL_FILES) $(TOP_SDC) tools/top_synth.tcl)
+	@$(call update_stamp,$@,$(RTL_FILES) $(TOP_SDC) $(TOP_REFERENCE) tools/top_synth.tcl)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sum
 	@mkdir -p $(TOP_DIR)/synth
@@ -43,6 +44,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.done
 	@mkdir -p $(@D)
 	cp $(TOP_DIR)/synth.v $@
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_REFERENCE) $(TOP_RESULTS)/
 
 $(TOP_STAMPS)/synth_copy.done: $(TOP_RESULTS)/1_2_yosys.v
 	@touch $@
@@ -69,7 +71,7 @@ endef
 $(TOP_STAMPS)/1_synth.sum: $(TOP_ABSTRACTS)
 
 $(eval $(call top_stage,1_synth,synth_copy,\
-  $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_ABSTRACTS),do-1_synth))
+  $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_REFERENCE) $(TOP_ABSTRACTS),do-1_synth))
 $(eval $(call top_stage,2_1_floorplan,1_synth,\
   $(TOP_RESULTS)/1_synth.odb,do-2_1_floorplan))
 $(eval $(call top_stage,2_2_floorplan_macro,2_1_floorplan,\
@@ -102,7 +104,7 @@ $(eval $(call top_stage,5_1_grt,4_1_cts,\
 $(eval $(call top_stage,5_2_route,5_1_grt,\
   $(TOP_RESULTS)/5_1_grt.odb tools/top.mk $(TOP_ROUTE_HOOK) \
   $(addprefix flow/vpi_top/,scan_hold.tcl scan_hold_slack.tcl shift_trim.tcl shift_trim_arrival.tcl) \
-  $(addprefix constraints/vpi_top_,shift.sdc capture.sdc),do-5_2_route,orfs_top))
+  $(addprefix constraints/vpi_top_,shift.sdc capture.sdc) $(TOP_REFERENCE),do-5_2_route,orfs_top))
 $(eval $(call top_stage,5_3_fillcell,5_2_route,\
   $(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,orfs_top))
 $(eval $(call top_stage,6_report,5_3_fillcell,\
@@ -219,8 +221,9 @@ $(TOP_DIR)/vpi_top.lef: $(TOP_DIR)/vpi_top_box.lef $(TOP_DIR)/final.def scripts/
 	python3 scripts/lef_footprint.py --top vpi_top --lef $< --def $(TOP_DIR)/final.def --output $@
 
 # As for the partitions, the driving cells would be counted into every arc.
-$(TOP_DIR)/views.sdc: $(TOP_VIEW_SDC)
+$(TOP_DIR)/views.sdc: $(TOP_VIEW_SDC) $(TOP_REFERENCE)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	cp $(TOP_REFERENCE) $(@D)/
 	! grep -n set_driving_cell $@
 
 # Each corner reads the partitions' views and the top's parasitics of that
