@@ -93,6 +93,56 @@ foreach group {0 1 2 3} {
 # Chains
 # ----------------------------------------------------------------------------
 
+# Whether a net carries the clk_reg port, through at most four cells of one
+# input each. Hooks are sourced inside a procedure, hence the global cache.
+proc scan_from_register_clock {net {depth 0}} {
+  if {$net eq "NULL" || $depth > 4} {
+    return 0
+  }
+  set key [$net getName]
+  if {[info exists ::scan_register_cache($key)]} {
+    return $::scan_register_cache($key)
+  }
+  set result 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "clk_reg"} {
+      set result 1
+    }
+  }
+  set driver [scan_net_driver $net]
+  if {!$result && $driver ne "NULL"} {
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] == 1} {
+      set result [scan_from_register_clock [lindex $inputs 0] [expr {$depth + 1}]]
+    }
+  }
+  set ::scan_register_cache($key) $result
+  return $result
+}
+
+# A chain may not end on a synchronizer's first stage, nor on a flop whose
+# group clock mux takes clk_reg as its functional clock.
+proc scan_unfit_end {block flop} {
+  if {[string match *first_stage* [[lindex $flop 0] getName]]} {
+    return 1
+  }
+  set driver [scan_net_driver [lindex $flop 4]]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [scan_from_register_clock [$iterm getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The groups follow each other in phase order and the sequence is cut into
 # equal parts, so a chain that straddles two groups crosses to a later
 # phase.
@@ -103,21 +153,23 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lrange $sequence $first $last]
 
   # The crossing check fails a chain that ends on a synchronizer's first
-  # stage, so the last other flop of the same group is moved to the end.
+  # stage, or on a register of the register port's clock, whose data then
+  # reaches a scan output timed against clk_core in func with no qualifier
+  # (u_cmd_crossing's command store at the end of chain 40 in run r11). The
+  # last other flop of the same group is moved to the end.
   set tail [lindex $chain end]
-  if {[string match *first_stage* [[lindex $tail 0] getName]]} {
+  if {[scan_unfit_end $block $tail]} {
     set moved 0
     for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
       set flop [lindex $chain $index]
-      if {[lindex $flop 3] == [lindex $tail 3]
-          && ![string match *first_stage* [[lindex $flop 0] getName]]} {
+      if {[lindex $flop 3] == [lindex $tail 3] && ![scan_unfit_end $block $flop]} {
         set chain [concat [lreplace $chain $index $index] [list $flop]]
         set moved 1
         break
       }
     }
     if {!$moved} {
-      utl::error FLW 1023 "Chain [expr {$first_chain + $k}] can only end on a synchronizer's first stage."
+      utl::error FLW 1023 "Chain [expr {$first_chain + $k}] can only end on a synchronizer's first stage or a register port flop."
     }
   }
   lappend chains $chain
