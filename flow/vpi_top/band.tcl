@@ -62,6 +62,15 @@ proc span_is_free {spans low high} {
 # partition pins have no timing view yet, so the flow would leave most
 # fabric inputs without a buffer.
 set buffer_cell BUFx2_ASAP7_75t_R
+
+# Func hold at FF into the north partitions' fabric inputs is decided by
+# where the top's reference register lies against their clock, which moved
+# by 10 ps between two placements (runs r11 and r12) and left 92 inputs of
+# u_partition1 4.6 ps short. Those inputs get a hold buffer in the band,
+# 11 ps slower at FF and 29 ps at SS, where they keep 57 ps of setup or
+# more. The east partitions' inputs keep 15 ps of hold and 11 ps of setup.
+set hold_cell HB2xp67_ASAP7_75t_R
+
 set south_buffers {}
 set west_buffers {}
 foreach bterm [$block getBTerms] {
@@ -74,7 +83,12 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 961 "Port $port reaches [llength [$net getITerms]] cells, not one partition pin."
   }
   set name [string map {[ _ ] ""} $port]
-  set buffer [insert_buffer -buffer_cell $buffer_cell -net $net \
+  set cell $buffer_cell
+  set iterm [lindex [$net getITerms] 0]
+  if {[$bterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] eq "vpi_partition_north"} {
+    set cell $hold_cell
+  }
+  set buffer [insert_buffer -buffer_cell $cell -net $net \
     -buffer_name ${name}_band -net_name ${name}_band]
   set inst [$block findInst [get_full_name $buffer]]
   set_dont_touch [$bterm getNet]
