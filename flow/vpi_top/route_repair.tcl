@@ -73,8 +73,44 @@ foreach far $partitions {
     }
   }
 }
-detailed_placement
 utl::info FLW 1110 "$edge_repeaters repeaters placed at the edges of crossed partitions."
+
+# ----------------------------------------------------------------------------
+# Repeaters at the partitions' mode pins
+# ----------------------------------------------------------------------------
+
+# In run r12 one wire of 5.8 kOhm carried scan_enable past u_partition0 to
+# u_partition1, whose pin then saw 425 ps of slew on these estimates and
+# 330 ps at sign-off, over its 312 ps limit, and no repair here mended it.
+# Each partition's scan_enable and test_mode pin now has a kept BUFx12f of
+# its own 4 um outside the partition's edge, so that the repairs size the
+# nets up to these repeaters like any other net in open rows.
+set mode_repeaters 0
+foreach partition $partitions {
+  set box [$partition getBBox]
+  foreach pin_name {scan_enable test_mode} {
+    set iterm [$partition findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                   [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set edge [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    set point_x [expr {double($x) / $dbu}]
+    set point_y [expr {double($y) / $dbu}]
+    switch $edge {
+      0 { set point_x [expr {double([$box xMin]) / $dbu - 4.0}] }
+      1 { set point_x [expr {double([$box xMax]) / $dbu + 4.0}] }
+      2 { set point_y [expr {double([$box yMin]) / $dbu - 4.0}] }
+      3 { set point_y [expr {double([$box yMax]) / $dbu + 4.0}] }
+    }
+    set pin [get_pins "[$partition getName]/$pin_name"]
+    set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin \
+                    -location [list $point_x $point_y] -buffer_name mode_repeater -net_name mode_repeater]
+    set_dont_touch $repeater
+    incr mode_repeaters
+  }
+}
+detailed_placement
+utl::info FLW 1109 "$mode_repeaters repeaters placed at the partitions' mode pins."
 
 # ----------------------------------------------------------------------------
 # Mode inputs
