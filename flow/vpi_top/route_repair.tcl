@@ -87,6 +87,9 @@ utl::info FLW 1110 "$edge_repeaters repeaters placed at the edges of crossed par
 # nets up to these repeaters like any other net in open rows.
 set mode_repeaters 0
 foreach partition $partitions {
+  if {![string match vpi_partition_* [[$partition getMaster] getName]]} {
+    continue
+  }
   set box [$partition getBBox]
   foreach pin_name {scan_enable test_mode} {
     set iterm [$partition findITerm $pin_name]
