@@ -28,8 +28,7 @@ RULES = [
     ("synthesized logic", SYNTH, r".*", rf"(?!SDF|TIE|{MACRO_MASTERS})"),
     ("scan flops",        SYNTH, r".*", r"SDF"),
     ("tie cells",         ANY,   r".*", r"TIE"),
-    # The north partitions' fabric inputs take hold buffers in the band.
-    ("port buffers",      FLOW,  r"(input|output|input_port)\d+|\w+_band\d*", r"BUF|HB"),
+    ("port buffers",      FLOW,  r"(input|output|input_port)\d+|\w+_band\d*", r"BUF"),
     ("clock tree",        FLOW,  CLOCK_TREE, r"BUF|INV|CKINV"),
     ("delay strings",     FLOW,  DELAY_STRINGS, r"BUF"),
     ("lockup latches",    FLOW,  r"scan_lockup_\d+_\d+", r"DHL|DLL"),

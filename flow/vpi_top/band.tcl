@@ -66,13 +66,14 @@ set buffer_cell BUFx2_ASAP7_75t_R
 # Func hold at FF into the north partitions' fabric inputs is decided by
 # where the top's reference register lies against their clock, which moved
 # by 10 ps between two placements (runs r11 and r12) and left 92 inputs of
-# u_partition1 4.6 ps short. Those inputs get a hold buffer in the band,
-# 11 ps slower at FF and 29 ps at SS, where they keep 57 ps of setup or
-# more. The east partitions' inputs keep 15 ps of hold and 11 ps of setup.
-set hold_cell HB2xp67_ASAP7_75t_R
-
+# u_partition1 4.6 ps short, where r11 kept 4.4 ps. Each of those inputs
+# gets a second BUFx2 ahead of its band buffer, about 11 ps at FF and 22 ps
+# at SS on the short net between the two, against 57 ps of setup or more.
+# The east partitions' inputs keep 15 ps of hold and as little as 11 ps of
+# setup, so they keep one buffer.
 set south_buffers {}
 set west_buffers {}
+set hold_buffers 0
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {![string match fabric_* $port]} {
@@ -82,24 +83,29 @@ foreach bterm [$block getBTerms] {
   if {[llength [$net getITerms]] != 1} {
     utl::error FLW 961 "Port $port reaches [llength [$net getITerms]] cells, not one partition pin."
   }
+  set partition [[lindex [$net getITerms] 0] getInst]
   set name [string map {[ _ ] ""} $port]
-  set cell $buffer_cell
-  set iterm [lindex [$net getITerms] 0]
-  if {[$bterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] eq "vpi_partition_north"} {
-    set cell $hold_cell
-  }
-  set buffer [insert_buffer -buffer_cell $cell -net $net \
+  set buffer [insert_buffer -buffer_cell $buffer_cell -net $net \
     -buffer_name ${name}_band -net_name ${name}_band]
-  set inst [$block findInst [get_full_name $buffer]]
+  set insts [list [$block findInst [get_full_name $buffer]]]
+  if {[$bterm getIoType] eq "INPUT" && [[$partition getMaster] getName] eq "vpi_partition_north"} {
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name ${name}_hold_band -net_name ${name}_hold_band]
+    lappend insts [$block findInst [get_full_name $buffer]]
+    incr hold_buffers
+  }
   set_dont_touch [$bterm getNet]
 
   set pin [$bterm getBBox]
-  if {[$pin xMin] >= $west_arm_width} {
-    lappend south_buffers [list $inst [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  } else {
-    lappend west_buffers [list $inst [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  foreach inst $insts {
+    if {[$pin xMin] >= $west_arm_width} {
+      lappend south_buffers [list $inst [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    } else {
+      lappend west_buffers [list $inst [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    }
   }
 }
+utl::info FLW 966 "$hold_buffers north partition inputs take a second band buffer."
 
 # ----------------------------------------------------------------------------
 # Placement

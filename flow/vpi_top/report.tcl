@@ -96,9 +96,8 @@ puts $report ""
 # Port buffer bands
 # ----------------------------------------------------------------------------
 
-# Every fabric port drives or is driven by one fixed BUFx2 in its band (an
-# HB2xp67 on the north partitions' inputs), and along each edge the buffers
-# follow the pins.
+# Every fabric port drives or is driven by one fixed BUFx2 in its band, and
+# along each edge the buffers follow the pins.
 set south_depth [dict get $plan south_arm_depth]
 set west_width [dict get $plan west_arm_width]
 set in_band 0
@@ -119,7 +118,7 @@ foreach bterm [$block getBTerms] {
     lappend order(west) [list [$pin yMin] [$box yMin]]
   }
   if {[llength $iterms] == 1 && $inside && [$inst isFixed]
-      && [regexp {^(BUFx2|HB2xp67)_} [[$inst getMaster] getName]]} {
+      && [string match BUFx2_* [[$inst getMaster] getName]]} {
     incr in_band
   } else {
     incr out_of_band
