@@ -1247,6 +1247,30 @@ register port   reg\_               clk_reg                1.8 ns
 scan            scan_in, scan_out   the chain's clk_shift  2.25 ns
 ==============  ==================  =====================  ======================
 
+Each budget counts from one reference register.  It is the register of the
+top's own netlist whose clock arrival at the given corner lies nearest the
+mean arrival of the top's own registers of that clock.  Registers inside the
+partitions and the clock pins of the buffer macros do not count, whether the
+partitions are read as timing views (sign-off) or as netlists (flat timing),
+so both analyses take the same register.  The registers that set the mean
+in each mode are given in the table below, with the ports that count from
+them.
+
+=========  ============  ==========================================  =======================================
+Mode       Clock         Registers that set the mean                 Ports
+=========  ============  ==========================================  =======================================
+func       clk_core      every top register on clk_core              fabric, AXI4, scan
+func       clk_reg       every top register on clk_reg               register port
+shift      clk_shift{p}  the top registers of phase group p          scan chains of phase p, fabric ports
+                                                                     of partition p, AXI4 (p = 0) and the
+                                                                     register port (p = 3)
+capture    clk_test      every top register                          every port
+=========  ============  ==========================================  =======================================
+
+A partition's registers must be clocked within the window that its port
+budgets leave against this register, at both corners.  A partition register
+that is off it is a miss of the top's clock structure (section 3.4).
+
 7.2 Partition ports
 -------------------
 
