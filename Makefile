@@ -281,7 +281,8 @@ define spef_level
 .PRECIOUS: $(call stamps,$(1))/spef_%.sum
 
 $(call stamps,$(1))/spef_%.sum: $(call stamps,$(1))/6_report.done FORCE
-	@$$(call update_stamp,$$@,$(call results,$(1))/6_final.odb flow/common/spef.tcl $$(SPEF_RULES_$$*))
+	@$$(call update_stamp,$$@,$(addprefix $(call results,$(1))/,6_final.odb 6_final.def) \
+	  flow/common/spef.tcl flow/common/extract.tcl $$(SPEF_RULES_$$*))
 
 $(BUILD)/$(1)/$(1)_%.spef: $(call stamps,$(1))/spef_%.sum
 	$$(call $(2),$(1)) run RUN_SCRIPT=$(abspath flow/common/spef.tcl) RUN_LOG_NAME_STEM=spef_$$* \

@@ -17,9 +17,13 @@ if {![file readable $rules]} {
 # Extraction
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $rules
-write_spef $::env(SPEF_FILE)
+# Sign-off's extraction, from the routed DEF in openroad
+set ::env(EXTRACT_DEF)    $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_SPEF)   $::env(SPEF_FILE)
+set ::env(EXTRACT_CORNER) $corner
+set ::env(EXTRACT_RULES)  $rules
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract.tcl] \
+  > [file rootname $::env(SPEF_FILE)].log 2>@1
 
 # ----------------------------------------------------------------------------
 # Annotation

@@ -104,6 +104,7 @@ $(eval $(call top_stage,5_1_grt,4_1_cts,\
 $(eval $(call top_stage,5_2_route,5_1_grt,\
   $(TOP_RESULTS)/5_1_grt.odb tools/top.mk $(TOP_ROUTE_HOOK) \
   $(addprefix flow/vpi_top/,scan_hold.tcl scan_hold_slack.tcl shift_trim.tcl shift_trim_arrival.tcl) \
+  flow/common/extract.tcl \
   $(addprefix constraints/vpi_top_,shift.sdc capture.sdc) $(TOP_REFERENCE),do-5_2_route,orfs_top))
 $(eval $(call top_stage,5_3_fillcell,5_2_route,\
   $(TOP_RESULTS)/5_2_route.odb,do-5_3_fillcell do-5_route do-5_route.sdc,orfs_top))

@@ -17,8 +17,16 @@ file mkdir $work [file join $work liberty]
 # ----------------------------------------------------------------------------
 
 write_verilog [file join $work routed.v]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file join $work routed.spef]
+
+# Sign-off's extraction, from the routed DEF in openroad. The router's own
+# file differs from it by up to 19 ps on the arm wires.
+write_def [file join $work routed.def]
+set ::env(EXTRACT_DEF)    [file join $work routed.def]
+set ::env(EXTRACT_SPEF)   [file join $work routed.spef]
+set ::env(EXTRACT_CORNER) slow
+set ::env(EXTRACT_RULES)  $::env(RCX_RULES)
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] .. common extract.tcl] \
+  > [file join $work extract.log] 2>@1
 
 # The phase gates' arcs carry a condition on ENA and SE that stops the
 # rising edge where those pins are held. A run-time copy of each sequential
