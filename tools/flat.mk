@@ -30,12 +30,13 @@ FLAT_NETLISTS     = $(BUILD)/vpi_partition_north/final.v $(BUILD)/vpi_partition_
 FLAT_INSTANCES    = u_partition0=vpi_partition_north u_partition1=vpi_partition_north \
                     u_partition2=vpi_partition_east u_partition3=vpi_partition_east
 
+# Each level's parasitics are sign-off's extraction from its routed DEF.
 # ASAP7 has one set of extraction rules, so both corners read each level's
-# extracted file by default. An empty FLAT_TOP_SPEF times the top's nets
-# without wires, which the run reports as a development run that fails.
-FLAT_TOP_SPEF   ?= $(call results,vpi_top)/6_final.spef
-FLAT_NORTH_SPEF ?= $(call results,vpi_partition_north)/6_final.spef
-FLAT_EAST_SPEF  ?= $(call results,vpi_partition_east)/6_final.spef
+# slow file. An empty FLAT_TOP_SPEF times the top's nets without wires,
+# which the run reports as a development run that fails.
+FLAT_TOP_SPEF   ?= $(BUILD)/vpi_top/vpi_top_slow.spef
+FLAT_NORTH_SPEF ?= $(BUILD)/vpi_partition_north/vpi_partition_north_slow.spef
+FLAT_EAST_SPEF  ?= $(BUILD)/vpi_partition_east/vpi_partition_east_slow.spef
 FLAT_SPEF       ?= $(if $(FLAT_TOP_SPEF),vpi_top=$(FLAT_TOP_SPEF)) \
                    u_partition0=$(FLAT_NORTH_SPEF) u_partition1=$(FLAT_NORTH_SPEF) \
                    u_partition2=$(FLAT_EAST_SPEF) u_partition3=$(FLAT_EAST_SPEF)
@@ -56,14 +57,16 @@ flat_session = rm -f $(2) && mkdir -p $(dir $(2)) && \
     $(ROUTER_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(2:.txt=.log) 2>&1 \
     || echo "session exit $$?" >> $(2:.txt=.log); }
 
+FLAT_SPEF_FILES = $(foreach pair,$(FLAT_SPEF),$(lastword $(subst =, ,$(pair))))
+
 define flat_sessions
-$(FLAT_DIR)/timing_$(1)_$(2).txt: FORCE
+$(FLAT_DIR)/timing_$(1)_$(2).txt: $(FLAT_SPEF_FILES) FORCE
 	$$(call flat_session,scripts/flat_timing.tcl,$$@,$(1),$(2),$(FLAT_SDC_DIR)/vpi_top_$(1).sdc,$(FLAT_SPEF_$(2)))
 endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_sessions,$(mode),$(corner)))))
 
-$(FLAT_DIR)/windows_%.txt: FORCE
+$(FLAT_DIR)/windows_%.txt: $(FLAT_SPEF_FILES) FORCE
 	$(call flat_session,scripts/shift_windows.tcl,$@,shift,$*,$(FLAT_SDC_DIR)/vpi_top_shift.sdc,$(FLAT_SPEF_$*))
 
 # ----------------------------------------------------------------------------

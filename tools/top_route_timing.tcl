@@ -14,9 +14,12 @@
 # with functional setup 14 ps short on the far south partition's drain and
 # BIST outputs, whose arm wires run 530 ps behind weak buffers (RSZ-9933:
 # 12,052 um2 free, 112% of the cells). Cell area counts for little in the
-# top's core, which its cells fill to 41%, so the price is 20%. On those
-# arm wires sign-off's extraction read 17.7 to 18.5 ps less setup slack than
-# the repair's own in run r10, so the repair aims 20 ps past zero.
+# top's core, which its cells fill to 41%, so the price is 20%. The repair
+# extracts with the router, which keeps a long wire's coupling spread along
+# it where sign-off puts it on the far node. On run r11's arm paths the
+# router's selective extraction read 7.1 to 17.7 ps more setup slack than
+# sign-off, so the repair aims 20 ps past zero. The steps below extract as
+# sign-off does.
 set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin 20 -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
