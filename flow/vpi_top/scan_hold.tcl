@@ -164,9 +164,13 @@ dict for {key missing} $need {
 # ----------------------------------------------------------------------------
 
 # A BUFx2 on a short net takes about 22 ps at SS and 11 ps at FF, and at
-# most 26 ps of setup at SS with the late derate.
+# most 26 ps of setup at SS with the late derate. The string therefore
+# stands beside the pin it serves, and the driver ahead keeps the wire. In
+# run r14 a string placed away from a buffer macro's data input drove its
+# 5 fF of wire and cost 82 ps at SS where 52 were allowed, 3 ps past setup.
 global_route -start_incremental
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -246,8 +250,14 @@ dict for {pin count} $choices {
   }
   lappend touched [$net getName]
   set loads [get_pins [string map {[ \\[ ] \\]} $pin]]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 1108 "Scan-mode hold: no pin $pin in the database."
+  }
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
                   -buffer_name scan_hold -net_name scan_hold]
     set loads [get_pins [get_full_name $buffer]/A]
     incr inserted
