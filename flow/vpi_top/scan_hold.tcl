@@ -164,10 +164,10 @@ dict for {key missing} $need {
 # ----------------------------------------------------------------------------
 
 # A BUFx2 on a short net takes about 22 ps at SS and 11 ps at FF, and at
-# most 26 ps of setup at SS with the late derate. The string therefore
-# stands beside the pin it serves, and the driver ahead keeps the wire. In
-# run r14 a string placed away from a buffer macro's data input drove its
-# 5 fF of wire and cost 82 ps at SS where 52 were allowed, 3 ps past setup.
+# most 26 ps of setup at SS with the late derate. The string stands beside
+# the pin it serves, so that the driver ahead keeps the wire. A string into
+# a buffer macro's 5 fF data pin costs more, which the setup check after the
+# final route mends.
 global_route -start_incremental
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,114 @@
+# ============================================================================
+# scan_hold_setup.tcl: setup check of the hold strings on the routed top
+# ============================================================================
+
+# The hold step prices a BUFx2 at 26 ps of setup at SS. The last buffer of
+# a string into a buffer macro's data input drives the macro's 5 fF pin, and
+# in runs r14 and r16 two such strings took 82 ps where 52 were allowed,
+# 3 ps past setup. After the final route each endpoint under 2 ps of setup slack in
+# any mode at SS whose driver is a hold buffer gets that buffer as a BUFx4,
+# if the endpoint keeps 10 ps of hold slack in every mode at FF.
+set work [file join $::env(RESULTS_DIR) scan_hold_setup]
+file mkdir $work
+
+# ----------------------------------------------------------------------------
+# Netlist, parasitics and slack
+# ----------------------------------------------------------------------------
+
+write_verilog [file join $work routed.v]
+write_def [file join $work routed.def]
+set ::env(EXTRACT_DEF)    [file join $work routed.def]
+set ::env(EXTRACT_SPEF)   [file join $work routed.spef]
+set ::env(EXTRACT_CORNER) slow
+set ::env(EXTRACT_RULES)  $::env(RCX_RULES)
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] .. common extract.tcl] \
+  > [file join $work extract.log] 2>@1
+
+set runs {func slow shift slow capture slow func fast shift fast capture fast}
+set script [open [file join $work slack.sh] w]
+foreach {mode corner} $runs {
+  puts $script [format {SCAN_HOLD_LIBS="%s" SCAN_HOLD_NETLIST=%s SCAN_HOLD_SPEF=%s SCAN_HOLD_SDC=%s SCAN_HOLD_OUT=%s sta -no_init -exit %s > %s 2>&1 &} \
+    [dict get $libraries $corner] [file join $work routed.v] [file join $work routed.spef] \
+    [file join [file dirname $::env(TOP_SDC_FILE)] vpi_top_$mode.sdc] [file join $work ${mode}_$corner.txt] \
+    [file join [file dirname [info script]] scan_hold_slack.tcl] [file join $work ${mode}_$corner.log]]
+}
+puts $script wait
+close $script
+file delete {*}[glob -nocomplain [file join $work *_*.txt]]
+exec bash [file join $work slack.sh]
+
+set setup [dict create]
+set hold [dict create]
+foreach {mode corner} $runs {
+  set file [file join $work ${mode}_$corner.txt]
+  if {![file exists $file] || [file size $file] == 0} {
+    utl::error FLW 1115 "No slack of $mode at $corner: see [file join $work ${mode}_$corner.log]."
+  }
+  set in [open $file r]
+  while {[gets $in line] >= 0} {
+    lassign $line pin setup_slack hold_slack
+    set table [expr {$corner eq "slow" ? "setup" : "hold"}]
+    set slack [expr {$corner eq "slow" ? $setup_slack : $hold_slack}]
+    if {![dict exists [set $table] $pin] || $slack < [dict get [set $table] $pin]} {
+      dict set $table $pin $slack
+    }
+  }
+  close $in
+}
+
+# ----------------------------------------------------------------------------
+# Resizing
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set stronger [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set resized {}
+set left 0
+dict for {pin slack} $setup {
+  # The lockup latches borrow time and show 0 ps by design.
+  if {$slack >= 2.0 || [string match scan_lockup_* $pin]} {
+    continue
+  }
+  set iterm [$block findITerm $pin]
+  set driver [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match scan_hold* [[$driver getInst] getName]]
+      || ![dict exists $hold $pin] || [dict get $hold $pin] < 10.0} {
+    incr left
+    utl::warn FLW 1116 [format "Setup at %s stays at %.1f ps: no hold buffer to resize." $pin $slack]
+    continue
+  }
+  lappend resized [$driver getInst]
+}
+
+global_route -start_incremental
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
+    lappend placed $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+set touched {}
+foreach inst [lsort -unique $resized] {
+  $inst swapMaster $stronger
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if {[llength $resized] > 0} {
+  detailed_route -droute_end_iter 20 -verbose 1
+}
+utl::info FLW 1117 "Hold strings: [llength [lsort -unique $resized]] last buffers resized for setup, $left endpoints under 2 ps left."
