@@ -34,3 +34,7 @@ source [file join [file dirname [info script]] .. flow vpi_top scan_hold.tcl]
 # extraction refuses. A second detailed route goes on from the wires that
 # stand and clears them.
 detailed_route -droute_end_iter 20 -verbose 1
+
+# Hold strings that took a path past setup on the final routes get their
+# last buffer resized.
+source [file join [file dirname [info script]] .. flow vpi_top scan_hold_setup.tcl]
