@@ -2,12 +2,14 @@
 # scan_hold_setup.tcl: setup check of the hold strings on the routed top
 # ============================================================================
 
-# The hold step prices a BUFx2 at 26 ps of setup at SS. The last buffer of
-# a string into a buffer macro's data input drives the macro's 5 fF pin, and
-# in runs r14 and r16 two such strings took 82 ps where 52 were allowed,
-# 3 ps past setup. After the final route each endpoint under 2 ps of setup slack in
-# any mode at SS whose driver is a hold buffer gets that buffer as a BUFx4,
-# if the endpoint keeps 10 ps of hold slack in every mode at FF.
+# The hold step prices a BUFx2 at 26 ps of setup at SS, but an RVT BUFx2
+# behind a slow edge takes about 40 ps there, and in runs r14 and r16 two
+# strings into a buffer macro's data input took 82 ps where 52 were
+# allowed, 3 ps past setup. After the final route each endpoint under 2 ps
+# of setup slack in any mode at SS whose driver is a hold buffer gets that
+# buffer's SLVT twin, if the endpoint keeps 10 ps of hold slack in every
+# mode at FF. The twin has the same footprint and pins, so the routes stay.
+# A BUFx4 in its place was 6 ps slower into the macro's 5 fF pin (run r17).
 set work [file join $::env(RESULTS_DIR) scan_hold_setup]
 file mkdir $work
 
@@ -57,12 +59,11 @@ foreach {mode corner} $runs {
 }
 
 # ----------------------------------------------------------------------------
-# Resizing
+# Threshold swap
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set stronger [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set resized {}
+set resized 0
 set left 0
 dict for {pin slack} $setup {
   # The lockup latches borrow time and show 0 ps by design.
@@ -71,44 +72,16 @@ dict for {pin slack} $setup {
   }
   set iterm [$block findITerm $pin]
   set driver [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
-  if {$driver eq "NULL" || ![string match scan_hold* [[$driver getInst] getName]]
-      || ![dict exists $hold $pin] || [dict get $hold $pin] < 10.0} {
+  set twin ""
+  if {$driver ne "NULL" && [string match scan_hold* [[$driver getInst] getName]]} {
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [[[$driver getInst] getMaster] getName] _ASAP7_75t_SL]]
+  }
+  if {$twin in {"" NULL} || ![dict exists $hold $pin] || [dict get $hold $pin] < 10.0} {
     incr left
-    utl::warn FLW 1116 [format "Setup at %s stays at %.1f ps: no hold buffer to resize." $pin $slack]
+    utl::warn FLW 1116 [format "Setup at %s stays at %.1f ps: no hold buffer to change." $pin $slack]
     continue
   }
-  lappend resized [$driver getInst]
+  [$driver getInst] swapMaster $twin
+  incr resized
 }
-
-global_route -start_incremental
-set placed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized} {
-    lappend placed $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-set touched {}
-foreach inst [lsort -unique $resized] {
-  $inst swapMaster $stronger
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend touched [[$iterm getNet] getName]
-    }
-  }
-}
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
-}
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-if {[llength $resized] > 0} {
-  detailed_route -droute_end_iter 20 -verbose 1
-}
-utl::info FLW 1117 "Hold strings: [llength [lsort -unique $resized]] last buffers resized for setup, $left endpoints under 2 ps left."
+utl::info FLW 1117 "Hold strings: $resized last buffers set to SLVT for setup, $left endpoints under 2 ps left."
