@@ -131,6 +131,25 @@ registers, because the port budgets of *Auger-VPI specification*, section
 in the same budget, which is 355 ps for the fabric, 490 ps for AXI4 and
 1.8 ns for the register port.
 
+The budgets count from one reference register of the top's own netlist in
+each mode and corner, the one nearest the mean arrival of the top's own
+registers of the mode's clock (*Auger-VPI specification*, section 7.1).
+The partitions' registers do not count.  The arrival of that register's
+clock pin, midway between early and late, is given in the table below from
+sign-off's timing of run r18 (commit ``e9eb363``).
+
+=======  ==============  ==========  ==========  ==========
+Mode     Clock           SS (ps)     TT (ps)     FF (ps)
+=======  ==============  ==========  ==========  ==========
+func     clk_core        686.2       502.3       399.5
+func     clk_reg         207.5       149.2       116.9
+shift    clk_shift0      783.8       570.0       450.6
+shift    clk_shift1      796.4       580.4       459.7
+shift    clk_shift2      789.8       576.1       456.6
+shift    clk_shift3      798.4       577.1       452.7
+capture  clk_test        791.2       575.2       454.4
+=======  ==============  ==========  ==========  ==========
+
 2.1 Insertion delay of the top
 ------------------------------
 
