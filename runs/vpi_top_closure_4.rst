@@ -153,3 +153,60 @@ The capture hold that the strings serve keeps 22 to 28 ps at FF. A setup
 check now runs after the final route (``flow/vpi_top/scan_hold_setup.tcl``)
 and gives the last buffer of such a string its SLVT twin, which keeps the
 footprint and the routes.
+
+On run r18 the check gave two buffers their SLVT twin and left no endpoint
+under 2 ps. Sign-off's slack and electrical checks passed (63 of 63 and 19
+of 19 items, hold +0.7 ps).
+
+6. Whole runs
+=============
+
+Both partitions' whole runs at commit ``8ccd7f7`` (``signoff run
+signoff/vpi_partition_L.toml --record -j 3``, side by side, 39 and 35
+minutes, beside the top's builds) ended SIGNOFF PASS with 28 checks, at the
+figures of the third round: their layouts are unchanged. The top's whole run
+on run r18 (``signoff run signoff/vpi_top.toml --record -j 12``, 54 minutes,
+alone but for a flat timing run in its first minutes) ended SIGNOFF PASS with
+29 checks: slack 63 of 63 items, crossings 13 of 13, IR VDD 0.95% and VSS
+1.25% of the functional workload (90.6 mW), mutants 28 of 30 and 17 of 20,
+DRC, LVS and the timing audits, which finished at 54 minutes.
+
+The project's own checks on run r18: SLVT 12.3% of the top (2.0% and 1.6%
+of the partitions), shift windows at least 995.4 ps apart at SS and
+1,122.3 ps at FF, and the shift workload's IR drop at the top VDD 0.90% and
+VSS 0.80% (82.6 mW, ``--only power,ir``). The netlist shift, BIST and
+four-state runs and the census were not run on r18.
+
+7. Flat timing
+==============
+
+Flat timing on run r18, with sign-off's extraction of every level, meets
+func hold at both corners and misses func setup at SS by 0.2 ps into a
+buffer macro's data input, which sign-off meets. The scan modes still miss
+hold, as the table below gives.
+
+=========  ======  ==========  =======================================================
+Mode       Corner  Hold (ps)   Worst endpoint
+=========  ======  ==========  =======================================================
+shift      SS      -35.1       fabric_in6_data[144], from u_partition3's FIFO head
+shift      FF      -12.3       the same
+capture    SS      -37.9       the same
+capture    FF      -18.7       axi_wdata[78] (output); u_partition1's inputs -6.1
+=========  ======  ==========  =======================================================
+
+The trim step found u_partition3's capture clock 92.4 ps late at SS and
+90.6 ps at FF against the top's registers, took off its three trims, and
+left it 12.7 ps early at SS and 24.9 ps late at FF. Its shift trunk scales
+between the corners otherwise than the top's registers do, so no number of
+the step's buffers suits both corners; a trunk with its own threshold mix
+would be needed, and was not tried. The row in ``signoff/pending`` carries
+these figures. Five rounds are recorded for this check (trims on global
+routes, fixed routed trims, trims by extracted arrivals, the reference of
+the top's own registers, sign-off's extraction).
+
+8. Not checked
+==============
+
+The netlist shift, BIST and four-state runs, the census and the views and
+their check were not run on run r18. ``make signoff`` from a clean checkout
+and ``signoff run --release`` were not run.

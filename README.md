@@ -19,34 +19,34 @@ scaled to 720 pixels wide.
 
 ## Targets and results
 
-The figures below come from the layouts built from commit `a214925` (run
-r11; commit `074ef1d` holds the same tree, and the partitions' layouts are
-the same as at `7fc4b04`), the whole sign-off runs on them (marked
-"sign-off"), the project's own checks (`tools/netlist.mk`, `tools/flat.mk`,
-`make census`) on the same layouts, and the runs named in `runs/README.rst`.
+The top's figures below come from run r18, built at commit `e9eb363`, and
+its whole sign-off run (marked "sign-off"), the partitions' from the layouts
+of `7fc4b04` and their whole runs at `8ccd7f7`, and the project's own checks
+(`tools/netlist.mk`, `tools/flat.mk`) on the same layouts. Rows that name
+run r11 (commit `a214925`) were not run again on r18.
 Setup is timed at SS with maximum RC, hold at FF with minimum RC, with 5% OCV
 and 25 ps (setup) and 8 ps (hold) of uncertainty. Figures that rest on the
 macros' typical-only views are estimates.
 
 | Target | Specification | Partition (north / east) | Top |
 |---|---|---|---|
-| Core clock at SS | 889 ps | met, setup slack +26.8 / +29.9 ps (sign-off) | met, +3.8 ps on register paths (sign-off; the zeros are lockup latches borrowing time); flat timing -13.8 ps |
-| Hold, all modes, SS and FF | no negative slack | +16.3 / +15.5 ps (sign-off) | +1.7 ps (sign-off, capture at FF); flat timing -38.2 ps (capture, SS) |
+| Core clock at SS | 889 ps | met, setup slack +26.8 / +29.9 ps (sign-off) | met, 0 ps at the lockup latches, which borrow time (sign-off); flat timing -0.2 ps |
+| Hold, all modes, SS and FF | no negative slack | +16.3 / +15.5 ps (sign-off) | +0.7 ps (sign-off); flat timing -37.9 ps (capture, SS) |
 | Shift and capture modes | setup and hold met | met in both (sign-off) | met (sign-off); flat timing misses hold, see below |
 | Port budgets (fabric 355 ps, AXI4 490 ps, register 1.8 ns, scan 2.25 ns) | at the top's pins | partition budgets met (fabric 435 ps, bend ports 500 ps) | met (sign-off) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met at every corner (sign-off) |
-| SLVT share | at most 32% | 2.0% / 1.6% of the final netlists | 9.0% of the final netlist |
-| Static IR drop, functional workload | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | VDD 0.13% / 0.37%, VSS 0.13% / 0.31% (sign-off) | VDD 1.07%, VSS 1.25% (sign-off) |
-| Static IR drop, shift workload | same | VDD 0.12% / 0.14%, VSS 0.12% / 0.12% | VDD 0.90%, VSS 0.71% (82.6 mW) |
-| Shift arrival windows of adjacent groups | at least 0.9 ns apart | n/a | 1,005 ps at SS, 1,118 ps at FF (flat) |
+| SLVT share | at most 32% | 2.0% / 1.6% of the final netlists | 12.3% of the final netlist |
+| Static IR drop, functional workload | 3% at 1.25 x workload, split 0.6% partition and 1.8% top | VDD 0.13% / 0.37%, VSS 0.13% / 0.31% (sign-off) | VDD 0.95%, VSS 1.25% (sign-off, 90.6 mW) |
+| Static IR drop, shift workload | same | VDD 0.12% / 0.14%, VSS 0.12% / 0.12% | VDD 0.90%, VSS 0.80% (82.6 mW) |
+| Shift arrival windows of adjacent groups | at least 0.9 ns apart | n/a | 995.4 ps at SS, 1,122.3 ps at FF (flat) |
 | Fabric throughput | at least 512 bits per cycle | 512 (bench workload run) | same bench |
 | Recurrence round trip | at most 10 cycles | 7 cycles (bench) | same bench |
 | Partition utilization at start | 54% | 54% of the synthesized area sets the core; a margin of two rows keeps the 119.88 x 118.80 um die | n/a |
 | Channels between partitions | at most 12 um | n/a | 10.8 to 11.9 um |
-| Cells | about 120,000 placed | 25,507 synthesized, 35,159 / 35,155 placed | 40,732 synthesized, 71,873 placed; about 212,500 for the block |
-| Netlist shift through every chain | passes | 8 chains of 1,320 or 1,321 flops pass | 11 chains of 1,315 or 1,316 flops pass |
-| Memory BIST on every macro | passes on netlists | both banks pass | all 14 macros pass on the top's final netlist |
-| Mutants caught | 85% | 93% (28 of 30) each (sign-off) | 97% (29 of 30) (sign-off) |
+| Cells | about 120,000 placed | 25,507 synthesized, 35,159 / 35,155 placed | 40,732 synthesized, 71,873 placed in run r11; about 212,500 for the block |
+| Netlist shift through every chain | passes | 8 chains of 1,320 or 1,321 flops pass | 11 chains of 1,315 or 1,316 flops pass (run r11) |
+| Memory BIST on every macro | passes on netlists | both banks pass | all 14 macros pass on the top's final netlist (run r11) |
+| Mutants caught | 85% | 93% (28 of 30) each (sign-off) | 93% (28 of 30) (sign-off) |
 
 ## What is closed and what is open
 
@@ -71,45 +71,48 @@ Closed:
   hand-off views (`make handoff`: GDS, netlist, SPEF per corner, SDC per mode, LEF
   and Liberty per corner of every level, the top's in functional mode and checked
   by `make check-views-vpi_top` against its netlist, pin edges and clock arrival).
-- Both partition variants give SIGNOFF PASS (28 checks) in whole runs on the
-  layouts of `7fc4b04`, with utilization started at 54%.
-- The top's whole sign-off run on the layouts of run r11 at commit `22a9fb5`
-  (`signoff run signoff/vpi_top.toml --record -j 12`, 55 minutes alone, with
-  `patience = 2`) ended SIGNOFF OPEN: 28 checks passed, among them slack (every
-  mode and corner), electrical, DRC, LVS, IR, gate-level simulation,
-  equivalence, mutants and the timing audits (clocks, sdc, constrained,
-  exceptions), and the one open check, crossings, stands in `signoff/pending`.
-  An earlier whole run on the same layouts, before the row was listed, ended
-  SIGNOFF FAIL on crossings alone. The fabric ready setup miss and the
-  axi_wready capture hold miss of the earlier top are closed
-  (`runs/vpi_top_closure_3.rst`).
-- The project's own checks on the same layouts: netlist shift through every chain,
-  BIST on every macro, the four-state runs, the SLVT share, the shift windows and
-  the cell census pass.
+- Both partition variants give SIGNOFF PASS (28 checks) in whole runs at commit
+  `8ccd7f7` on the layouts of `7fc4b04`, which every later commit rebuilds
+  unchanged (setup +26.8 / +29.9 ps, hold +16.3 / +15.5 ps).
+- The top gives SIGNOFF PASS (29 checks) in its whole run on run r18, built
+  at commit `e9eb363` (`signoff run signoff/vpi_top.toml --record -j 12`,
+  54 minutes): slack in every mode and corner (setup 0 ps at the lockup
+  latches, which borrow time, hold +0.7 ps), electrical, crossings (13 of 13,
+  with no top chain ending on a register port flop), DRC, LVS, IR (VDD 0.95%,
+  VSS 1.25%), gate-level simulation, equivalence, mutants (28 of 30 and 17 of
+  20) and the timing audits. Runs r13 to r18 are in `runs/vpi_top_closure_4.rst`.
+- The reference register of the top's port budgets is the top's own register
+  nearest the mean of the top's own registers in sign-off and flat timing alike
+  (`doc/specification.rst`, section 7.1). The hand-off SPEF, flat timing and the
+  top's trim and hold steps extract as sign-off does, net for net.
+- Each partition's mode pins have a kept repeater, and the north partitions'
+  fabric inputs a second band buffer, which closed the slew and func hold
+  losses that the stitch rule's new placement had shown in run r12.
+- The top's LEF abstract carries the L on the OVERLAP layer, with obstructions
+  and pins over the L alone, and the view check compares it with the outline.
+- The project's own checks on run r18: SLVT share (12.3%, 2.0%, 1.6%), the shift
+  windows (995.4 ps at SS, 1,122.3 ps at FF) and the shift-workload IR of the
+  top (VDD 0.90%, VSS 0.80%, 82.6 mW) pass. The netlist shift, BIST and
+  four-state runs and the census were last run on run r11 and were not run on
+  r18.
 
 Open (each stands in `signoff/pending` with its figure and reason):
 
-- Crossings: top scan chain 40 ends on a register of the clk_reg command store,
-  so scan_out[40], which func times against clk_core, takes clk_reg data with no
-  qualifier. A stitch rule that fixes the chain end (run r12) passed the check
-  but, on its new placement, broke a slew limit and func hold at FF, and was
-  taken back; the chain order is to be mended on the routed layout.
-- Flat timing across the hierarchy misses hold by up to 38.2 ps in the scan
-  modes at the AXI4 outputs, whose reference register in flat timing lies inside
-  u_partition0, and func setup by 13.8 ps on paths that sign-off meets. The
-  partitions' timing views carry no clk_shift arcs, so only this check times the
-  scan modes inside them.
+- Flat timing across the hierarchy on run r18 meets func hold and misses func
+  setup by 0.2 ps on a path that sign-off meets, and scan-mode hold by up to
+  37.9 ps (capture, SS) at u_partition3's fabric outputs: the trim step took
+  off its three shift trims and left it 12.7 ps early at SS and 24.9 ps late at
+  FF, so no trim suits both corners.
 - The block has about 212,500 placed cells against the planned 120,000.
 - The top's placement alone misses 889 ps on one path; the routed top meets it.
-- `make signoff` has not been run from a clean checkout on these commits, and
-  release 1.0 is not marked.
-- Known weaknesses: the banks' clock and enables still toggle in shift, which makes
-  the shift-workload power pessimistic; the top's LEF abstract blocks every layer
-  over the fabric corner, so the tile takes the L from the DEF or the GDS.
+- `make signoff` has not been run from a clean checkout, `signoff run --release`
+  has not been run, and release 1.0 is not marked.
+- Known weakness: the banks' clock and enables still toggle in shift, which
+  makes the shift-workload power pessimistic.
 
-The design is not signed off: both partitions give SIGNOFF PASS, and the
-top's whole run gives SIGNOFF OPEN with crossings open; flat timing, a
-project check, fails as listed above.
+Sign-off's verdict is SIGNOFF PASS at every level, each on its own whole run,
+partitions at `8ccd7f7` and the top at `e9eb363` on layouts that later commits
+do not change. Flat timing, a project check, fails as listed above.
 
 ## Building and testing
 
