@@ -65,6 +65,13 @@ top r9                  partial     -16.2     -153     -14.4    n/a       n/a   
 top r10                 partial     -11.1     -45      -12.6    n/a       n/a    n/a       ``vpi_top_closure_3.rst``
 top r11                 sign-off    +3.8      0        +1.7     n/a       0      10,732    ``vpi_top_closure_3.rst``
 top r12                 partial     0.0       0        -4.6     n/a       n/a    n/a       ``vpi_top_closure_3.rst``
+north route 11          sign-off    +26.8     0        +16.3    n/a       0      6,399     ``vpi_top_closure_4.rst``
+east route 10           sign-off    +29.9     0        +15.5    n/a       0      6,374     ``vpi_top_closure_4.rst``
+top r13                 route       -112.0    -6,391   -17.2    n/a       n/a    n/a       ``vpi_top_closure_4.rst``
+top r14, r15            partial     -3.1      -5       +0.3     n/a       n/a    n/a       ``vpi_top_closure_4.rst``
+top r16                 partial     -3.1      -5       +0.7     n/a       n/a    n/a       ``vpi_top_closure_4.rst``
+top r17                 partial     -8.9      -17      +0.7     n/a       n/a    n/a       ``vpi_top_closure_4.rst``
+top r18                 sign-off    0.0       0        +0.7     n/a       0      10,815    ``vpi_top_closure_4.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
