@@ -557,3 +557,60 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
        capture hold behind axi_wready by +13.5 ps at SS, +8.4 ps at TT and
        +4.7 ps at FF, and func setup, with the scan-mode hold step's
        buffers in place.
+   * - D6
+     - medium
+     - Flat timing counted the partitions' registers in the mean arrival of
+       each clock, while sign-off, which reads the partitions as views,
+       counted only the top's.  The reference register of the flat analysis
+       lay inside u_partition0, 23 ps from sign-off's, and the AXI4 outputs
+       missed hold by 38.2 ps there alone.
+     - The reference register is the top's own register nearest the mean of
+       the top's own registers in every mode, in both analyses (section 7.1).
+     - Flat timing and sign-off's slack check on the same layouts.
+     - Run r11: sign-off unchanged (hold +1.7 ps); flat timing's worst hold
+       from -38.2 to -31.1 ps, now at the partitions' fabric ports.  Run
+       r18: sign-off met in every mode.
+   * - D7
+     - medium
+     - A partition clocked off the reference in a scan mode misses hold at its
+       fabric ports in flat timing, which only that check sees.
+     - The shift trim step balances each partition's capture clock against
+       the top's registers, now on sign-off's extraction.
+     - Flat timing at SS and FF in shift and capture.
+     - Run r18: open.  u_partition3 is 12.7 ps early at SS and 24.9 ps late
+       at FF after its trims came off, and its fabric outputs miss hold by
+       up to 37.9 ps (capture, SS).  Listed in the pending list.
+   * - D8
+     - medium
+     - The router's extraction read up to 18.8 ps more setup slack than
+       sign-off on the top's arm wires and up to 13.7 ps less on the
+       crossbar's credit nets, so the repair, the trims, the hold strings,
+       flat timing and the hand-off SPEF worked from other parasitics than
+       sign-off's.
+     - The hand-off SPEF, flat timing and the trim and hold steps extract
+       with OpenRCX from the routed DEF, as sign-off does.  The routed
+       repair keeps the router's extraction with a 20 ps aim, from the
+       largest measured residue of 17.7 ps.
+     - Thirteen nets and their paths timed on both files of run r11.
+     - The new files equal sign-off's net for net, residue 0.00 ps on every
+       compared path (*vpi_top: fourth closure round*, section 2).
+   * - D9
+     - medium
+     - Under case analysis the routed repair leaves scan_enable and
+       test_mode as the global-route repair sized them, and in run r12 a
+       5.8 kOhm wire put u_partition1's scan_enable pin at 330 ps against
+       its 312 ps limit.
+     - Each partition's mode pins get a kept BUFx12f 4 um outside its edge.
+     - Sign-off's electrical check on every new placement.
+     - Runs r14 to r18: electrical passes (19 of 19 items); r13's mode pins
+       read 12 to 128 ps.
+   * - D10
+     - medium
+     - Func hold at FF on the north partitions' fabric inputs depends on
+       where the top's reference register lies, which moved by 10 ps between
+       runs r11 and r12 and left 92 inputs of u_partition1 4.6 ps short.
+     - Each north partition input takes a second BUFx2 in the band, about
+       11 ps at FF.  An HB2xp67 tried first (run r13) missed setup by 112 ps.
+     - Sign-off's slack check at FF on every new placement.
+     - Run r18: func hold met at every corner (sign-off, worst +0.7 ps in
+       any mode).
