@@ -353,20 +353,77 @@ $(eval $(call handoff_level,vpi_top,vpi_top,constraints/reference.tcl $(BUILD)/v
 .PHONY: handoff
 handoff: $(foreach level,$(PARTITIONS) vpi_top,$(HANDOFF)/$(level)/.done)
 
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of every placed level
+# ----------------------------------------------------------------------------
+
+.PHONY: floorplan-checks
+floorplan-checks: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.def) \
+                  $(TOP_DIR)/place.def $(TOP_DIR)/scan_chains.txt $(TOP_STAMPS)/report_floorplan.done
+	for level in $(PARTITIONS); do \
+	  python3 scripts/check_floorplan.py $(BUILD)/$$level/place.def flow/$$level/config.mk || exit 1; \
+	done
+	python3 scripts/check_floorplan.py $(TOP_DIR)/place.def flow/vpi_top/config.mk \
+	  $(foreach level,$(PARTITIONS),--lef $(BUILD)/$(level)/$(level).lef) --chains $(TOP_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------------
+
 # Every level from a clean checkout to GDS, then the sign-off command on each
-# level, partitions first, power and IR on the shift workload, and the
-# project's own netlist, flat timing and shift window checks. One whole
-# sign-off runs at a time, because each takes most of the machine's memory.
-.PHONY: signoff
-signoff: handoff
-	signoff run signoff/vpi_partition_north.toml --out $(BUILD)/signoff-run/vpi_partition_north -j $(THREADS)
-	signoff run signoff/vpi_partition_east.toml --out $(BUILD)/signoff-run/vpi_partition_east -j $(THREADS)
-	signoff run signoff/vpi_top.toml --out $(BUILD)/signoff-run/vpi_top -j $(THREADS)
-	signoff run signoff/vpi_partition_north_shift.toml --only power,ir \
-	  --out $(BUILD)/signoff-run/vpi_partition_north_shift -j $(THREADS)
-	signoff run signoff/vpi_partition_east_shift.toml --only power,ir \
-	  --out $(BUILD)/signoff-run/vpi_partition_east_shift -j $(THREADS)
-	signoff run signoff/vpi_top_shift.toml --only power,ir \
-	  --out $(BUILD)/signoff-run/vpi_top_shift -j $(THREADS)
-	$(MAKE) netlist-checks
-	$(MAKE) flat-timing shift-windows
+# level, the two partitions side by side, power and IR on the shift workload,
+# and the project's own checks. Thread counts are pinned, since the layout
+# repeats exactly only at one count. Each step's verdict line and minutes go
+# to the summary, and a step that fails does not stop the ones after it.
+SIGNOFF_RUNS            = $(BUILD)/signoff-run
+comma                  := ,
+SIGNOFF_THREADS        ?= 6
+SIGNOFF_TOP_THREADS    ?= 12
+OWN_CHECKS             := netlist-checks floorplan-checks flat-timing shift-windows census
+OWN_JOBS_netlist-checks := 3
+OWN_JOBS_flat-timing    := 6
+OWN_JOBS_shift-windows  := 2
+
+# $(call signoff_run,CONFIGURATION,THREADS,OPTIONS,OUT)
+signoff_run = start=$$(date +%s); status=0; \
+  signoff run signoff/$(1).toml $(3) --out $(SIGNOFF_RUNS)/$(4) -j $(2) \
+    > $(SIGNOFF_RUNS)/$(4).log 2>&1 || status=$$?; \
+  echo "$(4) | $$(tail -n 1 $(SIGNOFF_RUNS)/$(4).log) | $$(( ($$(date +%s) - start + 30) / 60 )) min | exit $$status" \
+    | tee -a $(SIGNOFF_RUNS)/summary.txt
+
+# $(call timed_step,NAME,COMMAND)
+timed_step = start=$$(date +%s); status=0; \
+  $(2) > $(SIGNOFF_RUNS)/$(1).log 2>&1 || status=$$?; \
+  echo "$(1) | $$([ $$status -eq 0 ] && echo pass || echo FAIL) | $$(( ($$(date +%s) - start + 30) / 60 )) min | exit $$status" \
+    | tee -a $(SIGNOFF_RUNS)/summary.txt
+
+.PHONY: signoff signoff-build signoff-levels signoff-shift signoff-own signoff-release
+signoff-build:
+	rm -rf $(SIGNOFF_RUNS)
+	mkdir -p $(SIGNOFF_RUNS)
+	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes') | threads $(THREADS)" \
+	  | tee $(SIGNOFF_RUNS)/summary.txt
+	$(call timed_step,build-partitions,$(MAKE) -j2 $(foreach level,$(PARTITIONS),final-$(level) views-$(level)))
+	$(call timed_step,build-top,$(MAKE) handoff)
+	! grep -q "^build.* exit [1-9]" $(SIGNOFF_RUNS)/summary.txt
+
+signoff-levels: signoff-build
+	{ $(call signoff_run,vpi_partition_north,$(SIGNOFF_THREADS),,vpi_partition_north); } & \
+	{ $(call signoff_run,vpi_partition_east,$(SIGNOFF_THREADS),,vpi_partition_east); } & \
+	wait
+	$(call signoff_run,vpi_top,$(SIGNOFF_TOP_THREADS),,vpi_top)
+
+signoff-shift: signoff-levels
+	$(foreach level,$(PARTITIONS) vpi_top,$(call signoff_run,$(level)_shift,$(SIGNOFF_TOP_THREADS),--only power$(comma)ir,$(level)_shift);)
+
+signoff-own: signoff-shift
+	$(foreach check,$(OWN_CHECKS),$(call timed_step,$(check),$(MAKE) -j$(or $(OWN_JOBS_$(check)),1) $(check));)
+
+signoff: signoff-own
+	cat $(SIGNOFF_RUNS)/summary.txt
+	! grep -q "exit [1-9]" $(SIGNOFF_RUNS)/summary.txt
+
+# signoff run --release on every level, after make signoff
+signoff-release:
+	$(foreach level,$(PARTITIONS) vpi_top,$(call signoff_run,$(level),$(SIGNOFF_TOP_THREADS),--release,$(level)_release);)
+	grep "_release |" $(SIGNOFF_RUNS)/summary.txt
