@@ -374,7 +374,9 @@ floorplan-checks: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.def) \
 # level, the two partitions side by side, power and IR on the shift workload,
 # and the project's own checks. Thread counts are pinned, since the layout
 # repeats exactly only at one count. Each step's verdict line and minutes go
-# to the summary, and a step that fails does not stop the ones after it.
+# to the summary, and a step that fails does not stop the ones after it. The
+# partitions are built by two serial makes side by side, because the stock
+# flow's stages are not safe under make -j.
 SIGNOFF_RUNS            = $(BUILD)/signoff-run
 comma                  := ,
 SIGNOFF_THREADS        ?= 6
@@ -403,7 +405,7 @@ signoff-build:
 	mkdir -p $(SIGNOFF_RUNS)
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes') | threads $(THREADS)" \
 	  | tee $(SIGNOFF_RUNS)/summary.txt
-	$(call timed_step,build-partitions,$(MAKE) -j2 $(foreach level,$(PARTITIONS),final-$(level) views-$(level)))
+	$(foreach level,$(PARTITIONS),{ $(call timed_step,build-$(level),$(MAKE) final-$(level) views-$(level)); } &) wait
 	$(call timed_step,build-top,$(MAKE) handoff)
 	! grep -q "^build.* exit [1-9]" $(SIGNOFF_RUNS)/summary.txt
 
