@@ -44,7 +44,7 @@ def expected_edge(port):
 # Netlist
 # ----------------------------------------------------------------------------
 
-def read_netlist(path, top, cells):
+def read_netlist(path, top):
     text = Path(path).read_text()
     start = re.search(rf"^\s*module\s+{re.escape(top)}\b", text, re.M)
     if not start:
@@ -69,13 +69,7 @@ def read_netlist(path, top, cells):
                 ports[bit] = direction
     if not ports:
         raise Unreadable(f"{path}: module {top} has no ports")
-
-    instances = {}
-    if cells:
-        pattern = re.compile(rf"^\s*({'|'.join(map(re.escape, cells))})\s+(\S+)\s*\(", re.M)
-        for cell, name in pattern.findall(body):
-            instances[name.lstrip("\\")] = cell
-    return ports, instances
+    return ports
 
 
 # ----------------------------------------------------------------------------
@@ -461,32 +455,16 @@ def tree_paths(pin, library, path):
 # Constraints and reports
 # ----------------------------------------------------------------------------
 
-def read_derates(path):
-    derates = {}
-    for line in Path(path).read_text().splitlines():
-        words = line.split("#")[0].split()
-        if words[:1] != ["set_timing_derate"] or len(words) != 4:
-            continue
-        side, factor, kind = words[1], words[2], words[3]
-        derates.setdefault(side.lstrip("-"), {})[kind.lstrip("-")] = float(factor)
-    found = {}
-    for side in ("early", "late"):
-        kinds = derates.get(side, {})
-        if set(kinds) != {"cell_delay", "net_delay"} or kinds["cell_delay"] != kinds["net_delay"]:
-            raise Unreadable(f"{path}: no single {side} derate for cells and nets")
-        found[side] = kinds["cell_delay"]
-    return found
-
-
 def read_arrivals(path, mode):
     arrivals = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0] == "mode" or words[0] != mode:
             continue
-        if len(words) != 8:
+        if len(words) != 12:
             raise Unreadable(f"{path}:{number}: arrival line '{line.strip()}'")
-        _, corner, clock, _, early, late, early_pin, late_pin = words
+        corner, clock = words[1:3]
+        early, late, early_pin, late_pin = words[8:12]
         arrivals[(corner, clock)] = {"early": float(early), "late": float(late),
                                      "early_pin": early_pin, "late_pin": late_pin}
     if not arrivals:
@@ -614,12 +592,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF, for its outline")
     parser.add_argument("--lef", required=True, help="the top's LEF abstract")
     parser.add_argument("--view", action="append", default=[], metavar="CORNER=LIB", help="the top's timing view")
-    parser.add_argument("--partition-view", action="append", default=[], metavar="CORNER=LIB",
-                        help="a partition's timing view of the same corner")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIB",
                         help="kit library of the clock ports' driving cell")
     parser.add_argument("--driver", required=True, help="the clock ports' driving cell in the constraints")
-    parser.add_argument("--sdc", required=True, help="constraints the views were written from, for the derates")
     parser.add_argument("--arrival", required=True, help="the top's clock arrival report")
     parser.add_argument("--mode", default="func", help="mode of the views in the arrival report")
     parser.add_argument("--bound", type=float, default=INSERTION_BOUND_PS, help="insertion bound in ps")
@@ -628,7 +603,6 @@ def main():
     failed = []
     try:
         views = pairs(args.view, "--view")
-        partition_views = pairs(args.partition_view, "--partition-view")
         driver_libs = pairs(args.driver_lib, "--driver-lib")
         if not views or any(len(paths) != 1 for paths in views.values()):
             raise Unreadable("give one --view for each corner")
@@ -636,18 +610,9 @@ def main():
             if len(driver_libs.get(corner, [])) != 1:
                 raise Unreadable(f"give one --driver-lib for {corner}")
 
-        partition_cells = {}
-        for corner in views:
-            for path in partition_views.get(corner, []):
-                library = read_liberty(path)
-                for cell in library.children("cell"):
-                    partition_cells.setdefault(corner, {})[cell.args[0]] = (cell, library, path)
-        cell_names = sorted({name for cells in partition_cells.values() for name in cells})
-
-        ports, instances = read_netlist(args.netlist, args.top, cell_names)
+        ports = read_netlist(args.netlist, args.top)
         outline = read_outline(args.def_file)
         abstract = read_lef(args.lef, args.top)
-        derates = read_derates(args.sdc)
         arrivals = read_arrivals(args.arrival, args.mode)
         libraries = {}
         for corner, (path,) in views.items():
@@ -709,10 +674,10 @@ def main():
 
     # Insertion
     # The views carry the tree of each clock without derates and for an ideal
-    # pin. The report is derated and driven by the constraints' driving cell,
-    # and it counts a partition's own tree without the top's derate.
+    # pin, so they are compared with the report's ends without derates, read
+    # behind the constraints' driving cell.
     print()
-    print(f"{'corner':<8} {'clock':<9} {'end':<6} {'pin ps':>7} {'view ps':>8} {'expected':>9} "
+    print(f"{'corner':<8} {'clock':<9} {'end':<6} {'pin ps':>7} {'view ps':>8} "
           f"{'report':>8} {'diff':>6}  pin of the end")
     order = {corner: index for index, corner in enumerate(views)}
     for (corner, clock), arrival in sorted(arrivals.items(), key=lambda item: (order.get(item[0][0], len(order)), item[0])):
@@ -731,26 +696,12 @@ def main():
         transition = driven_transition(*drivers[corner][:2], capacitance, drivers[corner][2])
         for end, kind in (("early", "min_clock_tree_path"), ("late", "max_clock_tree_path")):
             view = paths[kind].at(input_net_transition=transition)
-            derate = derates[end]
             end_pin = arrival[f"{end}_pin"]
-            instance = end_pin.rpartition("/")[0]
-            partition = instances.get(instance)
-            if partition:
-                own_cell, own_library, own_path = partition_cells[corner][partition]
-                own_pin = cell_pins(own_cell).get(end_pin.rpartition("/")[2])
-                own = tree_paths(own_pin, own_library, own_path) if own_pin is not None else {}
-                if kind not in own:
-                    failed.append(f"insertion  {own_path}: {end_pin} has no {kind}")
-                    continue
-                inner = own[kind].at(input_net_transition=0.0)
-                expected = inner + (view - inner) * derate
-            else:
-                expected = view * derate
-            difference = expected - arrival[end]
-            print(f"{corner:<8} {clock:<9} {end:<6} {transition:>7.1f} {view:>8.1f} {expected:>9.1f} "
+            difference = view - arrival[end]
+            print(f"{corner:<8} {clock:<9} {end:<6} {transition:>7.1f} {view:>8.1f} "
                   f"{arrival[end]:>8.1f} {difference:>+6.1f}  {end_pin}")
             if abs(difference) > args.bound:
-                failed.append(f"insertion  {corner} {clock} {end}: the view gives {expected:.1f} ps, "
+                failed.append(f"insertion  {corner} {clock} {end}: the view gives {view:.1f} ps, "
                               f"the report {arrival[end]:.1f} ps")
     print()
     for problem in failed:

@@ -17,9 +17,7 @@ FILES = {
     "def": "top_views.def",
     "lef": "top_views.lef",
     "view": "top_views_slow.lib",
-    "partition": "top_views_partition_slow.lib",
     "driver": "top_views_driver_slow.lib",
-    "sdc": "top_views.sdc",
     "arrival": "top_views_arrival.txt",
 }
 GOOD = {key: (CASES / name).read_text() for key, name in FILES.items()}
@@ -32,8 +30,8 @@ def run(tmp_path, **changed):
         paths[key].write_text(changed.get(key, GOOD[key]))
     command = [sys.executable, str(SCRIPT), "--top", "vpi_top", "--netlist", paths["netlist"],
                "--def", paths["def"], "--lef", paths["lef"], "--view", f"slow={paths['view']}",
-               "--partition-view", f"slow={paths['partition']}", "--driver-lib", f"slow={paths['driver']}",
-               "--driver", "BUFx4_ASAP7_75t_R", "--sdc", paths["sdc"], "--arrival", paths["arrival"]]
+               "--driver-lib", f"slow={paths['driver']}", "--driver", "BUFx4_ASAP7_75t_R",
+               "--arrival", paths["arrival"]]
     result = subprocess.run([str(word) for word in command], capture_output=True, text=True, check=False)
     return result.returncode, result.stdout
 
@@ -51,7 +49,7 @@ def test_good_views_pass(tmp_path):
     assert any(line.split()[:2] == ["north", "inner"] and line.split()[2] == "3" for line in output.splitlines())
     rows = [line.split() for line in output.splitlines() if line.startswith("slow     clk_")]
     assert len(rows) == 4
-    assert rows[0][:8] == ["slow", "clk_core", "early", "5.0", "605.0", "593.8", "594.0", "-0.2"]
+    assert rows[0][:7] == ["slow", "clk_core", "early", "5.0", "605.0", "605.2", "-0.2"]
     assert "footprint  OVERLAP polygon equal to the DIEAREA, 6 vertices" in output
     assert "footprint  2 of 2 obstructions on 1 routing layers and 10 of 10 pin shapes inside the outline" in output
     assert "note:" not in output
@@ -90,10 +88,8 @@ def test_footprint_variants_pass(tmp_path, old, new):
     ("lef", "SIZE 40 BY 40", "SIZE 40 BY 44", "not the outline's bounding box"),
     ("def", "( 10000 20000 ) ( 40000 20000 )", "( 10000 30000 ) ( 40000 30000 )",
      "fabric_in0_data[0] lies on no edge"),
-    ("arrival", "594.0     845.3", "604.0     845.3", "insertion  slow clk_core early: the view gives 593.8 ps"),
-    ("arrival", "225.8  u_reg_flop", "219.0  u_reg_flop", "insertion  slow clk_reg late"),
-    ("arrival", "u_partition3/clk_core", "u_top_flop/CLK", "insertion  slow clk_core early"),
-    ("sdc", "-late  1.05 -cell_delay\n", "-late  1.10 -cell_delay\n", "read  "),
+    ("arrival", "605.2     805.0", "611.2     805.0", "insertion  slow clk_core early: the view gives 605.0 ps"),
+    ("arrival", "185.0     215.0", "185.0     209.0", "insertion  slow clk_reg late"),
     ("view", "timing_type : max_clock_tree_path;", "timing_type : combinational;",
      "slow view: clk_core has no clock tree paths"),
     ("driver", '"10, 20", \\\n            "10, 20"', '"30, 40", \\\n            "30, 40"', "insertion  slow clk_core"),
@@ -127,7 +123,7 @@ def test_bad_input_fails(tmp_path, key, old, new, message):
 @pytest.mark.parametrize("key, old, new, message", [
     ("lef", "MACRO vpi_top", "MACRO vpi_top_old", "no macro vpi_top"),
     ("view", "    }\n  }\n}\n", "    }\n  }\n", "unbalanced braces"),
-    ("arrival", "u_reg_flop/CLK  u_reg_flop/CLK", "u_reg_flop/CLK", "arrival line"),
+    ("arrival", "u_reg_flop/CLK  u_reg_flop/CLK      185.0", "u_reg_flop/CLK  u_reg_flop/CLK", "arrival line"),
     ("def", "DIEAREA", "DIE", "no DIEAREA"),
     ("netlist", " output [1:0] fabric_in0_data;", " output [1:0] fabric_in0_data;\n output reg_ack;",
      "port reg_ack declared twice"),

@@ -43,19 +43,32 @@ proc latency_ends {text clock} {
   utl::error FLW 1064 "No latency of $clock in the clock report."
 }
 
+# The derated ends are the tree as the block's timing sees it. The ends
+# without derates are what the timing views carry, so the view check
+# compares those, and their pins may differ from the derated ones.
 set mode $::env(REPORT_MODE)
-set report [open $::env(REPORT_FILE) w]
-puts $report [format "%-8s %-8s %-11s %9s %9s %9s  %s  %s" mode corner clock mean_ps early_ps late_ps \
-  early_pin late_pin]
+set rows {}
 foreach corner $::env(CORNERS) {
   tee -variable latencies "report_clock_latency -scenes $corner -include_internal_latency -digits 1"
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {[llength [all_registers -clock $clock -clock_pins]] == 0} {
       continue
     }
-    lassign [latency_ends $latencies $clock] early late early_pin late_pin
-    puts $report [format "%-8s %-8s %-11s %9.1f %9.1f %9.1f  %s  %s" $mode $corner $clock \
-      [mean_clock_arrival $clock $corner] $early $late $early_pin $late_pin]
+    dict set rows $corner $clock [list [mean_clock_arrival $clock $corner] {*}[latency_ends $latencies $clock]]
+  }
+}
+
+unset_timing_derate
+set report [open $::env(REPORT_FILE) w]
+puts $report [format "%-8s %-8s %-11s %9s %9s %9s  %s  %s  %s  %s  %s  %s" mode corner clock mean_ps \
+  early_ps late_ps early_pin late_pin base_early_ps base_late_ps base_early_pin base_late_pin]
+foreach corner $::env(CORNERS) {
+  tee -variable latencies "report_clock_latency -scenes $corner -include_internal_latency -digits 1"
+  dict for {clock row} [dict get $rows $corner] {
+    lassign $row mean early late early_pin late_pin
+    lassign [latency_ends $latencies $clock] base_early base_late base_early_pin base_late_pin
+    puts $report [format "%-8s %-8s %-11s %9.1f %9.1f %9.1f  %s  %s  %9.1f %9.1f  %s  %s" $mode $corner \
+      $clock $mean $early $late $early_pin $late_pin $base_early $base_late $base_early_pin $base_late_pin]
   }
 }
 close $report

@@ -245,10 +245,10 @@ TOP_DRIVER_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_
 TOP_KIT_CORNER   = slow=SS typical=TT fast=FF
 
 $(TOP_DIR)/views_check.txt: $(addprefix $(TOP_DIR)/,vpi_top.lef vpi_top_slow.lib vpi_top_typical.lib \
-                              vpi_top_fast.lib final.v final.def views.sdc clock_arrival.txt) \
+                              vpi_top_fast.lib final.v final.def clock_arrival.txt) \
                             scripts/check_top_views.py
 	python3 scripts/check_top_views.py --top vpi_top --netlist $(TOP_DIR)/final.v \
-	  --def $(TOP_DIR)/final.def --lef $(TOP_DIR)/vpi_top.lef --sdc $(TOP_DIR)/views.sdc \
+	  --def $(TOP_DIR)/final.def --lef $(TOP_DIR)/vpi_top.lef \
 	  --arrival $(TOP_DIR)/clock_arrival.txt --mode func --driver $(TOP_CLOCK_DRIVER) \
 	  $(foreach pair,$(TOP_KIT_CORNER),$(call top_view_args,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))) \
 	  > $@.new || { cat $@.new; exit 1; }
@@ -256,8 +256,7 @@ $(TOP_DIR)/views_check.txt: $(addprefix $(TOP_DIR)/,vpi_top.lef vpi_top_slow.lib
 	cat $@
 
 # $(1) corner, $(2) the kit's name of it
-top_view_args = --view $(1)=$(TOP_DIR)/vpi_top_$(1).lib --driver-lib $(1)=$(call TOP_DRIVER_LIB,$(2)) \
-  $(foreach level,$(PARTITIONS),--partition-view $(1)=$(PARTITION_VIEWS)/$(level)/$(level)_$(1).lib)
+top_view_args = --view $(1)=$(TOP_DIR)/vpi_top_$(1).lib --driver-lib $(1)=$(call TOP_DRIVER_LIB,$(2))
 
 .PHONY: floorplan-vpi_top place-vpi_top cts-vpi_top route-vpi_top final-vpi_top \
   views-vpi_top abstract-vpi_top check-views-vpi_top
