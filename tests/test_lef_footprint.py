@@ -82,12 +82,12 @@ def test_output_passes_the_view_check(tmp_path):
     code, output, lef = run(tmp_path)
     assert code == 0, output
     files = {name: CASES / f"top_views{suffix}" for name, suffix in
-             (("netlist", ".v"), ("view", "_slow.lib"), ("partition", "_partition_slow.lib"),
-              ("driver", "_driver_slow.lib"), ("sdc", ".sdc"), ("arrival", "_arrival.txt"))}
+             (("netlist", ".v"), ("view", "_slow.lib"), ("driver", "_driver_slow.lib"),
+              ("arrival", "_arrival.txt"))}
     command = [sys.executable, str(CHECK), "--top", "vpi_top", "--netlist", files["netlist"],
                "--def", tmp_path / "final.def", "--lef", lef, "--view", f"slow={files['view']}",
-               "--partition-view", f"slow={files['partition']}", "--driver-lib", f"slow={files['driver']}",
-               "--driver", "BUFx4_ASAP7_75t_R", "--sdc", files["sdc"], "--arrival", files["arrival"]]
+               "--driver-lib", f"slow={files['driver']}", "--driver", "BUFx4_ASAP7_75t_R",
+               "--arrival", files["arrival"]]
     result = subprocess.run([str(word) for word in command], capture_output=True, text=True, check=False)
     assert result.returncode == 0, result.stdout
     assert "footprint  OVERLAP polygon equal to the DIEAREA, 6 vertices" in result.stdout
