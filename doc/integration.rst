@@ -21,9 +21,9 @@ in *Auger-VPI interface*, and the floorplan, budgets and derivations in
 *Auger-VPI specification*.
 
 Inside the L stand four partitions, hardened in two variants, and six buffer
-macros at the bend.  The figures of this document come from the layouts
-built from commit ``6bb2904`` (``make final-vpi_top`` and the partitions'
-final and view targets) unless a section names another run.
+macros at the bend.  The layout figures of this document come from the
+release run at commit ``d1ca842`` (``make signoff`` from a clean checkout)
+unless a section names another run.
 
 1.1 Outlines
 ------------
@@ -104,10 +104,10 @@ Partition  Along        fabric_in{2p}         fabric_out{p}         fabric_in{2p
 3          y (um)       323.436 to 360.444    360.588 to 397.596    397.740 to 434.748
 =========  ===========  ====================  ====================  ====================
 
-The floorplan check (``scripts/check_floorplan.py``), run by hand on the
-routed top of commit ``6bb2904`` with the chain report of its placement,
-finds the fabric pins on the inner edges in order and the 570 other pins on
-the outer edges of the bend.
+The floorplan check (``make floorplan-checks``) on the placed top of the
+release run, with the chain report of that placement, finds the fabric pins
+on the inner edges in order and the 570 other pins on the outer edges of the
+bend.
 
 2. Clocks
 =========
@@ -136,7 +136,10 @@ each mode and corner, the one nearest the mean arrival of the top's own
 registers of the mode's clock (*Auger-VPI specification*, section 7.1).
 The partitions' registers do not count.  The arrival of that register's
 clock pin, midway between early and late, is given in the table below from
-sign-off's timing of run r18 (commit ``e9eb363``).
+sign-off's timing of the top in the release run
+(``timing/MODE/CORNER/sta.tsv`` of its report).  The release run rebuilt
+the routed top of run r18 unchanged, and the arrivals equal those of run
+r18's sign-off.
 
 =======  ==============  ==========  ==========  ==========
 Mode     Clock           SS (ps)     TT (ps)     FF (ps)
@@ -155,27 +158,28 @@ capture  clk_test        791.2       575.2       454.4
 
 The clock arrival at the top's registers is given in the table below, from
 ``build/vpi_top/clock_arrival.txt`` (``make build/vpi_top/clock_arrival.txt``)
-on the layouts of commit ``6bb2904``.  The mean is the arrival at the port
-registers against which the budgets count.  The early and late ends are
-those of the rising edge at every register clock pin, with the 5% derates
-of the constraints and the partitions' own trees from their views.  The
-late end of clk_core lies at a buffer macro's clock pin.
+of the release run.  The mean is the arrival at the port registers against
+which the budgets count.  The early and late ends are those of the rising
+edge at every register clock pin, with the 5% derates of the constraints
+and the partitions' own trees from their views.  The late end of clk_core
+lies at a buffer macro's clock pin.  The report also gives each end without
+derates, with its own pin, for the view check of section 7.2.
 
 =======  ======  ===============  ==============  ==================
 Mode     Corner  Clock            Mean (ps)       Early to late (ps)
 =======  ======  ===============  ==============  ==================
-func     SS      clk_core         713.3           621.5 to 842.4
-func     TT      clk_core         518.3           458.1 to 605.6
-func     FF      clk_core         408.8           364.0 to 473.0
-func     SS      clk_reg          209.9           184.7 to 235.3
-func     TT      clk_reg          150.4           132.6 to 168.6
-func     FF      clk_reg          117.4           101.8 to 131.9
-capture  SS      clk_test         839.5           358.0 to 971.4
-capture  TT      clk_test         602.9           254.6 to 694.6
-capture  FF      clk_test         470.2           195.2 to 540.2
-shift    SS      clk_shift0 to 3  830.1 to 850.0  758.1 to 971.4
-shift    TT      clk_shift0 to 3  595.9 to 610.9  544.4 to 694.6
-shift    FF      clk_shift0 to 3  464.5 to 477.1  424.4 to 540.2
+func     SS      clk_core         688.7           610.6 to 815.0
+func     TT      clk_core         503.9           457.0 to 593.1
+func     FF      clk_core         400.7           361.4 to 469.1
+func     SS      clk_reg          209.8           184.8 to 237.0
+func     TT      clk_reg          150.6           132.0 to 168.4
+func     FF      clk_reg          118.0           102.7 to 132.6
+capture  SS      clk_test         793.3           321.3 to 930.9
+capture  TT      clk_test         576.7           245.8 to 673.6
+capture  FF      clk_test         455.5           203.6 to 529.8
+shift    SS      clk_shift0 to 3  785.9 to 800.5  712.4 to 930.9
+shift    TT      clk_shift0 to 3  571.4 to 581.9  521.3 to 673.6
+shift    FF      clk_shift0 to 3  451.7 to 460.8  411.8 to 529.8
 =======  ======  ===============  ==============  ==================
 
 The shift rows give the range over the four phases, which the report lists
@@ -187,7 +191,7 @@ one by one.
 A partition's registers sit behind its own tree, whose insertion delay its
 timing views carry as the clock tree paths of clk_core.  The table below
 gives the shortest and longest path at zero input slew, rising, from the
-views of commit ``6bb2904`` (``build/LEVEL/LEVEL_{slow,typical,fast}.lib``,
+views of the release run (``build/LEVEL/LEVEL_{slow,typical,fast}.lib``,
 ``make views-LEVEL``), and the midpoint that the top's clock structure
 balances against (*Auger-VPI specification*, section 3.4).
 
@@ -195,20 +199,21 @@ balances against (*Auger-VPI specification*, section 3.4).
 Variant              Corner    Shortest    Longest     Midpoint
                                (ps)        (ps)        (ps)
 ===================  ========  ==========  ==========  ==========
-vpi_partition_north  SS        371.9       453.2       412.6
-vpi_partition_north  TT        263.1       316.7       289.9
-vpi_partition_north  FF        198.1       239.1       218.6
-vpi_partition_east   SS        364.0       430.4       397.2
-vpi_partition_east   TT        255.6       303.0       279.3
-vpi_partition_east   FF        194.0       230.7       212.4
+vpi_partition_north  SS        372.7       426.6       399.6
+vpi_partition_north  TT        264.0       302.2       283.1
+vpi_partition_north  FF        202.3       231.5       216.9
+vpi_partition_east   SS        350.5       447.4       398.9
+vpi_partition_east   TT        249.8       311.6       280.7
+vpi_partition_east   FF        189.9       235.5       212.7
 ===================  ========  ==========  ==========  ==========
 
 The views are written from the functional constraints, so they carry no
 arcs of clk_shift.  clk_shift enters the same tree through the partition's
 clock mux, and the top balances it against clk_core for capture.  Inside the
-block, the top's registers get about 340 to 380 ps at SS (190 to 220 ps at
-FF) of extra delay ahead of their tree, so that they are clocked on the same
-edge as the partitions' registers.  A user of the block sees this only
+block, the top's registers get extra delay ahead of their tree, so that they
+are clocked on the same edge as the partitions' registers.  On the layouts
+of commit ``6bb2904`` it was about 340 to 380 ps at SS (190 to 220 ps at
+FF).  A user of the block sees this only
 through the mean arrival of section 2.1.
 
 3. Resets
@@ -349,12 +354,13 @@ power-up state, so the phases always shift in the order 0, 1, 2, 3.  Each
 chain moves by one flop per frame, so its scan_in and scan_out change once
 per frame.  Partition p shifts on clk_shift{p}.  The top's registers are
 divided into four phase groups, group g on clk_shift{g}, as listed in the
-table below.
+table below with the flops that the top's chain report (section 6.3) counts
+in each.
 
 =====  ==================================================  ======
 Group  Units                                               Flops
 =====  ==================================================  ======
-0      memory stream engine                                3,733
+0      memory stream engine                                3,736
 1      recurrence engine                                   1,790
 2      crossbar and drain receivers                        5,260
 3      dispatcher, BIST master, register port, read side   3,690
@@ -365,26 +371,27 @@ Group  Units                                               Flops
 -----------------------------
 
 ``scan_in`` and ``scan_out`` are 43 bits wide, and scan_in[k] feeds
-scan_out[k].  Chains 8p to 8p+7 run through partition p.  Chains 8p, 8p+2
-and 8p+5 hold 1,320 flops and the other five 1,321, in both variants.  The
-top's 11 chains, 32 to 42, run through the top's phase groups in phase
-order, as traced by the top's chain report (``flow/vpi_top/chain_report.tcl``)
-in the placed top of commit ``6bb2904`` and listed in the table below.
+scan_out[k].  Chains 8p to 8p+7 run through partition p.  In the release
+run's stitching chain 8p holds 1,320 flops and the other seven 1,321, in
+both variants.  The top's 11 chains, 32 to 42, run through the top's phase
+groups in phase order, as listed in the table below from the top's chain
+report (``flow/vpi_top/chain_report.tcl``) on the placed top of the release
+run.
 
 =====  ======  ==========  ===========  ================================
 Chain  Flops   scan_in     scan_out     Flops by group and lockup latch
                 phase      phase
 =====  ======  ==========  ===========  ================================
-32     1,315   clk_shift0  clk_shift0   1,315 in group 0
+32     1,316   clk_shift0  clk_shift0   1,316 in group 0
 33     1,316   clk_shift0  clk_shift0   1,316 in group 0
-34     1,316   clk_shift0  clk_shift1   1,102 in group 0, DHLx2 latch on
-                                        group 1, 214 in group 1
-35     1,315   clk_shift1  clk_shift1   1,315 in group 1
-36     1,316   clk_shift1  clk_shift2   261 in group 1, DHLx1 latch on
-                                        group 2, 1,055 in group 2
+34     1,316   clk_shift0  clk_shift1   1,104 in group 0, DHLx1 latch on
+                                        group 1, 212 in group 1
+35     1,316   clk_shift1  clk_shift1   1,316 in group 1
+36     1,316   clk_shift1  clk_shift2   262 in group 1, DHLx1 latch on
+                                        group 2, 1,054 in group 2
 37     1,316   clk_shift2  clk_shift2   1,316 in group 2
 38     1,316   clk_shift2  clk_shift2   1,316 in group 2
-39     1,315   clk_shift2  clk_shift2   1,315 in group 2
+39     1,316   clk_shift2  clk_shift2   1,316 in group 2
 40     1,316   clk_shift2  clk_shift3   258 in group 2, DHLx1 latch on
                                         group 3, 1,058 in group 3
 41     1,316   clk_shift3  clk_shift3   1,316 in group 3
@@ -415,9 +422,8 @@ stops clk_test.
 
 ``make handoff`` builds the views listed in the table below from a clean
 checkout and collects them in ``build/handoff/LEVEL/``.  None of them is
-kept in the repository.  The whole collection was run on the layouts of
-commit ``aca65a7`` with the rules of commit ``f00997f`` and gave every file
-of the table.
+kept in the repository.  The release run built the whole collection and
+gave every file of the table for all three levels.
 
 ==========================  ======================================  =============================  ==================================
 View                        Path under build/handoff/LEVEL/         Made by                        Levels, corners and modes
@@ -445,21 +451,23 @@ a total capacitance that does not rise from SS to FF
 (``build/LEVEL/spef_corners.txt``).  ASAP7 ships one set of extraction
 rules, which sign-off takes for the maximum, nominal and minimum RC alike,
 so the three files of a level are equal, and each equals the flow's own
-extraction.  The totals of the layouts of commit ``aca65a7`` are given in
-the table below.
+extraction.  The totals of the release run are given in the table below.
 
 ===================  ======  ===================  ======================
 Level                Nets    Total capacitance    Drivers without a load
                              (pF, every corner)
 ===================  ======  ===================  ======================
-vpi_partition_north  36,336  77.637               16
-vpi_partition_east   36,058  74.380               16
-vpi_top              76,823  186.131              31
+vpi_partition_north  36,097  69.126               28
+vpi_partition_east   36,093  69.454               28
+vpi_top              76,678  171.527              284
 ===================  ======  ===================  ======================
 
-The drivers without a load are unused carry outputs of adder cells and, in
-the top, the four partitions' status_out_done outputs, which need no
-parasitics.
+The drivers without a load need no parasitics.  They are the unused carry
+outputs of adder cells (273 in the top, 20 in each partition) and the input
+ports that reach no cell (the top's axi_bid[3:2], axi_rid[3:2], axi_rlast
+and reg_addr[1:0], and each partition's desc_data[63:57]).  The top adds
+the four partitions' status_out_done outputs, and each partition one unused
+tie cell.
 
 7.1 Views of the top
 --------------------
@@ -469,7 +477,8 @@ database of the top, as the partitions' views are written from theirs.
 Each timing view is written in a session of its own with one corner
 loaded, which holds the kit's libraries of that corner, the partitions'
 views of the same corner and the top's SPEF of that corner, with
-propagated clocks.  The files are listed in the table below.
+propagated clocks.  The files of the release run are listed in the table
+below.
 
 ===================  ==================  ======  ==========================================
 File                 Corner              Size    Read in the session
@@ -479,7 +488,7 @@ vpi_top_slow.lib     SS, 0.63 V, 100 C   8.3 MB  SS libraries, the partitions' S
                                                  vpi_top_slow.spef
 vpi_top_typical.lib  TT, 0.70 V, 25 C    8.4 MB  TT libraries, the partitions' TT views,
                                                  vpi_top_typical.spef
-vpi_top_fast.lib     FF, 0.77 V, 0 C     8.3 MB  FF libraries, the partitions' FF views,
+vpi_top_fast.lib     FF, 0.77 V, 0 C     8.4 MB  FF libraries, the partitions' FF views,
                                                  vpi_top_fast.spef
 ===================  ==================  ======  ==========================================
 
@@ -488,8 +497,8 @@ The views describe functional mode.  They are written from
 that each arc starts at the pin and the tile adds its own drivers.  Those
 constraints hold test_mode, scan_enable and clk_test at 0, so the views
 have no arcs of clk_test or of the shift phases, and no scan-mode timing.
-The arcs of each view are counted in the table below, which is the same
-at all three corners.
+The arcs of each view of the release run are counted in the table below,
+which is the same at all three corners.
 
 ===========================================  =====  ==========================================
 Arcs                                         Pins   Notes
@@ -527,33 +536,33 @@ mean arrival, which the tile must balance against (section 2).
 Corner    Clock        Shortest    Longest
                        (ps)        (ps)
 ========  ===========  ==========  ==========
-SS        clk_core     627.2       805.0
-SS        clk_reg      188.4       219.4
-TT        clk_core     463.8       583.7
-TT        clk_reg      135.2       157.4
-FF        clk_core     369.6       459.2
-FF        clk_reg      105.3       123.2
+SS        clk_core     617.7       770.5
+SS        clk_reg      189.3       220.1
+TT        clk_core     466.2       561.1
+TT        clk_reg      135.8       156.9
+FF        clk_core     372.6       444.2
+FF        clk_reg      105.8       123.8
 ========  ===========  ==========  ==========
 
 The abstract carries the 3,666 signal pins, each a 0.024 by 0.084 um shape
-on M4 or M5 with one end on its edge, and VDD and VSS on their M7 and M9
-straps.  It keeps the size of the bounding box and carries the L of the
-DEF's DIEAREA as a polygon on the OVERLAP layer, which is how LEF describes
-a rectilinear block.  Its obstructions and pins lie over the L alone.  The
-router blocks each of the 20 layers over the whole bounding box, so
-``scripts/lef_footprint.py`` adds the polygon to the router's abstract and
-clips every other obstruction to the L.  The bottom rails end 9 nm past
-the south edge, and the supply pins keep only the part of those shapes
-inside the L.  The step keeps every other pin shape as it is and fails,
-writing no abstract, if one lies outside the L.
+on M4 or M5 with one end on its edge, and VDD and VSS on their M1 and M2
+rails and their M7 to M9 straps.  It keeps the size of the bounding box and
+carries the L of the DEF's DIEAREA as a polygon on the OVERLAP layer, which
+is how LEF describes a rectilinear block.  Its obstructions and pins lie
+over the L alone.  The router blocks each of the 20 layers over the whole
+bounding box, so ``scripts/lef_footprint.py`` adds the polygon to the
+router's abstract and clips every other obstruction to the L.  The bottom
+rails end 9 nm past the south edge, and the supply pins keep only the part
+of those shapes inside the L.  The step keeps every other pin shape as it
+is and fails, writing no abstract, if one lies outside the L.
 ASAP7's technology LEF defines no OVERLAP layer, so a reader may drop the
 polygon with a warning.  The polygon is written last among the
 obstructions, because OpenROAD's reader skips the rest of them after an
 undefined layer.  The clipped obstructions leave the corner free without
 the polygon.
 
-On the layouts of run r11 the step clipped two VSS shapes, the ends of the
-bottom rail on M1 and M2 at x 384.678 to 384.696 um.
+In the release run the step clipped two VSS shapes, the ends of the bottom
+rail on M1 and M2 at x 384.678 to 384.696 um.
 
 7.2 Checks of the top's views
 -----------------------------
@@ -562,7 +571,7 @@ bottom rail on M1 and M2 at x 384.678 to 384.696 um.
 the routed netlist, the outline in the routed DEF, the pin edges of the
 floorplan and the clock arrival report, and fails on any of the items in
 the table below.  Its report is handed off as ``views_check.txt``.  The
-results are those of the layouts of commit ``a214925`` (run r11).
+results are those of the release run.
 
 ==============================  ==================================================  ===========================
 Check                           Rule                                                Result
@@ -575,11 +584,12 @@ pin edges                       every pin lies on the edge of the L that the    
                                 floorplan gives its group, and on no other
 library names                   each view is named after its corner                 vpi_top_slow, _typical,
                                                                                     _fast
-insertion                       each end of each functional clock lies within       largest difference 1.5 ps
-                                5 ps of the clock arrival report
-footprint                       the OVERLAP polygon has the vertices of the         run r11: polygon equal,
-                                DIEAREA, and every obstruction on a routing layer   obstructions and pins
-                                and every pin shape lies inside the L               inside
+insertion                       each end of each functional clock lies within       largest difference 1.1 ps
+                                5 ps of the clock arrival report's end without
+                                derates
+footprint                       the OVERLAP polygon has the vertices of the         polygon equal, 20
+                                DIEAREA, and every obstruction on a routing layer   obstructions and 5,078 pin
+                                and every pin shape lies inside the L               shapes inside
 ==============================  ==================================================  ===========================
 
 The footprint is compared with the floorplan's outline in any vertex order
@@ -601,49 +611,37 @@ scan_enable, scan_in and scan_out
 
 For the insertion, each clock tree path of a view is read at the input
 transition that the constraints' BUFx4 driver gives into the clock pin's
-capacitance, multiplied by the early or late derate of the constraints
-(0.95 and 1.05), and compared with the early or late end of the report in
-functional mode at the same corner.  An end that lies at a partition's
-clock pin takes the derate on the top's share alone, because the report
-adds the partition's own tree from its view without derate.  Without the
-driver the report's ends come 5.0 to 6.0 ps earlier at SS, which is why
-the views are read behind it.  The bound of 5 ps is 0.6% of the clock
-period.  The differences, view less report, are given in the table below.
+capacitance, and compared with the early or late end of the report in
+functional mode at the same corner without derates, as the views carry the
+tree.  At TT and FF the derated early end of clk_core lies at a top
+register, while the end without derates lies at a partition's clock pin,
+which the view's shortest path also reaches.  On the layouts of run r11 the
+report's ends came 5.0 to 6.0 ps earlier at SS without the driver, which
+is why the views are read behind it.  The bound of 5 ps is 0.6% of the
+clock period.  The differences, view less report, are given in the table
+below.
 
 ========  ===========  =====  ==========  ==========  ==========  ==================================
 Corner    Clock        End    View (ps)   Report      Difference  Pin of the end
                                           (ps)        (ps)
 ========  ===========  =====  ==========  ==========  ==========  ==================================
-SS        clk_core     early  618.4       619.8       -1.4        u_partition3/clk_core
-SS        clk_core     late   850.1       851.3       -1.2        a buffer macro's rclk
-SS        clk_reg      early  183.4       184.0       -0.6        a register port flop
-SS        clk_reg      late   235.2       236.4       -1.2        a command crossing flop
-TT        clk_core     early  456.3       457.4       -1.1        u_partition3/clk_core
-TT        clk_core     late   616.1       616.8       -0.7        a buffer macro's rclk
-TT        clk_reg      early  131.1       131.5       -0.4        a register port flop
-TT        clk_reg      late   168.2       169.0       -0.8        a command crossing flop
-FF        clk_core     early  362.8       363.7       -0.9        u_partition3/clk_core
-FF        clk_core     late   484.4       484.9       -0.5        a buffer macro's rclk
-FF        clk_reg      early  101.9       102.3       -0.4        a register port flop
-FF        clk_reg      late   131.5       132.0       -0.5        a command crossing flop
+SS        clk_core     early  622.3       622.9       -0.6        u_partition3/clk_core
+SS        clk_core     late   775.1       776.2       -1.1        a buffer macro's rclk
+SS        clk_reg      early  193.9       194.5       -0.6        a register port flop
+SS        clk_reg      late   224.7       225.7       -1.0        a register port flop
+TT        clk_core     early  469.1       469.6       -0.5        u_partition3/clk_core
+TT        clk_core     late   564.2       564.9       -0.7        a buffer macro's rclk
+TT        clk_reg      early  138.5       139.0       -0.5        a register port flop
+TT        clk_reg      late   159.7       160.4       -0.7        a register port flop
+FF        clk_core     early  374.7       375.0       -0.3        u_partition2/clk_core
+FF        clk_core     late   446.2       446.8       -0.6        a buffer macro's rclk
+FF        clk_reg      early  107.8       108.1       -0.3        a register port flop
+FF        clk_reg      late   125.8       126.3       -0.5        a register port flop
 ========  ===========  =====  ==========  ==========  ==========  ==================================
 
-The layouts' stamps name ``flow/vpi_top/grid.tcl`` as it stood before
-commit ``87bf01e``, which changed only a comment in it, so make would redo
-every stage of the top from them.  The views were therefore made with the
-stage stamps held as built (``make -o`` on each).  The steps took the times
-in the table below, each alone on four threads.
-
-=============================================  ========
-Step                                           Time
-=============================================  ========
-LEF abstract                                   2 s
-top SPEF, three corners                        25 s
-timing view, each corner                       14 to 16 s
-clock arrival, three modes                     79 s
-view check                                     8 s
-rest of ``make handoff`` (partition SPEF)      30 s
-=============================================  ========
+The release run's build log gives no time for the view steps alone.  Its
+summary gives 29 minutes for the top's whole hand-off build, layout
+included.
 
 7.3 What the views leave out
 ----------------------------
@@ -675,27 +673,24 @@ netlist                    fillers, taps and other cells without logic
 8. Open items
 =============
 
-The items in the table below are open at commit ``6bb2904``.  Each stands
-with its figure and reason in the project's pending list, and a later
-layout or sign-off run may close it.
+The items in the table below are open in the release run at commit
+``d1ca842``.  Each stands with its figure and reason in the project's
+pending list.
 
 ==========================  ==============================================================
 Item                        State
 ==========================  ==============================================================
-scan-mode hold at the top   shift and capture miss hold at the register port, AXI4 and
-                            scan inputs (-97.7 ps at worst, SS), while func is met
-slew at the top             75 pins over the slew limit at SS
-VSS drop at the top         4.92% along the west arm's port buffer band against 1.8%
-M9 bump straps              6.0 um wide against the DRC rule's 2.0 um maximum
-constraint corrections      two exceptions removed and one crossing bounded, which no
-                            whole sign-off run has checked yet
-flat timing                 hold across the hierarchy fails in the scan modes
-cell count                  about 237,000 placed cells against the planned 120,000
+flat timing                 flat timing across the hierarchy misses hold in the scan modes
+                            by up to 37.9 ps (capture, SS) at u_partition3's fabric
+                            outputs and 18.7 ps at the AXI4 outputs (capture, FF), and
+                            func setup by 0.2 ps on a path that sign-off meets
+cell count                  212,413 placed cells against the planned 120,000
 top placement               the placed top misses 889 ps by 102 ps on one path, which the
                             routed top meets
 ==========================  ==============================================================
 
-The design is not signed off while any of these is open.  Both partition
-variants have passed sign-off on their own.  The hand-off has gaps of its
-own, listed in section 7.3.  The top's LEF abstract carries the L and leaves
-the fabric corner free (section 7.1).
+Every level gives SIGNOFF PASS in the release run.  The block as a whole is
+not signed off while flat timing fails.  A tile that times the block from
+its views sees the sign-off figures, and the scan-mode hold misses appear
+only where the partitions' netlists are read with the top's.  The hand-off
+has gaps of its own, listed in section 7.3.
