@@ -55,17 +55,17 @@ The near partition of each arm is the one next to the bend.
 The plan's estimate, its correction, the synthesized netlist and the placed
 cells of each level are given in the table below.  Placed cells are the
 standard cells of the final netlist without the macros, partitions, taps,
-endcaps, fillers and decaps.  The partitions are counted from their layouts
-at commit 9774579 and the top from its layout at commit aca65a7
-(``make census``).
+endcaps, fillers and decaps.  The synthesized and placed counts of every
+level come from its netlist and layout in the release run at commit
+``d1ca842`` (``make census``).
 
 ===================  ========  =========  ===========  ======  =======
 Level                Plan      Corrected  Synthesized  Flops   Placed
 ===================  ========  =========  ===========  ======  =======
-vpi_partition_north  26,000    26,000     24,643       10,565  35,394
-vpi_partition_east   26,000    26,000     24,643       10,565  35,116
-vpi_top, own cells   16,000    41,000     40,447       14,491  71,927
-whole block          120,000   145,000    139,019              212,947
+vpi_partition_north  26,000    26,000     25,507       10,567  35,159
+vpi_partition_east   26,000    26,000     25,507       10,567  35,155
+vpi_top, own cells   16,000    41,000     40,732       14,494  71,785
+whole block          120,000   145,000    142,760              212,413
 ===================  ========  =========  ===========  ======  =======
 
 The first synthesis of a partition loaded every storage entry through a
@@ -74,17 +74,19 @@ wide data register now loads through a clock gate of its own, which gave
 27,398 cells with ``PORT_FIFO_DEPTH`` (package ``vpi_pkg``) at its planned
 value of 4.  The design is built at the lowest accepted depth of 2, which
 removes two entries from each of the three FIFOs of a partition, about 1,540
-flops, and gives 24,643 synthesized cells.  The input ports' FIFOs were later
-made one entry deeper in place of their output registers (section 2.3), which
-adds one flop per port and leaves the count of clock gates as it was.  The
-depth sets how much back-pressure a stream absorbs, and sections 2.4 and 2.6
-show that no sustained rate depends on it.
+flops, and gave 24,643 synthesized cells at commit 9774579.  The input ports'
+FIFOs were later made one entry deeper in place of their output registers
+(section 2.3), which adds one flop per port and leaves the count of clock
+gates as it was.  In the release run a partition synthesizes to 25,507
+cells.  The depth sets how much back-pressure a stream absorbs, and sections
+2.4 and 2.6 show that no sustained rate depends on it.
 
 The plan gave the top's own logic 16,000 cells, of which 3,096 were the
 fabric port buffers of its bands (section 6.1).  At the RTL freeze (commit
 fb824e4) the top synthesizes to 40,453 cells, and its estimate is corrected
 to about 41,000.  Its 14,491 flops alone come close to the first estimate,
-and 8,096 of them are bits of registers 128 bits wide or wider.
+and 8,096 of them are bits of registers 128 bits wide or wider.  The release
+run synthesizes the top to 40,732 cells with 14,494 flops.
 The units of the top, synthesized once with their hierarchy kept (41,611
 cells in all), are listed in the table below.
 
@@ -111,31 +113,32 @@ The memory stream engine alone is about the size that the plan gave all of
 the top's logic, and the crossbar, the recurrence engine and the four drain
 receivers each register 256-bit beats.
 
-The placed cells of each level are listed by kind in the table below, with
-their area in um2 from the cells' LEF sizes.  Each instance is classed by
-the name that synthesis or the flow step that added it gives, and by
-whether the synthesized netlist holds it (``scripts/cell_census.py``, which
-fails on an instance in no kind or in two).
+The placed cells of each level in the release run are listed by kind in the
+table below, with their area in um2 from the cells' LEF sizes.  Each
+instance is classed by the name that synthesis or the flow step that added
+it gives, and by whether the synthesized netlist holds it
+(``scripts/cell_census.py``, which fails on an instance in no kind or in
+two).
 
 =================  ===============  ===============  ================
 Kind               North            East             Top
                    cells (um2)      cells (um2)      cells (um2)
 =================  ===============  ===============  ================
-synthesized logic  13,874 (1,566)   13,747 (1,554)   25,730 (2,769)
-scan flops         10,565 (3,852)   10,565 (3,852)   14,473 (5,277)
-tie cells          1 (0)            1 (0)            459 (20)
-port buffers       1,412 (110)      1,405 (110)      3,628 (265)
-clock tree         871 (177)        895 (181)        968 (175)
-delay strings      0                0                91 (9)
+synthesized logic  14,488 (1,643)   14,383 (1,631)   25,985 (2,780)
+scan flops         10,567 (3,853)   10,567 (3,853)   14,476 (5,277)
+tie cells          1 (0)            1 (0)            458 (20)
+port buffers       1,415 (110)      1,401 (110)      4,149 (304)
+clock tree         722 (177)        629 (146)        883 (154)
+delay strings      0                0                85 (9)
 lockup latches     0                0                3 (1)
-design repair      38 (4)           17 (2)           11,183 (1,041)
-setup repair       4,103 (283)      4,109 (287)      8,343 (722)
-hold repair        4,530 (374)      4,377 (356)      7,049 (549)
-placed cells       35,394 (6,365)   35,116 (6,342)   71,927 (10,828)
+design repair      58 (5)           9 (1)            10,974 (1,040)
+setup repair       3,863 (278)      3,770 (279)      8,437 (740)
+hold repair        4,045 (334)      4,395 (354)      6,335 (492)
+placed cells       35,159 (6,399)   35,155 (6,374)   71,785 (10,815)
 macros             2 (2,809)        2 (2,809)        10 (58,652)
-taps and endcaps   2,055 (60)       2,055 (60)       5,226 (152)
-fillers            17,583 (364)     17,479 (363)     38,558 (805)
-decaps             18,961 (3,247)   19,068 (3,272)   54,968 (11,304)
+taps and endcaps   2,071 (60)       2,071 (60)       5,226 (152)
+fillers            17,601 (366)     17,648 (366)     38,266 (797)
+decaps             19,599 (3,465)   19,877 (3,490)   54,742 (11,326)
 =================  ===============  ===============  ================
 
 The top's macros are its six buffer macros and the four partitions.  Setup
@@ -143,16 +146,19 @@ repair counts the buffers, inverters and rebuilt gates that it adds, and
 the cells that it only resizes stay under their synthesized kind.
 
 The partitions' chains are ordered by clock leaf after the tree (section
-5.1), which took each partition's hold buffers from about 11,700 to 4,400.
-Of those left, about 2,500 delay the inputs from the arm and the fabric,
-whose minimum input delay of 0 counts from the mean clock arrival, while
-the port registers are clocked about 35 ps after it at FF.  The top's
-design repair is nearly all added after global routing: about 5,100 buffers
-on the nets to and from the partitions, most of them on the far partitions' drain
-buses, about 850 on the scan_enable tree, and about 6,400 on the top's own
-nets.  The causes are traced in *Cell count by kind*, section 2.  The whole
-block is 74% above the plan's 120,000 placed cells, and 44% above the
-corrected estimate of 145,000.
+5.1), which took each partition's hold buffers from about 11,700 at commit
+6bb2904 to 4,045 (north) and 4,395 (east) in the release run.  Of these,
+2,488 and 2,564 delay the inputs from the arm and the fabric, whose minimum
+input delay of 0 counts from the mean clock arrival.  When they were traced
+at commit 6bb2904, the port registers were clocked about 35 ps after that
+arrival at FF.  The top's design repair is nearly all added after global
+routing, where the release run's repair inserted 10,749 buffers.  In the
+layout of commit 6bb2904, which held 12,405 design-repair buffers, about
+5,100 sat on the nets to and from the partitions, most of them on the far
+partitions' drain buses, about 850 on the scan_enable tree, and about 6,400
+on the top's own nets.  The causes are traced in *Cell count by kind*,
+section 2.  The whole block is 77% above the plan's 120,000 placed cells,
+and 46% above the corrected estimate of 145,000.
 
 2. Data flow
 ============
@@ -598,8 +604,9 @@ cleared by rst_core_n only.
 The top's registers and the partitions' registers must be clocked on one
 edge at both corners.  A partition's registers sit behind the insertion delay
 of its own tree, which is read from the variant's timing view, midway
-between its shortest and longest clock path.  It is 413 ps at SS and 218 ps
-at FF for the north variant, and 397 ps and 212 ps for the east variant.
+between its shortest and longest clock path.  In the views of the release
+run it is 400 ps at SS and 217 ps at FF for the north variant, and 399 ps
+and 213 ps for the east variant.
 The partitions' trees scale from SS to FF differently from the top's, so the
 first top tree, which the tree builder balanced to these views at SS alone,
 clocked the partitions 60 to 100 ps ahead of the top's registers at FF.
@@ -613,42 +620,47 @@ by the two clocks that each reads and are kept as they are.  They are the four
 group muxes, each selecting clk_core or clk_shift{g}, and the register port's
 mux, which selects clk_reg or clk_shift3.  The tree builder then builds the
 top's own trees of clk_core, clk_reg and clk_test with a skew target of
-40 ps.  The pieces added around these trees are listed in the table below.
+40 ps.  The pieces added around these trees are listed in the table below,
+with their figures from the release run.
 
 ===============================  ===========================================  ==============================  ========================================
 Piece                            Built from                                   Balances                        Figures
 ===============================  ===========================================  ==============================  ========================================
-core trunk                       a BUFx16f beside the clk_core port buffer,   clk_core at the four            pins within 1 ps of each other at SS,
-                                 driving a net of its own to the four         partition pins                  about 270 to 300 ps after the port at
-                                 clk_core pins, balanced alone with a 10 ps                                   SS and 150 to 200 ps at FF
-                                 skew target and no insertion delay
-partition trims                  a short string of BUFx4 (RVT or SLVT) at     the partitions' registers       up to 34 ps apart at FF without trims,
-                                 the pin of each partition but the latest     against each other at both      at most 3 ps past the latest with them
-                                                                              corners
-delays ahead of the group muxes  a string of BUFx4 on clk_core ahead of       the top's registers against     typically 8 to 10 RVT and 2 to 4 SLVT,
-                                 every group mux, and the same string on      the partitions' registers       under 9 ps left at either corner
+core trunk                       a BUFx16f beside the clk_core port buffer,   clk_core at the four            0.6 ps of skew at SS as built, and 242
+                                 driving a net of its own to the four         partition pins                  to 294 ps after the port at SS and 171
+                                 clk_core pins, balanced alone with a 10 ps                                   to 192 ps at FF once routed, trims
+                                 skew target and no insertion delay                                           included
+partition trims                  a short string of BUFx4 (RVT or SLVT) at     the partitions' registers       up to 19.9 ps apart at FF and 3.8 ps at
+                                 the pin of each partition but the latest     against each other at both      SS without trims, one SLVT on
+                                                                              corners                         u_partition2, at most 3 ps past the
+                                                                                                              latest with them
+delays ahead of the group muxes  a string of BUFx4 on clk_core ahead of       the top's registers against     6 RVT and 7 SLVT, 4.3 ps left at SS and
+                                 every group mux, and the same string on      the partitions' registers       2.8 ps at FF
                                  each shift phase ahead of its group mux
-shift trunks                     a copy of the cells and places of the core   each clk_shift pin against the  copies up to 83 ps late at SS and 57 ps
-                                 trunk's branch to each partition, its trim   clk_core pin of the same        at FF, then 4 SLVT on every group mux's
-                                 included, starting at the phase gate of      partition, for capture          shift input and trims on early pins,
-                                 the partition's phase                                                        within about 20 ps at SS and 10 ps at FF
-register port mux                its shift input moved onto the net of group  the register port's registers   about 40 to 50 ps at SS, measured on the
-                                 3's mux, with the difference of the two      against group 3 in the scan     functional clocks
-                                 muxes and their trees put ahead of it        modes
+shift trunks                     a copy of the cells and places of the core   each clk_shift pin against the  copies up to 66.3 ps late at SS and
+                                 trunk's branch to each partition, its trim   clk_core pin of the same        40.8 ps at FF, then 1 RVT and 2 SLVT on
+                                 included, starting at the phase gate of      partition, for capture          every group mux's shift input and trims
+                                 the partition's phase                                                        on early pins.  Once routed, each
+                                                                                                              partition is clocked in capture within
+                                                                                                              17.3 ps of the top's registers at SS and
+                                                                                                              24.9 ps at FF
+register port mux                its shift input moved onto the net of group  the register port's registers   41.0 ps at SS and 27.7 ps at FF,
+                                 3's mux, with the difference of the two      against group 3 in the scan     measured on the functional clocks, met
+                                 muxes and their trees put ahead of it        modes                           by 2 SLVT
 buffer macros                    a copy of the nearest leaf buffer of the     each macro against the          unchanged from the first tree
                                  register tree, one for each of the six       registers beside it
                                  macros
 ===============================  ===========================================  ==============================  ========================================
 
-The delay that the top's registers need ahead of their tree is about 340 to
-380 ps at SS and 190 to 220 ps at FF.  An RVT BUFx4 takes about 32 ps at SS
-and 17 ps at FF, and an SLVT BUFx4 about 20 ps and 13 ps, so the mix of the
-two sets how a string's delay scales between the corners.  The mix is chosen
-in up to three rounds from the arrivals measured at both corners, the
-partitions' pin arrival plus their insertion delay against the mean clock
-arrival at the top's registers, which is the arrival that sign-off takes for
-the port budgets.  The string ahead of the group muxes is common to all the
-top's registers, so it adds no skew between groups.
+In the release run the top's registers needed 334.6 ps ahead of their tree
+at SS and 196.4 ps at FF.  An RVT BUFx4 takes about 32 ps at SS and 17 ps at
+FF, and an SLVT BUFx4 about 20 ps and 13 ps, so the mix of the two sets how
+a string's delay scales between the corners.  The mix is chosen in up to
+three rounds from the arrivals measured at both corners, the partitions' pin
+arrival plus their insertion delay against the mean clock arrival at the
+top's registers, which is the arrival that sign-off takes for the port
+budgets.  The string ahead of the group muxes is common to all the top's
+registers, so it adds no skew between groups.
 
 Capture pulses every phase at once, so each partition's clk_shift pin must
 lead the shift input of its group mux by as much as its clk_core pin leads
@@ -675,12 +687,12 @@ every top register, with no common path credited between an input's
 reference register and the capturing one.  The shift trunks, trims, delay
 strings and phase gate outputs are kept out of every repair, because the
 functional constraints stop clk_test and the repairs otherwise take them for
-data nets.  The nets of the
-fabric port buffer bands are kept as placed, and repair may only resize the
-band buffers, because hold buffers placed off the band had drawn the fabric
-wires along it and overflowed the band by 53,918 tracks.  With this
-structure the hold buffers added after the tree fell to about 2,900 in the
-functional mode, and the top's global route closes.
+data nets.  The nets of the fabric port buffer bands are kept as placed,
+and repair may only resize the band buffers, because hold buffers placed off
+the band had drawn the fabric wires along it and overflowed the band by
+53,918 tracks.  With this structure the hold repair after the tree adds
+2,519 buffers in the functional mode in the release run, and the top's
+global route closes.
 
 4. Memories
 ===========
@@ -742,14 +754,15 @@ partition's clock tree is built, the inner flops of each chain are grouped
 by the leaf net that clocks them, in the order of the groups' mean places
 along the chain, and the chain keeps its flops and both ends.  Neighbours on
 one leaf see almost no skew, while the tree lets two leaves differ by up to
-40 ps, so this leaves about 1,300 of a partition's 10,557 links between
-leaves instead of about 8,500, and most such links took one or two hold
-buffers.  The top's registers are divided into four phase groups by their
+40 ps, and most links between leaves took one or two hold buffers.  In the
+release run the reordering leaves 1,188 of the north variant's 10,559 links
+between leaves instead of 8,805, and 1,079 of the east variant's instead of
+8,748.  The top's registers are divided into four phase groups by their
 group clock mux (section 3), which follows the units' places at the bend,
-and each group's chains shift on its phase.  Chains 8p to 8p+7 of the top run through partition
-p, and chains 32 and up belong to the top.  The macros, the phase generator
-and the reset synchronizers are not scanned, and no chain ends on the first
-flop of a synchronizer.
+and each group's chains shift on its phase.  Chains 8p to 8p+7 of the top
+run through partition p, and chains 32 and up belong to the top.  The
+macros, the phase generator and the reset synchronizers are not scanned,
+and no chain ends on the first flop of a synchronizer.
 
 5.2 Phase generator
 -------------------
@@ -836,12 +849,13 @@ FIFOs (section 2.3) add 2 flops, and 10,567 flops still make 8 chains of
 
 Each chain in a phase group should have the partition chain's length to
 within one flop.  That is possible only when the top's total lies within N
-flops of N x 1,321 for its N chains.  The top has 14,473 scan flops (all its flops
-less the 2 of the phase generator and the 16 of the reset synchronizers), of
-which 3,733 are in group 0, 1,790 in group 1, 5,260 in group 2 and 3,690 in
-group 3.  Eleven chains of 1,321 would need 14,531 flops and ten chains would
-be 1,448 long, so the top has 11 chains of 1,315 and 1,316 flops, 5 or 6
-short of the partition chains, which never lengthens a shift.  The top's chains are ``scan_in[42:32]`` and ``scan_out[42:32]``.
+flops of N x 1,321 for its N chains.  In the release run the top has 14,476
+scan flops (all its flops less the 2 of the phase generator and the 16 of
+the reset synchronizers), of which 3,736 are in group 0, 1,790 in group 1,
+5,260 in group 2 and 3,690 in group 3.  Eleven chains of 1,321 would need
+14,531 flops and ten chains would be 1,448 long, so the top has 11 chains of
+1,316 flops, 4 or 5 short of the partition chains, which never lengthens a
+shift.  The top's chains are ``scan_in[42:32]`` and ``scan_out[42:32]``.
 
 The groups are chained in phase order, so a chain that runs out of one
 group's flops continues in the next group.  Chains 34, 36 and 40 cross to a
@@ -942,10 +956,11 @@ inner edge of the die.
 
 Both variants have the same outline, derived in the table below from the
 synthesized netlist at 54% utilization (the synthesis of commit 7fc4b04, the
-same for both variants).  The cell area counts every flop as its scan twin.
-The banks stand upright in a corner of the core, so each bank keeps its halo
-only toward the logic.  The core's width is rounded up to 20 sites
-(1.08 um) and its height to two rows (0.54 um).
+same for both variants and repeated exactly by the release run).  The cell
+area counts every flop as its scan twin.  The banks stand upright in a
+corner of the core, so each bank keeps its halo only toward the logic.  The
+core's width is rounded up to 20 sites (1.08 um) and its height to two rows
+(0.54 um).
 
 =================================  ==============================================  ==============
 Item                               Derivation                                      Value
@@ -1142,10 +1157,11 @@ the die's west and east edges, against 5.5 um and 15 um for VDD.  The
 router drops a strap that lies within about 1.02 um of a strap placed by an
 earlier command, so the two rails' M8 straps stand 1.1 um apart.
 
-The six buffer macros draw 6.2 mW each in the functional workload by their
-Liberty power, against the 1.6 mW of section 4, which is about 22 W/mm2 over
-8.36 x 33.6 um.  One core pair crosses each macro, so each macro has M7
-pairs of its own, and the current of its M4 bars rises through five pairs.
+In the release run the six buffer macros draw 6.2 mW each in the functional
+workload by their Liberty power, against the 1.6 mW of section 4, which is
+about 22 W/mm2 over 8.36 x 33.6 um.  One core pair
+crosses each macro, so each macro has M7 pairs of its own, and the current
+of its M4 bars rises through five pairs.
 
 Static IR drop is at most 3% per rail at 1.25 times the power of each
 workload.  Static drop scales with current, so the limit at the workload's
@@ -1179,28 +1195,31 @@ Sign-off's power check takes one workload per configuration, so each
 partition variant has a second sign-off configuration for the shift
 workload.  It takes the activity of the shift_power run (section 8.3) in
 shift mode, with 0.1 mW on each bank, and runs only the power and IR checks.
-The results on the partitions' routed databases of their last whole sign-off
-runs are listed in the table below, beside those of the functional workload.
-The macro power rests on the kit's typical-only model and is an estimate.
+The results of both workloads come from the release run, the functional
+workload's from the whole sign-off run of each variant and the shift
+workload's from its shift configuration.  Both are listed in the table
+below.  The macro power rests on the kit's
+typical-only model and is an estimate.
 
 ==============================  ==========  ==========  ==========  ==========
 Figure                          north       north       east        east
                                 workload    shift       workload    shift
 ==============================  ==========  ==========  ==========  ==========
-power (mW)                      11.61       14.23       11.56       13.95
-macro power (mW)                6.36        1.54        6.37        1.54
-drop VDD, limit 0.6%            0.126%      0.058%      0.227%      0.100%
-drop VSS, limit 0.6%            0.126%      0.056%      0.297%      0.089%
+power (mW)                      11.92       12.70       11.78       13.63
+macro power (mW)                6.35        1.54        6.37        1.54
+drop VDD, limit 0.6%            0.127%      0.121%      0.374%      0.139%
+drop VSS, limit 0.6%            0.131%      0.124%      0.308%      0.121%
 ==============================  ==========  ==========  ==========  ==========
 
-Shift takes more power than the functional workload but gives about half its
-drop.  The functional drop peaks at the leaf buffers of the 1.125 GHz
-clk_core tree, while shift runs at 200 MHz and spreads its power over all
-10,565 flops.  The shift figures are pessimistic for two reasons.  The banks
-are not idle in shift, because the bank wrapper does not hold ``ce_in`` and
-``we_in`` low in test mode and the bank clock follows clk_shift, so each
-bank's Liberty power of about 0.67 mW is counted on top of the 0.1 mW
-estimate.  The window is 400 shift cycles, so random data reaches only the
+In the release run shift takes slightly more power than the functional
+workload and gives about the same drop on north and about a third of it on
+east.  The functional drop peaks at buffers of the 1.125 GHz clk_core tree,
+while the shift drop peaks at the output buffers on the south edge, since
+shift runs at 200 MHz and spreads its power over all 10,567 flops.  The
+shift figures are pessimistic for two reasons.  The banks are not idle in
+shift, because the bank wrapper does not hold ``ce_in`` and ``we_in`` low in
+test mode and the bank clock follows clk_shift, so each bank's Liberty power
+of about 0.67 mW is counted on top of the 0.1 mW estimate.  The window is 400 shift cycles, so random data reaches only the
 first 400 flops of each chain and the rest shift the alternating pattern of
 the reset state.  73% of the flops then toggle in every cycle, about 1.85
 times as often as with random data.
@@ -1208,26 +1227,35 @@ times as often as with random data.
 The top's shift-workload drop comes from a run of its own on the routed top,
 with each partition counted at the power of its own shift-workload run and
 each buffer macro at 0.1 mW on top of its Liberty power.  In the functional
-workload each partition counts at the power of its own sign-off run (11.61
-and 11.56 mW).  The top's drops against its share of 1.8% are listed in the
-table below, at the 0.7 V of the IR check's typical corner, from the routed
-top of commit fbd843b (top grid 2 in the record of runs).
+workload each partition counts at the power of its own sign-off run.  The
+top's drops against its share of 1.8% are listed in the table below, at the
+0.7 V of the IR check's typical corner.  Both come from the release run, the
+functional workload's from the top's whole sign-off run, with the partitions
+at 11.92 and 11.78 mW, and the shift workload's from the top's shift
+configuration, with the partitions at 12.70 and 13.63 mW.  The buffer
+macros' power is the macro power less the four partitions.
 
 ==============================  ==========================  ==========================
 Figure                          workload                    shift
 ==============================  ==========================  ==========================
-power (mW)                      89.2                        82.3
-buffer macros' power (mW)       37.1                        7.9
-drop VDD, limit 1.8%            1.03% (7.24 mV)             0.90% (6.32 mV)
-drop VSS, limit 1.8%            1.32% (9.26 mV)             0.71% (4.99 mV)
-worst place                     clock buffers beside the    u_partition0 (VDD) and
-                                buffer macros               u_partition3 (VSS)
+power (mW)                      90.6                        82.6
+buffer macros' power (mW)       37.1                        11.6
+drop VDD, limit 1.8%            0.95% (6.64 mV)             0.90% (6.31 mV)
+drop VSS, limit 1.8%            1.25% (8.72 mV)             0.80% (5.62 mV)
+worst place                     recurrence buffer macro 0   u_partition0 (VDD), a hold
+                                (VDD), hold buffer beside   buffer on the south edge
+                                the south-west memory       (VSS)
+                                buffer macro (VSS)
 ==============================  ==========================  ==========================
 
-The functional drop peaks at the clock buffers that drive the buffer macros,
+On the routed top of commit fbd843b (top grid 2 in *Auger-VPI runs*) the
+functional drop peaked at the clock buffers that drive the buffer macros,
 next to the south-west macros on VSS and in the 10.8 um strip between the
 two columns of recurrence buffers on VDD, where the rows reach M7 only at
-the pair in the strip's east half.
+the pair in the strip's east half. In the release run it peaks on VDD at the
+supply pins of the recurrence buffer macro u_recur_engine.gen_macro[0]
+(97.87 um, 161.66 um) and on VSS at a hold buffer beside the memory buffer
+macro at the die's south-west corner (9.69 um, 31.86 um).
 
 7. Budgets
 ==========
@@ -1622,24 +1650,37 @@ outside CI         flat timing across the hierarchy and shift arrival windows at
                    (section 8.5)
 =================  ===============================================================================
 
-The testbench, the Murphi models and the flow of every level have run.  Both
-partition variants are routed and have passed a whole sign-off run, and
-their final netlists pass the scan shift, BIST and four-state simulations
-(*Netlist checks of the levels*).  The top's global route closes with the
-clock structure of section 3.4.  The top's final netlist, linked with the
-partitions' final netlists, the macro models and the kit's cells, passes
-BIST on all 14 macros in about 1,066 cycles, and no control output is
-unknown after reset (893 cycles).  The shift through the 11 top chains from
-an unknown phase generator state passes on the placed netlist of the top.
-Each of these simulations was seen to fail on a bad input.  On the routed
-top, the shift through the 11 top chains also passes on its final netlist,
-the shift windows of adjacent phase groups are at least 931 ps apart (SS,
-phase 3 to phase 0), and flat timing meets func setup, misses func hold by
-3.2 ps at SS and misses hold in the scan modes by up to 91.4 ps.  The top's
-whole sign-off run meets func setup and hold and leaves open the scan
-modes' hold at the register port, AXI4 and scan inputs, 75 pins over the
-slew limit and the VSS drop along the west band (*Auger-VPI runs*).  The placement figures are in
-*vpi_top: first placement of the L* and in *Auger-VPI design review*.
+The testbench, the Murphi models and the flow of every level have run.  The
+release run at commit ``d1ca842`` (``make signoff`` from a clean checkout,
+138 minutes) built both partition variants and the top to GDS with their
+hand-off views, and the figures of sections 1.2, 3.4, 5.1 and 5.4 come from
+these layouts.  The results of that run are listed in the table below.
+
+==============================================  ==============================================
+Check                                           Result in the release run
+==============================================  ==============================================
+sign-off, vpi_partition_north                   SIGNOFF PASS, 29 checks, setup +26.8 ps, hold
+                                                +16.3 ps
+sign-off, vpi_partition_east                    SIGNOFF PASS, 29 checks, setup +29.9 ps, hold
+                                                +15.5 ps
+sign-off, vpi_top                               SIGNOFF PASS, 30 checks, setup 0 ps at the
+                                                lockup latches, hold +0.7 ps
+power and IR, shift workload                    passes on every level (section 6.7)
+scan shift through every chain on the netlist   8 chains of each variant and the top's 11 pass
+memory BIST on the netlist                      both banks of each variant in 1,033 cycles,
+                                                all 14 macros of the top in about 1,066
+four-state run after reset                      no unknown control output (619 cycles in
+                                                each variant, 893 in the top)
+SLVT share                                      2.0%, 1.6% and 12.3%
+floorplan and scan targets                      every item passes on every level
+shift windows of adjacent groups                995.4 ps at SS, 1,122.3 ps at FF
+flat timing                                     fails, section 8.5
+cell census                                     passes, section 1.2
+==============================================  ==============================================
+
+Each of the simulations and the own checks was seen to fail on a bad input
+when it was written.  The placement figures are in *vpi_top: first
+placement of the L* and in *Auger-VPI design review*.
 
 8.5 Flat timing and shift windows
 ---------------------------------
