@@ -72,6 +72,9 @@ top r14, r15            partial     -3.1      -5       +0.3     n/a       n/a   
 top r16                 partial     -3.1      -5       +0.7     n/a       n/a    n/a       ``vpi_top_closure_4.rst``
 top r17                 partial     -8.9      -17      +0.7     n/a       n/a    n/a       ``vpi_top_closure_4.rst``
 top r18                 sign-off    0.0       0        +0.7     n/a       0      10,815    ``vpi_top_closure_4.rst``
+release, north          sign-off    +26.8     0        +16.3    n/a       0      6,399     ``release_1.rst``
+release, east           sign-off    +29.9     0        +15.5    n/a       0      6,374     ``release_1.rst``
+release, top            sign-off    0.0       0        +0.7     n/a       0      10,815    ``release_1.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -131,3 +134,8 @@ whole sign-off runs (``signoff run ... --record -j 4``, side by side, about
 followed by ``signoff run signoff/vpi_top.toml --only slack,electrical``
 and more checks as ``vpi_top_closure.rst`` names; their hold column is the
 worst scan-mode hold at any corner.
+
+The release rows are ``make signoff`` from a fresh clone of commit
+``d1ca842``, which rebuilt the layouts of north route 11, east route 10 and
+top r18 byte for byte and ran the whole sign-off of each level, its
+``--release`` run and the project's own checks (``release_1.rst``).
