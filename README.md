@@ -44,7 +44,7 @@ estimates.
 |---|---|---|---|
 | Core clock at SS | 889 ps | met, setup slack +26.8 / +29.9 ps (sign-off) | met, 0 ps at the lockup latches, which borrow time (sign-off); flat timing -0.2 ps on a path that sign-off meets |
 | Hold, all modes, SS and FF | no negative slack | +16.3 / +15.5 ps (sign-off) | +0.7 ps (sign-off); flat timing met in func, -37.9 ps in capture at SS |
-| Shift and capture modes | setup and hold met | met in both (sign-off) | met (sign-off); flat timing misses hold, see below |
+| Shift and capture modes | setup and hold met | met in both (sign-off) | met on the top's own paths only (sign-off): the partition views carry no scan clock arcs, so no path that starts or ends in a partition is timed by sign-off in these modes; flat timing, the only analysis of those paths, misses hold, see below |
 | Port budgets (fabric 355 ps, AXI4 490 ps, register 1.8 ns, scan 2.25 ns) | at the top's pins | partition budgets met (fabric 435 ps, bend ports 500 ps) | met (sign-off) |
 | Slew, capacitance, fanout | Liberty and SDC limits | met (sign-off) | met at every corner (sign-off) |
 | SLVT share | at most 32% | 2.0% / 1.6% of the final netlists | 12.3% of the final netlist |
@@ -100,6 +100,11 @@ Open (each stands in `signoff/pending` with its figure and reason):
   recorded. The block is therefore not signed off as a whole.
 - The block has 212,413 placed cells against the planned 120,000.
 - The top's placement alone misses 889 ps on one path; the routed top meets it.
+- The top's sign-off in shift and capture times the top's own paths only.
+  The partitions' timing views are written from the functional constraints
+  and carry no arcs of the scan clocks, so every path that starts or ends in a
+  partition is left untimed by sign-off in those modes and is timed by flat
+  timing alone. Release 1.1 writes the views with the scan arcs.
 - Known weakness: the banks' clock and enables still toggle in shift, which
   makes the shift-workload power pessimistic.
 - Known weakness: mutants 11 and 12 of each partition (a BIST address bit and
