@@ -6,8 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The capture pulse comes on the shift port
-create_clock -name clk_test -period 1250 [get_ports clk_shift]
+create_clock -name clk_test -period 1250 [get_ports clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -16,13 +15,10 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan capture is test_mode = 1 and scan_enable = 0. The clock mux then
-# selects clk_shift, and every scan flop takes its functional input.
+# Scan capture is test_mode = 1 and scan_enable = 0. The clock pin then
+# carries the capture pulse, and every scan flop takes its functional input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
-
-# clk_core is stopped in both scan modes.
-set_case_analysis 0 [get_ports clk_core]
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -41,7 +37,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set clock_and_mode_inputs [get_ports {clk_core clk_shift test_mode scan_enable}]
+set clock_and_mode_inputs [get_ports {clk test_mode scan_enable}]
 set data_inputs           [get_ports -filter "direction == input" {rst_core_n scan_in* fabric_* feed_* drain_* desc_* bist_*}]
 set fabric_outputs        [get_ports -filter "direction == output" fabric_*]
 set arm_outputs           [get_ports -filter "direction == output" {scan_out* feed_* drain_* desc_* status_* bist_*}]

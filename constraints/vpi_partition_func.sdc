@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 889 [get_ports clk_core]
+create_clock -name clk_core -period 889 [get_ports clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -15,13 +15,11 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode is test_mode = 0 and scan_enable = 0. The clock mux then
-# selects clk_core, and every scan flop takes its functional input.
+# Functional mode is test_mode = 0 and scan_enable = 0. The top's root mux
+# then feeds clk_core to the clock pin, and every scan flop takes its
+# functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
-
-# The top stops this partition's shift phase outside the scan modes.
-set_case_analysis 0 [get_ports clk_shift]
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -40,7 +38,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set clock_and_mode_inputs [get_ports {clk_core clk_shift test_mode scan_enable}]
+set clock_and_mode_inputs [get_ports {clk test_mode scan_enable}]
 set data_inputs           [get_ports -filter "direction == input" {rst_core_n scan_in* fabric_* feed_* drain_* desc_* bist_*}]
 set fabric_outputs        [get_ports -filter "direction == output" fabric_*]
 set arm_outputs           [get_ports -filter "direction == output" {scan_out* feed_* drain_* desc_* status_* bist_*}]

@@ -6,7 +6,7 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_shift -period 5000 [get_ports clk_shift]
+create_clock -name clk_shift -period 5000 [get_ports clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -15,13 +15,11 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift is test_mode = 1 and scan_enable = 1. The clock mux then
-# selects clk_shift, and every scan flop takes its scan input.
+# Scan shift is test_mode = 1 and scan_enable = 1. The clock pin then
+# carries this partition's shift phase, and every scan flop takes its scan
+# input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_enable]
-
-# clk_core is stopped in both scan modes.
-set_case_analysis 0 [get_ports clk_core]
 
 # ----------------------------------------------------------------------------
 # Variation
@@ -40,7 +38,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set clock_and_mode_inputs [get_ports {clk_core clk_shift test_mode scan_enable}]
+set clock_and_mode_inputs [get_ports {clk test_mode scan_enable}]
 set data_inputs           [get_ports -filter "direction == input" {rst_core_n scan_in* fabric_* feed_* drain_* desc_* bist_*}]
 set fabric_outputs        [get_ports -filter "direction == output" fabric_*]
 set other_outputs         [get_ports -filter "direction == output" {scan_out* feed_* drain_* desc_* status_* bist_*}]
