@@ -156,10 +156,14 @@ $(BUILD)/$(1)/$(1).lef: $(call stamps,$(1))/6_report.done flow/common/export.tcl
 	  RUN_LOG_NAME_STEM=export_abstract EXPORT_ODB=6_final.odb EXPORT_LEF=$$(abspath $$@)
 
 # The timing views are written from the SDC without its driving cells, which
-# would otherwise be counted into every arc, and one corner at a time.
+# would otherwise be counted into every arc, and one corner at a time. The
+# mode inputs are left free, so that one view carries the scan input and
+# output arcs of shift as well as the functional ones, behind the one clock
+# pin that every mode uses.
 $(BUILD)/$(1)/views.sdc: $(PARTITION_SDC)
-	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
-	! grep -n set_driving_cell $$@
+	sed -e '/^[[:space:]]*set_driving_cell/d' \
+	  -e '/^[[:space:]]*set_case_analysis .*get_ports \(test_mode\|scan_enable\)/d' $$< > $$@
+	! grep -n 'set_driving_cell\|set_case_analysis' $$@
 
 $(BUILD)/$(1)/$(1)_%.lib: $(call stamps,$(1))/6_report.done $(BUILD)/$(1)/views.sdc flow/common/views.tcl
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \

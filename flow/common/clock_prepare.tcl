@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_prepare.tcl: clock mux, port buffers and bank pins before CTS
+# clock_prepare.tcl: clock port, gates and bank pins before CTS
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -13,46 +13,57 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Clock mux
+# Clock port buffer
 # ----------------------------------------------------------------------------
 
-# The test_mode mux is the one cell that both clock ports drive. It must stay
-# a single cell, so that both modes use the same tree behind it.
-set core_net [[$block findBTerm clk_core] getNet]
-set shift_net [[$block findBTerm clk_shift] getNet]
-set mux_cells {}
-foreach iterm [$core_net getITerms] {
-  set inst [$iterm getInst]
-  foreach other [$shift_net getITerms] {
-    if {[$other getInst] eq $inst} {
-      lappend mux_cells [$inst getName]
+# The stock port buffering leaves clock inputs alone, so the clock port gets
+# a buffer of its own at the pin. It is kept through the tree, which would
+# otherwise take it for part of its own work and remove it. It is of the
+# clock tree's family (specification, section on the clock structure).
+set bterm [$block findBTerm clk]
+set box [$bterm getBBox]
+set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}] \
+                   [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]]
+set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets clk] \
+              -location $location -buffer_name clk_port -net_name clk_buffered]
+set_dont_touch $buffer
+utl::info FLW 945 "Clock port clk buffered by [get_full_name $buffer]."
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Every cell of the clock network is SLVT, so that the partition's insertion
+# scales between SS and FF as the top's trunks and strings do. The gates are
+# the RTL's ICGx1 of RVT. They become ICGx3 of SLVT, which drive the first
+# level of their subtree directly, and each is placed at the centre of the
+# registers that it clocks, so that its subtree spans those registers alone.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set net [[$inst findITerm GCLK] getNet]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr count
     }
   }
+  if {$count > 0} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  }
+  incr gates
 }
-set mux_cells [lsort -unique $mux_cells]
-if {[llength $mux_cells] != 1} {
-  utl::error FLW 940 "Expected one clock mux on clk_core and clk_shift, found [llength $mux_cells]."
-}
-set_dont_touch [get_cells [lindex $mux_cells 0]]
-utl::info FLW 941 "Clock mux [lindex $mux_cells 0] kept as one cell."
-
-# ----------------------------------------------------------------------------
-# Clock port buffers
-# ----------------------------------------------------------------------------
-
-# The stock port buffering leaves clock inputs alone, so each clock port gets
-# a buffer of its own at the pin. It is kept through the tree, which would
-# otherwise take it for part of its own work and remove it.
-foreach port {clk_core clk_shift} {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}] \
-                     [expr {double([$box yMin] + [$box yMax]) / 2 / [$block getDbUnitsPerMicron]}]]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] \
-                -location $location -buffer_name ${port}_port -net_name ${port}_buffered]
-  set_dont_touch $buffer
-  utl::info FLW 945 "Clock port $port buffered by [get_full_name $buffer]."
-}
+detailed_placement
+utl::info FLW 946 "$gates clock gates made ICGx3_ASAP7_75t_SL and placed among their registers."
 
 # ----------------------------------------------------------------------------
 # Bank clock pins

@@ -35,7 +35,7 @@ set fabric_ports [ordered_ports {
 set top_ports [ordered_ports {
   feed_valid feed_tag[*] feed_data[*] feed_credit[*]
   desc_valid desc_ready desc_data[*]
-  clk_core clk_shift rst_core_n test_mode scan_enable scan_in[*] scan_out[*]
+  clk rst_core_n test_mode scan_enable scan_in[*] scan_out[*]
   status_port_done[*] status_fill_done[*] status_out_done
   bist_start bist_seed[*] bist_done bist_fail[*]
   drain_valid drain_last drain_credit drain_data[*]
