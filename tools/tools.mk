@@ -31,9 +31,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Partition clock tree. Without -max_skew the tree builder spends skew on
 # data paths, while the port registers must stay close to their mean arrival.
-# No gate of the clock network is copied, so the 52 clock gates and the
-# test_mode mux stay as the netlist has them.
-PARTITION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
+# No gate of the clock network is copied, so the clock gates stay as the
+# netlist has them. Every buffer is of the SLVT family that every tree,
+# trunk and string of the block is built from.
+CLOCK_BUFFERS      = $(foreach size,4 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+PARTITION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones \
+                     -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 
 # Partition timing repair after the detailed route, which only the router has.
 PARTITION_ROUTE_HOOK = $(abspath tools/route_timing.tcl)
