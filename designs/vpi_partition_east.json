@@ -3,7 +3,6 @@
   "files": [
     "rtl/vpi_pkg.sv",
     "rtl/vpi_clock_gate.sv",
-    "rtl/vpi_clock_mux.sv",
     "rtl/vpi_desc_intake.sv",
     "rtl/vpi_drain_sender.sv",
     "rtl/vpi_feed_receiver.sv",
@@ -21,14 +20,9 @@
   "inc": [],
   "clocks": [
     {
-      "port": "clk_core",
+      "port": "clk",
       "period_ns": 0.889,
       "target_ns": 0.889
-    },
-    {
-      "port": "clk_shift",
-      "period_ns": 5.0,
-      "target_ns": 5.0
     }
   ],
   "reset": {

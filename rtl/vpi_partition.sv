@@ -3,8 +3,7 @@
 // ============================================================================
 
 module vpi_partition (
-  input  logic         clk_core,
-  input  logic         clk_shift,
+  input  logic         clk,
   input  logic         rst_core_n,
   input  logic         test_mode,
   input  logic         scan_enable,
@@ -43,15 +42,7 @@ module vpi_partition (
   // Clock, reset and scan
   // --------------------------------------------------------------------------
 
-  logic clk;
   logic reset;
-
-  vpi_clock_mux u_clock_mux (
-    .clk_functional (clk_core),
-    .clk_test       (clk_shift),
-    .select_test    (test_mode),
-    .clk_out        (clk)
-  );
 
   always_ff @(posedge clk) begin
     reset <= !rst_core_n;

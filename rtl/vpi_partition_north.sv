@@ -3,8 +3,7 @@
 // ============================================================================
 
 module vpi_partition_north (
-  input  logic         clk_core,
-  input  logic         clk_shift,
+  input  logic         clk,
   input  logic         rst_core_n,
   input  logic         test_mode,
   input  logic         scan_enable,

@@ -94,7 +94,8 @@ module vpi_top
   // Internal signals
   // ==========================================================================
 
-  logic [3:0]    clk_shift;
+  logic          clk_root;
+  logic [3:0]    clk_partition;
   logic [3:0]    clk_group;
   logic          clk_register;
 
@@ -262,26 +263,28 @@ module vpi_top
   // Clocks
   // ==========================================================================
 
-  vpi_phase_gen u_phase_gen (
-    .clk         (clk_test),
-    .scan_enable (scan_enable),
-    .clk_shift   (clk_shift)
+  // The mode is selected once, at the root, so that every mode reaches the
+  // registers through the same gates and tree.
+  vpi_clock_mux u_root_mux (
+    .clk_functional (clk_core),
+    .clk_test       (clk_test),
+    .select_test    (test_mode),
+    .clk_out        (clk_root)
   );
 
   // Phase groups: 0 memory engine, 1 recurrence engine, 2 crossbar and
   // drain receivers, 3 dispatcher, BIST master and crossing read side
-  for (genvar g = 0; g < 4; g++) begin : gen_group_clock
-    vpi_clock_mux u_clock_mux (
-      .clk_functional (clk_core),
-      .clk_test       (clk_shift[g]),
-      .select_test    (test_mode),
-      .clk_out        (clk_group[g])
-    );
-  end
+  vpi_phase_gen u_phase_gen (
+    .clk           (clk_root),
+    .test_mode     (test_mode),
+    .scan_enable   (scan_enable),
+    .clk_partition (clk_partition),
+    .clk_group     (clk_group)
+  );
 
   vpi_clock_mux u_register_clock_mux (
     .clk_functional (clk_reg),
-    .clk_test       (clk_shift[3]),
+    .clk_test       (clk_group[3]),
     .select_test    (test_mode),
     .clk_out        (clk_register)
   );
@@ -629,8 +632,7 @@ module vpi_top
   assign scan_out[PARTITIONS*PARTITION_CHAINS+:TOP_CHAINS] = '0;
 
   vpi_partition_north u_partition0 (
-    .clk_core          (clk_core),
-    .clk_shift         (clk_shift[0]),
+    .clk               (clk_partition[0]),
     .rst_core_n        (partition_reset_n[0]),
     .test_mode         (test_mode),
     .scan_enable       (scan_enable),
@@ -666,8 +668,7 @@ module vpi_top
   );
 
   vpi_partition_north u_partition1 (
-    .clk_core          (clk_core),
-    .clk_shift         (clk_shift[1]),
+    .clk               (clk_partition[1]),
     .rst_core_n        (partition_reset_n[1]),
     .test_mode         (test_mode),
     .scan_enable       (scan_enable),
@@ -703,8 +704,7 @@ module vpi_top
   );
 
   vpi_partition_east u_partition2 (
-    .clk_core          (clk_core),
-    .clk_shift         (clk_shift[2]),
+    .clk               (clk_partition[2]),
     .rst_core_n        (partition_reset_n[2]),
     .test_mode         (test_mode),
     .scan_enable       (scan_enable),
@@ -740,8 +740,7 @@ module vpi_top
   );
 
   vpi_partition_east u_partition3 (
-    .clk_core          (clk_core),
-    .clk_shift         (clk_shift[3]),
+    .clk               (clk_partition[3]),
     .rst_core_n        (partition_reset_n[3]),
     .test_mode         (test_mode),
     .scan_enable       (scan_enable),
