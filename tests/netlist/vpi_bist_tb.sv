@@ -59,8 +59,7 @@ module vpi_bist_tb;
   wire  [1:0]  bist_fail;
 
   `PARTITION dut (
-    .clk_core         (clk_core),
-    .clk_shift        (1'b0),
+    .clk              (clk_core),
     .rst_core_n       (rst_core_n),
     .test_mode        (1'b0),
     .scan_enable      (1'b0),

@@ -14,8 +14,7 @@ module vpi_scan_tb;
   // Partition under test
   // --------------------------------------------------------------------------
 
-  logic              clk_core = 1'b0;
-  logic              clk_shift = 1'b0;
+  logic              clk = 1'b0;
   logic              rst_core_n = 1'b1;
   logic              test_mode = 1'b1;
   logic              scan_enable = 1'b1;
@@ -23,8 +22,7 @@ module vpi_scan_tb;
   wire  [CHAINS-1:0] scan_out;
 
   `PARTITION dut (
-    .clk_core         (clk_core),
-    .clk_shift        (clk_shift),
+    .clk              (clk),
     .rst_core_n       (rst_core_n),
     .test_mode        (test_mode),
     .scan_enable      (scan_enable),
@@ -59,7 +57,7 @@ module vpi_scan_tb;
     .bist_fail        ()
   );
 
-  always #(SHIFT_PERIOD / 2) clk_shift = !clk_shift;
+  always #(SHIFT_PERIOD / 2) clk = !clk;
 
   // --------------------------------------------------------------------------
   // Flop states in chain order
@@ -81,7 +79,7 @@ module vpi_scan_tb;
   // Inputs change and outputs are read on the falling edge, half a period
   // away from the edge that every flop samples.
   task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
-    @(negedge clk_shift);
+    @(negedge clk);
     seen = scan_out;
     scan_in = bits;
   endtask
@@ -163,7 +161,7 @@ module vpi_scan_tb;
     for (int n = 0; n < cycles; n++) begin
       shift(pattern[n], unloaded[n]);
     end
-    @(negedge clk_shift);
+    @(negedge clk);
     unloaded[cycles] = scan_out;
 
     for (int k = 0; k < CHAINS; k++) begin
@@ -210,7 +208,7 @@ module vpi_scan_tb;
 
     // One capture pulse, then unload what was captured
     scan_enable = 1'b0;
-    @(negedge clk_shift);
+    @(negedge clk);
     scan_enable = 1'b1;
     #(SHIFT_PERIOD / 4);
     for (int k = 0; k < CHAINS; k++) begin

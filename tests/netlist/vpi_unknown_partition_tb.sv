@@ -23,8 +23,7 @@ module vpi_unknown_partition_tb;
   // Partition under test
   // --------------------------------------------------------------------------
 
-  logic         clk_core = 1'b0;
-  logic         clk_shift = 1'b0;
+  logic         clk = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_enable = 1'b0;
@@ -60,7 +59,7 @@ module vpi_unknown_partition_tb;
 
   `PARTITION dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = !clk_core;
+  always #(CORE_PERIOD / 2) clk = !clk;
 
   // --------------------------------------------------------------------------
   // Control outputs
@@ -81,7 +80,7 @@ module vpi_unknown_partition_tb;
     end
   endfunction
 
-  always @(negedge clk_core) begin
+  always @(negedge clk) begin
     if (checking) begin
       samples++;
       expect_known("fabric_in0_valid", 4'(fabric_in0_valid));
@@ -109,7 +108,7 @@ module vpi_unknown_partition_tb;
   int ports_done = 0;
   int drains_done = 0;
 
-  always @(negedge clk_core) begin
+  always @(negedge clk) begin
     if (checking) begin
       port_vectors[0] += (fabric_in0_valid === 1'b1 && fabric_in0_ready);
       port_vectors[1] += (fabric_in1_valid === 1'b1 && fabric_in1_ready);
@@ -131,10 +130,10 @@ module vpi_unknown_partition_tb;
     desc_data = descriptor;
     #(CORE_PERIOD / 8);
     while (desc_ready !== 1'b1) begin
-      @(negedge clk_core);
+      @(negedge clk);
       #(CORE_PERIOD / 8);
     end
-    @(negedge clk_core);
+    @(negedge clk);
     desc_valid = 1'b0;
   endtask
 
@@ -143,10 +142,10 @@ module vpi_unknown_partition_tb;
     fabric_out_data = vector;
     #(CORE_PERIOD / 8);
     while (fabric_out_ready !== 1'b1) begin
-      @(negedge clk_core);
+      @(negedge clk);
       #(CORE_PERIOD / 8);
     end
-    @(negedge clk_core);
+    @(negedge clk);
     fabric_out_valid = 1'b0;
   endtask
 
@@ -158,10 +157,10 @@ module vpi_unknown_partition_tb;
   bit traffic_done;
 
   initial begin
-    repeat (RESET_CYCLES) @(negedge clk_core);
+    repeat (RESET_CYCLES) @(negedge clk);
     rst_core_n = 1'b1;
     checking = 1'b1;
-    repeat (IDLE_CYCLES) @(negedge clk_core);
+    repeat (IDLE_CYCLES) @(negedge clk);
 
     fork
       begin
@@ -172,14 +171,14 @@ module vpi_unknown_partition_tb;
       begin
         send_descriptor(DESC_FILL);
         while (fills_done == 0) begin
-          @(negedge clk_core);
+          @(negedge clk);
         end
         send_descriptor(DESC_READ);
         send_descriptor(DESC_FEED);
         feed_valid = 1'b1;
         feed_tag = 4'b1001;
         feed_data = {4{64'h0123_4567_89AB_CDEF}};
-        @(negedge clk_core);
+        @(negedge clk);
         feed_valid = 1'b0;
         send_descriptor(DESC_DRAIN);
       end
@@ -188,12 +187,12 @@ module vpi_unknown_partition_tb;
     cycles = 0;
     traffic_done = 0;
     while (!traffic_done && cycles < TRAFFIC_LIMIT) begin
-      @(negedge clk_core);
+      @(negedge clk);
       cycles++;
       traffic_done = port_vectors[0] >= 2 && port_vectors[1] >= 1 && drain_beats >= 1
                      && ports_done >= 2 && drains_done >= 1;
     end
-    repeat (IDLE_CYCLES) @(negedge clk_core);
+    repeat (IDLE_CYCLES) @(negedge clk);
 
     $display("TRAFFIC  port 0 vectors %0d  port 1 vectors %0d  drain beats %0d  fills %0d  port streams %0d  drains %0d",
              port_vectors[0], port_vectors[1], drain_beats, fills_done, ports_done, drains_done);
