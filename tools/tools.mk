@@ -31,8 +31,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Partition clock tree. Without -max_skew the tree builder spends skew on
 # data paths, while the port registers must stay close to their mean arrival.
-# No gate of the clock network is copied, so the 52 clock gates and the
-# test_mode mux stay as the netlist has them.
+# No gate of the clock network is copied, so the 52 clock gates stay as the
+# netlist has them.
 PARTITION_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -no_gate_clones
 
 # Partition timing repair after the detailed route, which only the router has.
@@ -59,7 +59,7 @@ $(EQUIV_DIR)/result.txt: $(call stamps,$(CI_LEVEL))/3_3_place_gp.done tools/eqch
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
 	  $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck_job.py --top $(CI_LEVEL) --netlist $(EQUIV_DIR)/in/place_gp.v \
-	  --folder $(EQUIV_DIR) --remove-port scan_out --clock clk_core --clock clk_shift \
+	  --folder $(EQUIV_DIR) --remove-port scan_out --clock clk \
 	  --constant scan_enable $(addprefix --lib ,$(EQUIV_LIBS))
 	cd $(realpath $(BUILD))/$(CI_LEVEL)/eqcheck \
 	  && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }

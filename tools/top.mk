@@ -9,8 +9,8 @@ synthesize_top = $(SYNTH_EXE) tools/top_synth.tcl $(1) $(2) $(3) > $(1)/synth.lo
 
 # Top clock tree. The tree builder reads the partitions' clock latency from
 # their timing views and balances the top's registers against it. No gate of
-# the clock network is copied, so that the phase gates and the group clock
-# muxes stay as the netlist has them and the constraints find them. The
+# the clock network is copied, so that the root mux and the phase gates stay
+# as the netlist has them and the constraints find them. The
 # partitions cover over a quarter of the core, so by default every clock
 # net would get a non-default rule of double width and spacing, which the
 # channels under u_partition3 and the port buffer bands cannot carry.
