@@ -62,7 +62,7 @@ $(EQUIV_DIR)/result.txt: $(call stamps,$(CI_LEVEL))/3_3_place_gp.done tools/eqch
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v \
 	  $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck_job.py --top $(CI_LEVEL) --netlist $(EQUIV_DIR)/in/place_gp.v \
-	  --folder $(EQUIV_DIR) --remove-port scan_out --clock clk_core --clock clk_shift \
+	  --folder $(EQUIV_DIR) --remove-port scan_out --clock clk \
 	  --constant scan_enable $(addprefix --lib ,$(EQUIV_LIBS))
 	cd $(realpath $(BUILD))/$(CI_LEVEL)/eqcheck \
 	  && $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
