@@ -15,9 +15,10 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan capture is test_mode = 1 and scan_enable = 0. The phase gates are
-# all open, so one clk_test pulse reaches every group, and every scan flop
-# takes its functional input.
+# Scan capture is test_mode = 1 and scan_enable = 0. The root mux selects
+# clk_test and the phase gates are all open, so one clk_test pulse reaches
+# every group and partition, and every scan flop takes its functional
+# input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 

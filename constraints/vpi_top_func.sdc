@@ -16,13 +16,13 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode is test_mode = 0 and scan_enable = 0. The group clock
-# muxes then select clk_core and clk_reg, and every scan flop takes its
-# functional input.
+# Functional mode is test_mode = 0 and scan_enable = 0. The root mux and the
+# register port's mux then select clk_core and clk_reg, every phase gate is
+# held open, and every scan flop takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
-# clk_test is stopped in functional mode, and with it the shift phases.
+# clk_test is stopped in functional mode.
 set_case_analysis 0 [get_ports clk_test]
 
 # ----------------------------------------------------------------------------

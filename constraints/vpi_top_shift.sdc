@@ -8,34 +8,28 @@
 
 create_clock -name clk_test -period 1250 [get_ports clk_test]
 
-# Each phase gate is found from the partition shift port that it drives,
-# back through any tree buffers and inverter pairs, because the gate's
-# instance name depends on how synthesis flattens the phase generator.
-proc phase_gate_output {partition} {
-    set pin [get_pins u_partition$partition/clk_shift]
-    set inversions 0
-    for {set step 0} {$step < 64} {incr step} {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set cell   [get_cells -of_objects $driver]
-        if {[get_property $cell ref_name] eq "ICGx1_ASAP7_75t_R" && $inversions % 2 == 0} {
-            return $driver
+# Each phase has two gates on the root clock, one for its partition and one
+# for its group of the top's registers. They are found by instance name
+# among the clock gates, since the names of leaf cells are kept through
+# synthesis and layout.
+proc phase_gates {phase} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+        if {[string match "u_phase_gen.gen_phase*\\\[$phase*.u_*_gate.u_icg" [get_full_name $cell]]} {
+            lappend pins [get_pins -of_objects $cell -filter "direction == output"]
         }
-        set lib_cell [get_lib_cells -of_objects $cell]
-        if {[get_property $lib_cell is_inverter]} {
-            incr inversions
-        } elseif {![get_property $lib_cell is_buffer]} {
-            break
-        }
-        set pin [get_pins -of_objects $cell -filter "direction == input"]
     }
-    error "u_partition$partition/clk_shift is not driven by an ICGx1_ASAP7_75t_R through buffers and inverter pairs"
+    if {[llength $pins] != 2} {
+        error "phase $phase has [llength $pins] phase gates, not 2"
+    }
+    return $pins
 }
 
 # Each phase passes one clk_test pulse in four, phase p rising at p x 1250 ps
-create_generated_clock -name clk_shift0 -source [get_ports clk_test] -edges {1 2  9} [phase_gate_output 0]
-create_generated_clock -name clk_shift1 -source [get_ports clk_test] -edges {3 4 11} [phase_gate_output 1]
-create_generated_clock -name clk_shift2 -source [get_ports clk_test] -edges {5 6 13} [phase_gate_output 2]
-create_generated_clock -name clk_shift3 -source [get_ports clk_test] -edges {7 8 15} [phase_gate_output 3]
+create_generated_clock -name clk_shift0 -source [get_ports clk_test] -edges {1 2  9} [phase_gates 0]
+create_generated_clock -name clk_shift1 -source [get_ports clk_test] -edges {3 4 11} [phase_gates 1]
+create_generated_clock -name clk_shift2 -source [get_ports clk_test] -edges {5 6 13} [phase_gates 2]
+create_generated_clock -name clk_shift3 -source [get_ports clk_test] -edges {7 8 15} [phase_gates 3]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -44,8 +38,9 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift is test_mode = 1 and scan_enable = 1. The group clock muxes
-# then select the shift phases, and every scan flop takes its scan input.
+# Scan shift is test_mode = 1 and scan_enable = 1. The root mux then selects
+# clk_test, each phase gate opens on its own phase, and every scan flop
+# takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_enable]
 

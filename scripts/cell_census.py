@@ -18,10 +18,9 @@ from pathlib import Path
 # either), an instance name pattern and a master pattern.
 SYNTH, FLOW, ANY = "synth", "flow", "any"
 
-CLOCK_TREE = (r"clkbuf_\w+|clk_(core|shift|reg|test)_port\d*|bank_clock_buffer_\d+"
-              r"|macro_clock_buffer_\d+|partition_clock_root|shift_trunk_\d+_\d+")
-DELAY_STRINGS = (r"core_delay\d*|register_delay\d*|shift_delay_\d+|shift_balance_\w+"
-                 r"|shift_trim_\d+|partition_trim_\d+")
+CLOCK_TREE = (r"clkbuf_\w+|clk_(core|reg|test)?_?port\d*|bank_clock_buffer_\d+"
+              r"|macro_clock_buffer_\d+|partition_trunk_\d+_\d+")
+DELAY_STRINGS = r"top_string\d*|register_delay\d*|partition_trim_\d+"
 MACRO_MASTERS = r"fakeram|fakeregfile|vpi_partition_"
 
 RULES = [

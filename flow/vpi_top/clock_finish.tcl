@@ -51,42 +51,9 @@ proc register_leaf_nets {start_net} {
 }
 
 # ----------------------------------------------------------------------------
-# Partition core clock trunk
+# Arrivals
 # ----------------------------------------------------------------------------
 
-# The four clk_core pins get a tree of their own from the port buffer,
-# balanced among themselves and without the partitions' insertion delay.
-set port_buffer [$block findInst [dict get $::port_buffers clk_core]]
-set core_net [[$port_buffer findITerm Y] getNet]
-set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] \
-                  partition_clock_root]
-set trunk_net [odb::dbNet_create $block partition_clock]
-$trunk_net setSigType CLOCK
-[$trunk_root findITerm A] connect $core_net
-[$trunk_root findITerm Y] connect $trunk_net
-lassign [$port_buffer getLocation] x y
-$trunk_root setLocation [expr {$x + 2 * $dbu}] $y
-$trunk_root setPlacementStatus PLACED
-foreach entry $::partition_clock_pins {
-  lassign $entry inst_name pin_name
-  if {$pin_name eq "clk_core"} {
-    [[$block findInst $inst_name] findITerm clk_core] connect $trunk_net
-  }
-}
-detailed_placement
-clock_tree_synthesis -clk_nets partition_clock -no_insertion_delay -max_skew 10 \
-  -no_gate_clones -apply_ndr none
-set_dont_touch [get_cells partition_clock_root]
-
-# ----------------------------------------------------------------------------
-# Partition trims
-# ----------------------------------------------------------------------------
-
-# The trunk is balanced at SS only, and the two variants' insertion delays
-# differ, so the partitions' registers still lie up to 35 ps apart at FF.
-# Each partition but the latest gets a short string of buffers at its pin
-# that brings it to the latest at both corners, never more than 3 ps past
-# it at FF, where hold is decided.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -114,80 +81,68 @@ proc insertion_delay {lib_file} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 
-# Delay of one BUFx4 in a string, SS and FF, RVT and SLVT. The strings are
-# built in up to three rounds, each from the balance left by the last.
-set step_delay [dict create rvt {slow 32.0 fast 17.0} slvt {slow 20.0 fast 13.0}]
-
-proc delay_counts {needed step_delay {fast_over ""}} {
-  set best ""
-  for {set rvt 0} {$rvt <= 20} {incr rvt} {
-    for {set slvt 0} {$slvt <= 20} {incr slvt} {
-      set fast_delay [expr {$rvt * [dict get $step_delay rvt fast] + $slvt * [dict get $step_delay slvt fast]}]
-      if {$fast_over ne "" && $rvt + $slvt > 0 && $fast_delay > [dict get $needed fast] + $fast_over} {
-        continue
-      }
-      set error 0.0
-      foreach corner {slow fast} {
-        set rest [expr {[dict get $needed $corner] - $rvt * [dict get $step_delay rvt $corner] \
-                        - $slvt * [dict get $step_delay slvt $corner]}]
-        set error [expr {max($error, abs($rest))}]
-      }
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $rvt $slvt]
-      }
-    }
-  }
-  return [lrange $best 1 2]
-}
-
 proc partition_arrival {partition corner} {
   set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
   set master [[[ord::get_db_block] findInst u_partition$partition] getMaster]
   set lib_file [lsearch -inline $::env($variable) *[$master getName]_$corner.lib]
-  return [expr {[pin_arrival u_partition$partition/clk_core $corner] + [insertion_delay $lib_file]}]
+  return [expr {[pin_arrival u_partition$partition/clk $corner] + [insertion_delay $lib_file]}]
 }
 
-estimate_parasitics -placement
-set latest [dict create slow 0.0 fast 0.0]
-foreach partition {0 1 2 3} {
-  foreach corner {slow fast} {
-    set arrival($partition,$corner) [partition_arrival $partition $corner]
-    dict set latest $corner [expr {max([dict get $latest $corner], $arrival($partition,$corner))}]
+# A string of SLVT BUFx4 ahead of the given pins, each buffer about 20 ps at
+# SS and 13 ps at FF. The count is set from SS, where the budgets bind,
+# since every clock path now scales alike.
+set step_delay [dict create slow 20.0 fast 13.0]
+
+proc string_ahead {pins name count {location ""}} {
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {$location ne ""} {
+      lassign $location x y
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $pins] \
+                    -location [list [expr {$x + 0.6 * $index}] $y] -buffer_name $name -net_name $name]
+    } else {
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $pins] \
+                    -buffer_name $name -net_name $name]
+    }
+    lappend buffers $buffer
+    set pins [list "[get_full_name $buffer]/A"]
   }
-}
-foreach partition {0 1 2 3} {
-  set needed [dict create]
-  foreach corner {slow fast} {
-    dict set needed $corner [expr {[dict get $latest $corner] - $arrival($partition,$corner)}]
-  }
-  lassign [delay_counts $needed $step_delay 3.0] rvt_count slvt_count
-  set pin u_partition$partition/clk_core
-  set trims {}
-  for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
-    set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
-                  -buffer_name partition_trim_$partition -net_name partition_trim_$partition]
-    lappend trims $buffer
-    set pin "[get_full_name $buffer]/A"
-  }
-  foreach buffer $trims {
+  foreach buffer $buffers {
     set_dont_touch $buffer
   }
-  utl::info FLW 990 [format "u_partition%d %.1f ps at SS and %.1f at FF before the latest: %d RVT and %d SLVT buffers." \
-    $partition [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
+  return [llength $buffers]
+}
+
+# ----------------------------------------------------------------------------
+# Partition trunks
+# ----------------------------------------------------------------------------
+
+# The tree builder balances one trunk from a root beside the phase gates to
+# the four partition pins, on the clock family and with no insertion delay.
+# Each partition then gets a copy of its own branch, cell for cell and place
+# for place, driven by its phase gate, and the shared trunk is taken out.
+set gate [$block findInst [lindex $::partition_gates 0]]
+lassign [$gate getLocation] gate_x gate_y
+set trunk_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] \
+                  partition_clock_root]
+set trunk_net [odb::dbNet_create $block partition_clock]
+$trunk_net setSigType CLOCK
+[$trunk_root findITerm A] connect [[$gate findITerm CLK] getNet]
+[$trunk_root findITerm Y] connect $trunk_net
+$trunk_root setLocation [expr {$gate_x + 4 * $dbu}] $gate_y
+$trunk_root setPlacementStatus PLACED
+foreach inst_name $::partition_clock_pins {
+  [[$block findInst $inst_name] findITerm clk] connect $trunk_net
 }
 detailed_placement
+clock_tree_synthesis -clk_nets partition_clock -no_insertion_delay -max_skew 10 \
+  -no_gate_clones -apply_ndr none -buf_list [lmap size {4 8 12f 16f 24} {string cat BUFx${size}_ASAP7_75t_SL}]
 
-# ----------------------------------------------------------------------------
-# Partition shift clock trunks
-# ----------------------------------------------------------------------------
-
-# Capture pulses every phase at once, so each partition's clk_shift pin must
-# see the same delay as its clk_core pin. Its trunk copies the cells and
-# places of the core trunk's branch, starting at the phase gate.
+set shared {}
 foreach partition {0 1 2 3} {
   set inst [$block findInst u_partition$partition]
-  set net [[$inst findITerm clk_core] getNet]
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
   set stages {}
   while {1} {
     set driver [[$net getFirstOutput] getInst]
@@ -196,135 +151,100 @@ foreach partition {0 1 2 3} {
     }
     lassign [$driver getLocation] x y
     set stages [linsert $stages 0 [list [[$driver getMaster] getName] $x $y]]
+    lappend shared [$driver getName]
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} {
         set net [$iterm getNet]
       }
     }
   }
-  set source [lindex $::shift_nets $partition]
-  lassign [[[$source getFirstOutput] getInst] getLocation] x y
-  set stages [linsert $stages 0 [list BUFx16f_ASAP7_75t_R [expr {$x + $dbu}] $y]]
+  set stages [linsert $stages 0 [list BUFx16f_ASAP7_75t_SL [expr {$gate_x + 4 * $dbu}] $gate_y]]
+  $pin disconnect
 
-  set current $source
+  set current [[[$block findInst [lindex $::partition_gates $partition]] findITerm GCLK] getNet]
   set index 0
   foreach stage $stages {
     lassign $stage master_name x y
-    set name shift_trunk_${partition}_$index
+    set name partition_trunk_${partition}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     set stage_net [odb::dbNet_create $block ${name}_clock]
     $stage_net setSigType CLOCK
     [$buffer findITerm A] connect $current
     [$buffer findITerm Y] connect $stage_net
-    $buffer setLocation $x [expr {$y + $dbu}]
+    $buffer setLocation $x [expr {$y + $partition * $dbu / 4}]
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells $name]
     set current $stage_net
     incr index
   }
-  [$inst findITerm clk_shift] connect $current
-  utl::info FLW 983 "u_partition$partition/clk_shift trunk of $index cells."
+  $pin connect $current
+  utl::info FLW 983 "u_partition$partition trunk of $index cells from its phase gate."
+}
+
+# The shared trunk goes, with every net that it leaves empty
+set nets [list $trunk_net]
+foreach name [concat [lsort -unique $shared] partition_clock_root] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $nets] {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match partition_trunk_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Delays ahead of the group muxes
+# Partition trims
 # ----------------------------------------------------------------------------
 
-# The partitions' registers sit behind their own insertion delay (about 400
-# ps at SS and 215 at FF) and the trunk, so the top's registers need the same
-# delay ahead of their tree, at both corners. It is put on the core clock
-# ahead of every group mux, where it is common to all the top's registers,
-# and on each shift phase ahead of its group mux for capture. The SLVT
-# buffers scale less from SS to FF than the RVT ones, so the mix of the two
-# is chosen from the arrivals measured at each corner.
-proc clock_balance {} {
-  set balance {}
-  foreach corner {slow fast} {
-    set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
-    set total 0.0
-    foreach partition {0 1 2 3} {
-      set master [[[ord::get_db_block] findInst u_partition$partition] getMaster]
-      set lib_file [lsearch -inline $::env($variable) *[$master getName]_$corner.lib]
-      set total [expr {$total + [pin_arrival u_partition$partition/clk_core $corner] \
-                               + [insertion_delay $lib_file]}]
-    }
-    dict set balance $corner [expr {$total / 4 - [mean_clock_arrival clk_core $corner]}]
+# The branches differ in length and the two variants' insertion delays
+# differ, so each partition but the latest gets a short string at its pin
+# that brings it to the latest.
+estimate_parasitics -placement
+set latest 0.0
+foreach partition {0 1 2 3} {
+  set arrival($partition) [partition_arrival $partition slow]
+  set latest [expr {max($latest, $arrival($partition))}]
+}
+foreach partition {0 1 2 3} {
+  set needed [expr {$latest - $arrival($partition)}]
+  set count [expr {int(round($needed / [dict get $step_delay slow]))}]
+  string_ahead [list u_partition$partition/clk] partition_trim_$partition $count
+  utl::info FLW 990 [format "u_partition%d %.1f ps before the latest at SS: %d buffers." \
+    $partition $needed $count]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Top delay string
+# ----------------------------------------------------------------------------
+
+# The top's registers need the partitions' trunk and insertion delay ahead
+# of their own tree. It is one string between the root mux and the four
+# group gates, common to every register of the top in every mode, so no
+# path between groups pays derate on it.
+proc clock_balance {corner} {
+  set total 0.0
+  foreach partition {0 1 2 3} {
+    set total [expr {$total + [partition_arrival $partition $corner]}]
   }
-  return $balance
+  return [expr {$total / 4 - [mean_clock_arrival clk_core $corner]}]
 }
 
-proc delay_ahead {net skip name rvt_count slvt_count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $skip} {
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set buffers {}
-  for {set index 0} {$index < $slvt_count + $rvt_count} {incr index} {
-    set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
-    set location [list [expr {double($x) / $dbu + 1.0 + 0.5 * $index}] [expr {double($y) / $dbu - 1.0}]]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $location \
-                  -buffer_name $name -net_name $name]
-    lappend buffers $buffer
-    set loads [list "[get_full_name $buffer]/A"]
-  }
-  foreach buffer $buffers {
-    set_dont_touch $buffer
-  }
-}
-
-foreach mux $::group_muxes {
-  unset_dont_touch [get_cells $mux]
-}
-set total_rvt 0
-set total_slvt 0
-for {set round 0} {$round < 3} {incr round} {
-  set needed [clock_balance]
-  lassign [delay_counts $needed $step_delay] rvt_count slvt_count
-  utl::info FLW 988 [format "Partitions later than the top's registers by %.1f ps at SS and %.1f at FF: %d RVT and %d SLVT buffers added." \
-    [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
-  if {$rvt_count + $slvt_count == 0} {
-    break
-  }
-  delay_ahead $core_net {partition_clock_root} core_delay $rvt_count $slvt_count
-  foreach group {0 1 2 3} {
-    delay_ahead [lindex $::shift_nets $group] [list shift_trunk_${group}_0] shift_delay_$group \
-      $rvt_count $slvt_count
-  }
-  incr total_rvt $rvt_count
-  incr total_slvt $slvt_count
-  estimate_parasitics -placement
-}
-foreach mux $::group_muxes {
-  set_dont_touch [get_cells $mux]
-}
-utl::info FLW 984 "Delays of $total_rvt RVT and $total_slvt SLVT buffers ahead of each group mux."
-
-# In the scan modes the register port's registers take shift phase 3
-# through their own mux. The tree builder gave that mux's shift input a
-# branch of its own, so it is moved onto the net of group 3's mux, and the
-# difference between the two muxes and trees below them, measured on the
-# functional clocks, is put ahead of it. Capture and shift then see both
-# domains on one edge.
-set group_mux [lindex $::group_muxes 3]
-set register_mux [lindex $::group_muxes 4]
-set shift_net [[[$block findInst $group_mux] findITerm [lindex $::group3_shift_pins 0]] getNet]
-unset_dont_touch [get_cells $register_mux]
-set old_nets {}
-foreach pin_name $::register_mux_shift_pins {
-  set iterm [[$block findInst $register_mux] findITerm $pin_name]
-  lappend old_nets [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $shift_net
-}
-
-# Tree buffers left with no load are taken out, back to the shared net
-foreach net [lsort -unique $old_nets] {
-  while {$net ne $shift_net && [llength [$net getITerms]] == 1} {
+# The group gates leave any branch that the tree builder made for them and
+# read the root mux's output directly, where the string will start.
+proc unloaded_buffers_out {net stop_net} {
+  while {$net ne $stop_net && [llength [$net getITerms]] == 1} {
     set driver [[$net getFirstOutput] getInst]
     if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
       break
@@ -340,111 +260,68 @@ foreach net [lsort -unique $old_nets] {
     set net $input_net
   }
 }
-estimate_parasitics -placement
-set needed [dict create]
-foreach corner {slow fast} {
-  set core_tree [expr {[mean_clock_arrival clk_core $corner] \
-                       - [pin_arrival $group_mux/[lindex $::group3_core_pins 0] $corner]}]
-  set register_tree [expr {[mean_clock_arrival clk_reg $corner] \
-                           - [pin_arrival $register_mux/[lindex $::register_mux_clock_pins 0] $corner clk_reg]}]
-  dict set needed $corner [expr {$core_tree - $register_tree}]
+
+set root_out [[[$block findInst $::root_mux] getFirstOutput] getNet]
+foreach name $::group_gates {
+  set iterm [[$block findInst $name] findITerm CLK]
+  set net [$iterm getNet]
+  if {$net ne $root_out} {
+    $iterm disconnect
+    $iterm connect $root_out
+    unloaded_buffers_out $net $root_out
+  }
 }
-lassign [delay_counts $needed $step_delay 3.0] rvt_count slvt_count
-set loads {}
-foreach pin_name $::register_mux_shift_pins {
-  lappend loads "$register_mux/$pin_name"
+
+set group_pins [lmap name $::group_gates {string cat $name/CLK}]
+lassign [[$block findInst [lindex $::group_gates 0]] getLocation] string_x string_y
+set string_location [list [expr {double($string_x) / $dbu}] [expr {double($string_y) / $dbu - 1.0}]]
+set total 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set needed [clock_balance slow]
+  set count [expr {int(round($needed / [dict get $step_delay slow]))}]
+  utl::info FLW 988 [format "Partitions later than the top's registers by %.1f ps at SS and %.1f at FF: %d buffers added." \
+    $needed [clock_balance fast] $count]
+  if {$count <= 0} {
+    break
+  }
+  incr total [string_ahead $group_pins top_string $count $string_location]
 }
-set buffers {}
-for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
-  set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] \
-                -buffer_name register_delay -net_name register_delay]
-  lappend buffers $buffer
-  set loads [list "[get_full_name $buffer]/A"]
-}
-foreach buffer $buffers {
-  set_dont_touch $buffer
-}
-set_dont_touch [get_cells $register_mux]
-utl::info FLW 992 [format "Register tree %.1f ps at SS and %.1f at FF shallower than the core's: %d RVT and %d SLVT buffers." \
-  [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
-global_connect
+utl::info FLW 984 "Top delay string of $total SLVT BUFx4 ahead of the four group gates."
 detailed_placement
 
 # ----------------------------------------------------------------------------
-# Shift trunk balance
+# Register port mux
 # ----------------------------------------------------------------------------
 
-# Capture pulses every phase at once, so each partition's clk_shift pin must
-# lead its group mux's shift input by what its clk_core pin leads the mux's
-# core input. The copied trunks start at the phase gates and come out up to
-# 30 ps later at FF. Where a partition's shift pin is late, every group mux's
-# shift input is delayed to match, and each partition whose shift pin is
-# then early gets a trim at that pin.
+# In the scan modes the register port's registers take group 3's gated
+# clock through their own mux. The tree builder gave that mux input a branch
+# of its own, so it is moved onto the group gate's output, and the
+# difference between group 3's tree and the mux with the register tree,
+# measured on the functional clocks, is put ahead of it.
+set group3_net [[[$block findInst [lindex $::group_gates 3]] findITerm GCLK] getNet]
+unset_dont_touch [get_cells $::register_mux]
+set old_nets {}
+foreach pin_name $::register_mux_shift_pins {
+  set iterm [[$block findInst $::register_mux] findITerm $pin_name]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $group3_net
+}
+
+# Tree buffers left with no load are taken out, back to the shared net
+foreach net [lsort -unique $old_nets] {
+  unloaded_buffers_out $net $group3_net
+}
 estimate_parasitics -placement
-proc shift_lag {partition corner} {
-  set mux [lindex $::group_muxes $partition]
-  set core_lead [expr {[pin_arrival u_partition$partition/clk_core $corner] \
-                       - [pin_arrival $mux/[lindex $::group_core_pins $partition 0] $corner]}]
-  set shift_lead [expr {[pin_arrival u_partition$partition/clk_shift $corner clk_test] \
-                        - [pin_arrival $mux/[lindex $::group_shift_pins $partition 0] $corner clk_test]}]
-  return [expr {$shift_lead - $core_lead}]
-}
-
-proc delay_pins {pins name rvt_count slvt_count} {
-  set buffers {}
-  for {set index 0} {$index < $rvt_count + $slvt_count} {incr index} {
-    set cell [expr {$index < $slvt_count ? "BUFx4_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-                  -buffer_name $name -net_name $name]
-    lappend buffers $buffer
-    set pins [list "[get_full_name $buffer]/A"]
-  }
-  foreach buffer $buffers {
-    set_dont_touch $buffer
-  }
-}
-
-set latest [dict create slow 0.0 fast 0.0]
-foreach partition {0 1 2 3} {
-  foreach corner {slow fast} {
-    dict set latest $corner [expr {max([dict get $latest $corner], [shift_lag $partition $corner])}]
-  }
-}
-lassign [delay_counts $latest $step_delay 3.0] rvt_count slvt_count
-if {$rvt_count + $slvt_count > 0} {
-  foreach mux $::group_muxes {
-    unset_dont_touch [get_cells $mux]
-  }
-  foreach group {0 1 2 3} {
-    set pins {}
-    foreach pin_name [lindex $::group_shift_pins $group] {
-      lappend pins "[lindex $::group_muxes $group]/$pin_name"
-    }
-    delay_pins $pins shift_balance_$group $rvt_count $slvt_count
-  }
-  set pins {}
-  foreach pin_name $::register_mux_shift_pins {
-    lappend pins "[lindex $::group_muxes 4]/$pin_name"
-  }
-  delay_pins $pins shift_balance_register $rvt_count $slvt_count
-  foreach mux $::group_muxes {
-    set_dont_touch [get_cells $mux]
-  }
-  estimate_parasitics -placement
-}
-utl::info FLW 993 [format "Shift pins up to %.1f ps late at SS and %.1f at FF: %d RVT and %d SLVT buffers ahead of every group mux's shift input." \
-  [dict get $latest slow] [dict get $latest fast] $rvt_count $slvt_count]
-foreach partition {0 1 2 3} {
-  set needed [dict create]
-  foreach corner {slow fast} {
-    dict set needed $corner [expr {-[shift_lag $partition $corner]}]
-  }
-  lassign [delay_counts $needed $step_delay 3.0] rvt_count slvt_count
-  delay_pins [list u_partition$partition/clk_shift] shift_trim_$partition $rvt_count $slvt_count
-  utl::info FLW 994 [format "u_partition%d/clk_shift %.1f ps early at SS and %.1f at FF: %d RVT and %d SLVT buffers." \
-    $partition [dict get $needed slow] [dict get $needed fast] $rvt_count $slvt_count]
-}
+set group_tree [expr {[mean_clock_arrival clk_core slow] - [pin_arrival [lindex $::group_gates 3]/GCLK slow]}]
+set register_tree [expr {[mean_clock_arrival clk_reg slow] \
+                         - [pin_arrival $::register_mux/[lindex $::register_mux_clock_pins 0] slow clk_reg]}]
+set needed [expr {$group_tree - $register_tree}]
+set count [expr {int(round($needed / [dict get $step_delay slow]))}]
+string_ahead [lmap pin_name $::register_mux_shift_pins {string cat $::register_mux/$pin_name}] register_delay $count
+set_dont_touch [get_cells $::register_mux]
+utl::info FLW 992 [format "Register tree %.1f ps at SS shallower than group 3's: %d buffers." $needed $count]
 global_connect
 detailed_placement
 
@@ -514,10 +391,8 @@ detailed_placement
 # Constraints against the built tree
 # ----------------------------------------------------------------------------
 
-# The test clock was only there for the tree builder. The port budgets count
-# from the mean clock arrival at the registers, which the constraints find
-# once the tree exists.
-delete_clock [get_clocks clk_test]
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints find once the tree exists.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
@@ -527,29 +402,27 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
-# Scan-mode clock nets
+# Clock structure kept
 # ----------------------------------------------------------------------------
 
-# The functional constraints stop clk_test, so the repairs take the shift
-# trunks, trims and delay strings for data nets. Left free, they put two
-# wire-length buffers on u_partition3's shift trunk, which clocked that
-# partition 150 ps after the others in capture. These nets are kept.
-set scan_clock_nets {}
+# The trunks, trims and strings were sized against each other, so no repair
+# may resize or buffer them, nor the nets of the root mux and phase gates.
+set kept_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(shift_trunk|shift_trim|shift_delay|shift_balance|register_delay|core_delay|partition_trim)} $name]
-      && !([string match u_phase_gen.* $name] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R")} {
+  if {![regexp {^(partition_trunk|partition_trim|top_string|register_delay)} $name]
+      && $name ni [concat [list $::root_mux] $::partition_gates $::group_gates]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
       $net setDoNotTouch 1
-      lappend scan_clock_nets [$net getName]
+      lappend kept_nets [$net getName]
     }
   }
 }
-utl::info FLW 986 "Kept [llength [lsort -unique $scan_clock_nets]] nets of the scan-mode clock."
+utl::info FLW 986 "Kept [llength [lsort -unique $kept_nets]] nets of the clock structure."
 
 # ----------------------------------------------------------------------------
 # Port buffer bands

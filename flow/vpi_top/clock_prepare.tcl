@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_prepare.tcl: clock ports, test clock and macro pins before CTS
+# clock_prepare.tcl: clock root, phase gates and macro pins before CTS
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -11,30 +11,19 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Test clock
-# ----------------------------------------------------------------------------
-
-# The functional constraints stop clk_test by case analysis, which would
-# leave the phase generator and the four phase nets without a tree. The
-# clock is defined here for the tree builder alone and removed again after
-# the tree, when the constraints are read afresh.
-unset_case_analysis [get_ports clk_test]
-create_clock -name clk_test -period 1250 [get_ports clk_test]
-
-# ----------------------------------------------------------------------------
 # Clock port buffers
 # ----------------------------------------------------------------------------
 
 # The stock port buffering leaves clock inputs alone. Each clock port gets a
-# buffer at its pin, kept through the tree so that the tree builder does not
-# take it for its own and remove it.
+# buffer at its pin, of the clock family, kept through the tree so that the
+# tree builder does not take it for its own and remove it.
 set dbu [$block getDbUnitsPerMicron]
 set ::port_buffers [dict create]
 foreach port {clk_core clk_reg clk_test} {
   set box [[$block findBTerm $port] getBBox]
   set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
                      [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] \
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets $port] \
                 -location $location -buffer_name ${port}_port -net_name ${port}_buffered]
   set_dont_touch $buffer
   dict set ::port_buffers $port [get_full_name $buffer]
@@ -101,22 +90,11 @@ if {[llength $::macro_clock_pins] != 6} {
 }
 
 # ----------------------------------------------------------------------------
-# Group clock muxes
+# Clock root
 # ----------------------------------------------------------------------------
 
-# Each phase group's registers sit behind a mux that takes the core clock,
-# or the register clock, and the group's shift phase. The muxes are found
-# by the two clocks that they read, and kept, so that the delays that match
-# the partitions' insertion can be put behind them after the tree.
-set ::shift_nets {}
-foreach group {0 1 2 3} {
-  set gate [$block findInst "u_phase_gen.gen_phase\\\[$group\\\].u_gate.u_icg"]
-  if {$gate eq "NULL"} {
-    utl::error FLW 975 "No phase gate for shift phase $group."
-  }
-  lappend ::shift_nets [[$gate findITerm GCLK] getNet]
-}
-
+# The root mux is the one cell that reads both the clk_core and the clk_test
+# port buffers. Everything behind it is shared by every mode.
 proc cells_reading {net_a net_b} {
   set cells {}
   foreach iterm [$net_a getITerms] {
@@ -133,23 +111,97 @@ proc cells_reading {net_a net_b} {
   return [lsort -unique $cells]
 }
 
-set core_net [[[$block findInst [dict get $::port_buffers clk_core]] findITerm Y] getNet]
-set reg_net  [[[$block findInst [dict get $::port_buffers clk_reg]] findITerm Y] getNet]
-set ::group_muxes {}
-foreach group {0 1 2 3} {
-  set cells [cells_reading [lindex $::shift_nets $group] $core_net]
-  if {[llength $cells] != 1} {
-    utl::error FLW 976 "Expected one clock mux for group $group, found [llength $cells]."
+proc output_net {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
   }
-  lappend ::group_muxes [lindex $cells 0]
+  return "NULL"
 }
-set cells [cells_reading [lindex $::shift_nets 3] $reg_net]
+
+set core_net [[[$block findInst [dict get $::port_buffers clk_core]] findITerm Y] getNet]
+set test_net [[[$block findInst [dict get $::port_buffers clk_test]] findITerm Y] getNet]
+set reg_net  [[[$block findInst [dict get $::port_buffers clk_reg]] findITerm Y] getNet]
+set cells [cells_reading $core_net $test_net]
+if {[llength $cells] != 1} {
+  utl::error FLW 975 "Expected one root mux on clk_core and clk_test, found [llength $cells]."
+}
+set ::root_mux [lindex $cells 0]
+set ::root_net [output_net $::root_mux]
+
+# Every cell of the clock network is of one SLVT family, so that every
+# clock path of the block scales alike between SS and FF.
+proc clock_family {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  }
+}
+clock_family [$block findInst $::root_mux]
+set_dont_touch [get_cells $::root_mux]
+
+# ----------------------------------------------------------------------------
+# Phase gates
+# ----------------------------------------------------------------------------
+
+# The eight phase gates, the root mux and the phase counter form one cluster
+# at the bend, beside the clock pins. Every clock gate of the top becomes an
+# ICGx3 of SLVT, as in the partitions.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+set ::partition_gates {}
+set ::group_gates {}
+foreach phase {0 1 2 3} {
+  foreach kind {partition group} {
+    set inst [$block findInst "u_phase_gen.gen_phase\\\[$phase\\\].u_${kind}_gate.u_icg"]
+    if {$inst eq "NULL"} {
+      utl::error FLW 976 "No $kind phase gate for phase $phase."
+    }
+    lappend ::${kind}_gates [$inst getName]
+  }
+}
+
+set box [[$block findBTerm clk_core] getBBox]
+set root_x [expr {[$box xMax] + 8 * $dbu}]
+set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
+set cluster [list $::root_mux {*}$::partition_gates {*}$::group_gates]
+foreach inst [$block getInsts] {
+  if {[string match u_phase_gen.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend cluster [$inst getName]
+  }
+}
+set index 0
+foreach name [lsort -unique $cluster] {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$root_x + ($index % 4) * 2 * $dbu}] [expr {$root_y + ($index / 4) * $dbu}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+foreach name [concat $::partition_gates $::group_gates] {
+  set_dont_touch [get_cells $name]
+}
+utl::info FLW 978 "Root mux $::root_mux and [llength $cluster] cells of the clock root placed at the bend."
+
+# ----------------------------------------------------------------------------
+# Register port mux
+# ----------------------------------------------------------------------------
+
+# The register port's registers take clk_reg in func and group 3's gated
+# clock in the scan modes, through a mux of their own.
+set group3_net [output_net [lindex $::group_gates 3]]
+set cells [cells_reading $group3_net $reg_net]
 if {[llength $cells] != 1} {
   utl::error FLW 977 "Expected one clock mux for the register port, found [llength $cells]."
 }
-lappend ::group_muxes [lindex $cells 0]
-
-# Pins of the group 3 and register muxes by the clock that they take
+set ::register_mux [lindex $cells 0]
 proc pins_on {inst_name net} {
   set pins {}
   foreach iterm [[[ord::get_db_block] findInst $inst_name] getITerms] {
@@ -159,39 +211,27 @@ proc pins_on {inst_name net} {
   }
   return $pins
 }
-set ::group3_shift_pins        [pins_on [lindex $::group_muxes 3] [lindex $::shift_nets 3]]
-set ::group3_core_pins         [pins_on [lindex $::group_muxes 3] $core_net]
-set ::register_mux_shift_pins  [pins_on [lindex $::group_muxes 4] [lindex $::shift_nets 3]]
-set ::register_mux_clock_pins  [pins_on [lindex $::group_muxes 4] $reg_net]
-set ::group_shift_pins {}
-set ::group_core_pins {}
-foreach group {0 1 2 3} {
-  lappend ::group_shift_pins [pins_on [lindex $::group_muxes $group] [lindex $::shift_nets $group]]
-  lappend ::group_core_pins  [pins_on [lindex $::group_muxes $group] $core_net]
-}
-foreach mux $::group_muxes {
-  set_dont_touch [get_cells $mux]
-}
-utl::info FLW 978 "Group clock muxes: $::group_muxes."
+set ::register_mux_shift_pins [pins_on $::register_mux $group3_net]
+set ::register_mux_clock_pins [pins_on $::register_mux $reg_net]
+clock_family [$block findInst $::register_mux]
+set_dont_touch [get_cells $::register_mux]
 
 # ----------------------------------------------------------------------------
 # Partition clock pins
 # ----------------------------------------------------------------------------
 
-# The partitions' clock pins leave their nets here. After the tree they get
-# trunks of their own, so that the tree builder does not stretch the top's
-# tree to the partitions' insertion delay at one corner only.
+# The partitions' clock pins leave their nets here. After the tree each gets
+# a trunk of its own from its phase gate, so that the tree builder does not
+# stretch the top's tree to the partitions' insertion delay.
 set ::partition_clock_pins {}
 foreach inst [$block getInsts] {
   if {![string match vpi_partition_* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach pin_name {clk_core clk_shift} {
-    set pin [$inst findITerm $pin_name]
-    if {[$pin getNet] eq "NULL"} {
-      utl::error FLW 979 "[$inst getName]/$pin_name has no net."
-    }
-    lappend ::partition_clock_pins [list [$inst getName] $pin_name]
-    $pin disconnect
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL"} {
+    utl::error FLW 979 "[$inst getName]/clk has no net."
   }
+  lappend ::partition_clock_pins [$inst getName]
+  $pin disconnect
 }
