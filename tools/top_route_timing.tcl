@@ -24,9 +24,6 @@ set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin 20 -hold_margin 5 -design_args {-slew_margin 20 -cap_margin 10} \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-# The partitions' shift trims are set again on the extracted routes.
-source [file join [file dirname [info script]] .. flow vpi_top shift_trim.tcl]
-
 # The scan modes' hold misses get buffer strings where setup allows.
 source [file join [file dirname [info script]] .. flow vpi_top scan_hold.tcl]
 
