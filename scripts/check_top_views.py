@@ -439,6 +439,35 @@ def read_table(group, library, path):
     return Table(axes, values)
 
 
+def related_arcs(pin):
+    arcs = set()
+    for timing in pin.children("timing"):
+        arcs.add((timing.attribute("timing_type"), timing.attribute("related_pin")))
+    return arcs
+
+
+def check_scan_arcs(corner, cell, ports, clock, failed):
+    """Each scan input needs setup and hold against the scan clock, and each
+    scan output a rising edge from it, so that the scan modes are timed
+    through the view."""
+    pins = cell_pins(cell)
+    scan = sorted(name for name in ports if name.startswith(("scan_in", "scan_out")))
+    if not scan:
+        failed.append(f"scan  {corner} view: the netlist has no scan ports")
+        return 0
+    missing = []
+    for name in scan:
+        if ports[name] == "input":
+            needed = {("setup_rising", clock), ("hold_rising", clock)}
+        else:
+            needed = {("rising_edge", clock)}
+        if name not in pins or not needed <= related_arcs(pins[name]):
+            missing.append(name)
+    if missing:
+        failed.append(f"scan  {corner} view: {len(missing)} scan ports without arcs of {clock}, first {missing[0]}")
+    return len(scan) - len(missing)
+
+
 def tree_paths(pin, library, path):
     found = {}
     for timing in pin.children("timing"):
@@ -598,6 +627,7 @@ def main():
     parser.add_argument("--arrival", required=True, help="the top's clock arrival report")
     parser.add_argument("--mode", default="func", help="mode of the views in the arrival report")
     parser.add_argument("--bound", type=float, default=INSERTION_BOUND_PS, help="insertion bound in ps")
+    parser.add_argument("--scan-clock", help="clock whose arcs every scan port of the views must carry")
     args = parser.parse_args()
 
     failed = []
@@ -647,6 +677,9 @@ def main():
         pins = {name: pin.attribute("direction") for name, pin in cell_pins(cell).items()}
         matched = check_ports(f"{corner} view", pins, ports, failed)
         print(f"{corner:<8} {matched} ports with the netlist's direction")
+        if args.scan_clock:
+            scanned = check_scan_arcs(corner, cell, ports, args.scan_clock, failed)
+            print(f"{corner:<8} {scanned} scan ports with arcs of {args.scan_clock}")
 
     # Sides
     counts = check_sides(abstract, outline, ports, failed)

@@ -135,3 +135,66 @@ def test_unreadable_input_fails(tmp_path, key, old, new, message):
     code, output = run(tmp_path, **changed(key, old, new))
     assert code == 1, output
     assert "FAIL  read" in output and message in output
+
+
+# ----------------------------------------------------------------------------
+# Scan arcs
+# ----------------------------------------------------------------------------
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_top_views  # noqa: E402
+
+SCAN_VIEW = """library (vpi_top_slow) {
+  cell (vpi_top) {
+    pin("scan_in[0]") {
+      direction : input;
+      timing() { related_pin : "clk_test"; timing_type : setup_rising; }
+      timing() { related_pin : "clk_test"; timing_type : hold_rising; }
+    }
+    pin("scan_out[0]") {
+      direction : output;
+      timing() { related_pin : "clk_test"; timing_type : rising_edge; }
+    }
+  }
+}
+"""
+SCAN_PORTS = {"scan_in[0]": "input", "scan_out[0]": "output", "clk_test": "input"}
+
+
+def scan_check(view, ports=SCAN_PORTS, clock="clk_test"):
+    library = check_top_views.parse_liberty(view, "view")
+    cell = check_top_views.find_cell(library, "vpi_top", "view")
+    failed = []
+    count = check_top_views.check_scan_arcs("slow", cell, ports, clock, failed)
+    return count, failed
+
+
+def test_scan_arcs_pass():
+    assert scan_check(SCAN_VIEW) == (2, [])
+
+
+@pytest.mark.parametrize("view, ports, clock, message", [
+    (SCAN_VIEW.replace("hold_rising", "setup_falling"), SCAN_PORTS, "clk_test",
+     "1 scan ports without arcs of clk_test, first scan_in[0]"),
+    (SCAN_VIEW, SCAN_PORTS, "clk_core", "2 scan ports without arcs of clk_core, first scan_in[0]"),
+    (SCAN_VIEW.replace('pin("scan_out[0]")', 'pin("spare_out")'), SCAN_PORTS, "clk_test",
+     "1 scan ports without arcs of clk_test, first scan_out[0]"),
+    (SCAN_VIEW, {"clk_test": "input"}, "clk_test", "the netlist has no scan ports"),
+])
+def test_scan_arcs_missing_fail(view, ports, clock, message):
+    count, failed = scan_check(view, ports, clock)
+    assert any(message in problem for problem in failed), failed
+
+
+def test_scan_clock_without_scan_ports_fails(tmp_path):
+    paths = {}
+    for key, name in FILES.items():
+        paths[key] = tmp_path / name
+        paths[key].write_text(GOOD[key])
+    command = [sys.executable, str(SCRIPT), "--top", "vpi_top", "--netlist", paths["netlist"],
+               "--def", paths["def"], "--lef", paths["lef"], "--view", f"slow={paths['view']}",
+               "--driver-lib", f"slow={paths['driver']}", "--driver", "BUFx4_ASAP7_75t_R",
+               "--arrival", paths["arrival"], "--scan-clock", "clk_test"]
+    result = subprocess.run([str(word) for word in command], capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert "FAIL  scan  slow view: the netlist has no scan ports" in result.stdout

@@ -222,10 +222,16 @@ $(TOP_DIR)/vpi_top.lef: $(TOP_DIR)/vpi_top_box.lef $(TOP_DIR)/final.def scripts/
 	python3 scripts/lef_footprint.py --top vpi_top --lef $< --def $(TOP_DIR)/final.def --output $@
 
 # As for the partitions, the driving cells would be counted into every arc.
+# The mode inputs and clk_test are left free and clk_test is defined, so
+# that the view carries the test clock's arcs through the root mux beside
+# the functional ones.
 $(TOP_DIR)/views.sdc: $(TOP_VIEW_SDC) $(TOP_REFERENCE)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	sed -e '/^[[:space:]]*set_driving_cell/d' \
+	  -e '/^[[:space:]]*set_case_analysis .*get_ports \(test_mode\|scan_enable\|clk_test\)/d' \
+	  -e '/^create_clock -name clk_reg/a create_clock -name clk_test -period 1250 [get_ports clk_test]' $< > $@
 	cp $(TOP_REFERENCE) $(@D)/
-	! grep -n set_driving_cell $@
+	! grep -n 'set_driving_cell\|set_case_analysis' $@
+	grep -q '^create_clock -name clk_test' $@
 
 # Each corner reads the partitions' views and the top's parasitics of that
 # corner. The typical libraries are named here, as for the clock arrival.
@@ -248,7 +254,7 @@ $(TOP_DIR)/views_check.txt: $(addprefix $(TOP_DIR)/,vpi_top.lef vpi_top_slow.lib
                             scripts/check_top_views.py
 	python3 scripts/check_top_views.py --top vpi_top --netlist $(TOP_DIR)/final.v \
 	  --def $(TOP_DIR)/final.def --lef $(TOP_DIR)/vpi_top.lef \
-	  --arrival $(TOP_DIR)/clock_arrival.txt --mode func --driver $(TOP_CLOCK_DRIVER) \
+	  --arrival $(TOP_DIR)/clock_arrival.txt --mode func --driver $(TOP_CLOCK_DRIVER) --scan-clock clk_test \
 	  $(foreach pair,$(TOP_KIT_CORNER),$(call top_view_args,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))) \
 	  > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
