@@ -181,7 +181,8 @@ vpi_recur_engine    top        clk_core  recurrence buffer, bypass, write-port a
 vpi_crossbar        top        clk_core  feed output register per partition, 16 credit counters
 vpi_drain_receiver  top (x4)   clk_core  drain entries of one partition, routing by stream type
 vpi_bist_master     top        clk_core  starts BIST on all 14 macros and collects the results
-vpi_phase_gen       top        clk_test  shift phase counter, decoder and four clock gates
+vpi_phase_gen       top        root      phase counter, decoder and eight phase gates behind the
+                                         root mux
 vpi_feed_receiver   partition  clk_core  feed register, landing buffers per port and per bank, credits
 vpi_input_port      partition  clk_core  element packer, repeat counter, port FIFO at the fabric port
                     (x2)
@@ -499,28 +500,36 @@ selected when rst_reg_n arrives is still issued.
 ----------
 
 The clocks are listed in the table below.  SDC clock names equal the port
-names.
+names, and clk_shift0 to clk_shift3 are the names of the four shift phases.
 
 ======================  ===========================  ======================  ================================================
 Clock                   Source                       Period                  Domain
 ======================  ===========================  ======================  ================================================
 clk_core                port                         0.889 ns                stream logic, AXI4, fabric ports, memory BIST
 clk_reg                 port                         4.0 ns, asynchronous    register port, write side of the crossing
-clk_test                port                         1.25 ns                 phase generator, capture pulse
-clk_shift0 to 3         clock gates on clk_test      5.0 ns, rising 1.25 ns  shift phase of partition p and top group p
-                                                     apart
+clk_test                port                         1.25 ns                 every register in shift and capture
+clk_shift0 to 3         phase gates behind the root  5.0 ns, rising 1.25 ns  shift phase of partition p and top group p
+                        mux, in shift                apart
 ======================  ===========================  ======================  ================================================
 
-The partition has two clock ports.  ``clk_shift`` of partition p is driven by
-the top's clk_shift{p}, and a clock mux inside selects it when ``test_mode``
-is 1.  In the partition's constraints ``clk_shift`` is a 5.0 ns clock in
-shift mode and carries clk_test (1.25 ns) in capture mode.  In the top each
-phase group has a clock mux.  Group 0 holds the memory stream engine, group 1
-the recurrence engine, group 2 the crossbar and drain receivers, and group 3
-the dispatcher, BIST master and read side of the crossing.  The clk_reg
-domain is muxed onto clk_shift3.  The top's constraints define clk_shift0 to
-clk_shift3 as generated clocks on the outputs of the phase gates, each
-passing one clk_test pulse in four.
+The mode is selected once, at the clock root.  The root mux ``u_root_mux``
+passes clk_core while ``test_mode`` is 0 and clk_test while it is 1, and
+every clock cell behind it is shared by every mode.  Behind the root mux the
+phase generator (section 5.2) drives eight phase gates, one for each
+partition and one for each phase group of the top's registers.  Group 0
+holds the memory stream engine, group 1 the recurrence engine, group 2 the
+crossbar and drain receivers, and group 3 the dispatcher, BIST master and
+read side of the crossing.  The register port has a mux of its own, which
+selects clk_reg in func and group 3's gated clock in the scan modes.
+
+The partition has one clock pin, ``clk``, and no clock mux.  Partition p's
+pin is driven by the phase gate of partition p, so it carries clk_core in
+func, the partition's shift phase in shift and the capture pulse in capture.
+The partition's constraints define one clock on ``clk`` in each mode, under
+the names that the partition's sign-off limits use: clk_core (0.889 ns) in
+func, clk_shift (5.0 ns) in shift and clk_test (1.25 ns) in capture.  The
+top's shift constraints define clk_shift0 to clk_shift3 as generated clocks
+on the outputs of the phase gates, each passing one clk_test pulse in four.
 
 3.2 Modes
 ---------
@@ -531,8 +540,10 @@ The three modes are set by two inputs, as the table below shows.
 =========  =========  ===========  ======================================================
 Mode       test_mode  scan_enable  Clocks that run
 =========  =========  ===========  ======================================================
-func       0          0            clk_core, clk_reg (memory BIST included)
-shift      1          1            clk_test into the phase generator, clk_shift0 to 3
+func       0          0            clk_core through the root mux and the open phase
+                                   gates, clk_reg (memory BIST included)
+shift      1          1            clk_test through the root mux, clk_shift0 to 3 behind
+                                   the phase gates
 capture    1          0            clk_test on all four phases at once, one pulse
 =========  =========  ===========  ======================================================
 
@@ -602,97 +613,128 @@ cleared by rst_core_n only.
 -----------------------
 
 The top's registers and the partitions' registers must be clocked on one
-edge at both corners.  A partition's registers sit behind the insertion delay
-of its own tree, which is read from the variant's timing view, midway
-between its shortest and longest clock path.  In the views of the release
-run it is 400 ps at SS and 217 ps at FF for the north variant, and 399 ps
-and 213 ps for the east variant.
-The partitions' trees scale from SS to FF differently from the top's, so the
-first top tree, which the tree builder balanced to these views at SS alone,
-clocked the partitions 60 to 100 ps ahead of the top's registers at FF.
-Hold repair then added 6,785 buffers and global routing overflowed.
+edge in every mode and at both corners.  The mode is therefore selected only
+at the clock root at the bend, and every clock cell behind the root is shared
+by every mode.  Release 1.0 selected the mode at a clock mux in each partition
+and in each of the top's phase groups, behind trunks and delay strings of
+their own, and its flat timing missed hold by up to 37.9 ps in capture at SS
+at u_partition3's fabric outputs, whose shift trunk scaled between the
+corners otherwise than the top's registers (*Auger-VPI release 1.0 notes*,
+section 4).  The structure below replaces it.
 
-The top's clock is therefore built in the clock tree stage from a few pieces
-of its own.  Before the tree, each clock port gets a BUFx4 port buffer, and
-the clock pins of the six buffer macros and the clk_core and clk_shift pins of
-the four partitions are taken off their nets.  The five clock muxes are found
-by the two clocks that each reads and are kept as they are.  They are the four
-group muxes, each selecting clk_core or clk_shift{g}, and the register port's
-mux, which selects clk_reg or clk_shift3.  The tree builder then builds the
-top's own trees of clk_core, clk_reg and clk_test with a skew target of
-40 ps.  The pieces added around these trees are listed in the table below,
-with their figures from the release run.
+The pieces of the block's clock network are listed in the table below, from
+the clock ports to the registers.
 
-===============================  ===========================================  ==============================  ========================================
-Piece                            Built from                                   Balances                        Figures
-===============================  ===========================================  ==============================  ========================================
-core trunk                       a BUFx16f beside the clk_core port buffer,   clk_core at the four            0.6 ps of skew at SS as built, and 242
-                                 driving a net of its own to the four         partition pins                  to 294 ps after the port at SS and 171
-                                 clk_core pins, balanced alone with a 10 ps                                   to 192 ps at FF once routed, trims
-                                 skew target and no insertion delay                                           included
-partition trims                  a short string of BUFx4 (RVT or SLVT) at     the partitions' registers       up to 19.9 ps apart at FF and 3.8 ps at
-                                 the pin of each partition but the latest     against each other at both      SS without trims, one SLVT on
-                                                                              corners                         u_partition2, at most 3 ps past the
-                                                                                                              latest with them
-delays ahead of the group muxes  a string of BUFx4 on clk_core ahead of       the top's registers against     6 RVT and 7 SLVT, 4.3 ps left at SS and
-                                 every group mux, and the same string on      the partitions' registers       2.8 ps at FF
-                                 each shift phase ahead of its group mux
-shift trunks                     a copy of the cells and places of the core   each clk_shift pin against the  copies up to 66.3 ps late at SS and
-                                 trunk's branch to each partition, its trim   clk_core pin of the same        40.8 ps at FF, then 1 RVT and 2 SLVT on
-                                 included, starting at the phase gate of      partition, for capture          every group mux's shift input and trims
-                                 the partition's phase                                                        on early pins.  Once routed, each
-                                                                                                              partition is clocked in capture within
-                                                                                                              17.3 ps of the top's registers at SS and
-                                                                                                              24.9 ps at FF
-register port mux                its shift input moved onto the net of group  the register port's registers   41.0 ps at SS and 27.7 ps at FF,
-                                 3's mux, with the difference of the two      against group 3 in the scan     measured on the functional clocks, met
-                                 muxes and their trees put ahead of it        modes                           by 2 SLVT
-buffer macros                    a copy of the nearest leaf buffer of the     each macro against the          unchanged from the first tree
-                                 register tree, one for each of the six       registers beside it
-                                 macros
-===============================  ===========================================  ==============================  ========================================
+=====================  ======================================  ==========================================  ===========================================
+Piece                  Cells                                   Place                                       Drives
+=====================  ======================================  ==========================================  ===========================================
+port buffers           one SLVT buffer at each clock port      west edge of the bend                       the root mux, or the register port's mux
+root mux               ``u_root_mux``                          clock cluster at the bend, beside the       the partition gates, the phase counter and
+                                                               clock ports                                 the common string
+partition gates        ``gen_phase[g].u_partition_gate``,      clock cluster                               partition g's trunk
+                       ICGx3 of SLVT
+partition trunks       SLVT repeaters on M7 and M6, a short    from each partition gate to the             the partition's ``clk`` pin
+                       trim at each earlier pin                partition's pin
+common string          SLVT buffers                            between the root mux and the group gates    the four group gates
+group gates            ``gen_phase[g].u_group_gate``,          behind the common string                    top group g's tree
+                       ICGx3 of SLVT
+top trees              SLVT buffers from the tree builder      behind each group gate                      the group's registers and buffer macros
+register port mux      ``u_register_clock_mux``                ahead of the register port's tree           the register port's tree, from clk_reg in
+                                                                                                           func and group 3's gate in shift and
+                                                                                                           capture
+partition port buffer  BUFx4 of SLVT                           at the partition's ``clk`` pin              the partition tree
+partition tree         BUFx24 SLVT root, BUFx4 to BUFx24 of    inside the partition, each gate at the      the partition's registers and banks
+                       SLVT, ICGx3 SLVT clock gates            centre of the registers that it clocks
+=====================  ======================================  ==========================================  ===========================================
 
-In the release run the top's registers needed 334.6 ps ahead of their tree
-at SS and 196.4 ps at FF.  An RVT BUFx4 takes about 32 ps at SS and 17 ps at
-FF, and an SLVT BUFx4 about 20 ps and 13 ps, so the mix of the two sets how
-a string's delay scales between the corners.  The mix is chosen in up to
-three rounds from the arrivals measured at both corners, the partitions' pin
-arrival plus their insertion delay against the mean clock arrival at the
-top's registers, which is the arrival that sign-off takes for the port
-budgets.  The string ahead of the group muxes is common to all the top's
-registers, so it adds no skew between groups.
+The phase counter runs on the root clock.  A phase gate is held open in
+func, opens on its own phase in shift and opens with the other seven for the
+capture pulse (section 5.2).  The RTL's gates are ICGx1 of RVT, and layout
+swaps them for ICGx3 of SLVT.
 
-Capture pulses every phase at once, so each partition's clk_shift pin must
-lead the shift input of its group mux by as much as its clk_core pin leads
-the mux's core input.  Both leads are measured for each partition after the
-shift trunks are copied.  Where a shift pin is late, the shift input of every
-group mux is delayed to match, and each partition whose shift pin is then
-early gets a trim.
+Each partition's trunk starts at its own phase gate and runs on M7 and M6.
+Its repeaters stand where the floorplan has rows, and the 136 um of M7 over
+u_partition2 has none.  The tree builder balances one trunk from the cluster
+to the four partition pins, and each partition's trunk is a copy of that
+trunk's branch to its pin, so the four copies keep the balance behind four
+gates.  The earlier partitions get short trims at their pins.  Each
+partition has one clock pin, so one trunk and one trim serve every mode.
 
-After the tree and after global routing, setup and hold are repaired in the
-functional mode at both corners, and hold repair after global routing may
-add at most 2% of the cells.  Scenes of shift and capture were tried in
-these repairs.  They cleared hold in both scan modes, but took up to 8,300
-more hold buffers, and the detailed route then lost about 300 ps of setup on
-the arm buses of u_partition1 and u_partition3, so the repairs keep to the
-functional mode.  The scan modes' hold is repaired after the routed repair
-instead, on the routed netlist and its extraction: shift and capture are
-timed at SS and FF, func at SS, and each endpoint under 10 ps of hold slack
-gets a string of BUFx2 ahead of its pin, cut short where the setup slack of
-any mode at SS would fall under 15 ps.  Those misses are not skew, since the
-register port's registers are clocked within 2 ps of the mean arrival in
-both func and shift.  They come from the 5% derates on the 840 ps of test
-clock, phase gate, delay string and tree that the scan modes put ahead of
-every top register, with no common path credited between an input's
-reference register and the capturing one.  The shift trunks, trims, delay
-strings and phase gate outputs are kept out of every repair, because the
-functional constraints stop clk_test and the repairs otherwise take them for
-data nets.  The nets of the fabric port buffer bands are kept as placed,
-and repair may only resize the band buffers, because hold buffers placed off
-the band had drawn the fabric wires along it and overflowed the band by
-53,918 tracks.  With this structure the hold repair after the tree adds
-2,519 buffers in the functional mode in the release run, and the top's
-global route closes.
+The top's delay string lies between the root mux and the top's four group
+gates.  It is common to every top register, so no path between two groups
+pays derate on it, and shift and capture keep the balance of func.  Its
+length is chosen from the arrivals measured at SS and FF, so that the mean
+arrival at the top's registers equals the arrival at the partitions'
+registers, which is the pin arrival plus the tree midpoint that the
+partition's timing view gives.  In the scan modes the register port's mux
+takes group 3's gated clock, so the register port shifts and captures with
+group 3.
+
+Every clock tree, trunk, string, port buffer and gate of the block is built
+from one SLVT family, BUFx4 to BUFx24 of SLVT and ICGx3 of SLVT, so every
+clock path scales alike between SS and FF.  Between SS and FF an RVT BUFx4
+scales by 1.88 and an SLVT BUFx4 by 1.54, and two paths of different
+families that are balanced at one corner part at the other.  The partition
+tree is built for a short insertion delay.  Its root is a BUFx24, the tree
+builder is given only the SLVT buffers, and each clock gate is an ICGx3 of
+SLVT placed at the centre of the registers that it clocks, so that its
+subtree spans those registers alone.
+
+The family was chosen on the placed partitions of release 1.0, with
+estimated parasitics and the partition's own clock mux taken out, from trees
+that the tree builder built with the same settings apart from the family.
+The arrivals at every register are given in the table below, from the run
+named tree family trials on the placed partitions of release 1.0.
+
+=======  ==============================================  =======================  =======================  ===========
+Variant  Family (buffers, gates)                         SS min / mid / max       FF min / mid / max       SS/FF of
+                                                         (ps)                     (ps)                     mid
+=======  ==============================================  =======================  =======================  ===========
+north    release 1.0 tree as built (RVT, with mux)       433.0 / 448.0 / 463.0    231.6 / 240.9 / 250.2    1.86
+north    RVT, ICGx1 RVT                                  400.1 / 417.4 / 434.6    216.0 / 230.5 / 245.0    1.81
+north    LVT, ICGx1 LVT                                  276.2 / 293.5 / 310.9    163.2 / 176.8 / 190.4    1.66
+north    SLVT, ICGx1 RVT                                 264.2 / 275.9 / 287.6    164.8 / 173.9 / 183.0    1.59
+north    SLVT, ICGx1 SLVT                                257.0 / 266.6 / 276.2    165.1 / 175.3 / 185.5    1.52
+north    SLVT, ICGx3 SLVT                                230.3 / 240.9 / 251.4    145.2 / 155.3 / 165.5    1.55
+north    SLVT, ICGx3 SLVT, gates among their registers   245.6 / 255.1 / 264.6    158.3 / 167.4 / 176.5    1.52
+east     RVT, ICGx1 RVT                                  381.6 / 393.5 / 405.4    205.2 / 216.4 / 227.6    1.82
+east     SLVT, ICGx3 SLVT                                244.1 / 254.4 / 264.7    156.7 / 168.2 / 179.8    1.51
+east     SLVT, ICGx3 SLVT, gates among their registers   229.5 / 242.4 / 255.3    147.1 / 158.5 / 169.9    1.53
+=======  ==============================================  =======================  =======================  ===========
+
+The partition tree's aim is a midpoint of at most 300 ps at SS, which is
+derived below with the arrival aim.  Only SLVT meets it with margin, since
+LVT comes within 6.5 ps of it and RVT lies above it by about 100 ps, so SLVT
+is the family.  The design takes the last
+row of each variant.  Placing the gates among their registers raised the
+north midpoint by 14.2 ps and lowered the east one by 12.0 ps at SS, and
+kept the ratio between the corners at 1.52 and 1.53, close to the 1.54 of an
+SLVT BUFx4 in the top's trunks and string.
+
+The aim for the mean clock arrival at the top's registers is at most 560 ps
+at SS in every mode.  The port budgets count from a reference register with
+no common path credited (section 7.1), so every port path carries 5% of the
+insertion at both of its ends.  In release 1.0 that came to about 70 ps at
+SS in func and 80 ps in capture.  The release 1.0 figures that the aim is
+derived from are listed in the table below.
+
+====================================================================  ==================  ==================
+Figure of release 1.0                                                 SS (ps)             FF (ps)
+====================================================================  ==================  ==================
+clock at the partition pins after the clk_core port, trims included   274.1 to 314.8      193.3 to 204.0
+partition tree, north, shortest to longest (midpoint)                 372.7 to 426.6      202.3 to 231.5
+                                                                      (399.6)             (216.9)
+partition tree, east, shortest to longest (midpoint)                  350.5 to 447.4      189.9 to 235.5
+                                                                      (398.9)             (212.7)
+delay that the top's registers needed ahead of their trees            334.6               196.4
+mean clk_core arrival at the top's registers, func                    688.7               400.7
+mean clk_test arrival at the top's registers, capture                 793.3               455.5
+====================================================================  ==================  ==================
+
+Of the arrival at the partition pins, 40.8 ps at SS is the port buffer, and
+the trunk's root sat 75.2 ps after the port.  The far partition's trunk is
+about 260 ps at SS, and a partition tree midpoint of at most 300 ps added
+to it gives the aim of 560 ps, against the 688.7 ps of release 1.0 in func.
 
 4. Memories
 ===========
@@ -758,7 +800,7 @@ one leaf see almost no skew, while the tree lets two leaves differ by up to
 release run the reordering leaves 1,188 of the north variant's 10,559 links
 between leaves instead of 8,805, and 1,079 of the east variant's instead of
 8,748.  The top's registers are divided into four phase groups by their
-group clock mux (section 3), which follows the units' places at the bend,
+group's phase gate (section 3.1), which follows the units' places at the bend,
 and each group's chains shift on its phase.  Chains 8p to 8p+7 of the top
 run through partition p, and chains 32 and up belong to the top.  The
 macros, the phase generator and the reset synchronizers are not scanned,
@@ -767,15 +809,19 @@ and no chain ends on the first flop of a synchronizer.
 5.2 Phase generator
 -------------------
 
-The phase generator is a 2-bit counter on clk_test with a decoder and four
-clock gates, so every state is legal.  In shift mode decoder output g enables
-gate g for one clk_test cycle in four, and clk_shift{g} pulses at 200 MHz.
-With clk_test at 50% duty each pulse is 0.625 ns wide.  While ``scan_enable``
-is low the counter is loaded with the state that selects phase 0 next and all
-four gates are enabled.  The capture pulse therefore reaches all phases at
-once, and the shift that follows runs in the order 0, 1, 2, 3 from any
-power-up state.  One shift frame is four clk_test cycles (5 ns), in which
-phase g rises at 1.25 g ns and each chain moves by one flop.
+The phase generator sits behind the root mux, so it runs on clk_core in
+func and on clk_test in the scan modes.  It is a 2-bit counter with a
+decoder and eight clock gates, so every state is legal.  Decoder output g
+enables both gates of phase g, ``gen_phase[g].u_partition_gate`` for
+partition g and ``gen_phase[g].u_group_gate`` for top group g.  While
+``test_mode`` is 0 every gate is held open.  In shift mode decoder output g
+enables its gates for one clk_test cycle in four, and clk_shift{g} pulses at
+200 MHz.  With clk_test at 50% duty each pulse is 0.625 ns wide.  While
+``scan_enable`` is low the counter is loaded with the state that selects
+phase 0 next and all eight gates are enabled.  The capture pulse therefore
+reaches all phases at once, and the shift that follows runs in the order 0,
+1, 2, 3 from any power-up state.  One shift frame is four clk_test cycles
+(5 ns), in which phase g rises at 1.25 g ns and each chain moves by one flop.
 
 5.3 Lockup latches
 ------------------
@@ -995,7 +1041,7 @@ placement.
 6.3 Pin edges
 -------------
 
-The pin edges of the two variants are listed in the table below.  All 652
+The pin edges of the two variants are listed in the table below.  All 651
 top-facing pins of the north variant lie on its south edge, which is the
 arm's outer edge where the corridor runs.
 
@@ -1009,7 +1055,7 @@ vpi_partition_east   east edge, on M4, from the south     south edge, toward the
                      end
 ===================  ===================================  =========================================
 
-The 652 pins need half of the 1,305 M5 tracks along the 62.64 um half edge.
+The 651 pins need half of the 1,305 M5 tracks along the 62.64 um half edge.
 
 6.4 Fabric pin order
 --------------------
@@ -1066,8 +1112,8 @@ ports of *Auger-VPI interface*, section 7, counted in the table below.
 ==========================  =================================================  =====
 Group                       Ports                                              Wires
 ==========================  =================================================  =====
-clocks, reset, test, scan   clk_core, clk_shift, rst_core_n, test_mode,        21
-                            scan_enable, scan_in[7:0], scan_out[7:0]
+clocks, reset, test, scan   clk, rst_core_n, test_mode, scan_enable,           20
+                            scan_in[7:0], scan_out[7:0]
 feed                        feed_valid, feed_tag[3:0], feed_data[255:0],       265
                             feed_credit[3:0]
 drain                       drain_valid, drain_last, drain_data[255:0],        259
@@ -1077,23 +1123,23 @@ descriptors and status      desc_valid, desc_ready, desc_data[63:0],           7
                             status_out_done
 memory BIST                 bist_start, bist_seed[31:0], bist_done,            36
                             bist_fail[1:0]
-total                                                                          652
+total                                                                          651
 ==========================  =================================================  =====
 
 The corridor runs east-west on M4 (0.048 um pitch) and M6 (0.064 um pitch),
 which give 1/0.048 + 1/0.064 = 36.46 tracks per um of width.  The wires may
 use at most 68% of the tracks.  East of u_partition0's pin segment the
-corridor carries the far partition's 652 wires, and between that segment and
-the bend it carries both partitions' 1,304.  The corridor is sized for the
+corridor carries the far partition's 651 wires, and between that segment and
+the bend it carries both partitions' 1,302.  The corridor is sized for the
 larger count along the whole arm, which keeps the L's outer edge straight.
 The width is derived in the table below.
 
 =============================  =========================================  ===========
 Item                           Derivation                                 Value
 =============================  =========================================  ===========
-routing strip                  1,304 / 0.68 / 36.46 = 52.6 um, in rows    52.65 um
+routing strip                  1,302 / 0.68 / 36.46 = 52.5 um, in rows    52.65 um
 tracks in the strip            1,097 (M4) + 822 (M6)                      1,919
-track use at the bend          1,304 / 1,919                              68.0%
+track use at the bend          1,302 / 1,919                              67.8%
 repeater rows                  20 rows along the outer edge               5.40 um
 corridor                       routing strip + repeater rows              58.05 um
 =============================  =========================================  ===========
@@ -1108,7 +1154,7 @@ channel between the partitions or between the bend and u_partition0.
 ------------
 
 In the west arm the top-facing pins of u_partition2 face the bend across its
-channel, and its buses drop straight into the bend.  The far partition's 652
+channel, and its buses drop straight into the bend.  The far partition's 651
 wires run on M7 over u_partition2, which routes only to M6.  The 125.28 um
 width of the east variant holds 1,957 M7 tracks, so the buses use 33% of
 them before the top's M7 straps.  The pins of u_partition3 sit under the M7
