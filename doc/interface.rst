@@ -351,15 +351,18 @@ for core ready.
 
 The partition ``vpi_partition`` (hardened as vpi_partition_north and
 vpi_partition_east) has the ports below.  rst_core_n here is a synchronous
-reset from the top's reset pipeline.  All ports are on clk_core.
+reset from the top's reset pipeline.  All ports are on ``clk``, the
+partition's one clock pin, which the top drives from the partition's phase
+gate with clk_core in functional mode, the partition's shift phase in scan
+shift and the capture pulse in scan capture.
 
 =======================  =====  ======  ==================================================
 Port                     Dir    Width   Function
 =======================  =====  ======  ==================================================
-clk_core                 in     1       core clock
-clk_shift                in     1       shift phase of this partition, or capture pulse
+clk                      in     1       clock of every register, in every mode
 rst_core_n               in     1       synchronous reset, active low
-test_mode                in     1       selects clk_shift for every register
+test_mode                in     1       1 in scan shift and capture, holds the fabric
+                                        input valids low
 scan_enable              in     1       scan shift
 scan_in                  in     8       chain inputs
 scan_out                 out    8       chain outputs
@@ -421,5 +424,5 @@ them to consecutive lines from `start` (stride, length and rows are not used),
 until the beat tagged last.  A beat tagged half writes one line.  OUT_DRAIN sends the next `count` vectors of the
 output port to the drain, the last one tagged with drain_last.  An OUT_DRAIN
 with a count of 0 completes at once with a status_out_done pulse.  The
-partition leaves reset on the clk_core edge after rst_core_n returns high, so
+partition leaves reset on the clk edge after rst_core_n returns high, so
 the top must send nothing in the cycle in which rst_core_n rises.
