@@ -22,8 +22,10 @@ in *Auger-VPI interface*, and the floorplan, budgets and derivations in
 
 Inside the L stand four partitions, hardened in two variants, and six buffer
 macros at the bend.  The layout figures of this document come from the
-release run at commit ``d1ca842`` (``make signoff`` from a clean checkout)
-unless a section names another run.
+release 1.0 run at commit ``d1ca842`` (``make signoff`` from a clean
+checkout) unless a section names another run.  Release 1.1 changes the
+block's clock structure (section 2) and has not yet been run, so no layout
+figure of release 1.1 is given here.
 
 1.1 Outlines
 ------------
@@ -124,6 +126,13 @@ clk_reg     250 MHz      the clock of the tile's register bus              async
 clk_test    800 MHz      the test clock, stopped in functional mode        used only when test_mode is 1
 ==========  ===========  ================================================  ===========================================
 
+Inside the block one root mux at the bend selects clk_core while test_mode
+is 0 and clk_test while it is 1.  Every register of the block, in the top
+and in the four partitions, is clocked through that mux and through the same
+phase gates, trunks and trees in every mode (*Auger-VPI specification*,
+section 3.4).  clk_reg reaches the register port through a mux of its own,
+which takes group 3's gated clock in the scan modes.
+
 The tile's clock tree must balance clk_core at the fabric's and the L2
 slice's port registers against the block's mean clock arrival at its port
 registers, because the port budgets of *Auger-VPI specification*, section
@@ -137,9 +146,10 @@ registers of the mode's clock (*Auger-VPI specification*, section 7.1).
 The partitions' registers do not count.  The arrival of that register's
 clock pin, midway between early and late, is given in the table below from
 sign-off's timing of the top in the release run
-(``timing/MODE/CORNER/sta.tsv`` of its report).  The release run rebuilt
-the routed top of run r18 unchanged, and the arrivals equal those of run
-r18's sign-off.
+(``timing/MODE/CORNER/sta.tsv`` of its report).  These are figures of
+release 1.0, whose shift phases reached the top's groups through a clock
+mux for each group.  The release run rebuilt the routed top of run r18
+unchanged, and the arrivals equal those of run r18's sign-off.
 
 =======  ==============  ==========  ==========  ==========
 Mode     Clock           SS (ps)     TT (ps)     FF (ps)
@@ -156,9 +166,11 @@ capture  clk_test        791.2       575.2       454.4
 2.1 Insertion delay of the top
 ------------------------------
 
-The clock arrival at the top's registers is given in the table below, from
+The mean clock arrival at the top's registers has an aim of at most 560 ps
+at SS in every mode in release 1.1 (*Auger-VPI specification*, section
+3.4).  The arrival of release 1.0 is given in the table below, from
 ``build/vpi_top/clock_arrival.txt`` (``make build/vpi_top/clock_arrival.txt``)
-of the release run.  The mean is the arrival at the port registers against
+of its release run.  The mean is the arrival at the port registers against
 which the budgets count.  The early and late ends are those of the rising
 edge at every register clock pin, with the 5% derates of the constraints
 and the partitions' own trees from their views.  The late end of clk_core
@@ -188,32 +200,29 @@ one by one.
 2.2 Insertion delay of the partitions
 -------------------------------------
 
-A partition's registers sit behind its own tree, whose insertion delay its
-timing views carry as the clock tree paths of clk_core.  The table below
-gives the shortest and longest path at zero input slew, rising, from the
-views of the release run (``build/LEVEL/LEVEL_{slow,typical,fast}.lib``,
-``make views-LEVEL``), and the midpoint that the top's clock structure
-balances against (*Auger-VPI specification*, section 3.4).
+A partition has one clock pin, ``clk``, and no clock mux.  The top drives
+it from the partition's own phase gate, so the pin carries clk_core in
+functional mode, the partition's shift phase in shift and the capture pulse
+in capture.  The partition's registers sit behind its own tree, whose
+insertion delay its timing views carry as the clock tree paths of ``clk``
+(``build/LEVEL/LEVEL_{slow,typical,fast}.lib``, ``make views-LEVEL``).
 
-===================  ========  ==========  ==========  ==========
-Variant              Corner    Shortest    Longest     Midpoint
-                               (ps)        (ps)        (ps)
-===================  ========  ==========  ==========  ==========
-vpi_partition_north  SS        372.7       426.6       399.6
-vpi_partition_north  TT        264.0       302.2       283.1
-vpi_partition_north  FF        202.3       231.5       216.9
-vpi_partition_east   SS        350.5       447.4       398.9
-vpi_partition_east   TT        249.8       311.6       280.7
-vpi_partition_east   FF        189.9       235.5       212.7
-===================  ========  ==========  ==========  ==========
+The views are written from the functional constraints without their driving
+cells and without any case analysis on test_mode and scan_enable.  One view
+therefore serves every mode and carries the scan input and output arcs
+beside the functional ones, and the top's sign-off in shift and capture
+times every path that starts or ends in a partition.
 
-The views are written from the functional constraints, so they carry no
-arcs of clk_shift.  clk_shift enters the same tree through the partition's
-clock mux, and the top balances it against clk_core for capture.  Inside the
-block, the top's registers get extra delay ahead of their tree, so that they
-are clocked on the same edge as the partitions' registers.  On the layouts
-of commit ``6bb2904`` it was about 340 to 380 ps at SS (190 to 220 ps at
-FF).  A user of the block sees this only
+The top balances its own registers against the partitions' registers.  The
+four partition trunks are copies of the branches of one trunk that is
+balanced to the four partition pins, and the delay string common to every
+top register is chosen from the arrivals at SS and FF, so that the mean
+arrival at the top's registers equals the pin arrival plus the midpoint of
+the view's shortest and longest clock tree path.  The partition trees are
+built from the same SLVT buffer family as the top's trunks and string, so
+that the balance holds at both corners.  Their aim is a midpoint of at most
+300 ps at SS, against about 400 ps in the views of release 1.0 (*Auger-VPI
+specification*, section 3.4).  A user of the block sees the partitions only
 through the mean arrival of section 2.1.
 
 3. Resets
@@ -346,7 +355,8 @@ apply a functional reset.
 6.2 Phases
 ----------
 
-The phase generator divides clk_test (1.25 ns) into four shift phases.  One
+The phase generator, behind the root mux, divides clk_test (1.25 ns) into
+four shift phases.  One
 frame is four clk_test cycles (5 ns), in which clk_shift{g} pulses once,
 0.625 ns wide, at 1.25 g ns.  After the capture pulse the first clk_test
 cycle pulses clk_shift0, the second clk_shift1, and so on, from any
@@ -438,7 +448,7 @@ constraints                 vpi_partition_MODE.sdc,                 committed in
                             vpi_top_MODE.sdc
 LEF abstract                LEVEL.lef                               ``views-LEVEL``                all three levels
 Liberty timing view         LEVEL_slow.lib, LEVEL_typical.lib,      ``views-LEVEL``                all three levels, SS, TT and FF,
-                            LEVEL_fast.lib                                                         functional mode
+                            LEVEL_fast.lib                                                         one view for every mode
 clock arrival               clock_arrival.txt                       ``build/vpi_top/               vpi_top, every mode at SS, TT
                                                                     clock_arrival.txt``            and FF
 view check                  views_check.txt                         ``check-views-vpi_top``        vpi_top
@@ -492,13 +502,14 @@ vpi_top_fast.lib     FF, 0.77 V, 0 C     8.4 MB  FF libraries, the partitions' F
                                                  vpi_top_fast.spef
 ===================  ==================  ======  ==========================================
 
-The views describe functional mode.  They are written from
-``constraints/vpi_top_func.sdc`` without its set_driving_cell lines, so
-that each arc starts at the pin and the tile adds its own drivers.  Those
-constraints hold test_mode, scan_enable and clk_test at 0, so the views
-have no arcs of clk_test or of the shift phases, and no scan-mode timing.
-The arcs of each view of the release run are counted in the table below,
-which is the same at all three corners.
+The views are written from ``constraints/vpi_top_func.sdc`` without its
+set_driving_cell lines, so that each arc starts at the pin and the tile adds
+its own drivers.  As for the partitions (section 2.2), the case analysis on
+test_mode and scan_enable is left out, so that one view serves every mode
+and carries the scan input and output arcs.  The views of release 1.0 were
+written with test_mode and scan_enable held at 0 and had no scan arcs.
+Their arcs are counted in the table below, which is the same at all three
+corners.
 
 ===========================================  =====  ==========================================
 Arcs                                         Pins   Notes
@@ -571,7 +582,8 @@ rail on M1 and M2 at x 384.678 to 384.696 um.
 the routed netlist, the outline in the routed DEF, the pin edges of the
 floorplan and the clock arrival report, and fails on any of the items in
 the table below.  Its report is handed off as ``views_check.txt``.  The
-results are those of the release run.
+results are those of the release 1.0 run, in which each partition still had
+a clk_core pin.
 
 ==============================  ==================================================  ===========================
 Check                           Rule                                                Result
@@ -661,8 +673,7 @@ vpi_top Liberty            path exceptions with -to or -through (section 7.1), a
 top SPEF                   the nets inside the partitions, which each partition's own SPEF
                            gives under its instance path (u_partition0 to u_partition3)
 SPEF corners               RC corners of their own, because ASAP7 has one set of rules
-Liberty views              arcs of clk_shift and of the scan modes, because they are
-                           written from the functional constraints, and power data
+Liberty views              power data
 Liberty views, timing      exact timing through the banks and buffer macros, whose
                            typical-only views (10% derate) make those paths estimates
 SDC                        the sign-off command's SDC helper, which each file sources for
@@ -673,7 +684,7 @@ netlist                    fillers, taps and other cells without logic
 8. Open items
 =============
 
-The items in the table below are open in the release run at commit
+The items in the table below are open in the release 1.0 run at commit
 ``d1ca842``.  Each stands with its figure and reason in the project's
 pending list.
 
@@ -692,5 +703,7 @@ top placement               the placed top misses 889 ps by 102 ps on one path, 
 Every level gives SIGNOFF PASS in the release run.  The block as a whole is
 not signed off while flat timing fails.  A tile that times the block from
 its views sees the sign-off figures, and the scan-mode hold misses appear
-only where the partitions' netlists are read with the top's.  The hand-off
-has gaps of its own, listed in section 7.3.
+only where the partitions' netlists are read with the top's.  The clock
+structure of release 1.1 (section 2) is the fix for the flat timing item,
+and its run has not yet been made.  The hand-off has gaps of its own,
+listed in section 7.3.
