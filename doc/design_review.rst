@@ -30,9 +30,10 @@ specification*, section 8.3).  Placement results come from the flow through
 detailed placement of both partition variants and of the top, whose partitions
 entered as abstracts without timing views (*vpi_top: first placement of the
 L*).  Murphi results are those of section 8.2.  Both partition variants are
-routed and have passed a whole sign-off run.  The top is routed with the clock
-structure of section 3.4, and its whole sign-off run ends open on the items
-that *Auger-VPI runs*, section 2, lists.
+routed and have passed a whole sign-off run.  The top of release 1.0 is
+routed with the clock structure that release 1.1 replaces (section 3.4), and
+its whole sign-off run ends open on the items that *Auger-VPI runs*, section
+2, lists.
 
 1.1 First review
 ----------------
@@ -614,3 +615,78 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
      - Sign-off's slack check at FF on every new placement.
      - Run r18: func hold met at every corner (sign-off, worst +0.7 ps in
        any mode).
+
+1.5 Review of the release 1.1 clock plan
+----------------------------------------
+
+The clock plan of release 1.1 (section 3.4) was reviewed against the flat
+timing of release 1.0 (*Auger-VPI release 1.0 notes*, section 4).  Its
+findings are listed in the table below.  The runs that cover rows K2 to K4,
+and the routed part of row K1, belong to the release 1.1 run, which has not
+yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 26 20 16
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - K1
+     - high
+     - The partition tree is made faster with cells of another threshold
+       than the top's trunks and string.  Paths balanced at SS then part at
+       FF, because an RVT BUFx4 scales by 1.88 between SS and FF and an
+       SLVT one by 1.54.  In release 1.0 u_partition3's shift trunk was
+       12.7 ps early at SS and 24.9 ps late at FF, and no trim suited both
+       corners.
+     - One buffer family of one threshold for every tree, trunk, string,
+       port buffer and gate (BUFx4 to BUFx24 and ICGx3, all SLVT), chosen
+       from the arrivals at both corners on the placed partition before
+       routing.
+     - Clock arrival report at SS and FF on the placed partition and on the
+       routed top, and flat timing's hold at FF.
+     - Tree family trials on the placed partitions of release 1.0.  SLVT
+       with ICGx3 gates among their registers gives a midpoint of 255.1 ps
+       (north) and 242.4 ps (east) at SS and 167.4 and 158.5 ps at FF, a
+       ratio of 1.52 and 1.53.  RVT gives 417.4 and 393.5 ps at SS (1.81 and
+       1.82), and LVT 293.5 ps (north, 1.66).  Routed top and flat hold at
+       FF: release 1.1 run, not yet run
+   * - K2
+     - high
+     - Flat timing misses hold at axi_wdata[78] by 18.7 ps in capture at FF,
+       from ``u_mem_engine.u_w_queue.head_data[78]``.  The path lies wholly
+       in the top, where sign-off meets every hold item (worst +0.7 ps), so
+       the miss is no fault of the clock structure and a new structure
+       would leave it.
+     - The path is compared stage by stage in both analyses, and the two
+       are held within 1 ps of each other on paths that lie wholly in the
+       top, in every mode and corner.
+     - That comparison, recorded as a run of its own, and flat timing on the
+       layouts of release 1.1.
+     - Release 1.1 run: not yet run
+   * - K3
+     - medium
+     - A delay string on each group's own clock, at its group mux, lies on
+       one group only, so a path between two groups pays derate on both
+       strings with no common path credited, and each scan mode needs a
+       balance of its own.
+     - One root mux selects the mode.  The string lies behind it, common to
+       every top register, and the phase gates lie behind the string.
+     - Flat timing and sign-off, setup at SS and hold at FF, on the paths
+       between groups.
+     - Release 1.1 run: not yet run
+   * - K4
+     - medium
+     - An aim of 450 ps for the mean clock arrival at the top's registers
+       does not fit the trunk.  With the far partition's trunk at about
+       260 ps at SS it leaves a tree midpoint of 190 ps, below every tree of
+       the family trials (240.9 ps at best).
+     - The aim is derived from the far trunk measured on the routes of
+       release 1.0 plus the tree midpoint.  The mean arrival is at most
+       560 ps at SS in every mode, with a tree midpoint of at most 300 ps.
+     - Clock arrival report of the release 1.1 run.
+     - Release 1.1 run: not yet run
