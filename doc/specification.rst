@@ -799,9 +799,9 @@ one leaf see almost no skew, while the tree lets two leaves differ by up to
 40 ps, and most links between leaves took one or two hold buffers.  In the
 release run the reordering leaves 1,188 of the north variant's 10,559 links
 between leaves instead of 8,805, and 1,079 of the east variant's instead of
-8,748.  The top's registers are divided into four phase groups by their
-group's phase gate (section 3.1), which follows the units' places at the bend,
-and each group's chains shift on its phase.  Chains 8p to 8p+7 of the top
+8,748.  The top's registers are divided into four phase groups by the
+units' places at the bend, each group behind a phase gate of its own
+(section 3.1), and each group's chains shift on its phase.  Chains 8p to 8p+7 of the top
 run through partition p, and chains 32 and up belong to the top.  The
 macros, the phase generator and the reset synchronizers are not scanned,
 and no chain ends on the first flop of a synchronizer.
