@@ -220,8 +220,8 @@ foreach partition {0 1 2 3} {
   set needed [expr {$latest - $arrival($partition)}]
   set count [expr {int(round($needed / [dict get $step_delay slow]))}]
   string_ahead [list u_partition$partition/clk] partition_trim_$partition $count
-  utl::info FLW 990 [format "u_partition%d %.1f ps before the latest at SS: %d buffers." \
-    $partition $needed $count]
+  utl::info FLW 990 [format "u_partition%d at %.1f ps at SS and %.1f at FF, %.1f ps before the latest at SS: %d buffers." \
+    $partition $arrival($partition) [partition_arrival $partition fast] $needed $count]
 }
 detailed_placement
 
@@ -263,6 +263,7 @@ proc unloaded_buffers_out {net stop_net} {
 
 set root_out [[[$block findInst $::root_mux] getFirstOutput] getNet]
 foreach name $::group_gates {
+  unset_dont_touch [get_cells $name]
   set iterm [[$block findInst $name] findITerm CLK]
   set net [$iterm getNet]
   if {$net ne $root_out} {
@@ -275,17 +276,30 @@ foreach name $::group_gates {
 set group_pins [lmap name $::group_gates {string cat $name/CLK}]
 lassign [[$block findInst [lindex $::group_gates 0]] getLocation] string_x string_y
 set string_location [list [expr {double($string_x) / $dbu}] [expr {double($string_y) / $dbu - 1.0}]]
+# The first round stops short of the estimate, and later rounds take each
+# buffer's delay from what the string already gives.
 set total 0
-for {set round 0} {$round < 3} {incr round} {
+set step [dict get $step_delay slow]
+set first_needed ""
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set needed [clock_balance slow]
-  set count [expr {int(round($needed / [dict get $step_delay slow]))}]
+  if {$first_needed eq ""} {
+    set first_needed $needed
+    set count [expr {int(0.8 * $needed / $step)}]
+  } else {
+    set step [expr {($first_needed - $needed) / $total}]
+    set count [expr {int(round($needed / $step))}]
+  }
   utl::info FLW 988 [format "Partitions later than the top's registers by %.1f ps at SS and %.1f at FF: %d buffers added." \
-    $needed [clock_balance fast] $count]
+    $needed [clock_balance fast] [expr {max($count, 0)}]]
   if {$count <= 0} {
     break
   }
   incr total [string_ahead $group_pins top_string $count $string_location]
+}
+foreach name $::group_gates {
+  set_dont_touch [get_cells $name]
 }
 utl::info FLW 984 "Top delay string of $total SLVT BUFx4 ahead of the four group gates."
 detailed_placement
