@@ -88,7 +88,7 @@ Closed:
   (30 checks) in the release run, and under `--release` on every level.
 - The project's own checks in the release run: netlist shift, BIST and four-state runs, SLVT share, floorplan and scan targets, shift windows and the cell census pass; flat timing fails (below).
 
-Open (each stands in `signoff/pending` with its figure and reason):
+Open (each stands in `tb/pending` with its figure and reason):
 
 - Flat timing across the hierarchy (the project's own check) fails in the
   release run: it meets func hold, misses func setup by 0.2 ps on a path that
