@@ -114,6 +114,46 @@ proc string_ahead {pins name count {location ""}} {
 }
 
 # ----------------------------------------------------------------------------
+# Phase gates on the root
+# ----------------------------------------------------------------------------
+
+# The tree builder buffers the root mux's net to balance the gates against
+# the trees behind them, which put 217 ps ahead of the partition gates at SS.
+# Every phase gate reads the root mux's output directly instead, and the
+# balance is made by the trunks, trims and string below.
+proc unloaded_buffers_out {net stop_net} {
+  while {$net ne $stop_net && [llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+set root_out [[[$block findInst $::root_mux] getFirstOutput] getNet]
+foreach name [concat $::partition_gates $::group_gates] {
+  unset_dont_touch [get_cells $name]
+  set iterm [[$block findInst $name] findITerm CLK]
+  set net [$iterm getNet]
+  if {$net ne $root_out} {
+    $iterm disconnect
+    $iterm connect $root_out
+    unloaded_buffers_out $net $root_out
+  }
+  set_dont_touch [get_cells $name]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Partition trunks
 # ----------------------------------------------------------------------------
 
@@ -241,38 +281,9 @@ proc clock_balance {corner} {
   return [expr {$total / 4 - [mean_clock_arrival clk_core $corner]}]
 }
 
-# The group gates leave any branch that the tree builder made for them and
-# read the root mux's output directly, where the string will start.
-proc unloaded_buffers_out {net stop_net} {
-  while {$net ne $stop_net && [llength [$net getITerms]] == 1} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
-      break
-    }
-    set input_net ""
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input_net [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
-}
-
-set root_out [[[$block findInst $::root_mux] getFirstOutput] getNet]
 foreach name $::group_gates {
   unset_dont_touch [get_cells $name]
-  set iterm [[$block findInst $name] findITerm CLK]
-  set net [$iterm getNet]
-  if {$net ne $root_out} {
-    $iterm disconnect
-    $iterm connect $root_out
-    unloaded_buffers_out $net $root_out
-  }
 }
-
 set group_pins [lmap name $::group_gates {string cat $name/CLK}]
 lassign [[$block findInst [lindex $::group_gates 0]] getLocation] string_x string_y
 set string_location [list [expr {double($string_x) / $dbu}] [expr {double($string_y) / $dbu - 1.0}]]
