@@ -170,6 +170,16 @@ $(BUILD)/$(1)/$(1)_%.lib: $(call stamps,$(1))/6_report.done $(BUILD)/$(1)/views.
 	  RUN_LOG_NAME_STEM=views_$$* CORNERS=$$* VIEW_SDC=$$(abspath $(BUILD)/$(1)/views.sdc) \
 	  VIEW_SPEF=$$(abspath $(call results,$(1))/6_final.spef) VIEW_LIB=$$(abspath $$@)
 
+# Each view must time the scan ports against the one clock pin that every
+# mode uses.
+$(BUILD)/$(1)/views_check.txt: $(addprefix $(BUILD)/$(1)/$(1),_slow.lib _typical.lib _fast.lib) \
+                               $(BUILD)/$(1)/final.v scripts/check_top_views.py
+	python3 scripts/check_top_views.py --scan-only --top $(1) --netlist $(BUILD)/$(1)/final.v \
+	  $$(foreach corner,slow typical fast,--view $$(corner)=$(BUILD)/$(1)/$(1)_$$(corner).lib) \
+	  --scan-clock clk > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+	cat $$@
+
 $(BUILD)/$(1)/final_timing_%.txt: $(call stamps,$(1))/6_report.done constraints/vpi_partition_%.sdc \
                                  flow/common/report_final.tcl
 	$(call orfs_level,$(1)) run RUN_SCRIPT=$(abspath flow/common/report_final.tcl) \
@@ -201,7 +211,7 @@ place-$(1): $(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/place.def $(BUILD)/$(1)/pl
 cts-$(1): $(call stamps,$(1))/4_1_cts.done
 route-$(1): $(call stamps,$(1))/5_3_fillcell.done
 final-$(1): $(addprefix $(BUILD)/$(1)/,final.def final.odb final.v final.gds final_timing.txt final.png)
-views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib)
+views-$(1): $(addprefix $(BUILD)/$(1)/$(1),.lef _slow.lib _typical.lib _fast.lib) $(BUILD)/$(1)/views_check.txt
 abstract-$(1): $(BUILD)/$(1)/$(1).lef
 endef
 

@@ -613,22 +613,52 @@ def driven_transition(driver, library, capacitance, path):
     raise Unreadable(f"{path}: driver {driver.args[0]} has no rise transition")
 
 
+def scan_only(args):
+    failed = []
+    try:
+        views = pairs(args.view, "--view")
+        if not views or any(len(paths) != 1 for paths in views.values()) or not args.scan_clock:
+            raise Unreadable("give one --view for each corner and --scan-clock")
+        ports = read_netlist(args.netlist, args.top)
+        cells = {corner: find_cell(read_liberty(path), args.top, path) for corner, (path,) in views.items()}
+    except (Unreadable, OSError, ValueError, IndexError) as error:
+        print(f"FAIL  read  {error}")
+        print(f"{args.top} views: FAIL")
+        return 1
+    for corner, cell in cells.items():
+        pins = {name: pin.attribute("direction") for name, pin in cell_pins(cell).items()}
+        matched = check_ports(f"{corner} view", pins, ports, failed)
+        scanned = check_scan_arcs(corner, cell, ports, args.scan_clock, failed)
+        print(f"{corner:<8} {matched} ports with the netlist's direction, {scanned} scan ports with arcs of {args.scan_clock}")
+    for problem in failed:
+        print(f"FAIL  {problem}")
+    print(f"{args.top} views: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Check the top's LEF abstract and timing views against its netlist, floorplan and clock arrival.")
     parser.add_argument("--top", required=True, help="module and cell name of the top")
     parser.add_argument("--netlist", required=True, help="the top's routed netlist")
-    parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF, for its outline")
-    parser.add_argument("--lef", required=True, help="the top's LEF abstract")
+    parser.add_argument("--def", dest="def_file", help="the top's routed DEF, for its outline")
+    parser.add_argument("--lef", help="the top's LEF abstract")
     parser.add_argument("--view", action="append", default=[], metavar="CORNER=LIB", help="the top's timing view")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIB",
                         help="kit library of the clock ports' driving cell")
-    parser.add_argument("--driver", required=True, help="the clock ports' driving cell in the constraints")
-    parser.add_argument("--arrival", required=True, help="the top's clock arrival report")
+    parser.add_argument("--driver", help="the clock ports' driving cell in the constraints")
+    parser.add_argument("--arrival", help="the top's clock arrival report")
     parser.add_argument("--mode", default="func", help="mode of the views in the arrival report")
     parser.add_argument("--bound", type=float, default=INSERTION_BOUND_PS, help="insertion bound in ps")
     parser.add_argument("--scan-clock", help="clock whose arcs every scan port of the views must carry")
+    parser.add_argument("--scan-only", action="store_true",
+                        help="check only the views' ports and scan arcs, as for a partition")
     args = parser.parse_args()
+    if args.scan_only:
+        return scan_only(args)
+    for option in ("def_file", "lef", "driver", "arrival"):
+        if getattr(args, option) is None:
+            parser.error(f"--{option.replace('_file', '')} is required")
 
     failed = []
     try:

@@ -198,3 +198,16 @@ def test_scan_clock_without_scan_ports_fails(tmp_path):
     result = subprocess.run([str(word) for word in command], capture_output=True, text=True, check=False)
     assert result.returncode == 1
     assert "FAIL  scan  slow view: the netlist has no scan ports" in result.stdout
+
+
+def test_scan_only_fails_without_scan_ports(tmp_path):
+    netlist = tmp_path / "top_views.v"
+    view = tmp_path / "top_views_slow.lib"
+    netlist.write_text(GOOD["netlist"])
+    view.write_text(GOOD["view"])
+    command = [sys.executable, str(SCRIPT), "--scan-only", "--top", "vpi_top", "--netlist", netlist,
+               "--view", f"slow={view}", "--scan-clock", "clk_core"]
+    result = subprocess.run([str(word) for word in command], capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert "FAIL  scan  slow view: the netlist has no scan ports" in result.stdout
+    assert result.stdout.endswith("vpi_top views: FAIL\n")
