@@ -45,6 +45,12 @@ foreach file $::env(FLAT_NETLISTS) {
 
 link_design $top
 
+# Settings of the timer's own, kept apart from this script
+if {[info exists ::env(FLAT_TIMER_SETTINGS)] && $::env(FLAT_TIMER_SETTINGS) ne ""} {
+  source $::env(FLAT_TIMER_SETTINGS)
+  record file "settings $::env(FLAT_TIMER_SETTINGS)"
+}
+
 # A module that no netlist defines is linked as an empty leaf cell, so every
 # leaf must have a library cell behind it.
 set empty_cells {}
@@ -127,8 +133,17 @@ dict for {scope module} $module_of {
 
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
 record file "constraints $::env(FLAT_SDC)"
+
+# Analysis settings of sign-off's timing
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
 
 # The port loads are set by the constraints, after the top's nets were
 # annotated, and are timed wrongly until that file is read again.
