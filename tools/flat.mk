@@ -54,6 +54,7 @@ flat_session = rm -f $(2) && mkdir -p $(dir $(2)) && \
   { FLAT_REPORT=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=$(5) FLAT_SPEF="$(strip $(6))" \
     FLAT_NETLISTS="$(strip $(or $(7),$(FLAT_NETLISTS)))" FLAT_LIBERTY="$(strip $(FLAT_LIBERTY_$(4)))" \
     FLAT_TOP=vpi_top FLAT_INSTANCES="$(strip $(FLAT_INSTANCES))" FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
+    FLAT_TIMER_SETTINGS=tools/flat_router.tcl \
     $(ROUTER_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(2:.txt=.log) 2>&1 \
     || echo "session exit $$?" >> $(2:.txt=.log); }
 
