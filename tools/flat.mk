@@ -82,6 +82,35 @@ shift-windows: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/windows_$(corner).tx
 	python3 scripts/flat_summary.py --title "SHIFT WINDOWS" $^ | tee $(FLAT_DIR)/windows.txt
 
 # ----------------------------------------------------------------------------
+# Against sign-off
+# ----------------------------------------------------------------------------
+
+# Paths wholly in the top are held to sign-off's figures of the top's own
+# run, from its report.json and its timing folder, within 1 ps. Each session
+# times sign-off's endpoints from the same startpoints.
+FLAT_SIGNOFF ?= $(BUILD)/signoff-run/vpi_top
+FLAT_AGAINST := $(FLAT_DIR)/against
+
+define flat_against_sessions
+$(FLAT_AGAINST)/paths_$(1)_$(2).tsv: FORCE
+	mkdir -p $$(@D)
+	python3 scripts/flat_against_signoff.py paths --signoff $(FLAT_SIGNOFF) --mode $(1) --corner $(2) -o $$@
+
+$(FLAT_AGAINST)/timing_$(1)_$(2).txt: $(FLAT_AGAINST)/paths_$(1)_$(2).tsv $(FLAT_SPEF_FILES) FORCE
+	rm -f $(FLAT_AGAINST)/against_$(1)_$(2).tsv
+	export FLAT_AGAINST_PATHS=$(FLAT_AGAINST)/paths_$(1)_$(2).tsv FLAT_AGAINST_REPORT=$(FLAT_AGAINST)/against_$(1)_$(2).tsv; \
+	  $$(call flat_session,scripts/flat_timing.tcl,$$@,$(1),$(2),$(FLAT_SDC_DIR)/vpi_top_$(1).sdc,$(FLAT_SPEF_$(2)))
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_against_sessions,$(mode),$(corner)))))
+
+.PHONY: flat-against-signoff
+flat-against-signoff: $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_AGAINST)/timing_$(mode)_$(corner).txt))
+	python3 scripts/flat_against_signoff.py compare --signoff $(FLAT_SIGNOFF) \
+	  $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_AGAINST)/against_$(mode)_$(corner).tsv)) \
+	  | tee $(FLAT_AGAINST)/summary.txt
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 
@@ -95,7 +124,7 @@ flat_must_fail = \
     || { cat $(FLAT_BAD)/$(1).summary; echo "$(1): failed without '$(3)'"; exit 1; }; \
   echo "$(1): failed as it must, $$(grep -m1 -- "$(3)" $(FLAT_BAD)/$(1).summary | sed 's/^ *//')"
 
-FLAT_BAD_CASES = wrong-block missing-netlist unlinked-partition unconstrained late-phase
+FLAT_BAD_CASES = wrong-block missing-netlist unlinked-partition unconstrained late-phase shifted-signoff
 
 .PHONY: flat-bad-inputs $(addprefix flat-bad-,$(FLAT_BAD_CASES))
 flat-bad-inputs: $(addprefix flat-bad-,$(FLAT_BAD_CASES))
@@ -129,3 +158,20 @@ flat-bad-late-phase:
 	$(call flat_session,scripts/shift_windows.tcl,$(FLAT_BAD)/$@.txt,shift,fast,tests/cases/shift_late_phase1.sdc,\
 	  $(FLAT_SPEF_fast))
 	@$(call flat_must_fail,$@,SHIFT WINDOWS,fast: clk_shift1 to clk_shift2 are)
+
+# Sign-off's hold figure at u_mem_engine.w_outstanding[2], whose worst path
+# comes from axi_wready, moved by 2 ps in a copy of its capture run at FF
+flat-bad-shifted-signoff: $(FLAT_AGAINST)/timing_capture_fast.txt
+	rm -rf $(FLAT_BAD)/shifted && mkdir -p $(FLAT_BAD)/shifted/timing/capture/FF
+	cp $(FLAT_SIGNOFF)/report.json $(FLAT_BAD)/shifted/
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && $$6 == "u_mem_engine.w_outstanding[2]$$_DFFE_PP_/D" \
+	  { $$5 = sprintf("%.6f", $$5 + 0.002) } 1' $(FLAT_SIGNOFF)/timing/capture/FF/sta.tsv \
+	  > $(FLAT_BAD)/shifted/timing/capture/FF/sta.tsv
+	@if python3 scripts/flat_against_signoff.py compare --signoff $(FLAT_BAD)/shifted \
+	    $(FLAT_AGAINST)/against_capture_fast.tsv > $(FLAT_BAD)/$@.summary; then \
+	  cat $(FLAT_BAD)/$@.summary; echo "$@: passed, but must fail"; exit 1; \
+	fi; \
+	line="input axi_wready -> u_mem_engine.w_outstanding[2]\$$_DFFE_PP_/D: flat"; \
+	grep -qF -- "$$line" $(FLAT_BAD)/$@.summary \
+	  || { cat $(FLAT_BAD)/$@.summary; echo "$@: failed without '$$line'"; exit 1; }; \
+	echo "$@: failed as it must, $$(grep -m1 -F -- "$$line" $(FLAT_BAD)/$@.summary | sed 's/^ *//')"
