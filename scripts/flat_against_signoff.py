@@ -225,8 +225,8 @@ def compare(arguments):
     for problem in problems:
         print(f"  {problem}")
     verdict = "FAIL" if problems else "PASS"
-    print(f"FLAT AGAINST SIGN-OFF {verdict} ({len(table)} paths within {TOLERANCE_PS:g} ps: "
-          f"{sum(abs(float(row[6])) <= TOLERANCE_PS for row in table)})")
+    apart = sum(problem.endswith(" ps apart") for problem in problems)
+    print(f"FLAT AGAINST SIGN-OFF {verdict} ({len(table) - apart} of {len(table)} paths within {TOLERANCE_PS:g} ps)")
     return 1 if problems else 0
 
 

@@ -52,7 +52,7 @@ def test_agreeing_figures_pass(tmp_path):
     code, text = compare(tmp_path, FLAT.replace("-17.283\t40.531", "40.283\t40.531"))
     assert code == 0, text
     assert "Problems: none" in text
-    assert text.rstrip().endswith("FLAT AGAINST SIGN-OFF PASS (5 paths within 1 ps: 5)")
+    assert text.rstrip().endswith("FLAT AGAINST SIGN-OFF PASS (5 of 5 paths within 1 ps)")
 
 
 def test_shifted_figure_fails_with_both_figures(tmp_path):
