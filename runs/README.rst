@@ -75,6 +75,7 @@ top r18                 sign-off    0.0       0        +0.7     n/a       0     
 release, north          sign-off    +26.8     0        +16.3    n/a       0      6,399     ``release_1.rst``
 release, east           sign-off    +29.9     0        +15.5    n/a       0      6,374     ``release_1.rst``
 release, top            sign-off    0.0       0        +0.7     n/a       0      10,815    ``release_1.rst``
+release, flat timing    flat        0.0       0        -33.0    n/a       n/a    n/a       ``flat_against_signoff.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -139,3 +140,12 @@ The release rows are ``make signoff`` from a fresh clone of commit
 ``d1ca842``, which rebuilt the layouts of north route 11, east route 10 and
 top r18 byte for byte and ran the whole sign-off of each level, its
 ``--release`` run and the project's own checks (``release_1.rst``).
+
+The flat timing row is ``make flat-timing flat-against-signoff`` at commit
+``3816dab`` on the release layouts of ``d1ca842``, after flat timing took
+sign-off's timing of gate inputs and analysis settings. Its slack is flat
+timing's, the worst of the six mode and corner sessions, with the
+partitions' paths included. Its comparison with sign-off's figures failed
+on 707 of 2028 paths, every output among them, since the router and
+sign-off read the reference register's arrival from opposite sides
+(``flat_against_signoff.rst``).
