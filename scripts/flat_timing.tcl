@@ -172,16 +172,16 @@ foreach delay {max min} {
 if {[info exists ::env(FLAT_AGAINST_PATHS)] && $::env(FLAT_AGAINST_PATHS) ne ""} {
   set against_limit 20
 
-  # Clock group of each top register: the registers that the clock of phase
-  # gate g reaches through the group clock mux, buffers and clock gates
+  # Clock group of each top register: the registers that the clock of group
+  # gate g reaches through buffers and clock gates
   set register_clocks [dict create]
   foreach pin [all_registers -clock_pins] {
     dict set register_clocks [get_full_name $pin] 1
   }
   set group_of [dict create]
-  set phase_gates [get_cells -quiet -filter "ref_name =~ ICG*" u_phase_gen.gen_phase*]
+  set phase_gates [get_cells -quiet -filter "ref_name =~ ICG*" u_phase_gen.gen_phase*u_group_gate*]
   if {[llength $phase_gates] != 4} {
-    stop "paths against sign-off: [llength $phase_gates] phase gates found, not 4"
+    stop "paths against sign-off: [llength $phase_gates] group gates found, not 4"
   }
   foreach gate $phase_gates {
     regexp {gen_phase\[(\d)\]} [get_full_name $gate] -> group
