@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The router times the inputs of a gate that carry one signal as switching
-# together, and sign-off times each arc on its own. The group clock muxes
-# (OA222) take two inputs from one phase string, where the joint reading was
-# 2.0 ps later at FF on the late side and moved the reference register's
-# arrival by 1 ps.
+# together, and sign-off times each arc on its own. The clock muxes (OA222)
+# take each clock on two inputs. On release 1.0's group muxes the joint
+# reading was 2.0 ps later at FF on the late side and moved the reference
+# register's arrival by 1 ps.
 set_joint_inputs 0
