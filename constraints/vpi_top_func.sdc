@@ -34,7 +34,7 @@ proc cells_behind_buffers {net} {
     set cells {}
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
-        if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
             lappend cells {*}[cells_behind_buffers [get_nets -of_objects \
                 [get_pins -of_objects $cell -filter "direction == output"]]]
         } else {
@@ -51,7 +51,7 @@ proc driver_ahead_of_buffers {pin} {
             return ""
         }
         set cell [get_cells -of_objects $driver]
-        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+        if {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
             return $cell
         }
         set pin [get_pins -of_objects $cell -filter "direction == input"]
@@ -59,7 +59,7 @@ proc driver_ahead_of_buffers {pin} {
     return ""
 }
 
-set register_mux [lsort -unique [lmap cell [cells_behind_buffers [get_nets -of_objects [get_ports clk_reg]]] {
+set register_mux [lsort -unique [lmap cell [cells_behind_buffers [get_nets clk_reg]] {
     get_full_name $cell
 }]]
 if {[llength $register_mux] != 1} {
