@@ -25,59 +25,6 @@ set_case_analysis 0 [get_ports scan_enable]
 # clk_test is stopped in functional mode.
 set_case_analysis 0 [get_ports clk_test]
 
-# The register port's clock mux takes group 3's gated clock for the scan
-# modes, which carries clk_core in func. The mux is built of AND-OR gates
-# whose clock arcs stay open whatever test_mode holds, so clk_core would
-# reach the register port's registers. Its inputs on that side are held at
-# 0 here. The mux is the first cell behind the clk_reg port's buffers.
-proc cells_behind_buffers {net} {
-    set cells {}
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        set cell [get_cells -of_objects $load]
-        if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
-            lappend cells {*}[cells_behind_buffers [get_nets -of_objects \
-                [get_pins -of_objects $cell -filter "direction == output"]]]
-        } else {
-            lappend cells $cell
-        }
-    }
-    return $cells
-}
-
-proc driver_ahead_of_buffers {pin} {
-    for {set step 0} {$step < 64} {incr step} {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$driver eq ""} {
-            return ""
-        }
-        set cell [get_cells -of_objects $driver]
-        if {![get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
-            return $cell
-        }
-        set pin [get_pins -of_objects $cell -filter "direction == input"]
-    }
-    return ""
-}
-
-set register_mux [lsort -unique [lmap cell [cells_behind_buffers [get_nets clk_reg]] {
-    get_full_name $cell
-}]]
-if {[llength $register_mux] != 1} {
-    error "clk_reg reaches [llength $register_mux] cells behind its buffers, not the register port's mux alone"
-}
-set register_mux [get_cells $register_mux]
-set phase_inputs {}
-foreach pin [get_pins -of_objects $register_mux -filter "direction == input"] {
-    set driver [driver_ahead_of_buffers $pin]
-    if {$driver ne "" && [string match "u_phase_gen.gen_phase*3*.u_group_gate.u_icg" [get_full_name $driver]]} {
-        lappend phase_inputs $pin
-    }
-}
-if {![llength $phase_inputs]} {
-    error "the register port's mux [get_full_name $register_mux] has no input from group 3's phase gate"
-}
-set_case_analysis 0 $phase_inputs
-
 # ----------------------------------------------------------------------------
 # Register port crossing
 # ----------------------------------------------------------------------------

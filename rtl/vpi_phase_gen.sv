@@ -4,10 +4,12 @@
 
 module vpi_phase_gen (
   input  logic       clk,
+  input  logic       clk_test,
   input  logic       test_mode,
   input  logic       scan_enable,
   output logic [3:0] clk_partition,
-  output logic [3:0] clk_group
+  output logic [3:0] clk_group,
+  output logic       clk_register_test
 );
 
   logic [1:0] phase;
@@ -44,5 +46,16 @@ module vpi_phase_gen (
       .clk_gated   (clk_group[g])
     );
   end
+
+  // The register port's scan clock is gated from clk_test ahead of the
+  // port's own mux, as phase 3. Taken from the root instead, it would carry
+  // clk_core into that mux in func, and every timer would then see clk_core
+  // at the register port's registers.
+  vpi_clock_gate u_register_gate (
+    .clk         (clk_test),
+    .enable      (phase_enable[3]),
+    .test_enable (1'b0),
+    .clk_gated   (clk_register_test)
+  );
 
 endmodule

@@ -97,6 +97,7 @@ module vpi_top
   logic          clk_root;
   logic [3:0]    clk_partition;
   logic [3:0]    clk_group;
+  logic          clk_register_test;
   logic          clk_register;
 
   logic          core_reset_synced;
@@ -275,16 +276,18 @@ module vpi_top
   // Phase groups: 0 memory engine, 1 recurrence engine, 2 crossbar and
   // drain receivers, 3 dispatcher, BIST master and crossing read side
   vpi_phase_gen u_phase_gen (
-    .clk           (clk_root),
-    .test_mode     (test_mode),
-    .scan_enable   (scan_enable),
-    .clk_partition (clk_partition),
-    .clk_group     (clk_group)
+    .clk               (clk_root),
+    .clk_test          (clk_test),
+    .test_mode         (test_mode),
+    .scan_enable       (scan_enable),
+    .clk_partition     (clk_partition),
+    .clk_group         (clk_group),
+    .clk_register_test (clk_register_test)
   );
 
   vpi_clock_mux u_register_clock_mux (
     .clk_functional (clk_reg),
-    .clk_test       (clk_group[3]),
+    .clk_test       (clk_register_test),
     .select_test    (test_mode),
     .clk_out        (clk_register)
   );
