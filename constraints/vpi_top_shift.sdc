@@ -9,18 +9,24 @@
 create_clock -name clk_test -period 1250 [get_ports clk_test]
 
 # Each phase has two gates on the root clock, one for its partition and one
-# for its group of the top's registers. They are found by instance name
-# among the clock gates, since the names of leaf cells are kept through
-# synthesis and layout.
+# for its group of the top's registers, and phase 3 also the register port's
+# gate on clk_test. They are found by instance name among the clock gates,
+# since the names of leaf cells are kept through synthesis and layout.
 proc phase_gates {phase} {
+    set patterns [list "u_phase_gen.gen_phase*\\\[$phase*.u_*_gate.u_icg"]
+    if {$phase == 3} {
+        lappend patterns "u_phase_gen.u_register_gate.u_icg"
+    }
     set pins {}
     foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
-        if {[string match "u_phase_gen.gen_phase*\\\[$phase*.u_*_gate.u_icg" [get_full_name $cell]]} {
-            lappend pins [get_pins -of_objects $cell -filter "direction == output"]
+        foreach pattern $patterns {
+            if {[string match $pattern [get_full_name $cell]]} {
+                lappend pins [get_pins -of_objects $cell -filter "direction == output"]
+            }
         }
     }
-    if {[llength $pins] != 2} {
-        error "phase $phase has [llength $pins] phase gates, not 2"
+    if {[llength $pins] != [expr {$phase == 3 ? 3 : 2}]} {
+        error "phase $phase has [llength $pins] phase gates"
     }
     return $pins
 }

@@ -319,34 +319,21 @@ detailed_placement
 # Register port mux
 # ----------------------------------------------------------------------------
 
-# In the scan modes the register port's registers take group 3's gated
-# clock through their own mux. The tree builder gave that mux input a branch
-# of its own, so it is moved onto the group gate's output, and the
-# difference between group 3's tree and the mux with the register tree,
-# measured on the functional clocks, is put ahead of it.
-set group3_net [[[$block findInst [lindex $::group_gates 3]] findITerm GCLK] getNet]
-unset_dont_touch [get_cells $::register_mux]
-set old_nets {}
-foreach pin_name $::register_mux_shift_pins {
-  set iterm [[$block findInst $::register_mux] findITerm $pin_name]
-  lappend old_nets [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $group3_net
-}
-
-# Tree buffers left with no load are taken out, back to the shared net
-foreach net [lsort -unique $old_nets] {
-  unloaded_buffers_out $net $group3_net
-}
+# In the scan modes the register port's registers take clk_test through
+# their own phase-3 gate and mux, beside the root. They must see group 3's
+# edge, which comes through the root mux, the string, a group gate and the
+# top's tree. clk_test is stopped in func, so the difference is measured on
+# the functional clocks: the top's registers on clk_core against the
+# register port's on clk_reg, whose path from the mux on is the same, less
+# one gate.
 estimate_parasitics -placement
-set group_tree [expr {[mean_clock_arrival clk_core slow] - [pin_arrival [lindex $::group_gates 3]/GCLK slow]}]
-set register_tree [expr {[mean_clock_arrival clk_reg slow] \
-                         - [pin_arrival $::register_mux/[lindex $::register_mux_clock_pins 0] slow clk_reg]}]
-set needed [expr {$group_tree - $register_tree}]
-set count [expr {int(round($needed / [dict get $step_delay slow]))}]
+set gate_delay [expr {[pin_arrival [lindex $::group_gates 3]/GCLK slow] - [pin_arrival [lindex $::group_gates 3]/CLK slow]}]
+set needed [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow] - $gate_delay}]
+set count [expr {max(0, int(round($needed / [dict get $step_delay slow])))}]
+unset_dont_touch [get_cells $::register_mux]
 string_ahead [lmap pin_name $::register_mux_shift_pins {string cat $::register_mux/$pin_name}] register_delay $count
 set_dont_touch [get_cells $::register_mux]
-utl::info FLW 992 [format "Register tree %.1f ps at SS shallower than group 3's: %d buffers." $needed $count]
+utl::info FLW 992 [format "Register port %.1f ps ahead of the top's registers at SS in the scan modes: %d buffers." $needed $count]
 global_connect
 detailed_placement
 
@@ -436,7 +423,7 @@ set kept_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^(partition_trunk|partition_trim|top_string|register_delay)} $name]
-      && $name ni [concat [list $::root_mux] $::partition_gates $::group_gates]} {
+      && $name ni [concat [list $::root_mux $::register_gate] $::partition_gates $::group_gates]} {
     continue
   }
   foreach iterm [$inst getITerms] {

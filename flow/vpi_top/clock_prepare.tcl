@@ -194,10 +194,15 @@ utl::info FLW 978 "Root mux $::root_mux and [llength $cluster] cells of the cloc
 # Register port mux
 # ----------------------------------------------------------------------------
 
-# The register port's registers take clk_reg in func and group 3's gated
-# clock in the scan modes, through a mux of their own.
-set group3_net [output_net [lindex $::group_gates 3]]
-set cells [cells_reading $group3_net $reg_net]
+# The register port's registers take clk_reg in func and, in the scan modes,
+# clk_test through a phase-3 gate of their own, through a mux of their own.
+set register_gate [$block findInst "u_phase_gen.u_register_gate.u_icg"]
+if {$register_gate eq "NULL"} {
+  utl::error FLW 980 "No phase gate for the register port."
+}
+set ::register_gate [$register_gate getName]
+set register_test_net [output_net $::register_gate]
+set cells [cells_reading $register_test_net $reg_net]
 if {[llength $cells] != 1} {
   utl::error FLW 977 "Expected one clock mux for the register port, found [llength $cells]."
 }
@@ -211,7 +216,7 @@ proc pins_on {inst_name net} {
   }
   return $pins
 }
-set ::register_mux_shift_pins [pins_on $::register_mux $group3_net]
+set ::register_mux_shift_pins [pins_on $::register_mux $register_test_net]
 set ::register_mux_clock_pins [pins_on $::register_mux $reg_net]
 clock_family [$block findInst $::register_mux]
 set_dont_touch [get_cells $::register_mux]

@@ -21,6 +21,9 @@ proc scan_phase_gate {inst} {
   if {[regexp {u_phase_gen\.gen_phase\\?\[([0-3])\\?\]} [$inst getName] -> group]} {
     return $group
   }
+  if {[string match u_phase_gen.u_register_gate.* [$inst getName]]} {
+    return 3
+  }
   return -1
 }
 
