@@ -78,7 +78,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(COMMON_DIR)/clock_prepare.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/clock_finish.tcl
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
