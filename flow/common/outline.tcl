@@ -70,6 +70,18 @@ set core_width [expr {ceil($core_width / (20 * $site_width)) * 20 * $site_width}
 set core_height [expr {max($core_area / $core_width, $bank_block_height + 14.0)}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 
+# The top's floorplan is built round the outline frozen with the RTL. A
+# partition that needs less keeps it, so that the top stays as planned.
+if {[info exists ::env(PARTITION_OUTLINE_UM)] && $::env(PARTITION_OUTLINE_UM) ne ""} {
+  lassign $::env(PARTITION_OUTLINE_UM) frozen_width frozen_height
+  if {$core_width > $frozen_width - 2 * $margin + 1e-6 || $core_height > $frozen_height - 2 * $margin + 1e-6} {
+    utl::error FLW 901 [format "A core of %.3f x %.3f um does not fit the frozen outline of %.3f x %.3f um." \
+      $core_width $core_height $frozen_width $frozen_height]
+  }
+  set core_width [expr {$frozen_width - 2 * $margin}]
+  set core_height [expr {$frozen_height - 2 * $margin}]
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

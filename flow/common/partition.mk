@@ -35,9 +35,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
 # of 119.88 x 118.80 um (14,242 um2 at most). The input port's FIFO head took
 # the cell area from 5,420.9 to 5,530.5 um2, which needs a core one site step
 # wider and two rows taller; a margin of two rows between the core and the die
-# edge keeps the outline.
+# edge keeps the outline. The outline stays at its frozen size when the
+# partition needs less, as it does without its clock mux.
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_MARGIN_UM          = 0.54
+export PARTITION_OUTLINE_UM    = 119.88 118.80
 export BANK_STRIP_UM           = 15.12
 export MACRO_ROWS_HALO_X       = 3.0
 export MACRO_ROWS_HALO_Y       = 2.7
