@@ -131,7 +131,7 @@ is 0 and clk_test while it is 1.  Every register of the block, in the top
 and in the four partitions, is clocked through that mux and through the same
 phase gates, trunks and trees in every mode (*Auger-VPI specification*,
 section 3.4).  clk_reg reaches the register port through a mux of its own,
-which takes group 3's gated clock in the scan modes.
+which takes clk_test through a phase-3 gate of its own in the scan modes.
 
 The tile's clock tree must balance clk_core at the fabric's and the L2
 slice's port registers against the block's mean clock arrival at its port

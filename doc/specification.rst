@@ -520,7 +520,11 @@ partition and one for each phase group of the top's registers.  Group 0
 holds the memory stream engine, group 1 the recurrence engine, group 2 the
 crossbar and drain receivers, and group 3 the dispatcher, BIST master and
 read side of the crossing.  The register port has a mux of its own, which
-selects clk_reg in func and group 3's gated clock in the scan modes.
+selects clk_reg in func and, in the scan modes, clk_test through a ninth
+phase gate (``u_register_gate``) that opens with phase 3.  That gate sits on
+clk_test ahead of the mux, as in release 1.0, because group 3's gate carries
+clk_core in func, and every timer would then see clk_core at the register
+port's registers through the mux's gates.
 
 The partition has one clock pin, ``clk``, and no clock mux.  Partition p's
 pin is driven by the phase gate of partition p, so it carries clk_core in
@@ -639,9 +643,9 @@ common string          SLVT buffers                            between the root 
 group gates            ``gen_phase[g].u_group_gate``,          behind the common string                    top group g's tree
                        ICGx3 of SLVT
 top trees              SLVT buffers from the tree builder      behind each group gate                      the group's registers and buffer macros
-register port mux      ``u_register_clock_mux``                ahead of the register port's tree           the register port's tree, from clk_reg in
-                                                                                                           func and group 3's gate in shift and
-                                                                                                           capture
+register port mux      ``u_register_clock_mux``, behind        ahead of the register port's tree           the register port's tree, from clk_reg in
+                       ``u_register_gate`` on clk_test                                                     func and the phase-3 gate on clk_test in
+                                                                                                           shift and capture
 partition port buffer  BUFx4 of SLVT                           at the partition's ``clk`` pin              the partition tree
 partition tree         BUFx24 SLVT root, BUFx4 to BUFx24 of    inside the partition, each gate at the      the partition's registers and banks
                        SLVT, ICGx3 SLVT clock gates            centre of the registers that it clocks
@@ -667,8 +671,11 @@ length is chosen from the arrivals measured at SS and FF, so that the mean
 arrival at the top's registers equals the arrival at the partitions'
 registers, which is the pin arrival plus the tree midpoint that the
 partition's timing view gives.  In the scan modes the register port's mux
-takes group 3's gated clock, so the register port shifts and captures with
-group 3.
+takes clk_test through its own phase-3 gate, and a string of SLVT buffers
+ahead of the mux's scan input brings the register port to group 3's edge.
+clk_test is stopped in func, so that string is sized on the functional
+clocks: the mean clk_core arrival at the top's registers against the mean
+clk_reg arrival at the register port's registers, less one gate.
 
 Every clock tree, trunk, string, port buffer and gate of the block is built
 from one SLVT family, BUFx4 to BUFx24 of SLVT and ICGx3 of SLVT, so every
