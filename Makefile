@@ -395,9 +395,10 @@ SIGNOFF_RUNS            = $(BUILD)/signoff-run
 comma                  := ,
 SIGNOFF_THREADS        ?= 6
 SIGNOFF_TOP_THREADS    ?= 12
-OWN_CHECKS             := netlist-checks floorplan-checks flat-timing shift-windows census
+OWN_CHECKS             := netlist-checks floorplan-checks flat-timing flat-against-signoff shift-windows census
 OWN_JOBS_netlist-checks := 3
 OWN_JOBS_flat-timing    := 6
+OWN_JOBS_flat-against-signoff := 6
 OWN_JOBS_shift-windows  := 2
 
 # $(call signoff_run,CONFIGURATION,THREADS,OPTIONS,OUT)
