@@ -287,9 +287,78 @@ foreach name $::group_gates {
 set group_pins [lmap name $::group_gates {string cat $name/CLK}]
 lassign [[$block findInst [lindex $::group_gates 0]] getLocation] string_x string_y
 set string_location [list [expr {double($string_x) / $dbu}] [expr {double($string_y) / $dbu - 1.0}]]
+# A trunk is partly wire, whose delay does not scale between the corners as
+# a buffer's does, so a string of buffers alone that matched it at SS left
+# the partitions 23.6 ps late at FF. The string therefore starts with a copy
+# of the latest partition's trunk, cell for cell and with the same wire
+# between its stages, laid along a loop through the bend that starts and
+# ends at the clock cluster. BUFx4 ahead of the gates make up the rest.
+set latest_partition 0
+foreach partition {1 2 3} {
+  if {$arrival($partition) > $arrival($latest_partition)} {
+    set latest_partition $partition
+  }
+}
+set stages {}
+for {set index 0} {[set inst [$block findInst partition_trunk_${latest_partition}_$index]] ne "NULL"} {incr index} {
+  lassign [$inst getLocation] x y
+  lappend stages [list [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+set pin_box [[[$block findInst u_partition$latest_partition] findITerm clk] getBBox]
+lappend stages [list pin [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu}]]
+set lengths {}
+for {set index 1} {$index < [llength $stages]} {incr index} {
+  lassign [lindex $stages [expr {$index - 1}]] - x0 y0
+  lassign [lindex $stages $index] - x1 y1
+  lappend lengths [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set loop_length [tcl::mathop::+ {*}$lengths]
+
+# The loop runs east, south, west and north again from the gates, within
+# the bend's free rows between the response buffer and the recurrence
+# macros.
+set start_x [expr {double($string_x) / $dbu}]
+set start_y [expr {double($string_y) / $dbu}]
+set loop_depth [expr {min($start_y - 5.0, 95.0)}]
+set loop_width [expr {max(10.0, $loop_length / 2 - $loop_depth)}]
+set loop_width [expr {min($loop_width, 80.0)}]
+proc loop_point {distance start_x start_y width depth} {
+  set perimeter [expr {2 * ($width + $depth)}]
+  set distance [expr {fmod($distance, $perimeter)}]
+  if {$distance < $width} {
+    return [list [expr {$start_x + $distance}] $start_y]
+  }
+  set distance [expr {$distance - $width}]
+  if {$distance < $depth} {
+    return [list [expr {$start_x + $width}] [expr {$start_y - $distance}]]
+  }
+  set distance [expr {$distance - $depth}]
+  if {$distance < $width} {
+    return [list [expr {$start_x + $width - $distance}] [expr {$start_y - $depth}]]
+  }
+  return [list $start_x [expr {$start_y - $depth + $distance - $width}]]
+}
+set points {}
+set distance 0.0
+foreach stage [lrange $stages 0 end-1] length [concat 0.0 [lrange $lengths 0 end-1]] {
+  set distance [expr {$distance + $length}]
+  lappend points [list [lindex $stage 0] [loop_point $distance $start_x $start_y $loop_width $loop_depth]]
+}
+set pins $group_pins
+foreach point [lreverse $points] {
+  lassign $point master location
+  set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location $location \
+                -buffer_name top_string -net_name top_string]
+  set_dont_touch $buffer
+  set pins [list "[get_full_name $buffer]/A"]
+}
+detailed_placement
+utl::info FLW 989 [format "Top string starts with a copy of u_partition%d's trunk, %d cells along %.0f um of loop." \
+  $latest_partition [llength $points] $loop_length]
+
 # The first round stops short of the estimate, and later rounds take each
 # buffer's delay from what the string already gives.
-set total 0
+set total [llength $points]
 set step [dict get $step_delay slow]
 set first_needed ""
 for {set round 0} {$round < 4} {incr round} {
@@ -299,7 +368,7 @@ for {set round 0} {$round < 4} {incr round} {
     set first_needed $needed
     set count [expr {int(0.8 * $needed / $step)}]
   } else {
-    set step [expr {($first_needed - $needed) / $total}]
+    set step [expr {($first_needed - $needed) / ($total - [llength $points])}]
     set count [expr {int(round($needed / $step))}]
   }
   utl::info FLW 988 [format "Partitions later than the top's registers by %.1f ps at SS and %.1f at FF: %d buffers added." \
@@ -312,7 +381,7 @@ for {set round 0} {$round < 4} {incr round} {
 foreach name $::group_gates {
   set_dont_touch [get_cells $name]
 }
-utl::info FLW 984 "Top delay string of $total SLVT BUFx4 ahead of the four group gates."
+utl::info FLW 984 "Top delay string of $total SLVT cells ahead of the four group gates."
 detailed_placement
 
 # ----------------------------------------------------------------------------
