@@ -345,12 +345,16 @@ foreach stage [lrange $stages 0 end-1] length [concat 0.0 [lrange $lengths 0 end
   lappend points [list [lindex $stage 0] [loop_point $distance $start_x $start_y $loop_width $loop_depth]]
 }
 set pins $group_pins
+set copies {}
 foreach point [lreverse $points] {
   lassign $point master location
   set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $pins] -location $location \
                 -buffer_name top_string -net_name top_string]
-  set_dont_touch $buffer
+  lappend copies $buffer
   set pins [list "[get_full_name $buffer]/A"]
+}
+foreach buffer $copies {
+  set_dont_touch $buffer
 }
 detailed_placement
 utl::info FLW 989 [format "Top string starts with a copy of u_partition%d's trunk, %d cells along %.0f um of loop." \
