@@ -335,6 +335,17 @@ $(BUILD)/vpi_top/clock_arrival_%.txt: $(foreach corner,$(SPEF_CORNERS),$(BUILD)/
 	  CORNERS="$(SPEF_CORNERS)" TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' SPEF_DIR=$(abspath $(BUILD)/vpi_top) \
 	  REPORT_MODE=$* REPORT_SDC=$(abspath constraints/vpi_top_$*.sdc) REPORT_FILE=$(abspath $@)
 
+# The same report under the views' own constraints, with the mode inputs
+# free, against which the views are checked. With test_mode free the root
+# mux's arcs are taken over every state of its other inputs, which moves the
+# early ends by 10 to 18 ps from those of func.
+$(BUILD)/vpi_top/clock_arrival_views.txt: $(foreach corner,$(SPEF_CORNERS),$(BUILD)/vpi_top/vpi_top_$(corner).spef) \
+                                        $(foreach level,$(PARTITIONS),$(PARTITION_VIEWS)/$(level)/$(level)_typical.lib) \
+                                        $(BUILD)/vpi_top/views.sdc flow/common/clock_arrival.tcl
+	$(orfs_top) run RUN_SCRIPT=$(abspath flow/common/clock_arrival.tcl) RUN_LOG_NAME_STEM=clock_arrival_views \
+	  CORNERS="$(SPEF_CORNERS)" TYPICAL_LIB_FILES='$(TOP_TYPICAL_LIBS)' SPEF_DIR=$(abspath $(BUILD)/vpi_top) \
+	  REPORT_MODE=views REPORT_SDC=$(abspath $(BUILD)/vpi_top/views.sdc) REPORT_FILE=$(abspath $@)
+
 $(BUILD)/vpi_top/clock_arrival.txt: $(foreach mode,$(MODES),$(BUILD)/vpi_top/clock_arrival_$(mode).txt)
 	cat $^ > $@
 	cat $@

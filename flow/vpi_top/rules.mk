@@ -250,11 +250,11 @@ TOP_DRIVER_LIB   = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_
 TOP_KIT_CORNER   = slow=SS typical=TT fast=FF
 
 $(TOP_DIR)/views_check.txt: $(addprefix $(TOP_DIR)/,vpi_top.lef vpi_top_slow.lib vpi_top_typical.lib \
-                              vpi_top_fast.lib final.v final.def clock_arrival.txt) \
+                              vpi_top_fast.lib final.v final.def clock_arrival_views.txt) \
                             scripts/check_top_views.py
 	python3 scripts/check_top_views.py --top vpi_top --netlist $(TOP_DIR)/final.v \
 	  --def $(TOP_DIR)/final.def --lef $(TOP_DIR)/vpi_top.lef \
-	  --arrival $(TOP_DIR)/clock_arrival.txt --mode func --driver $(TOP_CLOCK_DRIVER) --scan-clock clk_test \
+	  --arrival $(TOP_DIR)/clock_arrival_views.txt --mode views --driver $(TOP_CLOCK_DRIVER) --scan-clock clk_test \
 	  $(foreach pair,$(TOP_KIT_CORNER),$(call top_view_args,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))) \
 	  > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
