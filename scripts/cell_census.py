@@ -27,7 +27,8 @@ RULES = [
     ("synthesized logic", SYNTH, r".*", rf"(?!SDF|TIE|{MACRO_MASTERS})"),
     ("scan flops",        SYNTH, r".*", r"SDF"),
     ("tie cells",         ANY,   r".*", r"TIE"),
-    ("port buffers",      FLOW,  r"(input|output|input_port)\d+|\w+_band\d*", r"BUF"),
+    # Hold repair may resize a port buffer into a hold buffer cell in place.
+    ("port buffers",      FLOW,  r"(input|output|input_port)\d+|\w+_band\d*", r"BUF|HB"),
     ("clock tree",        FLOW,  CLOCK_TREE, r"BUF|INV|CKINV"),
     ("delay strings",     FLOW,  DELAY_STRINGS, r"BUF"),
     ("lockup latches",    FLOW,  r"scan_lockup_\d+_\d+", r"DHL|DLL"),
