@@ -20,7 +20,7 @@ SYNTH, FLOW, ANY = "synth", "flow", "any"
 
 CLOCK_TREE = (r"clkbuf_\w+|clk_(core|reg|test)?_?port\d*|bank_clock_buffer_\d+"
               r"|macro_clock_buffer_\d+|partition_trunk_\d+_\d+")
-DELAY_STRINGS = r"top_string\d*|register_delay\d*|partition_trim_\d+"
+DELAY_STRINGS = r"top_string\d*|register_delay\d*|partition_trim_\d+|group_trim_\d+"
 MACRO_MASTERS = r"fakeram|fakeregfile|vpi_partition_"
 
 RULES = [

@@ -266,6 +266,80 @@ foreach partition {0 1 2 3} {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Group trims
+# ----------------------------------------------------------------------------
+
+# The four group trees come out up to 25 ps apart at FF, and in shift each
+# partition's fabric ports count from its own group's mean arrival, so an
+# early group took fabric input hold in shift to -6.9 ps. Each group but the
+# latest gets a short string behind its gate that brings its mean to the
+# latest group's, small enough that the paths between groups pay no more
+# than a picosecond of derate on it.
+proc group_sinks {gate} {
+  set sinks {}
+  set nets [list [get_nets -of_objects [get_pins $gate/GCLK]]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend sinks $load
+      } elseif {[regexp {^(BUF|ICG)} $master] && [regexp {/(A|CLK)$} [get_full_name $load]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend nets [get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc group_mean {gate corner} {
+  set total 0.0
+  set count 0
+  foreach pin [lsort -unique [group_sinks $gate]] {
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time]} {
+      set total [expr {$total + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 995 "No register arrival behind $gate."
+  }
+  return [expr {$total / $count}]
+}
+
+estimate_parasitics -placement
+set group_means {}
+foreach name $::group_gates {
+  lappend group_means [group_mean $name slow]
+}
+set latest_group [tcl::mathfunc::max {*}$group_means]
+foreach name $::group_gates mean $group_means group {0 1 2 3} {
+  set count [expr {int(round(($latest_group - $mean) / [dict get $step_delay slow]))}]
+  set loads {}
+  foreach iterm [[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$count > 0} {
+    string_ahead $loads group_trim_$group $count
+  }
+  utl::info FLW 996 [format "Group %d registers %.1f ps before the latest group at SS: %d buffers." \
+    $group [expr {$latest_group - $mean}] $count]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Top delay string
 # ----------------------------------------------------------------------------
 
@@ -495,7 +569,7 @@ report_worst_slack -min
 set kept_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^(partition_trunk|partition_trim|top_string|register_delay)} $name]
+  if {![regexp {^(partition_trunk|partition_trim|group_trim|top_string|register_delay)} $name]
       && $name ni [concat [list $::root_mux $::register_gate] $::partition_gates $::group_gates]} {
     continue
   }
