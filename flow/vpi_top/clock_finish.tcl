@@ -326,7 +326,7 @@ set latest_group [tcl::mathfunc::max {*}$group_means]
 foreach name $::group_gates mean $group_means group {0 1 2 3} {
   set count [expr {int(round(($latest_group - $mean) / [dict get $step_delay slow]))}]
   set loads {}
-  foreach iterm [[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+  foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
