@@ -5,36 +5,36 @@ vpi_partition_east,bench_shift_window_end_ns,3538.3
 vpi_partition_east,bench_shift_window_start_ns,1538.3
 vpi_partition_east,bench_workload_window_end_ns,1148.6
 vpi_partition_east,bench_workload_window_start_ns,465.8
-vpi_partition_east,cell_area_um2,6374.14
+vpi_partition_east,cell_area_um2,6179.31
 vpi_partition_east,core_area_um2,13985.1
 vpi_partition_east,die_area_um2,14241.7
 vpi_partition_east,excepted_endpoints,0
-vpi_partition_east,exceptions,9
-vpi_partition_east,hold_slack_ns,0.015505
+vpi_partition_east,exceptions,6
+vpi_partition_east,hold_slack_ns,0.020129
 vpi_partition_east,period_ns,0.889
-vpi_partition_east,power_mw,11.7786
-vpi_partition_east,setup_slack_ns,0.029857
-vpi_partition_east,synth_cells,25507
+vpi_partition_east,power_mw,11.8105
+vpi_partition_east,setup_slack_ns,0.040707
+vpi_partition_east,synth_cells,24085
 vpi_partition_east,timed_endpoints,66746
-vpi_partition_east,wire_length_um,387464
+vpi_partition_east,wire_length_um,374217
 vpi_partition_north,bench_fabric_bits_per_cycle,512
 vpi_partition_north,bench_recurrence_round_trip_cycles,7
 vpi_partition_north,bench_shift_window_end_ns,3538.3
 vpi_partition_north,bench_shift_window_start_ns,1538.3
 vpi_partition_north,bench_workload_window_end_ns,1148.6
 vpi_partition_north,bench_workload_window_start_ns,465.8
-vpi_partition_north,cell_area_um2,6399.48
+vpi_partition_north,cell_area_um2,6134.42
 vpi_partition_north,core_area_um2,13985.1
 vpi_partition_north,die_area_um2,14241.7
 vpi_partition_north,excepted_endpoints,0
-vpi_partition_north,exceptions,9
-vpi_partition_north,hold_slack_ns,0.016289
+vpi_partition_north,exceptions,6
+vpi_partition_north,hold_slack_ns,0.020097
 vpi_partition_north,period_ns,0.889
-vpi_partition_north,power_mw,11.9166
-vpi_partition_north,setup_slack_ns,0.026765
-vpi_partition_north,synth_cells,25507
+vpi_partition_north,power_mw,11.8319
+vpi_partition_north,setup_slack_ns,0.033493
+vpi_partition_north,synth_cells,24085
 vpi_partition_north,timed_endpoints,66746
-vpi_partition_north,wire_length_um,387219
+vpi_partition_north,wire_length_um,382334
 vpi_top,bench_fabric_bits_per_cycle,512
 vpi_top,bench_recurrence_round_trip_cycles,7
 vpi_top,bench_shift_window_end_ns,3538.3

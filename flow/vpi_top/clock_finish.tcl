@@ -473,10 +473,30 @@ detailed_placement
 # the functional clocks: the top's registers on clk_core against the
 # register port's on clk_reg, whose path from the mux on is the same, less
 # one gate.
+# The string is of buffers alone, while the root's path holds the trunk's
+# copy with its wire, so the count is the one that leaves the smaller miss
+# at the worse of SS and FF. Sized at SS alone, it left the register port
+# early at FF and its outputs 6.7 ps short of hold in shift.
 estimate_parasitics -placement
-set gate_delay [expr {[pin_arrival [lindex $::group_gates 3]/GCLK slow] - [pin_arrival [lindex $::group_gates 3]/CLK slow]}]
-set needed [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_reg slow] - $gate_delay}]
-set count [expr {max(0, int(round($needed / [dict get $step_delay slow])))}]
+set needed [dict create]
+foreach corner {slow fast} {
+  set gate_delay [expr {[pin_arrival [lindex $::group_gates 3]/GCLK $corner] \
+                        - [pin_arrival [lindex $::group_gates 3]/CLK $corner]}]
+  dict set needed $corner [expr {[mean_clock_arrival clk_core $corner] - [mean_clock_arrival clk_reg $corner] - $gate_delay}]
+}
+set count 0
+set best ""
+for {set trial 0} {$trial <= 40} {incr trial} {
+  set miss 0.0
+  foreach corner {slow fast} {
+    set miss [expr {max($miss, abs([dict get $needed $corner] - $trial * [dict get $step_delay $corner]))}]
+  }
+  if {$best eq "" || $miss < $best} {
+    set best $miss
+    set count $trial
+  }
+}
+set needed [dict get $needed slow]
 unset_dont_touch [get_cells $::register_mux]
 string_ahead [lmap pin_name $::register_mux_shift_pins {string cat $::register_mux/$pin_name}] register_delay $count
 set_dont_touch [get_cells $::register_mux]
