@@ -5,11 +5,14 @@
 # The hold step prices a BUFx2 at 26 ps of setup at SS, but an RVT BUFx2
 # behind a slow edge takes about 40 ps there, and in runs r14 and r16 two
 # strings into a buffer macro's data input took 82 ps where 52 were
-# allowed, 3 ps past setup. After the final route each endpoint under 2 ps
+# allowed, 3 ps past setup. After the final route each endpoint under 8 ps
 # of setup slack in any mode at SS whose driver is a hold buffer gets that
 # buffer's SLVT twin, if the endpoint keeps 10 ps of hold slack in every
 # mode at FF. The twin has the same footprint and pins, so the routes stay.
 # A BUFx4 in its place was 6 ps slower into the macro's 5 fF pin (run r17).
+# The bound is 8 ps, and the flow's own repair buffers count too, because on
+# the first release 1.1 layout sign-off read 4.4 ps less setup than this
+# step at axi_bvalid's register, behind a hold buffer of the flow's repair.
 set work [file join $::env(RESULTS_DIR) scan_hold_setup]
 file mkdir $work
 
@@ -67,13 +70,13 @@ set resized 0
 set left 0
 dict for {pin slack} $setup {
   # The lockup latches borrow time and show 0 ps by design.
-  if {$slack >= 2.0 || [string match scan_lockup_* $pin]} {
+  if {$slack >= 8.0 || [string match scan_lockup_* $pin]} {
     continue
   }
   set iterm [$block findITerm $pin]
   set driver [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
   set twin ""
-  if {$driver ne "NULL" && [string match scan_hold* [[$driver getInst] getName]]} {
+  if {$driver ne "NULL" && [regexp {^(scan_)?hold\d} [[$driver getInst] getName]]} {
     set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [[[$driver getInst] getMaster] getName] _ASAP7_75t_SL]]
   }
   if {$twin in {"" NULL} || ![dict exists $hold $pin] || [dict get $hold $pin] < 10.0} {
@@ -84,4 +87,4 @@ dict for {pin slack} $setup {
   [$driver getInst] swapMaster $twin
   incr resized
 }
-utl::info FLW 1117 "Hold strings: $resized last buffers set to SLVT for setup, $left endpoints under 2 ps left."
+utl::info FLW 1117 "Hold strings: $resized last buffers set to SLVT for setup, $left endpoints under 8 ps left."
