@@ -27,9 +27,6 @@ repair_routed_timing -setup_margin 20 -hold_margin 5 -design_args {-slew_margin 
 # The scan modes' hold misses get buffer strings where setup allows.
 source [file join [file dirname [info script]] .. flow vpi_top scan_hold.tcl]
 
-# Far partition inputs get repeaters beside their pins.
-source [file join [file dirname [info script]] .. flow vpi_top pin_slew.tcl]
-
 # The repair's own incremental route can leave a few shorts behind, which
 # extraction refuses. A second detailed route goes on from the wires that
 # stand and clears them.
