@@ -621,9 +621,10 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
 
 The clock plan of release 1.1 (section 3.4) was reviewed against the flat
 timing of release 1.0 (*Auger-VPI release 1.0 notes*, section 4).  Its
-findings are listed in the table below.  The runs that cover rows K2 to K4,
-and the routed part of row K1, belong to the release 1.1 run, which has not
-yet been made.
+findings are listed in the table below.  The results of rows K1 to K4 come
+from the release 1.1 closure layouts of commit 1af7b7b (*Auger-VPI runs*,
+release 1.1 closure).  The release 1.1 run from a clean checkout has not yet
+been made.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +654,12 @@ yet been made.
        with ICGx3 gates among their registers gives a midpoint of 255.1 ps
        (north) and 242.4 ps (east) at SS and 167.4 and 158.5 ps at FF, a
        ratio of 1.52 and 1.53.  RVT gives 417.4 and 393.5 ps at SS (1.81 and
-       1.82), and LVT 293.5 ps (north, 1.66).  Routed top and flat hold at
-       FF: release 1.1 run, not yet run
+       1.82), and LVT 293.5 ps (north, 1.66).  On the closure layouts the
+       routed partition trees have midpoints of 224.2 and 219.2 ps at SS and
+       146.8 and 146.1 ps at FF, the top's string with its trunk copy leaves
+       6.4 ps at SS and 3.8 ps at FF between partitions and top (flow
+       estimate), and flat hold at FF is met in every mode (worst +2.5 ps,
+       shift).
    * - K2
      - high
      - Flat timing misses hold at axi_wdata[78] by 18.7 ps in capture at FF,
@@ -667,7 +672,12 @@ yet been made.
        top, in every mode and corner.
      - That comparison, recorded as a run of its own, and flat timing on the
        layouts of release 1.1.
-     - Release 1.1 run: not yet run
+     - Flat timing against sign-off on the release 1.0 layouts: sign-off
+       reads an output's hold budget from the reference register's early
+       arrival with no common-path credit, flat timing from the late one
+       less the credit, 57.8 ps apart at axi_wdata[78].  The comparison
+       fails on 707 of 2,028 paths and stays open.  Flat timing on the
+       closure layouts meets capture hold at FF by 8.1 ps.
    * - K3
      - medium
      - A delay string on each group's own clock, at its group mux, lies on
@@ -678,7 +688,10 @@ yet been made.
        every top register, and the phase gates lie behind the string.
      - Flat timing and sign-off, setup at SS and hold at FF, on the paths
        between groups.
-     - Release 1.1 run: not yet run
+     - Closure layouts: flat timing meets setup at SS (0.0 ps, at the
+       lockup latches, which borrow) and hold at FF (worst +2.5 ps) in every
+       mode.  Trims of two BUFx4 behind groups 1 and 3 bring the groups' mean
+       arrivals together.
    * - K4
      - medium
      - An aim of 450 ps for the mean clock arrival at the top's registers
@@ -689,4 +702,6 @@ yet been made.
        release 1.0 plus the tree midpoint.  The mean arrival is at most
        560 ps at SS in every mode, with a tree midpoint of at most 300 ps.
      - Clock arrival report of the release 1.1 run.
-     - Release 1.1 run: not yet run
+     - Closure layouts: 556.9 ps in func, 539.7 ps in capture and 531.1 to
+       548.3 ps over the shift phases at SS, against 688.7, 793.3 and 785.9
+       to 800.5 ps in release 1.0.
