@@ -743,6 +743,28 @@ the trunk's root sat 75.2 ps after the port.  The far partition's trunk is
 about 260 ps at SS, and a partition tree midpoint of at most 300 ps added
 to it gives the aim of 560 ps, against the 688.7 ps of release 1.0 in func.
 
+The pieces were built as listed in the table below, on the release 1.1
+closure layouts (*Auger-VPI runs*, release 1.1 closure).  The string starts
+with a copy of the latest partition's trunk, laid along a loop through the
+bend, because a trunk is partly wire, whose delay does not scale between the
+corners as a buffer's does.  A string of buffers alone that matched the
+trunks at SS left the partitions 23.6 ps late at FF.
+
+=======================================  ==========================================================
+Piece                                    Built
+=======================================  ==========================================================
+partition trunks                         5 to 7 SLVT buffers from each partition gate, no trims
+                                         needed (partitions within 5.3 ps at SS)
+group trims                              2 SLVT BUFx4 behind groups 1 and 3, whose trees came out
+                                         32.7 and 35.7 ps early at SS
+common string                            u_partition0's trunk copied, 7 cells on a 422 um loop,
+                                         and 3 SLVT BUFx4, leaving 6.4 ps at SS and 3.8 ps at FF
+register port string                     18 SLVT BUFx4 ahead of the mux's scan input
+partition tree midpoint, north / east    224.2 / 219.2 ps at SS, 146.8 / 146.1 ps at FF
+mean arrival at the top's registers      556.9 ps (func), 539.7 ps (capture) and 531.1 to
+at SS                                    548.3 ps (shift phases)
+=======================================  ==========================================================
+
 4. Memories
 ===========
 
