@@ -237,3 +237,15 @@ separate RC corners                        ASAP7 has one set of extraction rules
 shift-workload power with idle banks       the bank wrapper does not hold the banks idle
                                            in test mode, so the figure is pessimistic
 =========================================  ==============================================
+
+6. After release 1.0
+====================
+
+Release 1.0 stays buildable from commit ``d1ca842``.  The work toward
+release 1.1 gives every mode one clock path (*Auger-VPI specification*,
+section 3.4).  Its closure layouts, at commit ``1af7b7b``, meet flat timing
+in every mode at SS and FF, where release 1.0 missed scan-mode hold by up
+to 37.9 ps, and both partitions give SIGNOFF PASS on them (*Auger-VPI runs*,
+release 1.1 closure).  Release 1.1 is not yet released, because the run
+from a clean checkout and the ``--release`` runs have not been made on it
+and two partition pins of the top exceed the views' slew limit.
