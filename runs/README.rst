@@ -76,6 +76,12 @@ release, north          sign-off    +26.8     0        +16.3    n/a       0     
 release, east           sign-off    +29.9     0        +15.5    n/a       0      6,374     ``release_1.rst``
 release, top            sign-off    0.0       0        +0.7     n/a       0      10,815    ``release_1.rst``
 release, flat timing    flat        0.0       0        -33.0    n/a       n/a    n/a       ``flat_against_signoff.rst``
+1.1 north               sign-off    +33.5     0        +20.1    n/a       0      6,134     ``release_1_1_closure.rst``
+1.1 east                sign-off    +40.7     0        +20.1    n/a       0      6,179     ``release_1_1_closure.rst``
+1.1 top, 8th build      partial     -4.4      -4.4     n/a      n/a       n/a    n/a       ``release_1_1_closure.rst``
+1.1 top, 9th build      route       -28.1     n/a      +1.1     n/a       n/a    n/a       ``release_1_1_closure.rst``
+1.1 top, closure        sign-off    0.0       0        +2.2     n/a       0      10,724    ``release_1_1_closure.rst``
+1.1 flat timing         flat        0.0       0        +2.5     n/a       n/a    n/a       ``release_1_1_closure.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes
@@ -140,6 +146,13 @@ The release rows are ``make signoff`` from a fresh clone of commit
 ``d1ca842``, which rebuilt the layouts of north route 11, east route 10 and
 top r18 byte for byte and ran the whole sign-off of each level, its
 ``--release`` run and the project's own checks (``release_1.rst``).
+
+The 1.1 rows are the release 1.1 closure layouts: partitions built at
+commit ``1fc5c22`` and the top at ``1af7b7b`` (its eighth and ninth builds
+at ``3d3f8ec`` and ``0b28bc3``), with whole sign-off runs ``signoff run
+... --record`` of each level and ``make flat-timing`` on the closure
+layouts (``release_1_1_closure.rst``). Area there is the census's
+placed-cell area.
 
 The flat timing row is ``make flat-timing flat-against-signoff`` at commit
 ``3816dab`` on the release layouts of ``d1ca842``, after flat timing took
