@@ -17,21 +17,48 @@ with the four partitions as abstracts and the top's logic and six macros at the
 bend. It is `build/vpi_top/final.png` (`flow/vpi_top/picture.tcl`), scaled to
 720 pixels wide.
 
-## Release 1.0
+## Release 1.0 and the work on release 1.1
 
-Release 1.0 is commit `d1ca842`. One `make signoff` from a fresh clone of that
-commit, with `build/` linked to an empty folder, rebuilt every level to GDS,
-collected the hand-off views and ran the sign-off command on every level and
-the project's own checks in 138 minutes (`runs/release_1.rst`). Every level gives
-SIGNOFF PASS in that run, and again under `signoff run --release`. The
-layouts are byte for byte those of the closure runs (the partitions of
-`7fc4b04` and the top's run r18), apart from the GDS time stamps.
+Release 1.0 is commit `d1ca842`, and it stays buildable from that commit.
+One `make signoff` from a fresh clone of it, with `build/` linked to an
+empty folder, rebuilt every level to GDS, collected the hand-off views and
+ran the sign-off command on every level and the project's own checks in 138
+minutes (`runs/release_1.rst`). Every level gives SIGNOFF PASS in that run,
+and again under `signoff run --release`. The block is not signed off as a
+whole, because flat timing across the hierarchy, one of the project's own
+checks, misses hold in the scan modes by up to 37.9 ps. The release notes
+are in `doc/release_notes.rst`.
 
-The block is not signed off as a whole, because flat timing across the
-hierarchy, one of the project's own checks, misses hold in the scan modes
-(see below). The release notes are in `doc/release_notes.rst`.
+Release 1.1 gives every mode one clock path (specification, section 3.4):
+one root mux of clk_core and clk_test at the bend, eight phase gates behind
+it, one clock pin on the partition, and one SLVT buffer family for every
+tree, trunk and string. Its layouts are built and its closure is recorded in
+`runs/release_1_1_closure.rst`, but release 1.1 is not marked: no
+`make signoff` from a clean checkout and no `--release` run have been made
+on it, and the top's whole sign-off run ends OPEN on one item. The table below
+gives its figures against release 1.0's. The release 1.1 column comes from
+the closure layouts (commit `1af7b7b`), with the sign-off command's whole
+runs of the partitions and the project's own checks on them.
 
-## Targets and results
+| Figure | Release 1.0 (`d1ca842`) | Release 1.1 closure (`1af7b7b`) |
+|---|---|---|
+| Mean arrival at the top's registers at SS, func | 688.7 ps | 556.9 ps (aim at most 560) |
+| Same, capture / shift phases | 793.3 ps / 785.9 to 800.5 ps | 539.7 ps / 531.1 to 548.3 ps |
+| Mean arrival at FF, func / capture | 400.7 / 455.5 ps | 370.8 / 357.8 ps |
+| Partition tree midpoint at SS, north / east | 399.6 / 398.9 ps | 224.2 / 219.2 ps (aim at most 300) |
+| Partition sign-off, setup / hold, north | +26.8 / +16.3 ps, SIGNOFF PASS | +33.5 / +20.1 ps, SIGNOFF PASS |
+| Partition sign-off, setup / hold, east | +29.9 / +15.5 ps, SIGNOFF PASS | +40.7 / +20.1 ps, SIGNOFF PASS |
+| Top sign-off | SIGNOFF PASS, setup 0 ps (lockup latches), hold +0.7 ps | SIGNOFF OPEN, 28 checks pass, electrical open (slew at two partition pins); setup 0 ps (lockup latches), hold +2.2 ps |
+| Top IR drop, func workload / power | 1.25% / 90.6 mW | 1.31% / 90.8 mW (sign-off) |
+| Flat timing, worst hold (scan modes) | -37.9 ps (capture, SS) | +2.5 ps (shift, FF) |
+| Flat timing, worst setup | -0.2 ps (func, SS) | 0.0 ps (lockup latches, which borrow) |
+| Flat timing verdict | FAIL | PASS |
+| Shift windows of adjacent groups, SS / FF | 995.4 / 1,122.3 ps | 1,093.7 / 1,160.7 ps |
+| Hold buffers, north / east / top | 4,045 / 4,395 / 6,335 | 2,731 / 2,885 / 5,602 |
+| Placed cells, block | 212,413 | 199,934 |
+| SLVT share, north / east / top | 2.0 / 1.6 / 12.3% | 2.4 / 2.2 / 10.7% |
+
+## Targets and results of release 1.0
 
 Every figure below comes from the release run at commit `d1ca842`: sign-off's
 whole run of each level (marked "sign-off") and the project's own checks
@@ -66,50 +93,56 @@ estimates.
 
 Closed:
 
-- The specification (`doc/specification.rst`), the interface (`doc/interface.rst`),
-  the review table (`doc/design_review.rst`, every row filled from a named run),
-  the integration notes (`doc/integration.rst`, figures from the release run) and
-  the release notes (`doc/release_notes.rst`).
+- The specification (`doc/specification.rst`, with the clock structure of
+  release 1.1 in section 3.4), the interface (`doc/interface.rst`), the review
+  table (`doc/design_review.rst`), the integration notes (`doc/integration.rst`)
+  and the release notes of release 1.0 (`doc/release_notes.rst`).
 - The RTL of every unit, one module per file in `rtl/`, with the SRAMs, clock gates,
   clock muxes and synchronizers behind wrappers, and own models of both macros in
-  `models/`.
-- The self-checking testbench (`tb/`): all twelve runs pass, each rate check fails
-  the run on a miss, coverage is over 90% of lines and branches and runs in CI with
-  the mutants, and BIST is shown to flag a faulty macro.
+  `models/`. Release 1.1's RTL gives the partition one clock pin, `clk`, and
+  the top one root mux with nine phase gates.
+- The self-checking testbench (`tb/`, equal to the locked one): all twelve runs
+  pass, each rate check fails the run on a miss, coverage is over 90% of lines
+  and branches and runs in CI with the mutants, and BIST is shown to flag a
+  faulty macro.
 - The Python reference model and its cases (`model/`, `tests/cases/`), and two Murphi
   models run by `make model` outside CI.
 - Constraints by mode (`constraints/`), synthesis, floorplan, grid, scan, placement,
   clock tree, routing, ECO, GDS and views for every level (`flow/`), and the
-  hand-off views (`make handoff`: GDS, netlist, SPEF per corner, SDC per mode, LEF
-  and Liberty per corner of every level, the top's clock arrival and view check).
-  The top's LEF abstract carries the L on the OVERLAP layer, with obstructions
-  and pins over the L alone.
-- Sign-off: SIGNOFF PASS on both partitions (29 checks each) and on the top
-  (30 checks) in the release run, and under `--release` on every level.
-- The project's own checks in the release run: netlist shift, BIST and four-state runs, SLVT share, floorplan and scan targets, shift windows and the cell census pass; flat timing fails (below).
+  hand-off views (`make handoff`). The partitions' views and the top's view are
+  written with the mode inputs free, so they carry the scan clocks' arcs, and
+  the view checks fail a view without them.
+- Release 1.0: SIGNOFF PASS on every level in the release run and under
+  `--release` (`runs/release_1.rst`).
+- Release 1.1 closure layouts (commit `1af7b7b`): SIGNOFF PASS on both
+  partitions; flat timing passes in every mode at SS and FF, and so do the
+  shift windows, netlist shift, BIST and four-state runs, SLVT share,
+  floorplan and scan targets and the census (`runs/release_1_1_closure.rst`).
 
 Open (each stands in `tb/pending` with its figure and reason):
 
-- Flat timing across the hierarchy (the project's own check) fails in the
-  release run: it meets func hold, misses func setup by 0.2 ps on a path that
-  sign-off meets, and misses scan-mode hold by up to 37.9 ps (capture, SS) at
-  u_partition3's fabric outputs, 18.7 ps at the AXI4 outputs in capture at FF
-  and 6.1 ps at u_partition1's fabric inputs. The trim step took off
-  u_partition3's three shift trims and left its shift clock 12.7 ps early at
-  SS and 24.9 ps late at FF, so no trim suits both corners. Five rounds are
-  recorded. The block is therefore not signed off as a whole.
-- The block has 212,413 placed cells against the planned 120,000.
+- Release 1.1 is not marked: no `make signoff` from a clean checkout and no
+  `--release` run has been made on its layouts, and the shift-workload power
+  and IR runs were not repeated on them.
+- The top gives SIGNOFF OPEN in its whole run on the closure layouts: every
+  check but electrical passes, setup and hold included in every mode and
+  corner.
+- Two partition pins exceed the slew limit of the partition views at the
+  top (u_partition3/test_mode, 332 ps against 228 ps at SS, and
+  u_partition1/bist_seed[6]). Repeaters before all far partition inputs cost
+  up to 30 ps of setup and were taken out again.
+- Flat timing is held to sign-off within 1 ps on the top's own paths by a
+  step that fails on release 1.0's layouts: sign-off reads an output's hold
+  budget from the reference register's early arrival (a `tool:` row), and
+  three smaller differences of the project's own remain. The step was not
+  run on release 1.1's layouts.
+- The block has 199,934 placed cells against the planned 120,000.
 - The top's placement alone misses 889 ps on one path; the routed top meets it.
-- The top's sign-off in shift and capture times the top's own paths only.
-  The partitions' timing views are written from the functional constraints
-  and carry no arcs of the scan clocks, so every path that starts or ends in a
-  partition is left untimed by sign-off in those modes and is timed by flat
-  timing alone. Release 1.1 writes the views with the scan arcs.
 - Known weakness: the banks' clock and enables still toggle in shift, which
   makes the shift-workload power pessimistic.
 - Known weakness: mutants 11 and 12 of each partition (a BIST address bit and
   the LFSR's zero-seed guard) survive the bench; the bar of 85% is met with 28
-  of 30.
+  of 30. The testbench is locked for release 1.1.
 
 ## Building and testing
 
