@@ -31,14 +31,15 @@ are in `doc/release_notes.rst`.
 
 Release 1.1 gives every mode one clock path (specification, section 3.4):
 one root mux of clk_core and clk_test at the bend, eight phase gates behind
-it, one clock pin on the partition, and one SLVT buffer family for every
+it (and the register port's own phase-3 gate on clk_test), one clock pin on
+the partition, and one SLVT buffer family for every
 tree, trunk and string. Its layouts are built and its closure is recorded in
 `runs/release_1_1_closure.rst`, but release 1.1 is not marked: no
 `make signoff` from a clean checkout and no `--release` run have been made
 on it, and the top's whole sign-off run ends OPEN on one item. The table below
 gives its figures against release 1.0's. The release 1.1 column comes from
 the closure layouts (commit `1af7b7b`), with the sign-off command's whole
-runs of the partitions and the project's own checks on them.
+run of every level and the project's own checks on them.
 
 | Figure | Release 1.0 (`d1ca842`) | Release 1.1 closure (`1af7b7b`) |
 |---|---|---|
