@@ -35,3 +35,7 @@ detailed_route -droute_end_iter 20 -verbose 1
 # Hold strings that took a path past setup on the final routes get their
 # last buffer resized.
 source [file join [file dirname [info script]] .. flow vpi_top scan_hold_setup.tcl]
+
+# Pins near their slew limit on sign-off's extraction get a repeater each,
+# and their nets are routed again.
+source [file join [file dirname [info script]] .. flow vpi_top pin_slew.tcl]
