@@ -199,6 +199,62 @@ def compare_session(signoff, path, problems, table, notes):
                      f"when flat timing counts from the reference's data-side arrival as sign-off does")
 
 
+BOUNDARY_FIELDS = ["side", "direction", "pin"]
+PARTITION_PIN = re.compile(r"^u_partition[0-9]+/[^/]+$")
+
+
+def read_boundary(path):
+    """Partition pins that a flat session timed: {(side, direction): set of pins}."""
+    try:
+        with open(path) as handle:
+            lines = [line.rstrip("\n") for line in handle]
+    except OSError as error:
+        raise Unreadable(f"no partition pins from {path} ({error.strerror})")
+    if not lines or lines[0].split("\t") != BOUNDARY_FIELDS:
+        raise Unreadable(f"{path}: header is not {' '.join(BOUNDARY_FIELDS)}")
+    if lines[-1] != "end":
+        raise Unreadable(f"{path} is incomplete, so its session stopped early")
+    found = {(side, direction): set() for side in ("max", "min") for direction in ("input", "output", "constant")}
+    for number, line in enumerate(lines[1:-1], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or (fields[0], fields[1]) not in found or not PARTITION_PIN.match(fields[2]):
+            raise Unreadable(f"{path}:{number}: unparsed line '{line}'")
+        found[(fields[0], fields[1])].add(fields[2])
+    return found
+
+
+def compare_boundary(signoff, path, problems, notes):
+    """Partition inputs that sign-off times as endpoints against those that flat
+    timing times, and the partition outputs from which sign-off's worst paths
+    start against the outputs that flat timing times or finds held constant."""
+    mode, corner = session_of(path)
+    flat = read_boundary(re.sub(r"against_([a-z]+_(?:slow|fast))\.tsv$", r"boundary_\1.tsv", path))
+    ends = {"max": set(), "min": set()}
+    starts = {"max": set(), "min": set()}
+    for side, role, is_port, slack, end, start in endpoint_rows(signoff, mode, corner):
+        if PARTITION_PIN.match(end) and role in ("setup", "hold", "recovery", "removal"):
+            ends[side].add(end)
+        if PARTITION_PIN.match(start):
+            starts[side].add(start)
+    for side in ("max", "min"):
+        flat_inputs = flat[(side, "input")]
+        only_signoff = sorted(ends[side] - flat_inputs)
+        only_flat = sorted(flat_inputs - ends[side])
+        constant = starts[side] & flat[(side, "constant")]
+        notes.append(f"{mode} {corner} {side}: partition inputs timed, sign-off {len(ends[side])}, "
+                     f"flat {len(flat_inputs)}; partition outputs timed flat {len(flat[(side, 'output')])}, "
+                     f"sign-off's worst paths start at {len(starts[side])}, of which {len(constant)} "
+                     f"are held constant by the mode in flat timing {sorted(constant)[:4]}")
+        if only_signoff or only_flat:
+            problems.append(f"{mode} {corner} {side}: partition inputs timed differ, sign-off "
+                            f"{len(ends[side])}, flat {len(flat_inputs)}; only sign-off {only_signoff[:4]}, "
+                            f"only flat {only_flat[:4]}")
+        untimed = sorted(starts[side] - flat[(side, "output")] - flat[(side, "constant")])
+        if untimed:
+            problems.append(f"{mode} {corner} {side}: {len(untimed)} partition outputs start sign-off paths "
+                            f"but are not timed flat, first {untimed[:4]}")
+
+
 def print_table(header, rows):
     widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
     for cells in [header] + rows:
@@ -210,6 +266,7 @@ def compare(arguments):
     for path in arguments.flat:
         try:
             compare_session(arguments.signoff, path, problems, table, notes)
+            compare_boundary(arguments.signoff, path, problems, notes)
         except Unreadable as error:
             problems.append(str(error))
 

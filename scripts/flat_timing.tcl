@@ -290,5 +290,85 @@ if {[info exists ::env(FLAT_AGAINST_PATHS)] && $::env(FLAT_AGAINST_PATHS) ne ""}
   record note "paths against sign-off: [llength $selected] paths timed into $::env(FLAT_AGAINST_REPORT)"
 }
 
+# ----------------------------------------------------------------------------
+# Partition pins timed
+# ----------------------------------------------------------------------------
+
+# A partition input is timed when a constrained path runs through it: the
+# net inside the partition, which the pin alone drives, reaches a leaf pin
+# or port with a finite slack. A partition output is timed when the top's
+# net that it alone drives does. An output whose driver the mode holds
+# constant is listed as such, because a view's arcs carry no case analysis.
+# The clock pin is left out, since its net is a clock's.
+proc boundary_slack {object side} {
+  set slack [get_property $object slack_$side]
+  return [expr {![catch {expr {double($slack)}}] && abs($slack) < 1e6}]
+}
+
+proc boundary_timed {net side} {
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+    if {[boundary_slack $port $side]} {
+      return 1
+    }
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    # A net from one partition to another goes on inside the second one.
+    if {[get_property $load is_hierarchical]} {
+      set timed [boundary_timed [[$load term] net] $side]
+    } else {
+      set timed [boundary_slack $load $side]
+    }
+    if {$timed} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc boundary_constant {pin} {
+  foreach driver [get_pins -quiet -of_objects [[$pin term] net] -filter "direction == output"] {
+    if {![get_property $driver is_hierarchical] && [sta::pin_sim_logic_value $driver] in {0 1}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists ::env(FLAT_BOUNDARY_REPORT)] && $::env(FLAT_BOUNDARY_REPORT) ne ""} {
+  set boundary [open $::env(FLAT_BOUNDARY_REPORT) w]
+  puts $boundary [join {side direction pin} \t]
+  set counts [dict create]
+  dict for {instance module} $module_of {
+    if {$instance eq $top} {
+      continue
+    }
+    foreach pin [get_pins $instance/*] {
+      set direction [get_property $pin direction]
+      if {$direction eq "input" && [get_name $pin] ne "clk"} {
+        set net [[$pin term] net]
+      } elseif {$direction eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        continue
+      }
+      foreach side {max min} {
+        if {[boundary_timed $net $side]} {
+          puts $boundary [join [list $side $direction [get_full_name $pin]] \t]
+          dict incr counts "$side $direction"
+        } elseif {$direction eq "output" && [boundary_constant $pin]} {
+          puts $boundary [join [list $side constant [get_full_name $pin]] \t]
+          dict incr counts "$side constant"
+        }
+      }
+    }
+  }
+  puts $boundary end
+  close $boundary
+  record note "partition pins timed: [lsort -stride 2 -index 0 $counts]"
+}
+
 record end ""
 close $report_channel
