@@ -87,7 +87,11 @@ shift-windows: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/windows_$(corner).tx
 
 # Paths wholly in the top are held to sign-off's figures of the top's own
 # run, from its report.json and its timing folder, within 1 ps. Each session
-# times sign-off's endpoints from the same startpoints.
+# times sign-off's endpoints from the same startpoints. The partition inputs
+# that sign-off times as endpoints must be those through which flat timing
+# times a path, side by side, and every partition output from which one of
+# sign-off's worst paths starts must be timed flat too, or held constant by
+# the mode, which a view's arcs cannot show.
 FLAT_SIGNOFF ?= $(BUILD)/signoff-run/vpi_top
 FLAT_AGAINST := $(FLAT_DIR)/against
 
@@ -97,8 +101,9 @@ $(FLAT_AGAINST)/paths_$(1)_$(2).tsv: FORCE
 	python3 scripts/flat_against_signoff.py paths --signoff $(FLAT_SIGNOFF) --mode $(1) --corner $(2) -o $$@
 
 $(FLAT_AGAINST)/timing_$(1)_$(2).txt: $(FLAT_AGAINST)/paths_$(1)_$(2).tsv $(FLAT_SPEF_FILES) FORCE
-	rm -f $(FLAT_AGAINST)/against_$(1)_$(2).tsv
-	export FLAT_AGAINST_PATHS=$(FLAT_AGAINST)/paths_$(1)_$(2).tsv FLAT_AGAINST_REPORT=$(FLAT_AGAINST)/against_$(1)_$(2).tsv; \
+	rm -f $(FLAT_AGAINST)/against_$(1)_$(2).tsv $(FLAT_AGAINST)/boundary_$(1)_$(2).tsv
+	export FLAT_AGAINST_PATHS=$(FLAT_AGAINST)/paths_$(1)_$(2).tsv FLAT_AGAINST_REPORT=$(FLAT_AGAINST)/against_$(1)_$(2).tsv \
+	  FLAT_BOUNDARY_REPORT=$(FLAT_AGAINST)/boundary_$(1)_$(2).tsv; \
 	  $$(call flat_session,scripts/flat_timing.tcl,$$@,$(1),$(2),$(FLAT_SDC_DIR)/vpi_top_$(1).sdc,$(FLAT_SPEF_$(2)))
 endef
 
@@ -124,7 +129,8 @@ flat_must_fail = \
     || { cat $(FLAT_BAD)/$(1).summary; echo "$(1): failed without '$(3)'"; exit 1; }; \
   echo "$(1): failed as it must, $$(grep -m1 -- "$(3)" $(FLAT_BAD)/$(1).summary | sed 's/^ *//')"
 
-FLAT_BAD_CASES = wrong-block missing-netlist unlinked-partition unconstrained late-phase shifted-signoff
+FLAT_BAD_CASES = wrong-block missing-netlist unlinked-partition unconstrained late-phase shifted-signoff \
+                 dropped-boundary
 
 .PHONY: flat-bad-inputs $(addprefix flat-bad-,$(FLAT_BAD_CASES))
 flat-bad-inputs: $(addprefix flat-bad-,$(FLAT_BAD_CASES))
@@ -172,6 +178,22 @@ flat-bad-shifted-signoff: $(FLAT_AGAINST)/timing_capture_fast.txt
 	  cat $(FLAT_BAD)/$@.summary; echo "$@: passed, but must fail"; exit 1; \
 	fi; \
 	line="input axi_wready -> u_mem_engine.w_outstanding[2]\$$_DFFE_PP_/D: flat"; \
+	grep -qF -- "$$line" $(FLAT_BAD)/$@.summary \
+	  || { cat $(FLAT_BAD)/$@.summary; echo "$@: failed without '$$line'"; exit 1; }; \
+	echo "$@: failed as it must, $$(grep -m1 -F -- "$$line" $(FLAT_BAD)/$@.summary | sed 's/^ *//')"
+
+# One partition input endpoint, u_partition2/bist_seed[0], taken out of a
+# copy of sign-off's shift run at SS
+flat-bad-dropped-boundary: $(FLAT_AGAINST)/timing_shift_slow.txt
+	rm -rf $(FLAT_BAD)/dropped && mkdir -p $(FLAT_BAD)/dropped/timing/shift/SS
+	cp $(FLAT_SIGNOFF)/report.json $(FLAT_BAD)/dropped/
+	awk -F'\t' '!($$1 == "slack" && $$6 == "u_partition2/bist_seed[0]")' $(FLAT_SIGNOFF)/timing/shift/SS/sta.tsv \
+	  > $(FLAT_BAD)/dropped/timing/shift/SS/sta.tsv
+	@if python3 scripts/flat_against_signoff.py compare --signoff $(FLAT_BAD)/dropped \
+	    $(FLAT_AGAINST)/against_shift_slow.tsv > $(FLAT_BAD)/$@.summary; then \
+	  cat $(FLAT_BAD)/$@.summary; echo "$@: passed, but must fail"; exit 1; \
+	fi; \
+	line="only flat ['u_partition2/bist_seed[0]']"; \
 	grep -qF -- "$$line" $(FLAT_BAD)/$@.summary \
 	  || { cat $(FLAT_BAD)/$@.summary; echo "$@: failed without '$$line'"; exit 1; }; \
 	echo "$@: failed as it must, $$(grep -m1 -F -- "$$line" $(FLAT_BAD)/$@.summary | sed 's/^ *//')"
