@@ -28,13 +28,13 @@ RULES = [
     ("scan flops",        SYNTH, r".*", r"SDF"),
     ("tie cells",         ANY,   r".*", r"TIE"),
     # Hold repair may resize a port buffer into a hold buffer cell in place.
-    ("port buffers",      FLOW,  r"(input|output|input_port)\d+|\w+_band\d*", r"BUF|HB"),
+    ("port buffers",      FLOW,  r"(input|output|input_port|mode_port)\d+|\w+_band\d*", r"BUF|HB"),
     ("clock tree",        FLOW,  CLOCK_TREE, r"BUF|INV|CKINV"),
     ("delay strings",     FLOW,  DELAY_STRINGS, r"BUF"),
     ("lockup latches",    FLOW,  r"scan_lockup_\d+_\d+", r"DHL|DLL"),
     # Buffers that design repair puts behind a tie cell at a partition pin
     # are named after the partition, as the tie is.
-    ("design repair",     FLOW,  r"(load_slew|wire|max_length|max_cap|fanout|edge_repeater|mode_repeater)\d+"
+    ("design repair",     FLOW,  r"(load_slew|wire|max_length|max_cap|fanout|edge_repeater|mode_repeater|slew_repeater)\d+"
                                  r"|u_partition\d+_\d+", r"BUF|HB"),
     ("setup repair",      FLOW,  r"(rebuffer|split|clone|remap)\d+", r".*"),
     ("hold repair",       FLOW,  r"(hold|scan_hold)\d+", r"BUF|HB|DLY"),
