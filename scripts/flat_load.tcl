@@ -18,6 +18,13 @@ proc stop {text} {
   exit 0
 }
 
+# OpenSTA names its output capture differently from the router.
+if {[info commands tee] eq ""} {
+  proc tee {option name script} {
+    uplevel 1 [list with_output_to_variable $name $script]
+  }
+}
+
 set top    $::env(FLAT_TOP)
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -163,6 +170,7 @@ tee -variable annotation_text {report_parasitic_annotation -report_unannotated}
 
 set found {}
 set section ""
+set missing_loads [dict create]
 foreach line [split $annotation_text "\n"] {
   if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
     set section unannotated
@@ -172,8 +180,11 @@ foreach line [split $annotation_text "\n"] {
     set section partly
     dict set found partly count $count
     dict set found partly pins {}
-  } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
     dict with found $section { lappend pins $name }
+    set driver $name
+  } elseif {$section eq "partly" && [regexp {^  (\S+)$} $line -> name]} {
+    dict lappend missing_loads $driver $name
   } elseif {[string trim $line] ne ""} {
     stop "annotation report: unparsed line '$line'"
   }
@@ -197,14 +208,29 @@ proc scope_of {name} {
 }
 
 # A driver whose net reaches no other pin or port carries no timing, so it
-# is counted apart and does not fail the run.
+# is counted apart and does not fail the run. OpenSTA does not join a
+# partition's parasitics to the top's at its pins, and lists the drivers of
+# those nets as partly annotated with their loads in the other level, which
+# are counted apart too. The router joins them.
 set tally [dict create]
 dict for {scope module} $module_of {
-  dict set tally $scope {unannotated 0 partly 0 unloaded 0}
+  dict set tally $scope {unannotated 0 partly 0 unloaded 0 across 0}
 }
 foreach section {unannotated partly} {
   foreach name [dict get $found $section pins] {
     set scope [scope_of $name]
+    if {$section eq "partly" && [dict exists $missing_loads $name]} {
+      set other_level 1
+      foreach load [dict get $missing_loads $name] {
+        if {[scope_of $load] eq $scope} {
+          set other_level 0
+        }
+      }
+      if {$other_level} {
+        dict with tally $scope { incr across }
+        continue
+      }
+    }
     set pin   [sta::find_pin $name]
     set net   [get_nets -quiet -of_objects $pin]
     set other 0
@@ -226,7 +252,7 @@ dict for {scope counts} $tally {
     set nets [llength [get_nets $scope/*]]
   }
   dict with counts {
-    record annotation "$scope nets $nets unannotated $unannotated partly $partly without_load $unloaded"
+    record annotation "$scope nets $nets unannotated $unannotated partly $partly without_load $unloaded across_levels $across"
     if {$unannotated + $partly > 0} {
       record problem "$scope has [expr {$unannotated + $partly}] nets without full parasitics"
     }
