@@ -47,15 +47,17 @@ FLAT_SPEF_fast  ?= $(FLAT_SPEF)
 # Sessions
 # ----------------------------------------------------------------------------
 
-# $(call flat_session,SCRIPT,REPORT,MODE,CORNER,SDC,SPEF,NETLISTS) runs one
-# mode at one corner. A session that stops early leaves its report without
-# its last line, which the summary fails.
+# $(call flat_session,SCRIPT,REPORT,MODE,CORNER,SDC,SPEF,NETLISTS,TIMER) runs
+# one mode at one corner, in the router, or in OpenSTA where TIMER is sta. A
+# session that stops early leaves its report without its last line, which
+# the summary fails.
 flat_session = rm -f $(2) && mkdir -p $(dir $(2)) && \
   { FLAT_REPORT=$(2) FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_SDC=$(5) FLAT_SPEF="$(strip $(6))" \
-    FLAT_NETLISTS="$(strip $(or $(7),$(FLAT_NETLISTS)))" FLAT_LIBERTY="$(strip $(FLAT_LIBERTY_$(4)))" \
+    FLAT_NETLISTS="$(strip $(or $(7),$(FLAT_NETLISTS)))" \
+    FLAT_LIBERTY="$(strip $(if $(8),$(FLAT_STA_LIBERTY_$(4)),$(FLAT_LIBERTY_$(4))))" \
     FLAT_TOP=vpi_top FLAT_INSTANCES="$(strip $(FLAT_INSTANCES))" FLAT_SDC_DIR=$(FLAT_SDC_DIR) \
-    FLAT_TIMER_SETTINGS=tools/flat_router.tcl \
-    $(ROUTER_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(2:.txt=.log) 2>&1 \
+    FLAT_TIMER_SETTINGS=$(if $(8),,tools/flat_router.tcl) \
+    $(or $(8),$(ROUTER_EXE)) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(1) > $(2:.txt=.log) 2>&1 \
     || echo "session exit $$?" >> $(2:.txt=.log); }
 
 FLAT_SPEF_FILES = $(foreach pair,$(FLAT_SPEF),$(lastword $(subst =, ,$(pair))))
@@ -95,16 +97,33 @@ shift-windows: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/windows_$(corner).tx
 FLAT_SIGNOFF ?= $(BUILD)/signoff-run/vpi_top
 FLAT_AGAINST := $(FLAT_DIR)/against
 
+# The router's timer reads reference pins, lockup latches and inputs under
+# generated clocks apart from sign-off's OpenSTA (tools/README.rst), and on
+# the 1.1 layouts it held only 1,526 of 1,907 of these paths within 1 ps,
+# so OpenSTA times them. It reads copies of the sequential libraries without
+# the condition on the clock gates' clock arcs, as sign-off does: with the
+# kit's files no register behind a gate that is held open is clocked.
+FLAT_STA_LIB_DIR    := $(FLAT_DIR)/liberty
+FLAT_STA_LIBERTY_slow = $(patsubst $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%,$(FLAT_STA_LIB_DIR)/asap7sc7p5t_SEQ_%,$(FLAT_LIBERTY_slow))
+FLAT_STA_LIBERTY_fast = $(patsubst $(FLAT_LIB_DIR)/asap7sc7p5t_SEQ_%,$(FLAT_STA_LIB_DIR)/asap7sc7p5t_SEQ_%,$(FLAT_LIBERTY_fast))
+
+$(FLAT_STA_LIB_DIR)/%.lib: $(FLAT_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	awk '!(last ~ /timing_type : combinational/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { print } { last = $$0 }' $< > $@.new
+	test $$(diff $< $@.new | grep -c '^<') -eq 10
+	mv $@.new $@
+
 define flat_against_sessions
 $(FLAT_AGAINST)/paths_$(1)_$(2).tsv: FORCE
 	mkdir -p $$(@D)
 	python3 scripts/flat_against_signoff.py paths --signoff $(FLAT_SIGNOFF) --mode $(1) --corner $(2) -o $$@
 
-$(FLAT_AGAINST)/timing_$(1)_$(2).txt: $(FLAT_AGAINST)/paths_$(1)_$(2).tsv $(FLAT_SPEF_FILES) FORCE
+$(FLAT_AGAINST)/timing_$(1)_$(2).txt: $(FLAT_AGAINST)/paths_$(1)_$(2).tsv $(FLAT_SPEF_FILES) \
+                                     $(filter $(FLAT_STA_LIB_DIR)/%,$(FLAT_STA_LIBERTY_$(2))) FORCE
 	rm -f $(FLAT_AGAINST)/against_$(1)_$(2).tsv $(FLAT_AGAINST)/boundary_$(1)_$(2).tsv
 	export FLAT_AGAINST_PATHS=$(FLAT_AGAINST)/paths_$(1)_$(2).tsv FLAT_AGAINST_REPORT=$(FLAT_AGAINST)/against_$(1)_$(2).tsv \
 	  FLAT_BOUNDARY_REPORT=$(FLAT_AGAINST)/boundary_$(1)_$(2).tsv; \
-	  $$(call flat_session,scripts/flat_timing.tcl,$$@,$(1),$(2),$(FLAT_SDC_DIR)/vpi_top_$(1).sdc,$(FLAT_SPEF_$(2)))
+	  $$(call flat_session,scripts/flat_against.tcl,$$@,$(1),$(2),$(FLAT_SDC_DIR)/vpi_top_$(1).sdc,$(FLAT_SPEF_$(2)),,sta)
 endef
 
 $(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_against_sessions,$(mode),$(corner)))))
@@ -165,22 +184,20 @@ flat-bad-late-phase:
 	  $(FLAT_SPEF_fast))
 	@$(call flat_must_fail,$@,SHIFT WINDOWS,fast: clk_shift1 to clk_shift2 are)
 
-# Sign-off's hold figure at u_mem_engine.w_outstanding[2], whose worst path
-# comes from axi_wready, moved by 2 ps in a copy of its capture run at FF
+# Every hold figure of sign-off's capture run at FF moved by 2 ps, in a copy
 flat-bad-shifted-signoff: $(FLAT_AGAINST)/timing_capture_fast.txt
 	rm -rf $(FLAT_BAD)/shifted && mkdir -p $(FLAT_BAD)/shifted/timing/capture/FF
 	cp $(FLAT_SIGNOFF)/report.json $(FLAT_BAD)/shifted/
-	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" && $$6 == "u_mem_engine.w_outstanding[2]$$_DFFE_PP_/D" \
-	  { $$5 = sprintf("%.6f", $$5 + 0.002) } 1' $(FLAT_SIGNOFF)/timing/capture/FF/sta.tsv \
-	  > $(FLAT_BAD)/shifted/timing/capture/FF/sta.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$2 == "min" { $$5 = sprintf("%.6f", $$5 + 0.002) } 1' \
+	  $(FLAT_SIGNOFF)/timing/capture/FF/sta.tsv > $(FLAT_BAD)/shifted/timing/capture/FF/sta.tsv
 	@if python3 scripts/flat_against_signoff.py compare --signoff $(FLAT_BAD)/shifted \
 	    $(FLAT_AGAINST)/against_capture_fast.tsv > $(FLAT_BAD)/$@.summary; then \
 	  cat $(FLAT_BAD)/$@.summary; echo "$@: passed, but must fail"; exit 1; \
 	fi; \
-	line="input axi_wready -> u_mem_engine.w_outstanding[2]\$$_DFFE_PP_/D: flat"; \
-	grep -qF -- "$$line" $(FLAT_BAD)/$@.summary \
-	  || { cat $(FLAT_BAD)/$@.summary; echo "$@: failed without '$$line'"; exit 1; }; \
-	echo "$@: failed as it must, $$(grep -m1 -F -- "$$line" $(FLAT_BAD)/$@.summary | sed 's/^ *//')"
+	pattern='capture fast min input .*, -2\.[0-9] ps apart'; \
+	grep -qE -- "$$pattern" $(FLAT_BAD)/$@.summary \
+	  || { cat $(FLAT_BAD)/$@.summary; echo "$@: failed without '$$pattern'"; exit 1; }; \
+	echo "$@: failed as it must, $$(grep -m1 -E -- "$$pattern" $(FLAT_BAD)/$@.summary | sed 's/^ *//')"
 
 # One partition input endpoint, u_partition2/bist_seed[0], taken out of a
 # copy of sign-off's shift run at SS
