@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "flat_against_signoff.py"
 CASES = ROOT / "tests" / "cases"
 FLAT = (CASES / "against_capture_fast.tsv").read_text()
+BOUNDARY = (CASES / "boundary_capture_fast.tsv").read_text()
 
 
 def run(*arguments):
@@ -25,10 +26,14 @@ def signoff_copy(tmp_path):
     return folder
 
 
-def compare(tmp_path, flat=FLAT, signoff=None):
+def compare(tmp_path, flat=FLAT, signoff=None, boundary=BOUNDARY):
     path = tmp_path / "against_capture_fast.tsv"
     path.write_text(flat)
+    (tmp_path / "boundary_capture_fast.tsv").write_text(boundary)
     return run("compare", "--signoff", signoff or CASES / "against_signoff", path)
+
+
+AGREEING = FLAT.replace("-17.283\t40.531", "40.283\t40.531")
 
 
 def test_candidates_keep_paths_in_the_top(tmp_path):
@@ -124,3 +129,31 @@ def test_missing_signoff_run_fails(tmp_path):
     code, text = compare(tmp_path, signoff=tmp_path / "absent")
     assert code == 1
     assert "no slack items" in text
+
+
+def test_partition_input_timed_flat_only_fails(tmp_path):
+    boundary = BOUNDARY.replace("end\n", "max\tinput\tu_partition0/feed_data[0]\nend\n")
+    code, text = compare(tmp_path, AGREEING, boundary=boundary)
+    assert code == 1
+    assert "partition inputs timed differ, sign-off 0, flat 1; only sign-off [], only flat ['u_partition0/feed_data[0]']" in text
+
+
+def test_partition_output_held_constant_passes(tmp_path):
+    signoff = signoff_copy(tmp_path)
+    table = signoff / "timing" / "capture" / "FF" / "sta.tsv"
+    table.write_text(table.read_text() + "slack\tmax\toutput setup\t1\t4.310434\tfabric_in0_valid\tu_partition0/fabric_in0_valid\n")
+    code, text = compare(tmp_path, AGREEING, signoff=signoff)
+    assert code == 1
+    assert "1 partition outputs start sign-off paths but are not timed flat, first ['u_partition0/fabric_in0_valid']" in text
+    boundary = BOUNDARY.replace("end\n", "max\tconstant\tu_partition0/fabric_in0_valid\nend\n")
+    code, text = compare(tmp_path, AGREEING, signoff=signoff, boundary=boundary)
+    assert code == 0, text
+    assert "of which 1 are held constant by the mode in flat timing ['u_partition0/fabric_in0_valid']" in text
+
+
+def test_missing_boundary_file_fails(tmp_path):
+    path = tmp_path / "against_capture_fast.tsv"
+    path.write_text(AGREEING)
+    code, text = run("compare", "--signoff", CASES / "against_signoff", path)
+    assert code == 1
+    assert "no partition pins from" in text
