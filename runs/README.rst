@@ -82,6 +82,11 @@ release, flat timing    flat        0.0       0        -33.0    n/a       n/a   
 1.1 top, 9th build      route       -28.1     n/a      +1.1     n/a       n/a    n/a       ``release_1_1_closure.rst``
 1.1 top, closure        sign-off    0.0       0        +2.2     n/a       0      10,724    ``release_1_1_closure.rst``
 1.1 flat timing         flat        0.0       0        +2.5     n/a       n/a    n/a       ``release_1_1_closure.rst``
+1.1 release, north      sign-off    +32.8     0        +20.1    n/a       0      6,134     ``release_1_1.rst``
+1.1 release, east       sign-off    +39.8     0        +20.1    n/a       0      6,179     ``release_1_1.rst``
+1.1 release, top        sign-off    0.0       0        +2.0     n/a       0      10,688    ``release_1_1.rst``
+1.1 release, flat       flat        0.0       0        +2.3     n/a       n/a    n/a       ``release_1_1.rst``
+1.1 against sign-off    flat        n/a       n/a      n/a      n/a       n/a    n/a       ``flat_against_signoff.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes

@@ -184,14 +184,95 @@ capture    SS      0.0          0.0          -37.9        -33.0
 capture    FF      0.0          0.0          -18.7        -17.8
 =========  ======  ===========  ===========  ===========  ===========
 
-5. Open items
-=============
+5. OpenSTA in the router's place
+================================
 
-Flat timing still fails in the scan modes, at the partitions' fabric
-outputs and at the top's AXI4 and register outputs. The comparison with
-sign-off fails on every output and on the differences of section 3, so it
-cannot yet stand as a check that passes. Sign-off's timing was not rerun,
-and the comparison reads the release run's folder. The endpoint table
-``sta.tsv`` is sign-off's working file and not one of its reports, so a
-change of its columns fails the step. Nothing was checked at TT, which flat
-timing does not time.
+On the layouts of commit ``865e6b2`` (*Auger-VPI runs*, release 1.1 run) the
+comparison in the router held 1,526 of 1,907 paths within 1 ps. The outputs
+differ by the reading of the reference register (up to 83.5 ps on
+``reg_rdata`` in capture at SS, 0.8 ps once counted from the data side),
+the group pairs by the lockup latches' credit (up to 44.2 ps, capture, SS)
+and the inputs by up to 3.8 ps in shift. The router thus cannot hold flat
+timing within 1 ps of sign-off, and OpenSTA stands in for it at this step
+alone (``scripts/flat_against.tcl``, run by ``sta``).
+
+Three things had to be settled for that. OpenSTA keeps the condition on the
+clock gates' clock arcs of the kit's sequential libraries, so no register
+behind a gate that is held open was clocked (112,591 unconstrained
+endpoints in func). The step reads run-time copies without it, as sign-off
+does, ten arcs a file. OpenSTA does not join a partition's SPEF to the
+top's at the partition pins, and lists those 2,464 top nets and 793 nets of
+each partition as partly annotated, which the loader counts apart. Its
+path ends give no credit figure, and ``endpoint_clock_pin`` stopped the
+session on a path from ``rst_core_n`` that has no clock, so the step takes
+the worst path into each endpoint and reads neither.
+
+The step also lists the partition pins that each analysis times. A
+partition input counts when sign-off lists it as an endpoint, and when flat
+timing times a path through the net inside the partition that it drives. A
+partition output counts in flat timing when the top's net that it drives is
+timed, and is listed apart when the mode holds its driver constant.
+
+The comparison was run with ``make -j3 flat-against-signoff`` at commit
+``40b76a7`` in the checkout and build folder of the release 1.1 run,
+against that run's whole sign-off run of the top. A first run in the
+working build folder, whose DEF files, netlists and SPEF files (but for the
+date line) equal the release run's, against a run of sign-off's slack and
+electrical checks there, gave the same figures.
+It ended ``FLAT AGAINST SIGN-OFF PASS (1907 of 1907 paths within 1 ps)``.
+The largest difference of each session is given in the table below.
+
+=========  ======  ========  ===========  ===========  ===========
+Mode       Corner  Paths     Group pairs  Inputs       Outputs
+=========  ======  ========  ===========  ===========  ===========
+func       SS      348       0.01         0.43         0.43
+func       FF      345       0.00         0.20         0.20
+shift      SS      260       0.01         0.00         0.00
+shift      FF      261       0.00         0.00         0.00
+capture    SS      348       0.01         0.97         0.97
+capture    FF      345       0.00         0.26         0.26
+=========  ======  ========  ===========  ===========  ===========
+
+The partition pins timed are given in the table below. They are the same at
+SS and FF and for setup and hold, except that sign-off's worst paths start
+at 3,120 to 3,155 partition outputs, since its endpoint table gives one
+startpoint for each endpoint.
+
+=========  ============  ============  ===================  =================
+Mode       Inputs,       Inputs,       Outputs timed,       Outputs held
+           sign-off      flat          flat                 constant, flat
+=========  ============  ============  ===================  =================
+func       2,484         2,484         3,172                0
+shift      2,484         2,484         3,164                8
+capture    2,484         2,484         3,164                8
+=========  ============  ============  ===================  =================
+
+The eight outputs held constant in the scan modes are the fabric valid
+outputs of the four partitions, which test_mode holds low. Sign-off times
+them from the views' arcs, which carry no case analysis, so it times more
+than flat timing there and nothing less.
+
+The bad inputs ``flat-bad-shifted-signoff`` (every hold figure of a copy of
+sign-off's capture run at FF moved by 2 ps) and
+``flat-bad-dropped-boundary`` (the endpoint ``u_partition2/bist_seed[0]``
+taken out of a copy of its shift run at SS) failed as they must::
+
+  flat-bad-shifted-signoff: failed as it must, capture fast min input axi_wready -> u_mem_engine.u_w_queue.count[0]$_DFF_P_/D: flat 8.7 ps, sign-off 10.9 ps, -2.2 ps apart
+  flat-bad-dropped-boundary: failed as it must, shift slow max: partition inputs timed differ, sign-off 2483, flat 2484; only sign-off [], only flat ['u_partition2/bist_seed[0]']
+
+The bad inputs ran in the working build folder, where the five bad inputs
+of flat timing itself also failed as they must.
+
+6. What stands
+==============
+
+The largest difference, 0.97 ps on the register port's paths in capture at
+SS, leaves 0.03 ps of the 1 ps bound. Its cause was not traced. OpenSTA and
+sign-off read the output budgets from the reference register's data-side
+arrival with no common-path credit, where the router reads them from the
+capture side with the credit, which at ``axi_wdata[78]`` on the release 1.0
+layouts was 57.8 ps stricter. Flat timing itself, the check of setup and
+hold across the hierarchy, stays in the router with its stricter reading,
+and passes on the release 1.1 layouts. The endpoint table ``sta.tsv`` is
+sign-off's working file and not one of its reports, so a change of its
+columns fails the step. Nothing was checked at TT.
