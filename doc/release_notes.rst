@@ -1,14 +1,16 @@
 ..
    ==========================================================================
-   release_notes.rst: release 1.0 of Auger-VPI
+   release_notes.rst: releases 1.0 and 1.1 of Auger-VPI
    ==========================================================================
 
-============================
-Auger-VPI release 1.0 notes
-============================
+====================================
+Auger-VPI release notes, 1.0 and 1.1
+====================================
 
 1. Design
 =========
+
+Sections 1 to 5 describe release 1.0, and section 6 release 1.1.
 
 Release 1.0 delivers ``vpi_top``, the vector port interface of one tile,
 as a hardened L-shaped block in ASAP7 for 889 ps at SS, with its two
@@ -238,14 +240,67 @@ shift-workload power with idle banks       the bank wrapper does not hold the ba
                                            in test mode, so the figure is pessimistic
 =========================================  ==============================================
 
-6. After release 1.0
-====================
+6. Release 1.1
+==============
 
-Release 1.0 stays buildable from commit ``d1ca842``.  The work toward
-release 1.1 gives every mode one clock path (*Auger-VPI specification*,
-section 3.4).  Its closure layouts, at commit ``1af7b7b``, meet flat timing
-in every mode at SS and FF, where release 1.0 missed scan-mode hold by up
-to 37.9 ps, and both partitions give SIGNOFF PASS on them (*Auger-VPI runs*,
-release 1.1 closure).  Release 1.1 is not yet released, because the run
-from a clean checkout and the ``--release`` runs have not been made on it
-and two partition pins of the top exceed the views' slew limit.
+Release 1.1 is the code of commit ``ecb2c29``. Release 1.0 stays buildable from commit
+``d1ca842``. Release 1.1 gives every mode one clock path (*Auger-VPI
+specification*, section 3.4): one root mux of clk_core and clk_test at the
+bend, eight phase gates behind it and the register port's own phase-3 gate,
+one clock pin on the partition, and one SLVT buffer family for every tree,
+trunk and string. The views of every level carry the scan clocks' arcs, so
+the top's sign-off in shift and capture times every path across a partition
+edge. The partitions' test_mode pin has a port buffer, and the top's route
+ends with repeaters on any pin within 20 ps of its slew limit.
+
+The release run is ``make signoff`` from a fresh clone of commit ``865e6b2``
+(*Auger-VPI runs*, release 1.1 run). Every level gave SIGNOFF PASS in it, and
+flat timing passed in every mode at SS and FF. Three of the project's own
+steps failed in it, none on the layouts, and pass at ``40b76a7`` in the same
+build folder, where the runs with ``--record`` and ``--release`` were made.
+Both partitions give SIGNOFF PASS under ``--release``. The top's ``--release``
+run had not ended when these notes were written.
+Commit ``ecb2c29`` adds only unit tests of the comparison with sign-off.
+The figures of the release run are listed in the table below, against those
+of release 1.0.
+
+================================================  ==========================  ==========================
+Figure                                            Release 1.0 (``d1ca842``)   Release 1.1 (``865e6b2``)
+================================================  ==========================  ==========================
+Mean arrival at the top's registers, SS, func     688.7 ps                    551.6 ps
+Same, capture / shift phases                      793.3 / 785.9 to 800.5 ps   535.2 / 526.4 to 545.7 ps
+Mean arrival, FF, func / capture                  400.7 / 455.5 ps            366.4 / 353.9 ps
+Partition mean arrival, SS, north / east          401.2 / 381.8 ps            224.8 / 225.1 ps
+Sign-off setup / hold, north                      +26.8 / +16.3 ps            +32.8 / +20.1 ps
+Sign-off setup / hold, east                       +29.9 / +15.5 ps            +39.8 / +20.1 ps
+Sign-off setup / hold, top                        0 / +0.7 ps                 0 / +2.0 ps
+Flat timing, worst setup / hold                   -0.2 / -37.9 ps, FAIL       0 / +2.3 ps, PASS
+Flat timing against sign-off, within 1 ps         not run                     1,907 of 1,907
+Shift windows of adjacent groups, SS / FF         995.4 / 1,122.3 ps          1,100.1 / 1,159.6 ps
+Top IR drop, func / shift                         1.25% / 0.90%               1.31% / 0.90%
+Hold buffers, north / east / top                  4,045 / 4,395 / 6,335       2,747 / 2,885 / 4,723
+Placed cells, block                               212,413                     199,107
+SLVT share, north / east / top                    2.0 / 1.6 / 12.3%           2.4 / 2.2 / 10.6%
+================================================  ==========================  ==========================
+
+The setup figures of 0 ps are the lockup latches, which borrow time. The
+top's functional IR drop rose by 0.06 points and stays within its 1.8%
+share.
+
+The items in the table below are open in release 1.1.
+
+==========================================  ==================================================
+Item                                        State
+==========================================  ==================================================
+Release run at the release code             made at ``865e6b2``; its three failed steps were
+                                            run again at ``40b76a7``, and no ``make signoff``
+                                            from a clean checkout of ``ecb2c29`` was made
+Partition shift power and IR                judged under the functional constraints, since
+                                            the locked bench stops at a core period of 5 ns
+Comparison with sign-off                    0.97 ps on the register port in capture at SS,
+                                            0.03 ps inside the bound, cause not traced
+Cell count                                  199,107 placed against the planned 120,000
+Top placement                               misses 889 ps on one path; the routed top meets it
+Bank clocks in shift                        still toggle, so shift power is pessimistic
+Partition mutants 11 and 12                 survive; the testbench is locked for release 1.1
+==========================================  ==================================================

@@ -623,7 +623,7 @@ by every mode.  Release 1.0 selected the mode at a clock mux in each partition
 and in each of the top's phase groups, behind trunks and delay strings of
 their own, and its flat timing missed hold by up to 37.9 ps in capture at SS
 at u_partition3's fabric outputs, whose shift trunk scaled between the
-corners otherwise than the top's registers (*Auger-VPI release 1.0 notes*,
+corners otherwise than the top's registers (*Auger-VPI release notes, 1.0 and 1.1*,
 section 4).  The structure below replaces it.
 
 The pieces of the block's clock network are listed in the table below, from
