@@ -133,7 +133,7 @@ Level                Result                                        Threads  Minu
 ===================  ============================================  =======  =======
 vpi_partition_north  SIGNOFF PASS, 29 checks, release bars met      4        about 28
 vpi_partition_east   SIGNOFF PASS, 29 checks, release bars met      4        about 28
-vpi_top              not finished when this record was written       14       n/a
+vpi_top              SIGNOFF PASS, 30 checks, release bars met      14       57
 ===================  ============================================  =======  =======
 
 5. Runs that failed

@@ -36,9 +36,8 @@ shift power runs, the comparison with sign-off and the census), none of them
 on the layouts. Commits `e0c8625` to `40b76a7` mend them without touching a
 flow, constraint or RTL file, and the three steps pass when run again at
 `40b76a7` in the same build folder. Sign-off's whole runs with `--record`, and
-then `signoff run --release`, were made there. The partitions give SIGNOFF
-PASS under `--release`; the top's `--release` run had not ended at this
-commit. Commit `ecb2c29`
+then `signoff run --release`, were made there. Every level gives SIGNOFF
+PASS under `--release`. Commit `ecb2c29`
 adds only unit tests of the comparison. No `make signoff` has been run from a
 clean checkout of the release code itself.
 
@@ -126,8 +125,8 @@ Closed:
   hand-off views (`make handoff`). The partitions' views and the top's view are
   written with the mode inputs free, so they carry the scan clocks' arcs, and
   the view checks fail a view without them.
-- Release 1.1: SIGNOFF PASS on every level in the release run and with
-  `--record`, and on both partitions under `--release`; flat timing, the comparison with sign-off, the shift
+- Release 1.1: SIGNOFF PASS on every level in the release run, with
+  `--record` and under `--release`; flat timing, the comparison with sign-off, the shift
   windows, netlist shift, BIST and four-state runs, SLVT share, floorplan and
   scan targets and the census pass (`runs/release_1_1.rst`).
 - Flat timing against sign-off (`runs/flat_against_signoff.rst`): the cause of
@@ -137,8 +136,6 @@ Closed:
 
 Open (each stands in `tb/pending` with its figure and reason, unless marked):
 
-- The top's `signoff run --release` had not ended at this commit, so release
-  1.1 is marked on the strength of the whole runs alone (not in `tb/pending`).
 
 - No `make signoff` has been run from a clean checkout of the release code
   (`ecb2c29`); the release run was made at `865e6b2` and its three failed
