@@ -161,6 +161,7 @@ $(BUILD)/$(1)/$(1).lef: $(call stamps,$(1))/6_report.done flow/common/export.tcl
 # output arcs of shift as well as the functional ones, behind the one clock
 # pin that every mode uses.
 $(BUILD)/$(1)/views.sdc: $(PARTITION_SDC)
+	@mkdir -p $$(@D)
 	sed -e '/^[[:space:]]*set_driving_cell/d' \
 	  -e '/^[[:space:]]*set_case_analysis .*get_ports \(test_mode\|scan_enable\)/d' $$< > $$@
 	! grep -n 'set_driving_cell\|set_case_analysis' $$@
