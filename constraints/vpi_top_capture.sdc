@@ -32,8 +32,9 @@ set_case_analysis 0 [get_ports clk_reg]
 
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
 
-# Both resets assert at any time and reach only the reset synchronizers, so
-# their route from the bend pins is bounded to one core period
+# Both resets assert at any time. test_mode holds the AXI4 valids and
+# readies and reg_ack low, so here the pins reach only the reset
+# synchronizers. Their route from the bend pins is bounded to one core period.
 set_max_delay 889 -from $reset_inputs
 
 # Removal is not checked because release is synchronized in each domain

@@ -45,16 +45,20 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 set reset_inputs [get_ports {rst_core_n rst_reg_n}]
 
-# Both resets assert at any time and reach only the reset synchronizers, so
-# their route from the bend pins is bounded to one core period
+# Both resets assert at any time. Besides the reset synchronizers, rst_core_n
+# gates the five AXI4 valids and readies, and both pins gate reg_ack and the
+# register port's completion of a request, so that each falls as soon as its
+# reset is asserted. Every route from the bend pins is bounded to one core
+# period.
 set_max_delay 889 -from $reset_inputs
 
 # Removal is not checked because release is synchronized in each domain
 set_false_path -hold -from $reset_inputs
 
-# rst_reg_n also gates reg_ack directly. That path gets one core period on
-# top of the 1800 ps that the register port keeps outside.
-set_max_delay 2689 -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+# Both pins gate reg_ack directly, rst_core_n only for a core register. That
+# path gets one core period on top of the 1800 ps that the register port
+# keeps outside.
+set_max_delay 2689 -from $reset_inputs -to [get_ports reg_ack]
 
 # ----------------------------------------------------------------------------
 # Variation

@@ -8,6 +8,9 @@ module vpi_reg_port
   input  logic         clk,
   input  logic         reset,
   input  logic         core_reset,
+  input  logic         reset_n_pin,
+  input  logic         core_reset_n_pin,
+  input  logic         test_mode,
   input  logic         scan_enable,
 
   input  logic         reg_req,
@@ -58,6 +61,8 @@ module vpi_reg_port
   logic [13:0] word;
   logic        is_core;
   logic        accept;
+  logic        ack_pending;
+  logic        ack_core;
   logic        complete;
   logic [31:0] read_value;
   logic        start_bist;
@@ -71,9 +76,11 @@ module vpi_reg_port
   // Status from the core domain
   // ==========================================================================
 
+  // Copies of core state are cleared by the core's reset alone, so that
+  // rst_reg_n leaves STATUS and BIST_STATUS as the core holds them.
   vpi_sync #(.WIDTH(5)) u_status_sync (
     .clk      (clk),
-    .reset    (either_reset),
+    .reset    (core_reset),
     .async_in ({bist_done, bist_running, axi_error, descriptor_error, core_ready}),
     .sync_out (status_synced)
   );
@@ -95,17 +102,22 @@ module vpi_reg_port
   // captured without a synchronizer on the rising edge of the synchronized
   // done, and done is reported one cycle later.
   always_ff @(posedge clk) begin
-    if (either_reset) begin
+    if (core_reset) begin
       done_reported <= 1'b0;
       fail_held     <= '0;
-      done_count    <= '0;
     end else begin
       done_reported <= done_synced;
       if (done_synced && !done_reported)
         fail_held <= bist_fail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (either_reset)
+      done_count <= '0;
+    else
       for (int i = 0; i < 16; i++)
         done_count[i] <= ^(done_gray_synced >> i);
-    end
   end
 
   // ==========================================================================
@@ -115,9 +127,16 @@ module vpi_reg_port
   assign word    = reg_addr[15:2];
   assign is_core = (word == ADDR_CMD_PUSH[15:2]) || (word == ADDR_BIST_CTRL[15:2]);
 
-  assign accept = reg_req && !reg_ack
+  assign accept = reg_req && !ack_pending
                && (!is_core || (core_ready_synced
                                 && !(reg_write && (word == ADDR_CMD_PUSH[15:2]) && push_full)));
+
+  // The reset pins gate the acknowledge as soon as they fall, several clk_reg
+  // edges before the synchronized resets arrive. A completion is only what
+  // the requester sees, so an access cut off there has no effect and stays
+  // pending. What these pins reach in clk_reg is cleared by the synchronized
+  // resets that follow.
+  assign reg_ack = ack_pending && reset_n_pin && !test_mode && (!ack_core || core_reset_n_pin);
 
   assign complete = reg_req && reg_ack;
 
@@ -140,10 +159,13 @@ module vpi_reg_port
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
-      reg_ack <= 1'b0;
-    else
-      reg_ack <= accept;
+    if (reset) begin
+      ack_pending <= 1'b0;
+      ack_core    <= 1'b0;
+    end else begin
+      ack_pending <= accept;
+      ack_core    <= is_core;
+    end
   end
 
   vpi_clock_gate u_rdata_gate (

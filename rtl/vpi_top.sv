@@ -149,7 +149,6 @@ module vpi_top
   logic [16:0]   completion;
   logic [15:0]   done_gray;
 
-  logic          register_ack;
 
   logic          core_ready;
   logic          descriptor_error;
@@ -338,12 +337,15 @@ module vpi_top
     .clk              (clk_register),
     .reset            (reg_reset),
     .core_reset       (core_reset_in_reg),
+    .reset_n_pin      (rst_reg_n),
+    .core_reset_n_pin (rst_core_n),
+    .test_mode        (test_mode),
     .scan_enable      (scan_enable),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
     .reg_wdata        (reg_wdata),
-    .reg_ack          (register_ack),
+    .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
     .push_valid       (push_valid),
     .push_data        (push_data),
@@ -358,11 +360,6 @@ module vpi_top
     .bist_fail        (bist_fail),
     .done_gray        (done_gray)
   );
-
-  // No request may complete once rst_reg_n is asserted, and the synchronized
-  // reset reaches the register port several clk_reg edges later. The reset
-  // pin therefore gates reg_ack directly.
-  assign reg_ack = register_ack && rst_reg_n && !test_mode;
 
   vpi_cmd_crossing u_cmd_crossing (
     .scan_enable (scan_enable),
