@@ -24,8 +24,22 @@ Inside the L stand four partitions, hardened in two variants, and six buffer
 macros at the bend.  The layout figures of this document come from the
 release 1.0 run at commit ``d1ca842`` (``make signoff`` from a clean
 checkout) unless a section names another run.  Release 1.1 changes the
-block's clock structure (section 2) and has not yet been run, so no layout
-figure of release 1.1 is given here.
+block's clock structure (section 2) and keeps the outlines of section 1.1.
+The figures of its release run at commit ``865e6b2`` (*Release 1.1 run: make
+signoff and --release*, sections 3 and 4) are given in the table below, and
+the open items of both releases in section 8.
+
+========================================  ==================================================
+Figure                                    Release 1.1 run
+========================================  ==================================================
+sign-off, every level                     SIGNOFF PASS, also under the release bars
+setup and hold slack, north               +32.8 ps, +20.1 ps
+setup and hold slack, east                +39.8 ps, +20.1 ps
+setup and hold slack, top                 0 ps at the lockup latches, +2.0 ps
+mean arrival at the top's registers, SS   551.6 ps (func), 535.2 ps (capture), 526.4 to
+                                          545.7 ps (shift phases)
+mean arrival at the top's registers, FF   366.4 ps (func)
+========================================  ==================================================
 
 1.1 Outlines
 ------------
@@ -168,14 +182,15 @@ capture  clk_test        791.2       575.2       454.4
 
 The mean clock arrival at the top's registers has an aim of at most 560 ps
 at SS in every mode in release 1.1 (*Auger-VPI specification*, section
-3.4).  The arrival of release 1.0 is given in the table below, from
-``build/vpi_top/clock_arrival.txt`` (``make build/vpi_top/clock_arrival.txt``)
-of its release run.  The mean is the arrival at the port registers against
-which the budgets count.  The early and late ends are those of the rising
-edge at every register clock pin, with the 5% derates of the constraints
-and the partitions' own trees from their views.  The late end of clk_core
-lies at a buffer macro's clock pin.  The report also gives each end without
-derates, with its own pin, for the view check of section 7.2.
+3.4), which its release run meets (section 1).  The arrival of release 1.0
+is given in the table below, from ``build/vpi_top/clock_arrival.txt``
+(``make build/vpi_top/clock_arrival.txt``) of its release run.  The mean is
+the arrival at the port registers against which the budgets count.  The
+early and late ends are those of the rising edge at every register clock
+pin, with the 5% derates of the constraints and the partitions' own trees
+from their views.  The late end of clk_core lies at a buffer macro's clock
+pin.  The report also gives each end without derates, with its own pin, for
+the view check of section 7.2.
 
 =======  ======  ===============  ==============  ==================
 Mode     Corner  Clock            Mean (ps)       Early to late (ps)
@@ -256,9 +271,9 @@ low from the moment the pin is low, and not only after its synchronizer.  The
 rst_core_n pulse must also meet the L2 slice's minimum reset length.
 
 A register access is allowed in the first clk_reg cycle after a reset ends.
-Registers that need the core are acknowledged only once STATUS bit 0 is set.
-In simulation of the top the first core register was acknowledged 36
-clk_core cycles after rst_core_n was released.
+Registers that need the core are acknowledged only while STATUS bit 0 is set
+and the rst_core_n pin is high.  In simulation of the top the first core
+register was acknowledged 36 clk_core cycles after rst_core_n was released.
 
 4. Register programming
 =======================
@@ -530,12 +545,12 @@ outputs without arcs                         26     AXI4 size, burst and write s
 
 The timing model writer leaves out path exceptions that have -to or
 -through, and warns that the model may then be too tight (LPN-0006).  Of the func
-constraints this drops the 2,689 ps bound from rst_reg_n to reg_ack, the
-multicycle paths to scan_out and the bounds on the clock crossings, so the
-tile must set the first two itself at the block's pins.  The arcs carry no
-derates, which the tile applies on its side.  The late arc from clk_core to
-fabric_in0_data[0] of the SS view, for example, is the routed top's derated
-arrival at that pin divided by 1.05.
+constraints this drops the 2,689 ps bounds from rst_core_n and rst_reg_n to
+reg_ack, the multicycle paths to scan_out and the bounds on the clock
+crossings, so the tile must set the first two itself at the block's pins.
+The arcs carry no derates, which the tile applies on its side.  The late arc
+from clk_core to fabric_in0_data[0] of the SS view, for example, is the
+routed top's derated arrival at that pin divided by 1.05.
 
 The insertion delay of each clock stands in the views as its minimum and
 maximum clock tree path, read for an ideal clock pin and without derates.
@@ -684,26 +699,26 @@ netlist                    fillers, taps and other cells without logic
 8. Open items
 =============
 
-The items in the table below are open in the release 1.0 run at commit
-``d1ca842``.  Each stands with its figure and reason in the project's
-pending list.
+The open items of the release 1.0 run at commit ``d1ca842`` and their state
+in the release 1.1 run at commit ``865e6b2`` (*Release 1.1 run: make signoff
+and --release*, section 3) are given in the table below.  The items still
+open stand with their figures and reasons in the project's pending list.
 
-==========================  ==============================================================
-Item                        State
-==========================  ==============================================================
-flat timing                 flat timing across the hierarchy misses hold in the scan modes
-                            by up to 37.9 ps (capture, SS) at u_partition3's fabric
-                            outputs and 18.7 ps at the AXI4 outputs (capture, FF), and
-                            func setup by 0.2 ps on a path that sign-off meets
-cell count                  212,413 placed cells against the planned 120,000
-top placement               the placed top misses 889 ps by 102 ps on one path, which the
-                            routed top meets
-==========================  ==============================================================
+==============  ==================================================  ==========================================
+Item            Release 1.0                                         Release 1.1
+==============  ==================================================  ==========================================
+flat timing     misses hold in the scan modes by up to 37.9 ps      passes in every mode at SS and FF, with a
+                (capture, SS) at u_partition3's fabric outputs      worst hold of +2.3 ps (shift, FF)
+                and 18.7 ps at the AXI4 outputs (capture, FF),
+                and func setup by 0.2 ps on a path that sign-off
+                meets
+cell count      212,413 placed cells against the planned 120,000    199,107 placed cells
+top placement   the placed top misses 889 ps by 102 ps on one       the placed top misses 889 ps on one path,
+                path, which the routed top meets                    which the routed top meets
+==============  ==================================================  ==========================================
 
-Every level gives SIGNOFF PASS in the release run.  The block as a whole is
-not signed off while flat timing fails.  A tile that times the block from
-its views sees the sign-off figures, and the scan-mode hold misses appear
-only where the partitions' netlists are read with the top's.  The clock
-structure of release 1.1 (section 2) is the fix for the flat timing item,
-and its run has not yet been made.  The hand-off has gaps of its own,
-listed in section 7.3.
+Every level gives SIGNOFF PASS in both release runs.  The block of release
+1.0 is not signed off as a whole, because flat timing fails where the
+partitions' netlists are read with the top's.  No ``make signoff`` has been
+run from a clean checkout of the release 1.1 code at commit ``ecb2c29``.  The
+hand-off has gaps of its own, listed in section 7.3.

@@ -18,13 +18,18 @@ register port.  Each descriptor names one source and one destination, and
 the block moves the data without further help.
 
 All transfers on valid/ready ports complete on a rising clock edge at which
-both valid and ready are high.  Every output is driven by a flip-flop,
-except axi_arvalid, axi_awvalid, axi_wvalid, axi_rready and axi_bready, which
-are also gated by the rst_core_n pin, and reg_ack, which is also gated by the
-rst_reg_n pin, so that each falls as soon as its reset is asserted.  While
-test_mode is 1, fabric_in{k}_valid, the AXI4 valids and readies and reg_ack
-are held low, because scan shift loads arbitrary data into the registers
-behind them.  A data output is defined only while its valid is high.
+both valid and ready are high.  Once fabric_in{k}_valid is high, it and the
+data stay until the transfer or a core reset.  The fabric may drop
+fabric_out{p}_valid before its transfer.
+
+Every output is driven by a flip-flop, except axi_arvalid, axi_awvalid,
+axi_wvalid, axi_rready and axi_bready, which are also gated by the rst_core_n
+pin, and reg_ack, which is also gated by the rst_reg_n pin and, for a core
+register, by the rst_core_n pin.  Each of them falls as soon as its reset is
+asserted.  While test_mode is 1, fabric_in{k}_valid, the AXI4 valids and
+readies and reg_ack are held low, because scan shift loads arbitrary data into
+the registers behind them.  A data output is defined only while its valid is
+high.
 
 2. Top-level ports
 ==================
@@ -129,17 +134,18 @@ A request completes on the clk_reg edge at which reg_req and reg_ack are both
 high.  The requester may change or drop reg_req in the cycle after that edge.
 reg_ack is never high in two consecutive cycles, so a request held high across
 the completing edge is taken as a new request.  While rst_reg_n is in effect,
-reg_ack is low.
+reg_ack is low.  For a core register it is also low while rst_core_n is low.
+A completion that the requester does not see has no effect in the block.
 
 3. Registers
 ============
 
 The registers are listed in the table below.  Registers marked "core" need
-the core domain: their request is not acknowledged until the core is out of
-reset and the core-ready flag has been synchronized into clk_reg (STATUS bit
-0).  All other registers are acknowledged in the cycle after the request, also
-while the core is in reset.  Reads of unlisted addresses return 0 and writes
-to them are ignored.
+the core domain.  Their request is acknowledged only while the core-ready
+flag, synchronized into clk_reg, is set (STATUS bit 0) and the rst_core_n pin
+is high.  All other registers are acknowledged in the cycle after the
+request, also while the core is in reset.  Reads of unlisted addresses return
+0 and writes to them are ignored.  Bits not listed read 0.
 
 ========  ============  ======  =====  ===============================================
 Address   Name          Access  Core   Contents
@@ -158,17 +164,18 @@ Address   Name          Access  Core   Contents
 0x0038    BIST_STATUS   RO      no     see section 3.2
 ========  ============  ======  =====  ===============================================
 
-CMD_PUSH is acknowledged only when the command crossing has a free entry, so
-a full queue stalls the register port rather than losing a descriptor.  Both
-counters wrap at 16 bits.  Software waits for completion by reading CMD_DONE
-until it equals CMD_PUSHED.  An illegal descriptor counts in CMD_DONE when it
-is decoded, which can be ahead of older legal descriptors.
+A write to CMD_PUSH is acknowledged only when the command crossing has a free
+entry, so a full queue stalls the register port rather than losing a
+descriptor.  Both counters wrap at 16 bits.  Software waits for completion by
+reading CMD_DONE until it equals CMD_PUSHED.  An illegal descriptor counts in
+CMD_DONE when it is decoded, which can be ahead of older legal descriptors.
 
-A register write takes effect on the edge that completes it.  Reads of
-write-only registers return 0, and a read of CMD_PUSH or BIST_CTRL also waits
-for core ready.  The BIST seed is taken when BIST_CTRL is written.  BIST takes
-about 1,033 clk_core cycles per macro and leaves the contents of every macro
-undefined.
+A register write takes effect on the edge that completes it.  CMD0 to CMD3
+and BIST_SEED read back all 32 bits as written.  Writes to RO registers are
+acknowledged and ignored.  Reads of write-only registers return 0.  A read of
+CMD_PUSH or BIST_CTRL waits for core ready only, not for a free entry.  The
+BIST seed is taken when BIST_CTRL is written.  BIST takes about 1,033
+clk_core cycles per macro and leaves the contents of every macro undefined.
 
 3.1 STATUS
 ----------
@@ -179,10 +186,11 @@ The STATUS bits are listed in the table below.
 Bit    Meaning
 =====  ====================================================================
 0      core ready: the core is out of reset and accepts core registers
-1      descriptor error seen since reset (an illegal descriptor, section 4.3)
+1      descriptor error seen since the last core reset (an illegal
+       descriptor, section 4.3)
 2      BIST running
 3      BIST done, results in BIST_STATUS
-4      AXI4 error response seen since reset
+4      AXI4 error response seen since the last core reset
 =====  ====================================================================
 
 3.2 BIST_STATUS
@@ -194,6 +202,9 @@ partition 0 bank 1, partition 1 bank 0 and so on.  Bits 9:8 are the response
 buffer macros and bits 13:10 the recurrence buffer macros.  Bit 17 is set
 from the BIST_CTRL write until BIST has finished, including the time in which
 the request waits for running streams to complete.  STATUS bit 2 follows it.
+Bit 16 is clear while bit 17 is set, because a BIST_CTRL write clears bit 16
+and STATUS bit 3.  Bit 16 can rise up to two clk_reg cycles after bit 17
+falls, so software polls bit 16.
 
 4. Descriptors
 ==============
@@ -222,9 +233,10 @@ CMD3    31:0     stride        signed step between row starts (bytes or lines)
 ======  =======  ============  ===================================================
 
 A row is `length` consecutive units from its start.  Row r starts at
-start + r x stride.  Scratchpad line addresses wrap modulo 256.  A MEM_READ or
-RECUR to a bank writes consecutive lines from the line field, two lines per
-256-bit beat, so a RECUR of n beats fills 2n lines.
+start + r x stride.  L2 addresses wrap modulo 2^32.  Scratchpad line addresses
+wrap modulo 256.  A MEM_READ or RECUR to a bank writes consecutive lines from
+the line field, two lines per 256-bit beat, so a RECUR of n beats fills 2n
+lines.
 
 4.2 Kinds
 ---------
@@ -284,8 +296,9 @@ Each input port accepts one running and one next stream.  The next stream
 starts in the cycle after the running stream has issued its last read, so a
 port that reads bank 0 and then bank 1 loses no cycle at the swap.  Only a
 SPAD_READ can wait as the next stream behind another SPAD_READ.  A MEM_READ
-or RECUR to a port starts only when the port is idle.  Each bank and each
-output port accepts one stream at a time.
+or RECUR to a port starts only when the port is idle.  Each output port
+accepts one stream at a time, and each bank one fill, or reads from both input
+ports of its partition.
 
 An output port accepts vectors before any stream is set up for it.  They wait
 in its FIFO for the next SPAD_FILL, MEM_WRITE or RECUR from that port.  A
@@ -312,10 +325,14 @@ output port                                     free resources pass it.
 Fifth memory stream while four run              It waits for a free slot.
 Register write during BIST                      Accepted.  Descriptors are queued and start when
                                                 BIST has finished.
-BIST_CTRL write while streams run               BIST starts when every stream has completed.
+BIST_CTRL write while streams run               BIST starts when every dispatched stream has
+                                                completed.  Descriptors still in the queue start
+                                                after BIST.
 BIST_CTRL write while BIST runs                 Ignored (acknowledged).
-Register access during a core-only reset        Non-core registers answer; core registers are not
-                                                acknowledged until STATUS bit 0 is set again.
+Register access during a core-only reset        Non-core registers answer.  A core register
+                                                access is not acknowledged while rst_core_n is
+                                                low, and completes once STATUS bit 0 is set
+                                                again.
 Core register access during a reg-only reset    Not acknowledged while rst_reg_n is in effect.
 CMD_PUSH with the queue full                    Acknowledged when an entry frees.
 A MEM_WRITE and a MEM_READ, or two MEM_WRITEs,  Order free.  Software that needs an order waits
@@ -328,23 +345,41 @@ on the same L2 bytes                            for CMD_DONE to reach the first 
 
 rst_core_n resets the core domain: every stream, the partitions, the memory
 stream engine, the recurrence engine, both pointers of the command crossing
-and every queued descriptor.  Counters CMD_PUSHED and CMD_DONE are reset to
-0, and so are the STATUS sticky bits.  rst_reg_n resets the register port,
-both pointers of the command crossing, every descriptor that has not yet been
-dispatched, and both counters.  A descriptor that the dispatcher has already
-selected is still issued.  Streams that have already been dispatched keep
-running, and are not counted in CMD_DONE when they complete.  The STATUS
-sticky bits are cleared by rst_core_n only.
+and every queued descriptor.  It abandons a BIST run and leaves the contents
+of the banks as they are.  rst_reg_n resets the register port, both pointers
+of the command crossing and every descriptor that has not yet been
+dispatched.  A descriptor that the dispatcher has already selected is still
+issued.  Streams that have already been dispatched keep running, and are not
+counted in CMD_DONE when they complete.
+
+The registers that each reset clears are listed in the table below.  rst_reg_n
+alone leaves STATUS, bit 0 included, and BIST_STATUS as they are.
+
+=====================================  ==============  ==============
+Registers                              rst_core_n      rst_reg_n
+=====================================  ==============  ==============
+CMD_PUSHED, CMD_DONE                   cleared to 0    cleared to 0
+CMD0 to CMD3, BIST_SEED                kept            cleared to 0
+STATUS, BIST_STATUS                    cleared         kept
+=====================================  ==============  ==============
 
 Each reset must be held low for at least 32 ns (8 clk_reg cycles and 36
 clk_core cycles) with both clocks running.  It may be asserted at any time.
 
-While any core logic is in reset, fabric_in{k}_valid, fabric_out{p}_ready,
+While rst_core_n is in effect, fabric_in{k}_valid, fabric_out{p}_ready and
 the AXI4 valids and readies listed in section 2.3 are low.  The AXI4 signals
 fall with the rst_core_n pin itself.  The fabric ports close when the reset
-reaches the partitions, up to 7 clk_core cycles after the pin falls.  An access in the
-first clk_reg cycle after a reset ends is allowed; a core register then waits
-for core ready.
+reaches the partitions, up to 7 clk_core cycles after the pin falls.
+
+No core register access completes at a clk_reg edge at which rst_core_n is
+low.  The request stays pending through the reset and completes once STATUS
+bit 0 is set again.  A CMD_PUSH then queues its descriptor once, and it
+counts once in CMD_PUSHED.
+
+An access may be made in the first clk_reg cycle after a reset ends.  After
+rst_reg_n rises, the register port acknowledges nothing until its own
+synchronized reset has released, four or five clk_reg edges later.  A core
+register also waits for STATUS bit 0.
 
 7. Partition ports
 ==================

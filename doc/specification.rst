@@ -316,11 +316,12 @@ The recurrence buffer is four 128x64 macros side by side, 256 bits by 128
 entries, with one write and one read per cycle.  Each output port has a
 share of 32 entries.  The round trip, from a beat accepted at a fabric output
 port to the same data valid at a fabric input port, must not exceed 10 cycles
-without contention, because the fabric's compiler schedules against that
-figure.  The stages of both paths are listed in the table below, by the edge
-at which each register loads.  The output port, drain sender, feed receiver,
-landing buffer and input port are in the partition, and the rest are in the
-top at the bend.
+without contention for a beat accepted after its RECUR has been dispatched,
+because the fabric's compiler schedules against that figure.  A beat
+accepted before the dispatch waits for it.  The stages of both paths are
+listed in the table below, by the edge at which each register loads.  The
+output port, drain sender, feed receiver, landing buffer and input port are
+in the partition, and the rest are in the top at the bend.
 
 =====  ================================  ================================
 Edge   Bypass path                       Path through the macro
@@ -447,7 +448,9 @@ read stream beside a flowing stream      6       0.5      0.516     0.5      0.5
 =======================================  ======  =======  ========  =======  ========
 
 A lone read stream must reach at least 0.9 R beats per cycle at 20 and at 60
-cycles of L2 latency.  At 60 cycles this holds for p up to 20.  A read stream
+cycles of L2 latency for rows of a multiple of 8 beats.  A shorter burst
+holds a whole block, so a lone stream of 1-beat rows gets 0.33 R beats per
+cycle at L = 20.  At 60 cycles the bound holds for p up to 20.  A read stream
 beside a stalled one must reach at least 90% of its rate beside a flowing
 stream at L = 20, and the derivation gives 0.84 against 0.9 x 0.5 = 0.45.
 At L = 60 the same stream gets 0.41 to 0.45, which is 82% to 91% of the 0.5
@@ -567,21 +570,27 @@ Reset       Domain    After the synchronizer                       Clears
 ==========  ========  ===========================================  ==================================================
 rst_core_n  clk_core  2 pipeline flops in the top, 1 in each       partitions, engines, dispatcher and queue, read
                       partition (depth 3), top logic tapped at 3   side of the crossing, core counters and flags
-rst_core_n  clk_reg   none                                         write side of the crossing, clk_reg copy of the
-                                                                   core-ready flag
-rst_reg_n   clk_reg   none                                         register port, write side of the crossing
+rst_core_n  clk_reg   none                                         write side of the crossing, the register port's
+                                                                   copies of the core's status (STATUS,
+                                                                   BIST_STATUS)
+rst_reg_n   clk_reg   none                                         register port apart from its copies of the
+                                                                   core's status, write side of the crossing
 rst_reg_n   clk_core  any depth d, of which d = 0 is the worst     read side of the crossing, undispatched
                       case for the minimum length                  descriptors
 ==========  ========  ===========================================  ==================================================
 
 The partitions and the top's core logic therefore enter and leave reset on the
 same edge.  Core registers are acknowledged only after the core-ready flag
-(STATUS bit 0) has passed two clk_reg flops.  The AXI4 valids and readies are
-also gated by the rst_core_n pin, and ``reg_ack`` by the rst_reg_n pin, so
-that they fall as soon as the reset is asserted and not only after the
-synchronizer.  A master in reset must hold them low, and the L2 slice's port
-is reset by the same pin.  The fabric ports fall with the partition's
-reset, which closes them from the cycle in which it is asserted.
+(STATUS bit 0) has passed two clk_reg flops.  Besides the synchronizers, the
+rst_core_n pin gates the five AXI4 valids and readies and a core register's
+``reg_ack``, and the rst_reg_n pin gates ``reg_ack``, so that each falls as
+soon as its reset is asserted and not only after the synchronizer.  An AXI4
+master in reset must hold its valids low, and the L2 slice's port is reset
+by the same pin.  rst_core_n gates a core register's ``reg_ack`` at the pin
+because STATUS bit 0 falls only after the synchronizer.  The request stays
+pending through the reset and completes once STATUS bit 0 is set again.  The
+fabric ports fall with the partition's reset, which closes them from the
+cycle in which it is asserted.
 
 A synchronizer output asserts by the third edge after its reset input falls,
 since the first plain flop may resolve late.  Logic that sits d pipeline
@@ -610,8 +619,10 @@ for further pipeline stages without a change to the contract.  The testbench
 applies resets at 32 ns.  In simulation of the top the first core register
 was acknowledged 36 clk_core cycles after rst_core_n was released.
 
-Either reset clears CMD_PUSHED and CMD_DONE.  The STATUS sticky bits are
-cleared by rst_core_n only.
+Either reset clears CMD_PUSHED and CMD_DONE.  rst_core_n alone clears the
+register port's copies of the core's status, which are STATUS, bit 0
+included, and BIST_STATUS.  rst_reg_n alone clears CMD0 to CMD3 and
+BIST_SEED.
 
 3.4 Top clock structure
 -----------------------
@@ -962,13 +973,13 @@ The outline follows from the partition abstracts (section 6.2), the corridor
 =========================  ==========================================  ================
 Dimension                  Derivation                                  Value (um)
 =========================  ==========================================  ================
-west arm width             east variant width 125.28 + west band 1.35  126.63
-south arm depth            corridor 58.05 + north variant height       184.68
-                           124.74 + south band 1.89
-bend                       west arm width x south arm depth            126.63 x 184.68
-bounding box               east end of u_partition1 x north end of     400.464 x 457.38
+west arm width             east variant width 119.88 + west band 1.35  121.23
+south arm depth            corridor 58.05 + north variant height       178.74
+                           118.80 + south band 1.89
+bend                       west arm width x south arm depth            121.23 x 178.74
+bounding box               east end of u_partition1 x north end of     384.696 x 438.48
                            u_partition3
-area of the L              400.464 x 184.68 + 126.63 x 272.70          108,490 um2
+area of the L              384.696 x 178.74 + 121.23 x 259.74          100,249 um2
 =========================  ==========================================  ================
 
 All four partitions are placed without mirroring, so that the fabric pin
@@ -981,12 +992,12 @@ listed in the table below.  Every channel is under the limit of 12 um.
 ============  ====================  ==================  ==================  ==============================
 Instance      Variant               Origin (um)         Channel (um)        Channel holds
 ============  ====================  ==================  ==================  ==============================
-u_partition0  vpi_partition_north   138.240, 58.050     11.610 to the bend  routing only
-u_partition1  vpi_partition_north   275.184, 58.050     11.664 to           routing only
+u_partition0  vpi_partition_north   133.056, 58.050     11.826 to the bend  routing only
+u_partition1  vpi_partition_north   264.816, 58.050     11.880 to           routing only
                                                         u_partition0
-u_partition2  vpi_partition_east    0, 196.560          11.880 to the bend  rows, facing u_partition2's
+u_partition2  vpi_partition_east    0, 190.080          11.340 to the bend  rows, facing u_partition2's
                                                                             pins
-u_partition3  vpi_partition_east    0, 332.640          11.340 to           routing, and rows for the port
+u_partition3  vpi_partition_east    0, 319.680          10.800 to           routing, and rows for the port
                                                         u_partition2        buffer band at its fabric end
 ============  ====================  ==================  ==================  ==============================
 
@@ -1015,10 +1026,10 @@ table below.
 Band       Depth                                            Places                            Use by
                                                                                               774
 =========  ===============================================  ================================  =========
-south arm  7 rows (1.89 um), 5 of buffers, one clear row    5 rows x 125.28 um = 626 um       209 um,
-           at the partition and one at the die edge                                           33%
-west arm   5 rows across (1.35 um)                          462 row pieces, 4 places each,    42%
-                                                            1,848 places
+south arm  7 rows (1.89 um), 5 of buffers, one clear row    5 rows x 119.88 um = 599 um       209 um,
+           at the partition and one at the die edge                                           35%
+west arm   5 rows across (1.35 um)                          440 row pieces, 4 places each,    44%
+                                                            1,760 places
 =========  ===============================================  ================================  =========
 
 The row next to a north partition stays clear because its rail would lie
@@ -1456,10 +1467,12 @@ clk_reg to clk_core and back            setup bounded to 889 ps,             eve
                                         hold not checked                     held data read after a synchronized pointer
                                                                              or flag, and the bound keeps Gray pointer
                                                                              bits within one cycle of each other
-rst_core_n and rst_reg_n pins           setup bounded to 889 ps,             they reach only the reset synchronizers and
-                                        removal not checked                  the handshake gates, and release is
-                                                                             synchronized in each domain
-rst_reg_n to reg_ack, in func           2,689 ps                             one core period plus the register port's
+rst_core_n and rst_reg_n pins           setup bounded to 889 ps,             apart from the reset synchronizers they
+                                        removal not checked                  reach only the gates of reg_ack and, for
+                                                                             rst_core_n, of the five AXI4 valids and
+                                                                             readies.  Release is synchronized in each
+                                                                             domain
+both reset pins to reg_ack, in func     2,689 ps                             one core period plus the register port's
                                                                              outside budget
 top scan ports in func and capture      setup over two cycles, hold on the   scan_enable deselects the scan inputs in
                                         launch edge                          these modes, and the tester holds the ports
@@ -1489,7 +1502,8 @@ shift arrival windows                      adjacent phase groups at least 0.9 ns
 scratchpad throughput                      at least 512 bits per cycle at the eight input ports
 recurrence round trip                      at most 10 cycles without contention
 memory read stream, alone                  at least 0.9 R beats per cycle at 20 and 60 cycles of L2
-                                           latency
+                                           latency, for rows of a multiple of 8 beats, because a
+                                           shorter burst holds a whole block
 memory read stream beside a stalled one    at least 90% of its rate beside a flowing one, at 20
                                            cycles of L2 latency
 memory write stream, alone                 at least 0.9 W beats per cycle
