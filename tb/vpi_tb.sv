@@ -352,9 +352,14 @@ module vpi_tb;
   // --------------------------------------------------------------------------
   // Watchdog
   // --------------------------------------------------------------------------
+  // Each test of a run gets its own 60 us.
+  realtime test_started_at = 0;
+  string   test_running    = "";
+
   initial begin
-    #60000;
-    fail($sformatf("watchdog: test %s did not finish within 60 us", test_name));
+    while ($realtime < test_started_at + 60000.0)
+      #(test_started_at + 60000.0 - $realtime);
+    fail($sformatf("watchdog: test %s did not finish within 60 us", test_running));
     finish_run();
   end
 
@@ -914,6 +919,35 @@ module vpi_tb;
     service_argument[0] = limit_cycles;
     call_service(SERVE_WAIT_DONE);
   endtask
+
+  // --------------------------------------------------------------------------
+  // Register port completions
+  // --------------------------------------------------------------------------
+  int      reg_edges          = 0;
+  realtime completed_at       = 0;
+  int      completed_edge     = 0;
+  int      core_acks_in_reset = 0;
+  logic    core_access;
+
+  assign core_access = reg_addr[15:2] == CMD_PUSH[15:2] || reg_addr[15:2] == BIST_CTRL[15:2];
+
+  always @(posedge clk_reg) begin
+    reg_edges++;
+    if (reg_req === 1'b1 && reg_ack === 1'b1) begin
+      completed_at   = $realtime;
+      completed_edge = reg_edges;
+    end
+  end
+
+  // Only the first few are reported one by one, so that a sweep runs to
+  // its summary before the error limit stops the run.
+  assert property (@(posedge clk_reg) !(checks_on && reg_req && reg_ack && core_access && !rst_core_n))
+    else begin
+      core_acks_in_reset++;
+      if (core_acks_in_reset <= 4)
+        fail($sformatf("core register 0x%04h %s completed while rst_core_n was low", reg_addr,
+                       reg_write ? "write" : "read"));
+    end
 
   // --------------------------------------------------------------------------
   // Resets
@@ -2713,7 +2747,29 @@ module vpi_tb;
   // ==========================================================================
   // Run selection
   // ==========================================================================
+  task automatic run_test(input string name);
+    test_started_at = $realtime;
+    test_running    = name;
+    case (name)
+      "workload":         test_workload();
+      "recurrence":       test_recurrence();
+      "memory":           test_memory();
+      "reset_core":       test_reset_core();
+      "reset_reg":        test_reset_reg();
+      "reset_both":       test_reset_both();
+      "bist":             test_bist();
+      "shift_power":      test_shift_power();
+      "cases":            test_cases();
+      "registers":        test_registers();
+      "random":           test_random();
+      default:            fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string name;
+    int    count;
+
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2728,22 +2784,32 @@ module vpi_tb;
     seed_models(seed);
     forget_banks();
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    test_running = test_name;
 
     power_on();
-    case (test_name)
-      "workload":    test_workload();
-      "recurrence":  test_recurrence();
-      "memory":      test_memory();
-      "reset_core":  test_reset_core();
-      "reset_reg":   test_reset_reg();
-      "reset_both":  test_reset_both();
-      "bist":        test_bist();
-      "shift_power": test_shift_power();
-      "cases":       test_cases();
-      "registers":   test_registers();
-      "random":      test_random();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run can name several tests, separated by commas, because the bench
+    // may have twelve runs at most. Both resets come between two tests.
+    count = 0;
+    name  = "";
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (name.len() > 0) begin
+          if (count > 0) begin
+            step = {"start of test ", name};
+            both_reset(RESET_NS);
+            wait_core_ready(50);
+          end
+          run_test(name);
+          count++;
+        end
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
+    if (count == 0)
+      fail("+test names no test");
 
     step = "end of run";
     cycles(20);

@@ -115,6 +115,13 @@ module vpi_tb_reg_master (
     req_before = reg_req;
   end
 
+  // An acknowledge seen on the falling edge is taken back when reg_ack has
+  // fallen by the rising edge with rst_reg_n high, since rst_core_n can gate
+  // it in between. The access has not completed and its request stays on.
+  always @(posedge clk_reg)
+    if (finishing && rst_reg_n === 1'b1 && reg_ack !== 1'b1)
+      finishing = 0;
+
   // --------------------------------------------------------------------------
   // Access tasks
   // --------------------------------------------------------------------------
