@@ -85,8 +85,8 @@
       "+test=workload",
       "+test=recurrence",
       "+test=memory",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core,reset_core_push",
+      "+test=reset_reg,reset_reg_status",
       "+test=reset_both",
       "+test=bist +macro_collision_ns=6500 +macro_fault_ns=7800",
       "+test=shift_power",

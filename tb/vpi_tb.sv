@@ -2745,6 +2745,246 @@ module vpi_tb;
   endtask
 
   // ==========================================================================
+  // Register-port reset with the core status set
+  // ==========================================================================
+  localparam logic [31:0] STATUS_ALL_SET = 32'h0000_001B;
+  localparam logic [31:0] BIST_PASSED    = 32'h0001_0000;
+
+  task automatic test_reset_reg_status();
+    logic [15:0] first_address [2] = '{STATUS, BIST_STATUS};
+    logic [31:0] first_value   [2] = '{STATUS_ALL_SET, BIST_PASSED};
+    string       first_name    [2] = '{"STATUS", "BIST_STATUS"};
+    logic [31:0] data;
+    logic [31:0] status;
+    bit          acked;
+    int          ticket;
+    int          released_edge;
+    int          errors_before;
+
+    // descriptor error, AXI4 error and a finished BIST
+    step = "core status before the register-port reset";
+    all_sinks_ready(0, 100);
+    push_words(32'd5, 0, 32'h0001_0001, 0);
+    wait_done(1000);
+    expect_register(STATUS, 32'h1F, 32'h03);
+    mem_read(3, 2, 0, 32'hE000_0000, 8, 1, 0);
+    wait_done(1000);
+    expect_register(STATUS, 32'h1F, 32'h13);
+    register_write(BIST_CTRL, 1);
+    wait_bist(400, 0, status);
+    forget_banks();
+    // the resets are judged only from this state
+    errors_before = total_errors();
+    expect_register(STATUS, 32'hFFFF_FFFF, STATUS_ALL_SET);
+    expect_register(BIST_STATUS, 32'hFFFF_FFFF, BIST_PASSED);
+    if (total_errors() != errors_before)
+      return;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // give every register that rst_reg_n clears a value
+      step = $sformatf("registers before register-port reset %0d", pass + 1);
+      if (pass > 0) begin
+        mem_read(3, 3, 0, 32'h0000_2000, 2, 1, 0);
+        wait_done(1000);
+      end
+      write_command_words(32'hC0DE_0010, 32'hC0DE_0014, 32'hC0DE_0018, 32'hC0DE_001C);
+      register_write(BIST_SEED, 32'h1234_5678);
+
+      // The read is posted as rst_reg_n rises, so it is on the port at the
+      // first rising edge after the release.
+      step = $sformatf("%s read in the first clk_reg cycle after rst_reg_n", first_name[pass]);
+      reg_reset(RESET_NS);
+      released_edge = reg_edges;
+      u_reg.post(0, first_address[pass], 0, 20, ticket);
+      u_reg.collect(ticket, data, acked);
+      pushed_count = 0;
+      if (!acked) begin
+        fail($sformatf("%s read after rst_reg_n not acknowledged in 20 clk_reg cycles", first_name[pass]));
+      end else begin
+        $display("%s read after rst_reg_n: 0x%08h, acknowledged on clk_reg edge %0d after the release",
+                 first_name[pass], data, completed_edge - released_edge);
+        if (data !== first_value[pass])
+          fail($sformatf("%s reads 0x%08h in the first clk_reg cycle after rst_reg_n, expected 0x%08h",
+                         first_name[pass], data, first_value[pass]));
+      end
+
+      step = $sformatf("registers after register-port reset %0d", pass + 1);
+      for (int i = 0; i < 4; i++)
+        expect_register(CMD0 + 4 * i, 32'hFFFF_FFFF, 0);
+      expect_register(BIST_SEED, 32'hFFFF_FFFF, 0);
+      expect_register(CMD_PUSHED, 32'hFFFF_FFFF, 0);
+      expect_register(CMD_DONE, 32'hFFFF_FFFF, 0);
+    end
+
+    step = "core status after both register-port resets";
+    expect_register(STATUS, 32'hFFFF_FFFF, STATUS_ALL_SET);
+    expect_register(BIST_STATUS, 32'hFFFF_FFFF, BIST_PASSED);
+  endtask
+
+  // ==========================================================================
+  // Core reset against a pending core register access
+  // ==========================================================================
+  localparam int  ACCESS_PUSH       = 0;
+  localparam int  ACCESS_PUSH_READ  = 1;
+  localparam int  ACCESS_BIST_READ  = 2;
+  localparam int  ACCESS_BIST_START = 3;
+  localparam int  SWEEP_PORT        = 2;
+  localparam int  SWEEP_EDGES       = 18;
+  localparam int  ACCESS_EDGE       = 9;
+  localparam int  NEAR_EDGES        = 5;
+  localparam real SWEEP_STEP_NS     = 0.8;
+  localparam real SWEEP_PHASE_NS    = 0.1;
+
+  string access_name [4] = '{"CMD_PUSH write", "CMD_PUSH read", "BIST_CTRL read", "BIST_CTRL write"};
+  int    sweep_offsets  [4] = '{0, 0, 0, 0};
+  int    sweep_lost     [4] = '{0, 0, 0, 0};
+  int    sweep_in_reset [4] = '{0, 0, 0, 0};
+
+  task automatic access_against_core_reset(input int kind, input real offset_ns, input logic [31:0] address);
+    logic [255:0] vector;
+    logic [31:0]  data;
+    logic [31:0]  status;
+    logic [15:0]  target;
+    bit           write;
+    bit           acked;
+    bit           lost;
+    int           ticket;
+    int           flagged_before;
+    int           accepted_before;
+    int           runs_before;
+    int           runs_after;
+    int           others;
+    realtime      fall_at;
+    realtime      posted_at;
+
+    target = (kind == ACCESS_PUSH || kind == ACCESS_PUSH_READ) ? CMD_PUSH : BIST_CTRL;
+    write  = kind == ACCESS_PUSH || kind == ACCESS_BIST_START;
+    vector = {u_l2.read_beat(address + 16), u_l2.read_beat(address)};
+    flagged_before = core_acks_in_reset;
+    sweep_offsets[kind]++;
+    u_sink.clear_in(SWEEP_PORT);
+    if (kind == ACCESS_PUSH)
+      write_command_words(control_word(MEM_READ, SWEEP_PORT, 0, 0, 0, 3, 0), address, 2 | (1 << 16), 0);
+
+    // The window starts at a rising clk_reg edge. The phase keeps every pin
+    // change off the clk_reg edges, where its order against the edge is open.
+    @(posedge clk_reg);
+    fork
+      begin
+        #(offset_ns);
+        fall_at = $realtime;
+        core_reset(RESET_NS);
+      end
+      begin
+        repeat (ACCESS_EDGE) @(posedge clk_reg);
+        #0.1;
+        posted_at = $realtime;
+        u_reg.post(write, target, 1, 1000, ticket);
+      end
+    join
+    accepted_before = sink_accepted(SWEEP_PORT);
+    u_reg.collect(ticket, data, acked);
+    if (!acked) begin
+      fail($sformatf("%s never acknowledged after the core reset", access_name[kind]));
+      wait_core_ready(50);
+      return;
+    end
+    if (completed_at < posted_at) begin
+      fail($sformatf("%s acknowledged to the requester with no completion at a clk_reg edge", access_name[kind]));
+      return;
+    end
+
+    // A completion in reset has been reported already and its outcome is
+    // not judged. Another core reset clears what it left for the next offset.
+    if (core_acks_in_reset != flagged_before) begin
+      sweep_in_reset[kind]++;
+      core_reset(RESET_NS);
+      wait_core_ready(50);
+      return;
+    end
+
+    // A push or BIST start that completes before rst_core_n falls is cleared with the core,
+    // so such a push is made again after the reset and every offset runs its descriptor once.
+    lost = completed_at < fall_at;
+    sweep_lost[kind] += lost;
+    wait_core_ready(50);
+    case (kind)
+      ACCESS_PUSH: begin
+        if (lost) begin
+          expect_register(CMD_PUSHED, 32'hFFFF_FFFF, 0);
+          register_write(CMD_PUSH, 1);
+        end
+        pushed_count = 1;
+        expect_register(CMD_PUSHED, 32'hFFFF_FFFF, 1);
+        wait_done(1000);
+        runs_before = 0;
+        runs_after  = 0;
+        others      = 0;
+        for (int v = 0; v < sink_accepted(SWEEP_PORT); v++)
+          if (u_sink.received_data[SWEEP_PORT][v] !== vector)
+            others++;
+          else if (v < accepted_before)
+            runs_before++;
+          else
+            runs_after++;
+        if (runs_after != 1 || runs_before > int'(lost) || others != 0)
+          fail($sformatf("descriptor ran %0d times after the core reset and %0d before it, %0d other vectors",
+                         runs_after, runs_before, others));
+      end
+      ACCESS_BIST_START: begin
+        if (lost) begin
+          expect_register(BIST_STATUS, 32'h3_0000, 0);
+        end else begin
+          wait_bist(400, 0, status);
+          if (status[13:0] !== 0)
+            fail($sformatf("BIST started across a core reset failed on macros 0x%04h", status[13:0]));
+          forget_banks();
+        end
+      end
+      default:
+        if (data !== 0)
+          fail($sformatf("register 0x%04h reads 0x%08h after a core reset, expected 0", target, data));
+    endcase
+  endtask
+
+  task automatic test_reset_core_push();
+    int offsets;
+
+    step = "core reset sweep setup";
+    all_sinks_ready(0, 100);
+    u_sink.record_mode[SWEEP_PORT] = 1;
+
+    // CMD_PUSH with the fall swept across the whole window
+    offsets = int'(SWEEP_EDGES * 4.0 / SWEEP_STEP_NS);
+    for (int i = 0; i < offsets; i++) begin
+      real offset;
+      offset = SWEEP_PHASE_NS + SWEEP_STEP_NS * i;
+      step = $sformatf("%s with rst_core_n falling %0.1f ns into the window", access_name[ACCESS_PUSH], offset);
+      access_against_core_reset(ACCESS_PUSH, offset, 32'h0006_0000 + 32'h100 * i);
+    end
+
+    // the other core register paths, with the fall from three edges before
+    // the access is sampled to just after it completes
+    offsets = int'(NEAR_EDGES * 4.0 / SWEEP_STEP_NS);
+    for (int kind = ACCESS_PUSH_READ; kind <= ACCESS_BIST_START; kind++)
+      for (int i = 0; i < offsets; i += (kind == ACCESS_BIST_START ? 2 : 1)) begin
+        real offset;
+        offset = SWEEP_PHASE_NS + 4.0 * (ACCESS_EDGE - 2) + SWEEP_STEP_NS * i;
+        step = $sformatf("%s with rst_core_n falling %0.1f ns into the window", access_name[kind], offset);
+        access_against_core_reset(kind, offset, 0);
+      end
+
+    step = "core reset sweep summary";
+    for (int kind = ACCESS_PUSH; kind <= ACCESS_BIST_START; kind++) begin
+      $display("%s: %0d offsets, %0d completed before rst_core_n fell, %0d completed with rst_core_n low",
+               access_name[kind], sweep_offsets[kind], sweep_lost[kind], sweep_in_reset[kind]);
+      if (sweep_in_reset[kind] > 0)
+        fail($sformatf("%s completed with rst_core_n low in %0d of %0d offsets", access_name[kind],
+                       sweep_in_reset[kind], sweep_offsets[kind]));
+    end
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   task automatic run_test(input string name);
@@ -2762,6 +3002,8 @@ module vpi_tb;
       "cases":            test_cases();
       "registers":        test_registers();
       "random":           test_random();
+      "reset_reg_status": test_reset_reg_status();
+      "reset_core_push":  test_reset_core_push();
       default:            fail($sformatf("unknown test %s", name));
     endcase
   endtask
