@@ -134,6 +134,9 @@ module vpi_scan_tb;
       if (TRACED_LENGTH[k] != report_length[k]) begin
         fail($sformatf("chain %0d: netlist traces %0d flops, chain report %0d", k, TRACED_LENGTH[k], report_length[k]));
       end
+      if (TRACED_OUTPUT[k] != k) begin
+        fail($sformatf("chain %0d: netlist leads to scan_out[%0d]", k, TRACED_OUTPUT[k]));
+      end
     end
 
     // Flush and chain polarity

@@ -1,5 +1,5 @@
 // ============================================================================
-// vpi_scan_top_tb.sv: shift and capture through the top's own chains
+// vpi_scan_top_tb.sv: shift and capture through every chain of the top
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -8,10 +8,9 @@ module vpi_scan_top_tb;
 
   import vpi_pkg::*;
 
-  localparam int CHAINS      = TOP_CHAINS;
-  localparam int FIRST_CHAIN = PARTITIONS * PARTITION_CHAINS;
-  localparam int PORTS       = FIRST_CHAIN + CHAINS;
-  localparam int MAX_LENGTH  = 4096;
+  localparam int TOP_FIRST  = PARTITIONS * PARTITION_CHAINS;
+  localparam int CHAINS     = TOP_FIRST + TOP_CHAINS;
+  localparam int MAX_LENGTH = 4096;
   localparam realtime TEST_PERIOD = 1.25;
 
   // --------------------------------------------------------------------------
@@ -19,13 +18,12 @@ module vpi_scan_top_tb;
   // --------------------------------------------------------------------------
 
   // The functional clocks are stopped and both resets are held released, as
-  // the tester does in the scan modes. The partitions shift their own chains
-  // with zeros alongside.
-  logic             clk_test = 1'b0;
-  logic             test_mode = 1'b1;
-  logic             scan_enable = 1'b1;
-  logic [PORTS-1:0] scan_in = '0;
-  wire  [PORTS-1:0] scan_out;
+  // the tester does in the scan modes.
+  logic              clk_test = 1'b0;
+  logic              test_mode = 1'b1;
+  logic              scan_enable = 1'b1;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
 
   vpi_top dut (
     .clk_core          (1'b0),
@@ -115,7 +113,8 @@ module vpi_scan_top_tb;
   // --------------------------------------------------------------------------
 
   // Bit i of a chain is flop i's QN, corrected for the inversions between it
-  // and scan_out, so it is the value that flop will show at the port.
+  // and scan_out, so it is the value that flop will show at the port. Chains
+  // 0 to 31 are traced through the top into the partitions' netlists.
   wire [MAX_LENGTH-1:0] chain_state [CHAINS];
 
   `include "scan_probes.svh"
@@ -135,11 +134,22 @@ module vpi_scan_top_tb;
     #(TEST_PERIOD / 4);
   endtask
 
-  // One frame moves every chain by one flop, phase 0 first.
+  // One frame moves every chain by one flop, phase 0 first. The clk_test
+  // cycles of the frame in which each scan_out changed are kept, so that
+  // every chain can be checked for the phase it shifts on.
+  bit [3:0] moved [CHAINS];
+
   task automatic shift(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen);
-    seen = scan_out[FIRST_CHAIN +: CHAINS];
-    scan_in[FIRST_CHAIN +: CHAINS] = bits;
-    repeat (4) test_cycle();
+    logic [CHAINS-1:0] previous;
+    seen = scan_out;
+    scan_in = bits;
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      previous = scan_out;
+      test_cycle();
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        moved[chain][cycle] |= (scan_out[chain] !== previous[chain]);
+      end
+    end
   endtask
 
   task automatic capture();
@@ -153,9 +163,21 @@ module vpi_scan_top_tb;
   // --------------------------------------------------------------------------
 
   int report_length [CHAINS];
+  int chain_errors [CHAINS];
   int failures = 0;
 
-  task automatic read_report(input string path);
+  function automatic void fail(input string message);
+    $display("ERROR  %s", message);
+    failures++;
+  endfunction
+
+  function automatic void fail_chain(input int chain, input string message);
+    fail($sformatf("chain %0d: %s", chain, message));
+    chain_errors[chain]++;
+  endfunction
+
+  // Lengths of count chains of one report, whose first line is chain first
+  task automatic read_report(input string path, input int first, input int count, output int lengths [$]);
     int file;
     int chain;
     int length;
@@ -164,18 +186,64 @@ module vpi_scan_top_tb;
     if (file == 0) begin
       $fatal(1, "cannot read chain report %s", path);
     end
-    for (int k = 0; k < CHAINS; k++) begin
-      if ($fscanf(file, "%d %d %s", chain, length, state) != 3 || chain != FIRST_CHAIN + k || state != "closed") begin
-        $fatal(1, "chain report %s: line %0d unreadable or chain %0d not closed", path, k + 1, FIRST_CHAIN + k);
+    lengths = {};
+    for (int k = 0; k < count; k++) begin
+      if ($fscanf(file, "%d %d %s", chain, length, state) != 3 || chain != first + k || state != "closed") begin
+        $fatal(1, "chain report %s: line %0d unreadable or chain %0d not closed", path, k + 1, first + k);
       end
-      report_length[k] = length;
+      lengths.push_back(length);
     end
     $fclose(file);
   endtask
 
-  function automatic void fail(input string message);
-    $display("ERROR  %s", message);
-    failures++;
+  // The top's own chains come from +chains, and chain k of partition p from
+  // the report of its variant, given as +MODULE=REPORT.
+  task automatic read_reports();
+    string path;
+    int lengths [$];
+    if (!$value$plusargs("chains=%s", path)) begin
+      $fatal(1, "no +chains=REPORT given");
+    end
+    read_report(path, TOP_FIRST, TOP_CHAINS, lengths);
+    foreach (lengths[k]) begin
+      report_length[TOP_FIRST + k] = lengths[k];
+    end
+
+    for (int chain = 0; chain < TOP_FIRST; chain++) begin
+      string partition;
+      int block_chain;
+      partition = $sformatf("u_partition%0d", chain / PARTITION_CHAINS);
+      block_chain = chain % PARTITION_CHAINS;
+      report_length[chain] = 0;
+      if (TRACED_BLOCK[chain] == "") begin
+        fail_chain(chain, $sformatf("netlist reaches no partition, %s chain %0d expected", partition, block_chain));
+        continue;
+      end
+      if (TRACED_BLOCK[chain] != partition || TRACED_BLOCK_CHAIN[chain] != block_chain) begin
+        fail_chain(chain, $sformatf("netlist leads into %s chain %0d, %s chain %0d expected",
+                                    TRACED_BLOCK[chain], TRACED_BLOCK_CHAIN[chain], partition, block_chain));
+      end
+      if (!$value$plusargs({TRACED_MODULE[chain], "=%s"}, path)) begin
+        $fatal(1, "no +%s=REPORT given", TRACED_MODULE[chain]);
+      end
+      read_report(path, 0, PARTITION_CHAINS, lengths);
+      report_length[chain] = lengths[block_chain];
+    end
+
+    for (int chain = TOP_FIRST; chain < CHAINS; chain++) begin
+      if (TRACED_BLOCK[chain] != "") begin
+        fail_chain(chain, $sformatf("netlist leads into %s, a top chain expected", TRACED_BLOCK[chain]));
+      end
+    end
+  endtask
+
+  function automatic int phase_of(input bit [3:0] cycles);
+    for (int phase = 0; phase < 4; phase++) begin
+      if (cycles == 4'b0001 << phase) begin
+        return phase;
+      end
+    end
+    return -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -191,20 +259,21 @@ module vpi_scan_top_tb;
   int longest;
   int cycles;
   int seed = 1;
-  string report_path;
 
   initial begin
-    if (!$value$plusargs("chains=%s", report_path)) begin
-      $fatal(1, "no +chains=REPORT given");
+    if (TRACED_CHAINS != CHAINS) begin
+      $fatal(1, "probes trace %0d chains, the top has %0d", TRACED_CHAINS, CHAINS);
     end
     void'($value$plusargs("seed=%d", seed));
-    read_report(report_path);
+    read_reports();
     longest = 0;
-    for (int k = 0; k < CHAINS; k++) begin
-      longest = (report_length[k] > longest) ? report_length[k] : longest;
-      if (TRACED_LENGTH[k] != report_length[k]) begin
-        fail($sformatf("chain %0d: netlist traces %0d flops, chain report %0d",
-                       FIRST_CHAIN + k, TRACED_LENGTH[k], report_length[k]));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      longest = (report_length[chain] > longest) ? report_length[chain] : longest;
+      if (TRACED_LENGTH[chain] != report_length[chain]) begin
+        fail_chain(chain, $sformatf("netlist traces %0d flops, chain report %0d", TRACED_LENGTH[chain], report_length[chain]));
+      end
+      if (TRACED_OUTPUT[chain] != chain) begin
+        fail_chain(chain, $sformatf("netlist leads to scan_out[%0d]", TRACED_OUTPUT[chain]));
       end
     end
 
@@ -222,12 +291,11 @@ module vpi_scan_top_tb;
       shift('1, seen);
     end
     shift('1, one_out);
-    for (int k = 0; k < CHAINS; k++) begin
-      if ($isunknown(zero_out[k]) || $isunknown(one_out[k]) || zero_out[k] == one_out[k]) begin
-        fail($sformatf("chain %0d: flush of zeros gives %b, of ones %b", FIRST_CHAIN + k, zero_out[k], one_out[k]));
-      end else if (zero_out[k] != TRACED_PARITY[k]) begin
-        fail($sformatf("chain %0d: flush shows inversion %b, netlist traces %b",
-                       FIRST_CHAIN + k, zero_out[k], TRACED_PARITY[k]));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if ($isunknown(zero_out[chain]) || $isunknown(one_out[chain]) || zero_out[chain] == one_out[chain]) begin
+        fail_chain(chain, $sformatf("flush of zeros gives %b, of ones %b", zero_out[chain], one_out[chain]));
+      end else if (zero_out[chain] != TRACED_PARITY[chain]) begin
+        fail_chain(chain, $sformatf("flush shows inversion %b, netlist traces %b", zero_out[chain], TRACED_PARITY[chain]));
       end
     end
 
@@ -239,18 +307,19 @@ module vpi_scan_top_tb;
     for (int n = 0; n < cycles; n++) begin
       shift(pattern[n], unloaded[n]);
     end
-    unloaded[cycles] = scan_out[FIRST_CHAIN +: CHAINS];
+    unloaded[cycles] = scan_out;
 
-    for (int k = 0; k < CHAINS; k++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       int length;
       int mismatches;
       int measured;
-      length = report_length[k];
+      int phase;
+      length = report_length[chain];
       mismatches = 0;
       for (int n = 0; n <= cycles; n++) begin
         logic expected;
-        expected = (n < length) ? !zero_out[k] : pattern[n - length][k] ^ zero_out[k];
-        if (unloaded[n][k] !== expected) begin
+        expected = (n < length) ? !zero_out[chain] : pattern[n - length][chain] ^ zero_out[chain];
+        if (unloaded[n][chain] !== expected) begin
           mismatches++;
         end
       end
@@ -259,64 +328,77 @@ module vpi_scan_top_tb;
         int matching;
         matching = 1;
         for (int n = delay; n <= cycles && matching == 1; n++) begin
-          matching = (unloaded[n][k] === (pattern[n - delay][k] ^ zero_out[k]));
+          matching = (unloaded[n][chain] === (pattern[n - delay][chain] ^ zero_out[chain]));
         end
         measured = matching ? delay : 0;
       end
       if (mismatches != 0) begin
-        fail($sformatf("chain %0d: %0d of %0d unloaded bits wrong, shift length %0d, report %0d",
-                       FIRST_CHAIN + k, mismatches, cycles, measured, length));
+        fail_chain(chain, $sformatf("%0d of %0d unloaded bits wrong, shift length %0d, report %0d",
+                                    mismatches, cycles, measured, length));
+      end
+
+      // A partition shifts on its own phase, and a top chain's scan_out
+      // follows the phase group of its last flop.
+      phase = phase_of(moved[chain]);
+      if (phase < 0) begin
+        fail_chain(chain, $sformatf("scan_out changes in clk_test cycles %b of the frame", moved[chain]));
+      end else if (chain < TOP_FIRST && phase != chain / PARTITION_CHAINS) begin
+        fail_chain(chain, $sformatf("shifts on phase %0d, phase %0d expected", phase, chain / PARTITION_CHAINS));
       end
 
       // Flops in chain order hold the last pattern bits just shifted in
       for (int i = 0; i < length; i++) begin
         logic expected;
-        expected = pattern[cycles - 1 - i][k] ^ zero_out[k];
-        if (chain_state[k][i] !== expected) begin
+        expected = pattern[cycles - 1 - i][chain] ^ zero_out[chain];
+        if (chain_state[chain][i] !== expected) begin
           mismatches++;
         end
       end
-      $display("CHAIN  %0d  length %4d  report %4d  shift %4d  inversion %b  %s",
-               FIRST_CHAIN + k, TRACED_LENGTH[k], length, measured, zero_out[k], (mismatches == 0) ? "ok" : "FAIL");
       if (mismatches != 0 && measured == length) begin
-        fail($sformatf("chain %0d: flop states after the load differ from the pattern", FIRST_CHAIN + k));
+        fail_chain(chain, "flop states after the load differ from the pattern");
       end
+      $display("CHAIN  %0d  length %4d  report %4d  shift %4d  inversion %b  phase %s  %s  %s",
+               chain, TRACED_LENGTH[chain], length, measured, zero_out[chain],
+               (phase < 0) ? "-" : $sformatf("%0d", phase),
+               (TRACED_BLOCK[chain] == "") ? "top" : $sformatf("%s/%0d", TRACED_BLOCK[chain], TRACED_BLOCK_CHAIN[chain]),
+               (mismatches == 0 && chain_errors[chain] == 0) ? "ok" : "FAIL");
     end
 
     // One capture pulse on every phase, then unload what was captured. The
     // lockup latches open with the pulse, so a chain that crosses phases
     // unloads no extra bit.
     capture();
-    for (int k = 0; k < CHAINS; k++) begin
-      captured[k] = chain_state[k];
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      captured[chain] = chain_state[chain];
     end
     for (int n = 0; n < longest; n++) begin
       shift('0, unloaded[n]);
     end
 
-    for (int k = 0; k < CHAINS; k++) begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
       int wrong;
       int unknown;
       int changed;
       wrong = 0;
       unknown = 0;
       changed = 0;
-      for (int i = 0; i < report_length[k]; i++) begin
+      for (int i = 0; i < report_length[chain]; i++) begin
         logic expected;
-        expected = captured[k][report_length[k] - 1 - i];
-        wrong += (unloaded[i][k] !== expected);
+        expected = captured[chain][report_length[chain] - 1 - i];
+        wrong += (unloaded[i][chain] !== expected);
         unknown += $isunknown(expected);
-        changed += (expected !== (pattern[cycles - 1 - (report_length[k] - 1 - i)][k] ^ zero_out[k]));
+        changed += (expected !== (pattern[cycles - 1 - (report_length[chain] - 1 - i)][chain] ^ zero_out[chain]));
       end
       $display("CAPTURE  %0d  unloaded %4d  wrong %4d  unknown %4d  changed by capture %4d  %s",
-               FIRST_CHAIN + k, report_length[k], wrong, unknown, changed, (wrong == 0) ? "ok" : "FAIL");
+               chain, report_length[chain], wrong, unknown, changed, (wrong == 0) ? "ok" : "FAIL");
       if (wrong != 0) begin
-        fail($sformatf("chain %0d: %0d captured bits unloaded wrong", FIRST_CHAIN + k, wrong));
+        fail_chain(chain, $sformatf("%0d captured bits unloaded wrong", wrong));
       end
     end
 
     if (failures == 0) begin
-      $display("SCAN PASS  %0d top chains, lengths as the chain report", CHAINS);
+      $display("SCAN PASS  %0d chains, %0d through the partitions and %0d of the top, lengths as the chain reports",
+               CHAINS, TOP_FIRST, TOP_CHAINS);
     end else begin
       $display("SCAN FAIL  %0d errors", failures);
       $error("scan shift failed");
