@@ -110,23 +110,69 @@ netlist-slvt:
 # Top chains
 # ----------------------------------------------------------------------------
 
-# The top's own chains are shifted through its netlist, with the partitions'
-# netlists in place. Until the top is routed, TOP_NETLIST can name the
-# netlist written from the placed database ($(BUILD)/vpi_top/place.v).
-TOP_SCAN_CHAINS = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/vpi_top/config.mk)
-TOP_FIRST_CHAIN = $(shell sed -n 's/^export SCAN_FIRST_CHAIN *= *//p' flow/vpi_top/config.mk)
+# Every chain is shifted through the top's netlist with the partitions'
+# netlists in place, chain 8p+k through chain k of u_partition{p} on phase p.
+# Until the top is routed, TOP_NETLIST can name the netlist written from the
+# placed database ($(BUILD)/vpi_top/place.v).
+TOP_SCAN_CHAINS   = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/vpi_top/config.mk)
+TOP_FIRST_CHAIN   = $(shell sed -n 's/^export SCAN_FIRST_CHAIN *= *//p' flow/vpi_top/config.mk)
+TOP_ALL_CHAINS    = $(shell echo $$(($(TOP_FIRST_CHAIN) + $(TOP_SCAN_CHAINS))))
+TOP_CHAIN_REPORTS = $(TOP_DIR)/scan_chains.txt $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/scan_chains.txt)
 
 $(BUILD)/vpi_top/place.v: $(TOP_STAMPS)/3_5_place_dp.done flow/common/export.tcl
 	$(orfs_top_place) run RUN_SCRIPT=$(abspath flow/common/export.tcl) \
 	  RUN_LOG_NAME_STEM=export_place_netlist EXPORT_ODB=3_place.odb EXPORT_VERILOG=$(abspath $@)
 
+# $(call top_scan,TOP_NETLIST,FOLDER) traces and shifts every chain, with the
+# file list FOLDER/netlist.f and the log FOLDER/scan.log
+top_scan = python3 scripts/scan_order.py $(1) --chains $(TOP_ALL_CHAINS) \
+    $(foreach level,$(PARTITIONS),--partition $(level)=$(BUILD)/$(level)/final.v) \
+    --probes $(2)/scan_probes.svh --order $(2)/scan_order.txt \
+  && $(call netlist_sim,vpi_scan_top_tb,$(2)/netlist.f,-I $(2) tests/netlist/vpi_scan_top_tb.sv \
+    +chains=$(TOP_DIR)/scan_chains.txt $(foreach level,$(PARTITIONS),+$(level)=$(BUILD)/$(level)/scan_chains.txt),$(2)/scan.log)
+
+# The partitions' chain reports are written with their placed DEF.
 .PHONY: netlist-scan-vpi_top
-netlist-scan-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f $(TOP_DIR)/scan_chains.txt
-	test -s $(BUILD)/vpi_top/scan_chains.txt || { echo "$@: no chain report"; exit 1; }
-	python3 scripts/scan_order.py $(TOP_NETLIST) --chains $(TOP_SCAN_CHAINS) \
-	  --first-chain $(TOP_FIRST_CHAIN) --probes $(NETLIST_DIR)/vpi_top/scan_probes.svh \
-	  --order $(NETLIST_DIR)/vpi_top/scan_order.txt
-	$(call netlist_sim,vpi_scan_top_tb,$<,-I $(NETLIST_DIR)/vpi_top tests/netlist/vpi_scan_top_tb.sv \
-	  +chains=$(BUILD)/vpi_top/scan_chains.txt,$(NETLIST_DIR)/vpi_top/scan.log)
+netlist-scan-vpi_top: $(NETLIST_DIR)/vpi_top/netlist.f $(TOP_DIR)/scan_chains.txt \
+                      $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.def)
+	for report in $(TOP_CHAIN_REPORTS); do \
+	  test -s $$report || { echo "$@: no chain report $$report"; exit 1; }; \
+	done
+	$(call top_scan,$(TOP_NETLIST),$(NETLIST_DIR)/vpi_top)
 	@grep -E "^(CHAIN|CAPTURE) " $(NETLIST_DIR)/vpi_top/scan.log || true
 	@$(call netlist_result,$@,$(NETLIST_DIR)/vpi_top/scan.log,SCAN PASS)
+
+# ----------------------------------------------------------------------------
+# Top chains on bad netlists
+# ----------------------------------------------------------------------------
+
+# $(call netlist_failed,TARGET,LOG,CHAINS) passes only where the shift failed
+# with an error on each chain named
+netlist_failed = grep -q "^SCAN FAIL" $(2) && ! grep -qx "SIMULATOR EXIT 0" $(2) \
+  $(foreach chain,$(3),&& grep -q "^ERROR  chain $(chain):" $(2)) \
+  && echo "$(1): failed as it must, $$(grep -m1 "^SCAN FAIL" $(2))" \
+  || { tail -25 $(2); echo "$(1): FAIL, the shift did not fail on chains $(3), log $(2)"; exit 1; }
+
+# Each copy of the top's netlist has the nets of two pins swapped. Partition
+# 0's scan_in[2] and scan_in[5] send two chains out at each other's port,
+# and the clocks of u_partition0 and u_partition1 swap their phases.
+# $(1) name, $(2) folder, $(3) and $(4) pins, $(5) chains that must fail
+define top_scan_bad
+.PHONY: netlist-scan-vpi_top-$(1)
+netlist-scan-vpi_top-$(1): $(NETLIST_DIR)/vpi_top/netlist.f
+	@mkdir -p $(2)
+	python3 scripts/swap_pins.py $(TOP_NETLIST) '$(strip $(3))' '$(strip $(4))' -o $(2)/final.v
+	sed 's|^$(TOP_NETLIST)$$$$|$(2)/final.v|' $$< > $(2)/netlist.f
+	grep -qx $(2)/final.v $(2)/netlist.f
+	$$(call top_scan,$(2)/final.v,$(2))
+	@grep -E "^(ERROR|SCAN) " $(2)/scan.log | head -40 || true
+	@$$(call netlist_failed,$$@,$(2)/scan.log,$(5))
+endef
+
+$(eval $(call top_scan_bad,swapped-scan,$(NETLIST_DIR)/vpi_top_swapped_scan,\
+  u_partition0/scan_in[2],u_partition0/scan_in[5],2 5))
+$(eval $(call top_scan_bad,swapped-clocks,$(NETLIST_DIR)/vpi_top_swapped_clocks,\
+  u_partition0/clk,u_partition1/clk,$(shell seq 0 15)))
+
+.PHONY: netlist-scan-bad
+netlist-scan-bad: netlist-scan-vpi_top-swapped-scan netlist-scan-vpi_top-swapped-clocks
