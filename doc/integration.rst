@@ -93,9 +93,9 @@ vpi_top              north edge of the south arm  M5     x 137.340 to 380.412  f
 vpi_top              east edge of the west arm    M4     y 193.836 to 434.748  fabric ports of partitions 2 and 3
 vpi_top              over the whole L             M9     n/a                   VDD and VSS, on their bump straps
 vpi_partition_north  north                        M5     x 4.284 to 115.596    774 fabric pins
-vpi_partition_north  south, western half          M5     x 15.324 to 46.572    652 top-facing pins
+vpi_partition_north  south, western half          M5     x 15.372 to 46.572    651 top-facing pins
 vpi_partition_east   east                         M4     y 3.756 to 115.068    774 fabric pins
-vpi_partition_east   south                        M5     x 13.068 to 106.812   652 top-facing pins
+vpi_partition_east   south                        M5     x 13.116 to 106.716   651 top-facing pins
 both variants        over the partition           M6     n/a                   VDD and VSS straps
 ===================  ===========================  =====  ====================  =================================================
 
@@ -521,36 +521,42 @@ The views are written from ``constraints/vpi_top_func.sdc`` without its
 set_driving_cell lines, so that each arc starts at the pin and the tile adds
 its own drivers.  As for the partitions (section 2.2), the case analysis on
 test_mode and scan_enable is left out, so that one view serves every mode
-and carries the scan input and output arcs.  The views of release 1.0 were
-written with test_mode and scan_enable held at 0 and had no scan arcs.
-Their arcs are counted in the table below, which is the same at all three
-corners.
+and carries the scan input and output arcs.  The arcs of these views are
+counted in the table below, which is the same at all three corners.  The
+views of release 1.0 were written with test_mode and scan_enable held at 0
+and had no scan arcs.
 
 ===========================================  =====  ==========================================
 Arcs                                         Pins   Notes
 ===========================================  =====  ==========================================
-setup and hold, inputs                       1,270  1,221 setup arcs to clk_core and 51 to
-                                                    clk_reg
-clocked outputs                              2,358  from clk_core and clk_reg
-combinational                                6      rst_core_n to five AXI4 valids and
-                                                    readies, rst_reg_n to reg_ack
-clock tree paths, minimum period and width   2      clk_core and clk_reg
-inputs without arcs                          12     the three clocks, test_mode and
-                                                    scan_enable, and seven inputs that reach
-                                                    no register or output: axi_bid[3:2],
-                                                    axi_rid[3:2], axi_rlast, reg_addr[1:0]
+setup and hold, inputs                       1,272  1,223 with setup arcs to clk_core, 53 to
+                                                    clk_reg and all to clk_test.  rst_core_n
+                                                    and rst_reg_n have no hold arcs, and
+                                                    test_mode also has a falling-edge setup
+                                                    arc to each clock
+clocked outputs                              2,358  from clk_core (2,325) or clk_reg (33),
+                                                    and all from clk_test
+combinational                                14     21 arcs: rst_core_n to the five AXI4
+                                                    valids and readies and to reg_ack,
+                                                    rst_reg_n to reg_ack, and test_mode to
+                                                    those six and to fabric_in0_valid to
+                                                    fabric_in7_valid
+clock tree paths, minimum period and width   3      clk_core, clk_reg and clk_test
+inputs without arcs                          7      inputs that reach no register or output:
+                                                    axi_bid[3:2], axi_rid[3:2], axi_rlast,
+                                                    reg_addr[1:0]
 outputs without arcs                         26     AXI4 size, burst and write strobes, which
                                                     are driven from tie cells
 ===========================================  =====  ==========================================
 
-The timing model writer leaves out path exceptions that have -to or
--through, and warns that the model may then be too tight (LPN-0006).  Of the func
-constraints this drops the 2,689 ps bounds from rst_core_n and rst_reg_n to
-reg_ack, the multicycle paths to scan_out and the bounds on the clock
-crossings, so the tile must set the first two itself at the block's pins.
-The arcs carry no derates, which the tile applies on its side.  The late arc
-from clk_core to fabric_in0_data[0] of the SS view, for example, is the
-routed top's derated arrival at that pin divided by 1.05.
+The timing model writer leaves out path exceptions that have -to or -through,
+so a view can be tighter than the constraints that it was written from.  Of
+the func constraints this drops the 2,689 ps bounds from rst_core_n and
+rst_reg_n to reg_ack, the multicycle paths to scan_out and the bounds on the
+clock crossings, so the tile must set the first two itself at the block's
+pins.  The arcs carry no derates, which the tile applies on its side.  The
+late arc from clk_core to fabric_in0_data[0] of the SS view, for example, is
+the routed top's derated arrival at that pin divided by 1.05.
 
 The insertion delay of each clock stands in the views as its minimum and
 maximum clock tree path, read for an ideal clock pin and without derates.

@@ -668,12 +668,13 @@ capture pulse (section 5.2).  The RTL's gates are ICGx1 of RVT, and layout
 swaps them for ICGx3 of SLVT.
 
 Each partition's trunk starts at its own phase gate and runs on M7 and M6.
-Its repeaters stand where the floorplan has rows, and the 136 um of M7 over
-u_partition2 has none.  The tree builder balances one trunk from the cluster
-to the four partition pins, and each partition's trunk is a copy of that
-trunk's branch to its pin, so the four copies keep the balance behind four
-gates.  The earlier partitions get short trims at their pins.  Each
-partition has one clock pin, so one trunk and one trim serve every mode.
+Its repeaters stand where the floorplan has rows, so u_partition3's trunk
+crosses u_partition2 and the channel beyond it on 130 um of M7 without one.
+The tree builder balances one trunk from the cluster to the four partition
+pins, and each partition's trunk is a copy of that trunk's branch to its pin,
+so the four copies keep the balance behind four gates.  The earlier partitions
+get short trims at their pins.  Each partition has one clock pin, so one trunk
+and one trim serve every mode.
 
 The top's delay string lies between the root mux and the top's four group
 gates.  It is common to every top register, so no path between two groups
@@ -983,11 +984,14 @@ area of the L              384.696 x 178.74 + 121.23 x 259.74          100,249 u
 =========================  ==========================================  ================
 
 All four partitions are placed without mirroring, so that the fabric pin
-order holds at the top.  A partition's origin is rounded to 0.432 um in x,
-the common multiple of the 0.054 um site and the 0.048 um M5 pitch, and to
-2.16 um in y, a common multiple of the 0.27 um row and the 0.048 um M4 pitch,
-so that its pins lie on the top's tracks.  The placements and channels are
-listed in the table below.  Every channel is under the limit of 12 um.
+order holds at the top.  Each origin keeps the partition's pins on the top's
+tracks.  The north partitions have all their pins on M5, so their x is
+rounded to 0.432 um, the least common multiple of the 0.054 um site and the
+0.048 um M5 pitch, and their y is the corridor's width, a whole number of
+0.27 um rows.  The east partitions stand at x = 0, and their y is rounded to
+2.16 um, the least common multiple of the 0.27 um row and the 0.048 um M4
+pitch of their fabric pins.  The placements and channels are listed in the
+table below.  Every channel is under the limit of 12 um.
 
 ============  ====================  ==================  ==================  ==============================
 Instance      Variant               Origin (um)         Channel (um)        Channel holds
@@ -1089,13 +1093,13 @@ arm's outer edge where the corridor runs.
 Variant              Fabric pins                          Top-facing pins (feed, drain, desc,
                                                           status, BIST, clocks, reset, test, scan)
 ===================  ===================================  =========================================
-vpi_partition_north  north edge, on M5, from the west     south edge, western half (62.64 um), on M5
+vpi_partition_north  north edge, on M5, from the west     south edge, western half (59.94 um), on M5
                      end
 vpi_partition_east   east edge, on M4, from the south     south edge, toward the bend
                      end
 ===================  ===================================  =========================================
 
-The 651 pins need half of the 1,305 M5 tracks along the 62.64 um half edge.
+The 651 pins take 52% of the 1,249 M5 tracks along the 59.94 um half edge.
 
 6.4 Fabric pin order
 --------------------
@@ -1195,8 +1199,8 @@ channel between the partitions or between the bend and u_partition0.
 
 In the west arm the top-facing pins of u_partition2 face the bend across its
 channel, and its buses drop straight into the bend.  The far partition's 651
-wires run on M7 over u_partition2, which routes only to M6.  The 125.28 um
-width of the east variant holds 1,957 M7 tracks, so the buses use 33% of
+wires run on M7 over u_partition2, which routes only to M6.  The 119.88 um
+width of the east variant holds 1,873 M7 tracks, so the buses use 35% of
 them before the top's M7 straps.  The pins of u_partition3 sit under the M7
 tracks they use, so they rise through the channel between the partitions
 without a turn.
@@ -1407,13 +1411,13 @@ alike.
 The partition's top-facing ports are registered on its side (feed receiver,
 drain sender, descriptor and status registers), and the top's arm wire uses
 most of the cycle.  The farthest pin is at the east end of u_partition1's
-pin segment (x = 337.8 um, y = 58.05 um), 211 um east and 127 um south of the
-bend's inner corner, which makes 338 um of Manhattan wire to the crossbar.
+pin segment (x = 311.4 um, y = 58.05 um), 190 um east and 121 um south of the
+bend's inner corner, which makes 311 um of Manhattan wire to the crossbar.
 A repeated M4 wire with BUFx6f every 140 um takes 0.72 ps per um at SS (73 ps
 buffer and 28 ps wire per segment, from the kit's SS Liberty and the
 platform's M4 resistance and capacitance).  The top's side of the path is
-then a register's clock-to-output of 102 ps plus 338 x 0.72 = 243 ps of wire,
-345 ps in all.  The top-facing ports get 500 ps, which leaves the top 155 ps
+then a register's clock-to-output of 102 ps plus 311 x 0.72 = 224 ps of wire,
+326 ps in all.  The top-facing ports get 500 ps, which leaves the top 174 ps
 for detours and congestion and leaves the partition 889 - 25 - 500 = 364 ps
 from pin to register, against about 100 ps needed.  The west arm's farthest
 pin is nearer, on M7, and is covered by the same figure.  The scan pins lie
@@ -1500,7 +1504,8 @@ SLVT cells                                 at most 32% of all cells
 static IR drop at workload power           1.8% top, 0.6% partition (section 6.7)
 shift arrival windows                      adjacent phase groups at least 0.9 ns apart, SS and FF
 scratchpad throughput                      at least 512 bits per cycle at the eight input ports
-recurrence round trip                      at most 10 cycles without contention
+recurrence round trip                      at most 10 cycles without contention, for a beat
+                                           accepted after its RECUR has been dispatched
 memory read stream, alone                  at least 0.9 R beats per cycle at 20 and 60 cycles of L2
                                            latency, for rows of a multiple of 8 beats, because a
                                            shorter burst holds a whole block
