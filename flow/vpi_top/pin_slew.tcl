@@ -14,10 +14,13 @@
 # so this step repeats only the nets that need it.
 #
 # The routed top is extracted as sign-off does, and each pin within
-# PIN_SLEW_MARGIN_PS of its slew limit at SS gets a BUFx12f of its own at
-# the middle of an L-shaped route from its driver, on the leg order whose
-# middle lies nearest a row, moved onto that row. The new nets are routed and the
-# check is run again, which reports what is left.
+# PIN_SLEW_MARGIN_PS of its slew limit at SS gets a BUFx12f of its own in
+# the free row space nearest its driver, so that the long wire is driven by
+# the repeater. A repeater at the route's middle lands over a partition or in
+# the full 1.35 um strip beside the west arm, and on the layouts of commit
+# c40a9de the placer then moved such repeaters up to 119 um, next to the
+# driver but without room, and two pins stayed over their limit. The new nets are
+# routed and the check is run again, which reports what is left.
 
 set here [file dirname [info script]]
 set work [file join $::env(RESULTS_DIR) pin_slew]
@@ -63,85 +66,108 @@ proc pin_slew_list {here work stem margin} {
 # Where a repeater can stand
 # ----------------------------------------------------------------------------
 
-# The point on a row nearest (x, y), outside every block and hard
-# blockage, and its distance, all in dbu.
-proc pin_slew_snap {rows blocked x y} {
-  set best {}
-  set best_distance 1e18
-  foreach box $rows {
-    lassign $box x0 y0 x1 y1
-    set sx [expr {min(max($x, $x0), $x1 - 1)}]
-    set sy [expr {min(max($y, $y0), $y1 - 1)}]
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$distance >= $best_distance} {
+# Free row space, as gaps between the placed cells and blocks of each row,
+# keyed by the row's bottom edge, all in dbu.
+proc pin_slew_gaps {block} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
       continue
     }
-    set free 1
-    foreach other $blocked {
-      lassign $other bx0 by0 bx1 by1
-      if {$sx >= $bx0 && $sx < $bx1 && $sy >= $by0 && $sy < $by1} {
-        set free 0
-        break
+    set box [$inst getBBox]
+    dict lappend taken [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      dict lappend taken [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set gaps {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set busy {}
+    dict for {span pieces} $taken {
+      lassign $span top_low top_high
+      if {$top_low < $y1 && $top_high > $y0} {
+        lappend busy {*}$pieces
       }
     }
-    if {$free} {
-      set best [list $sx $sy]
-      set best_distance $distance
+    set x [$box xMin]
+    set free {}
+    foreach piece [lsort -integer -index 0 $busy] {
+      lassign $piece left right
+      if {$left > $x} {
+        lappend free [list $x $left]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$box xMax]} {
+      lappend free [list $x [$box xMax]]
+    }
+    if {[dict exists $gaps $y0]} {
+      lassign [dict get $gaps $y0] site earlier orient
+      set free [concat $earlier $free]
+    }
+    dict set gaps $y0 [list [$row getSite] $free [$row getOrient]]
+  }
+  return $gaps
+}
+
+# The site nearest (x, y) where a cell of the given width fits, and the
+# distance, in dbu.
+proc pin_slew_room {gaps width x y} {
+  set best {}
+  set best_distance 1e18
+  dict for {row_y entry} $gaps {
+    set dy [expr {abs($row_y - $y)}]
+    if {$dy >= $best_distance} {
+      continue
+    }
+    lassign $entry site free
+    set pitch [$site getWidth]
+    foreach gap $free {
+      lassign $gap left right
+      set left [expr {$left + $pitch}]
+      set right [expr {$right - $pitch - $width}]
+      if {$right < $left} {
+        continue
+      }
+      set sx [expr {min(max($x, $left), $right)}]
+      set sx [expr {$left + (($sx - $left) / $pitch) * $pitch}]
+      set distance [expr {abs($sx - $x) + $dy}]
+      if {$distance < $best_distance} {
+        set best [list $sx $row_y]
+        set best_distance $distance
+      }
     }
   }
   return [list $best $best_distance]
 }
 
-# The middle of an L-shaped route from (x0, y0) to (x1, y1), on the leg
-# order whose middle lies nearest a row, snapped to that row.
-proc pin_slew_point {rows blocked x0 y0 x1 y1} {
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set half [expr {($dx + $dy) / 2.0}]
-  set sx [expr {$x1 > $x0 ? 1 : -1}]
-  set sy [expr {$y1 > $y0 ? 1 : -1}]
-  if {$half <= $dx} {
-    set x_first [list [expr {$x0 + $sx * $half}] $y0]
-  } else {
-    set x_first [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]
-  }
-  if {$half <= $dy} {
-    set y_first [list $x0 [expr {$y0 + $sy * $half}]]
-  } else {
-    set y_first [list [expr {$x0 + $sx * ($half - $dy)}] $y1]
-  }
-  set best {}
-  set best_distance 1e18
-  foreach middle [list $x_first $y_first] {
-    lassign [pin_slew_snap $rows $blocked {*}[lmap value $middle {expr {round($value)}}]] point distance
-    if {[llength $point] && $distance < $best_distance} {
-      set best $point
-      set best_distance $distance
+# Marks a placed repeater's span as taken.
+proc pin_slew_take {gaps point width} {
+  lassign $point x y
+  lassign [dict get $gaps $y] site free orient
+  set kept {}
+  foreach gap $free {
+    lassign $gap left right
+    if {$x >= $left && $x + $width <= $right} {
+      lappend kept [list $left $x] [list [expr {$x + $width}] $right]
+    } else {
+      lappend kept $gap
     }
   }
-  return $best
+  dict set gaps $y [list $site $kept $orient]
+  return $gaps
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set repeater_width [$repeater_master getWidth]
 
 # ----------------------------------------------------------------------------
 # Repeaters
@@ -149,6 +175,8 @@ foreach blockage [$block getBlockages] {
 
 set near [pin_slew_list $here $work before $margin]
 utl::info FLW 1121 "Pin slew: [llength $near] pins within $margin ps of their limit at SS."
+
+set gaps [pin_slew_gaps $block]
 
 global_route -start_incremental
 set placed {}
@@ -174,14 +202,18 @@ foreach line $near {
   }
   lassign [$driver getAvgXY] found x0 y0
   lassign [$iterm getAvgXY] found x1 y1
-  set point [pin_slew_point $rows $blocked $x0 $y0 $x1 $y1]
-  if {![llength $point]} {
-    utl::warn FLW 1124 "Pin slew: no row on the route to $pin ($slew ps, limit $limit), which is left."
+  lassign [pin_slew_room $gaps $repeater_width $x0 $y0] point distance
+  if {![llength $point] || $distance > 60 * $dbu} {
+    utl::warn FLW 1124 "Pin slew: no room within 60 um of the driver of $pin ($slew ps, limit $limit), which is left."
     continue
   }
+  set gaps [pin_slew_take $gaps $point $repeater_width]
   set location [lmap value $point {expr {double($value) / $dbu}}]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
-    -location $location -buffer_name slew_repeater -net_name slew_repeater
+  set repeater [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins [string map {[ \\[ ] \\]} $pin]] \
+                  -location $location -buffer_name slew_repeater -net_name slew_repeater]
+  set inst [$block findInst [get_full_name $repeater]]
+  $inst setLocation {*}$point
+  $inst setOrient [lindex [dict get $gaps [lindex $point 1]] 2]
   lappend touched [$net getName]
   incr inserted
   utl::info FLW 1125 [format "Pin slew: %s at %.1f ps (limit %.1f) gets a repeater at (%.2f, %.2f) um, driver at (%.2f, %.2f)." \

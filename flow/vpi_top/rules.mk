@@ -103,7 +103,7 @@ $(eval $(call top_stage,5_1_grt,4_1_cts,\
   flow/vpi_top/route_repair.tcl,do-5_1_grt,orfs_top))
 $(eval $(call top_stage,5_2_route,5_1_grt,\
   $(TOP_RESULTS)/5_1_grt.odb tools/top.mk $(TOP_ROUTE_HOOK) \
-  $(addprefix flow/vpi_top/,scan_hold.tcl scan_hold_slack.tcl scan_hold_setup.tcl pin_slew.tcl pin_slew_check.tcl) \
+  $(addprefix flow/vpi_top/,scan_hold.tcl scan_hold_slack.tcl scan_hold_setup.tcl pin_slew.tcl pin_slew_check.tcl pin_hold.tcl) \
   flow/common/extract.tcl \
   $(addprefix constraints/vpi_top_,shift.sdc capture.sdc) $(TOP_REFERENCE),do-5_2_route,orfs_top))
 $(eval $(call top_stage,5_3_fillcell,5_2_route,\
