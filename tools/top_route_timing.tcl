@@ -39,3 +39,7 @@ source [file join [file dirname [info script]] .. flow vpi_top scan_hold_setup.t
 # Pins near their slew limit on sign-off's extraction get a repeater each,
 # and their nets are routed again.
 source [file join [file dirname [info script]] .. flow vpi_top pin_slew.tcl]
+
+# Partition inputs short of hold behind a band buffer get the slower cell of
+# the same footprint there, and their nets are routed again.
+source [file join [file dirname [info script]] .. flow vpi_top pin_hold.tcl]
