@@ -112,7 +112,9 @@ dict for {pin slack} $hold {
     utl::warn FLW 1132 "Pin hold: $pin ($slack ps) has $setup_slack ps of setup slack at SS, and is left."
     continue
   }
+  $buffer setDoNotTouch false
   $buffer swapMaster $hold_master
+  $buffer setDoNotTouch true
   foreach buffer_iterm [$buffer getITerms] {
     set buffer_net [$buffer_iterm getNet]
     if {$buffer_net ne "NULL" && [$buffer_net getSigType] eq "SIGNAL"} {
@@ -124,7 +126,9 @@ dict for {pin slack} $hold {
     $pin $slack $setup_slack $pin_hold_cell [$buffer getName]]
 }
 
-# The cells keep their places, and their nets are routed again.
+# The band buffers are kept from the flow's repairs, and are let go here
+# for the swap alone. The cells keep their places, and their nets are
+# routed again.
 if {$swapped > 0} {
   global_route -start_incremental
   foreach name [lsort -unique $touched] {
