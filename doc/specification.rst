@@ -1737,12 +1737,26 @@ outside CI         full rebuild to GDS and sign-off of all levels (``make signof
 outside CI         hand-off views of every level, with parasitics at SS, TT and FF in which
                    every loaded net is annotated (``make handoff``)
 outside CI         power and IR drop of each partition in the shift workload (section 6.7)
-outside CI         scan shift simulation through all chains on the netlist
+outside CI         scan shift simulation of all 43 chains through the top's netlist, with the
+                   partitions' netlists in place
 outside CI         memory BIST on all 14 macros on the netlist
 outside CI         four-state simulation, no control output unknown after reset
 outside CI         flat timing across the hierarchy and shift arrival windows at SS and FF
                    (section 8.5)
 =================  ===============================================================================
+
+The top's scan check drives and compares every chain at the top's ports.
+Chain 8p+k enters at ``scan_in[8p+k]``, passes the top's port and hold
+buffers into chain k of u_partition{p} and leaves at ``scan_out[8p+k]``.
+Partition p's chains shift on clk_shift{p}, and chains 32 to 42 run through
+the top's own flops.  The bench shifts in whole frames of four clk_test
+cycles, so a load of the longest chain takes 1,321 frames, and one capture
+pulse separates load and unload.  The length of each chain is taken from
+the chain report of its level.  A chain through a partition fails when it
+enters another partition chain, leaves at another port or changes
+``scan_out`` outside its partition's phase.  Any chain fails when its
+traced length differs from its report or when it unloads a bit other than
+the one loaded or captured.
 
 The testbench, the Murphi models and the flow of every level have run.  The
 release run at commit ``d1ca842`` (``make signoff`` from a clean checkout,

@@ -152,7 +152,7 @@ stagger of the phases are left to sign-off's timing. The chain report is
 read from the placed database, and a chain changed after placement would
 show as a difference between the report and the final netlist.
 
-2. Final layouts
+8. Final layouts
 ================
 
 The checks were run again on the final netlists of every level built from
@@ -195,3 +195,86 @@ vpi_top                40     1,316   pass
 vpi_top                41     1,316   pass
 vpi_top                42     1,316   pass
 =====================  =====  ======  ======
+
+9. Top chains through the partitions
+====================================
+
+The top's scan check drove only the top's own 11 chains, 32 to 42, and
+each partition's chains were shifted in that partition's netlist alone, so
+no check covered the top's wiring of the partitions' scan and clock pins.
+``netlist-scan-vpi_top`` now drives and compares all 43 chains through the
+top's final netlist with the partitions' final netlists in place.
+``scripts/scan_order.py``, given each variant's netlist with ``--partition``,
+traces chain 8p+k from scan_in[8p+k] through the top's port and hold
+buffers into chain k of u_partition{p}, through that chain and out at
+scan_out[8p+k]. Partition p's chains shift on clk_shift{p}, in whole frames
+of four clk_test cycles, 1,321 frames for the longest chain, with a capture
+pulse between load and unload. The length of each partition chain is read
+from its variant's chain report. The bench also checks that each partition
+chain enters its own partition chain, leaves at its own port and changes
+scan_out only on its partition's phase.
+
+The bench prints one line per chain, for example::
+
+    CHAIN  2  length 1321  report 1321  shift 1321  inversion 1  phase 0  u_partition0/2  ok
+    CHAIN  42  length 1317  report 1317  shift 1317  inversion 1  phase 3  top  ok
+
+The fields are listed in the table below.
+
+================  ==============================================================
+Field             Meaning
+================  ==============================================================
+length            flops traced in the netlists
+report            length in the chain report of the chain's level
+shift             frames between a loaded bit and its return at scan_out
+inversion         value at scan_out after a flush of zeros
+phase             clk_test cycle of the frame in which scan_out changes
+u_partition{p}/k  partition instance and chain entered, or ``top``
+ok                ``ok``, or ``FAIL`` on any error of the chain
+================  ==============================================================
+
+The check was run on two bad copies of the top's final netlist
+(``make netlist-scan-bad``), each with the nets of two pins swapped, and
+failed on both, as the table below lists.
+
+=============================================  ================================================
+Bad input                                      Result
+=============================================  ================================================
+scan_in[2] and scan_in[5] of u_partition0      SCAN FAIL, 8 errors.  Chains 2 and 5 enter each
+                                               other's partition chain, leave at each other's
+                                               port, and unload 675 of 2,650 bits and 682
+                                               captured bits wrong
+clk of u_partition0 and u_partition1           SCAN FAIL, 16 errors.  Chains 0 to 7 shift on
+                                               phase 1 and chains 8 to 15 on phase 0
+=============================================  ================================================
+
+Some lines of the two logs::
+
+    ERROR  chain 2: netlist leads into u_partition0 chain 5, u_partition0 chain 2 expected
+    ERROR  chain 2: netlist leads to scan_out[5]
+    ERROR  chain 5: 675 of 2650 unloaded bits wrong, shift length 2648, report 1321
+    SCAN FAIL  8 errors
+    ERROR  chain 0: shifts on phase 1, phase 0 expected
+    ERROR  chain 15: shifts on phase 0, phase 1 expected
+    SCAN FAIL  16 errors
+
+On the final netlists of the latest build all 43 chains pass in about one
+minute. The 32 chains through the partitions hold 1,320 flops (chain 0 of
+each partition) or 1,321, and the top's 11 chains hold 1,316 or 1,317
+(chain 42). On every chain the traced, reported and shifted lengths agree,
+each partition chain shifts on its own phase, and no captured bit is
+unloaded wrong. The check before and after is compared in the table below.
+
+=======================================  ======================  ========================
+Item                                     Before                  After
+=======================================  ======================  ========================
+chains driven at the top's ports         11 (32 to 42)           43
+partition chains                         in each variant's own   through the top's
+                                         netlist                 netlist
+partition chain entered and port left    not checked             checked
+phase of each partition chain            not checked             checked
+=======================================  ======================  ========================
+
+The netlists are simulated without delays, so shift timing and the stagger
+of the phases are left to timing. Both north partitions, and both
+east ones, share their variant's netlist and chain report. One seed was run.
