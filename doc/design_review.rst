@@ -121,9 +121,10 @@ is the fault of R2, found a second time, and is covered by the R2 row.
      - Netlist simulation from an X generator state: one capture pulse,
        then load, capture and unload through all chains, each captured bit
        unloaded once and in order.
-     - partition netlists: pass, 8 chains each.  Top: the shift through the
-       11 top chains from an unknown generator state passes on the placed
-       netlist and on the final netlist.
+     - partition netlists: pass, 8 chains each.  Top: the shift through all
+       43 chains of the top's final netlist, with the partitions' netlists
+       in place, passes from an unknown generator state (*Netlist checks
+       of the levels*, section 9).
    * - L2
      - high
      - A read has returned 4 of 16 beats and a write has sent 6 of 16 when
@@ -218,9 +219,9 @@ is the fault of R2, found a second time, and is covered by the R2 row.
        row D3).
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
-     - partitions: 8 chains of 1,320 and 1,321.  Top: 11 chains of 1,315
-       and 1,316 (row D3).  Shift: partitions pass, top chains pass on the
-       placed netlist
+     - partitions: 8 chains of 1,320 and 1,321.  Top: ten chains of 1,316
+       and one of 1,317 (row D3).  Shift: all 43 chains pass through the
+       top's final netlist with the partitions' netlists in place
 
 1.2 Second review
 -----------------
@@ -476,17 +477,18 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
        flop is possible only when the top's total lies within N flops of N x
        1,514, and no whole N meets that today.
      - The chain count follows the stitched flop count.  At depth 2 the
-       partition chains are 1,320 and 1,321 flops, and the top's 14,473 scan
+       partition chains are 1,320 and 1,321 flops, and the top's 14,477 scan
        flops would need 14,531 for eleven chains of 1,321.  The top has 11
-       chains of 1,315 and 1,316 on ``scan_in[42:32]`` and
-       ``scan_out[42:32]``, 6 or 7 flops short of the partition chains,
+       chains on ``scan_in[42:32]`` and ``scan_out[42:32]``, ten of 1,316
+       flops and one of 1,317, 3 to 5 flops short of the partition chains,
        which never lengthens a shift.  Chains 34, 36 and 40 cross to a later
        phase through one DHLx1 lockup latch each (section 5.4).
      - Chain-length report per phase group from the stitched netlist, and
        the shift simulation through every chain.
-     - report: 11 chains of 1,315 and 1,316.  Shift through the 11 top
-       chains from an unknown generator state: pass on the placed netlist
-       and on the final netlist.
+     - report: ten chains of 1,316 and one of 1,317.  Shift through all 43
+       chains of the top's final netlist, with the partitions' netlists in
+       place, from an unknown generator state: pass (*Netlist checks of
+       the levels*, section 9).
    * - D4
      - medium
      - The top's whole sign-off run misses func setup by 28.1 ps at SS from

@@ -388,7 +388,7 @@ Group  Units                                               Flops
 0      memory stream engine                                3,736
 1      recurrence engine                                   1,790
 2      crossbar and drain receivers                        5,260
-3      dispatcher, BIST master, register port, read side   3,690
+3      dispatcher, BIST master, register port, read side   3,691
        of the command crossing
 =====  ==================================================  ======
 
@@ -400,8 +400,8 @@ scan_out[k].  Chains 8p to 8p+7 run through partition p.  In the release
 run's stitching chain 8p holds 1,320 flops and the other seven 1,321, in
 both variants.  The top's 11 chains, 32 to 42, run through the top's phase
 groups in phase order, as listed in the table below from the top's chain
-report (``flow/vpi_top/chain_report.tcl``) on the placed top of the release
-run.
+report (``flow/vpi_top/chain_report.tcl``) on the placed top of the latest
+build.
 
 =====  ======  ==========  ===========  ================================
 Chain  Flops   scan_in     scan_out     Flops by group and lockup latch
@@ -420,7 +420,7 @@ Chain  Flops   scan_in     scan_out     Flops by group and lockup latch
 40     1,316   clk_shift2  clk_shift3   258 in group 2, DHLx1 latch on
                                         group 3, 1,058 in group 3
 41     1,316   clk_shift3  clk_shift3   1,316 in group 3
-42     1,316   clk_shift3  clk_shift3   1,316 in group 3
+42     1,317   clk_shift3  clk_shift3   1,317 in group 3
 =====  ======  ==========  ===========  ================================
 
 Each lockup latch is transparent while the destination phase is high, as

@@ -125,7 +125,7 @@ Kind               North            East             Top
                    cells (um2)      cells (um2)      cells (um2)
 =================  ===============  ===============  ================
 synthesized logic  14,488 (1,643)   14,383 (1,631)   25,985 (2,780)
-scan flops         10,567 (3,853)   10,567 (3,853)   14,476 (5,277)
+scan flops         10,567 (3,853)   10,567 (3,853)   14,477 (5,278)
 tie cells          1 (0)            1 (0)            458 (20)
 port buffers       1,415 (110)      1,401 (110)      4,149 (304)
 clock tree         722 (177)        629 (146)        883 (154)
@@ -936,13 +936,15 @@ FIFOs (section 2.3) add 2 flops, and 10,567 flops still make 8 chains of
 
 Each chain in a phase group should have the partition chain's length to
 within one flop.  That is possible only when the top's total lies within N
-flops of N x 1,321 for its N chains.  In the release run the top has 14,476
-scan flops (all its flops less the 2 of the phase generator and the 16 of
-the reset synchronizers), of which 3,736 are in group 0, 1,790 in group 1,
-5,260 in group 2 and 3,690 in group 3.  Eleven chains of 1,321 would need
-14,531 flops and ten chains would be 1,448 long, so the top has 11 chains of
-1,316 flops, 4 or 5 short of the partition chains, which never lengthens a
-shift.  The top's chains are ``scan_in[42:32]`` and ``scan_out[42:32]``.
+flops of N x 1,321 for its N chains.  The top has 14,477 scan flops (all
+its flops less the 2 of the phase generator and the 16 of the reset
+synchronizers), of which 3,736 are in group 0, 1,790 in group 1, 5,260 in
+group 2 and 3,691 in group 3.  Eleven chains of 1,321 would need 14,531
+flops and ten chains would be 1,448 long, so the top has 11 chains, ten of
+1,316 flops and one of 1,317.  They are 3 to 5 flops shorter than the
+partition chains, which never lengthens a shift.  The top's chains are
+``scan_in[42:32]`` and ``scan_out[42:32]``, and chain 42 is the one of
+1,317.
 
 The groups are chained in phase order, so a chain that runs out of one
 group's flops continues in the next group.  Chains 34, 36 and 40 cross to a
