@@ -458,9 +458,9 @@ of the specification.  Rows D4 and D5 were found in the top's sign-off runs.
    * - D2
      - high
      - With all top-facing pins of the north variant on its south edge,
-       u_partition0's 652 wires join u_partition1's 652 in the corridor
-       between u_partition0's pin segment and the bend.  At 68% the 1,304
-       wires need 52.6 um, against the 25 to 30 um planned.
+       u_partition0's 651 wires join u_partition1's 651 in the corridor
+       between u_partition0's pin segment and the bend.  At 68% the 1,302
+       wires need 52.5 um, against the 25 to 30 um planned.
      - The corridor is a routing strip of 52.65 um (1,919 tracks, 68.0% used)
        and 5.40 um of repeater rows, 58.05 um along the whole arm, and the
        top's outline is derived from it (sections 6.1 and 6.5).
