@@ -502,20 +502,20 @@ database of the top, as the partitions' views are written from theirs.
 Each timing view is written in a session of its own with one corner
 loaded, which holds the kit's libraries of that corner, the partitions'
 views of the same corner and the top's SPEF of that corner, with
-propagated clocks.  The files of the release run are listed in the table
+propagated clocks.  The files of the latest build are listed in the table
 below.
 
-===================  ==================  ======  ==========================================
-File                 Corner              Size    Read in the session
-===================  ==================  ======  ==========================================
-vpi_top.lef          none                0.7 MB  routed database
-vpi_top_slow.lib     SS, 0.63 V, 100 C   8.3 MB  SS libraries, the partitions' SS views,
-                                                 vpi_top_slow.spef
-vpi_top_typical.lib  TT, 0.70 V, 25 C    8.4 MB  TT libraries, the partitions' TT views,
-                                                 vpi_top_typical.spef
-vpi_top_fast.lib     FF, 0.77 V, 0 C     8.4 MB  FF libraries, the partitions' FF views,
-                                                 vpi_top_fast.spef
-===================  ==================  ======  ==========================================
+===================  ==================  =======  ==========================================
+File                 Corner              Size     Read in the session
+===================  ==================  =======  ==========================================
+vpi_top.lef          none                0.7 MB   routed database
+vpi_top_slow.lib     SS, 0.63 V, 100 C   15.1 MB  SS libraries, the partitions' SS views,
+                                                  vpi_top_slow.spef
+vpi_top_typical.lib  TT, 0.70 V, 25 C    14.7 MB  TT libraries, the partitions' TT views,
+                                                  vpi_top_typical.spef
+vpi_top_fast.lib     FF, 0.77 V, 0 C     14.8 MB  FF libraries, the partitions' FF views,
+                                                  vpi_top_fast.spef
+===================  ==================  =======  ==========================================
 
 The views are written from ``constraints/vpi_top_func.sdc`` without its
 set_driving_cell lines, so that each arc starts at the pin and the tile adds
@@ -562,18 +562,23 @@ The insertion delay of each clock stands in the views as its minimum and
 maximum clock tree path, read for an ideal clock pin and without derates.
 The values at zero input transition, rising, are given in the table below.
 A tree builder that reads them sees the ends of the block's tree, not its
-mean arrival, which the tile must balance against (section 2).
+mean arrival, which the tile must balance against (section 2).  The
+shortest path of clk_core and of clk_test ends at the phase counter, which
+runs on the root clock ahead of the top's delay string.
 
 ========  ===========  ==========  ==========
 Corner    Clock        Shortest    Longest
                        (ps)        (ps)
 ========  ===========  ==========  ==========
-SS        clk_core     617.7       770.5
-SS        clk_reg      189.3       220.1
-TT        clk_core     466.2       561.1
-TT        clk_reg      135.8       156.9
-FF        clk_core     372.6       444.2
-FF        clk_reg      105.8       123.8
+SS        clk_core     254.1       598.7
+SS        clk_reg      156.9       189.7
+SS        clk_test     237.3       585.8
+TT        clk_core     195.0       463.2
+TT        clk_reg      120.6       146.6
+TT        clk_test     181.6       452.4
+FF        clk_core     162.1       396.9
+FF        clk_reg      101.7       124.6
+FF        clk_test     149.3       387.0
 ========  ===========  ==========  ==========
 
 The abstract carries the 3,666 signal pins, each a 0.024 by 0.084 um shape
