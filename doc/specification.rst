@@ -125,7 +125,7 @@ Kind               North            East             Top
                    cells (um2)      cells (um2)      cells (um2)
 =================  ===============  ===============  ================
 synthesized logic  14,488 (1,643)   14,383 (1,631)   25,985 (2,780)
-scan flops         10,567 (3,853)   10,567 (3,853)   14,477 (5,278)
+scan flops         10,567 (3,853)   10,567 (3,853)   14,476 (5,277)
 tie cells          1 (0)            1 (0)            458 (20)
 port buffers       1,415 (110)      1,401 (110)      4,149 (304)
 clock tree         722 (177)        629 (146)        883 (154)
