@@ -76,7 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export PRE_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/band.tcl
 
-# The top's 14,457 scan flops make 11 chains of 1,314 and 1,315, the
+# The top's 14,477 scan flops make 11 chains of 1,316 and 1,317, the
 # nearest to the partition chains' 1,320 and 1,321 that whole chains
 # allow. Chains 0 to 31 run through the partitions. The phase generator
 # and the reset synchronizers are not scanned.
