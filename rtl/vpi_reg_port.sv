@@ -62,6 +62,7 @@ module vpi_reg_port
   logic        is_core;
   logic        accept;
   logic        ack_pending;
+  logic        ack_allowed;
   logic        ack_core;
   logic        complete;
   logic [31:0] read_value;
@@ -135,10 +136,12 @@ module vpi_reg_port
   // edges before the synchronized resets arrive. A completion is only what
   // the requester sees, so an access cut off there has no effect and stays
   // pending. What these pins reach in clk_reg is cleared by the synchronized
-  // resets that follow.
-  assign reg_ack = ack_pending && reset_n_pin && !test_mode && (!ack_core || core_reset_n_pin);
-
-  assign complete = reg_req && reg_ack;
+  // resets that follow. test_mode gates the port's output alone, so that
+  // the enables of the port's and the crossing's clock gates stay free in
+  // the scan modes.
+  assign ack_allowed = ack_pending && reset_n_pin && (!ack_core || core_reset_n_pin);
+  assign reg_ack     = ack_allowed && !test_mode;
+  assign complete    = reg_req && ack_allowed;
 
   always_comb begin
     case (word)
