@@ -7,17 +7,19 @@
 # of the fabric ports. The flow's hold repair leaves the band alone, so on
 # the layouts of commit c40a9de three such pins of u_partition2 missed hold
 # at FF by up to 1.3 ps on sign-off's extraction, which this step read
-# 0.6 ps better. Each partition input within PIN_HOLD_MARGIN_PS of hold at
-# FF in any mode, driven by a band buffer of its own, gets the hold cell of
-# the same footprint in place of that buffer (10 ps more at FF, 22 ps more
-# at SS), where the pin keeps 30 ps of setup slack at SS in every mode.
-# These pins have 160 ps or more. Both nets of the cell are routed again
-# and the check is run again, which reports what is left.
+# 0.6 ps better. Flat timing reads such a path at the partition's register
+# up to 9.5 ps worse than the view at its pin (fabric_out0_data[136]: 8.4 ps
+# at the pin, -1.1 ps flat). Each partition input within PIN_HOLD_MARGIN_PS
+# of hold at FF in any mode, driven by a band buffer of its own, gets the
+# hold cell of the same footprint in place of that buffer (10 ps more at FF,
+# 22 ps more at SS), where the pin keeps 30 ps of setup slack at SS in every
+# mode. These pins have 160 ps or more. Both nets of the cell are routed
+# again and the check is run again, which reports what is left.
 
 set pin_hold_here [file dirname [info script]]
 set pin_hold_work [file join $::env(RESULTS_DIR) pin_hold]
 file mkdir $pin_hold_work [file join $pin_hold_work liberty]
-set pin_hold_margin [expr {[info exists ::env(PIN_HOLD_MARGIN_PS)] ? $::env(PIN_HOLD_MARGIN_PS) : 5.0}]
+set pin_hold_margin [expr {[info exists ::env(PIN_HOLD_MARGIN_PS)] ? $::env(PIN_HOLD_MARGIN_PS) : 12.0}]
 set pin_hold_band   BUFx2_ASAP7_75t_R
 set pin_hold_cell   HB2xp67_ASAP7_75t_R
 
