@@ -12,8 +12,8 @@
 # at the pin, -1.1 ps flat). Each partition input within PIN_HOLD_MARGIN_PS
 # of hold at FF in any mode, driven by a band buffer of its own, gets the
 # hold cell of the same footprint in place of that buffer (10 ps more at FF,
-# 22 ps more at SS), where the pin keeps 30 ps of setup slack at SS in every
-# mode. These pins have 160 ps or more. Both nets of the cell are routed
+# 22 ps more at SS with the pin's load), where the pin keeps 60 ps of setup
+# slack at SS in every mode. These pins have 160 ps or more. Both nets of the cell are routed
 # again and the check is run again, which reports what is left.
 
 set pin_hold_here [file dirname [info script]]
@@ -110,7 +110,7 @@ dict for {pin slack} $hold {
     utl::warn FLW 1131 "Pin hold: $pin ($slack ps) is driven by [$buffer getName], no band buffer of its own, and is left."
     continue
   }
-  if {$setup_slack eq "none" || $setup_slack < 30.0} {
+  if {$setup_slack eq "none" || $setup_slack < 60.0} {
     utl::warn FLW 1132 "Pin hold: $pin ($slack ps) has $setup_slack ps of setup slack at SS, and is left."
     continue
   }
