@@ -15,8 +15,7 @@
 # 22 ps more at SS with the pin's load), where the pin keeps 60 ps of setup
 # slack at SS in every mode. These pins have 160 ps or more. Both nets of
 # the cell are routed again and the check is run again, which reports what
-# is left. The north partitions' fabric inputs take a second BUFx2 in the
-# band, so this step leaves them to the flow's repair.
+# is left.
 
 set pin_hold_here [file dirname [info script]]
 set pin_hold_work [file join $::env(RESULTS_DIR) pin_hold]
