@@ -24,21 +24,24 @@ Inside the L stand four partitions, hardened in two variants, and six buffer
 macros at the bend.  The layout figures of this document come from the
 release 1.0 run at commit ``d1ca842`` (``make signoff`` from a clean
 checkout) unless a section names another run.  Release 1.1 changes the
-block's clock structure (section 2) and keeps the outlines of section 1.1.
-The figures of its release run at commit ``865e6b2`` (*Release 1.1 run: make
-signoff and --release*, sections 3 and 4) are given in the table below, and
-the open items of both releases in section 8.
+block's clock structure (section 2), and release 1.2 the register port's
+resets, with the top laid out again.  Both keep the outlines of section 1.1.
+The figures of the release 1.2 run at commit ``2d0333e`` (*Release 1.2 run:
+register port resets*, sections 3 to 5) are given in the table below, and
+the open items of the releases in section 8.
 
 ========================================  ==================================================
-Figure                                    Release 1.1 run
+Figure                                    Release 1.2 run
 ========================================  ==================================================
 sign-off, every level                     SIGNOFF PASS, also under the release bars
 setup and hold slack, north               +32.8 ps, +20.1 ps
 setup and hold slack, east                +39.8 ps, +20.1 ps
-setup and hold slack, top                 0 ps at the lockup latches, +2.0 ps
-mean arrival at the top's registers, SS   551.6 ps (func), 535.2 ps (capture), 526.4 to
-                                          545.7 ps (shift phases)
-mean arrival at the top's registers, FF   366.4 ps (func)
+setup and hold slack, top                 0 ps at the lockup latches, +10.0 ps
+mean arrival at the top's registers, SS   536.8 ps (func), 518.1 ps (capture), 513.4 to
+                                          529.0 ps (shift phases)
+mean arrival at the top's registers, FF   356.8 ps (func), 343.6 ps (capture)
+flat timing                               passes in every mode, worst hold +7.6 ps (shift,
+                                          FF)
 ========================================  ==================================================
 
 1.1 Outlines
@@ -712,24 +715,29 @@ netlist                    fillers, taps and other cells without logic
 
 The open items of the release 1.0 run at commit ``d1ca842`` and their state
 in the release 1.1 run at commit ``865e6b2`` (*Release 1.1 run: make signoff
-and --release*, section 3) are given in the table below.  The items still
-open stand with their figures and reasons in the project's pending list.
+and --release*, section 3) and the release 1.2 run at commit ``2d0333e``
+(*Release 1.2 run: register port resets*, section 4) are given in the table
+below.  The items still open stand with their figures and reasons in the
+project's pending list.
 
-==============  ==================================================  ==========================================
-Item            Release 1.0                                         Release 1.1
-==============  ==================================================  ==========================================
-flat timing     misses hold in the scan modes by up to 37.9 ps      passes in every mode at SS and FF, with a
-                (capture, SS) at u_partition3's fabric outputs      worst hold of +2.3 ps (shift, FF)
-                and 18.7 ps at the AXI4 outputs (capture, FF),
-                and func setup by 0.2 ps on a path that sign-off
-                meets
-cell count      212,413 placed cells against the planned 120,000    199,107 placed cells
-top placement   the placed top misses 889 ps by 102 ps on one       the placed top misses 889 ps on one path,
-                path, which the routed top meets                    which the routed top meets
-==============  ==================================================  ==========================================
+==============  =====================================  ==============================  ==============================
+Item            Release 1.0                            Release 1.1                     Release 1.2
+==============  =====================================  ==============================  ==============================
+flat timing     misses hold in the scan modes by up    passes in every mode at SS      passes in every mode at SS
+                to 37.9 ps (capture, SS) at            and FF, with a worst hold of    and FF, with a worst hold of
+                u_partition3's fabric outputs and      +2.3 ps (shift, FF)             +7.6 ps (shift, FF)
+                18.7 ps at the AXI4 outputs
+                (capture, FF), and func setup by
+                0.2 ps on a path that sign-off meets
+cell count      212,413 placed cells against the       199,107 placed cells            199,294 placed cells
+                planned 120,000
+top placement   the placed top misses 889 ps by        the placed top misses 889 ps    met
+                102 ps on one path, which the routed   on one path, which the routed
+                top meets                              top meets
+==============  =====================================  ==============================  ==============================
 
-Every level gives SIGNOFF PASS in both release runs.  The block of release
-1.0 is not signed off as a whole, because flat timing fails where the
+Every level gives SIGNOFF PASS in the three release runs.  The block of
+release 1.0 is not signed off as a whole, because flat timing fails where the
 partitions' netlists are read with the top's.  No ``make signoff`` has been
-run from a clean checkout of the release 1.1 code at commit ``ecb2c29``.  The
-hand-off has gaps of its own, listed in section 7.3.
+run from a clean checkout of the release 1.1 code at commit ``ecb2c29`` or of
+the release 1.2 code at commit ``2d0333e``.  The hand-off has gaps of its own, listed in section 7.3.

@@ -1,16 +1,17 @@
 ..
    ==========================================================================
-   release_notes.rst: releases 1.0 and 1.1 of Auger-VPI
+   release_notes.rst: releases 1.0, 1.1 and 1.2 of Auger-VPI
    ==========================================================================
 
-====================================
-Auger-VPI release notes, 1.0 and 1.1
-====================================
+=========================================
+Auger-VPI release notes, 1.0, 1.1 and 1.2
+=========================================
 
 1. Design
 =========
 
-Sections 1 to 5 describe release 1.0, and section 6 release 1.1.
+Sections 1 to 5 describe release 1.0, section 6 release 1.1 and section 7
+release 1.2.
 
 Release 1.0 delivers ``vpi_top``, the vector port interface of one tile,
 as a hardened L-shaped block in ASAP7 for 889 ps at SS, with its two
@@ -301,5 +302,72 @@ Comparison with sign-off                    0.97 ps on the register port in capt
 Cell count                                  199,107 placed against the planned 120,000
 Top placement                               misses 889 ps on one path; the routed top meets it
 Bank clocks in shift                        still toggle, so shift power is pessimistic
-Partition mutants 11 and 12                 survive; the testbench is locked for release 1.1
+Partition mutants 11 and 12                 survive
+==========================================  ==================================================
+
+7. Release 1.2
+==============
+
+Release 1.2 is the code of commit ``2d0333e``. It changes the register port
+around its resets (*Auger-VPI interface*, sections 1, 5 and 6). rst_reg_n
+alone leaves STATUS, bit 0 included, and BIST_STATUS as they are, since the
+port's copies of the core's status are cleared by rst_core_n alone. reg_ack
+of a core register is also gated by the rst_core_n pin, so no core register
+access completes at a clk_reg edge at which rst_core_n is low. The request
+stays pending and completes once STATUS bit 0 is set again, and an access
+that the requester does not see has no effect. The testbench checks both,
+and the netlist scan check of the top drives and compares all 43 chains
+through the top's netlist with the partitions' netlists in place.
+
+The partitions' netlists and layouts are those of release 1.1. The top was
+laid out again, with two scripted ECO steps at the end of its route: slew
+repeaters in the free row space next to a driver, and the hold cell of the
+same footprint in place of a band buffer ahead of a partition input short of
+hold. The release run (*Release 1.2 run: register port resets*) made
+sign-off's whole runs with ``--record`` and then ``--release`` on every
+level, the shift-workload power and IR runs and the project's own checks in
+one build folder. Every level gives SIGNOFF PASS, also under the release
+bars, and flat timing passes in every mode at SS and FF. Its comparison
+with sign-off fails on the AXI4 port paths at FF. The figures of the
+release run are listed in the table below, against those of release 1.1.
+
+================================================  ==========================  ==========================
+Figure                                            Release 1.1 (``865e6b2``)   Release 1.2 (``2d0333e``)
+================================================  ==========================  ==========================
+Mean arrival at the top's registers, SS, func     551.6 ps                    536.8 ps
+Same, capture / shift phases                      535.2 / 526.4 to 545.7 ps   518.1 / 513.4 to 529.0 ps
+Mean arrival, FF, func / capture                  366.4 / 353.9 ps            356.8 / 343.6 ps
+Sign-off setup / hold, north                      +32.8 / +20.1 ps            +32.8 / +20.1 ps
+Sign-off setup / hold, east                       +39.8 / +20.1 ps            +39.8 / +20.1 ps
+Sign-off setup / hold, top                        0 / +2.0 ps                 0 / +10.0 ps
+Flat timing, worst setup / hold                   0 / +2.3 ps, PASS           0 / +7.6 ps, PASS
+Flat timing against sign-off, within 1 ps         1,907 of 1,907              1,813 of 1,894, FAIL
+Shift windows of adjacent groups, SS / FF         1,100.1 / 1,159.6 ps        1,097.9 / 1,154.8 ps
+Top IR drop, func / shift                         1.31% / 0.90%               1.22% / 0.90%
+Top power, func / shift                           90.8 / 82.7 mW              91.2 / 82.9 mW
+Hold buffers, north / east / top                  2,747 / 2,885 / 4,723       2,747 / 2,885 / 5,282
+Placed cells, block                               199,107                     199,294
+SLVT share, north / east / top                    2.4 / 2.2 / 10.6%           2.4 / 2.2 / 11.5%
+Netlist scan check of the top                     11 chains of the top        all 43 chains
+Top placement, worst setup                        misses 889 ps on one path   met
+================================================  ==========================  ==========================
+
+The items in the table below are open in release 1.2.
+
+==========================================  ==================================================
+Item                                        State
+==========================================  ==================================================
+Release run from a fresh clone              not made; the release run was made in one build
+                                            folder at the commits its record names
+Figures worse than release 1.1              shift windows, top power in both workloads,
+                                            top hold buffers, placed cells and top SLVT
+                                            share, each within its target
+Flat timing against sign-off                fails, 1,813 of 1,894 paths within 1 ps; the
+                                            AXI4 port paths at FF in func are 1.4 ps apart,
+                                            cause not traced
+Partition shift power and IR                judged under the functional constraints, since
+                                            the bench stops at a core period of 5 ns
+Cell count                                  199,294 placed against the planned 120,000
+Bank clocks in shift                        still toggle, so shift power is pessimistic
+Partition mutants 11 and 12                 survive
 ==========================================  ==================================================

@@ -87,6 +87,12 @@ release, flat timing    flat        0.0       0        -33.0    n/a       n/a   
 1.1 release, top        sign-off    0.0       0        +2.0     n/a       0      10,688    ``release_1_1.rst``
 1.1 release, flat       flat        0.0       0        +2.3     n/a       n/a    n/a       ``release_1_1.rst``
 1.1 against sign-off    flat        n/a       n/a      n/a      n/a       n/a    n/a       ``flat_against_signoff.rst``
+1.2 top, 1st layout     partial     0.0       0        -1.3     n/a       n/a    n/a       ``release_1_2.rst``
+1.2 top, 2nd layout     flat        0.0       0        -64.5    n/a       n/a    n/a       ``release_1_2.rst``
+1.2 release, north      sign-off    +32.8     0        +20.1    n/a       0      6,134     ``release_1_2.rst``
+1.2 release, east       sign-off    +39.8     0        +20.1    n/a       0      6,179     ``release_1_2.rst``
+1.2 release, top        sign-off    0.0       0        +10.0    n/a       0      10,791    ``release_1_2.rst``
+1.2 release, flat       flat        0.0       0        +7.6     n/a       n/a    n/a       ``release_1_2.rst``
 ======================  ==========  ========  =======  =======  ========  =====  ========  ========================================
 
 2. Notes

@@ -276,3 +276,12 @@ hold across the hierarchy, stays in the router with its stricter reading,
 and passes on the release 1.1 layouts. The endpoint table ``sta.tsv`` is
 sign-off's working file and not one of its reports, so a change of its
 columns fails the step. Nothing was checked at TT.
+
+7. Release 1.2
+==============
+
+On the release 1.2 layouts the comparison fails, with 1,813 of 1,894 paths
+within 1 ps (*Release 1.2 run: register port resets*, section 4). The 81
+others are the AXI4 port paths at FF in func, each 1.4 ps apart in the same
+direction, which points at the clock arrival of the reference register in
+the two analyses. The cause was not traced.
