@@ -41,17 +41,17 @@ vpi_top,bench_shift_window_end_ns,3538.3
 vpi_top,bench_shift_window_start_ns,1538.3
 vpi_top,bench_workload_window_end_ns,1148.6
 vpi_top,bench_workload_window_start_ns,465.8
-vpi_top,cell_area_um2,10688.4
+vpi_top,cell_area_um2,10790.6
 vpi_top,core_area_um2,168682
 vpi_top,die_area_um2,168682
-vpi_top,excepted_endpoints,1263
+vpi_top,excepted_endpoints,1775
 vpi_top,exceptions,32
-vpi_top,hold_slack_ns,0.001971
+vpi_top,hold_slack_ns,0.009953
 vpi_top,max_delays_ns,5.356
 vpi_top,multicycles,3
 vpi_top,period_ns,0.889
-vpi_top,power_mw,90.8309
+vpi_top,power_mw,91.1759
 vpi_top,setup_slack_ns,0
-vpi_top,synth_cells,40307
-vpi_top,timed_endpoints,103088
-vpi_top,wire_length_um,1.01141e+06
+vpi_top,synth_cells,40173
+vpi_top,timed_endpoints,103096
+vpi_top,wire_length_um,1.00231e+06

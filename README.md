@@ -39,8 +39,10 @@ which the new layout no longer uses, stays outside the build as
 The release run (`runs/release_1_2.rst`) was made in one build folder, built
 from empty at the commits named there: sign-off's whole runs with `--record`
 and then `--release` on every level, the shift-workload power and IR runs and
-the project's own checks. Every level gives SIGNOFF PASS, also under
-`--release`, and flat timing passes in every mode at SS and FF. No
+the project's own checks. Every level gives SIGNOFF PASS under `--release`
+(the top's run with `--record` failed only its levels check, because the
+partitions' runs beside it predated the last RTL commit), and flat timing
+passes in every mode at SS and FF. No
 `make signoff` from a fresh clone of `2d0333e` was made. The table below
 gives release 1.2's figures against release 1.1's. Seven figures are worse
 than release 1.1's, each within its target, and the comparison of flat
